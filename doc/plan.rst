@@ -1,0 +1,373 @@
+Bludenz-BVP specification
+=========================
+
+Bludenz-BVP pools lidar pillars into a bird's-eye-view (BEV) grid for the
+perception NPU. Points arrive on the west edge four a cycle, sorted by pillar.
+Each point is scored against a learned weight vector, the scores become base-2
+attention weights, and the weighted mean feature vector of every pillar leaves
+on the north edge as one 256-bit cell of sixteen BF16 channels, row by row,
+with empty cells filled with zeros. The block runs at 800 MHz in ASAP7 and
+holds about 119,000 placed cells and 18 SRAM macros in three levels: the top
+``bvp_top`` with the point distributor and the register port, four instances
+of the pooling lane ``bvp_lane``, and the row builder ``bvp_row_builder``.
+
+The ports, the data formats at the ports and the registers are given in
+"Bludenz-BVP interface". This document gives the function inside, the number
+formats, the units and the physical plan.
+
+Function
+--------
+
+A frame is a stream of pillars. The distributor drops pillars outside the grid
+window, cuts each kept pillar into segments of at most 16 points and deals each
+segment to one of the four lanes. A lane scores each point of a segment
+(pass 1), keeps the segment's running maximum exponent and aligned sum, stores
+features and scores in a ring, then weights each point against the final
+maximum and accumulates the weighted features (pass 2). It sends the
+unnormalized vector, the sum and the exponent to the row builder. The row
+builder takes the lane results in dealing order, merges segments of one cell,
+stores each finished cell in the bank of its row, and at readout divides the
+vector by the sum, rounds to BF16, fills empty cells with zeros and streams
+the rows out.
+
+Number formats
+--------------
+
+Scores
+~~~~~~
+
+For a point with features ``f[c]`` and the configured weights ``w[c]`` and
+bias ``b`` (all signed)::
+
+   s = sum(w[c] * f[c], c = 0..15) + b          signed, 21 bits
+   e = s >>> 4                                  exponent, signed, 17 bits
+   r = s & 15                                   fraction, 0 to 15
+   m(r) = round(2 ** (14 + r / 16))             mantissa, 15 bits
+
+The products lie in [-16256, 16384], so the sum of products lies in
+[-260096, 262144] and ``s`` in [-292864, 294911], which fits 20 bits; the
+datapath carries 21. The mantissa table is:
+
+=== ===== === ===== === ===== === =====
+r   m(r)  r   m(r)  r   m(r)  r   m(r)
+=== ===== === ===== === ===== === =====
+0   16384 4   19484 8   23170 12  27554
+1   17109 5   20347 9   24196 13  28774
+2   17867 6   21247 10  25268 14  30048
+3   18658 7   22188 11  26386 15  31379
+=== ===== === ===== === ===== === =====
+
+The weight of a point is ``2 ** (s / 16)``, represented as ``m(r)`` scaled by
+``2 ** (e - 14)``.
+
+Running maximum and sum
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A segment keeps its running integer maximum ``M`` (17 bits, signed) and the sum
+``S`` (20 bits, unsigned, Q6.14 aligned to ``M``). For each point in order:
+
+* The first point of a segment loads ``M = e`` and ``S = m(r)``.
+* If ``e > M``: ``S = (S >> (e - M)) + m(r)`` and ``M = e``.
+* Otherwise: ``S = S + (m(r) >> (M - e))``.
+
+A shift of 20 or more gives 0. ``S`` starts at 16384 or more and each point
+adds less than 2 ** 15, so 16 points stay below 16 x 31379 = 502,064 < 2 ** 19.
+Because ``floor(floor(x / 2**a) / 2**b) = floor(x / 2**(a+b))`` and a shifted
+sum is at least the sum of the shifted terms, the final sum is at least the sum
+of the pass-2 weights below.
+
+The lane evaluates this loop at one point a cycle. The plain form (compare,
+shift, add) is kept as ``bvp_lane_loop_ref``. The design uses
+``bvp_lane_loop``, which compares the next point's exponent against both
+candidate maxima (the current maximum, and the current point's exponent) one
+cycle ahead, so that the loop itself is a select, a shift and an add. The
+equivalence checker proves the two equal (``make loop-equiv``).
+
+Pass-2 weights and accumulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the final maximum ``M_f`` of the segment, each point gets the weight
+``v = m(r) >> (M_f - e)`` (15 bits, Q1.14, 0 for a shift of 15 or more) and the
+lane accumulates ``acc[c] = sum(v * f[c])`` in 28-bit signed accumulators. A
+product is at most 32767 x 128 in magnitude, so 16 points need at most 27 bits.
+
+Lane result normalization
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before the result leaves, the lane shifts vector and sum right by the least
+``k`` for which ``S >> k < 2 ** 14``, and adds ``k`` to the exponent::
+
+   sum      = S >> k                 14 bits, in [2**13, 2**14)
+   channel  = acc[c] >>> k           22 bits, signed
+   exponent = M_f + k                17 bits, signed
+
+``S`` is at least 2 ** 14, so ``k`` is 1 to 6 and the sum is at least 2 ** 13.
+Since ``|acc[c]| <= 128 * sum(v) <= 128 * S < 2 ** (21 + k)``, each channel lies
+in [-2 ** 21, 2 ** 21 - 1] and fits 22 bits. The exponent stays within
+[-18304, 18438].
+
+Merge of two segments of one cell
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the stored cell ``a`` and a new result ``b`` of the same cell, let ``E``
+be the larger exponent and ``d`` the difference. The entry with the smaller
+exponent is shifted right by ``d``: its sum gives 0 for ``d >= 14``, its
+channels ``channel >>> d`` (which is 0 or -1 for ``d >= 22``). Then::
+
+   sum      = sum_big + sum_small_shifted            15 bits
+   channel  = channel_big + channel_small_shifted    23 bits
+   if sum >= 2 ** 14:
+       sum = sum >> 1, channel = channel >>> 1, exponent = E + 1
+   else:
+       channel = saturate(channel, -2 ** 21, 2 ** 21 - 1), exponent = E
+
+Truncation can make the sum of two aligned channels exceed the 22-bit range
+while the sum stays below 2 ** 14 (a 17-point pillar whose channel is -128 at
+every point reaches -2,097,211), so the merge saturates. The rule is the same
+whichever entry is older. The sum stays in [2 ** 13, 2 ** 14). Each merge adds
+at most 1 to the exponent.
+
+Readout and BF16 rounding
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For a stored cell with sum ``S`` (in [2 ** 13, 2 ** 14)), the row builder forms
+the reciprocal ``R = floor(2 ** 26 / S)``, in (4096, 8192]. For each channel
+``a = |channel|`` and ``P = a * R`` (35 bits). Then:
+
+* If ``P = 0`` the channel is 0x0000.
+* Otherwise let ``L`` be the position of the leading one of ``P``. The top nine
+  bits from the leading one are ``1``, ``t[6:0]`` and the guard bit ``g``, with
+  zeros below bit 0 where ``L < 8``. The mantissa is ``{1, t} + g``; if it
+  reaches 256 it becomes 128 and ``L`` grows by 1.
+* The channel is ``{sign, L - 26 + 127, mantissa[6:0]}``, with the sign of the
+  channel.
+
+The value is ``channel / S`` rounded half up to 8 significant bits, within the
+error of ``R``. An empty cell is 256 zero bits.
+
+Units
+-----
+
+Clocking and resets
+~~~~~~~~~~~~~~~~~~~
+
+``clk`` clocks the distributor, the register bank, the lanes and the row
+builder. ``reg_clk`` clocks only the register-port side of the handshake.
+
+``rst_n`` enters a ``bvp_reset_sync`` on ``clk`` in the top. Its output (the
+synchronized core reset) asserts asynchronously and releases on the second
+edge. It feeds the ``rst_n`` pin of each partition and of each top unit, where
+one register stage (``rst_local_n``) retimes it; every other register takes
+``rst_local_n`` synchronously. All units therefore leave reset in the same
+cycle, and every register except the synchronizers maps to a scan flop. The
+handshake outputs ``pt_ready`` and ``cell_valid`` are ANDed with the unit's
+``rst_n`` pin, so they fall as soon as the reset asserts. Every clock gate is
+forced open while ``rst_local_n`` is 0, so registers behind it take their
+reset.
+
+``reg_rst_n`` enters a ``bvp_reset_sync`` on ``reg_clk`` for the
+``reg_clk`` registers, and a ``bvp_sync`` on ``clk`` (both edges synchronized)
+that clears the ``clk`` side of the handshake synchronously. Because assertion
+is synchronized too, the ``clk`` side clears on a clock edge, never between
+the write strobe and the registers it enables.
+
+Minimum reset lengths follow from the stages to clear: ``rst_n`` needs 2
+synchronizer edges and 1 retiming edge, so 8 ``clk`` cycles leave margin.
+``reg_rst_n`` needs 2 ``reg_clk`` edges on the port side and 3 ``clk`` edges
+on the core side, so 4 ``reg_clk`` cycles (80 ns, 64 ``clk`` cycles) cover
+both.
+
+Point distributor (``bvp_point_distributor``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The input slice registers ``pt_data`` at the west pins. ``pt_ready`` comes
+from a register, and a two-entry skid buffer absorbs the beat that arrives in
+the cycle it falls. The next stage applies the window test at the first point
+of each pillar, computes local rows and columns and cuts segments: a segment
+ends at a point with ``last``, at its 16th point, or at a frame end. If a frame
+end comes in a beat without a kept point while a segment is open, the beat
+carries a close marker for it (a slot with ``valid`` 0 and ``end`` 1).
+
+The dealer assigns each segment at its first point to a lane. Each lane has
+a point credit count (24, its input queue) and a segment credit count (16).
+The new segments of a beat go, in slot order, to the lanes ranked by point
+credits (most first, lower index on a tie), skipping lanes without a segment
+credit. A beat goes out only when every lane it uses has the point and
+segment credits for it; otherwise it waits. Segments get 7-bit serial numbers
+in dealing order. A lane returns one point credit for each queue entry that
+it pops and one segment credit for each of its results that the row builder
+accepts.
+
+For each frame end the distributor queues a frame token "after serial s" for
+the row builder, where ``s`` is the last serial dealt up to and including the
+ending beat, or the previous ``s`` for a frame without segments (127 after
+reset).
+
+The distributor applies the configuration as the interface describes: at the
+first beat of a frame with ``COMMIT`` set it waits until every lane holds all
+its segment credits and the row builder reports ``frame_drained``, then loads
+the configuration in use from the shadow set. The configuration outputs
+(``cfg_*``) are registers that change only then, so they are static while any
+point is in flight.
+
+Beat bus
+^^^^^^^^
+
+Each cycle the dealer sends one beat on the beat bus (``beat_valid`` and 624
+bits of ``beat_data``), which enters lane 0 and is re-registered by each lane
+on its way east. Slot k occupies bits 156k+155 : 156k:
+
+============== ========== ===============================================
+Field          Bits       Meaning
+============== ========== ===============================================
+``feature``    127 : 0    The point's 16 features
+``cell``       143 : 128  Local row (15:8) and local column (7:0)
+``valid``      144        The slot holds a point
+``lane``       146 : 145  Lane that takes the slot
+``start``      147        First point of a segment
+``end``        148        Last point of a segment, or a close marker
+``serial``     155 : 149  Serial of the segment, valid with ``start``
+============== ========== ===============================================
+
+A lane takes slot k if ``beat_valid`` is 1, ``lane`` equals its ``lane_id``,
+and ``valid`` or ``end`` is 1. ``beat_valid`` is 1 when some slot is taken.
+
+Pooling lane (``bvp_lane``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The input queue has 24 entries, takes up to four a cycle in slot order and
+gives one a cycle. Pass 1 pops one entry a cycle, computes the score through a
+pipelined multiplier array and adder tree, looks up ``m(r)`` and runs the
+loop. It writes each point's features to the two 128x64 register files and its
+score to the 64x64 register file at the point's ring address. The ring has 128
+entries. A segment's descriptor (ring start, point count, ``M_f``, ``S``, cell,
+serial) enters a descriptor queue when its last point leaves the loop.
+
+Score entries are 32 bits, two to a word: entry i is in word ``i >> 1``, bits
+31:0 for even i and 63:32 for odd i, written with the bit mask. Bits 20:0 hold
+``s``; bits 31:21 are written as 0 and are read by nothing in the base
+revision. When pass 2 would read the score word that pass 1 writes in the same
+cycle, pass 2 waits one cycle, because the register file does not define the
+read data of a word that is being written.
+
+Pass 2 starts on a segment when its descriptor is available, reads one point a
+cycle from the three register files, registers the read data beside the
+macros, forms ``v`` and multiplies it into the 16 accumulators with
+``COLUMNS`` multipliers (16; a point takes 16 / ``COLUMNS`` cycles). Ring
+entries are freed as pass 2 reads them. After the last point the lane
+normalizes and writes the result into a two-entry result buffer. A lane has at
+most 16 segments in flight, which the segment credits enforce.
+
+Result bus
+^^^^^^^^^^
+
+``result_valid``, ``result_ready`` and 406 bits of ``result_data``. A result
+moves when valid and ready are both 1.
+
+============== ========== ===============================================
+Field          Bits       Meaning
+============== ========== ===============================================
+``channel[c]`` 22c+21:22c Channel c, signed, 22 bits
+``sum``        365 : 352  Sum, 14 bits
+``exponent``   382 : 366  Exponent, signed, 17 bits
+``cell``       398 : 383  Local row (15:8) and local column (7:0)
+``serial``     405 : 399  Serial of the segment
+============== ========== ===============================================
+
+Row builder (``bvp_row_builder``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane's result enters a register in the row builder; ``result_ready`` comes
+from a register. The row builder accepts one result a cycle, the one whose
+serial equals the next expected serial, so that results leave the lanes in
+dealing order. The cell register holds the newest cell. A result of the same
+cell is merged into it (two cycles a merge). A result of another cell first
+writes the held cell into the bank of its row.
+
+Rows are kept in two banks of three 256x128 SRAMs (384 bits a cell: channels,
+sum, exponent and an occupied bit), with a valid bit per cell and bank in
+registers. Rows that hold points alternate between the banks. A row is
+complete when a result of a later row is accepted, or when a frame token is
+due (the next expected serial equals ``s + 1``) and the held cell is written.
+Readout of a complete row starts in the cycle after its last write; writes of
+a new row into a bank start in the cycle after that bank's last read.
+
+The readout walks columns 0 to 255, one a cycle, and reads the occupied
+cells. Rows without points are walked without a bank and give zeros. The
+reciprocal and the 16 BF16 channels take six pipeline stages, and a two-entry
+skid buffer feeds the output register. The output register loads when
+``cell_ready`` is 1 or ``cell_valid`` is 0, so ``cell_ready`` drives only
+these 259 enables. Every frame gives exactly ``ROWS`` rows. ``frame_drained`` is 1 when
+no result, token, row or readout of any frame is left in the row builder.
+
+Register port (``bvp_reg_port``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``reg_clk`` side captures ``reg_write``, ``reg_addr`` and ``reg_wdata``
+into registers when it sees a new ``reg_req``, then raises its request level
+one cycle later. The level crosses into ``clk`` through a ``bvp_sync``. The
+``clk`` side performs the access once on the rising level, while the core is
+out of reset, registers the read data and raises its acknowledge level, which
+crosses back through a ``bvp_sync``. The ``reg_clk`` side loads ``reg_rdata``
+and raises ``reg_ack`` on the same edge. Address, data and read data cross as
+held data qualified by the synchronized levels.
+
+Clock gates
+~~~~~~~~~~~
+
+Clock gates are instantiated through ``bvp_clock_gate`` (``ICGx1_ASAP7_75t_R``,
+test enable on ``scan_en``) on the lane input queue, the pass-2 accumulators,
+the result buffers, the row builder's readout pipeline and the register bank.
+
+Partition and unit ports
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every level has ``clk``, ``rst_n``, ``scan_en``, ``scan_in`` and ``scan_out``;
+scan outputs are tied low in the RTL until the chains are stitched. A
+partition's ``rst_n`` is the top's synchronized core reset.
+
+``bvp_lane`` (parameter ``COLUMNS``, default 16):
+
+================================ ===== ====== ===========================================
+Port                             Dir   Bits   Meaning
+================================ ===== ====== ===========================================
+``scan_in``, ``scan_out``        in/out 2     Two scan chains
+``lane_id``                      in    2      Tied at the top, 0 to 3 west to east
+``beat_in_valid``                in    1      Beat bus from the west
+``beat_in_data``                 in    624    Beat bus from the west
+``beat_out_valid``               out   1      Beat bus to the east, one cycle later
+``beat_out_data``                out   624    Beat bus to the east, one cycle later
+``credit_point``                 out   1      One point credit returned (registered pulse)
+``credit_segment``               out   1      One segment credit returned (registered pulse)
+``cfg_weight``                   in    128    w[c] in bits 8c+7 : 8c
+``cfg_bias``                     in    16     Bias, signed
+``result_valid``                 out   1      Result bus
+``result_ready``                 in    1      Result bus
+``result_data``                  out   406    Result bus
+================================ ===== ====== ===========================================
+
+``bvp_row_builder``:
+
+================================ ===== ====== ===========================================
+Port                             Dir   Bits   Meaning
+================================ ===== ====== ===========================================
+``scan_in``, ``scan_out``        in/out 2     Two scan chains
+``result_valid``                 in    4      Lane k in bit k
+``result_ready``                 out   4      Lane k in bit k, from a register
+``result_data``                  in    1624   Lane k in bits 406k+405 : 406k
+``frame_valid``                  in    1      Frame token offered
+``frame_ready``                  out   1      Frame token taken
+``frame_serial``                 in    7      Token "after serial s"
+``frame_drained``                out   1      Nothing of any frame is left inside
+``cfg_rows``                     in    8      Rows a frame minus 1
+``cell_*``                       ...   260    As at the top
+================================ ===== ====== ===========================================
+
+``bvp_point_distributor`` takes the point stream, the shadow set and
+``COMMIT`` from the register port, the credits and ``frame_drained``, and
+drives the beat bus, the frame tokens, the configuration in use
+(``cfg_weight``, ``cfg_bias``, ``cfg_rows``), an apply pulse that clears
+``COMMIT``, and the counters of ``FRAME_COUNT`` and ``DROP_COUNT``.
+
+``bvp_reg_port`` holds the handshake on both clocks and the register bank
+(shadow set, ``COMMIT``, read multiplexer).
