@@ -1,0 +1,82 @@
+// Lane result buffer
+
+module bvp_lane_result_buffer (
+  input  logic         clk,
+  input  logic         rst_local_n,
+  input  logic         scan_en,
+  input  logic         info_write,
+  input  logic [13:0]  info_sum,
+  input  logic [16:0]  info_exponent,
+  input  logic [15:0]  info_cell,
+  input  logic [6:0]   info_serial,
+  input  logic         channel_write,
+  input  logic [351:0] channels,
+  output logic         reserve_ready,
+  output logic         result_valid,
+  input  logic         result_ready,
+  output logic [405:0] result_data,
+  output logic         result_accept
+);
+
+  // Slot 0 drives the result bus and slot 1 waits behind it
+  logic [1:0]   reserved;
+  logic [1:0]   ready;
+  logic [1:0]   reserved_shifted;
+  logic [1:0]   ready_shifted;
+  logic         info_slot;
+  logic         channel_slot;
+  logic [53:0]  info [2];
+  logic [351:0] channel [2];
+  logic [53:0]  info_new;
+  logic         storage_clk;
+
+  assign result_accept = ready[0] && result_ready;
+  assign result_valid = ready[0];
+  assign result_data = {info[0], channel[0]};
+  assign reserve_ready = !reserved[1];
+  assign info_new = {info_serial, info_cell, info_exponent, info_sum};
+
+  // Move slot 1 forward on acceptance
+  assign reserved_shifted = result_accept ? {1'b0, reserved[1]} : reserved;
+  assign ready_shifted = result_accept ? {1'b0, ready[1]} : ready;
+  assign info_slot = reserved_shifted[0];
+  assign channel_slot = ready_shifted[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_local_n) begin
+      reserved <= 2'b00;
+      ready <= 2'b00;
+    end else begin
+      reserved <= reserved_shifted | ({info_slot, !info_slot} & {2{info_write}});
+      ready <= ready_shifted | ({channel_slot, !channel_slot} & {2{channel_write}});
+    end
+  end
+
+  // Load the slots behind a clock gate
+  bvp_clock_gate u_storage_gate (
+    .clk        (clk),
+    .enable     (info_write || channel_write || result_accept || !rst_local_n),
+    .test_enable(scan_en),
+    .gated_clk  (storage_clk)
+  );
+
+  always_ff @(posedge storage_clk) begin
+    if (info_write && !info_slot) begin
+      info[0] <= info_new;
+    end else if (result_accept) begin
+      info[0] <= info[1];
+    end
+    if (info_write && info_slot) begin
+      info[1] <= info_new;
+    end
+    if (channel_write && !channel_slot) begin
+      channel[0] <= channels;
+    end else if (result_accept) begin
+      channel[0] <= channel[1];
+    end
+    if (channel_write && channel_slot) begin
+      channel[1] <= channels;
+    end
+  end
+
+endmodule

@@ -1,0 +1,2 @@
+rtl/macros/fakeregfile_128x64.sv
+rtl/macros/fakeregfile_64x64.sv
