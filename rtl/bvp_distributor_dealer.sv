@@ -1,0 +1,182 @@
+// Segment dealer and beat bus register
+
+module bvp_distributor_dealer (
+  input  logic         clk,
+  input  logic         rst_local_n,
+  input  logic         in_valid,
+  output logic         in_take,
+  input  logic         in_frame_end,
+  input  logic [511:0] in_feature,
+  input  logic [63:0]  in_cell,
+  input  logic [3:0]   in_keep,
+  input  logic [3:0]   in_start,
+  input  logic [3:0]   in_end,
+  input  logic [3:0]   credit_point,
+  input  logic [3:0]   credit_segment,
+  input  logic         token_full,
+  output logic         token_push,
+  output logic [6:0]   token_serial,
+  output logic         credits_home,
+  output logic         beat_valid,
+  output logic [623:0] beat_data
+);
+
+  localparam logic [4:0] POINT_CREDITS = 5'd24;
+  localparam logic [4:0] SEGMENT_CREDITS = 5'd16;
+
+  logic [3:0][4:0] point_credit_q;
+  logic [3:0][4:0] segment_credit_q;
+  logic [3:0][3:0] better_q;
+  logic [6:0]      serial_q;
+  logic [1:0]      open_lane_q;
+  logic            beat_valid_q;
+  logic [623:0]    beat_data_q;
+
+  logic [3:0]      taken;
+  logic [3:0]      eligible;
+  logic [3:0][1:0] eligible_rank;
+  logic [3:0][3:0] pick;
+  logic [2:0]      eligible_count;
+  logic [3:0][3:0] slot_lane;
+  logic [3:0][1:0] slot_order;
+  logic [2:0]      start_count;
+  logic [3:0][2:0] point_use;
+  logic [3:0]      segment_use;
+  logic [1:0]      last_lane;
+  logic            credits_ok;
+  logic [3:0][3:0] better_next;
+
+  function automatic logic [1:0] lane_index(input logic [3:0] onehot);
+    lane_index = 2'd0;
+    for (int l = 0; l < 4; l++) begin
+      lane_index = lane_index | (onehot[l] ? 2'(l) : 2'd0);
+    end
+  endfunction
+
+  assign taken = in_keep | in_end;
+
+  // Rank the eligible lanes
+  // better_q[m][l] says lane m ranks ahead of lane l. It is taken from the
+  // previous cycle's point credits to keep the sort out of the dealing path,
+  // while eligibility uses the current segment credits.
+  always_comb begin
+    eligible_count = 3'd0;
+    for (int l = 0; l < 4; l++) begin
+      eligible[l] = (segment_credit_q[l] != 5'd0);
+      eligible_count = eligible_count + {2'd0, eligible[l]};
+    end
+    for (int l = 0; l < 4; l++) begin
+      eligible_rank[l] = 2'd0;
+      for (int m = 0; m < 4; m++) begin
+        if (m != l) begin
+          eligible_rank[l] = eligible_rank[l] + {1'b0, eligible[m] & better_q[m][l]};
+        end
+      end
+    end
+    for (int j = 0; j < 4; j++) begin
+      for (int l = 0; l < 4; l++) begin
+        pick[j][l] = eligible[l] && (eligible_rank[l] == 2'(j));
+      end
+    end
+  end
+
+  // Assign lanes to slots
+  always_comb begin
+    logic [3:0] previous;
+    previous = 4'b0001 << open_lane_q;
+    start_count = 3'd0;
+    for (int k = 0; k < 4; k++) begin
+      slot_order[k] = start_count[1:0];
+      if (in_start[k]) begin
+        slot_lane[k] = pick[start_count[1:0]];
+        start_count = start_count + 3'd1;
+      end else begin
+        slot_lane[k] = previous;
+      end
+      previous = slot_lane[k];
+    end
+    last_lane = lane_index(previous);
+  end
+
+  // Check the credits of every lane in use
+  always_comb begin
+    credits_ok = (start_count <= eligible_count);
+    for (int l = 0; l < 4; l++) begin
+      point_use[l] = 3'd0;
+      segment_use[l] = 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        point_use[l] = point_use[l] + {2'd0, taken[k] & slot_lane[k][l]};
+        segment_use[l] = segment_use[l] | (in_start[k] & slot_lane[k][l]);
+      end
+      credits_ok = credits_ok && ({2'd0, point_use[l]} <= point_credit_q[l]);
+    end
+  end
+
+  assign in_take = in_valid && credits_ok && !(in_frame_end && token_full);
+  assign token_push = in_take && in_frame_end;
+  assign token_serial = serial_q + {4'd0, start_count} - 7'd1;
+
+  // Rank lanes by point credits, most first, lower index on a tie
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      for (int l = 0; l < 4; l++) begin
+        if (m == l) begin
+          better_next[m][l] = 1'b0;
+        end else if (m < l) begin
+          better_next[m][l] = (point_credit_q[m] >= point_credit_q[l]);
+        end else begin
+          better_next[m][l] = (point_credit_q[m] > point_credit_q[l]);
+        end
+      end
+    end
+  end
+
+  // Count credits
+  always_ff @(posedge clk) begin
+    if (!rst_local_n) begin
+      for (int l = 0; l < 4; l++) begin
+        point_credit_q[l] <= POINT_CREDITS;
+        segment_credit_q[l] <= SEGMENT_CREDITS;
+      end
+      better_q <= '0;
+      serial_q <= 7'd0;
+      open_lane_q <= 2'd0;
+    end else begin
+      for (int l = 0; l < 4; l++) begin
+        point_credit_q[l] <= point_credit_q[l] - (in_take ? {2'd0, point_use[l]} : 5'd0) + {4'd0, credit_point[l]};
+        segment_credit_q[l] <= segment_credit_q[l] - {4'd0, in_take & segment_use[l]} + {4'd0, credit_segment[l]};
+      end
+      better_q <= better_next;
+      if (in_take) begin
+        serial_q <= serial_q + {4'd0, start_count};
+        open_lane_q <= last_lane;
+      end
+    end
+  end
+
+  // Register the beat
+  always_ff @(posedge clk) begin
+    if (!rst_local_n) begin
+      beat_valid_q <= 1'b0;
+    end else begin
+      beat_valid_q <= in_take && (taken != 4'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      beat_data_q[156*k +: 128] <= in_feature[128*k +: 128];
+      beat_data_q[156*k+128 +: 16] <= in_cell[16*k +: 16];
+      beat_data_q[156*k+144] <= in_keep[k];
+      beat_data_q[156*k+145 +: 2] <= lane_index(slot_lane[k]);
+      beat_data_q[156*k+147] <= in_start[k];
+      beat_data_q[156*k+148] <= in_end[k];
+      beat_data_q[156*k+149 +: 7] <= serial_q + {5'd0, slot_order[k]};
+    end
+  end
+
+  assign credits_home = (segment_credit_q == {4{SEGMENT_CREDITS}});
+  assign beat_valid = beat_valid_q;
+  assign beat_data = beat_data_q;
+
+endmodule
