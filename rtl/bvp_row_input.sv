@@ -1,0 +1,98 @@
+// Row builder input registers
+
+module bvp_row_input (
+  input  logic         clk,
+  input  logic         rst_local_n,
+
+  input  logic [3:0]   result_valid,
+  output logic [3:0]   result_ready,
+  input  logic [1623:0] result_data,
+
+  input  logic         hold,
+  input  logic         incoming_consume,
+  output logic         incoming_valid,
+  output logic [398:0] incoming_data,
+  output logic [6:0]   expected_serial,
+  output logic         lanes_empty
+);
+
+  logic [3:0]   lane_valid_q;
+  logic [405:0] lane_data_q [4];
+  logic [3:0]   ready_q;
+  logic [6:0]   expected_q;
+  logic         incoming_valid_q;
+  logic [398:0] incoming_q;
+
+  logic [3:0]   push;
+  logic [3:0]   match;
+  logic [3:0]   pop;
+  logic         take;
+  logic [398:0] selected;
+
+  assign push = result_valid & ready_q;
+
+  // Find the lane that holds the next serial
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      match[lane] = lane_valid_q[lane] && lane_data_q[lane][405:399] == expected_q;
+    end
+  end
+
+  assign take = |match && !hold && (!incoming_valid_q || incoming_consume);
+  assign pop = match & {4{take}};
+
+  always_comb begin
+    selected = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      selected = selected | ({399{match[lane]}} & lane_data_q[lane][398:0]);
+    end
+  end
+
+  // Capture lane results
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (push[lane]) begin
+        lane_data_q[lane] <= result_data[406*lane +: 406];
+      end
+    end
+  end
+
+  // Ready is low for a cycle after each push because the register holds one result
+  always_ff @(posedge clk) begin
+    if (!rst_local_n) begin
+      lane_valid_q <= '0;
+      ready_q <= '0;
+    end else begin
+      lane_valid_q <= (lane_valid_q & ~pop) | push;
+      ready_q <= ~((lane_valid_q & ~pop) | push);
+    end
+  end
+
+  // Accepted result
+  always_ff @(posedge clk) begin
+    if (!rst_local_n) begin
+      incoming_valid_q <= 1'b0;
+      expected_q <= '0;
+    end else begin
+      if (take) begin
+        incoming_valid_q <= 1'b1;
+        expected_q <= expected_q + 7'd1;
+      end else if (incoming_consume) begin
+        incoming_valid_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      incoming_q <= selected;
+    end
+  end
+
+  assign result_ready = ready_q;
+  assign incoming_valid = incoming_valid_q;
+  assign incoming_data = incoming_q;
+  assign expected_serial = expected_q;
+  assign lanes_empty = ~|lane_valid_q;
+
+endmodule

@@ -1,0 +1,87 @@
+// Row builder skid buffer and output register
+
+module bvp_row_output (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         rst_local_n,
+
+  input  logic         push,
+  input  logic [257:0] push_data,
+  output logic         run,
+  output logic [1:0]   skid_count,
+
+  output logic         cell_valid,
+  input  logic         cell_ready,
+  output logic [255:0] cell_data,
+  output logic         cell_row_end,
+  output logic         cell_frame_end
+);
+
+  logic [257:0] skid_q [2];
+  logic [1:0]   count_q;
+  logic         write_pointer_q;
+  logic         read_pointer_q;
+  logic         run_q;
+  logic         out_valid_q;
+  logic [257:0] out_q;
+
+  // Every push is written, and only counted when it does not go straight out
+  logic out_enable;
+  logic skid_filled;
+  logic forward;
+  logic pop;
+  logic [1:0] count_next;
+
+  assign skid_filled = count_q != 2'd0;
+  assign out_enable = cell_ready || !out_valid_q;
+  assign forward = push && out_enable && !skid_filled;
+  assign pop = out_enable && skid_filled;
+  assign count_next = count_q + {1'b0, push && !forward} - {1'b0, pop};
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      skid_q[write_pointer_q] <= push_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_local_n) begin
+      count_q <= '0;
+      write_pointer_q <= 1'b0;
+      read_pointer_q <= 1'b0;
+      run_q <= 1'b0;
+    end else begin
+      count_q <= count_next;
+      if (push && !forward) begin
+        write_pointer_q <= !write_pointer_q;
+      end
+      if (pop) begin
+        read_pointer_q <= !read_pointer_q;
+      end
+      run_q <= count_next <= 2'd1;
+    end
+  end
+
+  // Output register, enabled by the late ready
+  always_ff @(posedge clk) begin
+    if (!rst_local_n) begin
+      out_valid_q <= 1'b0;
+    end else if (out_enable) begin
+      out_valid_q <= skid_filled || push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_enable) begin
+      out_q <= skid_filled ? skid_q[read_pointer_q] : push_data;
+    end
+  end
+
+  assign run = run_q;
+  assign skid_count = count_q;
+  assign cell_valid = out_valid_q && rst_n;
+  assign cell_data = out_q[255:0];
+  assign cell_row_end = out_q[256];
+  assign cell_frame_end = out_q[257];
+
+endmodule
