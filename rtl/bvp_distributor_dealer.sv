@@ -175,7 +175,10 @@ module bvp_distributor_dealer (
     end
   end
 
-  assign credits_home = (segment_credit_q == {4{SEGMENT_CREDITS}});
+  // Report every credit home
+  // Point credits are checked too, so that no close marker or point can sit
+  // in a lane queue when the configuration changes.
+  assign credits_home = (segment_credit_q == {4{SEGMENT_CREDITS}}) && (point_credit_q == {4{POINT_CREDITS}});
   assign beat_valid = beat_valid_q;
   assign beat_data = beat_data_q;
 
