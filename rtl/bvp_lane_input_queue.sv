@@ -14,79 +14,100 @@ module bvp_lane_input_queue #(
   output logic [WIDTH-1:0]   head_entry
 );
 
-  localparam int DEPTH = 24;
+  // Entry i lies in bank i % 4, row i / 4, so the taken slots of a beat go to different banks
+  localparam int ROWS = 6;
+  localparam int DEPTH = 4 * ROWS;
 
-  logic [WIDTH-1:0] storage [DEPTH];
-  logic [4:0]       write_pointer;
-  logic [4:0]       read_pointer;
+  logic [2:0]       write_row;
+  logic [1:0]       write_bank;
+  logic [2:0]       read_row;
+  logic [1:0]       read_bank;
   logic [4:0]       count;
   logic [1:0]       offset [4];
-  logic [4:0]       slot_index [4];
-  logic [DEPTH-1:0] write_enable;
-  logic [WIDTH-1:0] write_data [DEPTH];
   logic [2:0]       take_count;
-  logic             storage_clk;
+  logic [1:0]       slot_bank [4];
+  logic [3:0]       bank_write;
+  logic [WIDTH-1:0] bank_data [4];
+  logic [2:0]       bank_row [4];
+  logic [DEPTH-1:0] entry_write;
+  logic [DEPTH-1:0] entry_clk;
+  logic [WIDTH-1:0] storage [DEPTH];
 
-  // Place the taken slots in slot order
+  // Count the taken slots ahead of each slot
   assign offset[0] = 2'd0;
   assign offset[1] = {1'b0, slot_take[0]};
   assign offset[2] = offset[1] + {1'b0, slot_take[1]};
   assign offset[3] = offset[2] + {1'b0, slot_take[2]};
   assign take_count = {1'b0, offset[3]} + {2'b00, slot_take[3]};
 
+  // Steer each taken slot to its bank
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      slot_index[k] = write_pointer + {3'b000, offset[k]};
-      if (slot_index[k] >= 5'(DEPTH)) begin
-        slot_index[k] = slot_index[k] - 5'(DEPTH);
+      slot_bank[k] = write_bank + offset[k];
+    end
+    for (int b = 0; b < 4; b++) begin
+      bank_write[b] = 1'b0;
+      bank_data[b] = '0;
+      for (int k = 0; k < 4; k++) begin
+        if (slot_take[k] && slot_bank[k] == 2'(b)) begin
+          bank_write[b] = 1'b1;
+        end
+        bank_data[b] = bank_data[b] | ({WIDTH{slot_take[k] && slot_bank[k] == 2'(b)}} & slot_entry[k*WIDTH +: WIDTH]);
+      end
+      if (2'(b) >= write_bank) begin
+        bank_row[b] = write_row;
+      end else begin
+        bank_row[b] = (write_row == 3'(ROWS - 1)) ? 3'd0 : write_row + 3'd1;
       end
     end
   end
 
-  // Select the slot that each entry takes
+  // Gate each entry with its own write
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      write_enable[i] = 1'b0;
-      write_data[i] = slot_entry[WIDTH-1:0];
-      for (int k = 0; k < 4; k++) begin
-        if (slot_take[k] && slot_index[k] == 5'(i)) begin
-          write_enable[i] = 1'b1;
-          write_data[i] = slot_entry[k*WIDTH +: WIDTH];
-        end
-      end
+      entry_write[i] = bank_write[i % 4] && bank_row[i % 4] == 3'(i / 4);
     end
   end
 
-  // Gate the storage clock
-  bvp_clock_gate u_storage_gate (
-    .clk        (clk),
-    .enable     (|slot_take || !rst_local_n),
-    .test_enable(scan_en),
-    .gated_clk  (storage_clk)
-  );
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    bvp_clock_gate u_entry_gate (
+      .clk        (clk),
+      .enable     (entry_write[i] || !rst_local_n),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clk[i])
+    );
 
-  always_ff @(posedge storage_clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (write_enable[i]) begin
-        storage[i] <= write_data[i];
-      end
+    logic [WIDTH-1:0] entry;
+
+    always_ff @(posedge entry_clk[i]) begin
+      entry <= bank_data[i % 4];
     end
+
+    assign storage[i] = entry;
   end
 
   // Advance pointers and count
+  logic [2:0] next_write_bank;
+
+  assign next_write_bank = {1'b0, write_bank} + take_count;
+
   always_ff @(posedge clk) begin
     if (!rst_local_n) begin
-      write_pointer <= 5'd0;
-      read_pointer <= 5'd0;
+      write_row <= 3'd0;
+      write_bank <= 2'd0;
+      read_row <= 3'd0;
+      read_bank <= 2'd0;
       count <= 5'd0;
     end else begin
-      if (slot_index[3] + {4'd0, slot_take[3]} >= 5'(DEPTH)) begin
-        write_pointer <= slot_index[3] + {4'd0, slot_take[3]} - 5'(DEPTH);
-      end else begin
-        write_pointer <= slot_index[3] + {4'd0, slot_take[3]};
+      write_bank <= next_write_bank[1:0];
+      if (next_write_bank[2]) begin
+        write_row <= (write_row == 3'(ROWS - 1)) ? 3'd0 : write_row + 3'd1;
       end
       if (pop) begin
-        read_pointer <= (read_pointer == 5'(DEPTH - 1)) ? 5'd0 : read_pointer + 5'd1;
+        read_bank <= read_bank + 2'd1;
+        if (read_bank == 2'd3) begin
+          read_row <= (read_row == 3'(ROWS - 1)) ? 3'd0 : read_row + 3'd1;
+        end
       end
       count <= count + {2'b00, take_count} - {4'd0, pop};
     end
@@ -103,9 +124,20 @@ module bvp_lane_input_queue #(
     end
   end
 
+  logic [WIDTH-1:0] read_data;
+
+  always_comb begin
+    read_data = storage[0];
+    for (int i = 1; i < DEPTH; i++) begin
+      if ({read_row, read_bank} == 5'(i)) begin
+        read_data = storage[i];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (pop) begin
-      head_entry <= storage[read_pointer];
+      head_entry <= read_data;
     end
   end
 

@@ -112,9 +112,17 @@ module bvp_lane_pass2 #(
     end
   end
 
+  logic [8*COLUMNS-1:0]  group_feature;
+
+  if (COLUMNS == 16) begin : g_one_group
+    assign group_feature = weight_feature;
+  end else begin : g_groups
+    assign group_feature = weight_feature[8*COLUMNS*weight_phase +: 8*COLUMNS];
+  end
+
   always_ff @(posedge clk) begin
     for (int j = 0; j < COLUMNS; j++) begin
-      product[j] <= $signed({1'b0, weight}) * $signed(weight_feature[8*(COLUMNS*32'(weight_phase)+j) +: 8]);
+      product[j] <= $signed({1'b0, weight}) * $signed(group_feature[8*j +: 8]);
     end
     product_first <= weight_first;
     product_last <= weight_last;

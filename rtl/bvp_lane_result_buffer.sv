@@ -25,14 +25,15 @@ module bvp_lane_result_buffer (
   logic [1:0]   ready_shifted;
   logic         info_slot;
   logic         channel_slot;
-  logic [53:0]  info [2];
-  logic [351:0] channel [2];
+  logic [53:0]  info_head;
+  logic [53:0]  info_next;
+  logic [351:0] channel_head;
+  logic [351:0] channel_next;
   logic [53:0]  info_new;
-  logic         storage_clk;
 
   assign result_accept = ready[0] && result_ready;
   assign result_valid = ready[0];
-  assign result_data = {info[0], channel[0]};
+  assign result_data = {info_head, channel_head};
   assign reserve_ready = !reserved[1];
   assign info_new = {info_serial, info_cell, info_exponent, info_sum};
 
@@ -52,31 +53,38 @@ module bvp_lane_result_buffer (
     end
   end
 
-  // Load the slots behind a clock gate
-  bvp_clock_gate u_storage_gate (
-    .clk        (clk),
-    .enable     (info_write || channel_write || result_accept || !rst_local_n),
-    .test_enable(scan_en),
-    .gated_clk  (storage_clk)
-  );
+  // Gate each field of each slot with its own load
+  logic [3:0] field_load;
+  logic [3:0] field_clk;
 
-  always_ff @(posedge storage_clk) begin
-    if (info_write && !info_slot) begin
-      info[0] <= info_new;
-    end else if (result_accept) begin
-      info[0] <= info[1];
-    end
-    if (info_write && info_slot) begin
-      info[1] <= info_new;
-    end
-    if (channel_write && !channel_slot) begin
-      channel[0] <= channels;
-    end else if (result_accept) begin
-      channel[0] <= channel[1];
-    end
-    if (channel_write && channel_slot) begin
-      channel[1] <= channels;
-    end
+  assign field_load[0] = (info_write && !info_slot) || result_accept;
+  assign field_load[1] = info_write && info_slot;
+  assign field_load[2] = (channel_write && !channel_slot) || result_accept;
+  assign field_load[3] = channel_write && channel_slot;
+
+  for (genvar i = 0; i < 4; i++) begin : g_field_gate
+    bvp_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (field_load[i] || !rst_local_n),
+      .test_enable(scan_en),
+      .gated_clk  (field_clk[i])
+    );
+  end
+
+  always_ff @(posedge field_clk[0]) begin
+    info_head <= (info_write && !info_slot) ? info_new : info_next;
+  end
+
+  always_ff @(posedge field_clk[1]) begin
+    info_next <= info_new;
+  end
+
+  always_ff @(posedge field_clk[2]) begin
+    channel_head <= (channel_write && !channel_slot) ? channels : channel_next;
+  end
+
+  always_ff @(posedge field_clk[3]) begin
+    channel_next <= channels;
   end
 
 endmodule

@@ -44,7 +44,7 @@ module bvp_lane_ring #(
 );
 
   localparam int DESCRIPTOR_DEPTH = 16;
-  localparam int DESCRIPTOR_WIDTH = 86;
+  localparam int DESCRIPTOR_WIDTH = 65;
   localparam logic [PHASE_BITS-1:0] LAST_PHASE = PHASE_BITS'(PHASES - 1);
 
   // Ring occupancy
@@ -88,7 +88,6 @@ module bvp_lane_ring #(
 
   // Track the open segment
   logic        open;
-  logic [6:0]  open_start;
   logic [4:0]  open_count;
   logic [15:0] open_cell;
   logic [6:0]  open_serial;
@@ -110,7 +109,6 @@ module bvp_lane_ring #(
 
   always_ff @(posedge clk) begin
     if (opening) begin
-      open_start <= score_pointer;
       open_count <= 5'd1;
       open_cell <= score_cell;
       open_serial <= score_serial;
@@ -119,56 +117,33 @@ module bvp_lane_ring #(
     end
   end
 
-  // Form the descriptor
-  logic [6:0]  segment_start;
+  // Queue the descriptor; segments follow one another in the ring, so no start address is kept
   logic [4:0]  segment_count;
   logic [15:0] segment_cell;
   logic [6:0]  segment_serial;
-  logic [2:0]  segment_shift;
-  logic [13:0] segment_sum;
-  logic [16:0] segment_exponent;
 
-  assign segment_start = opening ? score_pointer : open_start;
   assign segment_count = opening ? 5'd1 : open_count + {4'd0, score_write_enable};
   assign segment_cell = opening ? score_cell : open_cell;
   assign segment_serial = opening ? score_serial : open_serial;
 
-  // Find the normalization shift, which brings the sum below 2 ** 14
-  always_comb begin
-    if (sum[19]) begin
-      segment_shift = 3'd6;
-    end else if (sum[18]) begin
-      segment_shift = 3'd5;
-    end else if (sum[17]) begin
-      segment_shift = 3'd4;
-    end else if (sum[16]) begin
-      segment_shift = 3'd3;
-    end else if (sum[15]) begin
-      segment_shift = 3'd2;
-    end else begin
-      segment_shift = 3'd1;
-    end
-  end
-
-  assign segment_sum = 14'(sum >> segment_shift);
-  assign segment_exponent = maximum + {14'd0, segment_shift};
-
-  // Descriptor queue
   logic [DESCRIPTOR_WIDTH-1:0] descriptor [DESCRIPTOR_DEPTH];
   logic [3:0]                  descriptor_write_pointer;
   logic [3:0]                  descriptor_read_pointer;
   logic [4:0]                  descriptor_count;
   logic                        descriptor_available;
   logic                        descriptor_take;
-  logic [DESCRIPTOR_WIDTH-1:0] descriptor_head;
+  logic [4:0]                  head_count;
+  logic [16:0]                 head_maximum;
+  logic [19:0]                 head_sum;
+  logic [15:0]                 head_cell;
+  logic [6:0]                  head_serial;
 
   assign descriptor_available = descriptor_count != 5'd0;
-  assign descriptor_head = descriptor[descriptor_read_pointer];
+  assign {head_count, head_maximum, head_sum, head_cell, head_serial} = descriptor[descriptor_read_pointer];
 
   always_ff @(posedge clk) begin
     if (segment_end) begin
-      descriptor[descriptor_write_pointer] <= {segment_start, segment_count, maximum, segment_shift,
-                                               segment_sum, segment_exponent, segment_cell, segment_serial};
+      descriptor[descriptor_write_pointer] <= {segment_count, maximum, sum, segment_cell, segment_serial};
     end
   end
 
@@ -185,6 +160,25 @@ module bvp_lane_ring #(
         descriptor_read_pointer <= descriptor_read_pointer + 4'd1;
       end
       descriptor_count <= descriptor_count + {4'd0, segment_end} - {4'd0, descriptor_take};
+    end
+  end
+
+  // Find the normalization shift, which brings the sum below 2 ** 14
+  logic [2:0] head_shift;
+
+  always_comb begin
+    if (head_sum[19]) begin
+      head_shift = 3'd6;
+    end else if (head_sum[18]) begin
+      head_shift = 3'd5;
+    end else if (head_sum[17]) begin
+      head_shift = 3'd4;
+    end else if (head_sum[16]) begin
+      head_shift = 3'd3;
+    end else if (head_sum[15]) begin
+      head_shift = 3'd2;
+    end else begin
+      head_shift = 3'd1;
     end
   end
 
@@ -221,19 +215,32 @@ module bvp_lane_ring #(
 
   always_ff @(posedge clk) begin
     if (descriptor_take) begin
-      {context_address, context_remaining, context_maximum, context_shift,
-       info_sum, info_exponent, info_cell, info_serial} <= descriptor_head;
+      context_remaining <= head_count;
+      context_maximum <= head_maximum;
+      context_shift <= head_shift;
       context_phase <= '0;
       context_first <= 1'b1;
+      info_sum <= 14'(head_sum >> head_shift);
+      info_exponent <= head_maximum + {14'd0, head_shift};
+      info_cell <= head_cell;
+      info_serial <= head_serial;
     end else if (issue) begin
       if (context_phase == LAST_PHASE) begin
         context_phase <= '0;
-        context_address <= context_address + 7'd1;
         context_remaining <= context_remaining - 5'd1;
         context_first <= 1'b0;
       end else begin
         context_phase <= context_phase + 1'b1;
       end
+    end
+  end
+
+  // Step through the ring in write order
+  always_ff @(posedge clk) begin
+    if (!rst_local_n) begin
+      context_address <= 7'd0;
+    end else if (issue && context_phase == LAST_PHASE) begin
+      context_address <= context_address + 7'd1;
     end
   end
 
