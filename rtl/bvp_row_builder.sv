@@ -41,7 +41,7 @@ module bvp_row_builder (
   logic         incoming_consume;
   logic [6:0]   expected_serial;
   logic         lanes_empty;
-  logic         token_due;
+  logic         hold;
   logic         token_flush;
   logic         token_done;
   logic [1:0]   write_frame;
@@ -83,7 +83,7 @@ module bvp_row_builder (
     .result_valid    (result_valid),
     .result_ready    (result_ready),
     .result_data     (result_data),
-    .hold            (token_due),
+    .hold            (hold),
     .incoming_consume(incoming_consume),
     .incoming_valid  (incoming_valid),
     .incoming_data   (incoming_data),
@@ -118,7 +118,7 @@ module bvp_row_builder (
     .frame_serial   (frame_serial),
     .cfg_rows       (cfg_rows),
     .expected_serial(expected_serial),
-    .token_due      (token_due),
+    .hold           (hold),
     .token_flush    (token_flush),
     .token_done     (token_done),
     .write_frame    (write_frame),

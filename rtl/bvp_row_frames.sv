@@ -10,7 +10,7 @@ module bvp_row_frames (
   input  logic [7:0] cfg_rows,
 
   input  logic [6:0] expected_serial,
-  output logic       token_due,
+  output logic       hold,
   output logic       token_flush,
   input  logic       token_done,
   output logic [1:0] write_frame,
@@ -34,6 +34,7 @@ module bvp_row_frames (
   localparam logic [1:0] Complete = 2'd2;
 
   logic       token_valid_q;
+  logic       token_due;
   logic [6:0] token_next_q;
   logic [1:0] write_frame_q;
   logic [1:0] read_frame_q;
@@ -52,6 +53,13 @@ module bvp_row_frames (
 
   // The token is due once every result up to its serial is accepted
   assign token_due = token_valid_q && token_next_q == expected_serial;
+
+  // Also hold for a token still on the port, because a token for an empty frame
+  // can follow the one just done by a cycle and must still come before the next result
+  logic offered_due;
+
+  assign offered_due = frame_valid && frame_serial + 7'd1 == expected_serial;
+  assign hold = token_due || offered_due;
   assign token_flush = token_due && pending_q != 2'd3;
   assign write_frame = write_frame_q;
 
