@@ -132,9 +132,20 @@ module bvp_lane_pass2 #(
 
   // Accumulate behind a clock gate
   logic signed [27:0] accumulator [16];
+  logic signed [27:0] total [16];
   logic               accumulator_clk;
-  logic               final_valid;
-  logic [2:0]         final_shift;
+
+  always_comb begin
+    for (int c = 0; c < 16; c++) begin
+      if (32'(product_phase) != c / COLUMNS) begin
+        total[c] = accumulator[c];
+      end else if (product_first) begin
+        total[c] = 28'(product[c % COLUMNS]);
+      end else begin
+        total[c] = accumulator[c] + 28'(product[c % COLUMNS]);
+      end
+    end
+  end
 
   bvp_clock_gate u_accumulator_gate (
     .clk        (clk),
@@ -145,40 +156,20 @@ module bvp_lane_pass2 #(
 
   always_ff @(posedge accumulator_clk) begin
     for (int c = 0; c < 16; c++) begin
-      if (product_valid && 32'(product_phase) == c / COLUMNS) begin
-        if (product_first) begin
-          accumulator[c] <= 28'(product[c % COLUMNS]);
-        end else begin
-          accumulator[c] <= accumulator[c] + 28'(product[c % COLUMNS]);
-        end
-      end
+      accumulator[c] <= total[c];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_local_n) begin
-      final_valid <= 1'b0;
-    end else begin
-      final_valid <= product_valid && product_last;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (product_valid && product_last) begin
-      final_shift <= product_shift;
-    end
-  end
-
-  // Normalize the channels with the sum
+  // Normalize the channels with the sum as the last point is added
   logic signed [27:0] normalized [16];
 
   always_comb begin
     for (int c = 0; c < 16; c++) begin
-      normalized[c] = accumulator[c] >>> final_shift;
+      normalized[c] = total[c] >>> product_shift;
       result_channels[22*c +: 22] = normalized[c][21:0];
     end
   end
 
-  assign result_write = final_valid;
+  assign result_write = product_valid && product_last;
 
 endmodule
