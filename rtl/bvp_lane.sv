@@ -39,13 +39,15 @@ module bvp_lane #(
     rst_local_n <= rst_n;
   end
 
-  // Register the configuration at the north edge
+  // Register the configuration and the lane number at the north edge
   logic [127:0] weight;
   logic [15:0]  bias;
+  logic [1:0]   lane;
 
   always_ff @(posedge clk) begin
     weight <= cfg_weight;
     bias <= cfg_bias;
+    lane <= lane_id;
   end
 
   // Register the beat bus at the west edge
@@ -67,7 +69,7 @@ module bvp_lane #(
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      slot_take[k] = beat_out_valid && beat_out_data[156*k+145 +: 2] == lane_id
+      slot_take[k] = beat_out_valid && beat_out_data[156*k+145 +: 2] == lane
                      && (beat_out_data[156*k+144] || beat_out_data[156*k+148]);
       slot_entry[ENTRY_WIDTH*k +: ENTRY_WIDTH] = {beat_out_data[156*k+147 +: 9], beat_out_data[156*k +: 145]};
     end

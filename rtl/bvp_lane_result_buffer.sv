@@ -54,6 +54,8 @@ module bvp_lane_result_buffer (
   end
 
   // Gate each field of each slot with its own load
+  // A write always lands in slot 0 when slot 0 loads, so the data selects
+  // do not wait for result_ready; only the gate enables do.
   logic [3:0] field_load;
   logic [3:0] field_clk;
 
@@ -72,7 +74,7 @@ module bvp_lane_result_buffer (
   end
 
   always_ff @(posedge field_clk[0]) begin
-    info_head <= (info_write && !info_slot) ? info_new : info_next;
+    info_head <= info_write ? info_new : info_next;
   end
 
   always_ff @(posedge field_clk[1]) begin
@@ -80,7 +82,7 @@ module bvp_lane_result_buffer (
   end
 
   always_ff @(posedge field_clk[2]) begin
-    channel_head <= (channel_write && !channel_slot) ? channels : channel_next;
+    channel_head <= channel_write ? channels : channel_next;
   end
 
   always_ff @(posedge field_clk[3]) begin
