@@ -274,6 +274,63 @@ Field          Bits       Meaning
 ``serial``     405 : 399  Serial of the segment
 ============== ========== ===============================================
 
+Lane pipeline
+^^^^^^^^^^^^^
+
+A point moves through pass 1 one stage a cycle and never stalls after it
+leaves the input queue. Cycles count from the pop:
+
+============== ===== ========================================================
+Stage          Cycle Work
+============== ===== ========================================================
+Queue output   1     Popped entry; features written to the feature ring
+Products       2     16 products ``w[c] * f[c]``
+Partial sums   3     Four sums of four products
+Score          4     ``s``, ``e`` and ``m(r)``; both loop comparisons formed
+Loop           5     Running maximum and sum updated
+Score write    6     Score entry written; descriptor queued at a segment end
+============== ===== ========================================================
+
+Pass 2 issues one read a cycle from its own ring address and follows this
+order:
+
+============== ===== ========================================================
+Stage          Cycle Work
+============== ===== ========================================================
+Read           1     Address and enable at the register-file pins
+Read data      2     Register-file output
+Data register  3     Read data registered beside the register files
+Weight         4     ``v`` from the score and ``M_f``
+Product        5     ``COLUMNS`` products ``v * f[c]``
+Accumulate     6     Accumulators updated; with the last point, the
+                     normalized result is written into the result buffer
+============== ===== ========================================================
+
+The queue is popped only while fewer than 128 ring entries are held. An entry
+is held from the pop of its point until pass 2 has read it, so pass 1 never
+overwrites a point that pass 2 still needs. Segments follow one another in the
+ring, so a descriptor holds the point count, ``M_f``, ``S``, the cell and the
+serial but no start address. The shift ``k``, the 14-bit sum and the exponent
+are formed when pass 2 takes the descriptor.
+
+Pass 2 reads the last point of a segment only when a result buffer slot is
+free, and reserves the slot with that read. The slot is freed when its result
+is accepted. A slot is therefore held for at least 7 cycles, and a lane
+finishes at most one segment every 3.5 cycles, which segments of four or more
+points never reach at one point a cycle.
+
+When the read of pass 2 falls on the score word that pass 1 writes in the same
+cycle, pass 2 keeps its address and reads again in the next cycle. A close
+marker that finds no open segment returns its point credit and is otherwise
+dropped. The ``ren_in`` and ``wen_in`` pins of the register files are taken as
+active high, since the Liberty view states no polarity.
+
+The loop registers the shift of the addend against both candidate maxima, so
+the cutoff needs only a compare of the selected shift with 12, a zero on the
+addend, and a flag carried through the score-write register into bit 21 of the
+score entry. Pass 2 then gates the weight with bit 21 (bit 53 for odd
+entries), which its data register would have to keep.
+
 Row builder (``bvp_row_builder``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
