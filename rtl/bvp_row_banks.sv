@@ -56,11 +56,10 @@ module bvp_row_banks (
   assign write_ok = write_open_q || bank_free[write_bank_q];
 
   // Write port registers
+  // They load every cycle, and only a cycle with a write enable uses them.
   always_ff @(posedge clk) begin
-    if (write_fire) begin
-      write_address_q <= write_column;
-      write_data_q <= write_data;
-    end
+    write_address_q <= write_column;
+    write_data_q <= write_data;
   end
 
   always_ff @(posedge clk) begin

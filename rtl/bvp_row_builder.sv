@@ -80,6 +80,7 @@ module bvp_row_builder (
   bvp_row_input u_input (
     .clk             (clk),
     .rst_local_n     (rst_local_n),
+    .scan_en         (scan_en),
     .result_valid    (result_valid),
     .result_ready    (result_ready),
     .result_data     (result_data),
@@ -94,6 +95,7 @@ module bvp_row_builder (
   bvp_row_merge u_merge (
     .clk             (clk),
     .rst_local_n     (rst_local_n),
+    .scan_en         (scan_en),
     .incoming_valid  (incoming_valid),
     .incoming_data   (incoming_data),
     .incoming_consume(incoming_consume),
@@ -188,6 +190,7 @@ module bvp_row_builder (
     .clk           (clk),
     .rst_n         (rst_n),
     .rst_local_n   (rst_local_n),
+    .scan_en       (scan_en),
     .push          (push),
     .push_data     (push_data),
     .run           (run),

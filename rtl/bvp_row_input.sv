@@ -3,6 +3,7 @@
 module bvp_row_input (
   input  logic         clk,
   input  logic         rst_local_n,
+  input  logic         scan_en,
 
   input  logic [3:0]   result_valid,
   output logic [3:0]   result_ready,
@@ -17,7 +18,7 @@ module bvp_row_input (
 );
 
   logic [3:0]   lane_valid_q;
-  logic [405:0] lane_data_q [4];
+  logic [405:0] lane_data [4];
   logic [3:0]   ready_q;
   logic [6:0]   expected_q;
   logic         incoming_valid_q;
@@ -34,7 +35,7 @@ module bvp_row_input (
   // Find the lane that holds the next serial
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      match[lane] = lane_valid_q[lane] && lane_data_q[lane][405:399] == expected_q;
+      match[lane] = lane_valid_q[lane] && lane_data[lane][405:399] == expected_q;
     end
   end
 
@@ -44,17 +45,27 @@ module bvp_row_input (
   always_comb begin
     selected = '0;
     for (int lane = 0; lane < 4; lane++) begin
-      selected = selected | ({399{match[lane]}} & lane_data_q[lane][398:0]);
+      selected = selected | ({399{match[lane]}} & lane_data[lane][398:0]);
     end
   end
 
-  // Capture lane results
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 4; lane++) begin
-      if (push[lane]) begin
-        lane_data_q[lane] <= result_data[406*lane +: 406];
-      end
+  // Capture lane results behind a clock gate each
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    logic         lane_clk;
+    logic [405:0] data_q;
+
+    bvp_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (push[lane] || !rst_local_n),
+      .test_enable(scan_en),
+      .gated_clk  (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      data_q <= result_data[406*lane +: 406];
     end
+
+    assign lane_data[lane] = data_q;
   end
 
   // Ready is low for a cycle after each push because the register holds one result
@@ -83,10 +94,17 @@ module bvp_row_input (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      incoming_q <= selected;
-    end
+  logic incoming_clk;
+
+  bvp_clock_gate u_incoming_gate (
+    .clk        (clk),
+    .enable     (take || !rst_local_n),
+    .test_enable(scan_en),
+    .gated_clk  (incoming_clk)
+  );
+
+  always_ff @(posedge incoming_clk) begin
+    incoming_q <= selected;
   end
 
   assign result_ready = ready_q;

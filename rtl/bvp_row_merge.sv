@@ -3,6 +3,7 @@
 module bvp_row_merge (
   input  logic         clk,
   input  logic         rst_local_n,
+  input  logic         scan_en,
 
   input  logic         incoming_valid,
   input  logic [398:0] incoming_data,
@@ -105,10 +106,19 @@ module bvp_row_merge (
   end
 
   // Cell register
-  always_ff @(posedge clk) begin
+  logic held_clk;
+
+  bvp_clock_gate u_held_gate (
+    .clk        (clk),
+    .enable     (merge_q || replace || !rst_local_n),
+    .test_enable(scan_en),
+    .gated_clk  (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
     if (merge_q) begin
       held_q[382:0] <= {exponent_merged, sum_merged, channel_merged};
-    end else if (replace) begin
+    end else begin
       held_q <= incoming_data;
     end
   end

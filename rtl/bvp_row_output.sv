@@ -4,6 +4,7 @@ module bvp_row_output (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         rst_local_n,
+  input  logic         scan_en,
 
   input  logic         push,
   input  logic [257:0] push_data,
@@ -17,7 +18,7 @@ module bvp_row_output (
   output logic         cell_frame_end
 );
 
-  logic [257:0] skid_q [2];
+  logic [257:0] skid [2];
   logic [1:0]   count_q;
   logic         write_pointer_q;
   logic         read_pointer_q;
@@ -38,10 +39,22 @@ module bvp_row_output (
   assign pop = out_enable && skid_filled;
   assign count_next = count_q + {1'b0, push && !forward} - {1'b0, pop};
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      skid_q[write_pointer_q] <= push_data;
+  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+    logic         entry_clk;
+    logic [257:0] data_q;
+
+    bvp_clock_gate u_gate (
+      .clk        (clk),
+      .enable     ((push && write_pointer_q == entry[0]) || !rst_local_n),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data_q <= push_data;
     end
+
+    assign skid[entry] = data_q;
   end
 
   always_ff @(posedge clk) begin
@@ -73,7 +86,7 @@ module bvp_row_output (
 
   always_ff @(posedge clk) begin
     if (out_enable) begin
-      out_q <= skid_filled ? skid_q[read_pointer_q] : push_data;
+      out_q <= skid_filled ? skid[read_pointer_q] : push_data;
     end
   end
 
