@@ -1,0 +1,185 @@
+# Scan chain stitching
+
+# Chains are cut per clock domain and ordered by location after the first
+# global placement. Each domain gets at least one chain, and the rest go to
+# the largest domains. Inside a domain the flops are split west to east into
+# one group per chain, and each group is walked in rows of alternating
+# direction.
+
+set block [ord::get_db_block]
+set band 6.0
+set dbu [[$block getTech] getDbUnitsPerMicron]
+
+proc ::scan_clock_root {net} {
+  # Follow the clock net back through buffers, inverters and clock gates
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return "none"
+    }
+    set inst [$driver getInst]
+    set input ""
+    foreach pin {CLK A} {
+      set iterm [$inst findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        set input [$iterm getNet]
+        break
+      }
+    }
+    if {$input eq ""} {
+      return "[[$inst getMaster] getName]"
+    }
+    set net $input
+  }
+  return "none"
+}
+
+proc ::scan_port_net {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan stitch: no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "${name}_net"]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# Group the scan flops by clock root
+set domains {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_net [[$inst findITerm CLK] getNet]
+  set root [::scan_clock_root $clock_net]
+  dict lappend domains $root $inst
+}
+
+# Count the chains from the scan ports
+set chains 0
+while {[$block findBTerm "scan_in\[$chains\]"] ne "NULL"} {
+  incr chains
+}
+if {$chains == 0 || [dict size $domains] == 0} {
+  error "scan stitch: $chains scan ports, [dict size $domains] clock domains"
+}
+if {[dict size $domains] > $chains} {
+  error "scan stitch: [dict size $domains] clock domains ([dict keys $domains]) for $chains chains"
+}
+
+# Share the chains among the domains by size
+set shares {}
+foreach root [dict keys $domains] {
+  dict set shares $root 1
+}
+set spare [expr {$chains - [dict size $domains]}]
+while {$spare > 0} {
+  set best ""
+  set best_load 0
+  dict for {root flops} $domains {
+    set load [expr {double([llength $flops]) / [dict get $shares $root]}]
+    if {$load > $best_load} {
+      set best $root
+      set best_load $load
+    }
+  }
+  dict incr shares $best
+  incr spare -1
+}
+
+# Order each chain by location
+set orders {}
+foreach root [lsort [dict keys $domains]] {
+  set flops {}
+  foreach inst [dict get $domains $root] {
+    lassign [$inst getLocation] x y
+    lappend flops [list $inst $x $y]
+  }
+  set flops [lsort -integer -index 1 $flops]
+  set count [dict get $shares $root]
+  set size [expr {int(ceil(double([llength $flops]) / $count))}]
+  for {set group 0} {$group < $count} {incr group} {
+    set members [lrange $flops [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set rows {}
+    foreach member $members {
+      set row [expr {int([lindex $member 2] / ($band * $dbu))}]
+      dict lappend rows $row $member
+    }
+    set order {}
+    set forward 1
+    foreach row [lsort -integer [dict keys $rows]] {
+      set line [lsort -integer -index 1 [dict get $rows $row]]
+      if {!$forward} {
+        set line [lreverse $line]
+      }
+      foreach member $line {
+        lappend order [lindex $member 0]
+      }
+      set forward [expr {!$forward}]
+    }
+    lappend orders [list $root $order]
+  }
+}
+
+# Stitch: scan_in to SI, QN to the next SI, the last QN to scan_out
+set index 0
+foreach entry $orders {
+  lassign $entry root order
+  set previous [::scan_port_net $block "scan_in\[$index\]"]
+  foreach inst $order {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$inst getName]_scan_q"]
+      [$inst findITerm QN] connect $previous
+    }
+  }
+
+  # Drop whatever tied the scan output, then drive it from the last flop
+  set out_term [$block findBTerm "scan_out\[$index\]"]
+  if {$out_term eq "NULL"} {
+    error "scan stitch: no port scan_out\[$index\]"
+  }
+  set old_net [$out_term getNet]
+  if {$old_net ne "NULL"} {
+    foreach iterm [$old_net getITerms] {
+      set driver [$iterm getInst]
+      $iterm disconnect
+      set used 0
+      foreach other [$driver getITerms] {
+        if {[$other getNet] ne "NULL" && ![$other isSpecial]} {
+          set net_type [[$other getNet] getSigType]
+          if {$net_type ne "POWER" && $net_type ne "GROUND"} {
+            set used 1
+          }
+        }
+      }
+      if {!$used} {
+        odb::dbInst_destroy $driver
+      }
+    }
+    $out_term disconnect
+    if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
+      odb::dbNet_destroy $old_net
+    }
+  }
+  $out_term connect $previous
+  puts "scan stitch: chain $index on $root, [llength $order] flops"
+  incr index
+}

@@ -1,0 +1,102 @@
+# Timing and area of a saved stage
+
+set platform $::env(PNR_PLATFORM)
+set stage $::env(PNR_STAGE)
+set lib_dir $platform/lib/NLDM
+
+# Read both corners
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+  foreach vt {RVT LVT SLVT} {
+    foreach group [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
+                     OA_${vt}_${tag}_nldm_211120.lib.gz SEQ_${vt}_${tag}_nldm_220123.lib \
+                     SIMPLE_${vt}_${tag}_nldm_211120.lib.gz] {
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_$group
+    }
+  }
+  foreach macro {fakeregfile_128x64 fakeregfile_64x64 fakeram_256x128} {
+    read_liberty -corner $corner $lib_dir/$macro.lib
+  }
+}
+if {[info exists ::env(PNR_EXTRA_LIBS)]} {
+  foreach {corner lib} $::env(PNR_EXTRA_LIBS) {
+    read_liberty -corner $corner $lib
+  }
+}
+
+read_db $::env(PNR_IN)
+
+# Constraints as the flow reads them at this stage
+if {$stage ne "place"} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(PNR_SDC)
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+if {$stage eq "route" || $stage eq "final"} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
+
+# Area and utilization: cells over the core, macros and taps included
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set dbu [[$block getTech] getDbUnitsPerMicron]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set cells 0
+set cell_area 0.0
+set macro_area 0.0
+set tap_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[string match TAPCELL* [$master getName]]} {
+    set tap_area [expr {$tap_area + $area}]
+  } elseif {![string match FILLER* [$master getName]] && ![string match DECAP* [$master getName]]} {
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area + $tap_area) / $core_area}]
+
+# Slack by corner
+# Slacks come in seconds
+set setup_wns [expr {1e12 * [sta::worst_slack_cmd max]}]
+set setup_tns [expr {1e12 * [sta::total_negative_slack_cmd max]}]
+set hold_wns [expr {1e12 * [sta::worst_slack_cmd min]}]
+
+set report [open $::env(PNR_REPORT) w]
+foreach {key value} [list level $::env(PNR_LEVEL) stage $stage \
+    setup_wns_ps [format %.1f $setup_wns] setup_tns_ps [format %.1f $setup_tns] \
+    hold_wns_ps [format %.1f $hold_wns] cells $cells cell_area_um2 [format %.1f $cell_area] \
+    macro_area_um2 [format %.1f $macro_area] core_area_um2 [format %.1f $core_area] \
+    utilization_pct [format %.1f $utilization]] {
+  puts $report "$key $value"
+}
+close $report
+
+# Failing paths: start, end, depth and unit
+set paths [open $::env(PNR_PATHS) w]
+puts $paths [format "%-9s %-6s %-60s %-60s %s" slack_ps depth start end unit]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+  set start [get_full_name [get_property $path_end startpoint]]
+  set end [get_full_name [get_property $path_end endpoint]]
+  set depth 0
+  foreach pin [[$path_end path] pins] {
+    if {[get_full_name $pin] eq $start} {
+      break
+    }
+    if {[get_property $pin direction] eq "output"} {
+      incr depth
+    }
+  }
+  set unit [lindex [split $end "./"] 0]
+  puts $paths [format "%-9.1f %-6d %-60s %-60s %s" [expr {1e12 * [$path_end slack]}] $depth $start $end $unit]
+}
+close $paths
+
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 1
+report_checks -path_delay min -group_path_count 3 -digits 1
