@@ -357,6 +357,101 @@ skid buffer feeds the output register. The output register loads when
 these 259 enables. Every frame gives exactly ``ROWS`` rows. ``frame_drained`` is 1 when
 no result, token, row or readout of any frame is left in the row builder.
 
+Cell word
+^^^^^^^^^
+
+A stored cell keeps the lower bits of the result bus and adds the occupied
+bit. SRAM k of a bank (k = 0 to 2) holds word bits 128k+127 : 128k, at the
+cell's column as address. The exponent is read by nothing at readout.
+
+============== ========== ===============================================
+Field          Bits       Meaning
+============== ========== ===============================================
+``channel[c]`` 22c+21:22c Channel c, signed, 22 bits
+``sum``        365 : 352  Sum, 14 bits
+``exponent``   382 : 366  Exponent, signed, 17 bits
+``occupied``   383        Written as 1
+============== ========== ===============================================
+
+Acceptance and frame tokens
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each lane register holds one result, so its ``result_ready`` is 0 in the cycle
+after a push, and a lane delivers at most one result every two cycles. The
+accepted result waits in a register of its own before it meets the cell
+register. A merge takes the cycle in which the exponents are compared and the
+shifts registered, and the cycle in which the channels are added,
+renormalized and saturated. No other result is taken from that register during
+the merge.
+
+The row builder holds one frame token, and ``frame_ready`` is 1 while it holds
+none. No result is accepted while the held token is due, or while
+``frame_valid`` is 1 and ``frame_serial + 1`` equals the next expected serial.
+The second rule covers a token of an empty frame that reaches the register one
+cycle after the token before it is done. The distributor must therefore offer
+a frame's token before the first result of the next frame can be accepted,
+which its token queue does. At most three frames can be ended by their tokens
+and not yet read out, and a fourth token waits.
+
+Banks and rows
+^^^^^^^^^^^^^^
+
+Each bank has the state, the row and a 2-bit frame tag in registers:
+
+========== ====================================================
+State      Meaning
+========== ====================================================
+Idle       Free for the first write of a new row
+Writing    Holds the row that accumulates
+Complete   Its last write is at the pins or done; readout may start
+Reading    The readout walks it
+========== ====================================================
+
+A bank becomes Complete when its last write is registered for the pins, so
+the readout can present its first read in the next cycle. It becomes Idle in
+the cycle its last column is presented, and a write can then be registered for
+the following cycle. The occupied bits of a bank are cleared in that cycle.
+
+The readout starts each row in frame order. It reads the next bank if that
+bank holds the row, walks the row as zeros if the bank holds a later row of
+the frame, if the frame has ended, or if the cell register holds a later row,
+and waits otherwise. The last row of a frame starts only after its token is
+done, so the readout never runs ahead of the frame being written.
+
+Readout pipeline
+^^^^^^^^^^^^^^^^
+
+============== ===========================================================
+Stage          Work
+============== ===========================================================
+Issue          Address and chip enable at the pins, for occupied cells
+Access         Macro read
+Capture        Read data registered beside the macros
+1              Bank select, zeros for empty cells, channel magnitudes,
+               ``3S`` and the first remainder ``2 ** 14 - S``
+2              Channels shifted so their leading one is at bit 21,
+               quotient bits 11 : 8 of ``R - 2 ** 12``
+3              Quotient bits 7 : 4
+4              Quotient bits 3 : 0 and ``R`` (``2 ** 13`` for ``S = 2 ** 13``)
+5              Products of the shifted channels and ``R``, top ten bits
+6              Rounding and packing into BF16
+============== ===========================================================
+
+Each quotient step retires two bits by comparing four times the remainder with
+``S``, ``2S`` and ``3S``. Because a channel is shifted left by ``k`` before the
+product, the product's leading one is at bit 33 or 34, and the BF16 exponent
+is ``134 + p - k`` plus the rounding carry, where ``p`` is bit 34 of the
+product.
+
+Stages 1 to 6 advance together, on a clock gate, while the skid buffer had
+room for one more cell at the last edge. The capture register loads only in
+the cycle after a read, because the macro output is defined only then. A
+column is therefore presented only when the skid buffer, counting the cell
+that leaves stage 6 in the same cycle, holds at most one cell, so that stage 1
+takes the captured cell before the next one arrives. ``frame_drained`` is a
+register and also counts ``frame_valid`` and ``result_valid`` of the cycle
+before.
+
 Register port (``bvp_reg_port``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
