@@ -135,14 +135,16 @@ module bvp_lane_pass2 #(
   logic signed [27:0] total [16];
   logic               accumulator_clk;
 
+  // Clear the running value at the first point rather than select after the add
+  logic signed [27:0] running [16];
+
   always_comb begin
     for (int c = 0; c < 16; c++) begin
+      running[c] = product_first ? 28'd0 : accumulator[c];
       if (32'(product_phase) != c / COLUMNS) begin
         total[c] = accumulator[c];
-      end else if (product_first) begin
-        total[c] = 28'(product[c % COLUMNS]);
       end else begin
-        total[c] = accumulator[c] + 28'(product[c % COLUMNS]);
+        total[c] = running[c] + 28'(product[c % COLUMNS]);
       end
     end
   end
