@@ -1,0 +1,90 @@
+# Pooling lane partition
+
+include = "signoff/bvp_lane.limits.toml"
+design = "designs/bvp_lane.json"
+
+[files]
+synth = "build/bvp_lane/synth/bvp_lane.v"
+def = "build/bvp_lane/final/bvp_lane.def"
+gds = "build/bvp_lane/final/bvp_lane.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bvp_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bvp_lane.shift.sdc"]
+
+# Register files: the kit's views, with models of the project's own, since
+# the kit's models have other ports
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+# Port budgets, functional mode
+# Scan ports get 20% of the period outside. Beat bus, credits and results are
+# flop to flop across a channel, 60% outside. Configuration, lane number and
+# core reset come from the top's west column.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "beat_*"
+modes = ["func"]
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = "credit_*"
+modes = ["func"]
+output_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = "result_*"
+modes = ["func"]
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "lane_id"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+# Port budgets, shift mode
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# Scan flops and chains are added in layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+[power]
+workload = "test=workload"
