@@ -19,6 +19,7 @@ export MACRO_ROWS_HALO_Y = 2
 
 # Placement
 export POST_GLOBAL_PLACE_TCL = $(BVP_FLOW)/hooks/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(BVP_FLOW)/hooks/place_repair.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
