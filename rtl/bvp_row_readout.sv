@@ -176,7 +176,7 @@ module bvp_row_readout (
     end
   end
 
-  logic [13:0]  reciprocal;
+  logic [13:0]  reciprocal [4];
   logic [255:0] channels;
 
   bvp_row_reciprocal u_reciprocal (
@@ -189,7 +189,7 @@ module bvp_row_readout (
     bvp_row_channel u_channel (
       .clk       (gated_clk),
       .channel   (word[22*channel +: 22]),
-      .reciprocal(reciprocal),
+      .reciprocal(reciprocal[channel / 4]),
       .result    (channels[16*channel +: 16])
     );
   end

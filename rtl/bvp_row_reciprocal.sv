@@ -3,7 +3,7 @@
 module bvp_row_reciprocal (
   input  logic        clk,
   input  logic [13:0] sum,
-  output logic [13:0] reciprocal
+  output logic [13:0] reciprocal [4]
 );
 
   // verilator lint_off UNUSEDSIGNAL
@@ -38,7 +38,7 @@ module bvp_row_reciprocal (
   logic        special_q [3];
   logic [13:0] remainder_q [3];
   logic [7:0]  quotient_q [3];
-  logic [13:0] reciprocal_q;
+  logic [13:0] reciprocal_q [4];
 
   // Prepare the divisor, its triple and the first remainder 2^14 - S
   always_ff @(posedge clk) begin
@@ -75,11 +75,15 @@ module bvp_row_reciprocal (
   assign fourth_step = divide_step(third_step[13:0], divisor_q[2], triple_q[2]);
 
   // Sum 2^13 is the one case with a reciprocal of 2^13
+  // Keep a copy for each group of four channels, because the products take the
+  // whole next cycle and the channels spread over the logic column.
+  logic [13:0] reciprocal_next;
+
+  assign reciprocal_next = special_q[2] ? 14'h2000 : {2'b01, quotient_q[2], third_step[15:14], fourth_step[15:14]};
+
   always_ff @(posedge clk) begin
-    if (special_q[2]) begin
-      reciprocal_q <= 14'h2000;
-    end else begin
-      reciprocal_q <= {2'b01, quotient_q[2], third_step[15:14], fourth_step[15:14]};
+    for (int copy = 0; copy < 4; copy++) begin
+      reciprocal_q[copy] <= reciprocal_next;
     end
   end
 
