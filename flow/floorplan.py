@@ -242,13 +242,15 @@ def derive(areas):
     # Top: west column, four lanes along the south, row builder along the north
     die_w = snap(TOP_MARGIN + WEST_COLUMN + CHANNEL + 4 * lane_w + 3 * CHANNEL + TOP_MARGIN, up=True)
     die_h = snap(TOP_MARGIN + lane_h + CHANNEL + ROW_BUILDER_HEIGHT + NORTH_STRIP + TOP_MARGIN, up=True)
+    # Partitions inside the core, east and north aligned, origins on the shared grid
+    _, _, core_x1, core_y1 = core_box(die_w, die_h, TOP_MARGIN)
     lanes = []
-    x = die_w - TOP_MARGIN - lane_w
+    x = core_x1 - lane_w
     for index in range(3, -1, -1):
-        lanes.insert(0, (snap(x, up=False), snap(TOP_MARGIN, up=True)))
-        x -= lane_w + CHANNEL
-    builder_x = snap(die_w - TOP_MARGIN - builder_w, up=False)
-    builder_y = snap(die_h - TOP_MARGIN - NORTH_STRIP - ROW_BUILDER_HEIGHT, up=False)
+        lanes.insert(0, (snap(x - GRID / 2), snap(TOP_MARGIN, up=True)))
+        x = lanes[0][0] - CHANNEL - lane_w
+    builder_x = snap(core_x1 - builder_w - GRID / 2)
+    builder_y = snap(core_y1 - NORTH_STRIP - ROW_BUILDER_HEIGHT - GRID / 2)
     sizes["bvp_top"] = {"width": die_w, "height": die_h, "lanes": lanes,
                         "row_builder": (builder_x, builder_y)}
     return sizes

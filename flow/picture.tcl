@@ -24,7 +24,6 @@ foreach {control value} {
   lappend options -display_option [list $control $value]
 }
 
-# Keep the picture near 600 pixels wide
-set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
-save_image -width 600 {*}$options $::env(PNR_IMAGE)
+# Draw at 0.15 um a pixel, fine enough for the cells to show
+save_image -resolution 0.15 {*}$options $::env(PNR_IMAGE)
 puts "wrote $::env(PNR_IMAGE)"

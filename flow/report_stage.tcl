@@ -78,10 +78,10 @@ foreach {key value} [list level $::env(PNR_LEVEL) stage $stage \
 }
 close $report
 
-# Failing paths: start, end, depth and unit
+# Paths within 50 ps of failing: start, end, depth and unit
 set paths [open $::env(PNR_PATHS) w]
 puts $paths [format "%-9s %-6s %-60s %-60s %s" slack_ps depth start end unit]
-foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 50] {
   set start [get_full_name [get_property $path_end startpoint]]
   set end [get_full_name [get_property $path_end endpoint]]
   set depth 0

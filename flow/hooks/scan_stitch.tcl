@@ -69,11 +69,17 @@ foreach inst [$block getInsts] {
   dict lappend domains $root $inst
 }
 
-# Count the chains from the scan ports
-set chains 0
-while {[$block findBTerm "scan_in\[$chains\]"] ne "NULL"} {
-  incr chains
+# Chains: the listed scan port bits, else every one. At the top, the low
+# bits belong to the partitions' own chains.
+if {[info exists ::env(SCAN_CHAINS)]} {
+  set chain_ports $::env(SCAN_CHAINS)
+} else {
+  set chain_ports {}
+  while {[$block findBTerm "scan_in\[[llength $chain_ports]\]"] ne "NULL"} {
+    lappend chain_ports [llength $chain_ports]
+  }
 }
+set chains [llength $chain_ports]
 if {$chains == 0 || [dict size $domains] == 0} {
   error "scan stitch: $chains scan ports, [dict size $domains] clock domains"
 }
@@ -136,8 +142,7 @@ foreach root [lsort [dict keys $domains]] {
 }
 
 # Stitch: scan_in to SI, QN to the next SI, the last QN to scan_out
-set index 0
-foreach entry $orders {
+foreach entry $orders index $chain_ports {
   lassign $entry root order
   set previous [::scan_port_net $block "scan_in\[$index\]"]
   foreach inst $order {
@@ -181,5 +186,4 @@ foreach entry $orders {
   }
   $out_term connect $previous
   puts "scan stitch: chain $index on $root, [llength $order] flops"
-  incr index
 }

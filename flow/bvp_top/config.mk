@@ -1,0 +1,34 @@
+# Top level with the partitions as blocks
+
+export DESIGN_NAME = bvp_top
+export DESIGN_NICKNAME = bvp_top
+export PLATFORM = asap7
+
+# Netlist, constraints and generated floorplan
+export SYNTH_NETLIST_FILES = $(BVP_NETLIST)
+export SDC_FILE = $(BVP_SDC)
+export FLOORPLAN_TCL_DIR = $(BVP_BUILD)/bvp_top/floorplan
+include $(FLOORPLAN_TCL_DIR)/floorplan.mk
+
+include $(BVP_FLOW)/common.mk
+
+# Partitions, from their own placed or routed databases
+export PARTITION_VIEWS = $(BVP_BUILD)/bvp_lane/views $(BVP_BUILD)/bvp_row_builder/views
+export ADDITIONAL_LEFS = $(BVP_BUILD)/bvp_lane/views/bvp_lane.lef \
+                         $(BVP_BUILD)/bvp_row_builder/views/bvp_row_builder.lef
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) \
+                        $(BVP_BUILD)/bvp_lane/views/bvp_lane_slow.lib \
+                        $(BVP_BUILD)/bvp_row_builder/views/bvp_row_builder_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
+                        $(BVP_BUILD)/bvp_lane/views/bvp_lane_fast.lib \
+                        $(BVP_BUILD)/bvp_row_builder/views/bvp_row_builder_fast.lib
+
+# Scan: the top's own chains are bits 10 and 11, and the synchronizer
+# stages stay plain flops
+export SCAN_CHAINS = 10 11
+export SCAN_EXCLUDE = *_sync.stage*
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PLACE_DENSITY = 0.62

@@ -1,0 +1,45 @@
+# Abstract and timing view of a partition, one corner a session
+
+set platform $::env(PNR_PLATFORM)
+set corner $::env(PNR_CORNER)
+set level $::env(PNR_LEVEL)
+set out $::env(PNR_OUT_DIR)
+set lib_dir $platform/lib/NLDM
+
+# Read only this corner's libraries, so that no other corner's
+# clock-to-output times leak into the view
+set tag [dict get {slow SS fast FF} $corner]
+foreach vt {RVT LVT SLVT} {
+  foreach group [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
+                   OA_${vt}_${tag}_nldm_211120.lib.gz SEQ_${vt}_${tag}_nldm_220123.lib \
+                   SIMPLE_${vt}_${tag}_nldm_211120.lib.gz] {
+    read_liberty $lib_dir/asap7sc7p5t_$group
+  }
+}
+foreach macro {fakeregfile_128x64 fakeregfile_64x64 fakeram_256x128} {
+  read_liberty $lib_dir/$macro.lib
+}
+
+read_db $::env(PNR_IN)
+
+# Constraints without driving cells, since the model would count the clock
+# port's driver into every arc
+if {$::env(PNR_STAGE) ne "place"} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(PNR_SDC)
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+if {$::env(PNR_STAGE) eq "route" || $::env(PNR_STAGE) eq "final"} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model -library_name ${level}_$corner $out/${level}_$corner.lib
+puts "wrote $out/${level}_$corner.lib"
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out/$level.lef
+  puts "wrote $out/$level.lef"
+}
