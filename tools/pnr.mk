@@ -9,6 +9,12 @@ PNR_OPENROAD ?= /usr/local/bin/laypnr
 PNR_PICTURE_TOOL ?= openroad
 PNR_PYTHON ?= python3
 
+# Partition views for the top come from this stage
+PNR_VIEW_STAGE ?= place
+PNR_VIEW_ODB ?= 3_place
+PNR_PARTITION_LIBS = $(foreach p,bvp_lane bvp_row_builder,$(foreach c,slow fast,$(c) $(PNR_BUILD)/$(p)/views/$(p)_$(c).lib))
+PNR_PARTITION_LEFS = $(PNR_BUILD)/bvp_lane/views/bvp_lane.lef $(PNR_BUILD)/bvp_row_builder/views/bvp_row_builder.lef
+
 # Inputs of a level: the synthesized netlist and the functional constraints
 pnr_netlist = $(or $(PNR_NETLIST_$(1)),$(PNR_BUILD)/$(1)/synth/$(1).v)
 pnr_sdc = $(or $(PNR_SDC_$(1)),$(PNR_ROOT)/constraints/$(1).func.sdc)
@@ -40,7 +46,8 @@ endef
 # Timing, area and utilization of a saved stage
 define pnr_report
 	PNR_IN=$(call pnr_results,$(1))/$(2).odb PNR_SDC=$(call pnr_sdc,$(1)) PNR_STAGE=$(3) \
-	  PNR_LEVEL=$(1) PNR_PLATFORM=$(PNR_FLOW_HOME)/platforms/asap7 SCAN_ENABLE_FREE=1 \
+	  PNR_LEVEL=$(1) PNR_PLATFORM=$(PNR_FLOW_HOME)/platforms/asap7 SCAN_ENABLE_FREE=0 \
+	  PNR_EXTRA_LIBS="$(if $(filter bvp_top,$(1)),$(PNR_PARTITION_LIBS))" \
 	  PNR_REPORT=$(PNR_BUILD)/$(1)/$(3)/$(1).report.txt \
 	  PNR_PATHS=$(PNR_BUILD)/$(1)/$(3)/$(1).paths.txt \
 	  $(PNR_OPENROAD) -threads $(PNR_THREADS) -exit $(PNR_ROOT)/flow/report_stage.tcl \
@@ -48,19 +55,20 @@ define pnr_report
 	cat $(PNR_BUILD)/$(1)/$(3)/$(1).report.txt
 endef
 
-# Picture of a saved stage from its DEF
+# Picture of a saved stage from its DEF, drawn fine and then shrunk
 define pnr_picture
 	mkdir -p $(PNR_ROOT)/doc/images
 	QT_QPA_PLATFORM=offscreen PNR_DEF=$(PNR_BUILD)/$(1)/$(2)/$(1).def \
-	  PNR_PLATFORM=$(PNR_FLOW_HOME)/platforms/asap7 PNR_LEVEL=$(1) \
-	  PNR_IMAGE=$(PNR_ROOT)/doc/images/$(1)_$(2).png \
+	  PNR_PLATFORM=$(PNR_FLOW_HOME)/platforms/asap7 PNR_EXTRA_LEFS="$(3)" \
+	  PNR_IMAGE=$(PNR_BUILD)/$(1)/$(2)/$(1).png \
 	  $(PNR_PICTURE_TOOL) -no_splash -exit $(PNR_ROOT)/flow/picture.tcl \
 	  > $(PNR_BUILD)/$(1)/$(2)/picture.log 2>&1
+	convert $(PNR_BUILD)/$(1)/$(2)/$(1).png -resize 800x -colors 32 $(PNR_ROOT)/doc/images/$(1)_$(2).png
 endef
 
 .PHONY: pnr-floorplan $(addprefix place-,$(PNR_LEVELS)) $(addprefix cts-,$(PNR_LEVELS)) \
         $(addprefix route-,$(PNR_LEVELS)) $(addprefix final-,$(PNR_LEVELS)) \
-        $(addprefix picture-,$(PNR_LEVELS)) check-floorplan check-floorplan-negative
+        $(addprefix picture-,$(PNR_LEVELS)) $(addprefix views-,$(PNR_LEVELS)) check-floorplan check-floorplan-negative
 
 # Floorplan Tcl of every level, which depends on all three netlists
 pnr-floorplan:
@@ -106,7 +114,41 @@ final-$(1):
 	$(call pnr_report,$(1),6_final,final)
 
 picture-$(1):
-	$(call pnr_picture,$(1),place)
+	$(call pnr_picture,$(1),place,$(if $(filter bvp_top,$(1)),$(PNR_PARTITION_LEFS)))
+
+# Abstract and timing views of a partition from a saved stage
+views-$(1):
+	mkdir -p $(PNR_BUILD)/$(1)/views
+	grep -v set_driving_cell $(call pnr_sdc,$(1)) > $(PNR_BUILD)/$(1)/views/$(1).views.sdc
+	for corner in slow fast; do \
+	  PNR_IN=$(call pnr_results,$(1))/$(PNR_VIEW_ODB).odb PNR_STAGE=$(PNR_VIEW_STAGE) PNR_CORNER=$$$$corner \
+	  PNR_SDC=$(PNR_BUILD)/$(1)/views/$(1).views.sdc PNR_LEVEL=$(1) SCAN_ENABLE_FREE=1 \
+	  PNR_PLATFORM=$(PNR_FLOW_HOME)/platforms/asap7 PNR_OUT_DIR=$(PNR_BUILD)/$(1)/views \
+	  $(PNR_OPENROAD) -threads $(PNR_THREADS) -exit $(PNR_ROOT)/flow/write_views.tcl \
+	  > $(PNR_BUILD)/$(1)/views/$$$$corner.log 2>&1 || exit 1; \
+	done
+	ls -l $(PNR_BUILD)/$(1)/views
 endef
 
 $(foreach level,$(PNR_LEVELS),$(eval $(call pnr_level_rules,$(level))))
+
+# Floorplan and scan check of the placed levels
+PNR_CHECK_LEFS = $(foreach lef,$(PNR_PARTITION_LEFS),--lef $(lef))
+
+check-floorplan-%:
+	$(PNR_PYTHON) $(PNR_ROOT)/flow/check_floorplan.py $* $(PNR_BUILD)/$*/place/$*.def \
+	  --config $(PNR_ROOT)/flow/$*/config.mk $(if $(filter bvp_top,$*),$(PNR_CHECK_LEFS))
+
+check-floorplan: $(addprefix check-floorplan-,$(PNR_LEVELS))
+
+# The check must fail on a lane whose first register file is turned a
+# quarter, and name the macro's orientation as the reason
+check-floorplan-negative:
+	mkdir -p $(PNR_BUILD)/pnr/negative
+	awk '!done && /fakeregfile_128x64 .*\+ (FIXED|FIRM|PLACED)/ { sub(/\) (N|FN|S|FS) ;/, ") E ;"); done = 1 } { print }' \
+	  $(PNR_BUILD)/bvp_lane/place/bvp_lane.def > $(PNR_BUILD)/pnr/negative/rotated_macro.def
+	if $(PNR_PYTHON) $(PNR_ROOT)/flow/check_floorplan.py bvp_lane $(PNR_BUILD)/pnr/negative/rotated_macro.def \
+	    --config $(PNR_ROOT)/flow/bvp_lane/config.mk > $(PNR_BUILD)/pnr/negative/rotated_macro.log; then \
+	  echo "check-floorplan-negative: the check passed a rotated macro"; exit 1; fi
+	grep "FAIL macro .* unrotated, orientation E" $(PNR_BUILD)/pnr/negative/rotated_macro.log
+	echo "check-floorplan-negative: the rotated macro was caught"
