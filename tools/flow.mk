@@ -1,0 +1,130 @@
+# Synthesis, equivalence and sign-off steps of every level
+
+LEVELS := bvp_lane bvp_row_builder bvp_top
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+SIGNOFF ?= signoff
+SYNTH_THREADS ?= 4
+EQUIV_THREADS ?= 4
+SIGNOFF_CORES ?= 4
+EQUIV_WALL_SECONDS ?= 1800
+
+# Libraries of the slow corner, macros last
+ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SLOW_LIBS := $(foreach vt,RVT LVT SLVT,\
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+MACROS_bvp_lane := fakeregfile_128x64 fakeregfile_64x64
+MACROS_bvp_row_builder := fakeram_256x128
+MACROS_bvp_top :=
+BOXES_bvp_top := bvp_lane bvp_row_builder
+CLOCKS_bvp_top := clk reg_clk
+level_libs = $(SLOW_LIBS) $(foreach macro,$(MACROS_$(1)),$(ASAP7_LIB_DIR)/$(macro).lib)
+level_clocks = $(or $(CLOCKS_$(1)),clk)
+
+# RTL of every level, without the behavioural macro models
+RTL_LISTS := $(wildcard rtl/top.f rtl/lane.f rtl/row_builder.f)
+RTL_SOURCES := $(sort $(filter-out rtl/macros/%,$(shell cat $(RTL_LISTS) 2>/dev/null | grep -v '^ *\#')))
+
+comma := ,
+yaml_list = [$(subst $(eval) ,$(comma) ,$(foreach item,$(1),'$(item)'))]
+
+.PHONY: synth synth-record equiv early quick $(addprefix synth-,$(LEVELS)) \
+        $(addprefix equiv-,$(LEVELS)) $(addprefix early-,$(LEVELS)) $(addprefix quick-,$(LEVELS)) \
+        $(addprefix signoff-,$(LEVELS))
+
+define level_rules
+synth-$(1): build/$(1)/synth/$(1).v
+
+build/$(1)/synth/$(1).v: tools/synth.tcl constraints/$(1).func.sdc $(RTL_LISTS) $(RTL_SOURCES)
+	@mkdir -p build/$(1)/synth
+	@echo "synth-$(1): synthesizing at the slow corner"
+	@$(GATESYN) tools/synth.tcl $(1) $(SYNTH_THREADS) > build/$(1)/synth/synth.log 2>&1 \
+	  || { tail -20 build/$(1)/synth/synth.log; echo "synth-$(1): FAIL"; exit 1; }
+	@grep -h "FLOW-04[02]\|^synthesis of" build/$(1)/synth/synth.log
+
+# Prove the synthesized netlist equal to the RTL. The checker refuses inputs
+# reached through a link or lying in its working folder, so it runs in the
+# real folder with its inputs one folder below.
+equiv-$(1): build/$(1)/synth/$(1).v
+	@rm -rf build/$(1)/equiv
+	@mkdir -p build/$(1)/equiv/in build/$(1)/equiv/out
+	@echo "equiv-$(1): writing the reference"
+	@$(GATESYN) ref --top $(1) $(addprefix --lib ,$(call level_libs,$(1))) $(addprefix --blackbox ,$(BOXES_$(1))) \
+	  --findings build/$(1)/equiv/in/findings.txt -o build/$(1)/equiv/in/reference.v $(RTL_SOURCES) \
+	  > build/$(1)/equiv/out/reference.log 2>&1 \
+	  || { tail -20 build/$(1)/equiv/out/reference.log; echo "equiv-$(1): FAIL (no reference)"; exit 1; }
+	@cp $(or $(EQUIV_NETLIST_$(1)),build/$(1)/synth/$(1).v) build/$(1)/equiv/in/netlist.v
+	@cp -r build/$(1)/synth/stages build/$(1)/equiv/in/stages
+	@{ echo "input_paths:"; \
+	   echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	   echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
+	   echo "verilog_design1_top: '$(1)'"; \
+	   echo "verilog_design2_top: '$(1)'"; \
+	   echo "liberty_files: $(call yaml_list,$(call level_libs,$(1)))"; \
+	   echo "mode: replace"; \
+	   echo "golden_x: free"; \
+	   echo "coarse_cells: true"; \
+	   echo "clock: $(call yaml_list,$(call level_clocks,$(1)))"; \
+	   $(if $(CLOCKS_$(1)),echo "control_rule: off";) \
+	   echo "hints: ['in/stages']"; \
+	   echo "threads: $(EQUIV_THREADS)"; \
+	   echo "budget_wall_s: $(EQUIV_WALL_SECONDS)"; \
+	   echo "report_json: 'out/report.json'"; \
+	   echo "log_file: 'out/eqcheck.log'"; } > build/$(1)/equiv/job.yaml
+	@echo "equiv-$(1): proving the netlist against the RTL"
+	@cd build/$(1)/equiv && cd -P . && $(EQCHECK) --config job.yaml > out/stdout.txt 2>&1; \
+	  status=$$$$?; grep -h "Verdict\|why" out/stdout.txt | tail -3; \
+	  if [ $$$$status -ne 0 ]; then echo "equiv-$(1): FAIL (exit $$$$status)"; exit 1; fi
+	@echo "equiv-$(1): PASS"
+
+# Constraints and taps on the synthesized netlist, or on a layout given as
+# EARLY_DB_<level>
+early-$(1): build/$(1)/synth/$(1).v
+	@echo "early-$(1): sign-off constraint checks on $(or $(EARLY_DB_$(1)),build/$(1)/synth/$(1).v)"
+	@$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES) --early $(or $(EARLY_DB_$(1)),build/$(1)/synth/$(1).v) \
+	  > build/$(1)/early.log 2>&1; status=$$$$?; grep -v "^note:" build/$(1)/early.log | tail -12; \
+	  if [ $$$$status -ne 0 ] || ! grep -q "^SIGNOFF PARTIAL" build/$(1)/early.log; then \
+	    echo "early-$(1): FAIL"; exit 1; fi
+
+# Lock, design and bench checks, which need the sources alone
+quick-$(1):
+	@echo "quick-$(1): sign-off lock, design and bench checks"
+	@mkdir -p build/$(1)
+	@$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES) --only lock,design,bench \
+	  --out build/signoff/$(1).quick > build/$(1)/quick.log 2>&1; status=$$$$?; \
+	  grep -v "^note:" build/$(1)/quick.log | tail -12; \
+	  if [ $$$$status -ne 0 ]; then echo "quick-$(1): FAIL"; exit 1; fi
+
+# The whole sign-off of a level
+signoff-$(1):
+	@echo "signoff-$(1): full sign-off"
+	@$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES) > build/$(1)/signoff.log 2>&1; status=$$$$?; \
+	  grep -v "^note:" build/$(1)/signoff.log | tail -40; \
+	  if [ $$$$status -ne 0 ]; then echo "signoff-$(1): FAIL"; exit 1; fi
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+synth: $(addprefix synth-,$(LEVELS))
+equiv: $(addprefix equiv-,$(LEVELS))
+early: $(addprefix early-,$(LEVELS))
+quick: $(addprefix quick-,$(LEVELS))
+
+# Collect the synthesis figures into the run table, and the latest path of
+# each level where the estimate misses the clock
+synth-record: synth
+	@{ echo "# Written by 'make synth-record' from build/<level>/synth/summary.tsv"; \
+	   head -1 build/bvp_lane/synth/summary.tsv | tr '\t' ','; \
+	   for level in $(LEVELS); do tail -1 build/$$level/synth/summary.tsv | tr '\t' ','; done; } > runs/synth.csv
+	@mkdir -p build/synth
+	@for level in $(LEVELS); do \
+	   echo "$$level"; grep -h "FLOW-04[0126]" build/$$level/synth/synth.log; echo; \
+	 done > build/synth/long_paths.txt
+	@cat runs/synth.csv
