@@ -35,9 +35,17 @@ RTL_SOURCES := $(sort $(filter-out rtl/macros/%,$(shell cat $(RTL_LISTS) 2>/dev/
 comma := ,
 yaml_list = [$(subst $(eval) ,$(comma) ,$(foreach item,$(1),'$(item)'))]
 
-.PHONY: synth synth-record equiv early quick $(addprefix synth-,$(LEVELS)) \
-        $(addprefix equiv-,$(LEVELS)) $(addprefix early-,$(LEVELS)) $(addprefix quick-,$(LEVELS)) \
-        $(addprefix signoff-,$(LEVELS))
+.PHONY: tools-check synth synth-record equiv early quick $(addprefix synth-,$(LEVELS)) \
+        $(addprefix equiv-,$(LEVELS)) $(addprefix early-,$(LEVELS)) $(addprefix early-placed-,$(LEVELS)) \
+        $(addprefix layout-,$(LEVELS)) $(addprefix quick-,$(LEVELS)) $(addprefix signoff-,$(LEVELS))
+
+# Check that every tool of the flow is installed
+tools-check:
+	@for tool in $(GATESYN) $(EQCHECK) $(SIGNOFF) laypnr openroad python3; do \
+	  command -v $$tool > /dev/null || { echo "tools-check: FAIL ($$tool is not installed)"; exit 1; }; \
+	  echo "tools-check: $$tool is $$(command -v $$tool)"; \
+	done
+	@test -d $(ASAP7_LIB_DIR) || { echo "tools-check: FAIL (no ASAP7 libraries in $(ASAP7_LIB_DIR))"; exit 1; }
 
 define level_rules
 synth-$(1): build/$(1)/synth/$(1).v
@@ -92,6 +100,18 @@ early-$(1): build/$(1)/synth/$(1).v
 	  > build/$(1)/early.log 2>&1; status=$$$$?; grep -v "^note:" build/$(1)/early.log | tail -12; \
 	  if [ $$$$status -ne 0 ] || ! grep -q "^SIGNOFF PARTIAL" build/$(1)/early.log; then \
 	    echo "early-$(1): FAIL"; exit 1; fi
+
+early-placed-$(1):
+	@$(MAKE) --no-print-directory early-$(1) EARLY_DB_$(1)=build/$(1)/place/$(1).def
+
+# Placement, supply grid and macro checks of the placed layout
+layout-$(1):
+	@echo "layout-$(1): sign-off placement, grid and macro checks on build/$(1)/place/$(1).def"
+	@$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES) -D stage=place --only placement,grid,macros \
+	  --out build/signoff/$(1).layout > build/$(1)/layout.log 2>&1; status=$$$$?; \
+	  grep -v "^note:" build/$(1)/layout.log | tail -12; \
+	  if [ $$$$status -ne 0 ] || ! grep -q "^SIGNOFF PARTIAL" build/$(1)/layout.log; then \
+	    echo "layout-$(1): FAIL"; exit 1; fi
 
 # Lock, design and bench checks, which need the sources alone
 quick-$(1):
