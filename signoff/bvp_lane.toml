@@ -3,9 +3,13 @@
 include = "signoff/bvp_lane.limits.toml"
 design = "designs/bvp_lane.json"
 
+# Layout stage to judge: CI runs the placement checks with stage = "place"
+[vars]
+stage = "final"
+
 [files]
 synth = "build/bvp_lane/synth/bvp_lane.v"
-def = "build/bvp_lane/final/bvp_lane.def"
+def = "build/bvp_lane/$stage/bvp_lane.def"
 gds = "build/bvp_lane/final/bvp_lane.gds"
 
 [[mode]]

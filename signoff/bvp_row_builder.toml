@@ -3,9 +3,13 @@
 include = "signoff/bvp_row_builder.limits.toml"
 design = "designs/bvp_row_builder.json"
 
+# Layout stage to judge: CI runs the placement checks with stage = "place"
+[vars]
+stage = "final"
+
 [files]
 synth = "build/bvp_row_builder/synth/bvp_row_builder.v"
-def = "build/bvp_row_builder/final/bvp_row_builder.def"
+def = "build/bvp_row_builder/$stage/bvp_row_builder.def"
 gds = "build/bvp_row_builder/final/bvp_row_builder.gds"
 
 [[mode]]

@@ -3,9 +3,13 @@
 include = "signoff/bvp_top.limits.toml"
 design = "designs/bvp_top.json"
 
+# Layout stage to judge: CI runs the placement checks with stage = "place"
+[vars]
+stage = "final"
+
 [files]
 synth = "build/bvp_top/synth/bvp_top.v"
-def = "build/bvp_top/final/bvp_top.def"
+def = "build/bvp_top/$stage/bvp_top.def"
 gds = "build/bvp_top/final/bvp_top.gds"
 
 [[mode]]
@@ -19,15 +23,15 @@ sdc = ["constraints/bvp_top.shift.sdc"]
 # Hardened partitions
 [[macro]]
 name = "bvp_lane"
-lef = "build/bvp_lane/final/bvp_lane.lef"
+lef = "build/bvp_lane/views/bvp_lane.lef"
 gds = "build/bvp_lane/final/bvp_lane.gds"
-lib = { slow = "build/bvp_lane/final/bvp_lane_slow.lib", typical = "build/bvp_lane/final/bvp_lane_typical.lib", fast = "build/bvp_lane/final/bvp_lane_fast.lib" }
+lib = { slow = "build/bvp_lane/views/bvp_lane_slow.lib", typical = "build/bvp_lane/views/bvp_lane_typical.lib", fast = "build/bvp_lane/views/bvp_lane_fast.lib" }
 
 [[macro]]
 name = "bvp_row_builder"
-lef = "build/bvp_row_builder/final/bvp_row_builder.lef"
+lef = "build/bvp_row_builder/views/bvp_row_builder.lef"
 gds = "build/bvp_row_builder/final/bvp_row_builder.gds"
-lib = { slow = "build/bvp_row_builder/final/bvp_row_builder_slow.lib", typical = "build/bvp_row_builder/final/bvp_row_builder_typical.lib", fast = "build/bvp_row_builder/final/bvp_row_builder_fast.lib" }
+lib = { slow = "build/bvp_row_builder/views/bvp_row_builder_slow.lib", typical = "build/bvp_row_builder/views/bvp_row_builder_typical.lib", fast = "build/bvp_row_builder/views/bvp_row_builder_fast.lib" }
 
 # Memories inside the partitions: the kit's views, with models of the
 # project's own, since the kit's register-file models have other ports
