@@ -3,7 +3,7 @@
 include tools/*.mk
 
 .DEFAULT_GOAL := help
-.PHONY: help ci signoff cases ci-sources ci-lane ci-early
+.PHONY: help ci signoff cases
 
 help:
 	@echo "Targets:"
@@ -20,27 +20,40 @@ help:
 	@echo "  ci                    what continuous integration runs"
 
 # Continuous integration
-# Sources first, then the lane through global placement with its proof and
-# constraint checks, then the constraints of the other levels.
-ci: ci-sources ci-lane ci-early check-floorplan
-	@echo "ci: PASS"
+# Every step runs, even after a failure, and the count closes the log. The
+# lane goes through global placement with its proof and its constraint,
+# placement, grid and macro checks; the other levels are placed too, since
+# the top is placed against the partitions' views and the floorplan check
+# reads all three.
+CI_STEPS := tools-check synth quick-bvp_lane quick-bvp_row_builder quick-bvp_top \
+            place-bvp_lane equiv-bvp_lane early-placed-bvp_lane layout-bvp_lane \
+            place-bvp_row_builder views-bvp_lane views-bvp_row_builder place-bvp_top \
+            early-placed-bvp_row_builder early-placed-bvp_top check-floorplan check-floorplan-negative
 
-ci-sources: quick
+ci:
+	@passed=0; failed=0; failures=""; start=$$(date +%s); \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; step_start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	  echo "ci: $$step took $$(( $$(date +%s) - step_start )) s"; \
+	done; \
+	echo "ci: $$(( $$(date +%s) - start )) s in all"; \
+	if [ $$failed -ne 0 ]; then echo "ci: failed:$$failures"; fi; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
-ci-lane: synth
-	$(MAKE) --no-print-directory place-bvp_lane
-	$(MAKE) --no-print-directory equiv-bvp_lane
-	$(MAKE) --no-print-directory early-bvp_lane EARLY_DB_bvp_lane=build/bvp_lane/place/bvp_lane.def
+# Whole rebuild and sign-off, partitions first, since the top is laid out
+# and timed against their final views
+FINAL_VIEWS := PNR_VIEW_STAGE=final PNR_VIEW_ODB=6_final
 
-ci-early: synth
-	$(MAKE) --no-print-directory early-bvp_row_builder
-	$(MAKE) --no-print-directory early-bvp_top
-
-# Whole rebuild and sign-off, partitions before the top
 signoff: synth
-	$(MAKE) --no-print-directory final-bvp_lane views-bvp_lane signoff-bvp_lane
-	$(MAKE) --no-print-directory final-bvp_row_builder views-bvp_row_builder signoff-bvp_row_builder
-	$(MAKE) --no-print-directory final-bvp_top signoff-bvp_top
+	$(MAKE) --no-print-directory final-bvp_lane final-bvp_row_builder
+	$(MAKE) --no-print-directory views-bvp_lane views-bvp_row_builder $(FINAL_VIEWS)
+	$(MAKE) --no-print-directory final-bvp_top
+	$(MAKE) --no-print-directory signoff-bvp_lane
+	$(MAKE) --no-print-directory signoff-bvp_row_builder
+	$(MAKE) --no-print-directory signoff-bvp_top
 
 cases:
 	@test -f model/generate_cases.py || { echo "cases: FAIL (model/generate_cases.py is missing)"; exit 1; }
