@@ -1,0 +1,8 @@
+# Written by 'make synth-record' from build/<level>/synth/summary.tsv
+run,commit,level,cells,flops,clock_gates,cell_area_um2,macro_area_um2,rvt,lvt,slvt,slvt_pct
+synth-1,d389abb,bvp_lane,44752,8838,3,6480.0,779.7,40188,2364,2200,4.9
+synth-1,9c6f9be,bvp_row_builder,36938,7396,7,5415.2,8255.6,28451,4843,3644,9.9
+synth-1,7a3fd80,bvp_top,10742,3112,1,1557.4,0.0,10411,214,117,1.1
+synth-2,0eff19a,bvp_lane,28274,8493,29,4608.4,779.7,23730,2675,1869,6.6
+synth-2,0eff19a,bvp_row_builder,32316,7438,15,4924.8,8255.6,25914,3815,2587,8.0
+synth-2,0eff19a,bvp_top,10715,3112,1,1556.3,0.0,10273,288,154,1.4
