@@ -137,14 +137,19 @@ equiv: $(addprefix equiv-,$(LEVELS))
 early: $(addprefix early-,$(LEVELS))
 quick: $(addprefix quick-,$(LEVELS))
 
-# Collect the synthesis figures into the run table, and the latest path of
-# each level where the estimate misses the clock
+# Add the synthesis figures to the run table, and collect the slack notes of
+# every level, with the latest path where the estimate misses the clock
+SYNTH_COMMIT = $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- rtl constraints tools/synth.tcl || echo -dirty)
+SYNTH_RUN ?= synth-$(SYNTH_COMMIT)
+
 synth-record: synth
-	@{ echo "# Written by 'make synth-record' from build/<level>/synth/summary.tsv"; \
-	   head -1 build/bvp_lane/synth/summary.tsv | tr '\t' ','; \
-	   for level in $(LEVELS); do tail -1 build/$$level/synth/summary.tsv | tr '\t' ','; done; } > runs/synth.csv
+	@test -f runs/synth.csv || { echo "# Written by 'make synth-record' from build/<level>/synth/summary.tsv"; \
+	   echo "run,commit,$$(head -1 build/bvp_lane/synth/summary.tsv | tr '\t' ',')"; } > runs/synth.csv
+	@for level in $(LEVELS); do \
+	   echo "$(SYNTH_RUN),$(SYNTH_COMMIT),$$(tail -1 build/$$level/synth/summary.tsv | tr '\t' ',')"; \
+	 done >> runs/synth.csv
 	@mkdir -p build/synth
 	@for level in $(LEVELS); do \
 	   echo "$$level"; grep -h "FLOW-04[0126]" build/$$level/synth/synth.log; echo; \
 	 done > build/synth/long_paths.txt
-	@cat runs/synth.csv
+	@tail -4 runs/synth.csv
