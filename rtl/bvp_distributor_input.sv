@@ -16,6 +16,7 @@ module bvp_distributor_input (
   logic [639:0] entry1_q;
   logic         write_index_q;
   logic         read_index_q;
+  logic         header_index_q;
   logic [1:0]   count_q;
   logic         ready_q;
   logic         push;
@@ -51,6 +52,7 @@ module bvp_distributor_input (
     if (!rst_local_n) begin
       write_index_q <= 1'b0;
       read_index_q <= 1'b0;
+      header_index_q <= 1'b0;
       count_q <= 2'd0;
     end else begin
       if (push) begin
@@ -58,6 +60,7 @@ module bvp_distributor_input (
       end
       if (pop) begin
         read_index_q <= !read_index_q;
+        header_index_q <= !header_index_q;
       end
       count_q <= count_next;
     end
@@ -77,6 +80,15 @@ module bvp_distributor_input (
 
   assign pt_ready = ready_q & rst_n;
   assign head_valid = (count_q != 2'd0);
-  assign head_data = read_index_q ? entry1_q : entry0_q;
+
+  // Select the head entry
+  // The slot headers take their own copy of the read index, so that the
+  // window test does not wait behind the fanout of the feature multiplexer.
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      head_data[160*k +: 128] = read_index_q ? entry1_q[160*k +: 128] : entry0_q[160*k +: 128];
+      head_data[160*k+128 +: 32] = header_index_q ? entry1_q[160*k+128 +: 32] : entry0_q[160*k+128 +: 32];
+    end
+  end
 
 endmodule
