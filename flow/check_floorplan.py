@@ -335,7 +335,7 @@ def check_chains(level, design, directions, failures):
         return None
 
     def through_buffers(net):
-        """Scan inputs and ports that a net reaches directly or through buffers."""
+        """Scan inputs and ports that a net reaches directly or through buffers and inverters."""
         reached = []
         pending = [net]
         seen = set()
@@ -349,7 +349,7 @@ def check_chains(level, design, directions, failures):
                     reached.append(("PIN", pin))
                 elif (pin == "SI" and inst in scan_flops) or inst in blocks:
                     reached.append((inst, pin))
-                elif pin == "A" and re.match(r"(BUF|HB\dx)", components[inst][0]):
+                elif pin == "A" and re.match(r"(BUF|HB\dx|INV)", components[inst][0]):
                     pending.append(pin_net.get((inst, "Y")))
         return reached
 

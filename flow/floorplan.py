@@ -59,6 +59,14 @@ def on_site(x, x0):
     return round(x0 + round((x - x0) / SITE) * SITE, 3)
 
 
+# SRAM pins are M4 squares on the macro's edge, and the router reaches them
+# only where they sit on an M4 track, so macro origins keep to that pitch.
+def on_m4(y, up=True):
+    pitch = TRACKS["M4"][1]
+    steps = math.ceil(y / pitch - 1e-9) if up else math.floor(y / pitch + 1e-9)
+    return round(steps * pitch, 3)
+
+
 def snap(value, grid=GRID, up=False):
     steps = value / grid
     steps = math.ceil(steps - 1e-9) if up else round(steps)
@@ -416,11 +424,11 @@ def lane_plan(data, size, columns, out):
     centre = snap(width / 2, 0.054)
     macros = [
         ("fakeregfile_128x64", [
-            (on_site(centre - column / 2 - 8.36, core_x0), core_y0, "MY"),
-            (on_site(centre + column / 2, core_x0), core_y0, "R0"),
+            (on_site(centre - column / 2 - 8.36, core_x0), on_m4(core_y0), "MY"),
+            (on_site(centre + column / 2, core_x0), on_m4(core_y0), "R0"),
         ]),
         ("fakeregfile_64x64", [
-            (round(core_x1 - 8.36, 3), core_y0, "R0"),
+            (round(core_x1 - 8.36, 3), on_m4(core_y0), "R0"),
         ]),
     ]
     macro_tcl(os.path.join(out, "macros.tcl"), macros, "Register files along the south edge")
@@ -466,7 +474,7 @@ def builder_plan(data, size, columns, lane_pins, lane_x, builder_x, out):
     ports = data["ports"] if data else []
     sram_w, sram_h = 16.72, 84.0
     core_x0, core_y0, core_x1, core_y1 = core_box(width, height, PARTITION_MARGIN)
-    y = round(core_y1 - sram_h, 3)
+    y = on_m4(core_y1 - sram_h, up=False)
 
     # Three facing pairs, pins toward the column between them
     slots = []

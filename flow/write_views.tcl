@@ -30,7 +30,9 @@ if {$::env(PNR_STAGE) ne "place"} {
 read_sdc $::env(PNR_SDC)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
-if {$::env(PNR_STAGE) eq "route" || $::env(PNR_STAGE) eq "final"} {
+if {$::env(PNR_STAGE) eq "final" && [file exists $::env(PNR_SPEF)]} {
+  read_spef $::env(PNR_SPEF)
+} elseif {$::env(PNR_STAGE) eq "route" || $::env(PNR_STAGE) eq "final"} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
