@@ -9,9 +9,6 @@ PNR_OPENROAD ?= /usr/local/bin/laypnr
 PNR_PICTURE_TOOL ?= openroad
 PNR_PYTHON ?= python3
 
-# Partition views for the top come from this stage
-PNR_VIEW_STAGE ?= place
-PNR_VIEW_ODB ?= 3_place
 PNR_PARTITION_LIBS = $(foreach p,bvp_lane bvp_row_builder,$(foreach c,slow fast,$(c) $(PNR_BUILD)/$(p)/views/$(p)_$(c).lib))
 PNR_PARTITION_LEFS = $(PNR_BUILD)/bvp_lane/views/bvp_lane.lef $(PNR_BUILD)/bvp_row_builder/views/bvp_row_builder.lef
 
@@ -68,7 +65,8 @@ endef
 
 .PHONY: pnr-floorplan $(addprefix place-,$(PNR_LEVELS)) $(addprefix cts-,$(PNR_LEVELS)) \
         $(addprefix route-,$(PNR_LEVELS)) $(addprefix final-,$(PNR_LEVELS)) \
-        $(addprefix picture-,$(PNR_LEVELS)) $(addprefix views-,$(PNR_LEVELS)) check-floorplan check-floorplan-negative
+        $(addprefix picture-,$(PNR_LEVELS)) $(addprefix views-,$(PNR_LEVELS)) check-floorplan check-floorplan-all \
+        check-floorplan-negative pnr-partition-views $(addprefix pnr-inputs-,$(PNR_LEVELS))
 
 # Floorplan Tcl of every level, which depends on all three netlists
 pnr-floorplan:
@@ -90,7 +88,9 @@ $(call pnr_results,$(1))/1_2_yosys.sdc: $(call pnr_sdc,$(1))
 	cp $$< $$@
 	rm -f $$(dir $$@)1_synth.odb
 
-place-$(1): pnr-floorplan $(call pnr_results,$(1))/1_2_yosys.v $(call pnr_results,$(1))/1_2_yosys.sdc
+pnr-inputs-$(1): pnr-floorplan $(call pnr_results,$(1))/1_2_yosys.v $(call pnr_results,$(1))/1_2_yosys.sdc
+
+place-$(1): pnr-inputs-$(1) $(if $(filter bvp_top,$(1)),pnr-partition-views)
 	mkdir -p $(PNR_BUILD)/$(1)/place $(PNR_BUILD)/pnr
 	date +%s > $(PNR_BUILD)/$(1)/place/start
 	$(call pnr_orfs,$(1),place)
@@ -98,17 +98,17 @@ place-$(1): pnr-floorplan $(call pnr_results,$(1))/1_2_yosys.v $(call pnr_result
 	$(call pnr_def,$(1),3_place,place)
 	$(call pnr_report,$(1),3_place,place)
 
-cts-$(1):
+cts-$(1): pnr-inputs-$(1) $(if $(filter bvp_top,$(1)),pnr-partition-views)
 	$(call pnr_orfs,$(1),cts)
 	$(call pnr_def,$(1),4_cts,cts)
 	$(call pnr_report,$(1),4_cts,cts)
 
-route-$(1):
+route-$(1): pnr-inputs-$(1) $(if $(filter bvp_top,$(1)),pnr-partition-views)
 	$(call pnr_orfs,$(1),route)
 	$(call pnr_def,$(1),5_route,route)
 	$(call pnr_report,$(1),5_route,route)
 
-final-$(1):
+final-$(1): pnr-inputs-$(1) $(if $(filter bvp_top,$(1)),pnr-partition-views)
 	$(call pnr_orfs,$(1),finish)
 	$(call pnr_def,$(1),6_final,final)
 	$(call pnr_report,$(1),6_final,final)
@@ -116,12 +116,16 @@ final-$(1):
 picture-$(1):
 	$(call pnr_picture,$(1),place,$(if $(filter bvp_top,$(1)),$(PNR_PARTITION_LEFS)))
 
-# Abstract and timing views of a partition from a saved stage
+# Abstract and timing views of a partition from its latest saved stage
 views-$(1):
 	mkdir -p $(PNR_BUILD)/$(1)/views
 	grep -v set_driving_cell $(call pnr_sdc,$(1)) > $(PNR_BUILD)/$(1)/views/$(1).views.sdc
+	cd $(call pnr_results,$(1)) && latest=$$$$(ls -t 6_final.odb 5_route.odb 4_cts.odb 3_place.odb 2>/dev/null | head -1); \
+	pair=$$$$(echo $$$$latest | sed 's/^6_final.odb$$$$/6_final:final/; s/^5_route.odb$$$$/5_route:route/; s/^4_cts.odb$$$$/4_cts:cts/; s/^3_place.odb$$$$/3_place:place/'); \
+	echo "views-$(1): from the latest stage, $$$$latest"; \
 	for corner in slow fast; do \
-	  PNR_IN=$(call pnr_results,$(1))/$(PNR_VIEW_ODB).odb PNR_STAGE=$(PNR_VIEW_STAGE) PNR_CORNER=$$$$corner \
+	  PNR_IN=$(call pnr_results,$(1))/$$$${pair%%:*}.odb PNR_STAGE=$$$${pair##*:} PNR_CORNER=$$$$corner \
+	  PNR_SPEF=$(call pnr_results,$(1))/6_final.spef \
 	  PNR_SDC=$(PNR_BUILD)/$(1)/views/$(1).views.sdc PNR_LEVEL=$(1) SCAN_ENABLE_FREE=1 \
 	  PNR_PLATFORM=$(PNR_FLOW_HOME)/platforms/asap7 PNR_OUT_DIR=$(PNR_BUILD)/$(1)/views \
 	  $(PNR_OPENROAD) -threads $(PNR_THREADS) -exit $(PNR_ROOT)/flow/write_views.tcl \
@@ -139,7 +143,16 @@ check-floorplan-%:
 	$(PNR_PYTHON) $(PNR_ROOT)/flow/check_floorplan.py $* $(PNR_BUILD)/$*/place/$*.def \
 	  --config $(PNR_ROOT)/flow/$*/config.mk $(if $(filter bvp_top,$*),$(PNR_CHECK_LEFS))
 
-check-floorplan: $(addprefix check-floorplan-,$(PNR_LEVELS))
+# The lane is the level that CI places; check-floorplan-all takes every level
+check-floorplan: check-floorplan-bvp_lane check-floorplan-negative
+
+check-floorplan-all: $(addprefix check-floorplan-,$(PNR_LEVELS)) check-floorplan-negative
+
+# The top needs both partitions' views, from their own latest stage
+pnr-partition-views:
+	@for view in $(PNR_PARTITION_LEFS) $(filter-out slow fast,$(PNR_PARTITION_LIBS)); do \
+	  test -f $$view || { echo "pnr: missing partition view $$view (make views-bvp_lane views-bvp_row_builder)"; exit 1; }; \
+	done
 
 # The check must fail on a lane whose first register file is turned a
 # quarter, and name the macro's orientation as the reason
