@@ -210,6 +210,25 @@ the configuration in use from the shadow set. The configuration outputs
 (``cfg_*``) are registers that change only then, so they are static while any
 point is in flight.
 
+The distributor is built in three stages: the input slice, the cutter (window
+test and segment cutting) and the dealer, whose output register is the beat
+bus. The following rules complete the description above:
+
+* The lane ranking is taken from the point credits of the previous cycle, so
+  that the sort stays out of the dealing path. Eligibility (a segment credit
+  left) and the credit check use the current counts. A beat with more new
+  segments than eligible lanes waits.
+* A close marker is placed in slot 0, which holds no kept point in that beat.
+* The frame token queue holds 4 tokens. A beat that ends a frame waits while
+  the queue is full.
+* The apply also waits for an empty cutter stage, an empty token queue and all
+  point credits home, and the whole condition must hold for 4 cycles in a row.
+  This covers the registered credit pulses and ``frame_drained``.
+* ``pt_ready`` rises on the edge on which the retimed reset releases.
+* ``FRAME_COUNT[15:0]`` counts a frame when its ending beat leaves the input
+  slice, and ``DROP_COUNT`` counts the dropped points of a beat at the same
+  point. Both counters lag that beat by two cycles.
+
 Beat bus
 ^^^^^^^^
 
@@ -463,6 +482,13 @@ out of reset, registers the read data and raises its acknowledge level, which
 crosses back through a ``bvp_sync``. The ``reg_clk`` side loads ``reg_rdata``
 and raises ``reg_ack`` on the same edge. Address, data and read data cross as
 held data qualified by the synchronized levels.
+
+The ``reg_clk`` side takes a new request only while its acknowledge level is
+low, so a request that is still high when ``reg_rst_n`` releases is taken
+then. It drops ``reg_ack`` after the acknowledge level has fallen, which ends
+the handshake on both clocks before the next request. A write returns 0 as
+read data. A write of 1 to ``COMMIT`` in the cycle of an apply keeps
+``COMMIT`` set, so the new request is applied at the next frame.
 
 Clock gates
 ~~~~~~~~~~~
