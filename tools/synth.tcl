@@ -34,6 +34,11 @@ foreach macro [dict get $macros $level] {
 # clock gates come later or are instantiated in the RTL.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
+# Tie each constant output apart
+# The scan outputs are tied low until the chains are stitched, and the stitch
+# takes their nets over, so no other pin may share a tie net with them.
+set_tie_cells -per_port
+
 # Read the RTL
 # The partitions are hardened, so the top sees them as boxes.
 set sources {}
