@@ -28,6 +28,13 @@ CLOCKS_bvp_top := clk reg_clk
 level_libs = $(SLOW_LIBS) $(foreach macro,$(MACROS_$(1)),$(ASAP7_LIB_DIR)/$(macro).lib)
 level_clocks = $(or $(CLOCKS_$(1)),clk)
 
+# LEF views for reading a placed DEF back
+ASAP7_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+CELL_LEFS := $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+level_lefs = $(CELL_LEFS) $(foreach macro,$(MACROS_$(1)),$(ASAP7_LEF_DIR)/$(macro).lef) \
+  $(foreach box,$(BOXES_$(1)),build/$(box)/views/$(box).lef)
+
 # RTL of every level, without the behavioural macro models
 RTL_LISTS := $(wildcard rtl/top.f rtl/lane.f rtl/row_builder.f)
 RTL_SOURCES := $(sort $(filter-out rtl/macros/%,$(shell cat $(RTL_LISTS) 2>/dev/null | grep -v '^ *\#')))
@@ -36,7 +43,7 @@ comma := ,
 yaml_list = [$(subst $(eval) ,$(comma) ,$(foreach item,$(1),'$(item)'))]
 
 .PHONY: tools-check synth synth-record equiv early quick $(addprefix synth-,$(LEVELS)) \
-        $(addprefix equiv-,$(LEVELS)) $(addprefix early-,$(LEVELS)) $(addprefix early-placed-,$(LEVELS)) \
+        $(addprefix equiv-,$(LEVELS)) $(addprefix equiv-placed-,$(LEVELS)) $(addprefix early-,$(LEVELS)) $(addprefix early-placed-,$(LEVELS)) \
         $(addprefix layout-,$(LEVELS)) $(addprefix quick-,$(LEVELS)) $(addprefix signoff-,$(LEVELS))
 
 # Check that every tool of the flow is installed
@@ -91,6 +98,47 @@ equiv-$(1): build/$(1)/synth/$(1).v
 	  status=$$$$?; grep -h "Verdict\|why" out/stdout.txt | tail -3; \
 	  if [ $$$$status -ne 0 ]; then echo "equiv-$(1): FAIL (exit $$$$status)"; exit 1; fi
 	@echo "equiv-$(1): PASS"
+
+# Prove the placed netlist equal to the RTL in functional mode: scan_en is
+# held at 0 and the scan outputs, which the chains rewire, are left out of
+# both designs
+equiv-placed-$(1):
+	@rm -rf build/$(1)/equiv_placed
+	@mkdir -p build/$(1)/equiv_placed/in build/$(1)/equiv_placed/out
+	@test -f build/$(1)/place/$(1).def || { echo "equiv-placed-$(1): FAIL (no build/$(1)/place/$(1).def)"; exit 1; }
+	@echo "equiv-placed-$(1): writing the netlist of build/$(1)/place/$(1).def"
+	@NETLIST_LEFS="$(call level_lefs,$(1))" NETLIST_DEF=build/$(1)/place/$(1).def \
+	  NETLIST_OUT=build/$(1)/equiv_placed/out/placed.v \
+	  openroad -exit -no_splash tools/def_netlist.tcl > build/$(1)/equiv_placed/out/netlist.log 2>&1 \
+	  || { tail -5 build/$(1)/equiv_placed/out/netlist.log; echo "equiv-placed-$(1): FAIL (no netlist)"; exit 1; }
+	@python3 tools/drop_outputs.py build/$(1)/equiv_placed/out/placed.v build/$(1)/equiv_placed/in/netlist.v \
+	  --top $(1) --port scan_out
+	@echo "equiv-placed-$(1): writing the reference"
+	@$(GATESYN) ref --top $(1) $(addprefix --lib ,$(call level_libs,$(1))) $(addprefix --blackbox ,$(BOXES_$(1))) \
+	  --remove-port scan_out -o build/$(1)/equiv_placed/in/reference.v $(RTL_SOURCES) \
+	  > build/$(1)/equiv_placed/out/reference.log 2>&1 \
+	  || { tail -20 build/$(1)/equiv_placed/out/reference.log; echo "equiv-placed-$(1): FAIL (no reference)"; exit 1; }
+	@{ echo "input_paths:"; \
+	   echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	   echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
+	   echo "verilog_design1_top: '$(1)'"; \
+	   echo "verilog_design2_top: '$(1)'"; \
+	   echo "liberty_files: $(call yaml_list,$(call level_libs,$(1)))"; \
+	   echo "mode: replace"; \
+	   echo "golden_x: free"; \
+	   echo "coarse_cells: true"; \
+	   echo "clock: $(call yaml_list,$(call level_clocks,$(1)))"; \
+	   $(if $(CLOCKS_$(1)),echo "control_rule: off";) \
+	   echo "constants: {scan_en: 0}"; \
+	   echo "threads: $(EQUIV_THREADS)"; \
+	   echo "budget_wall_s: $(EQUIV_WALL_SECONDS)"; \
+	   echo "report_json: 'out/report.json'"; \
+	   echo "log_file: 'out/eqcheck.log'"; } > build/$(1)/equiv_placed/job.yaml
+	@echo "equiv-placed-$(1): proving the placed netlist against the RTL"
+	@cd build/$(1)/equiv_placed && cd -P . && $(EQCHECK) --config job.yaml > out/stdout.txt 2>&1; \
+	  status=$$$$?; grep -h "Verdict\|Found difference" out/stdout.txt | tail -3; \
+	  if [ $$$$status -ne 0 ]; then echo "equiv-placed-$(1): FAIL (exit $$$$status)"; exit 1; fi
+	@echo "equiv-placed-$(1): PASS"
 
 # Constraints and taps on the synthesized netlist, or on a layout given as
 # EARLY_DB_<level>
