@@ -11,6 +11,8 @@ help:
 	@echo "  synth-LEVEL           one level: bvp_lane, bvp_row_builder or bvp_top"
 	@echo "  synth-record          synthesis figures into runs/synth.csv"
 	@echo "  equiv-LEVEL           prove a level's synthesized netlist equal to its RTL"
+	@echo "  equiv-placed-LEVEL    prove a level's placed netlist equal to its RTL"
+	@echo "  layout-LEVEL          sign-off placement, grid and macro checks of the placed level"
 	@echo "  early-LEVEL           sign-off constraint checks before routing"
 	@echo "  quick-LEVEL           sign-off lock, design and bench checks"
 	@echo "  place-LEVEL           layout flow up to global placement"
@@ -26,7 +28,7 @@ help:
 # the top is placed against the partitions' views and the floorplan check
 # reads all three.
 CI_STEPS := tools-check synth quick-bvp_lane quick-bvp_row_builder quick-bvp_top \
-            place-bvp_lane equiv-bvp_lane early-placed-bvp_lane layout-bvp_lane \
+            place-bvp_lane equiv-bvp_lane equiv-placed-bvp_lane early-placed-bvp_lane layout-bvp_lane \
             place-bvp_row_builder views-bvp_lane views-bvp_row_builder place-bvp_top \
             early-placed-bvp_row_builder early-placed-bvp_top check-floorplan check-floorplan-negative
 
