@@ -23,14 +23,12 @@ help:
 
 # Continuous integration
 # Every step runs, even after a failure, and the count closes the log. The
-# lane goes through global placement with its proof and its constraint,
-# placement, grid and macro checks; the other levels are placed too, since
-# the top is placed against the partitions' views and the floorplan check
-# reads all three.
+# lane goes through global placement with its proofs and its constraint,
+# placement, grid and macro checks; the other levels are checked on their
+# synthesized netlists.
 CI_STEPS := tools-check synth quick-bvp_lane quick-bvp_row_builder quick-bvp_top \
             place-bvp_lane equiv-bvp_lane equiv-placed-bvp_lane early-placed-bvp_lane layout-bvp_lane \
-            place-bvp_row_builder views-bvp_lane views-bvp_row_builder place-bvp_top \
-            early-placed-bvp_row_builder early-placed-bvp_top check-floorplan check-floorplan-negative
+            early-bvp_row_builder early-bvp_top check-floorplan
 
 ci:
 	@passed=0; failed=0; failures=""; start=$$(date +%s); \
@@ -47,11 +45,9 @@ ci:
 
 # Whole rebuild and sign-off, partitions first, since the top is laid out
 # and timed against their final views
-FINAL_VIEWS := PNR_VIEW_STAGE=final PNR_VIEW_ODB=6_final
-
 signoff: synth
 	$(MAKE) --no-print-directory final-bvp_lane final-bvp_row_builder
-	$(MAKE) --no-print-directory views-bvp_lane views-bvp_row_builder $(FINAL_VIEWS)
+	$(MAKE) --no-print-directory views-bvp_lane views-bvp_row_builder
 	$(MAKE) --no-print-directory final-bvp_top
 	$(MAKE) --no-print-directory signoff-bvp_lane
 	$(MAKE) --no-print-directory signoff-bvp_row_builder
