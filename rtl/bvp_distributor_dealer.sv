@@ -138,7 +138,11 @@ module bvp_distributor_dealer (
         point_credit_q[l] <= POINT_CREDITS;
         segment_credit_q[l] <= SEGMENT_CREDITS;
       end
-      better_q <= '0;
+      for (int m = 0; m < 4; m++) begin
+        for (int l = 0; l < 4; l++) begin
+          better_q[m][l] <= (m < l);
+        end
+      end
       serial_q <= 7'd0;
       open_lane_q <= 2'd0;
     end else begin
