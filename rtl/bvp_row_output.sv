@@ -94,7 +94,8 @@ module bvp_row_output (
   assign skid_count = count_q;
   assign cell_valid = out_valid_q && rst_n;
   assign cell_data = out_q[255:0];
-  assign cell_row_end = out_q[256];
-  assign cell_frame_end = out_q[257];
+  // Qualify the end flags with valid, because the output register holds no reset
+  assign cell_row_end = out_q[256] && cell_valid;
+  assign cell_frame_end = out_q[257] && cell_valid;
 
 endmodule
