@@ -85,7 +85,7 @@ Every macro is found by its master name and placed unrotated, with its pins
 toward logic and a 2 um halo in which rows are cut.
 
 The lane's two ``fakeregfile_128x64`` stand on the south edge on both sides of
-an 18 um central column, the western one mirrored (MY) so that both pin edges
+a 30 um central column, the western one mirrored (MY) so that both pin edges
 face the column, where pass 2 takes the 128 feature bits. The
 ``fakeregfile_64x64`` stands flush with the south-east corner, its pins facing
 west into the logic between it and the feature files.

@@ -30,7 +30,7 @@ export TNS_END_PERCENT = 100
 export PRE_CTS_TCL = $(BVP_FLOW)/hooks/pre_cts.tcl
 export POST_CTS_TCL = $(BVP_FLOW)/hooks/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
 
 # Reports

@@ -93,7 +93,10 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpo
       incr depth
     }
   }
-  set unit [lindex [split $end "./"] 0]
+  set unit port
+  if {[regexp {^([^./]+)[./]} $end -> first]} {
+    set unit $first
+  }
   puts $paths [format "%-9.1f %-6d %-60s %-60s %s" [expr {1e12 * [$path_end slack]}] $depth $start $end $unit]
 }
 close $paths
