@@ -165,3 +165,20 @@ check-floorplan-negative:
 	  echo "check-floorplan-negative: the check passed a rotated macro"; exit 1; fi
 	grep "FAIL macro .* unrotated, orientation E" $(PNR_BUILD)/pnr/negative/rotated_macro.log
 	echo "check-floorplan-negative: the rotated macro was caught"
+
+# Paths within 50 ps of failing after placement and after the clock tree,
+# for the RTL and constraint owners
+.PHONY: long-paths
+long-paths:
+	mkdir -p $(PNR_BUILD)/pnr
+	for level in $(PNR_LEVELS); do \
+	  for stage in place cts; do \
+	    if [ ! -f $(PNR_BUILD)/$$level/$$stage/$$level.paths.txt ]; then \
+	      echo "== $$level after $$stage: not run"; echo; continue; \
+	    fi; \
+	    echo "== $$level after $$stage, 1.25 ns, slow corner, functional mode"; \
+	    cat $(PNR_BUILD)/$$level/$$stage/$$level.paths.txt; \
+	    echo; \
+	  done; \
+	done > $(PNR_BUILD)/pnr/long_paths.txt
+	cat $(PNR_BUILD)/pnr/long_paths.txt
