@@ -67,6 +67,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Count port budgets from the registers' clock
+# Sign-off times the ports against the mean clock arrival at the registers,
+# so the tree's depth must not move the port budgets here either.
+set_layout_estimate -figures {latency 0 latency_growth 0}
+
 # Constraints of the functional mode
 read_sdc -read_dir /opt/signoff constraints/$level.func.sdc
 
