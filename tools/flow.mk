@@ -42,7 +42,7 @@ RTL_SOURCES := $(sort $(filter-out rtl/macros/%,$(shell cat $(RTL_LISTS) 2>/dev/
 comma := ,
 yaml_list = [$(subst $(eval) ,$(comma) ,$(foreach item,$(1),'$(item)'))]
 
-.PHONY: tools-check synth synth-record equiv early quick $(addprefix synth-,$(LEVELS)) \
+.PHONY: tools-check synth synth-check synth-record equiv early quick $(addprefix synth-,$(LEVELS)) \
         $(addprefix equiv-,$(LEVELS)) $(addprefix equiv-placed-,$(LEVELS)) $(addprefix early-,$(LEVELS)) $(addprefix early-placed-,$(LEVELS)) \
         $(addprefix layout-,$(LEVELS)) $(addprefix quick-,$(LEVELS)) $(addprefix signoff-,$(LEVELS))
 
@@ -181,6 +181,25 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 synth: $(addprefix synth-,$(LEVELS))
+
+# Check every netlist against the rules of the specification and the layout
+# flow: SLVT at most 25% of the cells, no DFFHQx4, and a clock in reach
+SLVT_LIMIT_PCT ?= 25
+
+synth-check: synth
+	@failed=0; for level in $(LEVELS); do \
+	  share=$$(awk -F'\t' 'NR == 1 { for (i = 1; i <= NF; i++) if ($$i == "slvt_pct") column = i } \
+	                        NR == 2 { print $$column }' build/$$level/synth/summary.tsv); \
+	  if [ -z "$$share" ]; then echo "synth-check: $$level FAIL (no SLVT share in summary.tsv)"; failed=1; \
+	  elif awk "BEGIN { exit !($$share > $(SLVT_LIMIT_PCT)) }"; then \
+	    echo "synth-check: $$level FAIL (SLVT $$share% over $(SLVT_LIMIT_PCT)%)"; failed=1; \
+	  else echo "synth-check: $$level SLVT $$share% of the cells"; fi; \
+	  if grep -q "DFFHQx4" build/$$level/synth/$$level.v; then \
+	    echo "synth-check: $$level FAIL (DFFHQx4 in the netlist)"; failed=1; fi; \
+	  if grep -q "FLOW-042" build/$$level/synth/synth.log; then \
+	    echo "synth-check: $$level FAIL (clock out of reach, see build/synth/long_paths.txt)"; failed=1; fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "synth-check: FAIL"; exit 1; fi; echo "synth-check: PASS"
 equiv: $(addprefix equiv-,$(LEVELS))
 early: $(addprefix early-,$(LEVELS))
 quick: $(addprefix quick-,$(LEVELS))
