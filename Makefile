@@ -9,6 +9,7 @@ help:
 	@echo "Targets:"
 	@echo "  synth                 synthesize every level at the slow corner"
 	@echo "  synth-LEVEL           one level: bvp_lane, bvp_row_builder or bvp_top"
+	@echo "  synth-check           SLVT share, barred flop and clock in reach of every netlist"
 	@echo "  synth-record          synthesis figures into runs/synth.csv"
 	@echo "  equiv-LEVEL           prove a level's synthesized netlist equal to its RTL"
 	@echo "  equiv-placed-LEVEL    prove a level's placed netlist equal to its RTL"
@@ -26,7 +27,7 @@ help:
 # lane goes through global placement with its proofs and its constraint,
 # placement, grid and macro checks; the other levels are checked on their
 # synthesized netlists.
-CI_STEPS := tools-check synth quick-bvp_lane quick-bvp_row_builder quick-bvp_top \
+CI_STEPS := tools-check synth synth-check quick-bvp_lane quick-bvp_row_builder quick-bvp_top \
             place-bvp_lane equiv-bvp_lane equiv-placed-bvp_lane early-placed-bvp_lane layout-bvp_lane \
             early-bvp_row_builder early-bvp_top check-floorplan
 
