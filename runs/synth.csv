@@ -6,3 +6,6 @@ synth-1,7a3fd80,bvp_top,10742,3112,1,1557.4,0.0,10411,214,117,1.1
 synth-2,0eff19a,bvp_lane,28274,8493,29,4608.4,779.7,23730,2675,1869,6.6
 synth-2,0eff19a,bvp_row_builder,32316,7438,15,4924.8,8255.6,25914,3815,2587,8.0
 synth-2,0eff19a,bvp_top,10715,3112,1,1556.3,0.0,10273,288,154,1.4
+synth-3,d640b56,bvp_lane,28242,8493,29,4614.3,779.7,25183,1995,1064,3.8
+synth-3,d640b56,bvp_row_builder,32339,7438,15,4917.2,8255.6,26509,3349,2481,7.7
+synth-3,d640b56,bvp_top,10513,3117,1,1537.1,0.0,10199,223,91,0.9
