@@ -30,6 +30,11 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
 
+# The row builder's memory, for the top's testbench, which tests the lane
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
 # Port budgets, functional mode
 # Scan ports get 20% of the period outside. Beat bus, credits and results are
 # flop to flop across a channel, 60% outside. Configuration, lane number and

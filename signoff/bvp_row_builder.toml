@@ -25,6 +25,16 @@ sdc = ["constraints/bvp_row_builder.shift.sdc"]
 name = "fakeram_256x128"
 model = ["rtl/macros/fakeram_256x128.sv"]
 
+# The lanes' register files, for the top's testbench, which tests the row
+# builder
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
 # Port budgets, functional mode
 # Scan ports get 20% of the period outside. Lane results, frame tokens and the
 # drain status are flop to flop, 60% outside. The cell output gets the top's
