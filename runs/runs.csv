@@ -4,3 +4,15 @@ row-builder-place-1,68f5187,bvp_row_builder,place,-136.4,-16935.7,-1.0,0.0991,,4
 row-builder-place-2,06a8bd6,bvp_row_builder,place,61.3,0.0,-3.5,0.0991,,42659,6236.2,53.5
 lane-place-2,06a8bd6,bvp_lane,place,31.8,0.0,0.2,0.0997,,51823,7526.9,57.1
 top-place-1,7da5a38,bvp_top,place,17.8,0.0,-8.9,0.0994,,14459,2065.3,71.0
+lane-place-3,08f3110,bvp_lane,place,56.7,0.0,1.2,0.0997,,32027,5500.6,56.9
+row-builder-place-3,08f3110,bvp_row_builder,place,49.9,0.0,1.2,0.0988,,37361,5751.6,53.5
+top-place-2,08f3110,bvp_top,place,6.6,0.0,-9.5,0.0991,,14355,2066.1,70.4
+lane-cts-1,08f3110,bvp_lane,cts,13.7,0.0,9.4,,,37803,6015.8,61.6
+row-builder-cts-1,08f3110,bvp_row_builder,cts,-49.2,-75.7,-8.5,,,43716,6325.5,55.7
+lane-place-4,eb2083b,bvp_lane,place,65.9,0.0,-4.3,0.0997,,32006,5464.0,56.6
+lane-cts-2,eb2083b,bvp_lane,cts,18.1,0.0,6.4,,,36520,5879.4,60.3
+lane-route-1,eb2083b,bvp_lane,route,35.4,0.0,5.6,1043,0,36991,5923.5,60.7
+lane-final-1,eb2083b,bvp_lane,final,49.4,0.0,5.5,1043,0,36929,5918.1,60.7
+row-builder-grt-1,08f3110,bvp_row_builder,grt,,,,25469,,,,
+row-builder-grt-2,08f3110,bvp_row_builder,grt,,,,22948,,,,
+row-builder-grt-3,HEAD,bvp_row_builder,grt,,,,237,,,,
