@@ -15,4 +15,4 @@ lane-route-1,eb2083b,bvp_lane,route,35.4,0.0,5.6,1043,0,36991,5923.5,60.7
 lane-final-1,eb2083b,bvp_lane,final,49.4,0.0,5.5,1043,0,36929,5918.1,60.7
 row-builder-grt-1,08f3110,bvp_row_builder,grt,,,,25469,,,,
 row-builder-grt-2,08f3110,bvp_row_builder,grt,,,,22948,,,,
-row-builder-grt-3,HEAD,bvp_row_builder,grt,,,,237,,,,
+row-builder-grt-3,70ac981,bvp_row_builder,grt,,,,237,,,,
