@@ -43,6 +43,7 @@ endef
 # Timing, area and utilization of a saved stage
 define pnr_report
 	PNR_IN=$(call pnr_results,$(1))/$(2).odb PNR_SDC=$(call pnr_sdc,$(1)) PNR_STAGE=$(3) \
+	  PNR_SPEF=$(call pnr_results,$(1))/6_final.spef \
 	  PNR_LEVEL=$(1) PNR_PLATFORM=$(PNR_FLOW_HOME)/platforms/asap7 SCAN_ENABLE_FREE=0 \
 	  PNR_EXTRA_LIBS="$(if $(filter bvp_top,$(1)),$(PNR_PARTITION_LIBS))" \
 	  PNR_REPORT=$(PNR_BUILD)/$(1)/$(3)/$(1).report.txt \
@@ -64,7 +65,7 @@ define pnr_picture
 endef
 
 .PHONY: pnr-floorplan $(addprefix place-,$(PNR_LEVELS)) $(addprefix cts-,$(PNR_LEVELS)) \
-        $(addprefix route-,$(PNR_LEVELS)) $(addprefix final-,$(PNR_LEVELS)) \
+        $(addprefix grt-,$(PNR_LEVELS)) $(addprefix route-,$(PNR_LEVELS)) $(addprefix final-,$(PNR_LEVELS)) \
         $(addprefix picture-,$(PNR_LEVELS)) $(addprefix views-,$(PNR_LEVELS)) check-floorplan check-floorplan-all \
         check-floorplan-negative pnr-partition-views $(addprefix pnr-inputs-,$(PNR_LEVELS))
 
@@ -102,6 +103,11 @@ cts-$(1): pnr-inputs-$(1) $(if $(filter bvp_top,$(1)),pnr-partition-views)
 	$(call pnr_orfs,$(1),cts)
 	$(call pnr_def,$(1),4_cts,cts)
 	$(call pnr_report,$(1),4_cts,cts)
+
+# Global route alone, to judge a floorplan by its congestion
+grt-$(1): pnr-inputs-$(1) $(if $(filter bvp_top,$(1)),pnr-partition-views)
+	$(call pnr_orfs,$(1),grt)
+	grep -A12 "Final congestion report" $(call pnr_work,$(1))/logs/asap7/$(1)/base/5_1_grt.log | tail -11
 
 route-$(1): pnr-inputs-$(1) $(if $(filter bvp_top,$(1)),pnr-partition-views)
 	$(call pnr_orfs,$(1),route)
