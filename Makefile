@@ -54,6 +54,8 @@ signoff: synth
 	$(MAKE) --no-print-directory signoff-bvp_row_builder
 	$(MAKE) --no-print-directory signoff-bvp_top
 
+# Testbench cases from the reference model
 cases:
-	@test -f model/generate_cases.py || { echo "cases: FAIL (model/generate_cases.py is missing)"; exit 1; }
-	python3 model/generate_cases.py --out tests/cases
+	@test -f model/make_cases.py || { echo "cases: FAIL (model/make_cases.py is missing)"; exit 1; }
+	python3 model/make_cases.py
+	@git status --short tests/cases
