@@ -25,7 +25,6 @@ OP_RESET = 0x0A
 OP_SECTION = 0x0B
 OP_SWEEP = 0x0C
 OP_FIGURE = 0x0D
-OP_DRIVE = 0x0F
 OP_END = 0xFF
 
 # Ready modes
@@ -69,6 +68,7 @@ class Case:
         self.shadow = bvp.Config()
         self.in_use = bvp.Config()
         self.commit = False
+        self.commit_unsynced = False
         self.frames_ended = 0
         self.frame_count_high = 0
         self.drops = 0
@@ -82,6 +82,7 @@ class Case:
         register = address & 0xFFFC
         if register == CONTROL and data & 1:
             self.commit = True
+            self.commit_unsynced = True
         elif register in WEIGHT:
             index = WEIGHT.index(register)
             weights = list(self.shadow.weights)
@@ -113,10 +114,13 @@ class Case:
         return registers.get(register, 0)
 
     def read_checked(self, address):
+        # Wait for the read, so that later traffic cannot move the value
         self.read(address, self.register_value(address))
+        self.sync()
 
     def sync(self):
         self.op(OP_SYNC)
+        self.commit_unsynced = False
 
     def configure(self, config, commit=True):
         for address, value in config.registers().items():
@@ -131,6 +135,8 @@ class Case:
     # Point stream
     def frame(self, pillars, packing="packed", end_slot=None, close_beat=False, hooks=None):
         """Sends one frame; hooks maps a beat index to a callable run after that beat."""
+        if self.commit_unsynced:
+            self.sync()
         if self.commit:
             self.in_use = bvp.Config(**vars(self.shadow))
             self.frame_count_high = self.frames_ended
@@ -196,9 +202,6 @@ class Case:
 
     def ready(self, mode, probability=128):
         self.op(OP_READY, mode | (probability << 8))
-
-    def drive_offset(self, enable):
-        self.op(OP_DRIVE, int(enable))
 
     def section(self):
         # The entry index is filled in when the file is written
@@ -417,7 +420,6 @@ def registers():
 def backpressure():
     case = Case("backpressure", 6)
     rng = case.random
-    case.drive_offset(True)
     case.ready(READY_STALLS, 96)
     config = random_config(rng, 3)
     case.configure(config)
