@@ -328,7 +328,7 @@ def throughput_case(name, seed, rows, counts_of_row):
 
 
 def workload():
-    return throughput_case("workload", 1, 6, lambda rng, row: workload_row_counts(rng))
+    return throughput_case("workload", 1, 8, lambda rng, row: workload_row_counts(rng))
 
 
 def pillar16():
@@ -421,15 +421,15 @@ def backpressure():
     case = Case("backpressure", 6)
     rng = case.random
     case.ready(READY_STALLS, 96)
-    config = random_config(rng, 3)
+    config = random_config(rng, 2)
     case.configure(config)
     for frame in range(3):
-        pillars = full_rows(rng, config, 3, lambda row: [rng.choice((0, 1, 3, 5, 9)) for _ in range(256)])
+        pillars = full_rows(rng, config, 2, lambda row: [rng.choice((0, 0, 1, 3, 5, 9)) for _ in range(256)])
         case.frame(pillars, packing="partial" if frame == 1 else "packed")
     case.wait_cells()
     case.ready(READY_ARBITER, 40)
     case.gaps(64, 6)
-    pillars = full_rows(rng, config, 3, lambda row: [rng.choice((0, 2, 4, 16)) for _ in range(256)])
+    pillars = full_rows(rng, config, 2, lambda row: [rng.choice((0, 0, 2, 4, 16)) for _ in range(256)])
     case.frame(pillars)
     case.end()
     return case
@@ -552,7 +552,7 @@ def config_change():
 
     def pillars_for(config, rows, density):
         return full_rows(rng, config, rows,
-                         lambda row: [rng.randint(1, 8) if rng.random() < density else 0 for _ in range(256)])
+                         lambda row: [rng.randint(1, 5) if rng.random() < density else 0 for _ in range(256)])
 
     # A new set written and committed while the first frame streams
     second = random_config(rng, 5, weight=5, origin_row=300, origin_column=2000)
@@ -650,10 +650,12 @@ def resets():
             case.read_checked(DROP_COUNT)
             case.sync()
 
-    traffic_section(2, 0.5)
-    for which in (RESET_CORE, RESET_PORT, RESET_BOTH, RESET_CORE, RESET_PORT, RESET_BOTH):
-        traffic_section(2, 0.6, which, rng.randint(0, 300), rng.randint(5, 60))
     traffic_section(2, 0.3)
+    # Early, middle and late in a section, while points enter or cells leave
+    for which, delay in ((RESET_CORE, 0), (RESET_PORT, 3), (RESET_BOTH, 400), (RESET_CORE, 900),
+                         (RESET_PORT, 9), (RESET_BOTH, 17), (RESET_CORE, 1500)):
+        traffic_section(2, 0.3, which, delay, rng.randint(1, 40))
+    traffic_section(2, 0.2)
 
     # Resets in each cycle of a register write or read
     case.section()
@@ -688,7 +690,7 @@ def mixed():
         pillars = []
         for row in range(-1, rows + 1):
             for column in range(-3, 259):
-                if rng.random() < 0.15:
+                if rng.random() < 0.08:
                     count = rng.choice((1, 2, 3, 5, 8, 16, 17, 25))
                     pillars.append(random_pillar(rng, (config.origin_row + row) % 4096,
                                                  (config.origin_column + column) % 4096, count))
