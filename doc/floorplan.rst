@@ -22,13 +22,16 @@ Areas are footprints from the LEF views.
 =================== ======== ============ ========= ============= ===============
 Level               Cells    Cell area    Macros    Utilization   Die (um)
 =================== ======== ============ ========= ============= ===============
-``bvp_lane``        44,752   7,124 um2    796 um2   54%           113.86 x 133.82
-``bvp_row_builder`` 36,938   5,954 um2    8,427 um2 52%           309.50 x 92.16
-``bvp_top``         10,742   1,784 um2    blocks                  540.48 x 245.57
+``bvp_lane``        28,242   5,233 um2    796 um2   54%           108.29 x 107.52
+``bvp_row_builder`` 32,339   5,459 um2    8,427 um2 52%           253.82 x 108.29
+``bvp_top``         10,513   1,764 um2    blocks                  518.21 x 235.39
 =================== ======== ============ ========= ============= ===============
 
-The row builder's height is set by its SRAMs (84 um tall) and a 1.08 um core
-margin on each side, so its width follows from its area. The lane's width and
+The row builder is 108.29 um tall: its SRAMs (84 um) stand against the north
+edge, and a strip of rows about 20 um high runs under them across the whole
+width. Over an SRAM only M6 runs east to west, and at 92 um the traffic
+between the logic columns overflowed it (see the run record "Row builder:
+global route congestion"). Its width follows from its area. The lane's width and
 height are solved together so that the die comes out at 2.2:1. With the core
 area ``A`` of a lane, its core width ``w`` satisfies::
 
@@ -55,23 +58,21 @@ Pins
 All partition pins are placed on tracks by the generated Tcl, two tracks
 apart.
 
-=================== ======================================================= =========
-Level               Pins                                                    Edge
-=================== ======================================================= =========
-``bvp_lane``        ``beat_in_*`` (M4 and M6)                               west
-``bvp_lane``        ``beat_out_*`` at the heights of ``beat_in_*``          east
-``bvp_lane``        ``result_*`` (M5 and M3, 19.6 um wide, 68.24 um from     north
-                    the lane's west edge)
-``bvp_lane``        credits, configuration, clock, reset and scan (M5)      north
-``bvp_row_builder`` results of lanes 1 to 3, straight above each lane's      south
-                    result pins
-``bvp_row_builder`` results of lane 0, frame tokens, configuration, clock    west
-                    and scan
-``bvp_row_builder`` ``cell_*``, and ``rst_n`` beside ``cell_valid``         north
-``bvp_top``         ``pt_*``, ``reg_*``, reset and scan                     west
-``bvp_top``         ``cell_*``, above the row builder's cell pins           north
-``bvp_top``         ``clk``, under the west column                          south
-=================== ======================================================= =========
+=================== ================================================== =====
+Level               Pins                                               Edge
+=================== ================================================== =====
+``bvp_lane``        ``beat_in_*`` (M4 and M6)                          west
+``bvp_lane``        ``beat_out_*``, at the heights of ``beat_in_*``    east
+``bvp_lane``        ``result_*`` (M5, 39.2 um wide, from 34.64 um)     north
+``bvp_lane``        credits, configuration, clock, reset and scan (M5) north
+``bvp_row_builder`` results of lanes 2 and 3, above their result pins  south
+``bvp_row_builder`` results of lanes 0 and 1, tokens, configuration    west
+``bvp_row_builder`` clock and scan                                     west
+``bvp_row_builder`` ``cell_*``, and ``rst_n`` beside ``cell_valid``    north
+``bvp_top``         ``pt_*``, ``reg_*``, reset and scan                west
+``bvp_top``         ``cell_*``, above the row builder's cell pins      north
+``bvp_top``         ``clk``, under the west column                     south
+=================== ================================================== =====
 
 The row builder's ``rst_n`` stands beside ``cell_valid`` because ``cell_valid``
 is gated with the reset through one gate, and the port budgets leave that
@@ -88,17 +89,19 @@ The lane's two ``fakeregfile_128x64`` stand on the south edge on both sides of
 a 30 um central column, the western one mirrored (MY) so that both pin edges
 face the column, where pass 2 takes the 128 feature bits. The
 ``fakeregfile_64x64`` stands flush with the south-east corner, its pins facing
-west into the logic between it and the feature files.
+west into the logic between it and the feature files. The beat bus pins start
+above the register files, because the score file would shut in any pin
+beside it.
 
 The row builder's six ``fakeram_256x128`` stand against its north edge in
 three pairs. In each pair the western SRAM is mirrored, so that both pin edges
-face the logic column between them. The generator chooses the column width
-(49.6 um), the west strip (37 um), the gap between the second and third pair
-(21 um) and the lanes' result pin offset together, so that the result pins of
-every lane below the row builder open into logic and never under an SRAM:
-lane 1 into the west strip, lanes 2 and 3 into the second and third columns.
-Lane 0 lies west of the row builder, and its results turn east in the top's
-north-west region into the row builder's west edge.
+face the logic column (47.7 um) between them. Each pair holds one part of the
+cell word of both banks (``g_part`` 0 in the western pair), so that the
+writes and reads of that part stay in its column. The lanes' result pins
+(39.2 um wide) open into logic: those of lanes 2 and 3 into the strip under
+the SRAMs, straight above the lanes. Lanes 0 and 1 lie west of the row
+builder, and their results turn east in the top's north-west region into the
+row builder's west edge, which faces an 8 um strip of logic.
 
 Power grid
 ~~~~~~~~~~

@@ -61,6 +61,27 @@ def on_site(x, x0):
     return round(x0 + round((x - x0) / SITE) * SITE, 3)
 
 
+# Keep every M3 and M5 track off a macro's pin edge, so that the router
+# reaches the M4 pin squares from outside instead of dropping a via into them
+# beside the macro's own M4 supply bars.
+def pins_clear(x, width, orient):
+    pin_left = x + (width - 0.024 if orient in ("MY", "R180") else 0.0)
+    for layer in ("M3", "M5"):
+        offset, pitch = TRACKS[layer]
+        gap = (pin_left - offset) % pitch
+        if not (0.004 <= gap <= pitch - 0.024 - 0.004):
+            return False
+    return True
+
+
+def clear_x(x, width, orient, direction=1):
+    for step in range(0, 400):
+        candidate = round(x + direction * step * 0.001, 3)
+        if pins_clear(candidate, width, orient):
+            return candidate
+    raise SystemExit("floorplan: no clear pin position near %.3f" % x)
+
+
 # SRAM pins are M4 squares on the macro's edge, and the router reaches them
 # only where they sit on an M4 track, so macro origins keep to that pitch.
 def on_m4(y, up=True):
@@ -275,9 +296,9 @@ def builder_columns(width, lane_x, builder_x, lane_w):
     sram_w = 16.72
     core_x0, core_y0, core_x1, core_y1 = core_box(width, ROW_BUILDER_HEIGHT, PARTITION_MARGIN)
     strip = on_m4(core_y1 - 84.0, up=False) - MACRO_HALO - core_y0
-    # Leave a site for each SRAM origin rounded up
-    logic = core_x1 - core_x0 - 6 * sram_w - 6 * SITE
-    span = span_length(RESULT_SPAN_PINS, ["M5", "M3"], 2)
+    # Leave room for each SRAM origin moved to clear its pins
+    logic = core_x1 - core_x0 - 6 * sram_w - 0.6
+    span = span_length(RESULT_SPAN_PINS, ["M5"], 2)
     best = None
     for west in range(8, 41):
         for gap_one in range(0, 61):
@@ -439,11 +460,11 @@ def lane_plan(data, size, columns, out):
     centre = snap(width / 2, 0.054)
     macros = [
         ("fakeregfile_128x64", [
-            (on_site(centre - column / 2 - 8.36, core_x0), on_m4(core_y0), "MY"),
-            (on_site(centre + column / 2, core_x0), on_m4(core_y0), "R0"),
+            (clear_x(centre - column / 2 - 8.36, 8.36, "MY"), on_m4(core_y0), "MY"),
+            (clear_x(centre + column / 2, 8.36, "R0"), on_m4(core_y0), "R0"),
         ]),
         ("fakeregfile_64x64", [
-            (round(core_x1 - 8.36, 3), on_m4(core_y0), "R0"),
+            (clear_x(core_x1 - 8.36, 8.36, "R0", -1), on_m4(core_y0), "R0"),
         ]),
     ]
     macro_tcl(os.path.join(out, "macros.tcl"), macros, "Register files along the south edge")
@@ -465,7 +486,7 @@ def lane_plan(data, size, columns, out):
 
     offset = columns["result_offset"]
     result = pin_names(ports, ["result_valid", "result_ready", "result_data"])
-    north = spread(result, offset, offset + columns["result_span"] + 1, ["M5", "M3"], 2)
+    north = spread(result, offset, offset + columns["result_span"] + 1, ["M5"], 2)
     lines.append("")
     lines.append("# Result bus, north edge, below the row builder's logic")
     lines += pin_commands("north", north, width, height)
@@ -494,13 +515,13 @@ def builder_plan(data, size, columns, lane_pins, lane_x, builder_x, out):
     y = on_m4(core_y1 - sram_h, up=False)
 
     # Three facing pairs, pins toward the column between them
-    # Round each origin up to a site, so that back-to-back SRAMs never overlap
+    # Move each origin only east, so that back-to-back SRAMs never overlap
     slots = []
     x = core_x0 + columns["west"]
     for pair in range(3):
-        x = on_site(x + SITE / 2 - 0.001, core_x0)
+        x = clear_x(x, sram_w, "MY")
         slots.append((x, y, "MY"))
-        x = on_site(x + sram_w + columns["column"] + SITE / 2 - 0.001, core_x0)
+        x = clear_x(x + sram_w + columns["column"], sram_w, "R0")
         slots.append((x, y, "R0"))
         x += sram_w + (list(columns["gaps"]) + [0])[pair]
     macro_tcl(os.path.join(out, "macros.tcl"), [("fakeram_256x128", slots)],
