@@ -1,0 +1,50 @@
+First measured CI run
+=====================
+
+Run ``ci-1`` ran ``bash .ci/run`` on a fresh clone of commit ``f940826``,
+with an empty HOME and the layout flow on 4 threads, as CI runs it. It took
+526 s of the 20 minutes planned, with 11 steps passed and 3 failed.
+
+============================ ======= ====== ===========================================
+Step                         Time    Result Content
+============================ ======= ====== ===========================================
+tools-check                  0 s     pass   every tool of the flow installed
+synth                        10 s    pass   three levels
+synth-check                  0 s     pass   SLVT 3.8%, 7.7% and 0.9%
+quick-bvp_lane               24 s    fail   every testbench run ended BENCH FAIL
+quick-bvp_row_builder        24 s    fail   the same testbench
+quick-bvp_top                26 s    fail   the same testbench
+place-bvp_lane               51 s    pass   layout flow to global placement
+equiv-bvp_lane               11 s    pass   synthesized lane equal to the RTL
+equiv-placed-bvp_lane        123 s   pass   placed lane equal to the RTL, scan held off
+early-placed-bvp_lane        124 s   pass   sdc, constrained, exceptions, taps
+layout-bvp_lane              30 s    pass   placement, grid and macro checks
+early-bvp_row_builder        56 s    pass   sdc, constrained, exceptions
+early-bvp_top                44 s    pass   sdc, constrained, exceptions
+check-floorplan              3 s     pass   lane floorplan and scan, rotated-macro test
+============================ ======= ====== ===========================================
+
+The testbench builds at all three levels, and lock and design pass. Its runs
+fail on cell values and a register read, for example::
+
+   run/test=pillar4: ERROR 2115000 ns cycle 1692: cell 0 (frame 0 row 0 column 0): expected 4223c29a...,
+   seen 00000000...
+
+These failures are in the design or the testbench and are listed here until
+they are fixed or entered as pending.
+
+An earlier run of the same steps on a netlist synthesized before each constant
+output got its own tie cell showed a fault of the layout flow: the placed
+lane's score register file had 22 write-data inputs on no net. Both
+``early-placed-bvp_lane`` (22 unconstrained endpoints at
+``u_score_ring.u_macro/wdata_in[21]`` and up) and ``equiv-placed-bvp_lane``
+(NOT-EQUIVALENT at ``u_score_ring.u_macro.wdata_in[59]``) failed on it. With
+separate tie cells the same steps pass, as above.
+
+Not checked in CI
+-----------------
+
+The row builder and the top are not placed in CI, so their early checks run
+on the synthesized netlists, without taps. At the top the partitions have no
+Liberty there, so paths into and out of them are not judged. Clock tree,
+routing, slack and the rest of the sign-off run only with ``make signoff``.
