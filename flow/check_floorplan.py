@@ -155,6 +155,7 @@ def pin_edge(design, name):
 
 def check_utilization(level, design, sizes, failures):
     if level not in UTILIZATION:
+        print("  none: the specification sets no utilization for %s, which holds the partitions" % level)
         return
     dbu = design["dbu"]
     cell_area = macro_area = 0.0
@@ -279,6 +280,7 @@ def check_layers(level, design, config, failures):
 
 def check_channels(level, design, sizes, failures):
     if level != "bvp_top":
+        print("  none: channels are judged at the top")
         return
     dbu = design["dbu"]
     blocks = [(name, x, y, w, h) for name, master, x, y, _, w, h in macros_of(design, sizes)

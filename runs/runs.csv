@@ -16,3 +16,10 @@ lane-final-1,eb2083b,bvp_lane,final,49.4,0.0,5.5,1043,0,36929,5918.1,60.7
 row-builder-grt-1,08f3110,bvp_row_builder,grt,,,,25469,,,,
 row-builder-grt-2,08f3110,bvp_row_builder,grt,,,,22948,,,,
 row-builder-grt-3,70ac981,bvp_row_builder,grt,,,,237,,,,
+lane-place-5,b9cde13,bvp_lane,place,33.1,0.0,-1.0,,,31953,5509.4,56.9
+lane-cts-3,b9cde13,bvp_lane,cts,37.1,0.0,5.3,,,36841,5924.1,60.7
+lane-final-2,b9cde13,bvp_lane,final,42.3,0.0,4.6,1207,0,37625,6045.5,61.7
+row-builder-place-4,b9cde13,bvp_row_builder,place,49.5,0.0,3.8,,,36523,5698.1,53.3
+row-builder-cts-2,b9cde13,bvp_row_builder,cts,-3.0,-3.0,-7.6,,,42539,6235.3,55.3
+row-builder-final-1,b9cde13,bvp_row_builder,final,11.2,0.0,-50.6,148,0,45446,6501.7,56.3
+top-place-3,b9cde13,bvp_top,place,3.1,0.0,-10.2,,,14571,2078.6,64.4
