@@ -8,12 +8,12 @@ the row builder grew to 108.29 um. Timing is at 1.25 ns at the slow corner in
 the functional mode, from the router's extracted parasitics. Hold is the
 worse of the slow and fast corners.
 
-================= ========= ========= ======== =========== ====== ======== ===========
-Run               WNS (ps)  TNS (ps)  Hold     Overflow    DRC    Cells    Utilization
-================= ========= ========= ======== =========== ====== ======== ===========
-lane-final-2      42.3      0.0       4.6      1,207       0      37,625   61.7%
-row-builder-final 11.2      0.0       -50.6    148         0      45,446   56.3%
-================= ========= ========= ======== =========== ====== ======== ===========
+=================== ========= ========= ======== =========== ====== ======== ===========
+Run                 WNS (ps)  TNS (ps)  Hold     Overflow    DRC    Cells    Utilization
+=================== ========= ========= ======== =========== ====== ======== ===========
+lane-final-2        42.3      0.0       4.6      1,207       0      37,625   61.7%
+row-builder-final-1 11.2      0.0       -50.6    148         0      45,446   56.3%
+=================== ========= ========= ======== =========== ====== ======== ===========
 
 Two faults were met and fixed on the way:
 

@@ -27,3 +27,15 @@ top-place-1  17.8       0.0       -8.9     14,459   71.0%
 The utilization counts the partitions as macros. Timing inside the partitions
 is not part of the top's figures, and flat timing across the levels was not
 run.
+
+After the row builder grew to 108.29 um and both partitions were routed, run
+``top-place-3`` placed the top again against views written from the
+partitions' final databases and parasitics. The die is 518.21 x 235.39 um.
+
+============ ========== ========= ======== ======== ===========
+Run          WNS (ps)   TNS (ps)  Hold     Cells    Utilization
+============ ========== ========= ======== ======== ===========
+top-place-3  3.1        0.0       -10.2    14,571   64.4%
+============ ========== ========= ======== ======== ===========
+
+The top's clock tree and routing were not run.
