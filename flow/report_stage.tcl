@@ -33,7 +33,9 @@ if {$stage ne "place"} {
 read_sdc $::env(PNR_SDC)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
-if {$stage eq "route" || $stage eq "final"} {
+if {$stage eq "final" && [info exists ::env(PNR_SPEF)] && [file exists $::env(PNR_SPEF)]} {
+  read_spef $::env(PNR_SPEF)
+} elseif {$stage eq "route" || $stage eq "final"} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
