@@ -77,7 +77,7 @@ Level               Pins                                               Edge
 The row builder's ``rst_n`` stands beside ``cell_valid`` because ``cell_valid``
 is gated with the reset through one gate, and the port budgets leave that
 path about 125 ps. With the pin on the west edge the wire alone missed it by
-101 ps (run ``row-builder-place-1``).
+104 ps (run ``row-builder-place-1``).
 
 Macros
 ~~~~~~
