@@ -1,0 +1,138 @@
+# Reset and scan shift checks on Poppy
+
+CHECKS_LEVELS := bvp_lane bvp_row_builder bvp_top
+CHECKS_BUILD := build/checks
+CHECKS_PYTHON ?= python3
+CHECKS_FLOW_HOME ?= $(or $(FLOW_HOME),/opt/orfs/flow)
+CHECKS_PLATFORM := $(CHECKS_FLOW_HOME)/platforms/asap7
+CHECKS_OPENROAD ?= openroad
+CHECKS_TIMEOUT ?= 1800
+
+# Four-state simulation from X: no initial values, no timing, netlists without
+# a timescale run in ns
+CHECKS_SIMULATOR ?= poppy sim -nospecify --timescale 1ns/1ps --seed 1 --top {top} -f {files}
+
+# Cell models: the kit ships RVT only, so the LVT and SLVT names are served by
+# renamed copies in the build folder
+CHECKS_CELL_DIR := $(CHECKS_PLATFORM)/verilog/stdcell
+CHECKS_CELL_FILES := $(sort $(wildcard $(CHECKS_CELL_DIR)/asap7sc7p5t_*_RVT_*.v)) $(CHECKS_CELL_DIR)/empty.v
+CHECKS_FLAVOR_FILES := $(foreach flavor,L SL,$(addprefix $(CHECKS_BUILD)/cells/$(flavor).,$(notdir $(CHECKS_CELL_FILES))))
+CHECKS_LIBRARIES := $(addprefix --library ,$(CHECKS_CELL_FILES) $(CHECKS_FLAVOR_FILES))
+
+define checks_cells
+	@test -f $(CHECKS_CELL_DIR)/empty.v || { echo "$(1): FAIL (no cell models in $(CHECKS_CELL_DIR))"; exit 1; }
+	@mkdir -p $(CHECKS_BUILD)/cells
+	@for flavor in L SL; do \
+	  for file in $(CHECKS_CELL_FILES); do \
+	    sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavor/g" $$file > $(CHECKS_BUILD)/cells/$$flavor.$$(basename $$file); \
+	  done; \
+	done
+endef
+
+define checks_level
+	@test -n "$(filter $(LEVEL),$(CHECKS_LEVELS))" || { echo "$(1): FAIL (LEVEL must be one of $(CHECKS_LEVELS), not '$(LEVEL)')"; exit 1; }
+endef
+
+.PHONY: xreset xreset-netlist xreset-fault scan-shift scan-shift-fault
+
+# Reset check
+
+CHECKS_RTL_LISTS := --rtl bvp_top=rtl/top.f --rtl bvp_lane=rtl/lane.f \
+                    --rtl bvp_row_builder=rtl/row_builder.f --common rtl/macros.f
+xreset_netlist = $(or $(XRESET_NETLIST_$(1)),build/$(1)/synth/$(1).v)
+xreset_netlists = $(if $(filter bvp_top,$(1)),$(foreach level,$(CHECKS_LEVELS),--netlist $(level)=$(call xreset_netlist,$(level))),--netlist $(1)=$(call xreset_netlist,$(1)))
+
+xreset:
+	$(call checks_cells,xreset)
+	@$(CHECKS_PYTHON) tests/xreset/xreset.py $(CHECKS_RTL_LISTS) $(CHECKS_LIBRARIES) \
+	  --work $(CHECKS_BUILD)/xreset/rtl --timeout $(CHECKS_TIMEOUT) --simulator "$(CHECKS_SIMULATOR)"
+
+xreset-netlist:
+	$(call checks_level,xreset)
+	$(call checks_cells,xreset)
+	@$(CHECKS_PYTHON) tests/xreset/xreset.py $(CHECKS_RTL_LISTS) $(CHECKS_LIBRARIES) \
+	  $(call xreset_netlists,$(LEVEL)) \
+	  --work $(CHECKS_BUILD)/xreset/$(LEVEL) --timeout $(CHECKS_TIMEOUT) --simulator "$(CHECKS_SIMULATOR)"
+
+# The output register of the row builder loses its reset: cell_valid must be
+# reported unknown
+xreset-fault:
+	$(call checks_cells,xreset-fault)
+	@$(CHECKS_PYTHON) tests/xreset/xreset.py $(CHECKS_RTL_LISTS) $(CHECKS_LIBRARIES) \
+	  --patch tests/faults/row_output_valid_no_reset.patch --expect-unknown cell_valid \
+	  --work $(CHECKS_BUILD)/xreset/fault --timeout $(CHECKS_TIMEOUT) --simulator "$(CHECKS_SIMULATOR)"
+
+# Scan shift check
+
+# Netlists are written from the latest placed or later DEF of each level
+CHECKS_STAGES := final route cts place
+CHECKS_LEFS := $(CHECKS_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+               $(foreach flavor,R L SL,$(CHECKS_PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+               $(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeram_256x128,$(CHECKS_PLATFORM)/lef/$(macro).lef)
+CHECKS_MACRO_SOURCES := $(addprefix --source ,$(shell cat rtl/macros.f))
+checks_partitions = $(if $(filter bvp_top,$(1)),bvp_lane bvp_row_builder)
+
+# Write the netlists of levels $(1) for check $(2) into folder $(3); the top's
+# DEF needs the partitions' abstracts from their own flow
+define checks_netlists
+	@mkdir -p $(3); \
+	checks_def() { \
+	  for stage in $(CHECKS_STAGES); do \
+	    if [ -f build/$$1/$$stage/$$1.def ]; then echo build/$$1/$$stage/$$1.def; return; fi; \
+	  done; \
+	}; \
+	missing=""; \
+	for level in $(1); do \
+	  if [ -z "$$(checks_def $$level)" ]; then missing="$$missing $$level"; fi; \
+	done; \
+	if [ -n "$$missing" ]; then \
+	  echo "$(2): FAIL (no DEF under build/LEVEL/ ($(CHECKS_STAGES)) for$$missing, so the chains cannot be read)"; exit 1; \
+	fi; \
+	lefs="$(CHECKS_LEFS)"; \
+	for level in $(1); do \
+	  def=$$(checks_def $$level); \
+	  tail -c 200 $$def | grep -q "END DESIGN" || { echo "$(2): FAIL ($$def is incomplete, the flow may still be writing it)"; exit 1; }; \
+	  echo "$(2): writing the $$level netlist from $$def"; \
+	  NETLIST_LEFS="$$lefs" NETLIST_DEF=$$def NETLIST_OUT=$(3)/$$level.v \
+	    $(CHECKS_OPENROAD) -no_splash -exit flow/write_netlist.tcl > $(3)/$$level.netlist.log 2>&1 \
+	    || { tail -5 $(3)/$$level.netlist.log; echo "$(2): FAIL (no netlist from $$def, see $(3)/$$level.netlist.log)"; exit 1; }; \
+	  abstract=""; \
+	  for candidate in build/$$level/views/$$level.lef build/pnr/$$level/results/asap7/$$level/base/$$level.lef $(foreach stage,$(CHECKS_STAGES),build/$$level/$(stage)/$$level.lef); do \
+	    if [ -z "$$abstract" ] && [ -f $$candidate ]; then abstract=$$candidate; fi; \
+	  done; \
+	  if [ -n "$$abstract" ]; then lefs="$$lefs $$abstract"; \
+	  elif [ "$$level" != "$(lastword $(1))" ]; then \
+	    echo "$(2): FAIL (no abstract LEF of $$level, which the $(lastword $(1)) DEF needs)"; exit 1; \
+	  fi; \
+	done
+endef
+
+scan-shift:
+	$(call checks_level,scan-shift)
+	$(call checks_cells,scan-shift)
+	$(call checks_netlists,$(call checks_partitions,$(LEVEL)) $(LEVEL),scan-shift,$(CHECKS_BUILD)/scan/$(LEVEL))
+	@$(CHECKS_PYTHON) tests/scan/scan_shift.py --level $(LEVEL) --netlist $(CHECKS_BUILD)/scan/$(LEVEL)/$(LEVEL).v \
+	  $(foreach part,$(call checks_partitions,$(LEVEL)),--partition $(CHECKS_BUILD)/scan/$(LEVEL)/$(part).v) \
+	  $(if $(filter bvp_top,$(LEVEL)),--chain-clock 11=reg_clk) \
+	  $(CHECKS_MACRO_SOURCES) $(CHECKS_LIBRARIES) --work $(CHECKS_BUILD)/scan/$(LEVEL)/run \
+	  --timeout $(CHECKS_TIMEOUT) --simulator "$(CHECKS_SIMULATOR)"
+
+# A lane netlist with one flop cut out of chain 0: the trace must find the
+# fork and the simulation must see the chain one flop short
+CHECKS_FAULT_DIR := $(CHECKS_BUILD)/scan/fault
+
+scan-shift-fault:
+	$(call checks_cells,scan-shift-fault)
+	$(call checks_netlists,bvp_lane,scan-shift-fault,$(CHECKS_FAULT_DIR)/good)
+	@mkdir -p $(CHECKS_FAULT_DIR)/broken
+	@$(CHECKS_PYTHON) tests/scan/break_chain.py --level bvp_lane --chain 0 --position 100 \
+	  --netlist $(CHECKS_FAULT_DIR)/good/bvp_lane.v --out $(CHECKS_FAULT_DIR)/broken/bvp_lane.v \
+	  || { echo "scan-shift-fault: FAIL (no broken netlist)"; exit 1; }
+	@{ $(CHECKS_PYTHON) tests/scan/scan_shift.py --level bvp_lane --netlist $(CHECKS_FAULT_DIR)/broken/bvp_lane.v \
+	  --reference $(CHECKS_FAULT_DIR)/good/bvp_lane.v $(CHECKS_MACRO_SOURCES) $(CHECKS_LIBRARIES) \
+	  --work $(CHECKS_FAULT_DIR)/run --timeout $(CHECKS_TIMEOUT) --simulator "$(CHECKS_SIMULATOR)"; \
+	  echo $$? > $(CHECKS_FAULT_DIR)/status; } 2>&1 | tee $(CHECKS_FAULT_DIR)/check.log
+	@test "$$(cat $(CHECKS_FAULT_DIR)/status)" = 1 || { echo "scan-shift-fault: FAIL (the check did not fail on the broken chain)"; exit 1; }
+	@grep -q "bvp_lane chain 0: forks after" $(CHECKS_FAULT_DIR)/check.log || { echo "scan-shift-fault: FAIL (the trace missed the broken chain)"; exit 1; }
+	@grep -q "chain 0 length [0-9]*: first defined output after" $(CHECKS_FAULT_DIR)/check.log || { echo "scan-shift-fault: FAIL (the simulation missed the short chain)"; exit 1; }
+	@echo "scan-shift-fault: PASS (the check fails on the broken chain: the trace finds the fork and the shift arrives a cycle early)"
