@@ -43,7 +43,9 @@ def report_trace(result):
         else:
             kind = "inverting" if chain.inverted else "non-inverting"
             clocks = ", ".join(sorted(chain.clocks)) or "no clock"
-            say(f"{result.name} chain {chain.index}: {chain.length} flops, {kind}, on {clocks}")
+            last = chain.elements[-1] if chain.elements else "none"
+            say(f"{result.name} chain {chain.index}: {chain.length} flops, {kind}, on {clocks}, "
+                f"last {last}")
     say(f"{result.name}: {result.scan_flops} scan flops, {len(result.unreached)} on no chain, "
         f"{result.synchronizers} synchronizer stages and {len(result.plain)} other plain flops")
 

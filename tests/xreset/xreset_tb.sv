@@ -91,6 +91,7 @@ module xreset_tb;
   real  first_unknown [OUTPUTS];
   int   core_cycle;
   string phase;
+  logic [11:0] scan_out_unknown;
 
   function automatic logic output_unknown(int index);
     case (index)
@@ -99,7 +100,8 @@ module xreset_tb;
       2: return $isunknown(cell_row_end);
       3: return $isunknown(cell_frame_end);
       4: return $isunknown(reg_ack);
-      default: return $isunknown(scan_out);
+      // Chain 11 runs on reg_clk and clears with reg_rst_n
+      default: return $isunknown(scan_out[10:0]) || (port_checked && $isunknown(scan_out[11]));
     endcase
   endfunction
 
@@ -108,6 +110,7 @@ module xreset_tb;
     port_checked = 1'b0;
     core_cycle = 0;
     phase = "reset";
+    scan_out_unknown = '0;
     for (int index = 0; index < OUTPUTS; index++) begin
       checked_cycles[index] = 0;
       unknown_cycles[index] = 0;
@@ -129,6 +132,13 @@ module xreset_tb;
             $display("xreset: %s unknown at %0.3f ns (%s)", OUTPUT_NAMES[index], $realtime, phase);
           end
           unknown_cycles[index]++;
+        end
+      end
+    end
+    if (core_checked) begin
+      for (int chain = 0; chain < 12; chain++) begin
+        if ($isunknown(scan_out[chain]) && (chain < 11 || port_checked)) begin
+          scan_out_unknown[chain] = 1'b1;
         end
       end
     end
@@ -304,6 +314,9 @@ module xreset_tb;
         $error("xreset: %s unknown after reset, first at %0.3f ns", OUTPUT_NAMES[index],
                first_unknown[index]);
       end
+    end
+    if (scan_out_unknown != '0) begin
+      $display("xreset: scan_out bits unknown at some time: %b (bit 11 first)", scan_out_unknown);
     end
     $display("xreset: bench done at %0.3f ns", $realtime);
     $finish;
