@@ -39,7 +39,10 @@ endef
 
 CHECKS_RTL_LISTS := --rtl bvp_top=rtl/top.f --rtl bvp_lane=rtl/lane.f \
                     --rtl bvp_row_builder=rtl/row_builder.f --common rtl/macros.f
-xreset_netlist = $(or $(XRESET_NETLIST_$(1)),build/$(1)/synth/$(1).v)
+# XRESET_SOURCE=layout takes the stitched netlists that scan-shift wrote for
+# the same LEVEL, so that scan_out is checked behind real chains
+XRESET_SOURCE ?= synth
+xreset_netlist = $(or $(XRESET_NETLIST_$(1)),$(if $(filter layout,$(XRESET_SOURCE)),$(CHECKS_BUILD)/scan/$(LEVEL)/$(1).v,build/$(1)/synth/$(1).v))
 xreset_netlists = $(if $(filter bvp_top,$(1)),$(foreach level,$(CHECKS_LEVELS),--netlist $(level)=$(call xreset_netlist,$(level))),--netlist $(1)=$(call xreset_netlist,$(1)))
 
 xreset:
@@ -64,7 +67,7 @@ xreset-fault:
 
 # Scan shift check
 
-# Netlists are written from the latest placed or later DEF of each level
+# Netlists are written from the newest DEF of each level, placed or later
 CHECKS_STAGES := final route cts place
 CHECKS_LEFS := $(CHECKS_PLATFORM)/lef/asap7_tech_1x_201209.lef \
                $(foreach flavor,R L SL,$(CHECKS_PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
@@ -77,9 +80,7 @@ checks_partitions = $(if $(filter bvp_top,$(1)),bvp_lane bvp_row_builder)
 define checks_netlists
 	@mkdir -p $(3); \
 	checks_def() { \
-	  for stage in $(CHECKS_STAGES); do \
-	    if [ -f build/$$1/$$stage/$$1.def ]; then echo build/$$1/$$stage/$$1.def; return; fi; \
-	  done; \
+	  ls -t $(foreach stage,$(CHECKS_STAGES),build/$$1/$(stage)/$$1.def) 2>/dev/null | head -1; \
 	}; \
 	missing=""; \
 	for level in $(1); do \
