@@ -103,5 +103,19 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpo
 }
 close $paths
 
+# Hold misses at each corner
+if {[info exists ::env(PNR_HOLD_PATHS)]} {
+  set hold_paths [open $::env(PNR_HOLD_PATHS) w]
+  puts $hold_paths [format "%-9s %-6s %-60s %s" slack_ps corner start end]
+  foreach corner {slow fast} {
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 200 \
+                        -endpoint_path_count 1 -slack_max 0] {
+      puts $hold_paths [format "%-9.1f %-6s %-60s %s" [expr {1e12 * [$path_end slack]}] $corner \
+        [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+    }
+  }
+  close $hold_paths
+}
+
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 1
 report_checks -path_delay min -group_path_count 3 -digits 1

@@ -8,7 +8,7 @@ set lib_dir $platform/lib/NLDM
 
 # Read only this corner's libraries, so that no other corner's
 # clock-to-output times leak into the view
-set tag [dict get {slow SS fast FF} $corner]
+set tag [dict get {slow SS fast FF typical TT} $corner]
 foreach vt {RVT LVT SLVT} {
   foreach group [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
                    OA_${vt}_${tag}_nldm_211120.lib.gz SEQ_${vt}_${tag}_nldm_220123.lib \
@@ -18,6 +18,13 @@ foreach vt {RVT LVT SLVT} {
 }
 foreach macro {fakeregfile_128x64 fakeregfile_64x64 fakeram_256x128} {
   read_liberty $lib_dir/$macro.lib
+}
+if {[info exists ::env(PNR_EXTRA_LIBS)]} {
+  foreach {lib_corner lib} $::env(PNR_EXTRA_LIBS) {
+    if {$lib_corner eq $corner} {
+      read_liberty $lib
+    }
+  }
 }
 
 read_db $::env(PNR_IN)
@@ -38,6 +45,13 @@ if {$::env(PNR_STAGE) eq "final" && [file exists $::env(PNR_SPEF)]} {
   estimate_parasitics -placement
 }
 set_clock_latency -source 0 [all_clocks]
+
+# Report the insertion delay: the mean clock arrival at the registers, as
+# the port budgets count it
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  puts [format "clock insertion %s %s %.1f ps" $name $corner [mean_clock_arrival $name]]
+}
 
 write_timing_model -library_name ${level}_$corner $out/${level}_$corner.lib
 puts "wrote $out/${level}_$corner.lib"

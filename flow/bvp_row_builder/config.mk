@@ -18,6 +18,12 @@ export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
+# Hold
+# rst_n also reaches cell_valid through one gate with little setup slack, so
+# repair leaves the whole net. The branch to the local reset register gets its
+# own delay cells.
+export HOLD_DELAY_ENDS = rst_local_n$$_DFF_P_/D
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6

@@ -80,6 +80,12 @@ read_sdc $::env(BVP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing_helper
+
+# Delay the branches that repair leaves
+if {[info exists ::env(HOLD_DELAY_ENDS)] && $::env(HOLD_DELAY_ENDS) ne ""} {
+  source $::env(BVP_FLOW)/hooks/hold_delay.tcl
+}
+
 detailed_placement
 check_placement -verbose
 report_worst_slack -max
