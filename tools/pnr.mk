@@ -10,44 +10,52 @@ PNR_PICTURE_TOOL ?= openroad
 PNR_PYTHON ?= python3
 
 PNR_PARTITION_LIBS = $(foreach p,bvp_lane bvp_row_builder,$(foreach c,slow fast,$(c) $(PNR_BUILD)/$(p)/views/$(p)_$(c).lib))
+PNR_PARTITION_LIBS_ALL = $(foreach p,bvp_lane bvp_row_builder,$(foreach c,slow fast typical,$(c) $(PNR_BUILD)/$(p)/views/$(p)_$(c).lib))
 PNR_PARTITION_LEFS = $(PNR_BUILD)/bvp_lane/views/bvp_lane.lef $(PNR_BUILD)/bvp_row_builder/views/bvp_row_builder.lef
 
 # Inputs of a level: the synthesized netlist and the functional constraints
 pnr_netlist = $(or $(PNR_NETLIST_$(1)),$(PNR_BUILD)/$(1)/synth/$(1).v)
 pnr_sdc = $(or $(PNR_SDC_$(1)),$(PNR_ROOT)/constraints/$(1).func.sdc)
 pnr_work = $(PNR_BUILD)/pnr/$(1)
-pnr_results = $(call pnr_work,$(1))/results/asap7/$(1)/base
+pnr_results = $(call pnr_work,$(1))/results/asap7/$(1)/$(or $(2),base)
+pnr_reports = $(call pnr_work,$(1))/reports/asap7/$(1)/$(or $(2),base)
+
+# The clock tree, routing and GDS run in a flow variant of their own, so that
+# a placement run (as CI makes) never touches the routed databases
+PNR_ROUTED := routed
 
 # ORFS on laypnr, with the synthesis step skipped: the netlist is copied in
-# and make is told that 1_2_yosys.v and .sdc are up to date.
+# and make is told that 1_2_yosys.v and .sdc are up to date. Arguments: level,
+# ORFS target, flow variant.
 define pnr_orfs
 	$(MAKE) --no-print-directory -f $(PNR_FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(PNR_ROOT)/flow/$(1)/config.mk \
-	  FLOW_HOME=$(PNR_FLOW_HOME) WORK_HOME=$(call pnr_work,$(1)) \
+	  FLOW_HOME=$(PNR_FLOW_HOME) WORK_HOME=$(call pnr_work,$(1)) FLOW_VARIANT=$(or $(3),base) \
 	  OPENROAD_EXE=$(PNR_OPENROAD) NUM_CORES=$(PNR_THREADS) \
 	  BVP_FLOW=$(PNR_ROOT)/flow BVP_BUILD=$(PNR_BUILD) \
 	  BVP_NETLIST=$(call pnr_netlist,$(1)) BVP_SDC=$(call pnr_sdc,$(1)) \
 	  SCAN_ENABLE_FREE=1 \
-	  -o $(call pnr_results,$(1))/1_2_yosys.v -o $(call pnr_results,$(1))/1_2_yosys.sdc \
+	  -o $(call pnr_results,$(1),$(3))/1_2_yosys.v -o $(call pnr_results,$(1),$(3))/1_2_yosys.sdc \
 	  $(2)
 endef
 
 # Save a stage's database as DEF (OpenROAD cannot read laypnr's .odb)
 define pnr_def
 	mkdir -p $(PNR_BUILD)/$(1)/$(3)
-	PNR_IN=$(call pnr_results,$(1))/$(2).odb PNR_OUT=$(PNR_BUILD)/$(1)/$(3)/$(1).def \
+	PNR_IN=$(call pnr_results,$(1),$(4))/$(2).odb PNR_OUT=$(PNR_BUILD)/$(1)/$(3)/$(1).def \
 	  $(PNR_OPENROAD) -threads $(PNR_THREADS) -exit $(PNR_ROOT)/flow/write_def.tcl \
 	  > $(PNR_BUILD)/$(1)/$(3)/write_def.log 2>&1
 endef
 
 # Timing, area and utilization of a saved stage
 define pnr_report
-	PNR_IN=$(call pnr_results,$(1))/$(2).odb PNR_SDC=$(call pnr_sdc,$(1)) PNR_STAGE=$(3) \
-	  PNR_SPEF=$(call pnr_results,$(1))/6_final.spef \
+	PNR_IN=$(call pnr_results,$(1),$(4))/$(2).odb PNR_SDC=$(call pnr_sdc,$(1)) PNR_STAGE=$(3) \
+	  PNR_SPEF=$(call pnr_results,$(1),$(4))/6_final.spef \
 	  PNR_LEVEL=$(1) PNR_PLATFORM=$(PNR_FLOW_HOME)/platforms/asap7 SCAN_ENABLE_FREE=0 \
 	  PNR_EXTRA_LIBS="$(if $(filter bvp_top,$(1)),$(PNR_PARTITION_LIBS))" \
 	  PNR_REPORT=$(PNR_BUILD)/$(1)/$(3)/$(1).report.txt \
 	  PNR_PATHS=$(PNR_BUILD)/$(1)/$(3)/$(1).paths.txt \
+	  PNR_HOLD_PATHS=$(PNR_BUILD)/$(1)/$(3)/$(1).hold_paths.txt \
 	  $(PNR_OPENROAD) -threads $(PNR_THREADS) -exit $(PNR_ROOT)/flow/report_stage.tcl \
 	  > $(PNR_BUILD)/$(1)/$(3)/report.log 2>&1
 	cat $(PNR_BUILD)/$(1)/$(3)/$(1).report.txt
@@ -67,7 +75,8 @@ endef
 .PHONY: pnr-floorplan $(addprefix place-,$(PNR_LEVELS)) $(addprefix cts-,$(PNR_LEVELS)) \
         $(addprefix grt-,$(PNR_LEVELS)) $(addprefix route-,$(PNR_LEVELS)) $(addprefix final-,$(PNR_LEVELS)) \
         $(addprefix picture-,$(PNR_LEVELS)) $(addprefix views-,$(PNR_LEVELS)) check-floorplan check-floorplan-all \
-        check-floorplan-negative pnr-partition-views $(addprefix pnr-inputs-,$(PNR_LEVELS))
+        check-floorplan-negative pnr-partition-views pnr-partition-gds $(addprefix pnr-inputs-,$(PNR_LEVELS)) \
+        $(addprefix pnr-routed-inputs-,$(PNR_LEVELS))
 
 # Floorplan Tcl of every level, which depends on all three netlists
 pnr-floorplan:
@@ -78,18 +87,29 @@ pnr-floorplan:
 
 # Copy the netlist and constraints in only when they changed, so that the
 # flow restarts from the first stage that they feed
-define pnr_level_rules
-$(call pnr_results,$(1))/1_2_yosys.v: $(call pnr_netlist,$(1))
+define pnr_input_rules
+$(call pnr_results,$(1),$(2))/1_2_yosys.v: $(call pnr_netlist,$(1))
 	mkdir -p $$(dir $$@)
 	cp $$< $$@
 	rm -f $$(dir $$@)1_synth.odb
 
-$(call pnr_results,$(1))/1_2_yosys.sdc: $(call pnr_sdc,$(1))
+$(call pnr_results,$(1),$(2))/1_2_yosys.sdc: $(call pnr_sdc,$(1))
 	mkdir -p $$(dir $$@)
 	cp $$< $$@
 	rm -f $$(dir $$@)1_synth.odb
+endef
+
+# Partition views that the top reads, and the GDS that its merge takes in
+PNR_PARTITION_GDS = $(PNR_BUILD)/bvp_lane/final/bvp_lane.gds $(PNR_BUILD)/bvp_row_builder/final/bvp_row_builder.gds
+
+define pnr_level_rules
+$(call pnr_input_rules,$(1),base)
+$(call pnr_input_rules,$(1),$(PNR_ROUTED))
 
 pnr-inputs-$(1): pnr-floorplan $(call pnr_results,$(1))/1_2_yosys.v $(call pnr_results,$(1))/1_2_yosys.sdc
+
+pnr-routed-inputs-$(1): pnr-floorplan \
+  $(call pnr_results,$(1),$(PNR_ROUTED))/1_2_yosys.v $(call pnr_results,$(1),$(PNR_ROUTED))/1_2_yosys.sdc
 
 place-$(1): pnr-inputs-$(1) $(if $(filter bvp_top,$(1)),pnr-partition-views)
 	mkdir -p $(PNR_BUILD)/$(1)/place $(PNR_BUILD)/pnr
@@ -99,43 +119,72 @@ place-$(1): pnr-inputs-$(1) $(if $(filter bvp_top,$(1)),pnr-partition-views)
 	$(call pnr_def,$(1),3_place,place)
 	$(call pnr_report,$(1),3_place,place)
 
-cts-$(1): pnr-inputs-$(1) $(if $(filter bvp_top,$(1)),pnr-partition-views)
-	$(call pnr_orfs,$(1),cts)
-	$(call pnr_def,$(1),4_cts,cts)
-	$(call pnr_report,$(1),4_cts,cts)
+cts-$(1): pnr-routed-inputs-$(1) $(if $(filter bvp_top,$(1)),pnr-partition-views)
+	$(call pnr_orfs,$(1),cts,$(PNR_ROUTED))
+	$(call pnr_def,$(1),4_cts,cts,$(PNR_ROUTED))
+	$(call pnr_report,$(1),4_cts,cts,$(PNR_ROUTED))
 
 # Global route alone, to judge a floorplan by its congestion
-grt-$(1): pnr-inputs-$(1) $(if $(filter bvp_top,$(1)),pnr-partition-views)
-	$(call pnr_orfs,$(1),grt)
-	grep -A12 "Final congestion report" $(call pnr_work,$(1))/logs/asap7/$(1)/base/5_1_grt.log | tail -11
+grt-$(1): pnr-routed-inputs-$(1) $(if $(filter bvp_top,$(1)),pnr-partition-views)
+	$(call pnr_orfs,$(1),grt,$(PNR_ROUTED))
+	grep -A12 "Final congestion report" $(call pnr_work,$(1))/logs/asap7/$(1)/$(PNR_ROUTED)/5_1_grt.log | tail -11
 
-route-$(1): pnr-inputs-$(1) $(if $(filter bvp_top,$(1)),pnr-partition-views)
-	$(call pnr_orfs,$(1),route)
-	$(call pnr_def,$(1),5_route,route)
-	$(call pnr_report,$(1),5_route,route)
+route-$(1): pnr-routed-inputs-$(1) $(if $(filter bvp_top,$(1)),pnr-partition-views)
+	$(call pnr_orfs,$(1),route,$(PNR_ROUTED))
+	$(call pnr_def,$(1),5_route,route,$(PNR_ROUTED))
+	$(call pnr_report,$(1),5_route,route,$(PNR_ROUTED))
 
-final-$(1): pnr-inputs-$(1) $(if $(filter bvp_top,$(1)),pnr-partition-views)
-	$(call pnr_orfs,$(1),finish)
-	$(call pnr_def,$(1),6_final,final)
-	$(call pnr_report,$(1),6_final,final)
+# Everything of a level through GDS, then its views: the final database,
+# DEF, GDS, netlist, parasitics and constraints are copied out of the flow's
+# folder, and the views and hand-off read only these copies
+final-$(1): pnr-routed-inputs-$(1) $(if $(filter bvp_top,$(1)),pnr-partition-views pnr-partition-gds)
+	mkdir -p $(PNR_BUILD)/$(1)/final
+	date +%s > $(PNR_BUILD)/$(1)/final/start
+	$(call pnr_orfs,$(1),finish,$(PNR_ROUTED))
+	echo $$$$(( $$$$(date +%s) - $$$$(cat $(PNR_BUILD)/$(1)/final/start) )) > $(PNR_BUILD)/$(1)/final/seconds
+	$(call pnr_def,$(1),6_final,final,$(PNR_ROUTED))
+	for suffix in odb gds spef v sdc; do \
+	  cp $(call pnr_results,$(1),$(PNR_ROUTED))/6_final.$$$$suffix $(PNR_BUILD)/$(1)/final/$(1).$$$$suffix || exit 1; \
+	done
+	$(call pnr_report,$(1),6_final,final,$(PNR_ROUTED))
+	drc=$(call pnr_reports,$(1),$(PNR_ROUTED))/5_route_drc.rpt; \
+	test -f $$$$drc || { echo "final-$(1): no router report $$$$drc"; exit 1; }; \
+	echo "router_violations $$$$(grep -c '^ *violation type' $$$$drc)" | tee -a $(PNR_BUILD)/$(1)/final/$(1).report.txt
+	echo "seconds $$$$(cat $(PNR_BUILD)/$(1)/final/seconds)" | tee -a $(PNR_BUILD)/$(1)/final/$(1).report.txt
+	$(MAKE) --no-print-directory views-$(1)
 
+# Pictures of the placed and the final layout, where they exist
 picture-$(1):
-	$(call pnr_picture,$(1),place,$(if $(filter bvp_top,$(1)),$(PNR_PARTITION_LEFS)))
+	for stage in place final; do \
+	  if [ -f $(PNR_BUILD)/$(1)/$$$$stage/$(1).def ]; then \
+	    $(MAKE) --no-print-directory picture-$(1)-$$$$stage || exit 1; \
+	  fi; \
+	done
 
-# Abstract and timing views of a partition from its latest saved stage
+picture-$(1)-%:
+	$$(call pnr_picture,$(1),$$*,$(if $(filter bvp_top,$(1)),$(PNR_PARTITION_LEFS)))
+
+# Abstract and timing views of a level from its final copy, one corner a
+# session. A partition that is not yet routed gets views from its placement,
+# so that the top can start early.
 views-$(1):
 	mkdir -p $(PNR_BUILD)/$(1)/views
 	grep -v set_driving_cell $(call pnr_sdc,$(1)) > $(PNR_BUILD)/$(1)/views/$(1).views.sdc
-	cd $(call pnr_results,$(1)) && latest=$$$$(ls -t 6_final.odb 5_route.odb 4_cts.odb 3_place.odb 2>/dev/null | head -1); \
-	pair=$$$$(echo $$$$latest | sed 's/^6_final.odb$$$$/6_final:final/; s/^5_route.odb$$$$/5_route:route/; s/^4_cts.odb$$$$/4_cts:cts/; s/^3_place.odb$$$$/3_place:place/'); \
-	echo "views-$(1): from the latest stage, $$$$latest"; \
-	for corner in slow fast; do \
-	  PNR_IN=$(call pnr_results,$(1))/$$$${pair%%:*}.odb PNR_STAGE=$$$${pair##*:} PNR_CORNER=$$$$corner \
-	  PNR_SPEF=$(call pnr_results,$(1))/6_final.spef \
+	if [ -f $(PNR_BUILD)/$(1)/final/$(1).odb ]; then \
+	  database=$(PNR_BUILD)/$(1)/final/$(1).odb; stage=final; \
+	else \
+	  database=$(call pnr_results,$(1))/3_place.odb; stage=place; \
+	fi; \
+	echo "views-$(1): from $$$$database"; \
+	for corner in slow fast typical; do \
+	  PNR_IN=$$$$database PNR_STAGE=$$$$stage PNR_CORNER=$$$$corner \
+	  PNR_SPEF=$(PNR_BUILD)/$(1)/final/$(1).spef \
 	  PNR_SDC=$(PNR_BUILD)/$(1)/views/$(1).views.sdc PNR_LEVEL=$(1) SCAN_ENABLE_FREE=1 \
+	  PNR_EXTRA_LIBS="$(if $(filter bvp_top,$(1)),$(PNR_PARTITION_LIBS_ALL))" \
 	  PNR_PLATFORM=$(PNR_FLOW_HOME)/platforms/asap7 PNR_OUT_DIR=$(PNR_BUILD)/$(1)/views \
 	  $(PNR_OPENROAD) -threads $(PNR_THREADS) -exit $(PNR_ROOT)/flow/write_views.tcl \
-	  > $(PNR_BUILD)/$(1)/views/$$$$corner.log 2>&1 || exit 1; \
+	  > $(PNR_BUILD)/$(1)/views/$$$$corner.log 2>&1 || { tail -5 $(PNR_BUILD)/$(1)/views/$$$$corner.log; exit 1; }; \
+	  grep "^clock insertion" $(PNR_BUILD)/$(1)/views/$$$$corner.log || true; \
 	done
 	ls -l $(PNR_BUILD)/$(1)/views
 endef
@@ -154,10 +203,16 @@ check-floorplan: check-floorplan-bvp_lane check-floorplan-negative
 
 check-floorplan-all: $(addprefix check-floorplan-,$(PNR_LEVELS)) check-floorplan-negative
 
-# The top needs both partitions' views, from their own latest stage
+# The top needs both partitions' views, from their own latest stage, and
+# their GDS for the merge
 pnr-partition-views:
-	@for view in $(PNR_PARTITION_LEFS) $(filter-out slow fast,$(PNR_PARTITION_LIBS)); do \
+	@for view in $(PNR_PARTITION_LEFS) $(filter-out slow fast typical,$(PNR_PARTITION_LIBS_ALL)); do \
 	  test -f $$view || { echo "pnr: missing partition view $$view (make views-bvp_lane views-bvp_row_builder)"; exit 1; }; \
+	done
+
+pnr-partition-gds:
+	@for gds in $(PNR_PARTITION_GDS); do \
+	  test -f $$gds || { echo "pnr: missing partition GDS $$gds (make final-bvp_lane final-bvp_row_builder)"; exit 1; }; \
 	done
 
 # The check must fail on a lane whose first register file is turned a
