@@ -214,10 +214,13 @@ The distributor is built in three stages: the input slice, the cutter (window
 test and segment cutting) and the dealer, whose output register is the beat
 bus. The following rules complete the description above:
 
-* The lane ranking is taken from the point credits of the previous cycle, so
-  that the sort stays out of the dealing path. Eligibility (a segment credit
-  left) and the credit check use the current counts. A beat with more new
-  segments than eligible lanes waits.
+* The lane ranking uses the current point credits. It is registered a cycle
+  ahead, from the counts after a dealt beat and after a waiting beat, so that
+  the sort stays out of the dealing path. A ranking one cycle old gave two
+  consecutive segments to the same lane, whose results then reached the row
+  builder at half rate. Eligibility (a segment credit left) and the credit
+  check use the current counts. A beat with more new segments than eligible
+  lanes waits.
 * A close marker is placed in slot 0, which holds no kept point in that beat.
 * The frame token queue holds 4 tokens. A beat that ends a frame waits while
   the queue is full.

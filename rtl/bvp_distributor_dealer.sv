@@ -56,9 +56,9 @@ module bvp_distributor_dealer (
   assign taken = in_keep | in_end;
 
   // Rank the eligible lanes
-  // better_q[m][l] says lane m ranks ahead of lane l. It is taken from the
-  // previous cycle's point credits to keep the sort out of the dealing path,
-  // while eligibility uses the current segment credits.
+  // better_q[m][l] says lane m ranks ahead of lane l by the current point
+  // credits. It is registered from both possible next counts, so that the sort
+  // stays out of the dealing path.
   always_comb begin
     eligible_count = 3'd0;
     for (int l = 0; l < 4; l++) begin
@@ -116,20 +116,36 @@ module bvp_distributor_dealer (
   assign token_push = in_take && in_frame_end;
   assign token_serial = serial_q + {4'd0, start_count} - 7'd1;
 
-  // Rank lanes by point credits, most first, lower index on a tie
+  // Rank lanes by next cycle's point credits, most first, lower index on a tie
+  // Both the count after a dealt beat and the count after a waiting beat are
+  // sorted, and in_take only selects between the two orders.
+  logic [3:0][4:0] credit_waiting;
+  logic [3:0][4:0] credit_dealt;
+  logic [3:0][3:0] better_waiting;
+  logic [3:0][3:0] better_dealt;
+
   always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      credit_waiting[l] = point_credit_q[l] + {4'd0, credit_point[l]};
+      credit_dealt[l] = point_credit_q[l] - {2'd0, point_use[l]} + {4'd0, credit_point[l]};
+    end
     for (int m = 0; m < 4; m++) begin
       for (int l = 0; l < 4; l++) begin
         if (m == l) begin
-          better_next[m][l] = 1'b0;
+          better_waiting[m][l] = 1'b0;
+          better_dealt[m][l] = 1'b0;
         end else if (m < l) begin
-          better_next[m][l] = (point_credit_q[m] >= point_credit_q[l]);
+          better_waiting[m][l] = (credit_waiting[m] >= credit_waiting[l]);
+          better_dealt[m][l] = (credit_dealt[m] >= credit_dealt[l]);
         end else begin
-          better_next[m][l] = (point_credit_q[m] > point_credit_q[l]);
+          better_waiting[m][l] = (credit_waiting[m] > credit_waiting[l]);
+          better_dealt[m][l] = (credit_dealt[m] > credit_dealt[l]);
         end
       end
     end
   end
+
+  assign better_next = in_take ? better_dealt : better_waiting;
 
   // Count credits
   always_ff @(posedge clk) begin
