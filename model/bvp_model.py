@@ -61,7 +61,7 @@ class Point:
 @dataclass
 class Pillar:
     points: List[Point]
-    # The final pillar of a frame may leave out its last flag; the frame end closes it
+    # The final pillar of a frame may lack its last flag, because the frame end closes it
     last_flag: bool = True
 
 

@@ -200,8 +200,9 @@ class Case:
     def gaps(self, probability, longest):
         self.op(OP_GAPS, probability | (longest << 8))
 
-    def ready(self, mode, probability=128):
-        self.op(OP_READY, mode | (probability << 8))
+    def ready(self, mode, probability=128, hold=0):
+        """Sets the cell_ready arbiter; hold keeps ready low for that many cycles first."""
+        self.op(OP_READY, mode | (probability << 8) | (hold << 16))
 
     def section(self):
         # The entry index is filled in when the file is written
@@ -357,10 +358,12 @@ def registers():
         for address in WEIGHT + (BIAS, ORIGIN, ROWS):
             case.write(address, pattern)
             case.read_checked(address)
-    for address in WEIGHT + (BIAS, ORIGIN, ROWS):
-        case.write(address, rng.getrandbits(32))
-    for address in WEIGHT + (BIAS, ORIGIN, ROWS):
-        case.read_checked(address)
+    # Write every register, then read every register, so that no write can disturb another
+    for pattern in patterns + tuple(rng.getrandbits(32) for _ in range(3)):
+        for index, address in enumerate(WEIGHT + (BIAS, ORIGIN, ROWS)):
+            case.write(address, ((pattern << index) | (pattern >> (32 - index))) & 0xFFFFFFFF)
+        for address in WEIGHT + (BIAS, ORIGIN, ROWS):
+            case.read_checked(address)
 
     # Read-only registers ignore writes
     for address in (ID, FRAME_COUNT, DROP_COUNT):
@@ -381,7 +384,7 @@ def registers():
     case.write(0x0021, 0x0000C0DE)
     case.read_checked(0x0023)
 
-    # CONTROL: writing 0 leaves COMMIT alone; only bit 0 exists
+    # Check that only bit 0 of CONTROL exists and that writing 0 leaves COMMIT set
     case.write(CONTROL, 0xFFFFFFFE)
     case.read_checked(CONTROL)
     config = bvp.Config(weights=tuple(((index * 37) % 255) - 127 for index in range(16)), bias=-20000,
@@ -431,6 +434,21 @@ def backpressure():
     case.gaps(64, 6)
     pillars = full_rows(rng, config, 2, lambda row: [rng.choice((0, 0, 2, 4, 16)) for _ in range(256)])
     case.frame(pillars)
+    case.wait_cells()
+
+    # Fill both banks, every result buffer, ring and lane queue behind a long stall
+    case.gaps(0, 1)
+    short = bvp.Config(**{**vars(config), "rows": 1})
+    case.configure(short)
+    case.wait_cells()
+    # The lane whose segment blocks the dealer fills its queue, so each phase shifts the segments by one
+    for phase in range(4):
+        case.wait_cells()
+        case.ready(READY_ARBITER, 160, hold=5000)
+        for frame in range(5):
+            count = 24 + phase if frame == 0 else 24
+            pillars = [random_pillar(rng, 0, column, 16) for column in range(0, 256, 5)][:count]
+            case.frame(pillars)
     case.end()
     return case
 
@@ -642,7 +660,7 @@ def resets():
             hooks = {at_beat: lambda: case.reset(reset_which, delay)}
         case.frame(pillars, hooks=hooks)
         if reset_which in (RESET_CORE, RESET_BOTH):
-            # Points and cells after the reset are lost; the tracker starts again from reset values
+            # Restart the register tracker, because the reset loses the rest of the section
             case.reset_state()
         else:
             case.wait_cells()
