@@ -76,6 +76,20 @@ def clock_errors(result, default, chosen):
     return errors
 
 
+def route_errors(result, routes):
+    errors = []
+    for chain in result.chains:
+        if chain.error:
+            continue
+        passed = [element for element in chain.elements if element.endswith("]") and "$" not in element
+                  and element.split("[")[0] in routes.get("instances", set())]
+        expected = routes.get(chain.index, [])
+        if passed != expected:
+            errors.append(f"{result.name} chain {chain.index} passes {passed or 'no partition'}, "
+                          f"not {expected or 'no partition'}")
+    return errors
+
+
 def write_chains(path, chains, extra):
     lengths = ", ".join(str(chain.length) for chain in chains)
     inverted = ", ".join("1'b1" if chain.inverted else "1'b0" for chain in chains)
@@ -127,6 +141,8 @@ def main():
     parser.add_argument("--clock", default="clk", help="clock port of every chain")
     parser.add_argument("--chain-clock", action="append", default=[],
                         help="CHAIN=PORT for a chain on another clock")
+    parser.add_argument("--through", action="append", default=[],
+                        help="CHAIN=INSTANCE[PARTITION_CHAIN] that a chain of the top must pass")
     parser.add_argument("--extra", type=int, default=128)
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
@@ -143,6 +159,13 @@ def main():
         chain, _, port = value.partition("=")
         chosen[int(chain)] = port
     errors += clock_errors(result, args.clock, chosen)
+    if args.through:
+        routes = {"instances": set()}
+        for value in args.through:
+            chain, _, element = value.partition("=")
+            routes.setdefault(int(chain), []).append(element)
+            routes["instances"].add(element.split("[")[0])
+        errors += route_errors(result, routes)
     expected = result.chains
     if args.reference:
         say(f"expected chains from the reference {args.reference}")
