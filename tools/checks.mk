@@ -75,6 +75,12 @@ CHECKS_LEFS := $(CHECKS_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 CHECKS_MACRO_SOURCES := $(addprefix --source ,$(shell cat rtl/macros.f))
 checks_partitions = $(if $(filter bvp_top,$(1)),bvp_lane bvp_row_builder)
 
+# Chains of the top: lane k on 2k and 2k+1, the row builder on 8 and 9, and
+# chains 10 and 11 on the top's own flops
+CHECKS_TOP_ROUTES := --through 0=u_lane0[0] --through 1=u_lane0[1] --through 2=u_lane1[0] --through 3=u_lane1[1] \
+                     --through 4=u_lane2[0] --through 5=u_lane2[1] --through 6=u_lane3[0] --through 7=u_lane3[1] \
+                     --through 8=u_row_builder[0] --through 9=u_row_builder[1]
+
 # Write the netlists of levels $(1) for check $(2) into folder $(3); the top's
 # DEF needs the partitions' abstracts from their own flow
 define checks_netlists
@@ -114,7 +120,7 @@ scan-shift:
 	$(call checks_netlists,$(call checks_partitions,$(LEVEL)) $(LEVEL),scan-shift,$(CHECKS_BUILD)/scan/$(LEVEL))
 	@$(CHECKS_PYTHON) tests/scan/scan_shift.py --level $(LEVEL) --netlist $(CHECKS_BUILD)/scan/$(LEVEL)/$(LEVEL).v \
 	  $(foreach part,$(call checks_partitions,$(LEVEL)),--partition $(CHECKS_BUILD)/scan/$(LEVEL)/$(part).v) \
-	  $(if $(filter bvp_top,$(LEVEL)),--chain-clock 11=reg_clk) \
+	  $(if $(filter bvp_top,$(LEVEL)),--chain-clock 11=reg_clk $(CHECKS_TOP_ROUTES)) \
 	  $(CHECKS_MACRO_SOURCES) $(CHECKS_LIBRARIES) --work $(CHECKS_BUILD)/scan/$(LEVEL)/run \
 	  --timeout $(CHECKS_TIMEOUT) --simulator "$(CHECKS_SIMULATOR)"
 
