@@ -117,6 +117,9 @@ trace fails when any of these is found:
 * A chain with flops on another clock than its own. Chain 11 of the top runs
   on ``reg_clk`` and every other chain on ``clk``. Clocks are traced back
   through buffers, inverters and clock gates to an input port.
+* A top chain that does not pass the partition chain of its number. Lane k
+  holds chains 2k and 2k+1, the row builder chains 8 and 9, and chains 10 and
+  11 pass no partition.
 
 In the simulation ``scan_en``, ``rst_n`` and ``reg_rst_n`` are 1, every other
 input is 0, and ``clk`` and ``reg_clk`` are one 100 MHz clock. Every register
