@@ -277,7 +277,7 @@ cycle from the three register files, registers the read data beside the
 macros, forms ``v`` and multiplies it into the 16 accumulators with
 ``COLUMNS`` multipliers (16; a point takes 16 / ``COLUMNS`` cycles). Ring
 entries are freed as pass 2 reads them. After the last point the lane
-normalizes and writes the result into a two-entry result buffer. A lane has at
+normalizes and writes the result into a four-entry result buffer. A lane has at
 most 16 segments in flight, which the segment credits enforce.
 
 Result bus
@@ -338,8 +338,10 @@ are formed when pass 2 takes the descriptor.
 Pass 2 reads the last point of a segment only when a result buffer slot is
 free, and reserves the slot with that read. The slot is freed when its result
 is accepted. A slot is therefore held for at least 7 cycles, and a lane
-finishes at most one segment every 3.5 cycles, which segments of four or more
-points never reach at one point a cycle.
+finishes at most four segments in 7 cycles. Results leave in serial order, so
+a finished result also waits for the earlier segments of the other lanes.
+With two slots, a lane that held both stopped pass 2 behind that wait, and the
+workload run reached 3360 points per 1000 cycles instead of 3975 with four.
 
 When the read of pass 2 falls on the score word that pass 1 writes in the same
 cycle, pass 2 keeps its address and reads again in the next cycle. A close

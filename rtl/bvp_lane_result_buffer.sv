@@ -1,6 +1,8 @@
 // Lane result buffer
 
-module bvp_lane_result_buffer (
+module bvp_lane_result_buffer #(
+  parameter int DEPTH = 4
+) (
   input  logic         clk,
   input  logic         rst_local_n,
   input  logic         scan_en,
@@ -18,75 +20,106 @@ module bvp_lane_result_buffer (
   output logic         result_accept
 );
 
-  // Slot 0 drives the result bus and slot 1 waits behind it
-  logic [1:0]   reserved;
-  logic [1:0]   ready;
-  logic [1:0]   reserved_shifted;
-  logic [1:0]   ready_shifted;
-  logic         info_slot;
-  logic         channel_slot;
-  logic [53:0]  info_head;
-  logic [53:0]  info_next;
-  logic [351:0] channel_head;
-  logic [351:0] channel_next;
-  logic [53:0]  info_new;
+  // Slot 0 drives the result bus and the others wait behind it in order
+  // reserved and ready are thermometer codes: slot j is held while bit j is 1.
+  logic [DEPTH-1:0] reserved;
+  logic [DEPTH-1:0] ready;
+  logic [DEPTH-1:0] reserved_shifted;
+  logic [DEPTH-1:0] ready_shifted;
+  logic [53:0]      info [DEPTH];
+  logic [351:0]     channel [DEPTH];
+  logic [53:0]      info_new;
 
   assign result_accept = ready[0] && result_ready;
   assign result_valid = ready[0];
-  assign result_data = {info_head, channel_head};
-  assign reserve_ready = !reserved[1];
+  assign result_data = {info[0], channel[0]};
+  assign reserve_ready = !reserved[DEPTH-1];
   assign info_new = {info_serial, info_cell, info_exponent, info_sum};
 
-  // Move slot 1 forward on acceptance
-  assign reserved_shifted = result_accept ? {1'b0, reserved[1]} : reserved;
-  assign ready_shifted = result_accept ? {1'b0, ready[1]} : ready;
-  assign info_slot = reserved_shifted[0];
-  assign channel_slot = ready_shifted[0];
+  // Move every slot forward on acceptance
+  assign reserved_shifted = result_accept ? reserved >> 1 : reserved;
+  assign ready_shifted = result_accept ? ready >> 1 : ready;
 
   always_ff @(posedge clk) begin
     if (!rst_local_n) begin
-      reserved <= 2'b00;
-      ready <= 2'b00;
+      reserved <= '0;
+      ready <= '0;
     end else begin
-      reserved <= reserved_shifted | ({info_slot, !info_slot} & {2{info_write}});
-      ready <= ready_shifted | ({channel_slot, !channel_slot} & {2{channel_write}});
+      reserved <= {reserved_shifted[DEPTH-2:0], 1'b1} & (reserved_shifted | {DEPTH{info_write}});
+      ready <= {ready_shifted[DEPTH-2:0], 1'b1} & (ready_shifted | {DEPTH{channel_write}});
+    end
+  end
+
+  // Find the slot that a write lands in
+  // The extended codes read bit j as slot j - 1 and bit j + 2 as slot j + 1,
+  // with a held slot below slot 0 and a free one above the last.
+  logic [DEPTH+1:0] reserved_ext;
+  logic [DEPTH+1:0] ready_ext;
+  logic [DEPTH:0]   reserved_shifted_ext;
+  logic [DEPTH:0]   ready_shifted_ext;
+  logic [DEPTH-1:0] info_lands;
+  logic [DEPTH-1:0] channel_lands;
+  logic [DEPTH-1:0] info_select_new;
+  logic [DEPTH-1:0] channel_select_new;
+
+  assign reserved_ext = {1'b0, reserved, 1'b1};
+  assign ready_ext = {1'b0, ready, 1'b1};
+  assign reserved_shifted_ext = {reserved_shifted, 1'b1};
+  assign ready_shifted_ext = {ready_shifted, 1'b1};
+
+  // Select the new data from the registered codes alone
+  // A slot takes the new data when j or j + 1 slots are held, which covers a
+  // write with and without an acceptance. Where it loads the new data in any
+  // other case, the slot is empty after the cycle. This keeps result_ready off
+  // the data selects, and only the gate enables wait for it.
+  always_comb begin
+    for (int j = 0; j < DEPTH; j++) begin
+      info_lands[j] = info_write && reserved_shifted_ext[j] && !reserved_shifted[j];
+      channel_lands[j] = channel_write && ready_shifted_ext[j] && !ready_shifted[j];
+      info_select_new[j] = reserved_ext[j] && !reserved_ext[j+2];
+      channel_select_new[j] = ready_ext[j] && !ready_ext[j+2];
     end
   end
 
   // Gate each field of each slot with its own load
-  // A write always lands in slot 0 when slot 0 loads, so the data selects
-  // do not wait for result_ready; only the gate enables do.
-  logic [3:0] field_load;
-  logic [3:0] field_clk;
+  for (genvar j = 0; j < DEPTH; j++) begin : g_slot
+    logic info_clk;
+    logic channel_clk;
+    logic shift_in;
 
-  assign field_load[0] = (info_write && !info_slot) || result_accept;
-  assign field_load[1] = info_write && info_slot;
-  assign field_load[2] = (channel_write && !channel_slot) || result_accept;
-  assign field_load[3] = channel_write && channel_slot;
+    assign shift_in = result_accept && j < DEPTH - 1;
 
-  for (genvar i = 0; i < 4; i++) begin : g_field_gate
-    bvp_clock_gate u_gate (
+    bvp_clock_gate u_info_gate (
       .clk        (clk),
-      .enable     (field_load[i] || !rst_local_n),
+      .enable     (info_lands[j] || shift_in || !rst_local_n),
       .test_enable(scan_en),
-      .gated_clk  (field_clk[i])
+      .gated_clk  (info_clk)
     );
-  end
 
-  always_ff @(posedge field_clk[0]) begin
-    info_head <= info_write ? info_new : info_next;
-  end
+    bvp_clock_gate u_channel_gate (
+      .clk        (clk),
+      .enable     (channel_lands[j] || shift_in || !rst_local_n),
+      .test_enable(scan_en),
+      .gated_clk  (channel_clk)
+    );
 
-  always_ff @(posedge field_clk[1]) begin
-    info_next <= info_new;
-  end
+    if (j == DEPTH - 1) begin : g_last
+      always_ff @(posedge info_clk) begin
+        info[j] <= info_new;
+      end
 
-  always_ff @(posedge field_clk[2]) begin
-    channel_head <= channel_write ? channels : channel_next;
-  end
+      always_ff @(posedge channel_clk) begin
+        channel[j] <= channels;
+      end
+    end else begin : g_inner
+      always_ff @(posedge info_clk) begin
+        info[j] <= info_select_new[j] ? info_new : info[j+1];
+      end
 
-  always_ff @(posedge field_clk[3]) begin
-    channel_next <= channels;
+      always_ff @(posedge channel_clk) begin
+        channel[j] <= channel_select_new[j] ? channels : channel[j+1];
+      end
+    end
   end
 
 endmodule
