@@ -59,8 +59,8 @@ module bvp_lane_result_buffer #(
   logic [DEPTH:0]   ready_shifted_ext;
   logic [DEPTH-1:0] info_lands;
   logic [DEPTH-1:0] channel_lands;
-  logic [DEPTH-1:0] info_select_new;
-  logic [DEPTH-1:0] channel_select_new;
+  logic [DEPTH-2:0] info_select_new;
+  logic [DEPTH-2:0] channel_select_new;
 
   assign reserved_ext = {1'b0, reserved, 1'b1};
   assign ready_ext = {1'b0, ready, 1'b1};
@@ -76,6 +76,8 @@ module bvp_lane_result_buffer #(
     for (int j = 0; j < DEPTH; j++) begin
       info_lands[j] = info_write && reserved_shifted_ext[j] && !reserved_shifted[j];
       channel_lands[j] = channel_write && ready_shifted_ext[j] && !ready_shifted[j];
+    end
+    for (int j = 0; j < DEPTH - 1; j++) begin
       info_select_new[j] = reserved_ext[j] && !reserved_ext[j+2];
       channel_select_new[j] = ready_ext[j] && !ready_ext[j+2];
     end
@@ -83,9 +85,11 @@ module bvp_lane_result_buffer #(
 
   // Gate each field of each slot with its own load
   for (genvar j = 0; j < DEPTH; j++) begin : g_slot
-    logic info_clk;
-    logic channel_clk;
-    logic shift_in;
+    logic         info_clk;
+    logic         channel_clk;
+    logic         shift_in;
+    logic [53:0]  info_q;
+    logic [351:0] channel_q;
 
     assign shift_in = result_accept && j < DEPTH - 1;
 
@@ -105,21 +109,24 @@ module bvp_lane_result_buffer #(
 
     if (j == DEPTH - 1) begin : g_last
       always_ff @(posedge info_clk) begin
-        info[j] <= info_new;
+        info_q <= info_new;
       end
 
       always_ff @(posedge channel_clk) begin
-        channel[j] <= channels;
+        channel_q <= channels;
       end
     end else begin : g_inner
       always_ff @(posedge info_clk) begin
-        info[j] <= info_select_new[j] ? info_new : info[j+1];
+        info_q <= info_select_new[j] ? info_new : info[j+1];
       end
 
       always_ff @(posedge channel_clk) begin
-        channel[j] <= channel_select_new[j] ? channels : channel[j+1];
+        channel_q <= channel_select_new[j] ? channels : channel[j+1];
       end
     end
+
+    assign info[j] = info_q;
+    assign channel[j] = channel_q;
   end
 
 endmodule
