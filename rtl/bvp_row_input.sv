@@ -49,33 +49,72 @@ module bvp_row_input (
     end
   end
 
-  // Capture lane results behind a clock gate each
-  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    logic         lane_clk;
-    logic [405:0] data_q;
+  // Hold up to two results a lane, the older one in the head register
+  logic [3:0] second_valid_q;
+  logic [3:0] head_load;
+  logic [3:0] second_load;
 
-    bvp_clock_gate u_gate (
-      .clk        (clk),
-      .enable     (push[lane] || !rst_local_n),
-      .test_enable(scan_en),
-      .gated_clk  (lane_clk)
-    );
-
-    always_ff @(posedge lane_clk) begin
-      data_q <= result_data[406*lane +: 406];
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      head_load[lane] = pop[lane] ? (second_valid_q[lane] || push[lane]) : (push[lane] && !lane_valid_q[lane]);
+      second_load[lane] = push[lane] && lane_valid_q[lane];
     end
-
-    assign lane_data[lane] = data_q;
   end
 
-  // Ready is low for a cycle after each push because the register holds one result
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    logic         head_clk;
+    logic         second_clk;
+    logic [405:0] head_q;
+    logic [405:0] second_q;
+
+    bvp_clock_gate u_head_gate (
+      .clk        (clk),
+      .enable     (head_load[lane] || !rst_local_n),
+      .test_enable(scan_en),
+      .gated_clk  (head_clk)
+    );
+
+    bvp_clock_gate u_second_gate (
+      .clk        (clk),
+      .enable     (second_load[lane] || !rst_local_n),
+      .test_enable(scan_en),
+      .gated_clk  (second_clk)
+    );
+
+    // Select by the registered flag, so that the data path does not wait for the take
+    always_ff @(posedge head_clk) begin
+      head_q <= second_valid_q[lane] ? second_q : result_data[406*lane +: 406];
+    end
+
+    always_ff @(posedge second_clk) begin
+      second_q <= result_data[406*lane +: 406];
+    end
+
+    assign lane_data[lane] = head_q;
+  end
+
+  // Count the held results and keep ready while one slot stays free
+  logic [3:0] held_next;
+  logic [3:0] full_next;
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [1:0] count;
+      count = {1'b0, lane_valid_q[lane]} + {1'b0, second_valid_q[lane]} + {1'b0, push[lane]} - {1'b0, pop[lane]};
+      held_next[lane] = count != 2'd0;
+      full_next[lane] = count == 2'd2;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_local_n) begin
       lane_valid_q <= '0;
+      second_valid_q <= '0;
       ready_q <= '0;
     end else begin
-      lane_valid_q <= (lane_valid_q & ~pop) | push;
-      ready_q <= ~((lane_valid_q & ~pop) | push);
+      lane_valid_q <= held_next;
+      second_valid_q <= full_next;
+      ready_q <= ~full_next;
     end
   end
 
