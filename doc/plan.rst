@@ -224,9 +224,14 @@ bus. The following rules complete the description above:
 * A close marker is placed in slot 0, which holds no kept point in that beat.
 * The frame token queue holds 4 tokens. A beat that ends a frame waits while
   the queue is full.
-* The apply also waits for an empty cutter stage, an empty token queue and all
-  point credits home, and the whole condition must hold for 4 cycles in a row.
-  This covers the registered credit pulses and ``frame_drained``.
+* The apply also waits for an empty cutter stage, an empty token queue, all
+  point credits home and ``frame_drained``, and this drained condition must
+  have held for 4 cycles in a row. This covers the registered credit pulses and
+  ``frame_drained``. The cycles are counted whether or not a beat waits, so
+  the first beat of a frame that reaches an idle block waits for the apply
+  cycle only. Counting only while the beat waited held every committed frame
+  for 4 cycles (pillar4 run 3992 points per 1000 cycles, 3998 with the count
+  running ahead).
 * ``pt_ready`` rises on the edge on which the retimed reset releases.
 * ``FRAME_COUNT[15:0]`` counts a frame when its ending beat leaves the input
   slice, and ``DROP_COUNT`` counts the dropped points of a beat at the same

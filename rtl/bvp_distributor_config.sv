@@ -36,7 +36,8 @@ module bvp_distributor_config (
   // Apply after four drained cycles in a row
   // The credit pulses and frame_drained are registered in the partitions,
   // so a single drained cycle can still miss a token that the row builder
-  // has just taken.
+  // has just taken. The count runs whether or not a beat waits, so that a
+  // frame reaching an idle block is held for one cycle only.
   assign apply = wanted && drained && (quiet_q == 2'd3);
 
   always_ff @(posedge clk) begin
@@ -53,10 +54,10 @@ module bvp_distributor_config (
       end else if (apply) begin
         applied_q <= 1'b1;
       end
-      if (wanted && drained && (quiet_q != 2'd3)) begin
-        quiet_q <= quiet_q + 2'd1;
-      end else begin
+      if (!drained) begin
         quiet_q <= 2'd0;
+      end else if (quiet_q != 2'd3) begin
+        quiet_q <= quiet_q + 2'd1;
       end
     end
   end
