@@ -1,0 +1,145 @@
+Throughput
+==========
+
+The throughput runs of the top-level testbench print ``FIGURE
+points_per_kcycle``, the points accepted at ``pt_ready`` per 1,000 cycles from
+the first to the last accepted beat. The goal is at least 3,980 in every run.
+At ``cb79331`` the runs gave 3,397 (workload), 2,857 (pillar4) and 3,992
+(pillar16, pillar32). Four changes of the RTL bring every run to 3,998.
+
+Measurement
+-----------
+
+The counts below come from a probe module that was bound into the testbench
+in a private Verilator build and is not part of the repository. It counted,
+per cycle inside the figure's window, the dealer's stalls and their reason,
+the lane queues, pass-2 reservations, the result buffers, the row builder's
+acceptance and the readout. For every cycle in which the row builder found no
+lane with the expected serial, it also recorded where that segment was.
+
+At ``cb79331``, in the workload run (3,014 cycles for 10,240 points):
+
+========================================================== =========
+Count                                                      Cycles
+========================================================== =========
+``pt_ready`` low                                           454
+Dealer stalled, more new segments than eligible lanes      420
+Dealer stalled, point credits                              30
+Row builder with no lane holding the expected serial       1,031
+Lane with both result buffer slots reserved (each lane)    1,302 to 1,347
+Lane result valid and not ready (each lane)                882 to 932
+Bank write blocked, merge busy, token hold, skid full      0
+========================================================== =========
+
+Of the 1,031 cycles without a match, 674 waited for a segment that pass 2 had
+reserved but not yet written and 167 for a result that sat in its lane's
+result buffer. The pillar4 run (2,867 cycles for 8,192 points) stalled the
+dealer for 815 cycles, every one of them on a lane without a segment credit,
+and 759 of its 885 cycles without a match waited for a result held in a lane.
+The pillar16 and pillar32 runs lost 4 cycles, all at the first beat while
+the configuration apply counted its drained cycles.
+
+Causes and fixes
+----------------
+
+The dealer ranked the lanes by the point credits of the previous cycle, so
+the lane that had just taken a four-point segment still ranked first and took
+the next one too (serials 0 and 1 to lane 0, 2 and 3 to lane 1, and so on).
+The row builder's single register per lane took a result only every other
+cycle, so two consecutive serials on one lane cost an extra cycle, and the
+segment credits ran out. The ranking is now registered from the counts after
+a dealt beat and after a waiting beat, with ``in_take`` selecting between the
+two orders, which makes it the ranking by the current credits (``7fe8075``).
+
+Pass 2 reserves a result buffer slot at a segment's last read, the result
+arrives 6 cycles later, and it then waits in serial order behind the other
+lanes. With two slots, pass 2 stopped behind that wait in runs of short
+segments and the segment credits ran out. The buffer now has four slots that
+shift forward on acceptance (``2aa6027``, ``b8ac9c1``). The data selects come
+from the registered slot codes, so ``result_ready`` still reaches only the
+clock gate enables.
+
+The row builder now holds two results a lane, the older one in the head
+register that the serial compare reads, and ``result_ready`` is registered
+from the count after the cycle (``9fce9a0``). A lane can then deliver a
+result every cycle.
+
+The configuration apply waited for four drained cycles counted only while the
+first beat of a committed frame waited, which held every such frame for 4
+cycles after an idle period. The count now runs whether or not a beat waits
+(``7038c3a``). The beat still waits for the apply cycle itself, because the
+cutter must see the new window, which is the one cycle left in every run.
+
+The specification's subsections on the distributor, the lane pipeline and the
+row builder's acceptance state the new rules and the reason for each.
+
+Figures
+-------
+
+Every figure is from ``make bench-verilator`` or the same files built in
+Verilator at the named commit, and every run passed.
+
+========= ============================== ======== ======== ======== ========
+Commit    Change                         workload pillar4  pillar16 pillar32
+========= ============================== ======== ======== ======== ========
+cb79331   Before                         3,397    2,857    3,992    3,992
+7fe8075   Ranking by current credits     3,360    3,992    3,992    3,992
+b8ac9c1   Four-slot lane result buffer   3,975    3,992    3,992    3,992
+9fce9a0   Two results a lane in the      3,993    3,992    3,992    3,992
+          row builder
+7038c3a   Apply counts ahead             3,998    3,998    3,998    3,998
+========= ============================== ======== ======== ======== ========
+
+``make bench-poppy`` at ``7038c3a`` gave the same four figures, and all eleven
+runs passed in both simulators.
+
+The workload case is a single draw. Eight more workload draws (seeds 11 to
+18) and two pillar4 draws (seeds 21 and 22), written from the case generator
+into a private folder and not committed, gave 3,327 to 3,389 and 2,857 at
+``cb79331`` and 3,998 in every draw at ``7038c3a``. With the four-slot buffer
+but without the row builder change, the same draws spread from 3,915 to
+3,993, which is why both changes were kept.
+
+At ``7038c3a`` the workload run accepts its last point 2,561 cycles after the
+first, and its last cell leaves 311 cycles later, which is the readout of the
+last row and the pipeline. The figure therefore follows the processing rate
+and is not inflated by the lane queues filling.
+
+Synthesis
+---------
+
+``make synth-LEVEL`` on 4 threads at ``7038c3a``, against the same script on
+the RTL of ``cb79331``, which matches ``synth-3`` (no RTL change between
+``d640b56`` and ``cb79331``)::
+
+   bvp_top          FLOW-040 10611 cells ... met with 4 ps to spare
+   bvp_lane         FLOW-040 30611 cells ... met with 5 ps to spare
+                    FLOW-046 the latest path runs from u_pass2.product_first
+                    to u_result_buffer.g_slot[1].channel_q[196]
+   bvp_row_builder  FLOW-040 37612 cells ... met with 3 ps to spare
+                    FLOW-046 the latest path runs from u_merge.shift_held_q[4]
+                    to u_merge.held_q[73]
+
+================ ============== ============== ================ ==============
+Level            Cells before   Cells after    Flops            Estimate
+================ ============== ============== ================ ==============
+bvp_lane         28,242         30,608         8,493 to 9,293   4 to 5 ps
+bvp_row_builder  32,339         37,606         7,438 to 9,066   0 to 3 ps
+bvp_top          10,513         10,606         3,117            0 to 4 ps
+================ ============== ============== ================ ==============
+
+With four lanes the block grows by 14,824 cells: 9,464 in the lane result
+buffers, 5,267 in the row builder's second entries and 93 in the dealer. ``make
+synth-check`` passed (SLVT 4.2%, 6.4% and 1.9%).
+
+Not run
+-------
+
+* The equivalence proofs of the new netlists (``make equiv-LEVEL``) and the
+  loop proof, whose modules did not change.
+* Placement and routing. The lane and the row builder were sized for their
+  old cell counts (utilization 57.1% and 53.5% at ``lane-place-2`` and
+  ``row-builder-place-2``), so both must be placed again with about 8% and
+  16% more cells.
+* The cycle estimate in the model still describes the lane queue and the
+  credits only, and was not changed.
