@@ -129,7 +129,7 @@ bvp_top          10,513         10,606         3,117            0 to 4 ps
 ================ ============== ============== ================ ==============
 
 With four lanes the block grows by 14,824 cells: 9,464 in the lane result
-buffers, 5,267 in the row builder's second entries and 93 in the dealer. ``make
+buffers, 5,267 in the row builder's second entries and 93 at the top. ``make
 synth-check`` passed (SLVT 4.2%, 6.4% and 1.9%).
 
 Not run
