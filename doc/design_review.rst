@@ -1,0 +1,166 @@
+Bludenz-BVP design review
+=========================
+
+The plan was reviewed twice before design work, each time against the
+requirements and the plan alone. The reviews worked concrete cases through the
+plan and reported only faults that they could show with a failing case. Every
+finding below changed the plan, and none eased a requirement. The last column
+names the testbench run (``+test=NAME``) or the flow run that covers the case.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A 32-point segment meets a 16-entry lane queue. Waiting for room for the
+       whole segment hangs the stream, and dealing on partial credit leaves one
+       lane doing all the work. The segment length is unknown at its first
+       beat.
+     - high
+     - Segments are cut at 16 points, the queue has 24 entries, and a segment
+       is assigned at its first point while its later beats wait for point
+       credits.
+     - ``pillar16``, ``pillar32``, ``long_pillars``
+   * - 2
+     - Nine identical points with one 8 below the maximum come out as 97.0
+       instead of 100, because pass 2 kept fewer fraction bits than the sum.
+     - high
+     - Pass 2 uses the same 15-bit Q1.14 weight as the sum, with 28-bit
+       accumulators, and the lane normalizes vector and sum together.
+     - Model comparison in every run; the model's own test of identical
+       features and of points 1 to 11 below the maximum
+   * - 3
+     - Eight segment credits and in-order acceptance stall the credit loop
+       behind a 32-point segment, which gives about 3,680 points per 1,000
+       cycles.
+     - high
+     - 16 segment credits a lane, 7-bit serials, 16-point segments.
+     - ``FIGURE points_per_kcycle`` of the throughput runs
+   * - 4
+     - With ``cell_ready`` as the only enable of the output register, an
+       arbiter that grants only valid requesters never grants.
+     - medium
+     - The output register loads when ``cell_ready`` is 1 or ``cell_valid`` is
+       0.
+     - ``backpressure``, with an assertion
+   * - 5
+     - A reset that asserts just after an edge while a beat is offered lets
+       the next edge take the beat and clear it, so four points vanish.
+       Registers behind a closed clock gate keep their values through reset.
+     - high
+     - ``pt_ready``, ``cell_valid`` and ``reg_ack`` are gated with the
+       synchronized reset, and clock gates are forced open during reset.
+     - ``resets``
+   * - 6
+     - An empty frame, or one whose last points are dropped, has no last
+       segment to report, so frames shift by one.
+     - medium
+     - Frame tokens "after serial s" queued by the distributor.
+     - ``empty_and_dropped``
+   * - 7
+     - ``rst_n`` alone during a register write drops the acknowledge, so the
+       access is lost, repeated or acknowledged twice.
+     - medium
+     - The ``clk`` side of the handshake is cleared only by ``reg_rst_n``;
+       ``rst_n`` holds the access off.
+     - ``resets``
+   * - 8
+     - A weight update of five writes while points stream scores about 2,000
+       points with a mixed set.
+     - medium
+     - Shadow registers applied at a frame's first beat.
+     - ``config_change``
+   * - 9
+     - Three side-by-side SRAMs on the row builder's west edge face about
+       1,400 result wires over 84 um.
+     - high
+     - SRAMs in facing pairs with logic columns between pin edges, the row
+       builder's input logic above the lanes' result pins, and the top's
+       north-west region carries the western lanes' buses.
+     - Floorplan and global route of the row builder and the top; the
+       floorplan check
+   * - 10
+     - The lane's registers alone take 56% of the planned cell area.
+     - medium
+     - Sizes from 0.3645 um2 a flop and 0.09 um2 for other cells, replaced by
+       the measured areas after synthesis.
+     - First synthesis per level (run table)
+   * - 11
+     - With the row builder on the north edge the top reaches the ``cell_``
+       pins only over it, about 80 ps each way of a 390 ps budget.
+     - medium
+     - A 5 um top-owned strip on the north edge for the ``cell_`` buffers, and
+       the row builder's budgets taken after them.
+     - Top timing of the ``cell_`` paths; flat timing
+   * - 12
+     - About 2,550 SRAM inputs need about 50 ps of hold each, which costs
+       buffers that the cell estimate did not hold.
+     - medium
+     - Feature register-file masks tied high; an allowance for hold buffers.
+     - Cell count after hold repair, per level
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 13
+     - A long frame is still being read out when an empty frame and then a
+       frame with a new row count arrive. A single configuration bus lets the
+       frame in flight take the new row count, and points waiting in a lane
+       take new weights.
+     - high
+     - At the first beat of a frame with a pending apply, the distributor
+       waits until the lanes and the row builder are drained, then changes the
+       configuration.
+     - ``config_change``
+   * - 14
+     - Software cannot time its four weight writes against frame starts, so a
+       frame can start with half the new weights.
+     - high
+     - ``COMMIT``: the shadow set is applied only after software sets it, and
+       it reads 1 until the apply.
+     - ``config_change``
+   * - 15
+     - A 17-point pillar with a channel of -128 throughout merges to
+       -2,097,211, which wraps to a positive 22-bit channel.
+     - high
+     - The merge saturates each channel to 22 bits.
+     - ``long_pillars``; the model's own test
+   * - 16
+     - With every cell holding a 4-point pillar, a row completion latency of
+       about 25 cycles costs 9% of throughput, and no run measured it.
+     - high
+     - Readout starts in the cycle after a row's last write, and a bank takes
+       writes in the cycle after its last read.
+     - ``pillar4``
+   * - 17
+     - Pass 2 can read the score word that pass 1 writes in the same cycle.
+       The register file does not define that read, and a behavioural model
+       hides it.
+     - medium
+     - Pass 2 waits a cycle on a word match, and the project's register-file
+       model returns X for such a read.
+     - Every run, because the register-file model's X reaches the output; ``workload`` and ``mixed``
+   * - 18
+     - ``reg_rst_n`` alone, with its assertion unsynchronized on the ``clk``
+       side, can enable part of a shadow register write.
+     - medium
+     - The ``clk`` side clears its handshake on a synchronized copy of
+       ``reg_rst_n``, assertion included.
+     - ``resets``
