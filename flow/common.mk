@@ -33,5 +33,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
 
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(BVP_FLOW)/hooks/pre_grt.tcl
+
 # Reports
 export SKIP_REPORT_METRICS = 1

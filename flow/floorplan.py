@@ -623,8 +623,10 @@ def top_pdn_tcl(path):
         "# Space the M6 to M7 cuts wider than the generator's default to meet V6 spacing",
         "add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}",
         "",
-        "# Partitions: the M7 straps join their M6 supply pins",
-        "define_pdn_grid -macro -name partitions -cells {bvp_lane bvp_row_builder} -halo {0} -voltage_domains CORE",
+        "# Partitions: the M7 straps join their M6 supply pins. The halo keeps the",
+        "# top's M5 and M6 straps off the partitions' edge pins.",
+        "define_pdn_grid -macro -name partitions -cells {bvp_lane bvp_row_builder} -halo {%.2f} -voltage_domains CORE"
+        % TOP_HALO,
         "add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}",
     ])
 

@@ -117,5 +117,34 @@ if {[info exists ::env(PNR_HOLD_PATHS)]} {
   close $hold_paths
 }
 
+# Clock arrival at the partitions' pins against the top's registers
+if {[info exists ::env(PNR_BLOCK_SINKS)] && $::env(PNR_BLOCK_SINKS) ne "" && $stage ne "place"} {
+  source [file dirname [info script]]/clock_procs.tcl
+  set insertion [::read_insertion_delays $::env(PNR_BLOCK_SINKS) $::env(PNR_VIEW_DIRS) {slow fast}]
+  set clock_report [open $::env(PNR_CLOCK) w]
+  puts $clock_report [format "%-16s %-6s %10s %12s %12s %10s" instance corner pin_ps insertion_ps registers_ps offset_ps]
+  foreach corner {slow fast} {
+    puts $clock_report [format "%-16s %-6s %10s %12s %12.1f %10s" top $corner - - [mean_clock_arrival clk $corner] -]
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni $::env(PNR_BLOCK_SINKS)} {
+      continue
+    }
+    dict for {clock delays} [dict get $insertion $master] {
+      set pin "[$inst getName]/$clock"
+      set offsets [::block_clock_offsets $pin $clock $delays]
+      foreach corner {slow fast} {
+        set arrival [::block_clock_arrival $pin $clock $corner]
+        puts $clock_report [format "%-16s %-6s %10.1f %12.1f %12.1f %10.1f" [$inst getName] $corner $arrival \
+          [dict get $delays $corner] [expr {$arrival + [dict get $delays $corner]}] [dict get $offsets $corner]]
+      }
+    }
+  }
+  close $clock_report
+  report_clock_skew
+  report_clock_latency
+}
+
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 1
 report_checks -path_delay min -group_path_count 3 -digits 1

@@ -48,10 +48,14 @@ set_clock_latency -source 0 [all_clocks]
 
 # Report the insertion delay: the mean clock arrival at the registers, as
 # the port budgets count it
+set insertion [open $out/${level}_$corner.insertion w]
 foreach clock [all_clocks] {
   set name [get_name $clock]
-  puts [format "clock insertion %s %s %.1f ps" $name $corner [mean_clock_arrival $name]]
+  set mean [mean_clock_arrival $name]
+  puts $insertion [format "%s %.1f" $name $mean]
+  puts [format "clock insertion %s %s %.1f ps" $name $corner $mean]
 }
+close $insertion
 
 write_timing_model -library_name ${level}_$corner $out/${level}_$corner.lib
 puts "wrote $out/${level}_$corner.lib"

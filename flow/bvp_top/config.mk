@@ -12,16 +12,32 @@ include $(FLOORPLAN_TCL_DIR)/floorplan.mk
 
 include $(BVP_FLOW)/common.mk
 
-# Partitions, from their own placed or routed databases
+# Partitions, from their own final databases
 export PARTITION_VIEWS = $(BVP_BUILD)/bvp_lane/views $(BVP_BUILD)/bvp_row_builder/views
 export ADDITIONAL_LEFS = $(BVP_BUILD)/bvp_lane/views/bvp_lane.lef \
                          $(BVP_BUILD)/bvp_row_builder/views/bvp_row_builder.lef
+export ADDITIONAL_GDS = $(BVP_BUILD)/bvp_lane/final/bvp_lane.gds \
+                        $(BVP_BUILD)/bvp_row_builder/final/bvp_row_builder.gds
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) \
                         $(BVP_BUILD)/bvp_lane/views/bvp_lane_slow.lib \
                         $(BVP_BUILD)/bvp_row_builder/views/bvp_row_builder_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
                         $(BVP_BUILD)/bvp_lane/views/bvp_lane_fast.lib \
                         $(BVP_BUILD)/bvp_row_builder/views/bvp_row_builder_fast.lib
+
+# Clock tree
+# The partitions' clock pins are sinks of the tree and get their insertion
+# delay after it. The skew limit keeps the tree builder from moving them for
+# timing.
+export CTS_BLOCK_SINKS = bvp_lane bvp_row_builder
+export CTS_ARGS = -max_skew 20
+
+# Global route
+# No repair after global route: with scan_en timed at the functional clock,
+# setup repair there resizes the port paths and hold repair then pads the
+# cell_data outputs with about 100 ps that the routed layout does not need,
+# which breaks their setup.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Scan: the top's own chains are bits 10 and 11, and the synchronizer
 # stages stay plain flops

@@ -15,6 +15,7 @@ if {[info exists ::env(HOLD_DELAY_CELLS)]} {
   set delay_cells $::env(HOLD_DELAY_CELLS)
 }
 set most_cells 8
+source $::env(BVP_FLOW)/hooks/buffer_procs.tcl
 
 # Worst slack in ps over every corner at an endpoint, or 1e6 if unconstrained
 proc ::hold_delay_slack {target side} {
@@ -25,9 +26,7 @@ proc ::hold_delay_slack {target side} {
   return [expr {1e12 * [[lindex $ends 0] slack]}]
 }
 
-# Undo an inserted cell: its loads go back to its input net
-proc ::hold_delay_remove {inst} {
-  set block [ord::get_db_block]
+set block [ord::get_db_block]
   set input [[$inst findITerm A] getNet]
   set output [[$inst findITerm Y] getNet]
   set loads {}
@@ -100,7 +99,7 @@ foreach end $::env(HOLD_DELAY_ENDS) {
       }
     }
     if {$best eq ""} {
-      ::hold_delay_remove [$block findInst [get_full_name $inst]]
+      ::remove_inserted_buffer [$block findInst [get_full_name $inst]]
       estimate_parasitics -placement
       puts "hold delay: $end has no setup slack for another cell"
       break

@@ -73,12 +73,23 @@ if {[info exists ::sram_clock_pins]} {
   puts "clock tree: [llength $::sram_clock_pins] SRAM clock pins joined to register leaves"
 }
 
+# Load the layout tool's own repair settings
+if {[info exists ::env(PNR_TOOL_TCL)] && $::env(PNR_TOOL_TCL) ne ""} {
+  source $::env(PNR_TOOL_TCL)
+}
+
 # Read the constraints again with the tree built, so that port delays count
 # from the mean clock arrival, then repair
 set ::clock_tree_built 1
 read_sdc $::env(BVP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Delay the partitions' clock pins to their insertion delay
+if {[info exists ::env(CTS_BLOCK_SINKS)] && $::env(CTS_BLOCK_SINKS) ne ""} {
+  source $::env(BVP_FLOW)/hooks/block_clock.tcl
+}
+
 repair_timing_helper
 
 # Delay the branches that repair leaves

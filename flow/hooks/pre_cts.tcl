@@ -6,11 +6,17 @@ set_wire_rc -clock -layer M5
 
 # Take the SRAM clock pins off the clock nets, so that the tree builder does
 # not put the macros on a tree of their own. They are hung on the register
-# tree after it is built.
+# tree after it is built. Hardened partitions listed in CTS_BLOCK_SINKS stay
+# on the nets: the tree builder takes their clock pins as sinks that lie
+# earlier than the registers by the insertion delay in their timing views.
+set block_sinks {}
+if {[info exists ::env(CTS_BLOCK_SINKS)]} {
+  set block_sinks $::env(CTS_BLOCK_SINKS)
+}
 set ::sram_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock]} {
+  if {![$master isBlock] || [$master getName] in $block_sinks} {
     continue
   }
   foreach iterm [$inst getITerms] {
