@@ -34,7 +34,7 @@ define pnr_orfs
 	  OPENROAD_EXE=$(PNR_OPENROAD) NUM_CORES=$(PNR_THREADS) \
 	  BVP_FLOW=$(PNR_ROOT)/flow BVP_BUILD=$(PNR_BUILD) \
 	  BVP_NETLIST=$(call pnr_netlist,$(1)) BVP_SDC=$(call pnr_sdc,$(1)) \
-	  SCAN_ENABLE_FREE=1 \
+	  SCAN_ENABLE_FREE=1 $(if $(filter bvp_top,$(1)),PNR_TOOL_TCL=$(PNR_ROOT)/tools/pnr_settings.tcl) \
 	  -o $(call pnr_results,$(1),$(3))/1_2_yosys.v -o $(call pnr_results,$(1),$(3))/1_2_yosys.sdc \
 	  $(2)
 endef
@@ -53,6 +53,9 @@ define pnr_report
 	  PNR_SPEF=$(call pnr_results,$(1),$(4))/6_final.spef \
 	  PNR_LEVEL=$(1) PNR_PLATFORM=$(PNR_FLOW_HOME)/platforms/asap7 SCAN_ENABLE_FREE=0 \
 	  PNR_EXTRA_LIBS="$(if $(filter bvp_top,$(1)),$(PNR_PARTITION_LIBS))" \
+	  PNR_BLOCK_SINKS="$(if $(filter bvp_top,$(1)),bvp_lane bvp_row_builder)" \
+	  PNR_VIEW_DIRS="$(PNR_BUILD)/bvp_lane/views $(PNR_BUILD)/bvp_row_builder/views" \
+	  PNR_CLOCK=$(PNR_BUILD)/$(1)/$(3)/$(1).clock.txt \
 	  PNR_REPORT=$(PNR_BUILD)/$(1)/$(3)/$(1).report.txt \
 	  PNR_PATHS=$(PNR_BUILD)/$(1)/$(3)/$(1).paths.txt \
 	  PNR_HOLD_PATHS=$(PNR_BUILD)/$(1)/$(3)/$(1).hold_paths.txt \
