@@ -11,6 +11,7 @@ SYNTH_THREADS ?= 4
 EQUIV_THREADS ?= 4
 SIGNOFF_CORES ?= 4
 EQUIV_WALL_SECONDS ?= 1800
+QUICK_CHECKS ?= lock,design,bench,mutants
 
 # Libraries of the slow corner, macros last
 ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -161,11 +162,11 @@ layout-$(1):
 	  if [ $$$$status -ne 0 ] || ! grep -q "^SIGNOFF PARTIAL" build/$(1)/layout.log; then \
 	    echo "layout-$(1): FAIL"; exit 1; fi
 
-# Lock, design and bench checks, which need the sources alone
+# Lock, design, bench and mutant checks, which need the sources alone
 quick-$(1):
-	@echo "quick-$(1): sign-off lock, design and bench checks"
+	@echo "quick-$(1): sign-off $(QUICK_CHECKS) checks"
 	@mkdir -p build/$(1)
-	@$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES) --only lock,design,bench \
+	@$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES) --only $(QUICK_CHECKS) \
 	  --out build/signoff/$(1).quick > build/$(1)/quick.log 2>&1; status=$$$$?; \
 	  grep -v "^note:" build/$(1)/quick.log | tail -12; \
 	  if [ $$$$status -ne 0 ]; then echo "quick-$(1): FAIL"; exit 1; fi
