@@ -15,7 +15,7 @@ help:
 	@echo "  equiv-placed-LEVEL    prove a level's placed netlist equal to its RTL"
 	@echo "  layout-LEVEL          sign-off placement, grid and macro checks of the placed level"
 	@echo "  early-LEVEL           sign-off constraint checks before routing"
-	@echo "  quick-LEVEL           sign-off lock, design and bench checks"
+	@echo "  quick-LEVEL           sign-off lock, design, bench and mutant checks"
 	@echo "  place-LEVEL           layout flow up to global placement"
 	@echo "  check-floorplan       floorplan and scan check of the placed levels"
 	@echo "  signoff               rebuild every level and run its whole sign-off"
