@@ -426,7 +426,7 @@ def backpressure():
     case.ready(READY_STALLS, 96)
     config = random_config(rng, 2)
     case.configure(config)
-    for frame in range(3):
+    for frame in range(2):
         pillars = full_rows(rng, config, 2, lambda row: [rng.choice((0, 0, 1, 3, 5, 9)) for _ in range(256)])
         case.frame(pillars, packing="partial" if frame == 1 else "packed")
     case.wait_cells()
@@ -441,13 +441,14 @@ def backpressure():
     short = bvp.Config(**{**vars(config), "rows": 1})
     case.configure(short)
     case.wait_cells()
-    # The lane whose segment blocks the dealer fills its queue, so each phase shifts the segments by one
-    for phase in range(4):
+    # Only the lane whose segment blocks the dealer fills its queue, so each phase moves the
+    # block by adding a 4-point tail segment to a different share of the pillars
+    for phase in range(6):
         case.wait_cells()
         case.ready(READY_ARBITER, 160, hold=5000)
         for frame in range(5):
-            count = 24 + phase if frame == 0 else 24
-            pillars = [random_pillar(rng, 0, column, 16) for column in range(0, 256, 5)][:count]
+            lengths = [20 if (index + phase) % (phase + 2) == 0 else 16 for index in range(28)]
+            pillars = [random_pillar(rng, 0, 5 * index, length) for index, length in enumerate(lengths)]
             case.frame(pillars)
     case.end()
     return case
@@ -672,7 +673,7 @@ def resets():
     # Early, middle and late in a section, while points enter or cells leave
     for which, delay in ((RESET_CORE, 0), (RESET_PORT, 3), (RESET_BOTH, 400), (RESET_CORE, 900),
                          (RESET_PORT, 9), (RESET_BOTH, 17), (RESET_CORE, 1500)):
-        traffic_section(2, 0.3, which, delay, rng.randint(1, 40))
+        traffic_section(2, 0.25, which, delay, rng.randint(1, 40))
     traffic_section(2, 0.2)
 
     # Resets in each cycle of a register write or read
@@ -708,7 +709,7 @@ def mixed():
         pillars = []
         for row in range(-1, rows + 1):
             for column in range(-3, 259):
-                if rng.random() < 0.08:
+                if rng.random() < 0.06:
                     count = rng.choice((1, 2, 3, 5, 8, 16, 17, 25))
                     pillars.append(random_pillar(rng, (config.origin_row + row) % 4096,
                                                  (config.origin_column + column) % 4096, count))
