@@ -27,23 +27,6 @@ proc ::hold_delay_slack {target side} {
 }
 
 set block [ord::get_db_block]
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm Y] getNet]
-  set loads {}
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] ne $inst} {
-      lappend loads $iterm
-    }
-  }
-  odb::dbInst_destroy $inst
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $input
-  }
-  odb::dbNet_destroy $output
-}
-
-set block [ord::get_db_block]
 set inserted 0
 foreach end $::env(HOLD_DELAY_ENDS) {
   # Find the pin to put the cells in front of
