@@ -1,5 +1,11 @@
-First measured CI run
-=====================
+CI runs
+=======
+
+Run ``ci-2`` passed every step, in 1,036 s. It is described after run
+``ci-1``.
+
+First run
+---------
 
 Run ``ci-1`` ran ``bash .ci/run`` on a fresh clone of commit ``f940826``,
 with an empty HOME and the layout flow on 4 threads, as CI runs it. It took
@@ -40,6 +46,37 @@ lane's score register file had 22 write-data inputs on no net. Both
 ``u_score_ring.u_macro/wdata_in[21]`` and up) and ``equiv-placed-bvp_lane``
 (NOT-EQUIVALENT at ``u_score_ring.u_macro.wdata_in[59]``) failed on it. With
 separate tie cells the same steps pass, as above.
+
+Second run
+----------
+
+Run ``ci-2`` ran the same way on commit ``3a05d9f``, after the testbench
+passed and the source checks took the mutants too. All 14 steps passed, in
+1,036 s, close to the 20 minutes planned. The mutants of the top, which draw
+from every module, took 430 s of the 433 s of ``quick-bvp_top``.
+
+============================ ======= ======= ====== ======
+Step                         ci-1    ci-2    ci-1   ci-2
+============================ ======= ======= ====== ======
+quick-bvp_lane               24 s    112 s   fail   pass
+quick-bvp_row_builder        24 s    95 s    fail   pass
+quick-bvp_top                26 s    433 s   fail   pass
+place-bvp_lane               51 s    47 s    pass   pass
+equiv-placed-bvp_lane        123 s   57 s    pass   pass
+early-placed-bvp_lane        124 s   138 s   pass   pass
+All steps                    526 s   1,036 s 11     14
+============================ ======= ======= ====== ======
+
+The mutant checks passed at every level with survivors inside the bars. The
+survivors, which want better tests, were::
+
+   bvp_lane         2 rtl/bvp_lane_input_queue.sv:75   '!rst_local_n' stuck at 0 (entry 16 clock gate enable)
+                    10 rtl/bvp_sram_64x64.sv:14        u_ring.read_enable stuck at 1 at ren_in
+                    29 rtl/bvp_lane_pass2.sv:80        rst_local_n stuck at 1 (weight_valid reset)
+                    92 rtl/bvp_lane_input_queue.sv:53  bank_write stuck at 1
+   bvp_row_builder  102 rtl/bvp_row_input.sv:123       bit 4 of the reset value of expected_q inverted
+   bvp_top          93 rtl/bvp_distributor_cutter.sv:122  frame_end stuck at 1 in 'useful'
+                    102 rtl/bvp_lane_input_queue.sv:53 bank_write stuck at 1 (u_lane3)
 
 Not checked in CI
 -----------------
