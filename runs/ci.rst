@@ -56,7 +56,8 @@ passed and the source checks took the mutants too. All 14 steps passed, in
 from every module, took 430 s of the 433 s of ``quick-bvp_top``.
 
 ============================ ======= ======= ====== ======
-Step                         ci-1    ci-2    ci-1   ci-2
+Step                         Time    Time    Result Result
+                             ci-1    ci-2    ci-1   ci-2
 ============================ ======= ======= ====== ======
 quick-bvp_lane               24 s    112 s   fail   pass
 quick-bvp_row_builder        24 s    95 s    fail   pass
