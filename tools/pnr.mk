@@ -194,6 +194,23 @@ endef
 
 $(foreach level,$(PNR_LEVELS),$(eval $(call pnr_level_rules,$(level))))
 
+# Clock-pin slew of a level at the typical corner, after the clock tree
+# (SLEW_STAGE=cts), global route (SLEW_STAGE=route) or from the final copy and its
+# parasitics (SLEW_STAGE=final)
+SLEW_STAGE ?= cts
+pnr_slew_db = $(if $(filter final,$(SLEW_STAGE)),$(PNR_BUILD)/$(1)/final/$(1).odb,$(call pnr_results,$(1),$(PNR_ROUTED))/$(if $(filter route,$(SLEW_STAGE)),5_route,4_cts).odb)
+
+.PHONY: $(addprefix clock-slew-,$(PNR_LEVELS))
+$(addprefix clock-slew-,$(PNR_LEVELS)): clock-slew-%:
+	mkdir -p $(PNR_BUILD)/$*/$(SLEW_STAGE)
+	PNR_IN=$(call pnr_slew_db,$*) PNR_STAGE=$(SLEW_STAGE) PNR_SDC=$(call pnr_sdc,$*) \
+	  PNR_SPEF=$(PNR_BUILD)/$*/final/$*.spef PNR_LEVEL=$* SCAN_ENABLE_FREE=0 \
+	  PNR_EXTRA_LIBS="$(if $(filter bvp_top,$*),$(PNR_PARTITION_LIBS_ALL))" \
+	  PNR_PLATFORM=$(PNR_FLOW_HOME)/platforms/asap7 PNR_CLOCK_SLEW=$(PNR_BUILD)/$*/$(SLEW_STAGE)/$*.clock_slew.txt \
+	  $(PNR_OPENROAD) -threads $(PNR_THREADS) -exit $(PNR_ROOT)/flow/clock_slew.tcl \
+	  > $(PNR_BUILD)/$*/$(SLEW_STAGE)/clock_slew.log 2>&1 || { tail -5 $(PNR_BUILD)/$*/$(SLEW_STAGE)/clock_slew.log; exit 1; }
+	cat $(PNR_BUILD)/$*/$(SLEW_STAGE)/$*.clock_slew.txt
+
 # Floorplan and scan check of the placed levels
 PNR_CHECK_LEFS = $(foreach lef,$(PNR_PARTITION_LEFS),--lef $(lef))
 
