@@ -76,7 +76,11 @@ set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max 250 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
+# Scan enable in the layout flow
+# scan_en changes only between shift and capture, under the tester's 10 ns
+# clock, so its paths get 8 ns instead of the functional period.
 if {$scan_enable_free} {
   set_input_delay {*}$core -max 250 [get_ports scan_en]
   set_input_delay {*}$core -min 0 [get_ports scan_en]
+  set_max_delay 8000 -from [get_ports scan_en]
 }
