@@ -513,6 +513,44 @@ Clock gates are instantiated through ``bvp_clock_gate`` (``ICGx1_ASAP7_75t_R``,
 test enable on ``scan_en``) on the lane input queue, the pass-2 accumulators,
 the result buffers, the row builder's readout pipeline and the register bank.
 
+Registers and resets
+~~~~~~~~~~~~~~~~~~~~
+
+The register map, the configuration apply, the outcome of requests that meet
+and the effect of each reset alone are given in "Bludenz-BVP interface",
+sections Registers, Configuration apply, Requests that meet and Resets. The
+minimum reset lengths there follow from the stages in Clocking and resets
+above.
+
+Throughput
+~~~~~~~~~~
+
+Each lane takes one point a cycle into pass 1 and one point a cycle into pass
+2, so four lanes take four points a cycle. The distributor deals one beat of
+four points a cycle, the row builder accepts one result a cycle, and the
+readout gives one cell a cycle, 256 cycles a row. A row of 256 occupied cells
+with pillars of ``p`` points reaches the row builder in ``64 p`` cycles at four
+points a cycle, and a bank needs one cycle for each occupied cell written and
+256 cycles to read the row out. With two banks in turn, a row may take
+``max(64 p, (256 + 256) / 2)`` cycles, so the block holds four points a cycle
+for every ``p`` of 4 or more, with no cycle to spare at ``p = 4``. The bank
+swap in the cycle after the last write and after the last read keeps that
+spare at zero rather than negative.
+
+A pillar of one point still costs its lane one cycle in each pass, but its
+result waits in serial order behind the other lanes. The four-slot result
+buffer and the two-result input register per lane in the row builder keep
+that wait from stopping pass 2. A configuration apply costs the cycles that
+the block takes to drain, and one cycle.
+
+The testbench measures the rate in four runs that print ``FIGURE
+points_per_kcycle`` (points accepted per 1,000 cycles from the first accepted
+beat to the last): ``workload`` (every cell occupied, pillars of 1 to 9
+points, average 5), ``pillar4``, ``pillar16`` and ``pillar32``. The
+specification's bound is 3,980 in every run. Each gave 3,998 at commit
+``7038c3a`` (see the run record Throughput), and the one cycle in 1,000 that is
+missing is the first beat's apply.
+
 Partition and unit ports
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
