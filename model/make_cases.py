@@ -441,15 +441,18 @@ def backpressure():
     short = bvp.Config(**{**vars(config), "rows": 1})
     case.configure(short)
     case.wait_cells()
-    # Only the lane whose segment blocks the dealer fills its queue, so each phase moves the
-    # block by adding a 4-point tail segment to a different share of the pillars
+    # Two small frames take both banks, and the third backs up into the lanes. Only the lane
+    # whose segment blocks the dealer fills its queue, so each phase moves the block with 4-point
+    # tail segments; one point a beat at the end lets that queue fill to the last entry.
     for phase in range(6):
         case.wait_cells()
-        case.ready(READY_ARBITER, 160, hold=5000)
-        for frame in range(5):
-            lengths = [20 if (index + phase) % (phase + 2) == 0 else 16 for index in range(28)]
-            pillars = [random_pillar(rng, 0, 5 * index, length) for index, length in enumerate(lengths)]
-            case.frame(pillars)
+        case.ready(READY_ARBITER, 160, hold=4000)
+        for frame in range(2):
+            case.frame([random_pillar(rng, 0, 7 * index, 3) for index in range(2)])
+        lengths = [20 if (index + phase) % (phase + 2) == 0 else 16 for index in range(60)]
+        pillars = [random_pillar(rng, 0, 4 * index, length) for index, length in enumerate(lengths)]
+        beats = iter(range(1 << 20))
+        case.frame(pillars, packing=lambda rng: 4 if next(beats) < 130 else 1)
     case.end()
     return case
 
@@ -551,6 +554,15 @@ def empty_and_dropped():
     case.wait_cells()
     case.read_checked(DROP_COUNT)
     case.read_checked(FRAME_COUNT)
+
+    # The largest frame: 256 rows, with points in the first, a middle and the last row
+    tall = bvp.Config(**{**vars(config), "rows": 256, "origin_row": 3000, "origin_column": 100})
+    case.configure(tall)
+    pillars = [pillar(3000, 100, 5), pillar(3000, 355, 2), pillar(3128, 200, 17), pillar(3255, 100, 1),
+               pillar(3255, 355, 9), pillar(3256, 100, 3)]
+    case.frame(pillars)
+    case.wait_cells()
+    case.read_checked(DROP_COUNT)
     case.end()
     return case
 
