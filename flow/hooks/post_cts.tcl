@@ -2,8 +2,11 @@
 
 set block [ord::get_db_block]
 
-# Hang each SRAM clock pin on the nearest leaf of the register tree that
-# comes from the same root net
+# Hang each SRAM clock pin on the register tree that comes from the same
+# root net. Each pin gets a clock buffer of its own, fed from the net above
+# the nearest leaf buffer, so that it sits at the registers' depth. An SRAM
+# clock pin loads 25 fF, and hung on a register leaf it took that leaf's
+# slew past 100 ps at the typical corner.
 proc ::leaf_nets_of {root_name} {
   set block [ord::get_db_block]
   set leaves {}
@@ -34,41 +37,49 @@ proc ::leaf_nets_of {root_name} {
   return $leaves
 }
 
-proc ::net_centre {net} {
-  set sum_x 0
-  set sum_y 0
-  set count 0
-  foreach iterm [$net getITerms] {
-    lassign [[$iterm getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-    incr count
-  }
-  return [list [expr {$sum_x / max($count, 1)}] [expr {$sum_y / max($count, 1)}]]
-}
-
 if {[info exists ::sram_clock_pins]} {
   set leaf_cache {}
+  set sram_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+  set core [$block getCoreArea]
+  set count 0
   foreach entry $::sram_clock_pins {
     lassign $entry inst_name pin_name root_name
     if {![dict exists $leaf_cache $root_name]} {
       dict set leaf_cache $root_name [::leaf_nets_of $root_name]
     }
-    set inst [$block findInst $inst_name]
-    set bbox [$inst getBBox]
-    set pin_x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
-    set pin_y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
-    set best [$block findNet $root_name]
+    set sram_pin [[$block findInst $inst_name] findITerm $pin_name]
+    lassign [$sram_pin getAvgXY] found pin_x pin_y
+
+    # Find the leaf buffer nearest the pin and take its input net
+    set feed [$block findNet $root_name]
     set best_distance -1
     foreach net [dict get $leaf_cache $root_name] {
-      lassign [::net_centre $net] x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$best_distance < 0 || $distance < $best_distance} {
-        set best $net
-        set best_distance $distance
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        set driver [$iterm getInst]
+        lassign [$driver getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+          set feed [[$driver findITerm A] getNet]
+          set best_distance $distance
+        }
       }
     }
-    [$inst findITerm $pin_name] connect $best
+
+    # Drive the pin from its own buffer beside it
+    set name "clkbuf_sram_$count"
+    set buffer [odb::dbInst_create $block $sram_buffer $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $sram_pin connect $net
+    $buffer setLocation [expr {min(max($pin_x, [$core xMin]), [$core xMax])}] \
+      [expr {min(max($pin_y, [$core yMin]), [$core yMax])}]
+    $buffer setPlacementStatus PLACED
+    incr count
   }
   puts "clock tree: [llength $::sram_clock_pins] SRAM clock pins joined to register leaves"
 }
