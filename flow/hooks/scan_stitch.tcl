@@ -141,7 +141,11 @@ foreach root [lsort [dict keys $domains]] {
   }
 }
 
-# Stitch: scan_in to SI, QN to the next SI, the last QN to scan_out
+# Stitch: scan_in to SI, QN to the next SI, the last QN through a gate and
+# a buffer to scan_out
+set db [ord::get_db]
+set gate_master [$db findMaster AND2x2_ASAP7_75t_R]
+set buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
 foreach entry $orders index $chain_ports {
   lassign $entry root order
   set previous [::scan_port_net $block "scan_in\[$index\]"]
@@ -156,7 +160,7 @@ foreach entry $orders index $chain_ports {
     }
   }
 
-  # Drop whatever tied the scan output, then drive it from the last flop
+  # Drop whatever tied the scan output
   set out_term [$block findBTerm "scan_out\[$index\]"]
   if {$out_term eq "NULL"} {
     error "scan stitch: no port scan_out\[$index\]"
@@ -184,6 +188,34 @@ foreach entry $orders index $chain_ports {
       odb::dbNet_destroy $old_net
     }
   }
-  $out_term connect $previous
-  puts "scan stitch: chain $index on $root, [llength $order] flops"
+
+  # Gate the last scan output with scan_en, then buffer it to the port
+  # The last flop of a chain has no reset, so the AND keeps scan_out at 0 in
+  # functional mode, and the buffer gives the port a driver of its own. Both
+  # are kept from repair, which would remove the buffer.
+  set last [lindex $order end]
+  set scan_en_net [[$last findITerm SE] getNet]
+  lassign [$last getLocation] last_x last_y
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
+  set gate_net [odb::dbNet_create $block "scan_out_gate_$index"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_en_net
+  [$gate findITerm Y] connect $gate_net
+  $gate setLocation $last_x $last_y
+  $gate setPlacementStatus PLACED
+  $gate setDoNotTouch 1
+
+  set port_net [odb::dbNet_create $block "scan_out_port_$index"]
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+  [$buffer findITerm A] connect $gate_net
+  [$buffer findITerm Y] connect $port_net
+  $out_term connect $port_net
+  set pin_box [$out_term getBBox]
+  set core [$block getCoreArea]
+  set pin_x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set pin_y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax])}]
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  puts "scan stitch: chain $index on $root, [llength $order] flops, gated by [$scan_en_net getName]"
 }
