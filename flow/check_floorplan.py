@@ -336,8 +336,32 @@ def check_chains(level, design, directions, failures):
             net = pin_net.get((inst, "CLK")) or pin_net.get((inst, "A"))
         return None
 
+    # Nets that carry scan_en through buffers and inverter pairs, which gate
+    # each chain's last output
+    enables = set()
+    pending = [(design["pins"].get("scan_en", {}).get("net"), 0)]
+    seen = set()
+    while pending:
+        current, inverted = pending.pop()
+        if current is None or (current, inverted) in seen:
+            continue
+        seen.add((current, inverted))
+        if not inverted:
+            enables.add(current)
+        for inst, pin in net_sinks.get(current, []):
+            if inst != "PIN" and pin == "A" and re.match(r"(BUF|HB\dx)", components[inst][0]):
+                pending.append((pin_net.get((inst, "Y")), inverted))
+            elif inst != "PIN" and pin == "A" and components[inst][0].startswith("INV"):
+                pending.append((pin_net.get((inst, "Y")), 1 - inverted))
+    gates = {}
+    for inst, (master, *_rest) in components.items():
+        if master.startswith("AND2"):
+            for pin, other in (("A", "B"), ("B", "A")):
+                if pin_net.get((inst, other)) in enables:
+                    gates[inst] = pin
+
     def through_buffers(net):
-        """Scan inputs and ports that a net reaches directly or through buffers and inverters."""
+        """Scan inputs and ports that a net reaches directly or through buffers, inverters and scan enable gates."""
         reached = []
         pending = [net]
         seen = set()
@@ -352,6 +376,8 @@ def check_chains(level, design, directions, failures):
                 elif (pin == "SI" and inst in scan_flops) or inst in blocks:
                     reached.append((inst, pin))
                 elif pin == "A" and re.match(r"(BUF|HB\dx|INV)", components[inst][0]):
+                    pending.append(pin_net.get((inst, "Y")))
+                elif gates.get(inst) == pin:
                     pending.append(pin_net.get((inst, "Y")))
         return reached
 

@@ -15,6 +15,7 @@ COMMENT = re.compile(r"//[^\n]*|/\*.*?\*/", re.S)
 SCAN_FLOP = re.compile(r"^SDF[HL]x\w+_ASAP7_75t_(R|L|SL)$")
 BUFFER = re.compile(r"^(BUFx\w+|HB\dxp67)_ASAP7_75t_(R|L|SL)$")
 INVERTER = re.compile(r"^(INVx\w+|CKINVDCx\w+)_ASAP7_75t_(R|L|SL)$")
+AND_GATE = re.compile(r"^AND2x\w+_ASAP7_75t_(R|L|SL)$")
 CLOCK_GATE = re.compile(r"^ICGx\w+_ASAP7_75t_(R|L|SL)$")
 PLAIN_FLOP = re.compile(r"^(DFF\w+|DHLx\w+|DLLx\w+)_ASAP7_75t_(R|L|SL)$")
 SYNCHRONIZER = re.compile(r"_sync[._]")
@@ -254,6 +255,30 @@ class Connectivity:
                     chain = width - 1 - position
                     self.loads.setdefault(self.find(bit), []).append(
                         ("partition", name, (cell, chain, outputs[position], pins)))
+        # An AND with the scan enable, as at the end of each chain, passes the
+        # shift path, since scan_en is high during the shift. The enable may
+        # pass buffers and inverter pairs on its way.
+        enables = set()
+        pending = [(self.find("scan_en"), 0)] if module.ports.get("scan_en") == "input" else []
+        seen = set()
+        while pending:
+            net, inverted = pending.pop()
+            if (net, inverted) in seen:
+                continue
+            seen.add((net, inverted))
+            if not inverted:
+                enables.add(net)
+            for kind, name, target in self.loads.get(net, []):
+                if kind in ("buffer", "inverter") and target and len(target) == 1:
+                    pending.append((self.find(target[0]), inverted ^ (kind == "inverter")))
+        for cell, name, pins in module.instances:
+            if not AND_GATE.match(cell):
+                continue
+            for data, enable in (("A", "B"), ("B", "A")):
+                bits = pins.get(enable)
+                if bits and len(bits) == 1 and self.find(bits[0]) in enables:
+                    self._load(pins.get(data), ("buffer", name, pins.get("Y")))
+                    break
         if module.ports.get("scan_out") == "output":
             for bit in module.port_bits("scan_out"):
                 self.outputs[self.find(bit)] = bit
