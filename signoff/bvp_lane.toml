@@ -10,7 +10,7 @@ stage = "final"
 [files]
 synth = "build/bvp_lane/synth/bvp_lane.v"
 def = "build/bvp_lane/$stage/bvp_lane.def"
-gds = "build/pnr/bvp_lane/results/asap7/bvp_lane/base/6_final.gds"
+gds = "build/bvp_lane/final/bvp_lane.gds"
 
 [[mode]]
 name = "func"

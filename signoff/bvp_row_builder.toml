@@ -10,7 +10,7 @@ stage = "final"
 [files]
 synth = "build/bvp_row_builder/synth/bvp_row_builder.v"
 def = "build/bvp_row_builder/$stage/bvp_row_builder.def"
-gds = "build/pnr/bvp_row_builder/results/asap7/bvp_row_builder/base/6_final.gds"
+gds = "build/bvp_row_builder/final/bvp_row_builder.gds"
 
 [[mode]]
 name = "func"

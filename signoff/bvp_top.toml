@@ -10,7 +10,7 @@ stage = "final"
 [files]
 synth = "build/bvp_top/synth/bvp_top.v"
 def = "build/bvp_top/$stage/bvp_top.def"
-gds = "build/pnr/bvp_top/results/asap7/bvp_top/base/6_final.gds"
+gds = "build/bvp_top/final/bvp_top.gds"
 
 [[mode]]
 name = "func"
@@ -24,13 +24,13 @@ sdc = ["constraints/bvp_top.shift.sdc"]
 [[macro]]
 name = "bvp_lane"
 lef = "build/bvp_lane/views/bvp_lane.lef"
-gds = "build/pnr/bvp_lane/results/asap7/bvp_lane/base/6_final.gds"
+gds = "build/bvp_lane/final/bvp_lane.gds"
 lib = { slow = "build/bvp_lane/views/bvp_lane_slow.lib", typical = "build/bvp_lane/views/bvp_lane_typical.lib", fast = "build/bvp_lane/views/bvp_lane_fast.lib" }
 
 [[macro]]
 name = "bvp_row_builder"
 lef = "build/bvp_row_builder/views/bvp_row_builder.lef"
-gds = "build/pnr/bvp_row_builder/results/asap7/bvp_row_builder/base/6_final.gds"
+gds = "build/bvp_row_builder/final/bvp_row_builder.gds"
 lib = { slow = "build/bvp_row_builder/views/bvp_row_builder_slow.lib", typical = "build/bvp_row_builder/views/bvp_row_builder_typical.lib", fast = "build/bvp_row_builder/views/bvp_row_builder_fast.lib" }
 
 # Memories inside the partitions: the kit's views, with models of the
