@@ -453,6 +453,14 @@ def backpressure():
         pillars = [random_pillar(rng, 0, 4 * index, length) for index, length in enumerate(lengths)]
         beats = iter(range(1 << 20))
         case.frame(pillars, packing=lambda rng: 4 if next(beats) < 130 else 1)
+
+    # Sparse rows read out under grant rates from rare to nearly every cycle
+    for probability in (20, 60, 100, 140, 180, 220, 250):
+        case.wait_cells()
+        case.ready(READY_ARBITER, probability)
+        for frame in range(3):
+            columns = sorted(rng.sample(range(256), 3))
+            case.frame([random_pillar(rng, 0, column, rng.randint(1, 6)) for column in columns])
     case.end()
     return case
 
@@ -484,6 +492,17 @@ def long_pillars():
                bvp.Pillar([bvp.Point((-128, s - 16) + (rng.randint(-128, 127),) * 14, 1, 12)
                            for s in [11, 11, 12, 12, 13] + [15] * 11 + [22]])]
     case.frame(pillars, end_slot=3)
+
+    # Cells whose sum is exactly 2^13: four equal scores with no fraction, and channel sums of nine bits
+    exact = bvp.Config(weights=(0,) * 15 + (1,), bias=-16, rows=1)
+    case.configure(exact)
+    pillars = []
+    for column in range(0, 256, 4):
+        signs = [rng.choice((1, -1)) for _ in range(15)]
+        points = [bvp.Point(tuple(sign * rng.randint(64, 127) for sign in signs) + (16,), 0, column)
+                  for _ in range(4)]
+        pillars.append(bvp.Pillar(points))
+    case.frame(pillars)
 
     # Extreme scores: large exponent gaps inside and between segments
     for weight, bias in ((127, 32767), (-128, -32768), (127, -32768)):
