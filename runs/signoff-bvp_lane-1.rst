@@ -1,0 +1,85 @@
+Lane: first whole sign-off
+==========================
+
+Run ``signoff-bvp_lane-1`` judged the routed lane of run ``lane-final-2``
+(``build/bvp_lane/final/bvp_lane.def`` and the GDS streamed with it) at
+commit ``c833382``, in both modes at SS, TT and FF. It took 13 minutes and
+ended::
+
+   SIGNOFF FAIL bvp_lane (not signed off): 25 passed; failed: clocks, electrical;
+   not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Every check of function, logic, layout and decks passed, and so did slack.
+The two failures are both in the layout flow.
+
+=================== ============ ============ ========== ===========
+Source              Setup (ps)   Hold (ps)    Power      Clock slew
+=================== ============ ============ ========== ===========
+Flow, final report  42.3         4.6
+Sign-off            49.9         4.1          27.6 mW    107.2 ps
+=================== ============ ============ ========== ===========
+
+Clock slew
+----------
+
+::
+
+   FAIL  clocks       8 of 10 items passed, 757 s
+           fail slew/func/TT: 107.22 ps (at most 60), weight[62]$_DFF_P_/CLK; 78 of 8493 pins over
+
+All 78 pins hang on three leaf nets, and each of these nets also carries
+both clock pins (``rclk`` and ``wclk``, 25 fF each) of one register file.
+The clock tree hook takes the register files' clock pins off the tree and
+joins them to the nearest register leaf afterwards, without resizing that
+leaf's buffer:
+
+================== ============== ===================== ===== ===========
+Leaf net           Buffer         Register file         Flops Load (fF)
+================== ============== ===================== ===== ===========
+clknet_leaf_97_clk BUFx8          ``u_feature_low``     24    64.6-67.5
+clknet_leaf_16_clk BUFx10         ``u_feature_high``    29    68.9-72.5
+clknet_leaf_98_clk BUFx8          ``u_score_ring``      25    63.6-66.7
+================== ============== ===================== ===== ===========
+
+The fix belongs to the clock tree hook: each register-file clock pin needs a
+driver of its own, off the net above the leaf, so that the leaf's flops keep
+the slew that the tree builder gave them. Port skew passed at every corner
+(30.4 ps at SS against 62.5).
+
+Scan output without a buffer
+----------------------------
+
+::
+
+   FAIL  electrical   12 of 13 items passed, 148 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_out[1]
+
+The scan stitch connects ``scan_out[1]`` to the ``QN`` net of the last flop
+of chain 1 (``u_result_buffer.channel_head[159]$_DFF_P_``), which also
+drives functional logic. Slew repair put a buffer on ``scan_out[0]`` and
+none on ``scan_out[1]``. The fix belongs to the stitch: end each chain in a
+buffer of its own before the port.
+
+Notes and what was not checked
+------------------------------
+
+* The register files have a typical view only, so every path that touches
+  them is timed with 10% derates each way, and their power is what Liberty
+  states.
+* The deck ran on 36 of the die's 121 windows, and 32,710 markers in the 11
+  rules that stock blocks break too were not judged.
+* The netlist was proved equal to the RTL except for 580 of 26,949 compare
+  points in the pass-2 products, which rest on 20,000 random cycles.
+* Three mutants survived (the input queue's entry gate reset, the score
+  file's read enable stuck at 1, the pass-2 weight-valid reset), within the
+  bar.
+* Glitch power is left out.
+
+What follows
+------------
+
+The layout flow has since given each register-file clock pin a clock buffer
+of its own and ended each chain in a gate and a port buffer. The RTL of the
+lane changed during this run (the result buffer holds four results), so the
+next run must be on a layout of that RTL, or ``rtl`` and ``equiv`` fail.
+Both failures stand in ``signoff/pending`` until that run.
