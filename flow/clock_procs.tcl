@@ -46,3 +46,22 @@ proc ::block_clock_offsets {pin clock delays} {
   }
   return $offsets
 }
+
+# Earliest, latest and mean arrival at the registers of a clock, blocks left
+# out, as {count earliest latest mean}
+proc ::register_arrivals {clock corner} {
+  set times {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+      continue
+    }
+    lappend times [::block_clock_arrival [get_full_name $pin] $clock $corner]
+  }
+  if {[llength $times] == 0} {
+    error "no registers on $clock"
+  }
+  set sorted [lsort -real $times]
+  return [list [llength $times] [lindex $sorted 0] [lindex $sorted end] \
+            [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+}

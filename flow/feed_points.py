@@ -2,6 +2,7 @@
 """Supply feed points of the top on its M7 straps, as sign-off [power] sources."""
 
 import argparse
+import os
 import re
 import sys
 
@@ -49,8 +50,9 @@ def main():
     args = parser.parse_args()
 
     straps = read_straps(args.def_file)
-    print("# Written by flow/feed_points.py from %s: one point on every %s strap" % (args.def_file, LAYER))
-    print("# of each net every %.2f um, where the chip grid's vias land." % PITCH)
+    print("# Written by flow/feed_points.py (make pnr-feed-points) from %s:" % os.path.relpath(args.def_file))
+    print("# one point on every %s strap of each net every %.2f um, where the chip" % (LAYER, PITCH))
+    print("# grid's vias land.")
     for net in args.nets:
         if net not in straps:
             sys.exit("feed_points: no %s stripes of %s in %s" % (LAYER, net, args.def_file))

@@ -33,6 +33,9 @@ PLANNED_AREA = {"bvp_lane": 3630.0 + 790.0, "bvp_row_builder": 3350.0 + 8430.0, 
 PARTITION_MARGIN = 1.08
 TOP_MARGIN = 2.16
 MACRO_HALO = 2.0
+# Back-to-back SRAMs stand at least this far apart (um): at 0.031 um their M4
+# supply bars broke the M4 spacing rule
+SRAM_SPACING = 0.1
 TOP_HALO = 1.08
 CHANNEL = 10.176
 WEST_COLUMN = 40.0
@@ -296,8 +299,9 @@ def builder_columns(width, lane_x, builder_x, lane_w):
     sram_w = 16.72
     core_x0, core_y0, core_x1, core_y1 = core_box(width, ROW_BUILDER_HEIGHT, PARTITION_MARGIN)
     strip = on_m4(core_y1 - 84.0, up=False) - MACRO_HALO - core_y0
-    # Leave room for each SRAM origin moved to clear its pins
-    logic = core_x1 - core_x0 - 6 * sram_w - 0.6
+    # Leave room for each SRAM origin moved to clear its pins, and for the
+    # space between back-to-back SRAMs
+    logic = core_x1 - core_x0 - 6 * sram_w - 0.6 - 2 * SRAM_SPACING
     span = span_length(RESULT_SPAN_PINS, ["M5"], 2)
     best = None
     for west in range(8, 41):
@@ -523,7 +527,7 @@ def builder_plan(data, size, columns, lane_pins, lane_x, builder_x, out):
         slots.append((x, y, "MY"))
         x = clear_x(x + sram_w + columns["column"], sram_w, "R0")
         slots.append((x, y, "R0"))
-        x += sram_w + (list(columns["gaps"]) + [0])[pair]
+        x += sram_w + max((list(columns["gaps"]) + [0])[pair], SRAM_SPACING)
     macro_tcl(os.path.join(out, "macros.tcl"), [("fakeram_256x128", slots)],
               "SRAMs in facing pairs against the north edge",
               (r"g_bank\\?\[(\d+)\\?\]\.g_part\\?\[(\d+)\\?\]",

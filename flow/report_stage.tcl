@@ -141,9 +141,16 @@ if {[info exists ::env(PNR_BLOCK_SINKS)] && $::env(PNR_BLOCK_SINKS) ne "" && $st
       }
     }
   }
+  puts $clock_report ""
+  puts $clock_report [format "%-16s %-6s %10s %12s %12s %10s" clock corner registers earliest_ps latest_ps spread_ps]
+  foreach clock {clk reg_clk} {
+    foreach corner {slow fast} {
+      lassign [::register_arrivals $clock $corner] count earliest latest
+      puts $clock_report [format "%-16s %-6s %10d %12.1f %12.1f %10.1f" $clock $corner $count $earliest $latest \
+        [expr {$latest - $earliest}]]
+    }
+  }
   close $clock_report
-  report_clock_skew
-  report_clock_latency
 }
 
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 1

@@ -30,14 +30,29 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
 # delay after it. The skew limit keeps the tree builder from moving them for
 # timing.
 export CTS_BLOCK_SINKS = bvp_lane bvp_row_builder
+export CTS_BLOCK_TARGET = -10
 export CTS_ARGS = -max_skew 20
 
-# Global route
-# No repair after global route: with scan_en timed at the functional clock,
-# setup repair there resizes the port paths and hold repair then pads the
-# cell_data outputs with about 100 ps that the routed layout does not need,
-# which breaks their setup.
+# Timing repair
+# Repair runs once, after the clock tree, with margins for what routing
+# changes. After global route the estimate puts the top's registers about
+# 160 ps later than extraction does at SS (812 against 649 ps), so hold repair
+# there pads the cell_data outputs with 60 to 100 ps that the routed layout
+# does not need, and their setup fails.
 export SKIP_INCREMENTAL_REPAIR = 1
+export SETUP_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 10
+
+# Hold into the row builder's cell_ready
+# Against extraction, the estimate after the tree puts the row builder's clock
+# early, so that this one-gate path reads about 30 ps less setup slack than
+# the routed layout has, and repair leaves it 8 ps (FF) to 13 ps (SS) short
+# of hold (run top-final-8). A delay cell goes in front of the pin up to 12 ps
+# of estimated hold slack at the worse corner, down to -28 ps of estimated
+# setup slack.
+export HOLD_DELAY_ENDS = u_row_builder/cell_ready
+export HOLD_DELAY_MARGIN = 12
+export HOLD_DELAY_SETUP_MARGIN = -28
 
 # Scan: the top's own chains are bits 10 and 11, and the synchronizer
 # stages stay plain flops

@@ -5,10 +5,17 @@
 # endpoint listed in HOLD_DELAY_ENDS gets delay cells on its own branch
 # instead: in front of a register pin, or in front of the cell that drives an
 # output port. Cells are tried from the list in HOLD_DELAY_CELLS, and one is
-# kept if it gives the most hold slack that setup can spare.
+# kept if it gives the most hold slack that setup can spare. The targets are
+# HOLD_DELAY_MARGIN and HOLD_DELAY_SETUP_MARGIN, else the flow's margins.
 
 set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0}]
+if {[info exists ::env(HOLD_DELAY_MARGIN)]} {
+  set hold_margin $::env(HOLD_DELAY_MARGIN)
+}
 set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
+if {[info exists ::env(HOLD_DELAY_SETUP_MARGIN)]} {
+  set setup_margin $::env(HOLD_DELAY_SETUP_MARGIN)
+}
 set delay_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R
                  HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 if {[info exists ::env(HOLD_DELAY_CELLS)]} {
