@@ -82,16 +82,22 @@ endef
         $(addprefix pnr-routed-inputs-,$(PNR_LEVELS))
 
 # Floorplan Tcl of every level, which depends on all three netlists
-pnr-floorplan:
+pnr-floorplan: $(call pnr_netlist,bvp_lane) $(call pnr_netlist,bvp_row_builder) $(call pnr_netlist,bvp_top)
 	$(PNR_PYTHON) $(PNR_ROOT)/flow/floorplan.py --build $(PNR_BUILD) \
 	  --lane $(call pnr_netlist,bvp_lane) \
 	  --row-builder $(call pnr_netlist,bvp_row_builder) \
 	  --top $(call pnr_netlist,bvp_top)
 
 # Copy the netlist and constraints in only when they changed, so that the
-# flow restarts from the first stage that they feed
+# flow restarts from the first stage that they feed. A change of the level's
+# settings, of a hook or, at the top, of a partition's views starts it from
+# the beginning too.
+PNR_SETTINGS = $(PNR_ROOT)/flow/common.mk $(wildcard $(PNR_ROOT)/flow/hooks/*.tcl) $(PNR_ROOT)/flow/clock_procs.tcl \
+               $(PNR_ROOT)/tools/pnr_settings.tcl
+
 define pnr_input_rules
-$(call pnr_results,$(1),$(2))/1_2_yosys.v: $(call pnr_netlist,$(1))
+$(call pnr_results,$(1),$(2))/1_2_yosys.v: $(call pnr_netlist,$(1)) $(PNR_ROOT)/flow/$(1)/config.mk $(PNR_SETTINGS) \
+  $(if $(filter bvp_top,$(1)),$(wildcard $(PNR_PARTITION_LEFS) $(filter-out slow fast typical,$(PNR_PARTITION_LIBS_ALL))))
 	mkdir -p $$(dir $$@)
 	cp $$< $$@
 	rm -f $$(dir $$@)1_synth.odb
@@ -247,19 +253,57 @@ check-floorplan-negative:
 	grep "FAIL macro .* unrotated, orientation E" $(PNR_BUILD)/pnr/negative/rotated_macro.log
 	echo "check-floorplan-negative: the rotated macro was caught"
 
-# Paths within 50 ps of failing after placement and after the clock tree,
-# for the RTL and constraint owners
+# Paths within 50 ps of failing after placement, the clock tree and
+# routing, and the hold misses of the routed levels, for the RTL and
+# constraint owners
 .PHONY: long-paths
 long-paths:
 	mkdir -p $(PNR_BUILD)/pnr
 	for level in $(PNR_LEVELS); do \
-	  for stage in place cts; do \
+	  for stage in place cts final; do \
 	    if [ ! -f $(PNR_BUILD)/$$level/$$stage/$$level.paths.txt ]; then \
 	      echo "== $$level after $$stage: not run"; echo; continue; \
 	    fi; \
 	    echo "== $$level after $$stage, 1.25 ns, slow corner, functional mode"; \
 	    cat $(PNR_BUILD)/$$level/$$stage/$$level.paths.txt; \
 	    echo; \
+	    if [ -f $(PNR_BUILD)/$$level/$$stage/$$level.hold_paths.txt ]; then \
+	      echo "== $$level after $$stage, hold misses"; \
+	      cat $(PNR_BUILD)/$$level/$$stage/$$level.hold_paths.txt; \
+	      echo; \
+	    fi; \
 	  done; \
 	done > $(PNR_BUILD)/pnr/long_paths.txt
 	cat $(PNR_BUILD)/pnr/long_paths.txt
+
+# Feed points of the top's supply on its M7 straps, for the [power] sources
+# of the sign-off configuration
+.PHONY: pnr-feed-points
+pnr-feed-points:
+	$(PNR_PYTHON) $(PNR_ROOT)/flow/feed_points.py $(PNR_BUILD)/bvp_top/final/bvp_top.def \
+	  > $(PNR_BUILD)/bvp_top/final/feed_points.toml
+	cat $(PNR_BUILD)/bvp_top/final/feed_points.toml
+
+# Hand-off views of every level: abstract, timing views at three corners,
+# GDS, netlist, parasitics and DEF, rebuilt from synthesis where the RTL
+# changed. The partitions go first, since the top is laid out against them.
+PNR_HANDOFF = $(PNR_BUILD)/handoff
+
+.PHONY: handoff handoff-collect
+handoff:
+	$(MAKE) --no-print-directory final-bvp_lane
+	$(MAKE) --no-print-directory final-bvp_row_builder
+	$(MAKE) --no-print-directory final-bvp_top
+	$(MAKE) --no-print-directory handoff-collect
+
+handoff-collect:
+	for level in $(PNR_LEVELS); do \
+	  mkdir -p $(PNR_HANDOFF)/$$level; \
+	  for file in views/$$level.lef views/$${level}_slow.lib views/$${level}_fast.lib views/$${level}_typical.lib \
+	              final/$$level.gds final/$$level.v final/$$level.spef final/$$level.def; do \
+	    test -s $(PNR_BUILD)/$$level/$$file || { echo "handoff: FAIL ($(PNR_BUILD)/$$level/$$file is missing)"; exit 1; }; \
+	    cp $(PNR_BUILD)/$$level/$$file $(PNR_HANDOFF)/$$level/; \
+	  done; \
+	  echo "handoff: $$level, $$(ls $(PNR_HANDOFF)/$$level | wc -l) files"; \
+	done
+	ls -l $(PNR_HANDOFF)/*
