@@ -22,9 +22,9 @@ Areas are footprints from the LEF views.
 =================== ======== ============ ========= ============= ===============
 Level               Cells    Cell area    Macros    Utilization   Die (um)
 =================== ======== ============ ========= ============= ===============
-``bvp_lane``        28,242   5,233 um2    796 um2   54%           108.29 x 107.52
-``bvp_row_builder`` 32,339   5,459 um2    8,427 um2 52%           253.82 x 108.29
-``bvp_top``         10,513   1,764 um2    blocks                  518.21 x 235.39
+``bvp_lane``        30,608   5,648 um2    796 um2   54%           110.78 x 112.13
+``bvp_row_builder`` 37,606   6,371 um2    8,427 um2 52%           270.34 x 108.29
+``bvp_top``         10,606   1,775 um2    blocks                  528.19 x 240.00
 =================== ======== ============ ========= ============= ===============
 
 The row builder is 108.29 um tall: its SRAMs (84 um) stand against the north
@@ -94,7 +94,8 @@ above the register files, because the score file would shut in any pin
 beside it.
 
 The row builder's six ``fakeram_256x128`` stand against its north edge in
-three pairs. In each pair the western SRAM is mirrored, so that both pin edges
+three pairs, and two SRAMs that stand back to back are at least 0.1 um apart
+(at 0.031 um their M4 supply bars broke the M4 spacing rule). In each pair the western SRAM is mirrored, so that both pin edges
 face the logic column (47.7 um) between them. Each pair holds one part of the
 cell word of both banks (``g_part`` 0 in the western pair), so that the
 writes and reads of that part stay in its column. The lanes' result pins
@@ -110,11 +111,78 @@ The partitions have M1 and M2 rails, M5 straps (0.12 um, 2.16 um pitch) and M6
 straps (0.288 um, 4.32 um pitch), and their M6 straps are the supply pins that
 the top joins. Over each SRAM, M5 straps join the macro's M4 supply bars. The
 top has the same rails and straps in its own rows, and M7 straps (0.544 um,
-8.64 um pitch) over the whole die, which are its supply pins (the feed
-points) and drop onto the partitions' M6 pins. The M6 to M7 cuts are spaced
-at 0.078 um.
+8.64 um pitch) over the whole die, which drop onto the partitions' M6 pins.
+The M6 to M7 cuts are spaced at 0.078 um. The top's M5 and M6 straps stop
+1.08 um short of every partition, because straps that ran up to a partition's
+edge hemmed in its M6 edge pins and left 131 router violations in run
+``top-final-1``.
+
+The top is fed at points on its M7 straps that stand for the vias of the chip
+grid above it. That grid is taken to have M8 straps of each net every
+34.56 um (four M7 pitches) across the block, with a via stack down to every
+M7 strap of the same net where they cross. The feed points therefore lie on
+every M7 strap, every 34.56 um along it from 17.28 um above the south edge
+(427 points on 61 straps for each net). ``make pnr-feed-points`` writes them
+from the top's final DEF, and they stand under ``[power] sources`` in the
+top's sign-off configuration, so you must write them again whenever the die
+or the M7 straps change. The partitions are fed over their M6 pins. The 3% limit
+on static drop is shared out as 2.0% for the top, from the feed points to the
+partitions' pins, and 1.0% for each partition, from its pins to its cells,
+which are the limits in the levels' sign-off targets.
 
 Routing layers are M2 to M6 in the partitions and M2 to M7 at the top.
+
+Clocking
+~~~~~~~~
+
+Each level's tree is built by the tree builder after placement, with the
+SRAM clock pins held back and hung on the nearest register leaf afterwards.
+The insertion delay of a partition is the mean clock arrival at its registers,
+midway between early and late, as the port budgets count it. It is measured
+from the final database and extracted parasitics, one corner a session, when
+the partition's views are written, and each view folder holds it per corner
+(``LEVEL_CORNER.insertion``).
+
+=================== ======== ======== ======== =========================
+Partition           SS (ps)  TT (ps)  FF (ps)  Run
+=================== ======== ======== ======== =========================
+``bvp_lane``        260.7    186.9    145.4    ``lane-final-5``
+``bvp_row_builder`` 326.9    237.1    185.4    ``row-builder-final-5``
+=================== ======== ======== ======== =========================
+
+At the top, the partitions' clock pins stay on the clock net as sinks of the
+tree. The tree builder balances such a pin against the latest register
+arrival in the partition's timing model, about 60 ps (lane) and 80 ps (row
+builder) later than the mean at SS, so the pin comes out early. After the
+tree, one clock buffer is put in front of each partition's clock pin and sized
+so that the partition's registers lie 10 ps before the top's own at SS by the
+estimate, since routing brings the pins about 10 ps later than the estimate
+after the tree. The skew limit of the tree builder (20 ps) keeps it from
+moving the partitions' pins for timing. ``make final-bvp_top`` reports the
+result in ``build/bvp_top/final/bvp_top.clock.txt``:
+
+================= ========== ========== ========== ==========
+Clock pin         Offset SS  Offset FF  Pin SS     Pin FF
+================= ========== ========== ========== ==========
+``u_lane0``       1.5        5.0        393.6      229.4
+``u_lane1``       2.3        -6.5       394.4      217.8
+``u_lane2``       1.2        -8.3       393.3      216.0
+``u_lane3``       -4.9       -10.9      387.2      213.4
+``u_row_builder`` 5.2        2.1        331.2      186.4
+================= ========== ========== ========== ==========
+
+The offset is the partition's mean register arrival (pin arrival plus
+insertion delay) less the mean arrival at the top's own registers, in ps, in
+run ``top-final-10``. The top's own registers on ``clk`` have a mean arrival
+of 652.8 ps at SS and 369.7 ps at FF, and spread over 12.4 ps at SS and
+28.8 ps at FF. Those on ``reg_clk`` arrive at about 111 ps (SS) and 57 ps
+(FF) within 2.3 ps.
+
+Because the top is balanced against the partitions' views, you lay out the
+partitions first (``make final-bvp_lane`` and ``make final-bvp_row_builder``,
+each of which writes its views) and then ``make final-bvp_top``, which starts
+again from the floorplan whenever a partition's views have changed. ``make
+handoff`` runs the three in that order and collects every level's views.
 
 Scan
 ~~~~
