@@ -47,21 +47,26 @@ define pnr_def
 	  > $(PNR_BUILD)/$(1)/$(3)/write_def.log 2>&1
 endef
 
-# Timing, area and utilization of a saved stage
+# Timing, area and utilization of a saved stage. Arguments: level, database,
+# stage, flow variant and, for the shift mode, shift.
+pnr_report_dir = $(PNR_BUILD)/$(1)/$(2)$(if $(3),/$(3))
+
 define pnr_report
-	PNR_IN=$(call pnr_results,$(1),$(4))/$(2).odb PNR_SDC=$(call pnr_sdc,$(1)) PNR_STAGE=$(3) \
+	mkdir -p $(call pnr_report_dir,$(1),$(3),$(5))
+	PNR_IN=$(call pnr_results,$(1),$(4))/$(2).odb PNR_STAGE=$(3) \
+	  PNR_SDC=$(if $(filter shift,$(5)),$(PNR_ROOT)/constraints/$(1).shift.sdc,$(call pnr_sdc,$(1))) \
 	  PNR_SPEF=$(call pnr_results,$(1),$(4))/6_final.spef \
 	  PNR_LEVEL=$(1) PNR_PLATFORM=$(PNR_FLOW_HOME)/platforms/asap7 SCAN_ENABLE_FREE=0 \
 	  PNR_EXTRA_LIBS="$(if $(filter bvp_top,$(1)),$(PNR_PARTITION_LIBS))" \
 	  PNR_BLOCK_SINKS="$(if $(filter bvp_top,$(1)),bvp_lane bvp_row_builder)" \
 	  PNR_VIEW_DIRS="$(PNR_BUILD)/bvp_lane/views $(PNR_BUILD)/bvp_row_builder/views" \
-	  PNR_CLOCK=$(PNR_BUILD)/$(1)/$(3)/$(1).clock.txt \
-	  PNR_REPORT=$(PNR_BUILD)/$(1)/$(3)/$(1).report.txt \
-	  PNR_PATHS=$(PNR_BUILD)/$(1)/$(3)/$(1).paths.txt \
-	  PNR_HOLD_PATHS=$(PNR_BUILD)/$(1)/$(3)/$(1).hold_paths.txt \
+	  PNR_CLOCK=$(call pnr_report_dir,$(1),$(3),$(5))/$(1).clock.txt \
+	  PNR_REPORT=$(call pnr_report_dir,$(1),$(3),$(5))/$(1).report.txt \
+	  PNR_PATHS=$(call pnr_report_dir,$(1),$(3),$(5))/$(1).paths.txt \
+	  PNR_HOLD_PATHS=$(call pnr_report_dir,$(1),$(3),$(5))/$(1).hold_paths.txt \
 	  $(PNR_OPENROAD) -threads $(PNR_THREADS) -exit $(PNR_ROOT)/flow/report_stage.tcl \
-	  > $(PNR_BUILD)/$(1)/$(3)/report.log 2>&1
-	cat $(PNR_BUILD)/$(1)/$(3)/$(1).report.txt
+	  > $(call pnr_report_dir,$(1),$(3),$(5))/report.log 2>&1
+	cat $(call pnr_report_dir,$(1),$(3),$(5))/$(1).report.txt
 endef
 
 # Picture of a saved stage from its DEF, drawn fine and then shrunk
@@ -77,7 +82,8 @@ endef
 
 .PHONY: pnr-floorplan $(addprefix place-,$(PNR_LEVELS)) $(addprefix cts-,$(PNR_LEVELS)) \
         $(addprefix grt-,$(PNR_LEVELS)) $(addprefix route-,$(PNR_LEVELS)) $(addprefix final-,$(PNR_LEVELS)) \
-        $(addprefix picture-,$(PNR_LEVELS)) $(addprefix views-,$(PNR_LEVELS)) check-floorplan check-floorplan-all \
+        $(addprefix picture-,$(PNR_LEVELS)) $(addprefix views-,$(PNR_LEVELS)) $(addprefix report-final-,$(PNR_LEVELS)) \
+        check-floorplan check-floorplan-all \
         check-floorplan-negative pnr-partition-views pnr-partition-gds $(addprefix pnr-inputs-,$(PNR_LEVELS)) \
         $(addprefix pnr-routed-inputs-,$(PNR_LEVELS))
 
@@ -156,11 +162,17 @@ final-$(1): pnr-routed-inputs-$(1) $(if $(filter bvp_top,$(1)),pnr-partition-vie
 	  cp $(call pnr_results,$(1),$(PNR_ROUTED))/6_final.$$$$suffix $(PNR_BUILD)/$(1)/final/$(1).$$$$suffix || exit 1; \
 	done
 	$(call pnr_report,$(1),6_final,final,$(PNR_ROUTED))
+	$(call pnr_report,$(1),6_final,final,$(PNR_ROUTED),shift)
 	drc=$(call pnr_reports,$(1),$(PNR_ROUTED))/5_route_drc.rpt; \
 	test -f $$$$drc || { echo "final-$(1): no router report $$$$drc"; exit 1; }; \
 	echo "router_violations $$$$(grep -c '^ *violation type' $$$$drc)" | tee -a $(PNR_BUILD)/$(1)/final/$(1).report.txt
 	echo "seconds $$$$(cat $(PNR_BUILD)/$(1)/final/seconds)" | tee -a $(PNR_BUILD)/$(1)/final/$(1).report.txt
 	$(MAKE) --no-print-directory views-$(1)
+
+# Reports of the final stage in both modes, without a new layout
+report-final-$(1):
+	$(call pnr_report,$(1),6_final,final,$(PNR_ROUTED))
+	$(call pnr_report,$(1),6_final,final,$(PNR_ROUTED),shift)
 
 # Pictures of the placed and the final layout, where they exist
 picture-$(1):
