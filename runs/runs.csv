@@ -23,3 +23,20 @@ row-builder-place-4,b9cde13,bvp_row_builder,place,49.5,0.0,3.8,,,36523,5698.1,53
 row-builder-cts-2,b9cde13,bvp_row_builder,cts,-3.0,-3.0,-7.6,,,42539,6235.3,55.3
 row-builder-final-1,b9cde13,bvp_row_builder,final,11.2,0.0,-50.6,148,0,45446,6501.7,56.3
 top-place-3,b9cde13,bvp_top,place,3.1,0.0,-10.2,,,14571,2078.6,64.4
+row-builder-final-2,c273dca,bvp_row_builder,final,10.4,0.0,-7.6,,0,45545,6507.1,56.3
+lane-final-3,325e27e,bvp_lane,final,42.3,0.0,4.6,,0,37625,6045.5,61.7
+top-final-1,325e27e-dirty,bvp_top,route,,,,,131,,,
+top-final-2,325e27e-dirty,bvp_top,final,-77.1,-13823.1,-17.6,,0,24449,2981.4,65.1
+top-final-3,325e27e-dirty,bvp_top,final,-83.8,-476.2,3.5,,0,16511,2260.5,62.1
+lane-final-4,2953d4c,bvp_lane,final,18.9,0.0,2.1,,0,40755,6468.8,61.4
+row-builder-final-3,2953d4c,bvp_row_builder,place,,,,,,,,
+row-builder-final-4,2953d4c-dirty,bvp_row_builder,final,-31.5,-250.4,0.6,,1,50203,7350.7,55.8
+row-builder-final-5,2953d4c-dirty,bvp_row_builder,final,-41.4,-104.3,2.0,,0,51230,7419.9,56.1
+top-final-4,2953d4c-dirty,bvp_top,final,-4.1,-4.1,-0.2,,0,16797,2308.6,66.1
+top-final-5,2953d4c-dirty,bvp_top,final,-4.4,-10.6,6.3,,0,27484,3395.3,66.9
+top-final-6,2953d4c-dirty,bvp_top,final,25.1,0.0,-13.7,,0,16893,2328.2,66.1
+top-final-7,2953d4c-dirty,bvp_top,final,17.9,0.0,-9.9,,0,19118,2479.5,66.2
+top-final-8,2953d4c-dirty,bvp_top,final,26.3,0.0,-12.7,,0,16702,2318.3,66.1
+top-final-9,2953d4c-dirty,bvp_top,final,26.3,0.0,-12.7,,0,16702,2318.3,66.1
+top-final-10,2953d4c-dirty,bvp_top,final,10.6,0.0,5.2,,0,17112,2341.8,66.1
+lane-final-5,f35b839-dirty,bvp_lane,final,29.3,0.0,2.9,,0,40312,6445.5,61.2
