@@ -36,7 +36,7 @@ export CTS_ARGS = -max_skew 20
 # Timing repair
 # Repair runs once, after the clock tree, with margins for what routing
 # changes. After global route the estimate puts the top's registers about
-# 160 ps later than extraction does at SS (812 against 649 ps), so hold repair
+# 160 ps later than extraction does at SS (812 against 648 ps), so hold repair
 # there pads the cell_data outputs with 60 to 100 ps that the routed layout
 # does not need, and their setup fails.
 export SKIP_INCREMENTAL_REPAIR = 1
