@@ -45,7 +45,10 @@ set_output_delay {*}$core -max 750 [get_ports result_ready*]
 set_output_delay {*}$core -min 0 [get_ports result_ready*]
 
 # Frame tokens and drain status, west edge
-set_input_delay {*}$core -max 750 [get_ports {frame_valid frame_serial*}]
+# The token register stands in the top's west column, about 250 um away, and
+# 600 ps covers that wire. The token serial reaches the input clock gates in
+# the same cycle, so the inside keeps the rest.
+set_input_delay {*}$core -max 600 [get_ports {frame_valid frame_serial*}]
 set_input_delay {*}$core -min 0 [get_ports {frame_valid frame_serial*}]
 set_output_delay {*}$core -max 750 [get_ports {frame_ready frame_drained}]
 set_output_delay {*}$core -min 0 [get_ports {frame_ready frame_drained}]
@@ -65,10 +68,15 @@ set_output_delay {*}$core -max 840 $cell_outputs
 set_output_delay {*}$core -min 0 $cell_outputs
 
 # Core reset from the top's reset synchronizer
-# rst_n also clears cell_valid in the same cycle, so its budget leaves the
-# partition 125 ps from the pin to the cell_valid pin.
 set_input_delay {*}$core -max 250 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
+
+# Reset to the cell outputs
+# rst_n clears cell_valid and the end flags through one gate, so that they
+# fall as soon as the reset asserts. That edge is asynchronous. The release
+# cannot pass the gate, because the retimed reset still holds the output
+# register clear in that cycle, which an assertion in the output stage checks.
+set_false_path -from [get_ports rst_n] -to $cell_outputs
 
 # Scan ports
 set_input_delay {*}$core -max 250 [get_ports scan_in*]

@@ -85,6 +85,14 @@ if {$scan_enable_free} {
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
+# Core reset through the row builder to the cell outputs
+# The row builder clears cell_valid and the end flags with its rst_n pin
+# through one gate, so that they fall as soon as the reset asserts. That edge
+# is asynchronous, and the release cannot pass the gate, because the row
+# builder's retimed reset still holds its output register clear in that
+# cycle, which an assertion in its output stage checks.
+set_false_path -through [get_pins u_row_builder/rst_n] -to [get_ports {cell_valid cell_row_end cell_frame_end}]
+
 # Register-port crossings
 # Request and acknowledge levels pass through two-stage synchronizers, and
 # address, data and read data are held while the levels cross. A bound of one

@@ -90,6 +90,14 @@ module bvp_row_output (
     end
   end
 
+  // Check that a reset release never reaches cell_valid
+  // The constraints leave rst_n to the cell outputs untimed on this ground.
+  property release_blocked;
+    @(posedge clk) (rst_n && !rst_local_n) |-> !out_valid_q;
+  endproperty
+
+  assert property (release_blocked);
+
   assign run = run_q;
   assign skid_count = count_q;
   assign cell_valid = out_valid_q && rst_n;
