@@ -29,10 +29,13 @@ if {[llength $gate_clocks] > 0} {
   unset_clock_latency $register_clocks
 }
 
-# Keep repair off the nets of the listed input ports
-# Hold repair would buffer such a net ahead of every branch to mend one of
-# them, which costs the other branches setup that they do not have. The
-# hold delay step after the tree mends the branch alone.
+# Keep repair off the paths from the listed input ports to output ports
+# The layout tool times these port-to-port paths against the reference
+# register's clock derated early at one end and late at the other, which
+# sign-off does not, and its hold repair bought a false hold miss with setup
+# that the paths do not have. The nets from each port through its gates up
+# to the first register are frozen. The hold delay step after the tree mends
+# a register branch alone.
 if {[info exists ::env(HOLD_FROZEN_PORTS)]} {
   set block [ord::get_db_block]
   foreach port $::env(HOLD_FROZEN_PORTS) {
@@ -40,13 +43,54 @@ if {[info exists ::env(HOLD_FROZEN_PORTS)]} {
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
       error "place repair: no net on port $port"
     }
-    [$bterm getNet] setDoNotTouch 1
-    puts "place repair: net [[$bterm getNet] getName] of port $port kept from repair"
+    set frozen {}
+    set pending [list [$bterm getNet]]
+    while {[llength $pending] > 0} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      if {[lsearch -exact $frozen $net] >= 0} {
+        continue
+      }
+      lappend frozen $net
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [$inst isBlock] || [$inst findITerm CLK] ne "NULL"} {
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+    if {[llength $frozen] > 64} {
+      error "place repair: port $port reaches [llength $frozen] nets before a register"
+    }
+    foreach net $frozen {
+      $net setDoNotTouch 1
+    }
+    puts "place repair: [llength $frozen] nets from port $port kept from repair"
   }
 }
 
 detailed_placement
 check_placement -verbose
+
+# Hold the clock gates where they were placed
+# The tree builder moves each clock gate toward its registers, up to 100 um
+# from the logic of its enable, and the enable paths from the ports then
+# missed by 200 ps before repair.
+if {[info exists ::env(CLOCK_GATE_FIXED)] && $::env(CLOCK_GATE_FIXED)} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus FIRM
+      incr count
+    }
+  }
+  puts "place repair: $count clock gates held in place"
+}
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
