@@ -62,9 +62,14 @@ foreach end $::env(HOLD_DELAY_ENDS) {
 
   set count 0
   while {$hold < $hold_margin && $count < $most_cells} {
+    # Lift a frozen net for the insertion alone
     set name [string map {/ _ $ _ . _ [ _ ] _} $end]
+    set load_net [[$block findITerm $load_pin] getNet]
+    set frozen [$load_net isDoNotTouch]
+    $load_net setDoNotTouch 0
     set inst [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [get_pins $load_pin] \
                 -buffer_name hold_delay_$name -net_name hold_delay_$name]
+    $load_net setDoNotTouch $frozen
 
     # Try each cell, and keep the first that meets hold or else the one
     # that gives the most hold slack within the setup margin
