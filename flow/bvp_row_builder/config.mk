@@ -18,10 +18,19 @@ export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
+# Clock gates
+# The tree clocks the input clock gates about 180 ps before the registers at
+# the slow corner (200 ps with the derates), and the enables from
+# frame_serial have no slack to spare. The placement repair sees them that
+# early.
+export CLOCK_GATE_EARLY = 200
+export CLOCK_GATE_FIXED = 1
+
 # Hold
-# rst_n also reaches cell_valid through one gate with little setup slack, so
-# repair leaves the whole net. The branch to the local reset register gets its
-# own delay cells.
+# rst_n also reaches cell_valid through one gate with little setup slack.
+# Hold repair is kept off the port's net, which it buffered ahead of every
+# branch, and the branch to the local reset register gets its own delay cells.
+export HOLD_FROZEN_PORTS = rst_n
 export HOLD_DELAY_ENDS = rst_local_n$$_DFF_P_/D
 
 # Routing
