@@ -153,8 +153,11 @@ A beat with no valid slot is taken and has no effect unless it ends a frame.
 
 Points arrive sorted by pillar. A pillar is the run of points up to and
 including the next point with ``last`` set, and all of its points lie in one
-cell. Pillars of a frame come in raster order: row by row, rows increasing,
-and within a row columns increasing.
+cell. Pillars of a frame come in raster order of their local position in
+the grid window (see Grid window below): row by row, local rows increasing,
+and within a row local columns increasing. Where the window wraps past
+coordinate 4095, this order differs from the order of the absolute
+coordinates.
 
 A frame ends with the first beat in which any slot, valid or not, has
 ``frame_end`` set. All valid points of that beat belong to the ending frame.
@@ -214,7 +217,7 @@ The port uses a four-phase handshake on ``reg_clk``:
 An access takes about 8 ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``
 and ``reg_ack`` falls about 3 cycles after ``reg_req``. ``reg_ack`` and
 ``reg_rdata`` come from ``reg_clk`` registers. ``reg_rdata`` is 0 while
-``reg_ack`` is 0.
+``reg_ack`` is 0, and 0 during the acknowledge of a write.
 
 Registers
 ~~~~~~~~~
@@ -318,7 +321,8 @@ Requests that meet
        register returns the written value.
    * - Read of ``FRAME_COUNT`` or ``DROP_COUNT`` while points flow
      - Returns the value in one ``clk`` cycle during the access; all 32 bits
-       come from the same cycle.
+       come from the same cycle. A frame end or a dropped point is counted
+       at most 2 cycles after the block takes its beat.
    * - ``cell_ready`` low for a long time
      - The output holds. The row builder, then the lanes, then the distributor
        fill and ``pt_ready`` falls. No cell and no point is lost.
@@ -351,7 +355,8 @@ for at least 4 ``reg_clk`` cycles. Both clocks must run during a reset.
    * - Both
      - Both effects. The block is idle and configured with reset values.
 
-After ``rst_n`` rises, ``pt_ready`` rises in the third ``clk`` cycle. After
+After ``rst_n`` rises, ``pt_ready`` is 0 after the first rising edge of
+``clk`` and 1 after the third. After
 ``reg_rst_n`` rises, a request is accepted from the first ``reg_clk`` cycle
 in which ``reg_req`` is seen; raise ``reg_req`` no earlier than the first
 cycle after the release.
