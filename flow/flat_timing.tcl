@@ -1,0 +1,108 @@
+# Flat timing across the levels
+
+set out $::env(LEVELS_OUT)
+file mkdir $out
+source $::env(LEVELS_FLOW)/levels_read.tcl
+
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+
+# Slack and total negative slack, in ps
+puts "levels: timing $mode at $corner"
+set setup_wns [expr {1e12 * [sta::worst_slack_cmd max]}]
+set setup_tns [expr {1e12 * [sta::total_negative_slack_cmd max]}]
+set hold_wns [expr {1e12 * [sta::worst_slack_cmd min]}]
+set hold_tns [expr {1e12 * [sta::total_negative_slack_cmd min]}]
+foreach value [list $setup_wns $setup_tns $hold_wns $hold_tns] {
+  if {![string is double -strict $value] || abs($value) > 1e9} {
+    error "no slack was found (setup $setup_wns, hold $hold_wns): the clocks reach no register"
+  }
+}
+
+# Group the failing endpoints by the levels that they join
+proc failing_by_levels {side} {
+  set groups {}
+  set ends [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+  foreach path_end $ends {
+    set from [level_of [get_full_name [get_property $path_end startpoint]]]
+    set to [level_of [get_full_name [get_property $path_end endpoint]]]
+    set key "$from -> $to"
+    set slack [expr {1e12 * [$path_end slack]}]
+    if {![dict exists $groups $key]} {
+      dict set groups $key [list 0 $slack [get_full_name [get_property $path_end endpoint]]]
+    }
+    lassign [dict get $groups $key] count worst worst_end
+    if {$slack < $worst} {
+      set worst $slack
+      set worst_end [get_full_name [get_property $path_end endpoint]]
+    }
+    dict set groups $key [list [incr count] $worst $worst_end]
+  }
+  return $groups
+}
+
+# Find the worst path across each partition's pins
+proc across {instance direction side} {
+  set pins [get_pins -quiet $instance/* -filter "direction == $direction"]
+  if {$pins eq ""} {
+    return ""
+  }
+  return [lindex [find_timing_paths -through $pins -path_delay $side -group_path_count 1] 0]
+}
+
+set summary [open $out/summary.tsv w]
+puts $summary [join {mode corner check wns_ps tns_ps failing_endpoints} \t]
+set levels_report [open $out/levels.tsv w]
+puts $levels_report [join {mode corner check from_to failing_endpoints worst_ps worst_endpoint} \t]
+foreach {check side wns tns} [list setup max $setup_wns $setup_tns hold min $hold_wns $hold_tns] {
+  set groups [failing_by_levels $side]
+  set failing 0
+  dict for {key values} $groups {
+    lassign $values count worst worst_end
+    incr failing $count
+    puts $levels_report [join [list $mode $corner $check $key $count [format %.1f $worst] $worst_end] \t]
+  }
+  puts $summary [join [list $mode $corner $check [format %.1f $wns] [format %.1f $tns] $failing] \t]
+  puts [format "levels: %-5s %-2s %-5s WNS %8.1f ps  TNS %10.1f ps  %d failing endpoints" \
+          $mode $corner $check $wns $tns $failing]
+}
+close $levels_report
+
+# Report the worst paths across each partition's pins
+set crossing [open $out/partition_pins.tsv w]
+puts $crossing [join {mode corner check instance direction slack_ps startpoint endpoint} \t]
+foreach instance $partitions {
+  foreach direction {input output} {
+    foreach {check side} {setup max hold min} {
+      set path_end [across $instance $direction $side]
+      if {$path_end eq ""} {
+        puts $crossing [join [list $mode $corner $check $instance $direction none - -] \t]
+        continue
+      }
+      puts $crossing [join [list $mode $corner $check $instance $direction \
+                              [format %.1f [expr {1e12 * [$path_end slack]}]] \
+                              [get_full_name [get_property $path_end startpoint]] \
+                              [get_full_name [get_property $path_end endpoint]]] \t]
+    }
+  }
+}
+close $crossing
+close $summary
+
+# Write the worst paths
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {input_pin slew cap} \
+  -digits 1 > $out/setup.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -fields {input_pin slew cap} \
+  -digits 1 > $out/hold.rpt
+foreach {check side wns} [list setup max $setup_wns hold min $hold_wns] {
+  if {$wns < 0} {
+    lappend failures [format "%s slack %.1f ps in %s at %s" $check $wns $mode $corner]
+  }
+}
+set result [open $out/failures.txt w]
+foreach failure $failures {
+  puts $result $failure
+  puts "levels: $failure"
+}
+close $result
+puts "levels: [llength $failures] failures, reports in $out"
