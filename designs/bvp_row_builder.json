@@ -70,7 +70,8 @@
       "+test=empty_and_dropped",
       "+test=config_change",
       "+test=resets",
-      "+test=mixed"
+      "+test=mixed",
+      "+test=score_word"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_row_builder"

@@ -756,6 +756,46 @@ def mixed():
     return case
 
 
+def score_word():
+    case = Case("score_word", 12)
+    rng = case.random
+    config = random_config(rng, 1)
+    case.configure(config)
+
+    # Send beats of four one-point pillars, one to each lane, at every gap
+    # Two score entries share a register-file word. At the right gap a
+    # point's score write meets the pass-2 read of the point before it in the
+    # same word, and the lane must hold that read for a cycle. A lone pillar
+    # ahead of every other gap flips the parity of each lane's score pointer.
+    for gap in range(13):
+        pillars = []
+        if gap % 2:
+            pillars.append(random_pillar(rng, 0, 0, 1, spread=0))
+        pillars += [random_pillar(rng, 0, column, 1, spread=0) for column in range(1, 1 + 4 * 12)]
+        lone = gap % 2
+        beats = iter(range(1 << 20))
+        hooks = {index: (lambda gap=gap: case.idle(gap)) for index in range(lone + 12 - 1)}
+        case.frame(pillars, packing=lambda rng: 1 if next(beats) < lone else 4, hooks=hooks)
+        case.wait_cells()
+
+    # Repeat under slow grants, so that pass 2 waits for result room and resumes at other phases of pass 1
+    for probability in (12, 48):
+        case.ready(READY_ARBITER, probability)
+        for gap in (0, 1, 2, 3, 5, 8, 12):
+            pillars = [random_pillar(rng, 0, column, 1, spread=0) for column in range(rng.randrange(2), 256, 2)]
+            sizes = []
+            while sum(sizes) < len(pillars):
+                sizes.append(rng.choice((1, 2, 4, 4)))
+            hooks = {index: (lambda gap=gap: case.idle(gap)) for index in range(len(sizes) - 1) if index % 5 < 2}
+            packing = iter(sizes)
+            case.frame(pillars, packing=lambda rng: next(packing), hooks=hooks)
+        case.wait_cells()
+    case.ready(READY_ALWAYS)
+
+    case.read_checked(FRAME_COUNT)
+    case.end()
+    return case
+
 RUNS = {
     "workload": workload,
     "pillar16": pillar16,
@@ -768,6 +808,7 @@ RUNS = {
     "config_change": config_change,
     "resets": resets,
     "mixed": mixed,
+    "score_word": score_word,
 }
 
 
