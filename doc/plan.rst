@@ -551,6 +551,43 @@ specification's bound is 3,980 in every run. Each gave 3,998 at commit
 ``7038c3a`` (see the run record Throughput), and the one cycle in 1,000 that is
 missing is the first beat's apply.
 
+Size
+~~~~
+
+The plan's estimates were 22,000 cells for a lane and for the row builder and
+9,000 for the top's own logic, about 119,000 placed cells in all. The
+measured sizes replace them. At the RTL freeze synthesis gives 30,608 cells
+(9,293 flops) for a lane, 37,606 (9,066 flops) for the row builder and 10,606
+(3,117 flops) for the top's own logic, 170,644 cells for the block. Scan,
+taps, the clock trees and timing and hold repair bring the routed levels to
+40,312 (run ``lane-final-5``), 50,312 (``row-builder-final-6``) and 17,112
+(``top-final-10``) placed cells, about 229,000 for the block. The flops alone
+explain most of the difference: the lane's 24-entry input queue holds 3,700
+bits, its result buffer 1,624 and the beat bus register 625, and the row
+builder holds two results of 406 bits for each lane and carries 16 channels
+through the six readout stages. Every level stays within 1.5 times its
+planned size in the sign-off limits (44,000 cells for a partition, 18,000 for
+the top).
+
+Floorplan and clocking
+~~~~~~~~~~~~~~~~~~~~~~
+
+The partition outlines, channels, pins, macro placement, power grid, the
+derivation of the sizes from the measured areas, the measured clock insertion
+delays and the top's clock balance are given in "Bludenz-BVP floorplan". The
+top's tree reaches each partition's clock pin earlier than its own registers
+by the partition's insertion delay, so that every port counts from the same
+mean arrival.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``eee96ca``. The die outline follows from the
+areas measured at that commit, at 54% utilization in the lanes and 52% in the
+row builder: a lane is 110.78 x 112.13 um, the row builder 270.34 x 108.29 um,
+and the die 528.19 x 240.00 um (2.20:1). A later RTL change needs a reason
+from a report, a review or a failing test, and its record in the run table.
+
 Partition and unit ports
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
