@@ -27,9 +27,11 @@ export CLOCK_GATE_EARLY = 200
 export CLOCK_GATE_FIXED = 1
 
 # Hold
-# rst_n also reaches cell_valid through one gate with little setup slack.
-# Hold repair is kept off the port's net, which it buffered ahead of every
-# branch, and the branch to the local reset register gets its own delay cells.
+# rst_n clears the cell outputs through one gate, so that they fall as soon as
+# the reset asserts, and these paths are not timed. Hold repair padded the
+# port's net for the local reset register, which slows that edge, so the nets
+# from the port up to the registers are kept from repair, and the branch to
+# the local reset register gets its own delay cells.
 export HOLD_FROZEN_PORTS = rst_n
 export HOLD_DELAY_ENDS = rst_local_n$$_DFF_P_/D
 
