@@ -3,6 +3,9 @@
 include = "signoff/bvp_top.limits.toml"
 design = "designs/bvp_top.json"
 
+# Double every time-out: the top's GDS and decks take in all five partitions
+patience = 2
+
 # Layout stage to judge: CI runs the placement checks with stage = "place"
 [vars]
 stage = "final"
