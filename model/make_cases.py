@@ -454,6 +454,19 @@ def backpressure():
         beats = iter(range(1 << 20))
         case.frame(pillars, packing=lambda rng: 4 if next(beats) < 130 else 1)
 
+    # Block the dealer on lane 3, which loses every tie for a new segment, so that its queue fills too
+    # Zero weights give every point of a cell the same weight. With scores
+    # that differ, the cell follows its largest score and a lost or damaged
+    # queue entry would go unseen.
+    case.wait_cells()
+    case.configure(bvp.Config(**{**vars(short), "weights": (0,) * 16}))
+    case.ready(READY_ARBITER, 160, hold=4000)
+    for frame in range(2):
+        case.frame([random_pillar(rng, 0, 7 * index, 3) for index in range(2)])
+    pillars = [random_pillar(rng, 0, 4 * index, 20 if index % 2 == 0 else 16) for index in range(68)]
+    beats = iter(range(1 << 20))
+    case.frame(pillars, packing=lambda rng: 4 if next(beats) < 115 else 1)
+
     # Sparse rows read out under grant rates from rare to nearly every cycle
     for probability in (20, 60, 100, 140, 180, 220, 250):
         case.wait_cells()
