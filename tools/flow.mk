@@ -11,7 +11,7 @@ SYNTH_THREADS ?= 4
 EQUIV_THREADS ?= 4
 SIGNOFF_CORES ?= 4
 EQUIV_WALL_SECONDS ?= 1800
-QUICK_CHECKS ?= lock,design,bench,mutants
+QUICK_CHECKS ?= lock,design,bench,coverage,mutants
 
 # Libraries of the slow corner, macros last
 ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -162,7 +162,7 @@ layout-$(1):
 	  if [ $$$$status -ne 0 ] || ! grep -q "^SIGNOFF PARTIAL" build/$(1)/layout.log; then \
 	    echo "layout-$(1): FAIL"; exit 1; fi
 
-# Lock, design, bench and mutant checks, which need the sources alone
+# Lock, design, bench, coverage and mutant checks, which need the sources alone
 quick-$(1):
 	@echo "quick-$(1): sign-off $(QUICK_CHECKS) checks"
 	@mkdir -p build/$(1)
