@@ -69,9 +69,10 @@ if {[info exists ::sram_clock_pins]} {
     }
 
     # Drive the pin from its own buffer beside it
-    set name "clkbuf_sram_$count"
-    set buffer [odb::dbInst_create $block $sram_buffer $name]
-    set net [odb::dbNet_create $block $name]
+    # Name the net apart from its buffer, because a netlist reader refuses a
+    # cell and a signal of one name
+    set buffer [odb::dbInst_create $block $sram_buffer "clkbuf_sram_$count"]
+    set net [odb::dbNet_create $block "clknet_sram_$count"]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $net

@@ -197,7 +197,7 @@ foreach entry $orders index $chain_ports {
   set scan_en_net [[$last findITerm SE] getNet]
   lassign [$last getLocation] last_x last_y
   set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
-  set gate_net [odb::dbNet_create $block "scan_out_gate_$index"]
+  set gate_net [odb::dbNet_create $block "scan_out_gated_$index"]
   [$gate findITerm A] connect $previous
   [$gate findITerm B] connect $scan_en_net
   [$gate findITerm Y] connect $gate_net
