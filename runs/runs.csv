@@ -40,3 +40,13 @@ top-final-8,2953d4c-dirty,bvp_top,final,26.3,0.0,-12.7,,0,16702,2318.3,66.1
 top-final-9,2953d4c-dirty,bvp_top,final,26.3,0.0,-12.7,,0,16702,2318.3,66.1
 top-final-10,2953d4c-dirty,bvp_top,final,10.6,0.0,5.2,,0,17112,2341.8,66.1
 lane-final-5,f35b839-dirty,bvp_lane,final,29.3,0.0,2.9,,0,40312,6445.5,61.2
+lane-cts-4,966b603,bvp_lane,cts,21.0,0.0,6.3,,,39766,6393.1,60.7
+row-builder-cts-3,f35b839-dirty,bvp_row_builder,cts,-17.2,-44.8,-13.6,,,48650,7242.4,55.4
+row-builder-cts-4,f35b839-dirty,bvp_row_builder,cts,-39.8,-529.1,4.6,,,49707,7299.0,55.6
+row-builder-route-1,f35b839-dirty,bvp_row_builder,route,-52.6,-244.4,0.9,,,50932,7412.6,56.0
+row-builder-cts-5,1949f6a,bvp_row_builder,cts,15.7,0.0,6.1,,,50694,,
+row-builder-cts-6,1949f6a,bvp_row_builder,cts,4.1,0.0,3.5,,,49097,7246.5,55.5
+row-builder-route-2,1949f6a,bvp_row_builder,route,17.3,0.0,0.5,54,0,50312,7366.3,55.9
+row-builder-final-6,1949f6a,bvp_row_builder,final,16.1,0.0,-1.5,54,0,50312,7366.3,55.9
+lane-cts-5,455f275,bvp_lane,cts,7.2,0.0,5.7,,,40302,6429.3,61.0
+row-builder-cts-7,455f275,bvp_row_builder,cts,-32.3,-145.8,6.2,,,50250,7366.7,55.9
