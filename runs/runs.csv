@@ -41,7 +41,7 @@ top-final-9,2953d4c-dirty,bvp_top,final,26.3,0.0,-12.7,,0,16702,2318.3,66.1
 top-final-10,2953d4c-dirty,bvp_top,final,10.6,0.0,5.2,,0,17112,2341.8,66.1
 lane-final-5,f35b839-dirty,bvp_lane,final,29.3,0.0,2.9,,0,40312,6445.5,61.2
 lane-cts-4,966b603,bvp_lane,cts,21.0,0.0,6.3,,,39766,6393.1,60.7
-row-builder-cts-3,f35b839-dirty,bvp_row_builder,cts,-17.2,-44.8,-13.6,,,48650,7242.4,55.4
+row-builder-cts-3,3e403d1-dirty,bvp_row_builder,cts,-17.2,-44.8,-13.6,,,48650,7242.4,55.4
 row-builder-cts-4,f35b839-dirty,bvp_row_builder,cts,-39.8,-529.1,4.6,,,49707,7299.0,55.6
 row-builder-route-1,f35b839-dirty,bvp_row_builder,route,-52.6,-244.4,0.9,,,50932,7412.6,56.0
 row-builder-cts-5,1949f6a,bvp_row_builder,cts,15.7,0.0,6.1,,,50694,,
