@@ -1,0 +1,216 @@
+Mutant survivors and better tests
+=================================
+
+The sign-off draws 30 mutants over all modules of a level and 20 more in its
+control logic, and the testbench runs must catch 26 and 14 of them. The
+mutant checks of run ``ci-2`` and of the sign-off runs that followed it passed
+at every level, with the survivors below. Each survivor was traced to the
+input sequence that would show it at the ports. Where such a sequence exists,
+a run now contains it. Where none exists, the reason is given here and the
+mutant is still counted as a survivor.
+
+The runs after the change are ``quick-bvp_lane``, ``quick-bvp_row_builder``
+and ``quick-bvp_top`` (``make quick-<level>``), one at a time, at commit
+``7b9a6df``, with the coverage check added to the quick steps.
+
+=============== ====== =========================================== ======== ================================ ========
+Level           Mutant Change                                      Before   Test added                       After
+=============== ====== =========================================== ======== ================================ ========
+bvp_lane        2      ``!rst_local_n`` off the enable of the      survived none, no input shows it          survived
+                       clock gate of queue entry 16
+bvp_lane        10     ``ren_in`` of the score register file at 1  survived none, no input shows it          survived
+bvp_lane        29     reset of ``weight_valid`` lost              survived none, no input shows it          survived
+bvp_lane        92     ``bank_write`` of queue bank 3 at 1         survived back-pressure phase on lane 3    caught
+bvp_top         93     ``useful`` of the cutter at 1               survived none, no input shows it          survived
+bvp_top         102    lane 92 in ``u_lane3``                      survived back-pressure phase on lane 3    caught
+bvp_row_builder 102    bit 4 of the reset value of ``expected_q``  survived none needed                      caught
+=============== ====== =========================================== ======== ================================ ========
+
+Lane 92 was already caught by ``backpressure`` in the sign-off run of the
+lane that followed ``ci-2``, and row builder 102 by ``mixed``, after earlier
+changes to those runs. Both stay caught.
+
+Queue bank written in every cycle (lane 92, top 102)
+----------------------------------------------------
+
+With ``bank_write[3]`` stuck at 1, bank 3 of the lane input queue loads its
+entry in the write row in every cycle, with zeros when no slot goes there.
+That entry holds a point only when the queue is nearly full: from 21 entries
+when the write pointer stands in bank 0, and at 24 entries in any position.
+The zeroed entry then leaves the queue as a marker that is not a point, and
+the point is lost from its cell.
+
+The back-pressure run filled the queues of lanes 1 and 2 to 24 entries, but
+those of lanes 0 and 3 only to 21. The dealer gives a new segment to the lane
+with the most point credits and breaks ties towards lane 0, so lane 3 was
+never the lane that blocked the dealer. A lost point was not seen either. With
+random weights the scores of a cell lie far apart, and a point whose score is
+15 or more below the largest gets a weight of 0, so the cell follows its few
+largest scores.
+
+The run now ends its stall phases with one more. Its 68 pillars alternate 20
+and 16 points, go four points a beat for 115 beats and one a beat after that,
+and use zero weights, so that every point of a cell has the same weight. The
+phase was chosen by trying pillar patterns behind the same 4000-cycle stall
+in a build with a monitor bound into the queues, and there lane 3 reaches 24
+entries under the default arbiter seed and seeds 1 to 3. In the sign-off's own mutant bench the
+run now fails::
+
+   ERROR 81030000 ns cycle 64824: cell 6848 (frame 23 row 0 column 192): expected c28140a6c2f2c27ec2fa...
+
+Mutants that no input shows
+---------------------------
+
+These four mutants change no port in any cycle for any input that the ports
+can apply. Each was argued from the RTL. The sign-off's proof did not settle
+any of them, and none was proved with another tool, so they remain survivors
+and count against the bars.
+
+Lane 2 takes the reset term off the enable of the clock gate of queue entry
+16, so that the entry keeps its old contents through a reset. The queue
+entries have no reset, and after a reset the write pointer, the read pointer
+and the count start at 0. Entry 16 is therefore written before it is read
+again, and the head register loads an entry only on a pop, which needs a
+nonzero count. Nothing reads the old contents. The sign-off's set-aside rules
+do not apply: they cover RAM pins and test pins, and this is a functional
+enable of a flop array.
+
+Lane 10 holds the read enable of the score register file at 1, so that it
+also reads in idle cycles. Pass 2 registers the read data in every cycle, but
+every later stage that keeps a value (the accumulators behind their clock
+gate, the result buffer) loads only with the valid bit that travels with a
+real read. A read that meets a write of the same word gives an unknown word
+in the register-file model, and in an idle cycle that word is dropped the
+same way. This is the case of reads that no output uses, which the sign-off
+sets aside for macros with the pin names of a kit's RAM. The register file is
+the kit's ``fakeregfile_64x64``, but the sign-off left the mutant a survivor.
+The report does not say whether the pin names were not recognized or the
+analysis did not finish.
+
+Lane 29 drops the reset of ``weight_valid`` in pass 2, which then copies
+``data_valid`` during a reset. ``data_valid`` is cleared at the first reset
+edge, so ``weight_valid`` is 0 after the second. Inside ``bvp_top`` the lanes
+take ``rst_n`` through the top's reset synchronizer and their own retiming
+flop. The synchronizer is cleared at once and releases on the second rising
+edge after ``rst_n`` rises, so a lane sees its reset at no fewer than two
+edges, even when ``rst_n`` is low for only part of a cycle. The specification
+asks for 8 cycles in any case. At the level of the lane, where ``rst_n`` is a
+port, a reset of one cycle with a point in flight does show the mutant, so it
+is not equivalent at the lane's own ports. The testbench drives the top and
+cannot apply such a reset. Its ``resets`` run already asserts ``rst_n`` in
+mid-traffic and reads ``ID`` in the first register cycle after each release.
+
+Top 93 sets ``useful`` in the cutter to 1, so that a beat that keeps no point
+and ends no frame is held for the dealer for one cycle instead of being
+dropped. The dealer takes such a beat in the cycle it is offered, because it
+needs no credit, so ``pt_ready`` follows the same cycles as before. Its
+credits, lane order, serial number and open lane stay unchanged, and it
+pushes no token and sends no beat to the lanes. Only ``drained`` is low for
+that cycle, which restarts the quiet count of the configuration apply. An
+apply needs the first beat of a frame at the head. The useless beat clears
+that state when it is popped, and the beat that ends the frame, which comes
+later, clears ``drained`` in both designs in the cycle after it. The quiet
+count is therefore equal again before any apply can happen. The set-aside
+rules do not apply here either.
+
+Score-word hazard
+-----------------
+
+Two score entries share each word of the 64 x 64 score register file. The
+lane holds a pass-2 read for a cycle when pass 1 writes the same word in that
+cycle, because the register file returns an unknown word for that read.
+
+The run ``score_word`` (the twelfth run) sends beats of four one-point
+pillars, one to each lane, with gaps of 0 to 12 idle cycles between the beats,
+one frame a gap. A lone pillar ahead of every other gap flips the parity of
+each lane's score pointer. With a gap of 2 cycles a point's score write falls
+in the cycle of the pass-2 read of the point before it, in the same word. The
+same pillars are then sent at seven gaps with packings of one to four points
+under slow grants (12 and 48 of 256), so that pass 2 waits for result room
+and resumes at other phases of pass 1. In the build with bound monitors the
+hold was taken 26 times, in every lane (5, 7, 6 and 8 times in lanes 0 to 3),
+always on an even entry being read while the odd entry of the word was
+written. The one-point segments keep a lane's ring far from full, so the case
+where a new entry meets the oldest entry in the same word after the ring
+wraps is not reached.
+
+``make bench-fault-score-word`` applies the patch in ``tests/faults`` that
+removes the hold to a copy of the RTL, builds the testbench on it and runs
+``score_word``. The target passes only when the run ends ``BENCH FAIL`` on
+cell values::
+
+   bench-fault-score-word: running score_word
+   ERROR 2837500 ns cycle 2270: cell 514 (frame 2 row 0 column 2): expected 423c42a842f4c228...
+   bench-fault-score-word: PASS (score_word fails on cell values without the hold)
+
+Frame 2 is the frame with a gap of 2 cycles. On the same faulty copy,
+``workload``, ``backpressure``, ``long_pillars``, ``empty_and_dropped``,
+``config_change``, ``resets`` and ``mixed`` fail as well, and the three
+pillar runs and ``registers`` pass.
+
+Runs
+----
+
+After the cases were generated again, ``make bench-verilator`` passed all
+twelve runs in 10.2 s of run time, ``backpressure`` being the longest at
+2.7 s, and the same runs passed in the team's simulator in 7.7 s. Only
+``backpressure`` and the new ``score_word`` changed. Their case files take
+1.2 MB and 0.5 MB.
+
+Coverage and step times
+-----------------------
+
+The coverage check of the sign-off (90% of lines and of branches) now runs in
+every quick step.
+
+=============== ========= ========== =========================================
+Level           Lines     Branches   Not reached
+=============== ========= ========== =========================================
+bvp_lane        98.3%     98.0%      the pass-2 phase select and the step to a
+                                     next phase, which a 16-column lane never
+                                     takes, and a shift of 6, which needs a sum
+                                     of 2^19 from at most 16 mantissas below
+                                     2^15
+bvp_row_builder 99.4%     99.2%      positive saturation of a merged channel
+bvp_top         99.1%     98.6%      the lane's and the row builder's branches
+                                     above, and the idle and default arms of
+                                     the shadow register write, whose clock
+                                     gate opens only for a write to a shadow
+                                     register
+=============== ========= ========== =========================================
+
+===================== ======= ======= ====================================
+Step                  ci-2    Now     Remark
+===================== ======= ======= ====================================
+quick-bvp_lane        112 s   142 s   coverage 52 s, mutants 140 s, 4 cores
+quick-bvp_row_builder 95 s    138 s   coverage 64 s, mutants 135 s, 3 cores
+quick-bvp_top         433 s   519 s   coverage 61 s, mutants 516 s, 3 cores
+===================== ======= ======= ====================================
+
+The sign-off runs its checks side by side, so a step takes less than the sum
+of its checks. The lane's step ran on 4 cores, as CI runs it, and the other
+two on 3, so their times are high for CI. Every mutant now repeats twelve
+runs instead of eleven, and the back-pressure run is longer. The three steps
+took 799 s together, against 640 s in ``ci-2``. Added to the other steps of
+``ci-2``, a CI run would take about 1,200 s, which is the 20 minutes planned.
+
+The top's mutant check ended::
+
+   PASS  mutants      2 of 2 items passed, 516 s
+           note: survivor 93 (control): rtl/bvp_distributor_cutter.sv:122: u_distributor.u_cutter.frame_end
+           stuck at 1 in 'frame_end || (keep != 4'd0)', in the logic of u_distributor.u_cutter.useful
+
+At the top 30 of 30 mutants over all modules were caught, with one set aside
+for a clock gate's test pin and redrawn, and 19 of 20 in control logic. The
+lane caught 27 of 30 and 20 of 20, and the row builder 30 of 30 and 20 of 20.
+
+Not checked
+-----------
+
+* The arguments for lanes 2, 10 and 29 and top 93 were made by reading the
+  RTL. None was proved with a tool.
+* Queue fills and hold counts come from a local build with monitors bound
+  into the RTL. That build is not part of the repository, and the committed
+  runs check only the ports.
+* The ring-wrap case of the score-word hazard is not reached by
+  ``score_word``.
