@@ -184,3 +184,188 @@ In the layout run, the lane chains end on result buffer registers
 channel register, none of which has a reset. Their ``scan_out`` bits are
 therefore unknown in functional mode after reset. Either each chain must end
 on a flop that is reset, or the scan outputs must be gated with ``scan_en``.
+
+Sign-off
+--------
+
+Each level is judged by the sign-off command in a whole run, the
+partitions before the top, since the top is timed against their views and
+its ``levels`` check needs their runs. You start a run from the project's
+root in the background, one at a time on a machine, and write its figures
+to ``runs/signoff.csv``:
+
+.. code-block:: sh
+
+   signoff run signoff/bvp_lane.toml --out build/signoff/bvp_lane.full --record
+
+A run empties its folder first, and ``report.json`` there holds every check
+with its items. The lane took 13 minutes and the row builder 23. Each item
+that is not met yet has a row with its reason in ``signoff/pending``, and the
+first whole run of each level has a run record under ``runs/``. A run on a
+layout that is older than the RTL fails ``rtl`` and ``equiv``.
+
+The top's sign-off times each partition by its Liberty view and leaves out
+flat timing across the levels, so the slack inside a partition and at its
+pins is never judged with the real clock that the top delivers. Two make
+targets of the project cover that, in OpenSTA:
+
+=================================== ===========================================
+Target                              What it checks
+=================================== ===========================================
+``make flat-timing``                Setup and hold of the flat design, in the
+                                    functional and the shift mode, at SS and
+                                    FF
+``make level-clocks``               Insertion delay of each partition, the
+                                    top's arrival at it, and the skew between
+                                    registers of different levels on the
+                                    paths across its pins, at SS and FF
+``make flat-timing-short-period``   ``flat-timing`` with the clock cut to
+                                    900 ps, which must fail
+``make level-clocks-wrong-spef``    ``level-clocks`` with the row builder's
+                                    parasitics read at ``u_lane0``, which
+                                    must fail
+=================================== ===========================================
+
+Both targets print each session's progress and end with ``PASS`` or
+``FAIL`` and the matching exit code. A missing netlist, parasitics or
+constraint file, a session that stops, and a driver whose loads lack
+parasitics are each a ``FAIL``.
+
+Inputs
+~~~~~~
+
+By default each level's final netlist and parasitics come from its whole
+sign-off run, ``build/signoff/<level>.full/layout/final.v`` and
+``parasitics/<corner>.spef``. With ``LEVELS_SOURCE=flow`` they come from the
+layout flow's final copies, ``build/<level>/final/<level>.v`` and
+``.spef``. Because the kit has one set of RC rules, the flow's single file
+serves both corners. Any single file can be given instead, as
+``LEVELS_NETLIST_<level>`` or ``LEVELS_SPEF_<instance>`` (``top``,
+``u_lane0`` to ``u_lane3``, ``u_row_builder``). The netlists must be of one
+generation: the top as laid out against the partitions' views, and the
+partitions that wrote those views.
+
+Each mode and corner is a session of its own, with only that corner's
+Liberty loaded. ``LEVELS_JOBS`` sessions run at a time (2 by default, about
+4 GB each). A session reads the three netlists and links ``bvp_top``, then
+reads the top's parasitics and each partition's at its instance. The top's
+file must be read first. OpenSTA joins a partition's nets to the top's at the
+partition pins only in that order, and otherwise replaces one with the other.
+
+The top's SDC of the mode is read with two changes, which ``levels_read.tcl``
+makes in a copy under the session's folder:
+
+* The port budgets count from the mean clock arrival at the top's own
+  registers, as at the top's sign-off. Taken over the flat design, that mean
+  would include every partition register, one insertion delay later, and
+  would move every port budget of the top by about 80 ps.
+* The register files and SRAMs get the 10% derates that the partitions'
+  SDCs give them, since the top's SDC cannot name cells inside a partition.
+
+The clock gate cells are read from copies of the kit's sequential Liberty
+without the condition on their clock arcs (``build/levels/liberty``). With
+the condition, OpenSTA passes no edge through a gate whose enable is held,
+and the registers behind it are not timed. Sign-off reads the cells the same
+way.
+
+Flat timing
+~~~~~~~~~~~
+
+A session passes when its worst setup and hold slack, recovery and removal
+included, are not negative and every loaded driver is annotated. Each
+session's folder under ``build/levels/flat/`` holds:
+
+======================= =====================================================
+File                    Content
+======================= =====================================================
+``summary.tsv``         WNS, TNS and the count of failing endpoints, setup
+                        and hold
+``levels.tsv``          Failing endpoints grouped by the levels of their
+                        start and end
+``partition_pins.tsv``  The worst setup and hold path through the inputs and
+                        through the outputs of each partition
+``setup.rpt``,          The 20 worst paths of each path group
+``hold.rpt``
+``failures.txt``        Every reason for a ``FAIL``
+``annotation.txt``      OpenSTA's annotation report
+======================= =====================================================
+
+Clocks across the levels
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``level-clocks`` times the functional mode. Arrivals are taken midway
+between early and late, as sign-off takes them. For each partition it gives
+the top's arrival at the partition's first clock buffer, the insertion delay
+from there to its registers, and the offset of its registers' mean arrival
+from the top's. For each partition and for its inputs and its outputs it
+then takes the worst setup and hold path to each endpoint and gives the
+skew of the register pair (capture less launch). A session fails when a
+partition's mean or a register pair's skew lies more than 5% of the period
+(62.5 ps) from the top's mean, the bound that sign-off puts on port
+registers within one level. ``LEVELS_SKEW_PCT`` sets another bound. Each
+session's folder under ``build/levels/clocks/`` holds ``partitions.tsv``,
+``port_paths.tsv`` and ``failures.txt``.
+
+What the checks leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The typical corner, pulse width, minimum period, slew, capacitance and
+  fanout, which each level's sign-off judges.
+* ``reg_clk`` in ``level-clocks``, since only the top has ``reg_clk``
+  registers, and the shift mode, whose clock tree is the same.
+* Whether the partitions' port budgets add up with the top's. The flat
+  session times those paths in full, which is what the budgets stand for.
+* Crosstalk, and the memories' timing beyond their typical views.
+* A register pair whose launch or capture is a port or a memory, which the
+  skew table leaves out.
+
+Results across the levels
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``levels-1`` read the layout flow's final copies of one generation: the
+top's first routed layout and the partition layouts whose views it was
+routed against, given file by file. The sign-off runs of that time could not
+serve, since the top's run stopped on its own parasitics (see the run
+record "Top: first whole sign-off").
+
+===== ====== ============ ============ =========== =========== ==========
+Mode  Corner Setup WNS    Setup TNS    Hold WNS    Hold TNS    Failing
+===== ====== ============ ============ =========== =========== ==========
+func  SS     19.0 ps      0.0 ps       -7.8 ps     -17.3 ps    4 hold
+func  FF     198.2 ps     0.0 ps       -4.3 ps     -9.5 ps     5 hold
+shift SS     356.8 ps     0.0 ps       -7.8 ps     -17.3 ps    4 hold
+shift FF     783.8 ps     0.0 ps       -4.3 ps     -9.5 ps     5 hold
+===== ====== ============ ============ =========== =========== ==========
+
+``flat-timing`` failed. Every hold miss runs from ``cell_ready`` into the
+enables of the row builder's output register (``u_output.out_q``), whose
+flops hang on a leaf that also carries an SRAM clock pin (BUFx4, 150 ps of
+slew at SS) and are clocked 115 ps after the top's mean. The row builder
+alone meets these paths, because there the budget counts from its own mean
+arrival, 25 ps after the top's. Two drivers at the top (``scan_out_gate_10``
+and ``_11``) lack parasitics, because each shares its name with its output
+net.
+
+================= ============== ============== =========== ===========
+Partition         Clock pin, SS  Insertion, SS  Offset, SS  Offset, FF
+================= ============== ============== =========== ===========
+``u_lane0``       430.6 ps       268.3 ps       22.5 ps     5.1 ps
+``u_lane1``       439.4 ps       269.5 ps       32.6 ps     17.2 ps
+``u_lane2``       426.8 ps       268.4 ps       18.8 ps     5.8 ps
+``u_lane3``       427.7 ps       268.3 ps       19.6 ps     6.8 ps
+``u_row_builder`` 355.6 ps       345.8 ps       25.0 ps     14.5 ps
+================= ============== ============== =========== ===========
+
+The top's registers lie at 676.4 ps on average at SS (378.3 ps at FF), so
+every partition is within the 62.5 ps bound. The register pairs across the
+partition pins have skews from -28.9 to 59.8 ps at SS and from -19.7 to
+35.4 ps at FF. The widest is ``cfg_weight[64]`` into lane 1. ``level-clocks``
+failed only on the two drivers without parasitics.
+
+Both targets on bad inputs failed as they must. With the clock at 900 ps,
+``flat-timing-short-period`` found -331.0 ps of setup slack on 18,261
+endpoints. With the row builder's parasitics at ``u_lane0``,
+``level-clocks-wrong-spef`` found 43,562 drivers without parasitics and
+register pairs 83.3 ps apart. The default ``make flat-timing`` on the
+sign-off runs failed too, since the top's parasitics from its first run
+do not parse.

@@ -24,3 +24,9 @@ bvp_row_builder,setup_slack_ns,-0.015188
 bvp_row_builder,synth_cells,37606
 bvp_row_builder,timed_endpoints,38489
 bvp_row_builder,wire_length_um,479176
+bvp_top,bench_points_per_kcycle,3998
+bvp_top,cell_area_um2,2341.84
+bvp_top,core_area_um2,123336
+bvp_top,die_area_um2,126766
+bvp_top,synth_cells,10606
+bvp_top,wire_length_um,318200

@@ -1,0 +1,119 @@
+Top: first whole sign-off
+=========================
+
+Run ``signoff-bvp_top-1`` judged the top's first routed final copy at commit
+``0cf9868``, with time-outs doubled (``patience = 2``). The partitions'
+views, GDS and final copies that the configuration names had been rewritten
+after the top was routed: the lane with the flow's SRAM clock buffers and
+scan port gates, the row builder on a new floorplan. The run therefore held
+the top to partitions that it was not laid out against, and most of its
+failures follow from that.
+
+It took 31 minutes, most of them in the decks, and ended::
+
+   SIGNOFF FAIL bvp_top (not signed off): 10 passed; failed: gatesim, equiv, rtl, structure,
+   crossings, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc,
+   constrained, exceptions, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Checks that read the RTL or the testbench passed (design, bench, coverage,
+mutants), and so did size, placement, grid and macros. The throughput goal
+was met::
+
+   PASS  goals        1 of 1 items passed, 0 s        bench_min_points_per_kcycle: 3998 (at least 3980)
+
+Partitions that moved
+---------------------
+
+::
+
+   FAIL  routing      3 of 7 items passed, 638 s
+           fail opens: 1077 of 22357 signal nets open: net685 (u_row_builder/cell_data[100] on M5
+                at 508.476 232.392 um does not reach output685/A), ...
+           fail shorts: 1071 shorts: _05811_ to _06217_ on M5 at 329.772 124.236 um, ...
+   FAIL  lvs          1 of 3 items passed, 496 s
+           fail gds/cells: 1 cells differ between the GDS and the database: bvp_row_builder is not
+                drawn as in its library
+
+The opens sit at the row builder's north pins and the shorts on its south
+edge (y = 124.224 um is its origin), where the top's wires end at pins of
+the earlier abstract. ``cell_data[0]``, for example, now lies at x = 498.864
+to 498.888 um in the top, and the top's M5 wire ends at 499.068 um. The
+top's GDS holds the earlier row builder, so LVS finds it drawn unlike its
+library.
+
+The extractor writes the 165 nets that no longer reach a pin with an empty
+``*CONN`` section, which the timer rejects, so every timing check stopped
+at the first corner::
+
+   ERROR slack        0 of 1 items passed, 37 s
+           error run: openroad exited with 1: [ERROR STA-1670] .../parasitics/SS.spef line 1182921, syntax error
+
+The same holds for parasitics, clocks, electrical, sdc, constrained,
+corners and exceptions. The fix belongs to the layout flow: route the top
+against the partitions' current views, and keep the partitions' final
+copies and views unchanged from the top's routing until its sign-off.
+
+Gates named like their nets
+---------------------------
+
+::
+
+   ERROR rtl          0 of 1 items passed, 8 s
+           error run: yosys exited with 1: .../layout/final.v:63768: ERROR: Cannot add cell
+                `\scan_out_gate_10' because a signal with the same name was already created
+
+The scan stitch names each chain's end gate and its output net alike
+(``scan_out_gate_10`` and ``_11`` at the top). Yosys keeps cells and wires
+in one name space and refuses the netlist, so rtl, equiv, structure,
+crossings, power, ir and the gate-level simulation of the final netlist did
+not run. The same names break the parasitics of those nets, and the lane's
+SRAM clock buffers (``clkbuf_sram_0`` to ``_7``) have the same fault. Each
+new net needs a name of its own.
+
+Partition runs
+--------------
+
+::
+
+   FAIL  levels       0 of 2 items passed, 0 s
+           fail bvp_lane: build/signoff/bvp_lane.full/report.json says FAIL
+           fail bvp_row_builder: no run of its own has judged this GDS
+
+The lane's second run failed on the names above, and the row builder's GDS
+was rewritten after its second run.
+
+=========================== =========== =============================================
+Checks                      Result      Cause
+=========================== =========== =============================================
+design, bench, coverage,    pass
+mutants, goals
+size, placement, grid,      pass
+macros
+routing, lvs, drc           fail        Top routed against earlier partition views
+parasitics, slack, clocks,  error       Sign-off's SPEF of the top does not parse,
+electrical, sdc,                        from the same cause
+constrained, corners,
+exceptions
+rtl, equiv, structure,      error       Gate and net of one name in the final
+crossings, power, ir,                   netlist
+gatesim (final)
+levels                      fail        Partition runs failed or are stale
+=========================== =========== =============================================
+
+Notes and what was not checked
+------------------------------
+
+* No slack, clock or power figure of the top came out of this run, and flat
+  timing across the levels could not read its parasitics (see "Bludenz-BVP
+  verification", section "Sign-off").
+* One control mutant survived (``u_distributor.u_cutter.frame_end`` stuck at
+  1 in the ``useful`` term), within the bar, and 26 were set aside by rule
+  without proof.
+
+What follows
+------------
+
+No row was added to ``signoff/pending`` for this run: every failure comes
+from a top that is being routed again. The next run needs the top routed
+against the current partition views, new names for the added nets, and
+passing partition runs on the same GDS and RTL for ``levels``.
