@@ -8,6 +8,8 @@ set clock_name clk
 set clock [get_clocks $clock_name]
 set period [get_property $clock period]
 set limit [expr {$period * $::env(LEVELS_SKEW_PCT) / 100.0}]
+
+# Time the design once, so that every arrival is known
 sta::worst_slack_cmd max
 
 # Arrival midway between early and late, in ps, or "" where the clock
@@ -34,7 +36,6 @@ proc clock_pin_of {pin} {
   }
   return [get_full_name [$pin instance]]/CLK
 }
-
 
 # Collect the register clock pins of each level
 set registers {}
