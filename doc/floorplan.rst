@@ -23,7 +23,7 @@ Areas are footprints from the LEF views.
 Level               Cells    Cell area    Macros    Utilization   Die (um)
 =================== ======== ============ ========= ============= ===============
 ``bvp_lane``        30,608   5,648 um2    796 um2   54%           110.78 x 112.13
-``bvp_row_builder`` 37,606   6,371 um2    8,427 um2 52%           270.34 x 108.29
+``bvp_row_builder`` 37,372   6,356 um2    8,427 um2 52%           270.14 x 108.29
 ``bvp_top``         10,606   1,775 um2    blocks                  528.19 x 240.00
 =================== ======== ============ ========= ============= ===============
 

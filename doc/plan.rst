@@ -557,8 +557,8 @@ Size
 The plan's estimates were 22,000 cells for a lane and for the row builder and
 9,000 for the top's own logic, about 119,000 placed cells in all. The
 measured sizes replace them. At the RTL freeze synthesis gives 30,608 cells
-(9,293 flops) for a lane, 37,606 (9,066 flops) for the row builder and 10,606
-(3,117 flops) for the top's own logic, 170,644 cells for the block. Scan,
+(9,293 flops) for a lane, 37,372 (9,066 flops) for the row builder and 10,606
+(3,117 flops) for the top's own logic, 170,410 cells for the block. Scan,
 taps, the clock trees and timing and hold repair bring the routed levels to
 40,312 (run ``lane-final-5``), 50,312 (``row-builder-final-6``) and 17,112
 (``top-final-10``) placed cells, about 229,000 for the block. The flops alone
@@ -584,7 +584,7 @@ RTL freeze
 
 The RTL is frozen at commit ``eee96ca``. The die outline follows from the
 areas measured at that commit, at 54% utilization in the lanes and 52% in the
-row builder: a lane is 110.78 x 112.13 um, the row builder 270.34 x 108.29 um,
+row builder: a lane is 110.78 x 112.13 um, the row builder 270.14 x 108.29 um,
 and the die 528.19 x 240.00 um (2.20:1). A later RTL change needs a reason
 from a report, a review or a failing test, and its record in the run table.
 

@@ -9,3 +9,6 @@ synth-2,0eff19a,bvp_top,10715,3112,1,1556.3,0.0,10273,288,154,1.4
 synth-3,d640b56,bvp_lane,28242,8493,29,4614.3,779.7,25183,1995,1064,3.8
 synth-3,d640b56,bvp_row_builder,32339,7438,15,4917.2,8255.6,26509,3349,2481,7.7
 synth-3,d640b56,bvp_top,10513,3117,1,1537.1,0.0,10199,223,91,0.9
+synth-4,eee96ca,bvp_lane,30608,9293,33,4970.1,779.7,27417,1917,1274,4.2
+synth-4,eee96ca,bvp_row_builder,37372,9066,19,5694.6,8255.6,31454,3378,2540,6.8
+synth-4,eee96ca,bvp_top,10606,3117,1,1548.2,0.0,10136,266,204,1.9
