@@ -50,3 +50,6 @@ row-builder-route-2,1949f6a,bvp_row_builder,route,17.3,0.0,0.5,54,0,50312,7366.3
 row-builder-final-6,1949f6a,bvp_row_builder,final,16.1,0.0,-1.5,54,0,50312,7366.3,55.9
 lane-cts-5,455f275,bvp_lane,cts,7.2,0.0,5.7,,,40302,6429.3,61.0
 row-builder-cts-7,455f275,bvp_row_builder,cts,-32.3,-145.8,6.2,,,50250,7366.7,55.9
+lane-final-6,48fd173,bvp_lane,final,29.3,0.0,2.9,,0,40312,6445.5,61.2
+row-builder-final-7,48fd173,bvp_row_builder,final,16.1,0.0,-1.5,,0,50312,7366.3,55.9
+top-final-11,48fd173,bvp_top,final,3.7,0.0,5.1,,0,16473,2256.7,66.0
