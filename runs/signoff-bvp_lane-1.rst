@@ -75,11 +75,34 @@ Notes and what was not checked
   bar.
 * Glitch power is left out.
 
+Later runs
+----------
+
+Run ``signoff-bvp_lane-2`` took the lane laid out from the new RTL with a
+clock buffer for each register-file clock pin and a gate and port buffer at
+each chain's end. Clock slew and the port buffer were met, but the new
+buffers and gates had the names of their output nets, and the netlist
+reader of sign-off stopped on the first::
+
+   ERROR rtl          0 of 1 items passed, 9 s
+           error run: yosys exited with 1: .../layout/final.v:140043: ERROR: Cannot add cell
+                `\clkbuf_sram_0' because a signal with the same name was already created
+
+Seven checks could not run, and eight clock nets lacked parasitics. Run
+``signoff-bvp_lane-3`` took the lane with the nets named apart from their
+cells, and every check passed. It ended in ``FAIL`` only because the rows
+of the earlier faults were still in ``signoff/pending``, and these are now
+gone.
+
+=================== ============ ============ ========== ===========
+Run                 Setup (ps)   Hold (ps)    Power      Clock slew
+=================== ============ ============ ========== ===========
+signoff-bvp_lane-1  49.9         4.1          27.6 mW    107.2 ps
+signoff-bvp_lane-3  35.3         1.7          28.4 mW    34.8 ps
+=================== ============ ============ ========== ===========
+
 What follows
 ------------
 
-The layout flow has since given each register-file clock pin a clock buffer
-of its own and ended each chain in a gate and a port buffer. The RTL of the
-lane changed during this run (the result buffer holds four results), so the
-next run must be on a layout of that RTL, or ``rtl`` and ``equiv`` fail.
-Both failures stand in ``signoff/pending`` until that run.
+The next run of the lane should pass as it stands. The hold margin fell
+from 4.1 to 1.7 ps, which leaves little for the top's flat timing.

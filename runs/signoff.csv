@@ -7,6 +7,7 @@ bvp_lane,excepted_endpoints,0
 bvp_lane,exceptions,3
 bvp_lane,hold_slack_ns,0.001661
 bvp_lane,period_ns,1.25
+bvp_lane,power_mw,28.3765
 bvp_lane,setup_slack_ns,0.03532
 bvp_lane,synth_cells,30608
 bvp_lane,timed_endpoints,39865
