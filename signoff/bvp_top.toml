@@ -100,6 +100,17 @@ scheme = "qualified"
 from = ["u_reg_port.read_hold_q*"]
 reason = "read data, loaded on the edge that raises the acknowledge level and held until the request falls"
 
+# Inputs that the interface leaves unread
+[[allow]]
+what = "unread_input"
+names = ["pt_data[155]", "pt_data[156]", "pt_data[157]", "pt_data[158]",
+         "pt_data[159]", "pt_data[315]", "pt_data[316]", "pt_data[317]",
+         "pt_data[318]", "pt_data[319]", "pt_data[475]", "pt_data[476]",
+         "pt_data[477]", "pt_data[478]", "pt_data[479]", "pt_data[635]",
+         "pt_data[636]", "pt_data[637]", "pt_data[638]", "pt_data[639]",
+         "reg_addr[0]", "reg_addr[1]"]
+reason = "bits 159:155 of each point slot are reserved and reg_addr[1:0] is ignored (Bludenz-BVP interface, point stream and register port)"
+
 # Scan flops and chains are added in layout
 [[inserted]]
 hold = { scan_en = 0 }
