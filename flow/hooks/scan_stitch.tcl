@@ -219,3 +219,6 @@ foreach entry $orders index $chain_ports {
   $buffer setDoNotTouch 1
   puts "scan stitch: chain $index on $root, [llength $order] flops, gated by [$scan_en_net getName]"
 }
+
+# Tie the new gates and buffers to the supplies
+global_connect
