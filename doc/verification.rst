@@ -322,50 +322,65 @@ What the checks leave out
 Results across the levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run ``levels-1`` read the layout flow's final copies of one generation: the
-top's first routed layout and the partition layouts whose views it was
-routed against, given file by file. The sign-off runs of that time could not
-serve, since the top's run stopped on its own parasitics (see the run
-record "Top: first whole sign-off").
+Both runs read the layout flow's final copies of one generation, given file
+by file: a routed top and the partition layouts whose views it was routed
+against. Run ``levels-1`` took the top's first routed layout, and run
+``levels-2`` the layout routed again after the partitions gained their SRAM
+clock buffers and scan port gates. The sign-off runs
+of the first generation could not serve, since the top's run stopped on its
+own parasitics (see the run record "Top: first whole sign-off").
 
-===== ====== ============ ============ =========== =========== ==========
-Mode  Corner Setup WNS    Setup TNS    Hold WNS    Hold TNS    Failing
-===== ====== ============ ============ =========== =========== ==========
-func  SS     19.0 ps      0.0 ps       -7.8 ps     -17.3 ps    4 hold
-func  FF     198.2 ps     0.0 ps       -4.3 ps     -9.5 ps     5 hold
-shift SS     356.8 ps     0.0 ps       -7.8 ps     -17.3 ps    4 hold
-shift FF     783.8 ps     0.0 ps       -4.3 ps     -9.5 ps     5 hold
-===== ====== ============ ============ =========== =========== ==========
+======== ===== ====== ============ ============ ============ ============
+Run      Mode  Corner Setup WNS    Setup TNS    Hold WNS     Hold TNS
+======== ===== ====== ============ ============ ============ ============
+levels-1 func  SS     19.0 ps      0.0 ps       -7.8 ps      -17.3 ps
+levels-1 func  FF     198.2 ps     0.0 ps       -4.3 ps      -9.5 ps
+levels-1 shift SS     356.8 ps     0.0 ps       -7.8 ps      -17.3 ps
+levels-1 shift FF     783.8 ps     0.0 ps       -4.3 ps      -9.5 ps
+levels-2 func  SS     3.3 ps       0.0 ps       13.3 ps      0.0 ps
+levels-2 func  FF     177.5 ps     0.0 ps       2.9 ps       0.0 ps
+levels-2 shift SS     268.6 ps     0.0 ps       13.3 ps      0.0 ps
+levels-2 shift FF     758.0 ps     0.0 ps       2.9 ps       0.0 ps
+======== ===== ====== ============ ============ ============ ============
 
-``flat-timing`` failed. Every hold miss runs from ``cell_ready`` into the
-enables of the row builder's output register (``u_output.out_q``), whose
-flops hang on a leaf that also carries an SRAM clock pin (BUFx4, 150 ps of
-slew at SS) and are clocked 115 ps after the top's mean. The row builder
-alone meets these paths, because there the budget counts from its own mean
-arrival, 25 ps after the top's. Two drivers at the top (``scan_out_gate_10``
-and ``_11``) lack parasitics, because each shares its name with its output
-net.
+``flat-timing`` failed in run ``levels-1`` and passed in run ``levels-2``.
+In the first run every hold miss ran from ``cell_ready`` into the enables of
+the row builder's output register (``u_output.out_q``), whose flops hung on
+a leaf that also carried an SRAM clock pin (BUFx4, 150 ps of slew at SS) and
+were clocked about 115 ps after the top's mean. The row builder alone met
+these paths, because there the budget counts from its own mean arrival,
+25 ps after the top's. Two drivers at the top (``scan_out_gate_10`` and
+``_11``) also lacked parasitics, because each shared its name with its
+output net. In the second run the same input still sets the worst setup
+path of the functional mode (``cell_ready`` to ``u_output.out_q[16]``,
+3.3 ps at SS).
 
-================= ============== ============== =========== ===========
-Partition         Clock pin, SS  Insertion, SS  Offset, SS  Offset, FF
-================= ============== ============== =========== ===========
-``u_lane0``       430.6 ps       268.3 ps       22.5 ps     5.1 ps
-``u_lane1``       439.4 ps       269.5 ps       32.6 ps     17.2 ps
-``u_lane2``       426.8 ps       268.4 ps       18.8 ps     5.8 ps
-``u_lane3``       427.7 ps       268.3 ps       19.6 ps     6.8 ps
-``u_row_builder`` 355.6 ps       345.8 ps       25.0 ps     14.5 ps
-================= ============== ============== =========== ===========
+=================== ============ ============ ============ ============
+Partition           Clock pin    Insertion    Offset       Offset
+                    (SS)         (SS)         (SS)         (FF)
+=================== ============ ============ ============ ============
+``u_lane0``         333.8 ps     269.2 ps     8.7 ps       4.8 ps
+``u_lane1``         336.1 ps     269.2 ps     10.8 ps      2.9 ps
+``u_lane2``         335.5 ps     265.1 ps     6.2 ps       9.5 ps
+``u_lane3``         333.8 ps     265.1 ps     4.5 ps       8.4 ps
+``u_row_builder``   281.7 ps     323.2 ps     10.4 ps      3.4 ps
+=================== ============ ============ ============ ============
 
-The top's registers lie at 676.4 ps on average at SS (378.3 ps at FF), so
-every partition is within the 62.5 ps bound. The register pairs across the
-partition pins have skews from -28.9 to 59.8 ps at SS and from -19.7 to
-35.4 ps at FF. The widest is ``cfg_weight[64]`` into lane 1. ``level-clocks``
-failed only on the two drivers without parasitics.
+The table gives run ``levels-2``. The top's registers lie at 594.4 ps on
+average at SS (337.3 ps at FF), and every partition lies within 11 ps of
+them. The register pairs across the partition pins have skews from -19.5 to
+32.8 ps at SS and from -7.2 to 20.4 ps at FF, within the 62.5 ps bound, so
+``level-clocks`` passed. The widest pair is a lane 3 result register into
+the row builder's lane 3 head register. In run ``levels-1`` the partitions
+lay 19 to 33 ps after the top at SS and the widest pair was 59.8 ps
+(``cfg_weight[64]`` into lane 1), and the check failed only on the two
+drivers without parasitics.
 
-Both targets on bad inputs failed as they must. With the clock at 900 ps,
-``flat-timing-short-period`` found -331.0 ps of setup slack on 18,261
+Both targets on bad inputs failed as they must, on the inputs of run
+``levels-2``, which pass. With the clock at 900 ps,
+``flat-timing-short-period`` found -346.7 ps of setup slack on 13,252
 endpoints. With the row builder's parasitics at ``u_lane0``,
-``level-clocks-wrong-spef`` found 43,562 drivers without parasitics and
-register pairs 83.3 ps apart. The default ``make flat-timing`` on the
-sign-off runs failed too, since the top's parasitics from its first run
-do not parse.
+``level-clocks-wrong-spef`` found 43,104 drivers without parasitics and
+register pairs 84.3 ps apart. The default ``make flat-timing`` on the
+sign-off runs of the first generation failed too, since the top's
+parasitics from its first run do not parse.
