@@ -34,15 +34,16 @@ share is below the 25% limit at every level. The flops are all ``DFFHQN``
 (``DFFHQx4`` is barred) and the instantiated clock gates are kept.
 
 The synthesis estimate meets 1.25 ns at every level, by 4 ps at the lane and
-the top and by 0 ps at the row builder::
+the top and by 0 ps at the row builder. The latest paths were:
 
-   bvp_lane         FLOW-040 ... the clock of 1250 ps is met with 4 ps to spare
-                    FLOW-046 the latest path runs from u_pass2.weight[9] to u_pass2.product[5][22]
-   bvp_row_builder  FLOW-040 ... the clock of 1250 ps is met with 0 ps to spare
-                    FLOW-046 the latest path runs from u_output.out_valid_q to cell_valid
-   bvp_top          FLOW-040 ... the clock of 1250 ps is met with 4 ps to spare
-                    FLOW-046 the latest path runs from u_distributor.u_input.read_index_q
-                    to u_distributor.u_counters.drop_count[6]
+=================== ======= ============================================================
+Level               Spare   Latest path
+=================== ======= ============================================================
+``bvp_lane``        4 ps    ``u_pass2.weight[9]`` to ``u_pass2.product[5][22]``
+``bvp_row_builder`` 0 ps    ``u_output.out_valid_q`` to ``cell_valid``
+``bvp_top``         4 ps    ``u_distributor.u_input.read_index_q`` to
+                            ``u_distributor.u_counters.drop_count[6]``
+=================== ======= ============================================================
 
 Synthesis spends spare time on area, so these small margins say that the
 clock sets the size of the logic, not that a path is out of reach. No path

@@ -90,7 +90,7 @@ b8ac9c1   Four-slot lane result buffer   3,975    3,992    3,992    3,992
 7038c3a   Apply counts ahead             3,998    3,998    3,998    3,998
 ========= ============================== ======== ======== ======== ========
 
-``make bench-poppy`` at ``7038c3a`` gave the same four figures, and all eleven
+The same runs in the simulator at ``7038c3a`` gave the same four figures, and all eleven
 runs passed in both simulators.
 
 The workload case is a single draw. Eight more workload draws (seeds 11 to
@@ -110,15 +110,10 @@ Synthesis
 
 ``make synth-LEVEL`` on 4 threads at ``7038c3a``, against the same script on
 the RTL of ``cb79331``, which matches ``synth-3`` (no RTL change between
-``d640b56`` and ``cb79331``)::
-
-   bvp_top          FLOW-040 10611 cells ... met with 4 ps to spare
-   bvp_lane         FLOW-040 30611 cells ... met with 5 ps to spare
-                    FLOW-046 the latest path runs from u_pass2.product_first
-                    to u_result_buffer.g_slot[1].channel_q[196]
-   bvp_row_builder  FLOW-040 37612 cells ... met with 3 ps to spare
-                    FLOW-046 the latest path runs from u_merge.shift_held_q[4]
-                    to u_merge.held_q[73]
+``d640b56`` and ``cb79331``). The estimate met 1.25 ns with 4 ps to spare at
+the top, 5 ps at the lane (latest path from ``u_pass2.product_first`` to
+``u_result_buffer.g_slot[1].channel_q[196]``) and 3 ps at the row builder
+(from ``u_merge.shift_held_q[4]`` to ``u_merge.held_q[73]``).
 
 ================ ============== ============== ================ ==============
 Level            Cells before   Cells after    Flops            Estimate
