@@ -597,40 +597,40 @@ partition's ``rst_n`` is the top's synchronized core reset.
 
 ``bvp_lane`` (parameter ``COLUMNS``, default 16):
 
-================================ ===== ====== ===========================================
-Port                             Dir   Bits   Meaning
-================================ ===== ====== ===========================================
-``scan_in``, ``scan_out``        in/out 2     Two scan chains
-``lane_id``                      in    2      Tied at the top, 0 to 3 west to east
-``beat_in_valid``                in    1      Beat bus from the west
-``beat_in_data``                 in    624    Beat bus from the west
-``beat_out_valid``               out   1      Beat bus to the east, one cycle later
-``beat_out_data``                out   624    Beat bus to the east, one cycle later
-``credit_point``                 out   1      One point credit returned (registered pulse)
-``credit_segment``               out   1      One segment credit returned (registered pulse)
-``cfg_weight``                   in    128    w[c] in bits 8c+7 : 8c
-``cfg_bias``                     in    16     Bias, signed
-``result_valid``                 out   1      Result bus
-``result_ready``                 in    1      Result bus
-``result_data``                  out   406    Result bus
-================================ ===== ====== ===========================================
+================================ ====== ====== ===========================================
+Port                             Dir    Bits   Meaning
+================================ ====== ====== ===========================================
+``scan_in``, ``scan_out``        in/out 2      Two scan chains
+``lane_id``                      in     2      Tied at the top, 0 to 3 west to east
+``beat_in_valid``                in     1      Beat bus from the west
+``beat_in_data``                 in     624    Beat bus from the west
+``beat_out_valid``               out    1      Beat bus to the east, one cycle later
+``beat_out_data``                out    624    Beat bus to the east, one cycle later
+``credit_point``                 out    1      One point credit returned (registered pulse)
+``credit_segment``               out    1      One segment credit returned (registered pulse)
+``cfg_weight``                   in     128    w[c] in bits 8c+7 : 8c
+``cfg_bias``                     in     16     Bias, signed
+``result_valid``                 out    1      Result bus
+``result_ready``                 in     1      Result bus
+``result_data``                  out    406    Result bus
+================================ ====== ====== ===========================================
 
 ``bvp_row_builder``:
 
-================================ ===== ====== ===========================================
-Port                             Dir   Bits   Meaning
-================================ ===== ====== ===========================================
-``scan_in``, ``scan_out``        in/out 2     Two scan chains
-``result_valid``                 in    4      Lane k in bit k
-``result_ready``                 out   4      Lane k in bit k, from a register
-``result_data``                  in    1624   Lane k in bits 406k+405 : 406k
-``frame_valid``                  in    1      Frame token offered
-``frame_ready``                  out   1      Frame token taken
-``frame_serial``                 in    7      Token "after serial s"
-``frame_drained``                out   1      Nothing of any frame is left inside
-``cfg_rows``                     in    8      Rows a frame minus 1
-``cell_*``                       ...   260    As at the top
-================================ ===== ====== ===========================================
+================================ ====== ====== ===========================================
+Port                             Dir    Bits   Meaning
+================================ ====== ====== ===========================================
+``scan_in``, ``scan_out``        in/out 2      Two scan chains
+``result_valid``                 in     4      Lane k in bit k
+``result_ready``                 out    4      Lane k in bit k, from a register
+``result_data``                  in     1624   Lane k in bits 406k+405 : 406k
+``frame_valid``                  in     1      Frame token offered
+``frame_ready``                  out    1      Frame token taken
+``frame_serial``                 in     7      Token "after serial s"
+``frame_drained``                out    1      Nothing of any frame is left inside
+``cfg_rows``                     in     8      Rows a frame minus 1
+``cell_*``                       ...    260    As at the top
+================================ ====== ====== ===========================================
 
 ``bvp_point_distributor`` takes the point stream, the shadow set and
 ``COMMIT`` from the register port, the credits and ``frame_drained``, and
