@@ -100,12 +100,57 @@ gatesim (final)
 levels                      fail        Partition runs failed or are stale
 =========================== =========== =============================================
 
+Second run
+----------
+
+Run ``signoff-bvp_top-2`` took the top routed again against the partitions'
+current views, with every added net named apart from its cell, at commit
+``9458f7b``. It took 31 minutes and ended::
+
+   SIGNOFF FAIL bvp_top (not signed off): 25 passed; failed: structure, ir, slack, levels;
+   not applicable: frozen, antenna, rebuilt, faults, record
+
+========================== ============ ========== ========= ========= ===========
+Run                        Setup (ps)   Hold (ps)  Routing   Decks     Drop (VDD)
+========================== ============ ========== ========= ========= ===========
+signoff-bvp_top-1          not timed    not timed  fail      fail      not run
+signoff-bvp_top-2          -1.8         3.1        pass      pass      2.29 %
+========================== ============ ========== ========= ========= ===========
+
+``structure`` listed 22 unread inputs, the reserved bits 159:155 of each
+point slot and ``reg_addr[1:0]``, which the interface leaves unread. The
+configuration now allows them, and the check passes alone.
+
+::
+
+   fail setup/func/SS: -0.001799 ns (at least 0), cell_ready to u_row_builder/cell_ready
+   fail drop/VDD: 2.2907 % (at most 2), 16 mV at u_row_builder (390.798, 179.032)
+
+The two levels' budgets leave the top 30 ps for ``cell_ready`` (810 ps
+outside the top, 840 ps outside the row builder). The top spends 22.5 ps in
+its input buffer and wire, and with the view's setup arc the row builder's
+pin misses by 1.8 ps. Flat timing of the same generation passes the path
+with 3.3 ps, so the view is the more pessimistic model here. A faster input
+path at the top, or 10 ps more for the top in the row builder's budget,
+mends it.
+
+The drop peaks at the row builder, whose 43.5 mW comes through the top's M7
+straps and their cuts onto its M6 pins. The top's own cells see at most
+0.81 % and the lanes 1.15 %. More M7 or more cuts over the row builder are
+the fix. ``levels`` failed because both partitions' latest runs still
+failed on stale rows of ``signoff/pending``, although every check of theirs
+passed.
+
 Notes and what was not checked
 ------------------------------
 
-* No slack, clock or power figure of the top came out of this run, and flat
-  timing across the levels could not read its parasitics (see "Bludenz-BVP
-  verification", section "Sign-off").
+* The first run gave no slack, clock or power figure, and flat timing could
+  not read its parasitics (see "Bludenz-BVP verification", section
+  "Sign-off").
+* The second run timed the partitions by their Liberty views. Flat timing
+  across the levels is the project's own check.
+* The deck ran on 255 of the die's 1,272 windows, and 207,370 markers in
+  the 15 rules that stock blocks break too were not judged.
 * One control mutant survived (``u_distributor.u_cutter.frame_end`` stuck at
   1 in the ``useful`` term), within the bar, and 26 were set aside by rule
   without proof.
@@ -113,7 +158,6 @@ Notes and what was not checked
 What follows
 ------------
 
-No row was added to ``signoff/pending`` for this run: every failure comes
-from a top that is being routed again. The next run needs the top routed
-against the current partition views, new names for the added nets, and
-passing partition runs on the same GDS and RTL for ``levels``.
+The drop, the ``cell_ready`` setup miss and ``levels`` stand in
+``signoff/pending``. The partitions must run again on their current GDS,
+and the top after the fixes above.
