@@ -129,10 +129,12 @@ configuration now allows them, and the check passes alone.
 The two levels' budgets leave the top 30 ps for ``cell_ready`` (810 ps
 outside the top, 840 ps outside the row builder). The top spends 22.5 ps in
 its input buffer and wire, and with the view's setup arc the row builder's
-pin misses by 1.8 ps. Flat timing of the same generation passes the path
-with 3.3 ps, so the view is the more pessimistic model here. A faster input
-path at the top, or 10 ps more for the top in the row builder's budget,
-mends it.
+pin misses by 1.8 ps. Flat timing on the sign-off parasitics of all three
+levels misses by the same 1.8 ps inside the row builder
+(``u_output.out_q[16]``), and shows 30 ps of wire between the top's input
+buffer and the row builder's. On the layout flow's own parasitics the same
+flat path passed with 3.3 ps. A shorter input path at the top, or 10 ps
+more for the top in the row builder's budget, mends it.
 
 The drop peaks at the row builder, whose 43.5 mW comes through the top's M7
 straps and their cuts onto its M6 pins. The top's own cells see at most
