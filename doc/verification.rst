@@ -199,9 +199,10 @@ to ``runs/signoff.csv``:
    signoff run signoff/bvp_lane.toml --out build/signoff/bvp_lane.full --record
 
 A run empties its folder first, and ``report.json`` there holds every check
-with its items. The lane took 13 minutes and the row builder 23. Each item
-that is not met yet has a row with its reason in ``signoff/pending``, and the
-first whole run of each level has a run record under ``runs/``. A run on a
+with its items. The lane took 13 minutes, the row builder 19 to 23 and the
+top 31, most of them in the decks. Each item that is not met yet has a row
+with its reason in ``signoff/pending``, and the first whole run of each
+level has a run record under ``runs/``. A run on a
 layout that is older than the RTL fails ``rtl`` and ``equiv``.
 
 The top's sign-off times each partition by its Liberty view and leaves out
@@ -249,8 +250,9 @@ Each mode and corner is a session of its own, with only that corner's
 Liberty loaded. ``LEVELS_JOBS`` sessions run at a time (2 by default, about
 4 GB each). A session reads the three netlists and links ``bvp_top``, then
 reads the top's parasitics and each partition's at its instance. The top's
-file must be read first. OpenSTA joins a partition's nets to the top's at the
-partition pins only in that order, and otherwise replaces one with the other.
+file must be read first: OpenSTA then joins a partition's nets to the top's
+at the partition pins. Read the other way round, 6,067 drivers at the
+partition pins were left partly without parasitics.
 
 The top's SDC of the mode is read with two changes, which ``levels_read.tcl``
 makes in a copy under the session's folder:
@@ -322,13 +324,20 @@ What the checks leave out
 Results across the levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Both runs read the layout flow's final copies of one generation, given file
-by file: a routed top and the partition layouts whose views it was routed
-against. Run ``levels-1`` took the top's first routed layout, and run
-``levels-2`` the layout routed again after the partitions gained their SRAM
-clock buffers and scan port gates. The sign-off runs
-of the first generation could not serve, since the top's run stopped on its
-own parasitics (see the run record "Top: first whole sign-off").
+Each run read one generation of layouts: a routed top and the partition
+layouts whose views it was routed against.
+
+============ ======================================================================
+Run          Inputs
+============ ======================================================================
+``levels-1`` The layout flow's final copies of the top's first routed layout and
+             its partitions, given file by file
+``levels-2`` The layout flow's final copies of the second generation, with the
+             SRAM clock buffers and scan port gates, given file by file
+``levels-3`` The same generation from its sign-off runs ``signoff-bvp_lane-3``,
+             ``signoff-bvp_row_builder-3`` and ``signoff-bvp_top-2``, which is
+             the default
+============ ======================================================================
 
 ======== ===== ====== ============ ============ ============ ============
 Run      Mode  Corner Setup WNS    Setup TNS    Hold WNS     Hold TNS
@@ -341,40 +350,51 @@ levels-2 func  SS     3.3 ps       0.0 ps       13.3 ps      0.0 ps
 levels-2 func  FF     177.5 ps     0.0 ps       2.9 ps       0.0 ps
 levels-2 shift SS     268.6 ps     0.0 ps       13.3 ps      0.0 ps
 levels-2 shift FF     758.0 ps     0.0 ps       2.9 ps       0.0 ps
+levels-3 func  SS     -1.8 ps      -2.7 ps      13.0 ps      0.0 ps
+levels-3 func  FF     173.5 ps     0.0 ps       1.7 ps       0.0 ps
+levels-3 shift SS     287.5 ps     0.0 ps       13.0 ps      0.0 ps
+levels-3 shift FF     767.0 ps     0.0 ps       1.7 ps       0.0 ps
 ======== ===== ====== ============ ============ ============ ============
 
-``flat-timing`` failed in run ``levels-1`` and passed in run ``levels-2``.
-In the first run every hold miss ran from ``cell_ready`` into the enables of
-the row builder's output register (``u_output.out_q``), whose flops hung on
-a leaf that also carried an SRAM clock pin (BUFx4, 150 ps of slew at SS) and
-were clocked about 115 ps after the top's mean. The row builder alone met
-these paths, because there the budget counts from its own mean arrival,
-25 ps after the top's. Two drivers at the top (``scan_out_gate_10`` and
-``_11``) also lacked parasitics, because each shared its name with its
-output net. In the second run the same input still sets the worst setup
-path of the functional mode (``cell_ready`` to ``u_output.out_q[16]``,
-3.3 ps at SS).
+``flat-timing`` failed in runs ``levels-1`` and ``levels-3`` and passed in
+run ``levels-2``. In ``levels-1`` every hold miss ran from ``cell_ready``
+into the enables of the row builder's output register (``u_output.out_q``),
+whose flops hung on a leaf that also carried an SRAM clock pin (BUFx4,
+150 ps of slew at SS) and were clocked about 115 ps after the top's mean.
+The row builder alone met these paths, because there the budget counts from
+its own mean arrival, 25 ps after the top's. Two drivers at the top
+(``scan_out_gate_10`` and ``_11``) also lacked parasitics, because each
+shared its name with its output net.
 
-=================== ============ ============ ============ ============
-Partition           Clock pin    Insertion    Offset       Offset
-                    (SS)         (SS)         (SS)         (FF)
-=================== ============ ============ ============ ============
-``u_lane0``         333.8 ps     269.2 ps     8.7 ps       4.8 ps
-``u_lane1``         336.1 ps     269.2 ps     10.8 ps      2.9 ps
-``u_lane2``         335.5 ps     265.1 ps     6.2 ps       9.5 ps
-``u_lane3``         333.8 ps     265.1 ps     4.5 ps       8.4 ps
-``u_row_builder``   281.7 ps     323.2 ps     10.4 ps      3.4 ps
-=================== ============ ============ ============ ============
+In the second generation the same input sets the worst setup path,
+``cell_ready`` to ``u_output.out_q[16]``. On the layout flow's parasitics
+(``levels-2``) it passed with 3.3 ps. On the sign-off parasitics
+(``levels-3``) it misses by 1.8 ps on two endpoints, as the top's own
+sign-off does at the row builder's pin. The top spends 47 ps from the port
+to the row builder's input buffer, 30 of them in wire, where the two levels'
+budgets leave it 30 ps.
 
-The table gives run ``levels-2``. The top's registers lie at 594.4 ps on
-average at SS (337.3 ps at FF), and every partition lies within 11 ps of
-them. The register pairs across the partition pins have skews from -19.5 to
-32.8 ps at SS and from -7.2 to 20.4 ps at FF, within the 62.5 ps bound, so
-``level-clocks`` passed. The widest pair is a lane 3 result register into
-the row builder's lane 3 head register. In run ``levels-1`` the partitions
-lay 19 to 33 ps after the top at SS and the widest pair was 59.8 ps
-(``cfg_weight[64]`` into lane 1), and the check failed only on the two
-drivers without parasitics.
+================= ============ ============ ============ ============
+Partition         Clock pin    Insertion    Offset       Offset
+                  (SS)         (SS)         (SS)         (FF)
+================= ============ ============ ============ ============
+``u_lane0``       343.4 ps     267.2 ps     6.8 ps       3.4 ps
+``u_lane1``       342.4 ps     267.2 ps     5.8 ps       -1.0 ps
+``u_lane2``       348.3 ps     263.3 ps     7.7 ps       10.2 ps
+``u_lane3``       345.2 ps     263.2 ps     4.6 ps       8.1 ps
+``u_row_builder`` 287.1 ps     323.2 ps     6.4 ps       0.0 ps
+================= ============ ============ ============ ============
+
+The table gives run ``levels-3``. The top's registers lie at 603.8 ps on
+average at SS (346.7 ps at FF), and every partition's mean lies within
+11 ps of them. The register pairs across the partition pins have skews from
+-14.0 to 34.2 ps at SS and from -10.4 to 21.5 ps at FF, within the 62.5 ps
+bound, so ``level-clocks`` passed, as it did in ``levels-2``. The widest
+pair is a lane 3 result register into the row builder's lane 3 head
+register. In ``levels-1`` the partitions lay 19 to 33 ps after the top at SS
+and the widest pair was 59.8 ps apart (``cfg_weight[64]`` into lane 1). The
+lanes' earliest registers are clocked about 130 ps before their mean at SS,
+which the lane's own sign-off accepts, since none of them is at a port.
 
 Both targets on bad inputs failed as they must, on the inputs of run
 ``levels-2``, which pass. With the clock at 900 ps,
