@@ -67,8 +67,9 @@ foreach instance $partitions {
 }
 
 # Read each level's parasitics, a partition's at its instance
-# The top's file goes first: a partition's file read after it joins its nets
-# to the top's at the partition pins, while one read before it is replaced.
+# Read the top's file first. A partition's file read after it joins its nets
+# to the top's at the partition pins; read the other way round, the drivers
+# at those pins are left partly without parasitics.
 dict for {instance spef} [dict create {*}$::env(LEVELS_SPEFS)] {
   if {$instance eq "top"} {
     puts "levels: reading the parasitics of the top"
