@@ -106,3 +106,40 @@ What follows
 
 The next run of the lane should pass as it stands. The hold margin fell
 from 4.1 to 1.7 ps, which leaves little for the top's flat timing.
+
+Fourth run
+----------
+
+Run ``signoff-bvp_lane-4`` judged the same final copy as run 3 (layout
+``lane-final-6``, RTL at ``eee96ca``) at commit ``0ea0003``, after the stale rows
+had left ``signoff/pending``. It took 11 minutes and passed::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  placement    4 of 4 items passed, 15 s
+   PASS  grid         7 of 7 items passed, 20 s
+   PASS  size         2 of 2 items passed, 25 s
+   PASS  design       14 of 14 items passed, 28 s
+   PASS  structure    6 of 6 items passed, 31 s
+   PASS  macros       11 of 11 items passed, 35 s
+   PASS  bench        15 of 15 items passed, 42 s
+   PASS  coverage     3 of 3 items passed, 58 s
+   PASS  crossings    2 of 2 items passed, 74 s
+   PASS  equiv        6 of 6 items passed, 84 s
+   PASS  parasitics   3 of 3 items passed, 118 s
+   PASS  electrical   13 of 13 items passed, 119 s
+   PASS  corners      11 of 11 items passed, 122 s
+   PASS  slack        36 of 36 items passed, 123 s
+   PASS  lvs          7 of 7 items passed, 144 s
+   PASS  routing      6 of 6 items passed, 200 s
+   PASS  mutants      2 of 2 items passed, 368 s
+   PASS  drc          3 of 3 items passed, 394 s
+   PASS  gatesim      24 of 24 items passed, 409 s
+   PASS  rtl          7 of 7 items passed, 420 s
+   PASS  power        3 of 3 items passed, 458 s
+   PASS  ir           2 of 2 items passed, 504 s
+   PASS  exceptions   3 of 3 items passed, 650 s
+   PASS  clocks       10 of 10 items passed, 650 s
+   PASS  constrained  19 of 19 items passed, 650 s
+   PASS  sdc          20 of 20 items passed, 651 s
+   SIGNOFF PASS bvp_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
