@@ -112,7 +112,15 @@ straps (0.288 um, 4.32 um pitch), and their M6 straps are the supply pins that
 the top joins. Over each SRAM, M5 straps join the macro's M4 supply bars. The
 top has the same rails and straps in its own rows, and M7 straps (0.544 um,
 8.64 um pitch) over the whole die, which drop onto the partitions' M6 pins.
-The M6 to M7 cuts are spaced at 0.078 um. The top's M5 and M6 straps stop
+Over the row builder's span a second set of M7 straps runs halfway between
+those, from the south edge to the north edge, so that the pitch there is
+4.32 um. The M6 to M7 cuts are spaced at 0.078 um.
+
+The row builder draws 43.5 mW through the top's M7 straps and their cuts
+alone. At 8.64 um its static drop was 2.29% on VDD and 2.17% on VSS, and
+most of it lay in the M7 straps between the feed points (run
+``signoff-bvp_top-2``). With the second set it is 1.52% on both nets (run
+``bvp_top.irfix``, layout ``top-final-12``). The top's M5 and M6 straps stop
 1.08 um short of every partition, because straps that ran up to a partition's
 edge hemmed in its M6 edge pins and left 131 router violations in run
 ``top-final-1``.
@@ -122,7 +130,7 @@ grid above it. That grid is taken to have M8 straps of each net every
 34.56 um (four M7 pitches) across the block, with a via stack down to every
 M7 strap of the same net where they cross. The feed points therefore lie on
 every M7 strap, every 34.56 um along it from 17.28 um above the south edge
-(427 points on 61 straps for each net). ``make pnr-feed-points`` writes them
+(644 points on 92 straps for each net). ``make pnr-feed-points`` writes them
 from the top's final DEF, and they stand under ``[power] sources`` in the
 top's sign-off configuration, so you must write them again whenever the die
 or the M7 straps change. The partitions are fed over their M6 pins. The 3% limit

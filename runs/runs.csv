@@ -53,3 +53,4 @@ row-builder-cts-7,455f275,bvp_row_builder,cts,-32.3,-145.8,6.2,,,50250,7366.7,55
 lane-final-6,48fd173,bvp_lane,final,29.3,0.0,2.9,,0,40312,6445.5,61.2
 row-builder-final-7,48fd173,bvp_row_builder,final,16.1,0.0,-1.5,,0,50312,7366.3,55.9
 top-final-11,48fd173,bvp_top,final,3.7,0.0,5.1,,0,16473,2256.7,66.0
+top-final-12,f0ea221,bvp_top,final,12.9,0.0,5.5,,0,17108,2320.5,66.1
