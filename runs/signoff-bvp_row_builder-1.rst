@@ -92,3 +92,41 @@ What follows
 Both misses stand in ``signoff/pending`` with their figures. The row builder
 must be routed again with the SRAM clock buffers, and the frame token path
 needs the RTL change above, after which the run is repeated.
+
+Fourth run
+----------
+
+Run ``signoff-bvp_row_builder-4`` judged the same final copy as run 3
+(layout ``row-builder-final-7``, RTL at ``eee96ca``) at commit ``0ea0003``,
+after the stale rows had left ``signoff/pending``. It took 18 minutes and
+passed::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  placement    4 of 4 items passed, 20 s
+   PASS  size         2 of 2 items passed, 26 s
+   PASS  design       14 of 14 items passed, 31 s
+   PASS  structure    6 of 6 items passed, 32 s
+   PASS  grid         7 of 7 items passed, 33 s
+   PASS  bench        15 of 15 items passed, 46 s
+   PASS  macros       7 of 7 items passed, 58 s
+   PASS  coverage     3 of 3 items passed, 82 s
+   PASS  crossings    2 of 2 items passed, 82 s
+   PASS  equiv        6 of 6 items passed, 90 s
+   PASS  mutants      2 of 2 items passed, 100 s
+   PASS  electrical   13 of 13 items passed, 130 s
+   PASS  parasitics   3 of 3 items passed, 131 s
+   PASS  slack        36 of 36 items passed, 134 s
+   PASS  corners      11 of 11 items passed, 139 s
+   PASS  lvs          7 of 7 items passed, 177 s
+   PASS  power        3 of 3 items passed, 315 s
+   PASS  routing      6 of 6 items passed, 320 s
+   PASS  rtl          7 of 7 items passed, 333 s
+   PASS  gatesim      24 of 24 items passed, 377 s
+   PASS  drc          3 of 3 items passed, 421 s
+   PASS  ir           2 of 2 items passed, 431 s
+   PASS  exceptions   3 of 3 items passed, 877 s
+   PASS  clocks       10 of 10 items passed, 878 s
+   PASS  constrained  19 of 19 items passed, 878 s
+   PASS  sdc          20 of 20 items passed, 879 s
+   SIGNOFF PASS bvp_row_builder: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
