@@ -1,0 +1,106 @@
+# Bludenz-BVP
+
+Bludenz-BVP is the attention-weighted pillar-to-BEV pooling engine of an
+automotive perception NPU. It takes lidar points on the west edge, four a
+cycle, scores each point against a learned weight vector, and writes the
+base-2 attention-weighted mean feature vector of every pillar as one 256-bit
+cell of sixteen BF16 channels on the north edge, row by row, with empty cells
+filled with zeros. It is built in ASAP7 at 800 MHz as one top level
+(`bvp_top`: point distributor and register port) with two hardened
+partitions, the pooling lane `bvp_lane` (placed four times) and the row
+builder `bvp_row_builder`, and 18 SRAM macros.
+
+![Top level after routing, partitions drawn as their abstracts](doc/images/bvp_top_final.png)
+
+The block is not signed off yet. Every level is routed to GDS at 1.25 ns,
+and every level has had whole runs of the `signoff` command on its final
+layout. The last runs of the lane and the row builder ended SIGNOFF PASS. The
+top's result is given below with the run that made it, and whatever
+fails stands in `signoff/pending` with its figure. The RTL is frozen at
+commit `eee96ca` ("Bludenz-BVP specification", section RTL freeze).
+
+| Level | Last whole sign-off run | Verdict | Layout | Commit |
+|---|---|---|---|---|
+| `bvp_lane` | `signoff-bvp_lane-4` | SIGNOFF PASS (27 checks passed) | `lane-final-6` | `0ea0003` |
+| `bvp_row_builder` | `signoff-bvp_row_builder-4` | SIGNOFF PASS (27 checks passed) | `row-builder-final-7` | `0ea0003` |
+| `bvp_top` | `signoff-bvp_top-2` | 25 checks passed; FAIL on the drop over the row builder (2.29%), `cell_ready` setup (-1.8 ps) and `levels`; the first two are mended in `top-final-12` (1.52%, +4.8 ps in partial runs) | `top-final-11` | `9458f7b` |
+
+## Targets and results
+
+Figures name the run that made them (`runs/runs.csv`, `runs/synth.csv`,
+`runs/signoff.csv` and the run records in `runs/`) and the commit it ran
+at. Flow timing is the layout flow's final report from extracted
+parasitics; sign-off timing is the `signoff` command's.
+
+| Target | Limit | Result | Run, commit |
+|---|---|---|---|
+| Core clock, setup at SS (0.63 V, 100 C) | 1.25 ns, 35 ps uncertainty, 5% OCV | lane +29.3 ps, row builder +16.1 ps (flow); top +12.9 ps (flow) | `lane-final-6`, `row-builder-final-7` at `48fd173`; `top-final-12` at `f0ea221` |
+| Hold at SS and FF | 8 ps uncertainty | lane +2.9 ps, row builder -1.5 ps at FF (flow; sign-off +2.3), top +5.5 ps (flow) | same runs |
+| Sign-off slack | setup and hold in both modes, SS, TT and FF | lane setup +35.3 / hold +1.7 ps; row builder +9.8 / +2.3 ps; top +4.8 / +3.2 ps (partial run on `top-final-12`) | `signoff-bvp_lane-4`, `signoff-bvp_row_builder-4`, `bvp_top.slackfix` |
+| Register-port clock | 20 ns, asynchronous | crossings bounded at 1.25 ns; top shift mode +380 ps | `top-final-10`, `2953d4c` |
+| Scan shift | 10 ns | met at every level | final reports, both modes |
+| Placed slack at 1.25 ns (WNS / TNS) | WNS at least -62 ps | lane +33.1 / 0 ps, row builder +49.5 / 0 ps, top +3.1 / 0 ps | `lane-place-5`, `row-builder-place-4`, `top-place-3`, `b9cde13` |
+| Throughput | at least 3,980 points per 1,000 cycles | 3,998 in each of workload, pillar4, pillar16 and pillar32 | testbench at `7038c3a` |
+| Pass-2 multiplier columns | 8 to 16 | `COLUMNS` = 16; 8 halves the throughput below the goal | specification |
+| Utilization | lanes 54%, row builder 52% | floorplans at 54% and 52% of the synthesized area; 61.2% and 55.9% after layout (taps, tree, repair) | `lane-final-6`, `row-builder-final-7` |
+| Outline | about 2.2:1 | 528.19 x 240.00 um (2.20:1); lane 110.78 x 112.13, row builder 270.14 x 108.29 um | floorplan at `eee96ca` |
+| Channels | 12 um at most | 10.18 to 10.37 um between lanes, 9.79 um to the row builder | `top-final-12` |
+| Routing layers | partitions M1 to M6, top to M7 | as required; router violations 0 at every level | final runs |
+| SLVT share | 25% at most | lane 4.2%, row builder 6.8%, top 1.9% (synthesized) | `synth-4`, `eee96ca` |
+| Static IR drop | 1.0% a partition, 2.0% the top | lane 0.44%, row builder 0.09%, top 1.52% | `signoff-bvp_lane-4`, `signoff-bvp_row_builder-4`, `bvp_top.irfix` on `top-final-12` |
+| Cells | about 119,000 placed | 30,608 a lane, 37,372 row builder, 10,606 top at synthesis (44,752, 36,938 and 10,742 at the first synthesis, `synth-1`); 40,312, 50,312 and 17,108 placed, 228,668 in all | `synth-4`; final runs |
+| Coverage | 90% of lines and branches | lane 98.3/98.0%, row builder 99.4/99.2%, top 99.1/98.6% | `quick-*` at `7b9a6df` |
+| Mutants | 26 of 30 and 14 of 20 | lane 27/30 and 20/20, row builder 30/30 and 20/20, top 30/30 and 19/20 | `quick-*` at `7b9a6df` |
+
+## Open items
+
+* The top's sign-off on its current layout (`top-final-12`) is the next
+  whole run. Its drop and `cell_ready` setup were judged only by partial
+  runs (`--only power,ir` and `--only slack`).
+* The cutoff ECO (a point 12 or more below its segment's running maximum
+  adds nothing) is not built yet. The loop keeps room for it and the score
+  entries keep their spare bits, as the specification describes.
+* Four mutants that no test can show at the ports are argued in the run
+  record "Mutant survivors" and not proved; the score-memory collision after
+  a ring wrap is reached by no run.
+* `cell_ready` into the row builder is the top's worst setup path (+4.8 ps at
+  SS), and the lane's fast-corner hold is +1.7 ps.
+
+## Using the repository
+
+The test command that CI runs is
+
+    make ci
+
+(`.ci/run` installs what is missing and calls it). It runs the sign-off's
+lock, design, testbench and mutant checks at every level, synthesis of every
+level, the lane's layout flow through global placement with its equivalence
+proof, the sign-off's early checks at every level, and the floorplan check.
+`make signoff` rebuilds every level from a clean checkout to GDS and runs the
+whole sign-off and the project's own checks. `make help` lists the other
+targets.
+
+The project needs the installed `signoff` command (the project's sign-off,
+configured in `signoff/`), OpenROAD-flow-scripts in `$FLOW_HOME` with the
+ASAP7 platform, OpenROAD and OpenSTA, Verilator, KLayout and Python 3, and
+the synthesis, layout, simulation and equivalence tools named in
+[tools/README.rst](tools/README.rst), which also says which tool runs each
+step.
+
+## Contents
+
+| Folder | Content |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; `rtl/macros/` holds the behavioural SRAM models |
+| `tb/`, `tests/` | Top-level testbench; test cases written by the model's generator; reset and scan checks; deliberate faults |
+| `model/` | Bit-exact reference model, case generator, cycle estimate |
+| `constraints/` | Timing constraints per level and mode |
+| `flow/` | Floorplan generator, layout flow settings and hooks, floorplan check |
+| `tools/` | Make includes and scripts that name the tools |
+| `signoff/`, `designs/` | Sign-off configurations, locked limits, open items |
+| `doc/` | Specification, interface, floorplan, design review, verification |
+| `runs/` | Run table and run records |
+
+The documents in `doc/` are "Bludenz-BVP specification", "Bludenz-BVP
+interface", "Bludenz-BVP floorplan", "Bludenz-BVP design review" and
+"Bludenz-BVP verification".
