@@ -163,3 +163,57 @@ What follows
 The drop, the ``cell_ready`` setup miss and ``levels`` stand in
 ``signoff/pending``. The partitions must run again on their current GDS,
 and the top after the fixes above.
+
+Third run
+---------
+
+Run ``signoff-bvp_top-3`` judged layout ``top-final-12`` (the grid with the extra M7
+straps over the row builder, and ``cell_ready`` driving the row builder's pin
+without a port buffer) at commit ``1c8b2f5``, after both partitions had
+passed on the GDS that the top was laid out with. It took 29 minutes::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  placement    4 of 4 items passed, 25 s
+   PASS  size         2 of 2 items passed, 26 s
+   PASS  structure    7 of 7 items passed, 28 s
+   PASS  equiv        6 of 6 items passed, 42 s
+   PASS  crossings    7 of 7 items passed, 50 s
+   PASS  bench        16 of 16 items passed, 54 s
+   PASS  parasitics   3 of 3 items passed, 55 s
+   FAIL  electrical   12 of 13 items passed, 56 s
+   PASS  rtl          6 of 6 items passed, 56 s
+   PASS  design       14 of 14 items passed, 56 s
+   PASS  slack        39 of 39 items passed, 56 s
+   PASS  corners      11 of 11 items passed, 57 s
+   PASS  coverage     3 of 3 items passed, 78 s
+   PASS  gatesim      24 of 24 items passed, 103 s
+   PASS  grid         7 of 7 items passed, 106 s
+   PASS  power        4 of 4 items passed, 115 s
+   PASS  macros       11 of 11 items passed, 234 s
+   PASS  clocks       16 of 16 items passed, 386 s
+   PASS  constrained  19 of 19 items passed, 396 s
+   PASS  exceptions   3 of 3 items passed, 408 s
+   PASS  sdc          23 of 23 items passed, 413 s
+   PASS  routing      6 of 6 items passed, 502 s
+   PASS  mutants      2 of 2 items passed, 608 s
+   PASS  ir           2 of 2 items passed, 622 s
+   PASS  lvs          7 of 7 items passed, 1203 s
+   PASS  drc          3 of 3 items passed, 1588 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF FAIL bvp_top (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The drop (1.52%), the slack of every mode and corner, ``levels`` and the
+throughput goal passed. The one failing item is the port buffer that the
+``cell_ready`` fix took away::
+
+   fail port_buffers: 1 ports meet logic with no buffer or pad between: cell_ready
+
+With the buffer, the port's path missed setup by 1.8 ps, and without it the
+port has no buffer. Both are the same shortage: the levels' budgets leave the
+top 30 ps for ``cell_ready``, and the row builder spends its own share on
+the fanout of ``cell_ready`` to the 259 output-register enables (+9.8 ps at
+SS). The item stands in ``signoff/pending``, where a partial run
+(``--only electrical``) reads it as open. The fix moves about 10 ps of the
+budget from the row builder to the top and gives the row builder's
+``cell_ready`` fanout a faster tree, then puts the port buffer back.
