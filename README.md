@@ -12,18 +12,21 @@ builder `bvp_row_builder`, and 18 SRAM macros.
 
 ![Top level after routing, partitions drawn as their abstracts](doc/images/bvp_top_final.png)
 
-The block is not signed off yet. Every level is routed to GDS at 1.25 ns,
-and every level has had whole runs of the `signoff` command on its final
-layout. The last runs of the lane and the row builder ended SIGNOFF PASS. The
-top's result is given below with the run that made it, and whatever
-fails stands in `signoff/pending` with its figure. The RTL is frozen at
-commit `eee96ca` ("Bludenz-BVP specification", section RTL freeze).
+The block is not signed off yet. Every level is routed to GDS at 1.25 ns
+and has had whole runs of the `signoff` command on its final layout. The
+lane and the row builder ended SIGNOFF PASS. The top passed 28 checks, its
+partitions' levels, its timing in both modes at SS, TT and FF, its drop and
+its decks among them, and failed one item: `cell_ready` drives the row
+builder's pin with no port buffer, because the two levels' budgets leave the
+top 30 ps for that port and its buffer took 17.1 ps of them. The item stands
+in `signoff/pending` with its figure, so the top is open. The RTL is frozen
+at commit `eee96ca` ("Bludenz-BVP specification", section RTL freeze).
 
 | Level | Last whole sign-off run | Verdict | Layout | Commit |
 |---|---|---|---|---|
 | `bvp_lane` | `signoff-bvp_lane-4` | SIGNOFF PASS (27 checks passed) | `lane-final-6` | `0ea0003` |
 | `bvp_row_builder` | `signoff-bvp_row_builder-4` | SIGNOFF PASS (27 checks passed) | `row-builder-final-7` | `0ea0003` |
-| `bvp_top` | `signoff-bvp_top-2` | 25 checks passed; FAIL on the drop over the row builder (2.29%), `cell_ready` setup (-1.8 ps) and `levels`; the first two are mended in `top-final-12` (1.52%, +4.8 ps in partial runs) | `top-final-11` | `9458f7b` |
+| `bvp_top` | `signoff-bvp_top-3` | 28 checks passed; `electrical` fails on the `cell_ready` port buffer, listed as open | `top-final-12` | `1c8b2f5` |
 
 ## Targets and results
 
@@ -36,7 +39,7 @@ parasitics; sign-off timing is the `signoff` command's.
 |---|---|---|---|
 | Core clock, setup at SS (0.63 V, 100 C) | 1.25 ns, 35 ps uncertainty, 5% OCV | lane +29.3 ps, row builder +16.1 ps (flow); top +12.9 ps (flow) | `lane-final-6`, `row-builder-final-7` at `48fd173`; `top-final-12` at `f0ea221` |
 | Hold at SS and FF | 8 ps uncertainty | lane +2.9 ps, row builder -1.5 ps at FF (flow; sign-off +2.3), top +5.5 ps (flow) | same runs |
-| Sign-off slack | setup and hold in both modes, SS, TT and FF | lane setup +35.3 / hold +1.7 ps; row builder +9.8 / +2.3 ps; top +4.8 / +3.2 ps (partial run on `top-final-12`) | `signoff-bvp_lane-4`, `signoff-bvp_row_builder-4`, `bvp_top.slackfix` |
+| Sign-off slack | setup and hold in both modes, SS, TT and FF | lane setup +35.3 / hold +1.7 ps; row builder +9.8 / +2.3 ps; top +4.8 / +3.2 ps | `signoff-bvp_lane-4`, `signoff-bvp_row_builder-4`, `signoff-bvp_top-3` |
 | Register-port clock | 20 ns, asynchronous | crossings bounded at 1.25 ns; top shift mode +380 ps | `top-final-10`, `2953d4c` |
 | Scan shift | 10 ns | met at every level | final reports, both modes |
 | Placed slack at 1.25 ns (WNS / TNS) | WNS at least -62 ps | lane +33.1 / 0 ps, row builder +49.5 / 0 ps, top +3.1 / 0 ps | `lane-place-5`, `row-builder-place-4`, `top-place-3`, `b9cde13` |
@@ -47,24 +50,30 @@ parasitics; sign-off timing is the `signoff` command's.
 | Channels | 12 um at most | 10.18 to 10.37 um between lanes, 9.79 um to the row builder | `top-final-12` |
 | Routing layers | partitions M1 to M6, top to M7 | as required; router violations 0 at every level | final runs |
 | SLVT share | 25% at most | lane 4.2%, row builder 6.8%, top 1.9% (synthesized) | `synth-4`, `eee96ca` |
-| Static IR drop | 1.0% a partition, 2.0% the top | lane 0.44%, row builder 0.09%, top 1.52% | `signoff-bvp_lane-4`, `signoff-bvp_row_builder-4`, `bvp_top.irfix` on `top-final-12` |
+| Static IR drop | 1.0% a partition, 2.0% the top | lane 0.44%, row builder 0.09%, top 1.52% | `signoff-bvp_lane-4`, `signoff-bvp_row_builder-4`, `signoff-bvp_top-3` |
 | Cells | about 119,000 placed | 30,608 a lane, 37,372 row builder, 10,606 top at synthesis (44,752, 36,938 and 10,742 at the first synthesis, `synth-1`); 40,312, 50,312 and 17,108 placed, 228,668 in all | `synth-4`; final runs |
 | Coverage | 90% of lines and branches | lane 98.3/98.0%, row builder 99.4/99.2%, top 99.1/98.6% | `quick-*` at `7b9a6df` |
 | Mutants | 26 of 30 and 14 of 20 | lane 27/30 and 20/20, row builder 30/30 and 20/20, top 30/30 and 19/20 | `quick-*` at `7b9a6df` |
 
 ## Open items
 
-* The top's sign-off on its current layout (`top-final-12`) is the next
-  whole run. Its drop and `cell_ready` setup were judged only by partial
-  runs (`--only power,ir` and `--only slack`).
+* The top's `cell_ready` port has no port buffer (`signoff/pending`). The
+  fix moves about 10 ps of that port's budget from the row builder to the
+  top, with a faster tree for the row builder's `cell_ready` fanout, and
+  puts the buffer back. It needs the row builder and the top laid out and
+  signed off again.
 * The cutoff ECO (a point 12 or more below its segment's running maximum
   adds nothing) is not built yet. The loop keeps room for it and the score
   entries keep their spare bits, as the specification describes.
+* The block holds about 229,000 placed cells against the planned 119,000
+  ("Bludenz-BVP specification", section Size).
 * Four mutants that no test can show at the ports are argued in the run
-  record "Mutant survivors" and not proved; the score-memory collision after
-  a ring wrap is reached by no run.
-* `cell_ready` into the row builder is the top's worst setup path (+4.8 ps at
-  SS), and the lane's fast-corner hold is +1.7 ps.
+  record "Mutant survivors and better tests" and not proved, and the
+  score-memory collision after a ring wrap is reached by no run.
+* Margins are thin on `cell_ready` into the row builder (+4.8 ps at SS at
+  the top), the lane's fast-corner hold (+1.7 ps) and the row builder's
+  frame-token clock-gate enables, which meet only with the gates held where
+  placement put them.
 
 ## Using the repository
 
