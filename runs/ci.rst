@@ -79,6 +79,26 @@ survivors, which want better tests, were::
    bvp_top          93 rtl/bvp_distributor_cutter.sv:122  frame_end stuck at 1 in 'useful'
                     102 rtl/bvp_lane_input_queue.sv:53 bank_write stuck at 1 (u_lane3)
 
+Later runs
+----------
+
+Run ``ci-3`` (commit ``40615b6``) failed the lane's layout check on the
+supply pins of the scan stitch's new cells, which the run record "Rebuild
+from a clean checkout" describes with its fix. The runs after it passed
+every step on a fresh clone with an empty HOME:
+
+======== ========== ========== ===========================================
+Run      Commit     Time       Result
+======== ========== ========== ===========================================
+ci-3     40615b6    1,180 s    13 of 14 steps, ``layout-bvp_lane`` failed
+ci-4     1c9a1fa    1,114 s    14 of 14 steps
+ci-5     90be338    1,059 s    14 of 14 steps
+======== ========== ========== ===========================================
+
+In run ``ci-5`` the source checks with coverage and mutants took 118 s
+(lane), 92 s (row builder) and 378 s (top), the lane's placement 51 s and
+the proof of the placed lane against the RTL 174 s.
+
 Not checked in CI
 -----------------
 
