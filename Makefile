@@ -3,7 +3,7 @@
 include tools/*.mk
 
 .DEFAULT_GOAL := help
-.PHONY: help ci signoff cases
+.PHONY: help ci signoff own-checks cases
 
 help:
 	@echo "Targets:"
@@ -18,7 +18,8 @@ help:
 	@echo "  quick-LEVEL           sign-off lock, design, bench and mutant checks"
 	@echo "  place-LEVEL           layout flow up to global placement"
 	@echo "  check-floorplan       floorplan and scan check of the placed levels"
-	@echo "  signoff               rebuild every level and run its whole sign-off"
+	@echo "  signoff               rebuild every level and run its whole sign-off and the own checks"
+	@echo "  own-checks            reset, scan shift, flat timing, cross-level clocks and floorplan checks"
 	@echo "  cases                 regenerate tests/cases from the reference model"
 	@echo "  ci                    what continuous integration runs"
 
@@ -53,6 +54,20 @@ signoff: synth
 	$(MAKE) --no-print-directory signoff-bvp_lane
 	$(MAKE) --no-print-directory signoff-bvp_row_builder
 	$(MAKE) --no-print-directory signoff-bvp_top
+	$(MAKE) --no-print-directory own-checks
+
+# The project's own checks of the built levels, which the sign-off does not
+# make: reset from unknown, scan shift of every chain, flat timing and clocks
+# across the levels, floorplan and scan targets
+own-checks:
+	$(MAKE) --no-print-directory xreset
+	$(MAKE) --no-print-directory xreset-netlist LEVEL=bvp_top XRESET_SOURCE=layout
+	$(MAKE) --no-print-directory scan-shift LEVEL=bvp_lane
+	$(MAKE) --no-print-directory scan-shift LEVEL=bvp_row_builder
+	$(MAKE) --no-print-directory scan-shift LEVEL=bvp_top
+	$(MAKE) --no-print-directory flat-timing
+	$(MAKE) --no-print-directory level-clocks
+	$(MAKE) --no-print-directory check-floorplan-all
 
 # Testbench cases from the reference model
 cases:
