@@ -396,6 +396,16 @@ and the widest pair was 59.8 ps apart (``cfg_weight[64]`` into lane 1). The
 lanes' earliest registers are clocked about 130 ps before their mean at SS,
 which the lane's own sign-off accepts, since none of them is at a port.
 
+Run ``levels-4`` read the whole sign-off runs of the final layouts
+(``signoff-bvp_lane-4``, ``signoff-bvp_row_builder-4`` and
+``signoff-bvp_top-3``, the default inputs) and both targets passed. Flat
+timing gave setup +4.9 ps at SS and hold +1.7 ps at FF in the functional
+mode, and +338.6 ps and +1.7 ps in the shift mode, with every driver
+annotated. Every partition's registers lay within 11.6 ps of the top's mean
+arrival (lane 0 at +6.0 ps and the row builder at +11.6 ps at SS), and the
+register pairs across the partition pins had skews from -21.0 to 36.3 ps at
+SS.
+
 Both targets on bad inputs failed as they must, on the inputs of run
 ``levels-2``, which pass. With the clock at 900 ps,
 ``flat-timing-short-period`` found -346.7 ps of setup slack on 13,252

@@ -99,10 +99,4 @@ foreach {check side wns} [list setup max $setup_wns hold min $hold_wns] {
     lappend failures [format "%s slack %.1f ps in %s at %s" $check $wns $mode $corner]
   }
 }
-set result [open $out/failures.txt w]
-foreach failure $failures {
-  puts $result $failure
-  puts "levels: $failure"
-}
-close $result
-puts "levels: [llength $failures] failures, reports in $out"
+write_failures $out $failures

@@ -145,10 +145,4 @@ foreach instance $partitions {
 }
 close $pairs_report
 
-set result [open $out/failures.txt w]
-foreach failure $failures {
-  puts $result $failure
-  puts "levels: $failure"
-}
-close $result
-puts "levels: [llength $failures] failures, reports in $out"
+write_failures $out $failures

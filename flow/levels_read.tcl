@@ -185,3 +185,14 @@ foreach sdc $::env(LEVELS_SDC) {
 set memories [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64 */fakeram_256x128}]
 set_timing_derate -early -cell_delay 0.90 $memories
 set_timing_derate -late -cell_delay 1.10 $memories
+
+# Write a session's failures and print them
+proc write_failures {out failures} {
+  set result [open $out/failures.txt w]
+  foreach failure $failures {
+    puts $result $failure
+    puts "levels: $failure"
+  }
+  close $result
+  puts "levels: [llength $failures] failures, reports in $out"
+}
