@@ -93,6 +93,7 @@ Run      Commit     Time       Result
 ci-3     40615b6    1,180 s    13 of 14 steps, ``layout-bvp_lane`` failed
 ci-4     1c9a1fa    1,114 s    14 of 14 steps
 ci-5     90be338    1,059 s    14 of 14 steps
+ci-6     8b46862    1,129 s    14 of 14 steps
 ======== ========== ========== ===========================================
 
 In run ``ci-5`` the source checks with coverage and mutants took 118 s
