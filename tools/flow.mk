@@ -171,10 +171,13 @@ quick-$(1):
 	  grep -v "^note:" build/$(1)/quick.log | tail -12; \
 	  if [ $$$$status -ne 0 ]; then echo "quick-$(1): FAIL"; exit 1; fi
 
-# The whole sign-off of a level
+# The whole sign-off of a level, in the folder that the cross-level checks
+# read, with its figures written to the run table
 signoff-$(1):
 	@echo "signoff-$(1): full sign-off"
-	@$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES) > build/$(1)/signoff.log 2>&1; status=$$$$?; \
+	@mkdir -p build/$(1)
+	@$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES) --out build/signoff/$(1).full --record \
+	  > build/$(1)/signoff.log 2>&1; status=$$$$?; \
 	  grep -v "^note:" build/$(1)/signoff.log | tail -40; \
 	  if [ $$$$status -ne 0 ]; then echo "signoff-$(1): FAIL"; exit 1; fi
 endef
