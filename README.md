@@ -40,15 +40,15 @@ parasitics; sign-off timing is the `signoff` command's.
 | Core clock, setup at SS (0.63 V, 100 C) | 1.25 ns, 35 ps uncertainty, 5% OCV | lane +29.3 ps, row builder +16.1 ps (flow); top +12.9 ps (flow) | `lane-final-6`, `row-builder-final-7` at `48fd173`; `top-final-12` at `f0ea221` |
 | Hold at SS and FF | 8 ps uncertainty | lane +2.9 ps, row builder -1.5 ps at FF (flow; sign-off +2.3), top +5.5 ps (flow) | same runs |
 | Sign-off slack | setup and hold in both modes, SS, TT and FF | lane setup +35.3 / hold +1.7 ps; row builder +9.8 / +2.3 ps; top +4.8 / +3.2 ps | `signoff-bvp_lane-4`, `signoff-bvp_row_builder-4`, `signoff-bvp_top-3` |
-| Register-port clock | 20 ns, asynchronous | crossings bounded at 1.25 ns; top shift mode +380 ps | `top-final-10`, `2953d4c` |
-| Scan shift | 10 ns | met at every level | final reports, both modes |
+| Register-port clock | 20 ns, asynchronous | crossings bounded at 1.25 ns and passed by the sign-off's crossing check | `signoff-bvp_top-3`, `1c8b2f5` |
+| Scan shift | 10 ns | setup at SS: lane, row builder and top met in the shift mode (top +338.6 ps, hold +3.2 ps at FF); every chain shifts through (`make scan-shift`) | `signoff-bvp_lane-4`, `signoff-bvp_row_builder-4`, `signoff-bvp_top-3` |
 | Placed slack at 1.25 ns (WNS / TNS) | WNS at least -62 ps | lane +33.1 / 0 ps, row builder +49.5 / 0 ps, top +3.1 / 0 ps | `lane-place-5`, `row-builder-place-4`, `top-place-3`, `b9cde13` |
 | Throughput | at least 3,980 points per 1,000 cycles | 3,998 in each of workload, pillar4, pillar16 and pillar32 | testbench at `7038c3a` |
 | Pass-2 multiplier columns | 8 to 16 | `COLUMNS` = 16; 8 halves the throughput below the goal | specification |
 | Utilization | lanes 54%, row builder 52% | floorplans at 54% and 52% of the synthesized area; 61.2% and 55.9% after layout (taps, tree, repair) | `lane-final-6`, `row-builder-final-7` |
 | Outline | about 2.2:1 | 528.19 x 240.00 um (2.20:1); lane 110.78 x 112.13, row builder 270.14 x 108.29 um | floorplan at `eee96ca` |
 | Channels | 12 um at most | 10.18 to 10.37 um between lanes, 9.79 um to the row builder | `top-final-12` |
-| Routing layers | partitions M1 to M6, top to M7 | as required; router violations 0 at every level | final runs |
+| Routing layers | partitions M1 to M6, top to M7 | as required, and the sign-off's routing checks passed; router violations 0 at every level | `lane-final-6`, `row-builder-final-7`, `top-final-12`; the three sign-off runs |
 | SLVT share | 25% at most | lane 4.2%, row builder 6.8%, top 1.9% (synthesized) | `synth-4`, `eee96ca` |
 | Static IR drop | 1.0% a partition, 2.0% the top | lane 0.44%, row builder 0.09%, top 1.52% | `signoff-bvp_lane-4`, `signoff-bvp_row_builder-4`, `signoff-bvp_top-3` |
 | Cells | about 119,000 placed | 30,608 a lane, 37,372 row builder, 10,606 top at synthesis (44,752, 36,938 and 10,742 at the first synthesis, `synth-1`); 40,312, 50,312 and 17,108 placed, 228,668 in all | `synth-4`; final runs |
