@@ -383,8 +383,11 @@ The readout walks columns 0 to 255, one a cycle, and reads the occupied
 cells. Rows without points are walked without a bank and give zeros. The
 reciprocal and the 16 BF16 channels take six pipeline stages, and a two-entry
 skid buffer feeds the output register. The output register loads when
-``cell_ready`` is 1 or ``cell_valid`` is 0, so ``cell_ready`` drives only
-these 259 enables. Every frame gives exactly ``ROWS`` rows. ``frame_drained`` is 1 when
+``cell_ready`` is 1 or ``cell_valid`` is 0, in the cycle in which
+``cell_ready`` arrives. Its 258 bits are split into eight groups, each with
+its own copy of the valid register, and each group's enable is
+``cell_ready`` or the inverse of its copy. The port therefore drives nine
+gates, and each group's enable stays within the group. Every frame gives exactly ``ROWS`` rows. ``frame_drained`` is 1 when
 no result, token, row or readout of any frame is left in the row builder.
 
 Cell word
@@ -419,13 +422,16 @@ shifts registered, and the cycle in which the channels are added,
 renormalized and saturated. No other result is taken from that register during
 the merge.
 
-The row builder holds one frame token, and ``frame_ready`` is 1 while it holds
-none. No result is accepted while the held token is due, or while
-``frame_valid`` is 1 and ``frame_serial + 1`` equals the next expected serial.
-The second rule covers a token of an empty frame that reaches the register one
-cycle after the token before it is done. The distributor must therefore offer
-a frame's token before the first result of the next frame can be accepted,
-which its token queue does. At most three frames can be ended by their tokens
+The row builder registers ``frame_valid`` and ``frame_serial`` at its pins
+every cycle, and a token taken on the port waits one cycle there before the
+token register loads it. The row builder holds one frame token, and
+``frame_ready`` is 1 while it holds none and none waits. No result is
+accepted while the held token is due, or while the registered port showed a
+token whose serial plus 1 equals the next expected serial. The second rule
+covers a token of an empty frame that is offered while the token before it
+is done. The distributor must therefore offer a frame's token at least one
+cycle before the first result of the next frame can be accepted, which its
+token queue does, since that result comes through a lane. At most three frames can be ended by their tokens
 and not yet read out, and a fourth token waits.
 
 Banks and rows

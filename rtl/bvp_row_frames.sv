@@ -42,23 +42,46 @@ module bvp_row_frames (
   logic [7:0] read_row_q;
   logic       read_bank_q;
 
-  // Token register
+  // Register the token port
+  // Every cycle, without an enable, so that the port reaches no clock-gate
+  // enable in the cycle that it arrives. A token taken on the port waits a
+  // cycle in taken_q before the token register loads it.
+  logic       offered_q;
+  logic       taken_q;
+  logic [6:0] offered_serial_q;
+
   always_ff @(posedge clk) begin
-    if (frame_valid && !token_valid_q) begin
-      token_next_q <= frame_serial + 7'd1;
+    if (!rst_local_n) begin
+      offered_q <= 1'b0;
+      taken_q <= 1'b0;
+    end else begin
+      offered_q <= frame_valid;
+      taken_q <= frame_valid && frame_ready;
     end
   end
 
-  assign frame_ready = !token_valid_q;
+  always_ff @(posedge clk) begin
+    offered_serial_q <= frame_serial;
+  end
+
+  // Token register
+  always_ff @(posedge clk) begin
+    if (taken_q) begin
+      token_next_q <= offered_serial_q + 7'd1;
+    end
+  end
+
+  assign frame_ready = !token_valid_q && !taken_q;
 
   // The token is due once every result up to its serial is accepted
   assign token_due = token_valid_q && token_next_q == expected_serial;
 
-  // Also hold for a token still on the port, because a token for an empty frame
-  // can follow the one just done by a cycle and must still come before the next result
+  // Also hold for a token offered in the cycle before, taken or waiting,
+  // because a token for an empty frame can follow the one just done and must
+  // still come before the next result
   logic offered_due;
 
-  assign offered_due = frame_valid && frame_serial + 7'd1 == expected_serial;
+  assign offered_due = offered_q && offered_serial_q + 7'd1 == expected_serial;
   assign hold = token_due || offered_due;
   assign token_flush = token_due && pending_q != 2'd3;
   assign write_frame = write_frame_q;
@@ -102,7 +125,7 @@ module bvp_row_frames (
       read_row_q <= '0;
       read_bank_q <= 1'b0;
     end else begin
-      if (frame_valid && !token_valid_q) begin
+      if (taken_q) begin
         token_valid_q <= 1'b1;
       end else if (token_done) begin
         token_valid_q <= 1'b0;
@@ -132,6 +155,6 @@ module bvp_row_frames (
     end
   end
 
-  assign idle = !token_valid_q && pending_q == 2'd0;
+  assign idle = !token_valid_q && !taken_q && pending_q == 2'd0;
 
 endmodule

@@ -84,11 +84,48 @@ module bvp_row_output (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_enable) begin
-      out_q <= skid_filled ? skid[read_pointer_q] : push_data;
+  logic [257:0] out_next;
+
+  assign out_next = skid_filled ? skid[read_pointer_q] : push_data;
+
+  // Split the output word into groups with their own copy of the valid bit
+  // cell_ready arrives late and must enable all 258 flops in the same cycle.
+  // Each group forms its enable from a copy of out_valid_q placed beside it,
+  // so that the port drives a few gates and not one tree of 258 loads.
+  localparam int Groups = 8;
+  localparam int GroupBits = 33;
+
+  logic [Groups-1:0] valid_copy_q;
+
+  for (genvar group = 0; group < Groups; group++) begin : g_group
+    localparam int Low = group * GroupBits;
+    localparam int High = (group == Groups - 1) ? 257 : Low + GroupBits - 1;
+
+    logic group_enable;
+
+    assign group_enable = cell_ready || !valid_copy_q[group];
+
+    always_ff @(posedge clk) begin
+      if (!rst_local_n) begin
+        valid_copy_q[group] <= 1'b0;
+      end else if (group_enable) begin
+        valid_copy_q[group] <= skid_filled || push;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (group_enable) begin
+        out_q[High:Low] <= out_next[High:Low];
+      end
     end
   end
+
+  // Check that every copy follows the valid bit
+  property copies_equal;
+    @(posedge clk) disable iff (!rst_local_n) valid_copy_q == {Groups{out_valid_q}};
+  endproperty
+
+  assert property (copies_equal);
 
   // Check that a reset release never reaches cell_valid
   // The constraints leave rst_n to the cell outputs untimed on this ground.
