@@ -45,10 +45,8 @@ set_output_delay {*}$core -max 750 [get_ports result_ready*]
 set_output_delay {*}$core -min 0 [get_ports result_ready*]
 
 # Frame tokens and drain status, west edge
-# The token register stands in the top's west column, about 250 um away, and
-# 600 ps covers that wire. The token serial reaches the input clock gates in
-# the same cycle, so the inside keeps the rest.
-set_input_delay {*}$core -max 600 [get_ports {frame_valid frame_serial*}]
+# Flop to flop since the tokens are registered at the pins.
+set_input_delay {*}$core -max 750 [get_ports {frame_valid frame_serial*}]
 set_input_delay {*}$core -min 0 [get_ports {frame_valid frame_serial*}]
 set_output_delay {*}$core -max 750 [get_ports {frame_ready frame_drained}]
 set_output_delay {*}$core -min 0 [get_ports {frame_ready frame_drained}]
@@ -60,9 +58,10 @@ set_input_delay {*}$core -min 0 [get_ports cfg_rows*]
 
 # Cell output, north edge
 # The top's budget at its pins plus 30 ps for its port buffers and the wire
-# across the north strip.
+# across the north strip. cell_ready gets 50 ps there, since its port buffer
+# drives the row builder's pin through the strip.
 set cell_outputs [get_ports {cell_valid cell_data* cell_row_end cell_frame_end}]
-set_input_delay {*}$core -max 840 [get_ports cell_ready]
+set_input_delay {*}$core -max 860 [get_ports cell_ready]
 set_input_delay {*}$core -min 0 [get_ports cell_ready]
 set_output_delay {*}$core -max 840 $cell_outputs
 set_output_delay {*}$core -min 0 $cell_outputs

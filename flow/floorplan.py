@@ -44,6 +44,11 @@ NORTH_STRIP = 5.0
 # between the three columns, which M6 alone cannot carry across the SRAMs.
 ROW_BUILDER_HEIGHT = 108.288
 ASPECT = 2.2
+
+# Partition outlines at RTL freeze
+# Later changes inside a partition keep these, so that no pin, partition or
+# strap of the top moves. The derived size is still printed beside them.
+FROZEN_OUTLINE = {"bvp_lane": (110.784, 112.128), "bvp_row_builder": (270.144, 108.288)}
 RESULT_SPAN_PINS = 408
 TAP_DISTANCE = 25
 
@@ -250,6 +255,12 @@ def pin_commands(edge, positions, width, height):
 
 # Geometry
 
+def frozen_outline(level, width, height):
+    frozen = FROZEN_OUTLINE[level]
+    print("  %s: derived %.2f x %.2f, frozen %.2f x %.2f" % (level, width, height, *frozen))
+    return frozen
+
+
 def derive(areas):
     sizes = {}
 
@@ -264,6 +275,7 @@ def derive(areas):
     core_w = (-b + math.sqrt(b * b - 4 * a * c)) / (2 * a)
     lane_w = snap(core_w + 2 * PARTITION_MARGIN, up=True)
     lane_h = snap(lane_core / core_w + 2 * PARTITION_MARGIN, up=True)
+    lane_w, lane_h = frozen_outline("bvp_lane", lane_w, lane_h)
     sizes["bvp_lane"] = {"width": lane_w, "height": lane_h, "area": lane_area}
 
     # Row builder: height set by the SRAMs, width by its utilization
@@ -271,6 +283,7 @@ def derive(areas):
     builder_area = (builder["cell_area"] + builder["macro_area"]) if builder else PLANNED_AREA["bvp_row_builder"]
     core_h = ROW_BUILDER_HEIGHT - 2 * PARTITION_MARGIN
     builder_w = snap(builder_area / UTILIZATION["bvp_row_builder"] / core_h + 2 * PARTITION_MARGIN, up=True)
+    builder_w, _ = frozen_outline("bvp_row_builder", builder_w, ROW_BUILDER_HEIGHT)
     sizes["bvp_row_builder"] = {"width": builder_w, "height": ROW_BUILDER_HEIGHT, "area": builder_area}
 
     # Top: west column, four lanes along the south, row builder along the north

@@ -37,9 +37,9 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 
 # Port budgets, functional mode
 # Scan ports get 20% of the period outside. Lane results, frame tokens and the
-# drain status are flop to flop, 60% outside. The cell output gets the top's
-# budget plus 30 ps for the top's port buffers and the north strip. rst_n
-# also clears cell_valid in the same cycle, so it keeps the partition 125 ps.
+# drain status are flop to flop, 60% outside. The cell outputs get the top's
+# budget plus 30 ps for the top's port buffers and the north strip, and
+# cell_ready plus 50 ps.
 [[timing.port]]
 name = "*"
 modes = ["func"]
@@ -68,7 +68,7 @@ input_ns = [0.0, 0.4]
 [[timing.port]]
 name = "cell_*"
 modes = ["func"]
-input_ns = [0.0, 0.84]
+input_ns = [0.0, 0.86]
 output_ns = [0.0, 0.84]
 
 # Port budgets, shift mode

@@ -18,23 +18,6 @@ export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
-# Clock gates
-# The tree clocks the input clock gates about 180 ps before the registers at
-# the slow corner (200 ps with the derates), and the enables from
-# frame_serial have no slack to spare. The placement repair sees them that
-# early.
-export CLOCK_GATE_EARLY = 200
-export CLOCK_GATE_FIXED = 1
-
-# Hold
-# rst_n clears the cell outputs through one gate, so that they fall as soon as
-# the reset asserts, and these paths are not timed. Hold repair padded the
-# port's net for the local reset register, which slows that edge, so the nets
-# from the port up to the registers are kept from repair, and the branch to
-# the local reset register gets its own delay cells.
-export HOLD_FROZEN_PORTS = rst_n
-export HOLD_DELAY_ENDS = rst_local_n$$_DFF_P_/D
-
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6

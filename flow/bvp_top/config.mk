@@ -59,16 +59,6 @@ export HOLD_DELAY_SETUP_MARGIN = -28
 export SCAN_CHAINS = 10 11
 export SCAN_EXCLUDE = *_sync.stage*
 
-# Row builder's cell_ready straight from its port
-# The levels' budgets leave the top 30 ps for this port, and the port buffer
-# alone took 17 ps of the 22.5 at SS, which missed the row builder's view by
-# 1.8 ps (run signoff-bvp_top-2). Its pin stands 7.5 um straight above the
-# row builder's, so the port drives that pin itself. The port then has no
-# buffer, which sign-off fails (run signoff-bvp_top-3), so this stands only
-# until the two levels' budgets for cell_ready are split again.
-export PRE_RESIZE_TCL = $(BVP_FLOW)/bvp_top/direct_ports.tcl
-export DIRECT_PORTS = cell_ready
-
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
