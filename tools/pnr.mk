@@ -296,26 +296,185 @@ pnr-feed-points:
 	  > $(PNR_BUILD)/bvp_top/final/feed_points.toml
 	cat $(PNR_BUILD)/bvp_top/final/feed_points.toml
 
-# Hand-off views of every level: abstract, timing views at three corners,
-# GDS, netlist, parasitics and DEF, rebuilt from synthesis where the RTL
-# changed. The partitions go first, since the top is laid out against them.
-PNR_HANDOFF = $(PNR_BUILD)/handoff
+# Hand-off of both revisions
+# Every level gets its GDS, abstract, timing views at SS, TT and FF, netlist,
+# parasitics and the constraints of both modes, read from the final copies of
+# its layout. Nothing is laid out here. Views are taken from the level's views
+# folder when they are newer than its final database, and written into the
+# hand-off's own work folder otherwise, so that no folder that another level
+# reads is rewritten.
+HANDOFF_DIR ?= $(PNR_BUILD)/handoff
+HANDOFF_REVISIONS ?= base eco
+HANDOFF_THREADS ?= 3
+HANDOFF_LEVELS := bvp_lane bvp_row_builder bvp_top
+HANDOFF_PARTITIONS := bvp_lane bvp_row_builder
+HANDOFF_CORNERS := slow typical fast
 
-.PHONY: handoff handoff-collect
-handoff:
-	$(MAKE) --no-print-directory final-bvp_lane
-	$(MAKE) --no-print-directory final-bvp_row_builder
-	$(MAKE) --no-print-directory final-bvp_top
-	$(MAKE) --no-print-directory handoff-collect
+# Layout folder of each level and revision, and the targets that write its
+# final copy and its views. Both revisions share the row builder's layout.
+HANDOFF_FROM_base_bvp_lane ?= $(PNR_BUILD)/bvp_lane
+HANDOFF_FROM_base_bvp_row_builder ?= $(PNR_BUILD)/bvp_row_builder
+HANDOFF_FROM_base_bvp_top ?= $(PNR_BUILD)/bvp_top
+HANDOFF_FROM_eco_bvp_lane ?= $(PNR_BUILD)/bvp_lane-eco
+HANDOFF_FROM_eco_bvp_row_builder ?= $(PNR_BUILD)/bvp_row_builder
+HANDOFF_FROM_eco_bvp_top ?= $(PNR_BUILD)/bvp_top-eco
 
-handoff-collect:
-	for level in $(PNR_LEVELS); do \
-	  mkdir -p $(PNR_HANDOFF)/$$level; \
-	  for file in views/$$level.lef views/$${level}_slow.lib views/$${level}_fast.lib views/$${level}_typical.lib \
-	              final/$$level.gds final/$$level.v final/$$level.spef final/$$level.def; do \
-	    test -s $(PNR_BUILD)/$$level/$$file || { echo "handoff: FAIL ($(PNR_BUILD)/$$level/$$file is missing)"; exit 1; }; \
-	    cp $(PNR_BUILD)/$$level/$$file $(PNR_HANDOFF)/$$level/; \
-	  done; \
-	  echo "handoff: $$level, $$(ls $(PNR_HANDOFF)/$$level | wc -l) files"; \
+HANDOFF_MAKE_base_bvp_lane ?= final-bvp_lane
+HANDOFF_MAKE_base_bvp_row_builder ?= final-bvp_row_builder
+HANDOFF_MAKE_base_bvp_top ?= final-bvp_top
+HANDOFF_MAKE_eco_bvp_lane ?= eco-bvp_lane
+HANDOFF_MAKE_eco_bvp_row_builder ?= final-bvp_row_builder
+HANDOFF_MAKE_eco_bvp_top ?= eco-bvp_top
+
+HANDOFF_VIEWS_base_bvp_lane ?= views-bvp_lane
+HANDOFF_VIEWS_base_bvp_row_builder ?= views-bvp_row_builder
+HANDOFF_VIEWS_base_bvp_top ?= views-bvp_top
+HANDOFF_VIEWS_eco_bvp_lane ?= $(HANDOFF_MAKE_eco_bvp_lane)
+HANDOFF_VIEWS_eco_bvp_row_builder ?= views-bvp_row_builder
+HANDOFF_VIEWS_eco_bvp_top ?= $(HANDOFF_MAKE_eco_bvp_top)
+
+handoff_out = $(HANDOFF_DIR)/$(1)/$(2)
+handoff_work = $(HANDOFF_DIR)/work/$(1)/$(2)
+handoff_views = $(2).lef $(foreach corner,$(HANDOFF_CORNERS),$(2)_$(corner).lib $(2)_$(corner).insertion)
+
+# Timing views that the top of a revision reads: its own partitions' copies
+handoff_partition_libs = $(foreach p,$(HANDOFF_PARTITIONS),$(foreach corner,$(HANDOFF_CORNERS),$(corner) $(call handoff_out,$(1),$(p))/$(p)_$(corner).lib))
+
+# Rules of one level in one revision. The final copy must come from a layout
+# that read the present functional constraints, and the top's must be newer
+# than its partitions' final copies, or the set would mix layouts. The top's
+# views are reused only if they are newer than the partition views that
+# views-bvp_top read, and those are the ones that this revision hands off.
+define handoff_level_rules
+.PHONY: handoff-$(1)-$(2)
+handoff-$(1)-$(2): $(if $(filter bvp_top,$(2)),$(addprefix handoff-$(1)-,$(HANDOFF_PARTITIONS)))
+	@echo "handoff: $(1) $(2) from $(HANDOFF_FROM_$(1)_$(2))"
+	@rm -rf $(call handoff_out,$(1),$(2)) $(call handoff_work,$(1),$(2)) $(HANDOFF_DIR)/$(1)/manifest.tsv
+	@mkdir -p $(call handoff_out,$(1),$(2)) $(call handoff_work,$(1),$(2))
+	@test -d $(HANDOFF_FROM_$(1)_$(2)) || \
+	  { echo "handoff: FAIL $(1) $(2): no layout folder $(HANDOFF_FROM_$(1)_$(2)) (make $(HANDOFF_MAKE_$(1)_$(2)))"; exit 1; }
+	@for file in $(addprefix $(HANDOFF_FROM_$(1)_$(2))/final/$(2).,odb gds v spef); do \
+	  test -s $$$$file || { echo "handoff: FAIL $(1) $(2): $$$$file is missing (make $(HANDOFF_MAKE_$(1)_$(2)))"; exit 1; }; \
 	done
-	ls -l $(PNR_HANDOFF)/*
+	@for file in $(if $(filter bvp_top,$(2)),$(foreach p,$(HANDOFF_PARTITIONS),$(addprefix $(HANDOFF_FROM_$(1)_$(p))/final/$(p).,odb gds))); do \
+	  [ $(HANDOFF_FROM_$(1)_$(2))/final/$(2).odb -nt $$$$file ] || \
+	    { echo "handoff: FAIL $(1) $(2): $$$$file is newer than the top's final copy, which holds an earlier layout of that partition (make $(HANDOFF_MAKE_$(1)_$(2)))"; exit 1; }; \
+	done
+	@for file in $(addprefix $(PNR_ROOT)/constraints/$(2).,func.sdc shift.sdc) \
+	             $(if $(filter bvp_top,$(2)),$(filter-out $(HANDOFF_CORNERS),$(call handoff_partition_libs,$(1)))); do \
+	  test -s $$$$file || { echo "handoff: FAIL $(1) $(2): $$$$file is missing"; exit 1; }; \
+	done
+	@used=$(call pnr_results,$(2),$(PNR_ROUTED))/1_2_yosys.sdc; \
+	cmp -s $(PNR_ROOT)/constraints/$(2).func.sdc $$$$used || \
+	  { echo "handoff: FAIL $(1) $(2): constraints/$(2).func.sdc is not the copy that its layout read, $$$$used (make $(HANDOFF_MAKE_$(1)_$(2)))"; exit 1; }; \
+	[ $(HANDOFF_FROM_$(1)_$(2))/final/$(2).odb -nt $$$$used ] || \
+	  { echo "handoff: FAIL $(1) $(2): a layout started after the final copy, since $$$$used is newer (make $(HANDOFF_MAKE_$(1)_$(2)))"; exit 1; }
+	@from=$(HANDOFF_FROM_$(1)_$(2)); database=$$$$from/final/$(2).odb; fresh=yes; \
+	for view in $(call handoff_views,$(1),$(2)); do \
+	  [ -s $$$$from/views/$$$$view ] && [ $$$$from/views/$$$$view -nt $$$$database ] || fresh=no; \
+	done; \
+	$(if $(filter bvp_top,$(2)),for p in $(HANDOFF_PARTITIONS); do for corner in $(HANDOFF_CORNERS); do \
+	  read_lib=$(PNR_BUILD)/$$$$p/views/$$$${p}_$$$$corner.lib; \
+	  cmp -s $(HANDOFF_DIR)/$(1)/$$$$p/$$$${p}_$$$$corner.lib $$$$read_lib && [ $$$$from/views/$(2)_$$$$corner.lib -nt $$$$read_lib ] || fresh=no; \
+	done; done;) \
+	if [ $$$$fresh = yes ]; then \
+	  echo "handoff: $(1) $(2): views from $$$$from/views, newer than $$$$database"; \
+	  for view in $(call handoff_views,$(1),$(2)); do \
+	    cp $$$$from/views/$$$$view $(call handoff_out,$(1),$(2))/ || exit 1; \
+	    printf '%s\t%s\t%s\n' $(2)/$$$$view $(HANDOFF_VIEWS_$(1)_$(2)) $$$$from/views/$$$$view >> $(call handoff_work,$(1),$(2))/sources.tsv; \
+	  done; \
+	else \
+	  echo "handoff: $(1) $(2): writing views from $$$$database"; \
+	  grep -v set_driving_cell $(PNR_ROOT)/constraints/$(2).func.sdc > $(call handoff_work,$(1),$(2))/$(2).views.sdc; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    PNR_IN=$$$$database PNR_STAGE=final PNR_CORNER=$$$$corner PNR_SPEF=$$$$from/final/$(2).spef \
+	    PNR_SDC=$(call handoff_work,$(1),$(2))/$(2).views.sdc PNR_LEVEL=$(2) SCAN_ENABLE_FREE=1 \
+	    PNR_EXTRA_LIBS="$(if $(filter bvp_top,$(2)),$(call handoff_partition_libs,$(1)))" \
+	    PNR_PLATFORM=$(PNR_FLOW_HOME)/platforms/asap7 PNR_OUT_DIR=$(call handoff_work,$(1),$(2)) \
+	    $(PNR_OPENROAD) -threads $(HANDOFF_THREADS) -exit $(PNR_ROOT)/flow/write_views.tcl \
+	      > $(call handoff_work,$(1),$(2))/$$$$corner.log 2>&1 || \
+	      { echo "handoff: FAIL $(1) $(2): $$$$corner views, see $(call handoff_work,$(1),$(2))/$$$$corner.log"; \
+	        tail -5 $(call handoff_work,$(1),$(2))/$$$$corner.log; exit 1; }; \
+	    $(if $(filter bvp_top,$(2)),for p in $(HANDOFF_PARTITIONS); do \
+	      grep -q "^read $(HANDOFF_DIR)/$(1)/$$$$p/$$$${p}_$$$$corner.lib" $(call handoff_work,$(1),$(2))/$$$$corner.log || \
+	        { echo "handoff: FAIL $(1) $(2): the $$$$corner views did not read $$$$p of this revision"; exit 1; }; \
+	    done;) \
+	    grep "^clock insertion" $(call handoff_work,$(1),$(2))/$$$$corner.log; \
+	  done; \
+	  for view in $(call handoff_views,$(1),$(2)); do \
+	    test -s $(call handoff_work,$(1),$(2))/$$$$view || { echo "handoff: FAIL $(1) $(2): $$$$view was not written"; exit 1; }; \
+	    cp $(call handoff_work,$(1),$(2))/$$$$view $(call handoff_out,$(1),$(2))/ || exit 1; \
+	    printf '%s\t%s\t%s\n' $(2)/$$$$view handoff-$(1)-$(2) $$$$database >> $(call handoff_work,$(1),$(2))/sources.tsv; \
+	  done; \
+	fi
+	@for suffix in gds v spef; do \
+	  cp $(HANDOFF_FROM_$(1)_$(2))/final/$(2).$$$$suffix $(call handoff_out,$(1),$(2))/ || exit 1; \
+	  printf '%s\t%s\t%s\n' $(2)/$(2).$$$$suffix $(HANDOFF_MAKE_$(1)_$(2)) $(HANDOFF_FROM_$(1)_$(2))/final/$(2).$$$$suffix \
+	    >> $(call handoff_work,$(1),$(2))/sources.tsv; \
+	done
+	@for mode in func shift; do \
+	  cp $(PNR_ROOT)/constraints/$(2).$$$$mode.sdc $(call handoff_out,$(1),$(2))/ || exit 1; \
+	  printf '%s\t%s\t%s\n' $(2)/$(2).$$$$mode.sdc repository constraints/$(2).$$$$mode.sdc >> $(call handoff_work,$(1),$(2))/sources.tsv; \
+	done
+	@echo "handoff: $(1) $(2): $$$$(ls $(call handoff_out,$(1),$(2)) | wc -l) files in $(call handoff_out,$(1),$(2))"
+endef
+
+$(foreach revision,base eco,$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level_rules,$(revision),$(level)))))
+
+# Manifest of a revision, written last, so that a folder without one is
+# incomplete
+define handoff_revision_rules
+.PHONY: handoff-$(1)
+handoff-$(1): $(addprefix handoff-$(1)-,$(HANDOFF_LEVELS))
+	@{ echo "# Hand-off of revision $(1), written by make handoff-$(1) at commit $$$$(git -C $(PNR_ROOT) rev-parse --short HEAD)"; \
+	  printf 'file\tbytes\tsha256\ttarget\tfrom\n'; \
+	  cat $(addsuffix /sources.tsv,$(foreach level,$(HANDOFF_LEVELS),$(call handoff_work,$(1),$(level)))) | \
+	  while IFS='	' read -r file target from; do \
+	    printf '%s\t%s\t%s\t%s\t%s\n' $$$$file $$$$(stat -c %s $(HANDOFF_DIR)/$(1)/$$$$file) \
+	      $$$$(sha256sum $(HANDOFF_DIR)/$(1)/$$$$file | cut -d' ' -f1) $$$$target $$$$from; \
+	  done; } > $(HANDOFF_DIR)/$(1)/manifest.tmp
+	@mv $(HANDOFF_DIR)/$(1)/manifest.tmp $(HANDOFF_DIR)/$(1)/manifest.tsv
+	@echo "handoff: $(1) complete, $$$$(grep -vc '^#\|^file' $(HANDOFF_DIR)/$(1)/manifest.tsv) files in $(HANDOFF_DIR)/$(1)/manifest.tsv"
+endef
+
+$(foreach revision,base eco,$(eval $(call handoff_revision_rules,$(revision))))
+
+.PHONY: handoff handoff-negative
+handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
+
+# The hand-off must fail on a revision whose layout folder is missing, on one
+# whose final copy has no parasitics, and on a top that is older than its
+# lane, and name the file and the target
+HANDOFF_NEGATIVE = $(HANDOFF_DIR)/negative
+
+handoff-negative:
+	rm -rf $(HANDOFF_NEGATIVE)
+	mkdir -p $(HANDOFF_NEGATIVE)/no_spef/final $(HANDOFF_NEGATIVE)/old_top/final $(HANDOFF_NEGATIVE)/new_lane/final
+	for suffix in odb gds v; do ln -s $(PNR_BUILD)/bvp_lane/final/bvp_lane.$$suffix $(HANDOFF_NEGATIVE)/no_spef/final/; done
+	for suffix in gds v spef; do ln -s $(PNR_BUILD)/bvp_top/final/bvp_top.$$suffix $(HANDOFF_NEGATIVE)/old_top/final/; done
+	echo database > $(HANDOFF_NEGATIVE)/old_top/final/bvp_top.odb
+	echo layout > $(HANDOFF_NEGATIVE)/new_lane/final/bvp_lane.odb
+	echo layout > $(HANDOFF_NEGATIVE)/new_lane/final/bvp_lane.gds
+	touch -d '+1 minute' $(HANDOFF_NEGATIVE)/old_top/final/bvp_top.odb
+	touch -d '+2 minutes' $(HANDOFF_NEGATIVE)/new_lane/final/bvp_lane.odb $(HANDOFF_NEGATIVE)/new_lane/final/bvp_lane.gds
+
+	if $(MAKE) --no-print-directory handoff-eco-bvp_lane HANDOFF_DIR=$(HANDOFF_NEGATIVE)/out \
+	    HANDOFF_FROM_eco_bvp_lane=$(HANDOFF_NEGATIVE)/missing > $(HANDOFF_NEGATIVE)/missing.log 2>&1; then \
+	  echo "handoff-negative: a missing layout folder passed"; exit 1; fi
+	grep "handoff: FAIL eco bvp_lane: no layout folder $(HANDOFF_NEGATIVE)/missing (make $(HANDOFF_MAKE_eco_bvp_lane))" \
+	  $(HANDOFF_NEGATIVE)/missing.log
+
+	if $(MAKE) --no-print-directory handoff-eco-bvp_lane HANDOFF_DIR=$(HANDOFF_NEGATIVE)/out \
+	    HANDOFF_FROM_eco_bvp_lane=$(HANDOFF_NEGATIVE)/no_spef > $(HANDOFF_NEGATIVE)/no_spef.log 2>&1; then \
+	  echo "handoff-negative: a final copy without parasitics passed"; exit 1; fi
+	grep "handoff: FAIL eco bvp_lane: $(HANDOFF_NEGATIVE)/no_spef/final/bvp_lane.spef is missing" $(HANDOFF_NEGATIVE)/no_spef.log
+
+	if $(MAKE) --no-print-directory handoff-eco-bvp_top -o handoff-eco-bvp_lane -o handoff-eco-bvp_row_builder \
+	    HANDOFF_DIR=$(HANDOFF_NEGATIVE)/out HANDOFF_FROM_eco_bvp_top=$(HANDOFF_NEGATIVE)/old_top \
+	    HANDOFF_FROM_eco_bvp_lane=$(HANDOFF_NEGATIVE)/new_lane > $(HANDOFF_NEGATIVE)/old_top.log 2>&1; then \
+	  echo "handoff-negative: a top older than its lane passed"; exit 1; fi
+	grep "handoff: FAIL eco bvp_top: $(HANDOFF_NEGATIVE)/new_lane/final/bvp_lane.odb is newer than the top's final copy" \
+	  $(HANDOFF_NEGATIVE)/old_top.log
+
+	test ! -e $(HANDOFF_NEGATIVE)/out/eco/manifest.tsv
+	echo "handoff-negative: all three bad inputs were caught"
