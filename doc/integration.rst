@@ -1,0 +1,253 @@
+Bludenz-BVP integration
+=======================
+
+Bludenz-BVP reaches the chip as one hard block, ``bvp_top``, of 528.19 x
+240.00 um in ASAP7. It holds the point distributor and the register port,
+four placed copies of the pooling lane ``bvp_lane`` and the row builder
+``bvp_row_builder``, each a hardened partition with its memories inside. You
+place it as a macro, join its M7 supply straps from the chip grid above, and
+time it through its Liberty views. The ports, registers and resets seen from
+outside are given in "Bludenz-BVP interface", and the function inside in
+"Bludenz-BVP specification".
+
+Placing the block
+-----------------
+
+You instance the module ``bvp_top`` with the ports of "Bludenz-BVP
+interface", section Ports. The cell of the same name in the GDS holds both
+partitions and every standard cell. The abstract covers M1 to M7 with
+obstructions over the whole outline, so your signals cross the block on M8
+and above. Its supply pins are the M7 straps, which run north to south.
+
+Place the block in orientation N, S, FN or FS, never turned a quarter, so
+that its M7 straps stay vertical under your M8. Its size is a multiple of 0.192 um,
+the least common multiple of the M4 to M7 track pitches. Put its origin on
+a multiple of 0.192 um as well, and its pins and straps fall on your tracks.
+
+============================================ ====== ========= ===================
+Ports                                        Edge   Layers    Position
+============================================ ====== ========= ===================
+``pt_*``, ``reg_*``, ``rst_n``, ``scan_*``   west   M4, M6    along the edge
+``cell_*``                                   north  M5        above the row builder
+``clk``                                      south  M5        under the west column
+``VDD``, ``VSS``                             top    M7        92 straps each
+============================================ ====== ========= ===================
+
+The pin layers and strap count are those of the abstract of layout
+``top-final-12``. "Bludenz-BVP floorplan", section Pins, gives the pin order
+along each edge.
+
+Clocks and resets
+-----------------
+
+The block has two clocks, which are asynchronous to each other. Both must
+run while either reset is low.
+
+=========== ========== ============= =============================================
+Clock       Period     Shift mode    Domain
+=========== ========== ============= =============================================
+``clk``     1.25 ns    10 ns         Point stream, lanes, row builder, cell output
+``reg_clk`` 20 ns      10 ns         Register-port side of the handshake
+=========== ========== ============= =============================================
+
+Each reset asserts asynchronously and is released through a synchronizer
+inside the block. Hold ``rst_n`` low for at least 8 ``clk`` cycles and
+``reg_rst_n`` low for at least 4 ``reg_clk`` cycles ("Bludenz-BVP
+interface", section Resets). Inside the block each reset pin reaches its
+synchronizers within 1.25 ns and has no hold or removal check, so you can
+drive both from any domain.
+
+Every port budget of the block counts from the mean clock arrival at its
+registers, not from the clock pin. Your tree must therefore reach ``clk`` and
+``reg_clk`` earlier than your own registers by the block's insertion delay,
+which the hand-off gives per clock and corner in ``bvp_top_CORNER.insertion``
+(in ps). The Liberty views carry the same delay in their clock arcs.
+
+Port budgets
+------------
+
+The budgets below are the share of the period outside the block. The block's
+constraints drive every input from a ``BUFx2_ASAP7_75t_R`` and load every
+output with 4 fF, so a weaker driver or a larger load takes from your share.
+
+================================================== =============== ==============
+Ports                                              Functional      Shift mode
+================================================== =============== ==============
+``pt_valid``, ``pt_data``, ``pt_ready``            560 ps          3 ns
+``cell_valid``, ``cell_data``, ``cell_row_end``,   810 ps          3 ns
+``cell_frame_end``, ``cell_ready``
+``reg_req``, ``reg_write``, ``reg_addr``,          10 ns           3 ns
+``reg_wdata``, ``reg_ack``, ``reg_rdata``
+``scan_in[10:0]``, ``scan_out[10:0]``               250 ps          3 ns
+``scan_in[11]``, ``scan_out[11]``                  4 ns            3 ns
+``scan_en``                                        held at 0       held at 1
+``rst_n``, ``reg_rst_n``                           asynchronous    held at 1
+================================================== =============== ==============
+
+Each clock also carries 35 ps of setup and 8 ps of hold uncertainty, and the
+block times with 5% on-chip variation each way. The ``reg_*`` ports and
+``scan_*[11]`` belong to ``reg_clk``, all others to ``clk``.
+
+Power
+-----
+
+The top has M7 straps of 0.544 um on an 8.64 um pitch over the whole die,
+and a second set halfway between them over the row builder's span, which
+halves the pitch there to 4.32 um. The partitions are fed through the top's
+M7 straps onto their own M6 straps.
+
+The block was signed off with its supply fed at points on its M7 straps that
+stand for the vias of your grid. Your grid is taken to have M8 straps of each
+net every 34.56 um (four M7 pitches) across the block, with a via stack down
+to every M7 strap of the same net where they cross. The feed points lie on
+every M7 strap, every 34.56 um along it from 17.28 um above the south edge,
+644 points on 92 straps for each net. If your grid is coarser, the drop
+figures below no longer hold.
+
+The 3% limit on static drop is shared out as 2.0% for the top, from the feed
+points to the partitions' pins, and 1.0% for each partition, from its pins to
+its cells. A cell in a partition therefore sees the top's drop and its own.
+
+=================== ========= ========== ===============================
+Level               Limit     Drop       Run
+=================== ========= ========== ===============================
+``bvp_top``         2.0%      1.52%      ``signoff-bvp_top-3``
+``bvp_lane``        1.0%      0.44%      ``signoff-bvp_lane-4``
+``bvp_row_builder`` 1.0%      0.09%      ``signoff-bvp_row_builder-4``
+=================== ========= ========== ===============================
+
+The top's worst point lies over the row builder (10.6 mV, run
+``bvp_top.irfix``), and the lanes see at most 1.15% from the top's grid in
+the same run. The block draws 163.5 mW in the sign-off's workload activity,
+each lane 28.4 mW and the row builder 43.5 mW (runs ``signoff-bvp_top-3``,
+``signoff-bvp_lane-4`` and ``signoff-bvp_row_builder-4``).
+
+Revisions
+---------
+
+The block has two revisions with the same ports, registers, outline, pins
+and constraints:
+
+* Base, as "Bludenz-BVP specification" describes it.
+* ECO, with the cutoff in the lane: a point whose score exponent lies 12 or
+  more below its segment's running maximum adds nothing to the sum and gets
+  a pass-2 weight of zero. Cells with such points differ from the base in
+  their low bits.
+
+The ECO is a stage on the lane's routed base database. The row builder has
+one layout for both revisions, and the ECO top is the base top's database
+with the ECO lane's views and GDS in place of the base lane's. The ``ID``
+register reads 0x42565001 in both, so software cannot tell them apart.
+
+You build the base from a clean checkout with the partitions first, since
+the top is laid out against their views:
+
+.. code-block:: sh
+
+   make final-bvp_lane final-bvp_row_builder
+   make final-bvp_top
+   make handoff-base
+
+ECO TARGETS PENDING: the ECO's layout targets, which write
+``build/bvp_lane-eco/`` and ``build/bvp_top-eco/``, are not yet in the make
+includes. Run them after the base, then
+
+.. code-block:: sh
+
+   make handoff-eco
+
+``make handoff`` collects both revisions and lays nothing out.
+
+Views
+-----
+
+``make handoff`` writes every level of each revision to
+``build/handoff/REVISION/LEVEL/`` and lists every file with its size, SHA-256,
+the make target that wrote it and the file it came from in
+``build/handoff/REVISION/manifest.tsv``. A folder without a manifest is
+incomplete. The partitions' views are there for flat timing and for
+debugging; the chip needs only those of ``bvp_top``.
+
+============================= ======================================= ====================
+File                          Content                                 Corners
+============================= ======================================= ====================
+``LEVEL.gds``                 Layout, partitions merged in at the top
+``LEVEL.lef``                 Abstract: outline, pins, obstructions,
+                              supply straps
+``LEVEL_slow.lib``            Timing model, functional mode           SS, 0.63 V, 100 C
+``LEVEL_typical.lib``         Timing model, functional mode           TT, 0.70 V, 25 C
+``LEVEL_fast.lib``            Timing model, functional mode           FF, 0.77 V, 0 C
+``LEVEL_CORNER.insertion``    Mean clock arrival at the registers     each of the three
+``LEVEL.v``                   Final netlist, partitions as instances
+                              at the top
+``LEVEL.spef``                The level's own nets, extracted by the
+                              layout flow
+``LEVEL.func.sdc``            Functional constraints
+``LEVEL.shift.sdc``           Scan shift constraints
+============================= ======================================= ====================
+
+Each timing model is written in a session of its own, with only that
+corner's libraries loaded, from the functional constraints without their
+``set_driving_cell`` lines, since the model would otherwise count the
+driver into every arc. ``scan_en`` is left free in them, so they also hold
+the scan paths. The top's models of a revision are written with that
+revision's partition models loaded. There are no shift-mode models: you time
+the shift mode from the netlists, parasitics and shift constraints.
+
+Scan
+----
+
+The block has 12 chains. In shift mode ``scan_en`` is 1, ``rst_n`` and
+``reg_rst_n`` are held at 1, and both clocks run at 100 MHz. Hold
+``scan_en`` at 0 in functional mode. It may change only between shift and
+capture, and the layout gives its paths 8 ns.
+
+=========== =========================================
+Chains      Registers
+=========== =========================================
+0 to 7      Lane k on chains 2k and 2k+1
+8, 9        Row builder
+10          Top, ``clk`` registers
+11          Top, ``reg_clk`` registers
+=========== =========================================
+
+The synchronizer stages are on no chain. The scan flops of ASAP7 have only an
+inverting output, so a chain may invert the pattern, and ``make scan-shift
+LEVEL=bvp_top`` traces each chain's length and polarity in the netlists.
+Several chains end on registers without a reset, so ``scan_out`` bits can be
+unknown in functional mode after reset ("Bludenz-BVP verification", section
+Results). Leave them unread outside test, or gate them.
+
+What was not checked
+--------------------
+
+* The memories are the kit's stand-ins. Their Liberty views exist for the
+  typical corner only, and the SS and FF models take them with 10% more
+  delay each way. Their power is a fixed figure for each macro in the
+  sign-off limits, and their cells in the GDS are empty. Every timing figure
+  on a memory path at SS or FF, the power figures and the drop figures are
+  therefore estimates, and the GDS must get real memories before any chip
+  DRC or LVS.
+* The timing models leave out path exceptions written with ``-through`` or
+  ``-to``, among them the false path from the row builder's reset to the
+  cell outputs. A chip run can therefore show paths that the block does not
+  time, and these are judged against the block's constraints.
+* No chip-level timing run has read the views. Flat timing across the
+  levels was run on the block alone ("Bludenz-BVP verification", section
+  Flat timing).
+* The constraints source the sign-off command's SDC helper for
+  ``at_mean_arrival``. Outside the sign-off you must supply that procedure.
+* The abstract has no antenna values, so no antenna rule was checked on the
+  nets that you route to the block's pins.
+* The delivered parasitics are the layout flow's extraction. The sign-off
+  extracts its own at each corner.
+* The drop was analysed statically with the feed points above, which place
+  ``VDD`` and ``VSS`` at the same heights. Your grid's real via positions,
+  dynamic drop and electromigration were not checked.
+* The top is not signed off. Its last whole run, ``signoff-bvp_top-3``, failed
+  on the missing port buffer of ``cell_ready``. The row builder has been
+  laid out again since ``signoff-bvp_row_builder-4``, and the figures of
+  that level and of the top in this document are those of the earlier
+  layouts until both are signed off again.
+* The ECO revision's views have not been written, because its layouts do not
+  exist yet.
