@@ -414,7 +414,8 @@ handoff-$(1)-$(2): $(if $(filter bvp_top,$(2)),$(addprefix handoff-$(1)-,$(HANDO
 	done
 	@for mode in func shift; do \
 	  cp $(PNR_ROOT)/constraints/$(2).$$$$mode.sdc $(call handoff_out,$(1),$(2))/ || exit 1; \
-	  printf '%s\t%s\t%s\n' $(2)/$(2).$$$$mode.sdc repository constraints/$(2).$$$$mode.sdc >> $(call handoff_work,$(1),$(2))/sources.tsv; \
+	  git -C $(PNR_ROOT) diff --quiet HEAD -- constraints/$(2).$$$$mode.sdc && source=repository || source=uncommitted; \
+	  printf '%s\t%s\t%s\n' $(2)/$(2).$$$$mode.sdc $$$$source constraints/$(2).$$$$mode.sdc >> $(call handoff_work,$(1),$(2))/sources.tsv; \
 	done
 	@echo "handoff: $(1) $(2): $$$$(ls $(call handoff_out,$(1),$(2)) | wc -l) files in $(call handoff_out,$(1),$(2))"
 endef
