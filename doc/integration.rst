@@ -20,9 +20,10 @@ obstructions over the whole outline, so your signals cross the block on M8
 and above. Its supply pins are the M7 straps, which run north to south.
 
 Place the block in orientation N, S, FN or FS, never turned a quarter, so
-that its M7 straps stay vertical under your M8. Its size is a multiple of 0.192 um,
-the least common multiple of the M4 to M7 track pitches. Put its origin on
-a multiple of 0.192 um as well, and its pins and straps fall on your tracks.
+that its M7 straps stay vertical under your M8. Its size is a multiple of
+0.192 um, the least common multiple of the M4 to M7 track pitches. Put its
+origin on a multiple of 0.192 um as well, and its pins and straps fall on
+your tracks.
 
 ============================================ ====== ========= ===================
 Ports                                        Edge   Layers    Position
@@ -61,14 +62,15 @@ Every port budget of the block counts from the mean clock arrival at its
 registers, not from the clock pin. Your tree must therefore reach ``clk`` and
 ``reg_clk`` earlier than your own registers by the block's insertion delay,
 which the hand-off gives per clock and corner in ``bvp_top_CORNER.insertion``
-(in ps). The Liberty views carry the same delay in their clock arcs.
+(in ps). The Liberty views already include it in their arcs.
 
 Port budgets
 ------------
 
 The budgets below are the share of the period outside the block. The block's
 constraints drive every input from a ``BUFx2_ASAP7_75t_R`` and load every
-output with 4 fF, so a weaker driver or a larger load takes from your share.
+output with 4 fF. Your drivers must be no weaker and your loads no larger,
+or the block's own share of the period no longer holds.
 
 ================================================== =============== ==============
 Ports                                              Functional      Shift mode
@@ -96,8 +98,8 @@ and a second set halfway between them over the row builder's span, which
 halves the pitch there to 4.32 um. The partitions are fed through the top's
 M7 straps onto their own M6 straps.
 
-The block was signed off with its supply fed at points on its M7 straps that
-stand for the vias of your grid. Your grid is taken to have M8 straps of each
+The block's drop was analysed with its supply fed at points on its M7 straps
+that stand for the vias of your grid. Your grid is taken to have M8 straps of each
 net every 34.56 um (four M7 pitches) across the block, with a via stack down
 to every M7 strap of the same net where they cross. The feed points lie on
 every M7 strap, every 34.56 um along it from 17.28 um above the south edge,
@@ -131,8 +133,8 @@ and constraints:
 * Base, as "Bludenz-BVP specification" describes it.
 * ECO, with the cutoff in the lane: a point whose score exponent lies 12 or
   more below its segment's running maximum adds nothing to the sum and gets
-  a pass-2 weight of zero. Cells with such points differ from the base in
-  their low bits.
+  a pass-2 weight of zero. Cells with such points can differ from the base
+  in their low bits.
 
 The ECO is a stage on the lane's routed base database. The row builder has
 one layout for both revisions, and the ECO top is the base top's database
@@ -165,8 +167,8 @@ Views
 ``build/handoff/REVISION/LEVEL/`` and lists every file with its size, SHA-256,
 the make target that wrote it and the file it came from in
 ``build/handoff/REVISION/manifest.tsv``. A folder without a manifest is
-incomplete. The partitions' views are there for flat timing and for
-debugging; the chip needs only those of ``bvp_top``.
+incomplete. The chip needs only the files of ``bvp_top``. Those of the
+partitions serve flat timing across the levels.
 
 ============================= ======================================= ====================
 File                          Content                                 Corners
@@ -191,8 +193,8 @@ corner's libraries loaded, from the functional constraints without their
 ``set_driving_cell`` lines, since the model would otherwise count the
 driver into every arc. ``scan_en`` is left free in them, so they also hold
 the scan paths. The top's models of a revision are written with that
-revision's partition models loaded. There are no shift-mode models: you time
-the shift mode from the netlists, parasitics and shift constraints.
+revision's partition models loaded. There are no shift-mode models, so you
+time the shift mode from the netlists, parasitics and shift constraints.
 
 Scan
 ----
