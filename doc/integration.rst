@@ -247,9 +247,9 @@ What was not checked
   ``VDD`` and ``VSS`` at the same heights. Your grid's real via positions,
   dynamic drop and electromigration were not checked.
 * The top is not signed off. Its last whole run, ``signoff-bvp_top-3``, failed
-  on the missing port buffer of ``cell_ready``. The row builder has been
-  laid out again since ``signoff-bvp_row_builder-4``, and the figures of
-  that level and of the top in this document are those of the earlier
-  layouts until both are signed off again.
+  on the missing port buffer of ``cell_ready``. The row builder and the top
+  have been laid out again since ``signoff-bvp_row_builder-4`` and
+  ``signoff-bvp_top-3``, and the figures of those two levels in this
+  document are those of the earlier layouts until both are signed off again.
 * The ECO revision's views have not been written, because its layouts do not
   exist yet.
