@@ -434,6 +434,9 @@ handoff-$(1): $(addprefix handoff-$(1)-,$(HANDOFF_LEVELS))
 	    printf '%s\t%s\t%s\t%s\t%s\n' $$$$file $$$$(stat -c %s $(HANDOFF_DIR)/$(1)/$$$$file) \
 	      $$$$(sha256sum $(HANDOFF_DIR)/$(1)/$$$$file | cut -d' ' -f1) $$$$target $$$$from; \
 	  done; } > $(HANDOFF_DIR)/$(1)/manifest.tmp
+	@awk -F'\t' 'NR > 2 { rows++; if (NF != 5 || $$$$2 !~ /^[0-9]+$$$$/ || length($$$$3) != 64) bad++ } \
+	  END { exit (bad || rows != $(words $(HANDOFF_LEVELS)) * $(words $(call handoff_views,,level) gds v spef func.sdc shift.sdc)) }' \
+	  $(HANDOFF_DIR)/$(1)/manifest.tmp || { echo "handoff: FAIL $(1): $(HANDOFF_DIR)/$(1)/manifest.tmp lacks a file or a figure"; exit 1; }
 	@mv $(HANDOFF_DIR)/$(1)/manifest.tmp $(HANDOFF_DIR)/$(1)/manifest.tsv
 	@echo "handoff: $(1) complete, $$$$(grep -vc '^#\|^file' $(HANDOFF_DIR)/$(1)/manifest.tsv) files in $(HANDOFF_DIR)/$(1)/manifest.tsv"
 endef
