@@ -809,6 +809,40 @@ def score_word():
     case.end()
     return case
 
+
+def score_word_wrap():
+    case = Case("score_word_wrap", 13)
+    rng = case.random
+    config = random_config(rng, 3)
+    case.configure(config)
+    row = config.origin_row
+    column = config.origin_column
+
+    # Sweep the delay between the cells resuming and the tail
+    # With no cell taken, every row-2 result waits, and pass 2 stops at the last
+    # point of a segment, an odd entry, while pass 1 fills the ring. At one
+    # delay for each lane, the point that fills the ring is popped 6 cycles
+    # before pass 2 reads again, and its score write lands a whole ring ahead
+    # in the word being read.
+    for delay in range(160, 185):
+        case.ready(READY_ARBITER, 0)
+        short = [random_pillar(rng, row + line, column + 4 * index, 2) for line in (0, 1) for index in range(4)]
+        head = [random_pillar(rng, row + 2, column + 2 * index, 16) for index in range(44)]
+        tail = [random_pillar(rng, row + 2, column + 2 * index, 16) for index in range(44, 76)]
+        head_beats = (2 * len(short) + 16 * len(head)) // 4
+
+        def resume(delay=delay):
+            case.ready(READY_ALWAYS)
+            case.idle(delay)
+
+        case.frame(short + head + tail, hooks={head_beats - 1: resume})
+        case.wait_cells()
+
+    case.read_checked(FRAME_COUNT)
+    case.end()
+    return case
+
+
 RUNS = {
     "workload": workload,
     "pillar16": pillar16,
@@ -822,6 +856,7 @@ RUNS = {
     "resets": resets,
     "mixed": mixed,
     "score_word": score_word,
+    "score_word_wrap": score_word_wrap,
 }
 
 
