@@ -1,10 +1,11 @@
 # Testbench runs on RTL with a deliberate fault
 
 BENCH_FAULT_BUILD ?= build/bench_faults
+BENCH_FAULT_SCORE_RUNS := score_word score_word_wrap
 
 .PHONY: bench-fault-score-word
 
-# Take the same-word hold out of the lane ring and run score_word, which must fail on a cell
+# Take the same-word hold out of the lane ring and run each score-word case, which must fail on a cell
 bench-fault-score-word:
 	@rm -rf $(BENCH_FAULT_BUILD)/score_word
 	@mkdir -p $(BENCH_FAULT_BUILD)/score_word
@@ -14,16 +15,22 @@ bench-fault-score-word:
 	  || { echo "bench-fault-score-word: FAIL (the patch does not apply)"; exit 1; }
 	@echo "bench-fault-score-word: building the testbench on the patched RTL"
 	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module bvp_tb \
-	  -Mdir $(BENCH_FAULT_BUILD)/score_word/obj -o bvp_tb -j 3 \
+	  -Mdir $(BENCH_FAULT_BUILD)/score_word/obj -o bvp_tb -j $(SIM_JOBS) \
 	  $(addprefix $(BENCH_FAULT_BUILD)/score_word/,$(SIM_RTL)) -v $(SIM_CELLS) $(SIM_BENCH) \
 	  > $(BENCH_FAULT_BUILD)/score_word/build.log 2>&1 \
 	  || { tail -20 $(BENCH_FAULT_BUILD)/score_word/build.log; echo "bench-fault-score-word: FAIL (no build)"; exit 1; }
-	@echo "bench-fault-score-word: running score_word"
-	@$(BENCH_FAULT_BUILD)/score_word/obj/bvp_tb +test=score_word +period_ns=$(SIM_PERIOD) \
-	  > $(BENCH_FAULT_BUILD)/score_word/run.log 2>&1; true
-	@grep -m 3 "^ERROR" $(BENCH_FAULT_BUILD)/score_word/run.log | cut -c 1-160 || true
-	@grep -q "^BENCH FAIL" $(BENCH_FAULT_BUILD)/score_word/run.log \
-	  || { echo "bench-fault-score-word: FAIL (score_word did not fail without the hold)"; exit 1; }
-	@grep -q "^ERROR .*: cell [0-9]* (frame" $(BENCH_FAULT_BUILD)/score_word/run.log \
-	  || { echo "bench-fault-score-word: FAIL (score_word failed, but on no cell value)"; exit 1; }
-	@echo "bench-fault-score-word: PASS (score_word fails on cell values without the hold)"
+	@missed=""; \
+	for run in $(BENCH_FAULT_SCORE_RUNS); do \
+	  log=$(BENCH_FAULT_BUILD)/score_word/$$run.log; \
+	  echo "bench-fault-score-word: running $$run"; \
+	  $(BENCH_FAULT_BUILD)/score_word/obj/bvp_tb +test=$$run +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	  grep -m 3 "^ERROR" $$log | cut -c 1-160; \
+	  grep "^FIGURE score_word" $$log; \
+	  if ! grep -q "^BENCH FAIL" $$log; then \
+	    echo "bench-fault-score-word: $$run did not fail without the hold"; missed="$$missed $$run"; \
+	  elif ! grep -q "^ERROR .*: cell [0-9]* (frame" $$log; then \
+	    echo "bench-fault-score-word: $$run failed, but on no cell value"; missed="$$missed $$run"; \
+	  fi; \
+	done; \
+	if [ -n "$$missed" ]; then echo "bench-fault-score-word: FAIL ($$missed; logs in $(BENCH_FAULT_BUILD)/score_word)"; exit 1; fi; \
+	echo "bench-fault-score-word: PASS ($(BENCH_FAULT_SCORE_RUNS) fail on cell values without the hold)"
