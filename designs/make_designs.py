@@ -19,6 +19,8 @@ BENCH_TOP = "bvp_tb"
 BENCH_FILES = ["tb/bvp_tb_port_monitor.sv", "tb/bvp_tb.sv"]
 BENCH_DATA = ["tests/cases"]
 BENCH_SECONDS = 40
+
+# The sign-off bench takes twelve runs at most, so score_word_wrap runs in make bench only
 RUNS = ["workload", "pillar16", "pillar32", "pillar4", "registers", "backpressure", "long_pillars",
         "empty_and_dropped", "config_change", "resets", "mixed", "score_word"]
 INSTANCES = {"bvp_lane": "dut.u_lane0", "bvp_row_builder": "dut.u_row_builder"}
