@@ -32,5 +32,5 @@ bench-fault-score-word:
 	    echo "bench-fault-score-word: $$run failed, but on no cell value"; missed="$$missed $$run"; \
 	  fi; \
 	done; \
-	if [ -n "$$missed" ]; then echo "bench-fault-score-word: FAIL ($$missed; logs in $(BENCH_FAULT_BUILD)/score_word)"; exit 1; fi; \
+	if [ -n "$$missed" ]; then echo "bench-fault-score-word: FAIL ($${missed# }; logs in $(BENCH_FAULT_BUILD)/score_word)"; exit 1; fi; \
 	echo "bench-fault-score-word: PASS ($(BENCH_FAULT_SCORE_RUNS) fail on cell values without the hold)"
