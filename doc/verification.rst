@@ -185,6 +185,72 @@ channel register, none of which has a reset. Their ``scan_out`` bits are
 therefore unknown in functional mode after reset. Either each chain must end
 on a flop that is reset, or the scan outputs must be gated with ``scan_en``.
 
+Score-word collisions
+---------------------
+
+Two score entries share each word of a lane's 64 x 64 score register file,
+and the register file returns an unknown word for a read of the word that is
+written at the same edge. The lane holds such a pass-2 read for one cycle and
+reads the word again. Pass 2 can meet a pass-1 write in its word in two ways:
+
+* In the lap: pass 2 reads an even entry while pass 1 writes the odd entry
+  after it. Run ``score_word`` reaches this with one-point segments.
+* One lap behind: pass 2 reads an odd entry while pass 1 writes the even entry
+  of the same word, 127 entries later. The ring is then full, and the write
+  is that of the point whose pop filled it, 6 cycles before the read. Run
+  ``score_word_wrap`` reaches this.
+
+``score_word_wrap`` sends 25 frames of three rows while ``cell_ready`` stays
+low. Rows 0 and 1 hold eight pillars of 2 points, which occupy both banks of
+the row builder, so every result of row 2 waits in its lane. Row 2 holds 44
+pillars of 16 points. Pass 2 of each lane stops at the last point of its
+fifth row-2 segment, which lies at an odd entry because every segment is
+even, while pass 1 goes on filling the ring. After the 44th pillar the cells
+flow again, and 32 more pillars follow after a delay of 160 to 184 cycles,
+one value a frame. The delay moves the pop that fills each lane's ring
+against the cycle in which that lane's pass 2 reads again, and at one value
+for each lane the two are 6 cycles apart.
+
+``make bench`` binds a probe into each lane (``tb/bvp_tb_score_probe.sv``).
+At the register file pins it counts the cycles in which a pass-2 read and a
+pass-1 write fall on one word, split by whether the written entry follows the
+read one or lies a whole ring ahead, and prints the totals as the figures
+``score_word_same_lap`` and ``score_word_next_lap``. A write of the entry
+being read fails any run. ``score_word`` fails without a collision in the
+lap, and ``score_word_wrap`` fails without one a lap behind. The sign-off
+bench takes twelve runs at most and must not look inside the design, so it
+has neither the probe nor ``score_word_wrap``.
+
+``make bench-fault-score-word`` removes the hold from a copy of the RTL with
+the patch in ``tests/faults``, builds the testbench on it and runs both
+cases. It passes only when each run ends ``BENCH FAIL`` on a cell value.
+
+The results come from run ``score-word-wrap``:
+
+================================ ============ ========= ============ =====================================
+Run                              In the lap   A lap     Run time     Result
+                                              behind
+================================ ============ ========= ============ =====================================
+``score_word``                   26           0         1.5 s        PASS
+``score_word_wrap``              0            4         0.5 s        PASS, one collision in each lane
+``score_word``, no hold          23           0                      FAIL at cell 514 (frame 2)
+``score_word_wrap``, no hold     0            4                      FAIL at 4 cells, in frames 6, 10
+                                                                     and 14
+================================ ============ ========= ============ =====================================
+
+The run times are Verilator's. The team's simulator gave the same counts for
+both runs. The checks do not cover the following:
+
+* The steady full ring, in which pass 1 pops an entry in the cycle after
+  pass 2 frees one. There the collision a lap behind needs pass 2 to stop
+  for exactly 6 cycles at a segment's last point, and no committed run
+  reaches it.
+* Gate-level runs. The sign-off runs its bench on the netlists without
+  ``score_word_wrap``.
+* A timing change of more than a few cycles in the lane or the row builder.
+  It can move the four collisions out of the 25 delays, which the probe then
+  reports as a failure of ``score_word_wrap``.
+
 Sign-off
 --------
 
