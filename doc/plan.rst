@@ -335,7 +335,8 @@ Accumulate     6     Accumulators updated; with the last point, the
 
 The queue is popped only while fewer than 128 ring entries are held. An entry
 is held from the pop of its point until pass 2 has read it, so pass 1 never
-overwrites a point that pass 2 still needs. Segments follow one another in the
+overwrites a point that pass 2 still needs. Every pop takes an entry, and a
+close marker, which holds no point, gives it back in the next cycle. Segments follow one another in the
 ring, so a descriptor holds the point count, ``M_f``, ``S``, the cell and the
 serial but no start address. The shift ``k``, the 14-bit sum and the exponent
 are formed when pass 2 takes the descriptor.

@@ -219,6 +219,7 @@ module bvp_lane #(
     .clk                  (clk),
     .rst_local_n          (rst_local_n),
     .allocate             (pop),
+    .marker_popped        (head_valid && !head_point),
     .ring_room            (ring_room),
     .feature_write        (feature_write_enable),
     .feature_write_address(feature_write_address),

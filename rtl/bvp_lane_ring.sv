@@ -8,6 +8,7 @@ module bvp_lane_ring #(
   input  logic                  rst_local_n,
 
   input  logic                  allocate,
+  input  logic                  marker_popped,
   output logic                  ring_room,
 
   input  logic                  feature_write,
@@ -48,6 +49,8 @@ module bvp_lane_ring #(
   localparam logic [PHASE_BITS-1:0] LAST_PHASE = PHASE_BITS'(PHASES - 1);
 
   // Ring occupancy
+  // Every pop takes an entry, since the point flag is known only a cycle
+  // later. A close marker holds no point, so its entry is given back then.
   logic [7:0] occupancy;
   logic       release_entry;
   logic       read_done;
@@ -58,7 +61,7 @@ module bvp_lane_ring #(
     if (!rst_local_n) begin
       occupancy <= 8'd0;
     end else begin
-      occupancy <= occupancy + {7'd0, allocate} - {7'd0, release_entry};
+      occupancy <= occupancy + {7'd0, allocate} - {7'd0, release_entry} - {7'd0, marker_popped};
     end
   end
 
