@@ -595,6 +595,22 @@ def empty_and_dropped():
     case.frame(pillars)
     case.wait_cells()
     case.read_checked(DROP_COUNT)
+
+    # Close markers, far more than a lane's ring holds
+    # Each frame ends with an empty beat while its last pillar, which lacks its
+    # last flag, holds an open segment, so the segment is closed by a marker.
+    # The block drains before every frame, so the dealer ranks all lanes level
+    # and lane 0 takes the first segment. Every eighth pillar is longer than a
+    # segment and leaves its marker to lane 1.
+    single = bvp.Config(**{**vars(config), "rows": 1})
+    case.configure(single)
+    for index in range(160):
+        count = rng.randint(17, 31) if index % 8 == 7 else rng.randint(1, 15)
+        open_pillar = bvp.Pillar(pillar(37, 1000 + rng.randrange(256), count).points, last_flag=False)
+        case.frame([open_pillar], close_beat=True, end_slot=rng.randrange(4))
+        case.wait_cells()
+    case.read_checked(FRAME_COUNT)
+    case.read_checked(DROP_COUNT)
     case.end()
     return case
 
