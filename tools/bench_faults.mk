@@ -3,7 +3,7 @@
 BENCH_FAULT_BUILD ?= build/bench_faults
 BENCH_FAULT_SCORE_RUNS := score_word score_word_wrap
 
-.PHONY: bench-fault-score-word
+.PHONY: bench-fault-score-word bench-fault-close-marker
 
 # Take the same-word hold out of the lane ring and run each score-word case, which must fail on a cell
 bench-fault-score-word:
@@ -34,3 +34,29 @@ bench-fault-score-word:
 	done; \
 	if [ -n "$$missed" ]; then echo "bench-fault-score-word: FAIL ($${missed# }; logs in $(BENCH_FAULT_BUILD)/score_word)"; exit 1; fi; \
 	echo "bench-fault-score-word: PASS ($(BENCH_FAULT_SCORE_RUNS) fail on cell values without the hold)"
+
+# Let close markers keep their ring entries and run empty_and_dropped, which must hang or fail on a cell
+bench-fault-close-marker:
+	@rm -rf $(BENCH_FAULT_BUILD)/close_marker
+	@mkdir -p $(BENCH_FAULT_BUILD)/close_marker
+	@echo "bench-fault-close-marker: patching a copy of the RTL with tests/faults/close_marker_leak.patch"
+	@cp -r rtl $(BENCH_FAULT_BUILD)/close_marker/rtl
+	@patch -s -d $(BENCH_FAULT_BUILD)/close_marker -p1 < tests/faults/close_marker_leak.patch \
+	  || { echo "bench-fault-close-marker: FAIL (the patch does not apply)"; exit 1; }
+	@echo "bench-fault-close-marker: building the testbench on the patched RTL"
+	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module bvp_tb \
+	  -Mdir $(BENCH_FAULT_BUILD)/close_marker/obj -o bvp_tb -j $(SIM_JOBS) \
+	  $(addprefix $(BENCH_FAULT_BUILD)/close_marker/,$(SIM_RTL)) -v $(SIM_CELLS) $(SIM_BENCH) \
+	  > $(BENCH_FAULT_BUILD)/close_marker/build.log 2>&1 \
+	  || { tail -20 $(BENCH_FAULT_BUILD)/close_marker/build.log; echo "bench-fault-close-marker: FAIL (no build)"; exit 1; }
+	@log=$(BENCH_FAULT_BUILD)/close_marker/empty_and_dropped.log; \
+	echo "bench-fault-close-marker: running empty_and_dropped"; \
+	$(BENCH_FAULT_BUILD)/close_marker/obj/bvp_tb +test=empty_and_dropped +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	grep -m 3 "^ERROR" $$log | cut -c 1-160; \
+	grep "^empty_and_dropped: " $$log; \
+	if ! grep -q "^BENCH FAIL" $$log; then \
+	  echo "bench-fault-close-marker: FAIL (empty_and_dropped did not fail with the leak; log in $$log)"; exit 1; \
+	elif ! grep -q "^ERROR .*\(no progress\|: cell [0-9]* (frame\)" $$log; then \
+	  echo "bench-fault-close-marker: FAIL (empty_and_dropped failed, but neither hung nor missed a cell; log in $$log)"; exit 1; \
+	fi; \
+	echo "bench-fault-close-marker: PASS (empty_and_dropped fails with the leak)"
