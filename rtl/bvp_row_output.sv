@@ -90,8 +90,11 @@ module bvp_row_output (
 
   // Split the output word into groups with their own copy of the valid bit
   // cell_ready arrives late and must enable all 258 flops in the same cycle.
-  // Each group forms its enable from a copy of out_valid_q placed beside it,
-  // so that the port drives a few gates and not one tree of 258 loads.
+  // Each group forms its enable from a copy of out_valid_q placed beside it
+  // and gates the group's clock with it, so that the port drives a few gates
+  // and reaches clock-gate enables, which are clocked ahead of the registers,
+  // and not one tree of 258 data enables, whose short branches needed hold
+  // delay on the same nets as the long ones.
   localparam int Groups = 8;
   localparam int GroupBits = 33;
 
@@ -102,6 +105,7 @@ module bvp_row_output (
     localparam int High = (group == Groups - 1) ? 257 : Low + GroupBits - 1;
 
     logic group_enable;
+    logic group_clk;
 
     assign group_enable = cell_ready || !valid_copy_q[group];
 
@@ -113,10 +117,15 @@ module bvp_row_output (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (group_enable) begin
-        out_q[High:Low] <= out_next[High:Low];
-      end
+    bvp_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (group_enable),
+      .test_enable(scan_en),
+      .gated_clk  (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      out_q[High:Low] <= out_next[High:Low];
     end
   end
 
