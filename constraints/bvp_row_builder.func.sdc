@@ -62,7 +62,14 @@ set_input_delay {*}$core -min 0 [get_ports cfg_rows*]
 # drives the row builder's pin through the strip.
 set cell_outputs [get_ports {cell_valid cell_data* cell_row_end cell_frame_end}]
 set_input_delay {*}$core -max 860 [get_ports cell_ready]
-set_input_delay {*}$core -min 0 [get_ports cell_ready]
+
+# Hold budget of cell_ready
+# The top times this port from a reference register's clock derated early
+# against the row builder's clock derated late, on branches that part near
+# the root, and that cost 30.5 ps of hold at FF against this level's own
+# reading (run top-final-14). cell_ready reaches the control registers and
+# the valid copies through two gates, so their branches take the delay here.
+set_input_delay {*}$core -min -35 [get_ports cell_ready]
 set_output_delay {*}$core -max 840 $cell_outputs
 set_output_delay {*}$core -min 0 $cell_outputs
 
