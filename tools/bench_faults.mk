@@ -2,6 +2,7 @@
 
 BENCH_FAULT_BUILD ?= build/bench_faults
 BENCH_FAULT_SCORE_RUNS := score_word score_word_wrap
+BENCH_FAULT_MARKER_PATCH ?= tests/faults/close_marker_leak.patch
 
 .PHONY: bench-fault-score-word bench-fault-close-marker
 
@@ -39,9 +40,9 @@ bench-fault-score-word:
 bench-fault-close-marker:
 	@rm -rf $(BENCH_FAULT_BUILD)/close_marker
 	@mkdir -p $(BENCH_FAULT_BUILD)/close_marker
-	@echo "bench-fault-close-marker: patching a copy of the RTL with tests/faults/close_marker_leak.patch"
+	@echo "bench-fault-close-marker: patching a copy of the RTL with $(BENCH_FAULT_MARKER_PATCH)"
 	@cp -r rtl $(BENCH_FAULT_BUILD)/close_marker/rtl
-	@patch -s -d $(BENCH_FAULT_BUILD)/close_marker -p1 < tests/faults/close_marker_leak.patch \
+	@patch -s -d $(BENCH_FAULT_BUILD)/close_marker -p1 < $(BENCH_FAULT_MARKER_PATCH) \
 	  || { echo "bench-fault-close-marker: FAIL (the patch does not apply)"; exit 1; }
 	@echo "bench-fault-close-marker: building the testbench on the patched RTL"
 	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module bvp_tb \
