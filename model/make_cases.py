@@ -597,17 +597,23 @@ def empty_and_dropped():
     case.read_checked(DROP_COUNT)
 
     # Close markers, far more than a lane's ring holds
-    # Each frame ends with an empty beat while its last pillar, which lacks its
-    # last flag, holds an open segment, so the segment is closed by a marker.
-    # The block drains before every frame, so the dealer ranks all lanes level
-    # and lane 0 takes the first segment. Every eighth pillar is longer than a
-    # segment and leaves its marker to lane 1.
+    # Each frame holds a 16-point pillar and then one without its last flag,
+    # and ends with an empty beat, so the open segment is closed by a marker.
+    # The block drains before every frame, and the gap of 16 to 23 cycles
+    # between the pillars lets lane 0's point credits return, so the dealer
+    # gives lane 0 both first segments. The gap is short enough that the
+    # marker is mostly popped while pass 2 frees an entry of the first pillar.
+    # Every eighth open pillar is longer than a segment and leaves its marker
+    # to lane 1.
     single = bvp.Config(**{**vars(config), "rows": 1})
     case.configure(single)
     for index in range(160):
         count = rng.randint(17, 31) if index % 8 == 7 else rng.randint(1, 15)
-        open_pillar = bvp.Pillar(pillar(37, 1000 + rng.randrange(256), count).points, last_flag=False)
-        case.frame([open_pillar], close_beat=True, end_slot=rng.randrange(4))
+        closed_pillar = pillar(37, 1000 + rng.randrange(128), 16)
+        open_pillar = bvp.Pillar(pillar(37, 1128 + rng.randrange(128), count).points, last_flag=False)
+        gap = 16 + index % 8
+        case.frame([closed_pillar, open_pillar], close_beat=True, end_slot=rng.randrange(4),
+                   hooks={3: lambda gap=gap: case.idle(gap)})
         case.wait_cells()
     case.read_checked(FRAME_COUNT)
     case.read_checked(DROP_COUNT)
