@@ -251,6 +251,52 @@ both runs. The checks do not cover the following:
   It can move the four collisions out of the 25 delays, which the probe then
   reports as a failure of ``score_word_wrap``.
 
+Close markers
+-------------
+
+A lane pops a close marker from its input queue like a point and takes a ring
+entry for it, and gives the entry back in the next cycle. If the entry is not
+given back, each marker leaves the ring one entry fuller until reset, and the
+lane stops popping after about 128 markers.
+
+Run ``empty_and_dropped`` ends with 160 frames of one row. Each frame holds a
+16-point pillar, then a pillar without its last flag, and ends with an empty
+beat, so the distributor closes the open segment with a marker. The testbench
+waits for every cell of a frame before it sends the next, and 16 to 23 idle
+cycles between the two pillars let lane 0's point credits return, so the
+dealer gives lane 0 both pillars. The gap is short enough that the marker is
+popped while pass 2 frees an entry of the first pillar. Open pillars of 1 to 15
+points leave their marker to lane 0, and every eighth one, of 17 to 31 points,
+leaves it to lane 1. Note that only an empty beat can close such a segment:
+the points after a pillar without its last flag belong to that pillar, even
+where the window would drop them.
+
+``make bench-fault-close-marker`` puts the leak back into a copy of the RTL
+with the patch in ``tests/faults``, builds the testbench on it and runs
+``empty_and_dropped``. It passes only when the run ends ``BENCH FAIL`` on a
+hang or on a cell value. ``BENCH_FAULT_MARKER_PATCH`` names another patch.
+
+The results come from run ``close-marker``:
+
+====================================== ========= ========= =================================
+RTL                                    Markers   Markers   Result
+                                       in lane 0 during a
+                                                 release
+====================================== ========= ========= =================================
+As designed                            140       137       PASS, 132,566 cycles, 2.2 s
+Leak restored                          113       110       FAIL, hangs in frame 138 with
+                                                           lane 0's ring full
+One release a cycle                    116       113       FAIL, hangs in frame 141 with
+                                                           lane 0's ring full
+====================================== ========= ========= =================================
+
+The run time is Verilator's, and the same run passed in the team's
+simulator. In the third row the ring counts a marker and a pass-2 read in the
+same cycle as one release. The marker counts come from a probe that was not
+kept. The checks do not cover markers at gate level, which only the
+sign-off's own bench runs, nor a marker popped in the same cycle as the next
+entry of its lane, which the run reaches once.
+
 Sign-off
 --------
 
