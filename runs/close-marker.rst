@@ -6,9 +6,9 @@ and pass 2 frees an entry only when it reads a point. A close marker holds no
 point, so before commit ``83b49a5`` each marker left the ring occupancy one
 higher until reset. A case outside the repository that ended 140 frames with a
 close marker on lane 0 hung in frame 125 (run record "Score-word hold after
-the ring wraps", section Found on the way). Commit
-``83b49a5`` gives the marker's entry back in the cycle after its pop, when the
-popped entry shows no point.
+the ring wraps", section Found on the way). Commit ``83b49a5`` gives the
+marker's entry back in the cycle after its pop, when the popped entry shows no
+point.
 
 No committed run sent more than two markers to a lane, so the bench passed
 either way. Run ``empty_and_dropped`` now ends with 160 frames of one row.
