@@ -1,5 +1,5 @@
 diff --git a/doc/plan.rst b/doc/plan.rst
-index d54286f..b7ad0c5 100644
+index d54286f..0efa69e 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -68,13 +68,23 @@ A segment keeps its running integer maximum ``M`` (17 bits, signed) and the sum
@@ -27,15 +27,16 @@ index d54286f..b7ad0c5 100644
  
  The lane evaluates this loop at one point a cycle. The plain form (compare,
  shift, add) is kept as ``bvp_lane_loop_ref``. The design uses
-@@ -83,13 +93,20 @@ candidate maxima (the current maximum, and the current point's exponent) one
+@@ -83,13 +93,21 @@ candidate maxima (the current maximum, and the current point's exponent) one
  cycle ahead, so that the loop itself is a select, a shift and an add. The
  equivalence checker proves the two equal (``make loop-equiv``).
  
-+Both forms also put out the cut flag of the point in the loop. The
-+restructured loop compares the selected shift of the addend with 12, which is
-+exact because the shift is clamped at 20, and zeroes the addend of a cut
-+point. A rising point has a negative distance, which the clamp also turns
-+into 20, so the flag is masked with the greater-than select.
++Both forms also register the cut flag of each point beside ``M`` and ``S``,
++so that it reaches the score write with its score. The restructured loop
++compares the selected shift of the addend with 12, which is exact because the
++shift is clamped at 20, and zeroes the addend of a cut point. A rising point
++has a negative distance, which the clamp also turns into 20, so the flag is
++masked with the greater-than select.
 +
  Pass-2 weights and accumulation
  ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -51,7 +52,7 @@ index d54286f..b7ad0c5 100644
  
  Lane result normalization
  ~~~~~~~~~~~~~~~~~~~~~~~~~
-@@ -271,9 +288,17 @@ entries. A segment's descriptor (ring start, point count, ``M_f``, ``S``, cell,
+@@ -271,9 +289,17 @@ entries. A segment's descriptor (ring start, point count, ``M_f``, ``S``, cell,
  serial) enters a descriptor queue when its last point leaves the loop.
  
  Score entries are 32 bits, two to a word: entry i is in word ``i >> 1``, bits
@@ -72,19 +73,19 @@ index d54286f..b7ad0c5 100644
  cycle, pass 2 waits one cycle, because the register file does not define the
  read data of a word that is being written.
  
-@@ -314,8 +339,9 @@ Queue output   1     Popped entry; features written to the feature ring
+@@ -314,8 +340,9 @@ Queue output   1     Popped entry; features written to the feature ring
  Products       2     16 products ``w[c] * f[c]``
  Partial sums   3     Four sums of four products
  Score          4     ``s``, ``e`` and ``m(r)``; both loop comparisons formed
 -Loop           5     Running maximum and sum updated
 -Score write    6     Score entry written; descriptor queued at a segment end
-+Loop           5     Running maximum and sum updated, cut flag formed
-+Score write    6     Score entry and cut flag written; descriptor queued at
-+                     a segment end
++Loop           5     Running maximum, sum and cut flag updated
++Score write    6     Score entry written with the cut flag; descriptor
++                     queued at a segment end
  ============== ===== ========================================================
  
  Pass 2 issues one read a cycle from its own ring address and follows this
-@@ -355,11 +381,8 @@ marker that finds no open segment returns its point credit and is otherwise
+@@ -355,11 +382,8 @@ marker that finds no open segment returns its point credit and is otherwise
  dropped. The ``ren_in`` and ``wen_in`` pins of the register files are taken as
  active high, since the Liberty view states no polarity.
  
@@ -211,7 +212,7 @@ index e79497a..f77c598 100644
  
  
 diff --git a/model/make_cases.py b/model/make_cases.py
-index c6a5cc5..df95edf 100644
+index 2fbf349..143cfc8 100644
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
 @@ -1,15 +1,15 @@
@@ -322,7 +323,7 @@ index c6a5cc5..df95edf 100644
      case.end()
      return case
  
-@@ -861,9 +900,19 @@ RUNS = {
+@@ -883,9 +922,19 @@ RUNS = {
  
  
  def main():
@@ -412,7 +413,7 @@ index 26df0a1..4590908 100644
  print(f"{passes} passed, {failures} failed")
  sys.exit(1 if failures else 0)
 diff --git a/rtl/bvp_lane.sv b/rtl/bvp_lane.sv
-index 192c416..daa369a 100644
+index 192c416..c6c2228 100644
 --- a/rtl/bvp_lane.sv
 +++ b/rtl/bvp_lane.sv
 @@ -149,6 +149,7 @@ module bvp_lane #(
@@ -433,33 +434,17 @@ index 192c416..daa369a 100644
    );
  
    // Delay the score beside the loop, then write it
-@@ -168,6 +170,7 @@ module bvp_lane #(
-   logic                 write_valid;
-   logic [TAG_WIDTH-1:0] write_tag;
-   logic [20:0]          write_score;
-+  logic                 write_cut;
- 
-   always_ff @(posedge clk) begin
-     if (!rst_local_n) begin
-@@ -184,6 +187,7 @@ module bvp_lane #(
-     loop_score <= score;
-     write_tag <= loop_tag;
-     write_score <= loop_score;
-+    write_cut <= cut;
-   end
- 
-   // Ring control
-@@ -210,7 +214,7 @@ module bvp_lane #(
+@@ -210,7 +212,7 @@ module bvp_lane #(
    logic [6:0]            info_serial;
  
    assign feature_write_enable = head_valid && head_point;
 -  assign score_entry = {11'd0, write_score};
-+  assign score_entry = {10'd0, write_cut, write_score};
++  assign score_entry = {10'd0, cut, write_score};
  
    bvp_lane_ring #(
      .PHASES    (PHASES),
 diff --git a/rtl/bvp_lane_loop.sv b/rtl/bvp_lane_loop.sv
-index 27703d1..5f2c083 100644
+index 27703d1..5c6bb30 100644
 --- a/rtl/bvp_lane_loop.sv
 +++ b/rtl/bvp_lane_loop.sv
 @@ -8,7 +8,8 @@ module bvp_lane_loop (
@@ -472,15 +457,16 @@ index 27703d1..5f2c083 100644
  );
  
    logic        stage_valid;
-@@ -29,6 +30,7 @@ module bvp_lane_loop (
+@@ -29,6 +30,8 @@ module bvp_lane_loop (
    logic        greater;
    logic [4:0]  up;
    logic [4:0]  down;
 +  logic        far;
++  logic        cut_next;
    logic        take;
    logic [19:0] running;
    logic [19:0] addend;
-@@ -71,11 +73,17 @@ module bvp_lane_loop (
+@@ -71,19 +74,26 @@ module bvp_lane_loop (
    assign greater = take_q ? greater_current_q : greater_maximum_q;
    assign up = take_q ? up_current_q : up_maximum_q;
    assign down = take_q ? down_current_q : down_maximum_q;
@@ -488,9 +474,8 @@ index 27703d1..5f2c083 100644
    assign take = stage_valid && (stage_first || greater);
  
 +  // Cut a point 12 or more below the maximum
-+  // A rising point has a negative fall, which clamps to 20, so the cut must
-+  // exclude it explicitly.
-+  assign cut = stage_valid && !stage_first && !greater && far;
++  // A rising point also clamps to 20, so the greater select must mask it.
++  assign cut_next = stage_valid && !stage_first && !greater && far;
 +
    // Shift the running sum or the addend
    assign running = stage_first ? 20'd0 : (greater ? sum >> up : sum);
@@ -499,8 +484,18 @@ index 27703d1..5f2c083 100644
  
    always_ff @(posedge clk) begin
      if (!rst_local_n) begin
+       take_q <= 1'b0;
+       maximum <= 17'd0;
+       sum <= 20'd0;
++      cut <= 1'b0;
+     end else begin
+       take_q <= take;
++      cut <= cut_next;
+       if (take) begin
+         maximum <= stage_exponent;
+       end
 diff --git a/rtl/bvp_lane_loop_ref.sv b/rtl/bvp_lane_loop_ref.sv
-index f44d167..10f6707 100644
+index f44d167..f33d6fa 100644
 --- a/rtl/bvp_lane_loop_ref.sv
 +++ b/rtl/bvp_lane_loop_ref.sv
 @@ -8,7 +8,8 @@ module bvp_lane_loop_ref (
@@ -513,22 +508,38 @@ index f44d167..10f6707 100644
  );
  
    logic        stage_valid;
-@@ -41,6 +42,9 @@ module bvp_lane_loop_ref (
+@@ -19,6 +20,7 @@ module bvp_lane_loop_ref (
+   logic [17:0] rise;
+   logic [17:0] fall;
+   logic        greater;
++  logic        cut_next;
+ 
+   // Register the point
+   always_ff @(posedge clk) begin
+@@ -41,6 +43,17 @@ module bvp_lane_loop_ref (
    assign rise = difference;
    assign fall = 18'd0 - difference;
  
 +  // Cut a point 12 or more below the maximum
-+  assign cut = stage_valid && !stage_first && !greater && fall >= 18'd12;
++  assign cut_next = stage_valid && !stage_first && !greater && fall >= 18'd12;
++
++  always_ff @(posedge clk) begin
++    if (!rst_local_n) begin
++      cut <= 1'b0;
++    end else begin
++      cut <= cut_next;
++    end
++  end
 +
    // Update maximum and sum
    always_ff @(posedge clk) begin
      if (!rst_local_n) begin
-@@ -53,7 +57,7 @@ module bvp_lane_loop_ref (
+@@ -53,7 +66,7 @@ module bvp_lane_loop_ref (
        end else if (greater) begin
          maximum <= stage_exponent;
          sum <= (sum >> rise) + 20'(stage_mantissa);
 -      end else begin
-+      end else if (!cut) begin
++      end else if (!cut_next) begin
          sum <= sum + 20'(stage_mantissa >> fall);
        end
      end
