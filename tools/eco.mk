@@ -103,20 +103,21 @@ equiv-eco-fault: $(ECO_LANE_NETLIST)
 
 # Prove the patched restructured loop equal to the patched plain loop, as
 # loop-equiv does for the base
-ECO_LOOP_DIR := $(ECO_DIR)/loop_equiv
+ECO_LOOP_DIR ?= $(ECO_DIR)/loop_equiv
+ECO_LOOP_SOURCE ?= $(ECO_SOURCE)/rtl
 
 loop-equiv-eco: $(ECO_SOURCE)/.applied
 	@test -n "$(wildcard $(LOOP_EQUIV_LIBS))" || { echo "loop-equiv-eco: FAIL (no ASAP7 libraries under FLOW_HOME)"; exit 1; }
 	@echo "loop-equiv-eco: writing references of the patched loops"
 	@rm -rf $(ECO_LOOP_DIR)
 	@mkdir -p $(ECO_LOOP_DIR)/in $(ECO_LOOP_DIR)/out
-	@$(GATESYN) ref --top bvp_lane_loop_ref -o $(ECO_LOOP_DIR)/in/reference.v $(ECO_SOURCE)/rtl/bvp_lane_loop_ref.sv \
+	@$(GATESYN) ref --top bvp_lane_loop_ref -o $(ECO_LOOP_DIR)/in/reference.v $(ECO_LOOP_SOURCE)/bvp_lane_loop_ref.sv \
 	  > $(ECO_LOOP_DIR)/out/ref.log 2>&1 || { tail -5 $(ECO_LOOP_DIR)/out/ref.log; echo "loop-equiv-eco: FAIL"; exit 1; }
-	@$(GATESYN) ref --top bvp_lane_loop -o $(ECO_LOOP_DIR)/in/design.v $(ECO_SOURCE)/rtl/bvp_lane_loop.sv \
+	@$(GATESYN) ref --top bvp_lane_loop -o $(ECO_LOOP_DIR)/in/design.v $(ECO_LOOP_SOURCE)/bvp_lane_loop.sv \
 	  >> $(ECO_LOOP_DIR)/out/ref.log 2>&1 || { tail -5 $(ECO_LOOP_DIR)/out/ref.log; echo "loop-equiv-eco: FAIL"; exit 1; }
 	@echo "loop-equiv-eco: synthesizing the patched restructured loop"
 	@$(GATESYN) --top bvp_lane_loop $(addprefix --lib ,$(LOOP_EQUIV_LIBS)) --same-polarity --threads $(ECO_THREADS) \
-	  --stages $(ECO_LOOP_DIR)/in/stages -o $(ECO_LOOP_DIR)/in/netlist.v $(ECO_SOURCE)/rtl/bvp_lane_loop.sv \
+	  --stages $(ECO_LOOP_DIR)/in/stages -o $(ECO_LOOP_DIR)/in/netlist.v $(ECO_LOOP_SOURCE)/bvp_lane_loop.sv \
 	  > $(ECO_LOOP_DIR)/out/synthesis.log 2>&1 || { tail -5 $(ECO_LOOP_DIR)/out/synthesis.log; echo "loop-equiv-eco: FAIL"; exit 1; }
 	@for job in reference design; do \
 	  { cat tools/eqcheck/loop_$$job.yaml; echo 'liberty_files: [$(LOOP_EQUIV_LIB_LIST)]'; } > $(ECO_LOOP_DIR)/$$job.yaml; \
