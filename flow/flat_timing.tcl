@@ -94,6 +94,15 @@ report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -
   -digits 1 > $out/setup.rpt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -fields {input_pin slew cap} \
   -digits 1 > $out/hold.rpt
+# Write the paths of cell_ready into the row builder's output register
+# This port has the top's thinnest budget, and its paths cross both levels.
+if {$mode eq "func"} {
+  report_checks -from [get_ports cell_ready] -path_delay max -group_path_count 3 -format full_clock_expanded \
+    -fields {input_pin slew cap} -digits 1 > $out/cell_ready.rpt
+  report_checks -from [get_ports cell_ready] -path_delay min -group_path_count 3 -format full_clock_expanded \
+    -fields {input_pin slew cap} -digits 1 >> $out/cell_ready.rpt
+}
+
 foreach {check side wns} [list setup max $setup_wns hold min $hold_wns] {
   if {$wns < 0} {
     lappend failures [format "%s slack %.1f ps in %s at %s" $check $wns $mode $corner]

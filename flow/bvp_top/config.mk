@@ -43,17 +43,6 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export SETUP_SLACK_MARGIN = 15
 export HOLD_SLACK_MARGIN = 10
 
-# Hold into the row builder's cell_ready
-# Against extraction, the estimate after the tree puts the row builder's clock
-# early, so that this one-gate path reads about 30 ps less setup slack than
-# the routed layout has, and repair leaves it 8 ps (FF) to 13 ps (SS) short
-# of hold (run top-final-8). A delay cell goes in front of the pin up to 12 ps
-# of estimated hold slack at the worse corner, down to -28 ps of estimated
-# setup slack.
-export HOLD_DELAY_ENDS = u_row_builder/cell_ready
-export HOLD_DELAY_MARGIN = 12
-export HOLD_DELAY_SETUP_MARGIN = -28
-
 # Scan: the top's own chains are bits 10 and 11, and the synchronizer
 # stages stay plain flops
 export SCAN_CHAINS = 10 11
