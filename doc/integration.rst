@@ -38,6 +38,11 @@ The pin layers and strap count are those of the abstract of layout
 ``top-final-12``. "Bludenz-BVP floorplan", section Pins, gives the pin order
 along each edge.
 
+For simulation you compile the file lists ``rtl/lane.f``,
+``rtl/row_builder.f``, ``rtl/top.f`` and ``rtl/macros.f``, or the three
+final netlists of a revision with the kit's cell models and the memory
+models in ``rtl/macros/``.
+
 Clocks and resets
 -----------------
 
@@ -136,8 +141,11 @@ and constraints:
   a pass-2 weight of zero. Cells with such points can differ from the base
   in their low bits.
 
-The ECO is a stage on the lane's routed base database. The row builder has
-one layout for both revisions, and the ECO top is the base top's database
+The ECO's sources are the base sources with ``eco/cutoff.patch`` applied,
+which ``make eco-source`` writes to ``build/eco/source/``, and ``make
+synth-eco-bvp_lane`` synthesizes its lane. Its layout is a stage on the
+lane's routed base database. The row builder has one layout for both
+revisions, and the ECO top is the base top's database
 with the ECO lane's views and GDS in place of the base lane's. The ``ID``
 register reads 0x42565001 in both, so software cannot tell them apart.
 
