@@ -8,13 +8,12 @@ ECO_THREADS ?= 3
 ECO_COPIED := rtl model tb doc constraints
 ECO_INPUTS := $(wildcard rtl/*.sv rtl/*.f rtl/macros/*.sv model/*.py tb/*.sv doc/*.rst constraints/*.sdc) tools/synth.tcl
 ECO_LANE_NETLIST := $(ECO_DIR)/bvp_lane/synth/bvp_lane.v
-ECO_RTL_SOURCES = $(addprefix $(ECO_SOURCE)/,$(RTL_SOURCES))
 ECO_SIM_RTL = $(addprefix $(ECO_SOURCE)/,$(SIM_RTL))
 ECO_SIM_BENCH = $(addprefix $(ECO_SOURCE)/,$(SIM_BENCH))
 ECO_CASES := tests/cases/eco
 
 .PHONY: eco-source eco-model eco-cases synth-eco-bvp_lane bench-eco bench-eco-verilator bench-eco-poppy \
-        bench-eco-fault loop-equiv-eco equiv-eco equiv-eco-fault quick-eco
+        bench-eco-fault loop-equiv-eco equiv-eco equiv-eco-fault quick-eco eco-design
 
 # Copy the base sources and apply the ECO
 # The copy holds the synthesis script too, because the script reads its
@@ -36,12 +35,18 @@ $(ECO_SOURCE)/.applied: $(ECO_PATCH) $(ECO_INPUTS)
 	@if find $(ECO_SOURCE)/ -name '*.rej' | grep -q .; then \
 	  echo "eco-source: FAIL (rejected hunks)"; exit 1; fi
 	@grep "^patching file" $(ECO_DIR)/patch.log | sed 's/^/eco-source: /'
+	@cd $(ECO_SOURCE) && cat rtl/*.f rtl/*.sv constraints/bvp_lane.*.sdc tools/synth.tcl | sha256sum > ../synth-inputs.new
+	@cmp -s $(ECO_DIR)/synth-inputs.new $(ECO_DIR)/synth-inputs.sha || mv $(ECO_DIR)/synth-inputs.new $(ECO_DIR)/synth-inputs.sha
 	@touch $@
+
+# Resynthesize only when the patched RTL, the lane's constraints or the
+# script change, since base documents and cases change far more often
+$(ECO_DIR)/synth-inputs.sha: $(ECO_SOURCE)/.applied
 
 # Synthesize the patched lane as synth-bvp_lane does the base
 synth-eco-bvp_lane: $(ECO_LANE_NETLIST)
 
-$(ECO_LANE_NETLIST): $(ECO_SOURCE)/.applied
+$(ECO_LANE_NETLIST): $(ECO_DIR)/synth-inputs.sha | $(ECO_SOURCE)/.applied
 	@mkdir -p $(ECO_DIR)/bvp_lane/synth
 	@echo "synth-eco-bvp_lane: synthesizing the patched lane at the slow corner"
 	@cd $(ECO_SOURCE) && $(GATESYN) tools/synth.tcl bvp_lane $(ECO_THREADS) > build/bvp_lane/synth/synth.log 2>&1 \
@@ -210,3 +215,11 @@ eco-design:
 	  design["model"] = patched(design["model"]); \
 	  open("designs/bvp_lane-eco.json", "w").write(json.dumps(design, indent=2) + "\n")' $(ECO_SOURCE)
 	@echo "eco-design: wrote designs/bvp_lane-eco.json"
+
+# Sign-off checks that need the sources alone, on the patched copy
+quick-eco: $(ECO_SOURCE)/.applied
+	@echo "quick-eco: sign-off $(QUICK_CHECKS) checks of signoff/bvp_lane-eco.toml"
+	@$(SIGNOFF) run signoff/bvp_lane-eco.toml -j $(ECO_THREADS) --only $(QUICK_CHECKS) \
+	  --out $(ECO_DIR)/signoff-quick > $(ECO_DIR)/quick.log 2>&1; status=$$?; \
+	  grep -v "^note:" $(ECO_DIR)/quick.log | tail -12; \
+	  if [ $$status -ne 0 ]; then echo "quick-eco: FAIL"; exit 1; fi
