@@ -386,9 +386,9 @@ reciprocal and the 16 BF16 channels take six pipeline stages, and a two-entry
 skid buffer feeds the output register. The output register loads when
 ``cell_ready`` is 1 or ``cell_valid`` is 0, in the cycle in which
 ``cell_ready`` arrives. Its 258 bits are split into eight groups, each with
-its own copy of the valid register, and each group's enable is
+its own copy of the valid register, and each group's clock gate is enabled by
 ``cell_ready`` or the inverse of its copy. The port therefore drives nine
-gates, and each group's enable stays within the group. Every frame gives exactly ``ROWS`` rows. ``frame_drained`` is 1 when
+gates, and reaches the output flops only through clock-gate enables. Every frame gives exactly ``ROWS`` rows. ``frame_drained`` is 1 when
 no result, token, row or readout of any frame is left in the row builder.
 
 Cell word
@@ -594,6 +594,16 @@ areas measured at that commit, at 54% utilization in the lanes and 52% in the
 row builder: a lane is 110.78 x 112.13 um, the row builder 270.14 x 108.29 um,
 and the die 528.19 x 240.00 um (2.20:1). A later RTL change needs a reason
 from a report, a review or a failing test, and its record in the run table.
+
+Three changes followed, and the outlines stayed those of the freeze (the
+floorplan script holds them). The lane's close markers give their ring entries
+back (``83b49a5``), since a lane hung after 128 of them in a testbench case.
+The row builder registers the frame tokens at its pins (``fc7e278``) and
+gates the clock of each of its eight output groups with the group's enable
+(``89a556d``), since the top failed sign-off's port-buffer check on
+``cell_ready`` (run ``signoff-bvp_top-3``). The run record "Cell-ready
+closure" gives the figures. The RTL of the base revision is frozen again at
+``89a556d``.
 
 Partition and unit ports
 ~~~~~~~~~~~~~~~~~~~~~~~~

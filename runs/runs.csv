@@ -54,3 +54,11 @@ lane-final-6,48fd173,bvp_lane,final,29.3,0.0,2.9,,0,40312,6445.5,61.2
 row-builder-final-7,48fd173,bvp_row_builder,final,16.1,0.0,-1.5,,0,50312,7366.3,55.9
 top-final-11,48fd173,bvp_top,final,3.7,0.0,5.1,,0,16473,2256.7,66.0
 top-final-12,f0ea221,bvp_top,final,12.9,0.0,5.5,,0,17108,2320.5,66.1
+row-builder-final-8,9fdb0e2,bvp_row_builder,final,17.6,0.0,1.3,,0,51780,7524.0,56.5
+top-final-13,9fdb0e2,bvp_top,final,-0.5,-0.5,1.4,,0,16550,2284.3,66.0
+row-builder-final-9,9fdb0e2 with cell_ready -min -15,bvp_row_builder,final,-3.2,-26.5,1.3,,0,51743,7528.7,56.5
+top-final-14,9fdb0e2 without the top's cell_ready hold delay,bvp_top,final,9.6,0.0,-7.0,,0,16831,2357.6,66.1
+row-builder-final-10,522ba6b,bvp_row_builder,final,16.0,0.0,3.6,,0,50408,7356.3,55.9
+top-final-15,7d9e31a,bvp_top,final,18.1,0.0,5.5,,0,16944,2300.9,66.0
+lane-final-7,83b49a5,bvp_lane,final,37.1,0.0,3.9,,0,40532,6481.5,61.5
+top-final-16,7d9e31a,bvp_top,final,16.7,0.0,2.6,,0,16583,2280.2,66.0
