@@ -104,11 +104,6 @@ if {[info exists ::env(CTS_BLOCK_SINKS)] && $::env(CTS_BLOCK_SINKS) ne ""} {
 
 repair_timing_helper
 
-# Delay the branches that repair leaves
-if {[info exists ::env(HOLD_DELAY_ENDS)] && $::env(HOLD_DELAY_ENDS) ne ""} {
-  source $::env(BVP_FLOW)/hooks/hold_delay.tcl
-}
-
 detailed_placement
 check_placement -verbose
 report_worst_slack -max
