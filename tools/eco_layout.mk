@@ -1,0 +1,164 @@
+# Layout of the cutoff ECO on laypnr, from the routed base lane
+
+ECO_LAYOUT_THREADS ?= 4
+ECO_LAYOUT_PYTHON ?= python3
+ECO_LAYOUT_OPENROAD ?= /usr/local/bin/laypnr
+ECO_LAYOUT_PLATFORM ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+ECO_LANE := build/bvp_lane-eco
+ECO_TOP := build/bvp_top-eco
+ECO_BASE_LANE := build/bvp_lane/final
+ECO_NEW_NETLIST ?= build/eco/bvp_lane/synth/bvp_lane.v
+
+ECO_LEFS := $(ECO_LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavor,R L SL,$(ECO_LAYOUT_PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+  $(ECO_LAYOUT_PLATFORM)/lef/fakeregfile_128x64.lef $(ECO_LAYOUT_PLATFORM)/lef/fakeregfile_64x64.lef
+ECO_LIBERTY := $(foreach flavor,RVT LVT SLVT,$(foreach group,AO_$(flavor)_SS_nldm_211120.lib.gz \
+  INVBUF_$(flavor)_SS_nldm_220122.lib.gz OA_$(flavor)_SS_nldm_211120.lib.gz SIMPLE_$(flavor)_SS_nldm_211120.lib.gz,\
+  $(ECO_LAYOUT_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)))
+ECO_CELL_GDS := $(foreach flavor,R L SL,$(ECO_LAYOUT_PLATFORM)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+ECO_CHECK_LEFS := $(addprefix --lef ,$(ECO_LEFS))
+
+.PHONY: eco-patch eco-layout eco-gds-bvp_lane eco-views eco-gds-bvp_top eco-check eco-check-fault \
+        eco-scan-shift signoff-bvp_lane-eco signoff-bvp_top-eco eco-layout-all eco-check-base
+
+# Patch: the cones of the new netlist that the routed lane lacks, as odb
+# commands. Equal nets are found by random words and proved by z3.
+eco-patch: $(ECO_LANE)/patch/patch.tcl
+
+$(ECO_LANE)/patch/patch.tcl: $(ECO_BASE_LANE)/bvp_lane.v flow/eco/cone_patch.py | $(ECO_LANE)/patch
+	@test -f $(ECO_NEW_NETLIST) || { echo "eco-patch: FAIL (no $(ECO_NEW_NETLIST), make synth-eco-bvp_lane)"; exit 1; }
+	@command -v z3 > /dev/null || { echo "eco-patch: FAIL (z3 is not installed)"; exit 1; }
+	@mkdir -p $(ECO_LANE)/patch
+	$(ECO_LAYOUT_PYTHON) flow/eco/cone_patch.py --eco $(ECO_NEW_NETLIST) --layout $(ECO_BASE_LANE)/bvp_lane.v \
+	  $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --liberty ,$(ECO_LIBERTY)) --tcl $@.part \
+	  > $(ECO_LANE)/patch/patch.log 2>&1 || { tail -5 $(ECO_LANE)/patch/patch.log; echo "eco-patch: FAIL"; exit 1; }
+	@grep -v "unobservable" $(ECO_LANE)/patch/patch.log | tail -8
+	@mv $@.part $@
+
+# The stage: the patch on the base database, legalized with every kept cell
+# locked, incremental global and detailed route, fill, parasitics, then
+# the copies that the views and sign-off read and the GDS
+eco-layout: $(ECO_LANE)/patch/patch.tcl
+	@mkdir -p $(ECO_LANE)/final
+	@echo "eco-layout: patching $(ECO_BASE_LANE)/bvp_lane.odb"
+	@ECO_PLATFORM=$(ECO_LAYOUT_PLATFORM) ECO_OUT_DIR=$(abspath $(ECO_LANE)/final) ECO_LEVEL=bvp_lane \
+	  ECO_BASE=$(abspath $(ECO_BASE_LANE)/bvp_lane.odb) ECO_SDC=$(abspath constraints/bvp_lane.func.sdc) \
+	  ECO_PATCH=$(abspath $<) \
+	  $(ECO_LAYOUT_OPENROAD) -threads $(ECO_LAYOUT_THREADS) -exit flow/eco/cutoff_eco.tcl \
+	  > $(ECO_LANE)/final/eco.log 2>&1 || { tail -20 $(ECO_LANE)/final/eco.log; echo "eco-layout: FAIL"; exit 1; }
+	@grep "^cutoff eco:" $(ECO_LANE)/final/eco.log | grep -v "swept " 
+	@grep "DRT-0199" $(ECO_LANE)/final/eco.log | tail -1
+	@echo "router_violations $$(grep -c '^ *violation type' $(ECO_LANE)/final/route_drc.rpt)"
+	@$(MAKE) --no-print-directory eco-gds-bvp_lane
+
+# GDS from the DEF with the flow's stream-out script; the layer file takes
+# its LEF paths from this folder
+eco-gds-bvp_lane:
+	$(call eco_stream,bvp_lane,$(ECO_LANE)/final,$(ECO_LANE)/final/bvp_lane.def,$(ECO_CELL_GDS),\
+	  $(ECO_LAYOUT_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(ECO_LAYOUT_PLATFORM)/lef/fakeregfile_128x64.lef \
+	  $(ECO_LAYOUT_PLATFORM)/lef/fakeregfile_64x64.lef $(ECO_LAYOUT_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	  $(ECO_LAYOUT_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef)
+
+# Arguments: design, folder, DEF, GDS to merge, LEFs
+define eco_stream
+	@mkdir -p $(2)
+	cp $(ECO_LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef $(2)/klayout_tech.lef
+	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(abspath $(2))/klayout_tech.lef $(abspath $(5)),<lef-files>$(lef)</lef-files>)|' \
+	  -e 's|<map-file>.*</map-file>||' $(ECO_LAYOUT_PLATFORM)/KLayout/asap7.lyt > $(2)/klayout.lyt
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(1) -rd in_def=$(abspath $(3)) \
+	  -rd in_files="$(abspath $(4))" -rd seal_file="" -rd out_file=$(abspath $(2))/$(1).gds \
+	  -rd tech_file=$(abspath $(2))/klayout.lyt -rd layer_map="" \
+	  -r $(or $(FLOW_HOME),/opt/orfs/flow)/util/def2stream.py > $(2)/gds.log 2>&1 \
+	  || { tail -5 $(2)/gds.log; echo "eco: FAIL (no GDS of $(1))"; exit 1; }
+	@grep -i "orphan\|error" $(2)/gds.log || true
+	@ls -l $(2)/$(1).gds
+endef
+
+# Abstract and timing views of the ECO lane, one corner a session, from an
+# SDC without the driving cells
+eco-views:
+	@mkdir -p $(ECO_LANE)/views
+	@grep -v set_driving_cell constraints/bvp_lane.func.sdc > $(ECO_LANE)/views/bvp_lane.views.sdc
+	@for corner in slow fast typical; do \
+	  echo "eco-views: $$corner"; \
+	  PNR_IN=$(ECO_LANE)/final/bvp_lane.odb PNR_STAGE=final PNR_CORNER=$$corner \
+	  PNR_SPEF=$(ECO_LANE)/final/bvp_lane.spef PNR_SDC=$(ECO_LANE)/views/bvp_lane.views.sdc PNR_LEVEL=bvp_lane \
+	  SCAN_ENABLE_FREE=1 PNR_PLATFORM=$(ECO_LAYOUT_PLATFORM) PNR_OUT_DIR=$(ECO_LANE)/views \
+	  $(ECO_LAYOUT_OPENROAD) -threads $(ECO_LAYOUT_THREADS) -exit flow/write_views.tcl \
+	  > $(ECO_LANE)/views/$$corner.log 2>&1 || { tail -5 $(ECO_LANE)/views/$$corner.log; exit 1; }; \
+	  grep "^clock insertion" $(ECO_LANE)/views/$$corner.log || true; \
+	done
+	@ls -l $(ECO_LANE)/views
+
+# The top keeps its routed database; only the lane's GDS changes in the merge
+eco-gds-bvp_top:
+	@test -f build/bvp_top/final/bvp_top.def || { echo "eco-gds-bvp_top: FAIL (no routed top)"; exit 1; }
+	$(call eco_stream,bvp_top,$(ECO_TOP)/final,build/bvp_top/final/bvp_top.def,\
+	  $(ECO_CELL_GDS) $(ECO_LANE)/final/bvp_lane.gds build/bvp_row_builder/final/bvp_row_builder.gds,\
+	  $(ECO_LAYOUT_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(ECO_LANE)/views/bvp_lane.lef \
+	  build/bvp_row_builder/views/bvp_row_builder.lef $(ECO_LAYOUT_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	  $(ECO_LAYOUT_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef)
+
+# Added and moved cells, clock buffers and chains against the base
+eco-check:
+	@mkdir -p $(ECO_LANE)/check
+	openroad -python -no_splash -exit flow/eco/eco_check.py -- --base $(ECO_BASE_LANE)/bvp_lane.def \
+	  --eco $(ECO_LANE)/final/bvp_lane.def $(ECO_CHECK_LEFS) --report $(ECO_LANE)/check/figures.txt \
+	  2>&1 | grep -v "^\[INFO ODB\|^\[WARNING ORD-0039\|  renamed" | tee $(ECO_LANE)/check/check.log
+	@grep -q "^eco check: PASS" $(ECO_LANE)/check/check.log
+
+# The check must fail on a copy of the ECO layout with 700 cells moved one
+# site, and on a copy with a clock buffer added on a clock leaf
+eco-check-fault:
+	@mkdir -p $(ECO_LANE)/fault
+	$(ECO_LAYOUT_PYTHON) flow/eco/eco_fault.py --def $(ECO_LANE)/final/bvp_lane.def --out $(ECO_LANE)/fault/moved.def --move 700
+	$(ECO_LAYOUT_PYTHON) flow/eco/eco_fault.py --def $(ECO_LANE)/final/bvp_lane.def --out $(ECO_LANE)/fault/clock.def --clock-buffer
+	@for fault in moved clock; do \
+	  openroad -python -no_splash -exit flow/eco/eco_check.py -- --base $(ECO_BASE_LANE)/bvp_lane.def \
+	    --eco $(ECO_LANE)/fault/$$fault.def $(ECO_CHECK_LEFS) 2>&1 | grep "^eco check" | grep -v "  renamed" \
+	    > $(ECO_LANE)/fault/$$fault.log; \
+	  cat $(ECO_LANE)/fault/$$fault.log; \
+	done
+	@grep -q "FAIL ([0-9]* cells moved, more than 600)" $(ECO_LANE)/fault/moved.log \
+	  || { echo "eco-check-fault: FAIL (the check passed 700 moved cells)"; exit 1; }
+	@grep -q "FAIL (1 new clock buffers, more than 0)" $(ECO_LANE)/fault/clock.log \
+	  || { echo "eco-check-fault: FAIL (the check passed a new clock buffer)"; exit 1; }
+	@echo "eco-check-fault: PASS (the check fails on 700 moved cells and on a new clock buffer)"
+
+# Scan shift of the ECO lane, as scan-shift does for the base
+eco-scan-shift:
+	$(call checks_cells,eco-scan-shift)
+	@mkdir -p $(CHECKS_BUILD)/scan/bvp_lane-eco
+	NETLIST_LEFS="$(CHECKS_LEFS)" NETLIST_DEF=$(ECO_LANE)/final/bvp_lane.def NETLIST_OUT=$(CHECKS_BUILD)/scan/bvp_lane-eco/bvp_lane.v \
+	  $(CHECKS_OPENROAD) -no_splash -exit flow/write_netlist.tcl > $(CHECKS_BUILD)/scan/bvp_lane-eco/netlist.log 2>&1 \
+	  || { tail -5 $(CHECKS_BUILD)/scan/bvp_lane-eco/netlist.log; echo "eco-scan-shift: FAIL (no netlist)"; exit 1; }
+	@$(CHECKS_PYTHON) tests/scan/scan_shift.py --level bvp_lane --netlist $(CHECKS_BUILD)/scan/bvp_lane-eco/bvp_lane.v \
+	  $(CHECKS_MACRO_SOURCES) $(CHECKS_LIBRARIES) --work $(CHECKS_BUILD)/scan/bvp_lane-eco/run \
+	  --timeout $(CHECKS_TIMEOUT) --simulator "$(CHECKS_SIMULATOR)"
+
+# Whole sign-off of the ECO revision, lane first, since the top reads its
+# views and GDS
+signoff-bvp_lane-eco:
+	$(SIGNOFF) run signoff/bvp_lane-eco.toml -j $(SIGNOFF_CORES) --out build/signoff/bvp_lane-eco.full
+
+signoff-bvp_top-eco:
+	$(SIGNOFF) run signoff/bvp_top-eco.toml -j $(SIGNOFF_CORES) --out build/signoff/bvp_top-eco.full
+
+# Everything of the ECO revision's layout in the order that sign-off needs
+eco-layout-all:
+	$(MAKE) --no-print-directory eco-layout
+	$(MAKE) --no-print-directory eco-views
+	$(MAKE) --no-print-directory eco-gds-bvp_top
+	$(MAKE) --no-print-directory eco-check
+	$(MAKE) --no-print-directory eco-check-fault
+	$(MAKE) --no-print-directory eco-scan-shift
+
+$(ECO_LANE)/patch:
+	mkdir -p $@
+
+# The base measured against itself must show no change
+eco-check-base:
+	openroad -python -no_splash -exit flow/eco/eco_check.py -- --base $(ECO_BASE_LANE)/bvp_lane.def \
+	  --eco $(ECO_BASE_LANE)/bvp_lane.def $(ECO_CHECK_LEFS) 2>&1 | grep "^eco check" | tee $(ECO_LANE)/check/base.log
+	@grep -q "0 cells added, 0 removed, 0 moved, 0 renamed, 0 new clock buffers" $(ECO_LANE)/check/base.log \
+	  || { echo "eco-check-base: FAIL (the base differs from itself)"; exit 1; }
