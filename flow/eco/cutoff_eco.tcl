@@ -281,6 +281,26 @@ proc ::eco_successor {flop} {
   return ""
 }
 
+# Clock root of a leaf net: the port or clock gate behind its buffers
+proc ::eco_clock_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
+      return [expr {$driver eq "" ? "none" : [$driver getName]}]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return "none"
+}
+
 set scan_flops {}
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]] && [lsearch -exact $::eco_new $inst] < 0} {
@@ -317,22 +337,26 @@ foreach entry $::eco_flops {
     error "cutoff eco: no chain place for [$flop getName]"
   }
 
-  # Clock from the nearest kept flop on the same clock leaf or its root
+  # Clock from the leaf of the nearest kept flop under the same root
+  set root [::eco_clock_root $clock]
   set best ""
   set best_distance 0
-  foreach iterm [$clock getITerms] {
-    set other [$iterm getInst]
-    if {$other eq $flop || ![string match SDF* [[$other getMaster] getName]]} {
-      continue
-    }
+  foreach other $scan_flops {
     lassign [$other getLocation] other_x other_y
     set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
+    if {$best ne "" && $distance >= $best_distance} {
+      continue
+    }
+    if {[::eco_clock_root [[$other findITerm CLK] getNet]] eq $root} {
       set best $other
       set best_distance $distance
     }
   }
-  puts "cutoff eco: [$flop getName] on clock leaf [$clock getName], nearest flop of the leaf\
+  set leaf [[$best findITerm CLK] getNet]
+  [$flop findITerm CLK] disconnect
+  [$flop findITerm CLK] connect $leaf
+  lappend ::eco_touched $clock $leaf
+  puts "cutoff eco: [$flop getName] on clock leaf [$leaf getName] under $root, beside [$best getName],\
     [format %.1f [expr {double($best_distance) / $dbu}]] um away"
 }
 
