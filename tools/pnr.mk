@@ -312,27 +312,33 @@ HANDOFF_CORNERS := slow typical fast
 
 # Layout folder of each level and revision, and the targets that write its
 # final copy and its views. Both revisions share the row builder's layout.
+# The ECO top is the base top's database with a GDS of its own, merged with
+# the ECO lane.
 HANDOFF_FROM_base_bvp_lane ?= $(PNR_BUILD)/bvp_lane
 HANDOFF_FROM_base_bvp_row_builder ?= $(PNR_BUILD)/bvp_row_builder
 HANDOFF_FROM_base_bvp_top ?= $(PNR_BUILD)/bvp_top
 HANDOFF_FROM_eco_bvp_lane ?= $(PNR_BUILD)/bvp_lane-eco
 HANDOFF_FROM_eco_bvp_row_builder ?= $(PNR_BUILD)/bvp_row_builder
-HANDOFF_FROM_eco_bvp_top ?= $(PNR_BUILD)/bvp_top-eco
+HANDOFF_FROM_eco_bvp_top ?= $(PNR_BUILD)/bvp_top
+HANDOFF_GDS_eco_bvp_top ?= $(PNR_BUILD)/bvp_top-eco/final/bvp_top.gds
 
 HANDOFF_MAKE_base_bvp_lane ?= final-bvp_lane
 HANDOFF_MAKE_base_bvp_row_builder ?= final-bvp_row_builder
 HANDOFF_MAKE_base_bvp_top ?= final-bvp_top
-HANDOFF_MAKE_eco_bvp_lane ?= eco-bvp_lane
+HANDOFF_MAKE_eco_bvp_lane ?= eco-layout
 HANDOFF_MAKE_eco_bvp_row_builder ?= final-bvp_row_builder
-HANDOFF_MAKE_eco_bvp_top ?= eco-bvp_top
+HANDOFF_MAKE_eco_bvp_top ?= final-bvp_top
+HANDOFF_GDS_MAKE_eco_bvp_top ?= eco-gds-bvp_top
 
 HANDOFF_VIEWS_base_bvp_lane ?= views-bvp_lane
 HANDOFF_VIEWS_base_bvp_row_builder ?= views-bvp_row_builder
 HANDOFF_VIEWS_base_bvp_top ?= views-bvp_top
-HANDOFF_VIEWS_eco_bvp_lane ?= $(HANDOFF_MAKE_eco_bvp_lane)
+HANDOFF_VIEWS_eco_bvp_lane ?= eco-views
 HANDOFF_VIEWS_eco_bvp_row_builder ?= views-bvp_row_builder
-HANDOFF_VIEWS_eco_bvp_top ?= $(HANDOFF_MAKE_eco_bvp_top)
+HANDOFF_VIEWS_eco_bvp_top ?= views-bvp_top
 
+handoff_gds = $(or $(HANDOFF_GDS_$(1)_$(2)),$(HANDOFF_FROM_$(1)_$(2))/final/$(2).gds)
+handoff_gds_make = $(or $(HANDOFF_GDS_MAKE_$(1)_$(2)),$(HANDOFF_MAKE_$(1)_$(2)))
 handoff_out = $(HANDOFF_DIR)/$(1)/$(2)
 handoff_work = $(HANDOFF_DIR)/work/$(1)/$(2)
 handoff_views = $(2).lef $(foreach corner,$(HANDOFF_CORNERS),$(2)_$(corner).lib $(2)_$(corner).insertion)
@@ -341,10 +347,13 @@ handoff_views = $(2).lef $(foreach corner,$(HANDOFF_CORNERS),$(2)_$(corner).lib 
 handoff_partition_libs = $(foreach p,$(HANDOFF_PARTITIONS),$(foreach corner,$(HANDOFF_CORNERS),$(corner) $(call handoff_out,$(1),$(p))/$(p)_$(corner).lib))
 
 # Rules of one level in one revision. The final copy must come from a layout
-# that read the present functional constraints, and the top's must be newer
-# than its partitions' final copies, or the set would mix layouts. The top's
-# views are reused only if they are newer than the partition views that
-# views-bvp_top read, and those are the ones that this revision hands off.
+# that read the present functional constraints, or the set would mix
+# layouts. The top's database must be newer than the partitions' final
+# copies that its layout read, and their abstracts must be the ones that the
+# revision hands off. Its GDS must be newer than the revision's partition
+# GDS. The top's views are reused only if they are newer than the partition
+# views that views-bvp_top read, and those are the ones that this revision
+# hands off.
 define handoff_level_rules
 .PHONY: handoff-$(1)-$(2)
 handoff-$(1)-$(2): $(if $(filter bvp_top,$(2)),$(addprefix handoff-$(1)-,$(HANDOFF_PARTITIONS)))
@@ -353,12 +362,24 @@ handoff-$(1)-$(2): $(if $(filter bvp_top,$(2)),$(addprefix handoff-$(1)-,$(HANDO
 	@mkdir -p $(call handoff_out,$(1),$(2)) $(call handoff_work,$(1),$(2))
 	@test -d $(HANDOFF_FROM_$(1)_$(2)) || \
 	  { echo "handoff: FAIL $(1) $(2): no layout folder $(HANDOFF_FROM_$(1)_$(2)) (make $(HANDOFF_MAKE_$(1)_$(2)))"; exit 1; }
-	@for file in $(addprefix $(HANDOFF_FROM_$(1)_$(2))/final/$(2).,odb gds v spef); do \
+	@for file in $(addprefix $(HANDOFF_FROM_$(1)_$(2))/final/$(2).,odb v spef); do \
 	  test -s $$$$file || { echo "handoff: FAIL $(1) $(2): $$$$file is missing (make $(HANDOFF_MAKE_$(1)_$(2)))"; exit 1; }; \
 	done
-	@for file in $(if $(filter bvp_top,$(2)),$(foreach p,$(HANDOFF_PARTITIONS),$(addprefix $(HANDOFF_FROM_$(1)_$(p))/final/$(p).,odb gds))); do \
+	@test -s $(call handoff_gds,$(1),$(2)) || \
+	  { echo "handoff: FAIL $(1) $(2): $(call handoff_gds,$(1),$(2)) is missing (make $(call handoff_gds_make,$(1),$(2)))"; exit 1; }
+	@[ ! $(HANDOFF_FROM_$(1)_$(2))/final/$(2).odb -nt $(call handoff_gds,$(1),$(2)) ] || \
+	  { echo "handoff: FAIL $(1) $(2): $(call handoff_gds,$(1),$(2)) is older than $(HANDOFF_FROM_$(1)_$(2))/final/$(2).odb, so it holds an earlier layout (make $(call handoff_gds_make,$(1),$(2)))"; exit 1; }
+	@for file in $(if $(filter bvp_top,$(2)),$(foreach p,$(HANDOFF_PARTITIONS),$(PNR_BUILD)/$(p)/final/$(p).odb)); do \
 	  [ $(HANDOFF_FROM_$(1)_$(2))/final/$(2).odb -nt $$$$file ] || \
-	    { echo "handoff: FAIL $(1) $(2): $$$$file is newer than the top's final copy, which holds an earlier layout of that partition (make $(HANDOFF_MAKE_$(1)_$(2)))"; exit 1; }; \
+	    { echo "handoff: FAIL $(1) $(2): $$$$file is newer than the top's database, which was laid out against an earlier layout of that partition (make $(HANDOFF_MAKE_$(1)_$(2)))"; exit 1; }; \
+	done
+	@for file in $(if $(filter bvp_top,$(2)),$(foreach p,$(HANDOFF_PARTITIONS),$(call handoff_gds,$(1),$(p)))); do \
+	  [ $(call handoff_gds,$(1),$(2)) -nt $$$$file ] || \
+	    { echo "handoff: FAIL $(1) $(2): $$$$file is newer than the top's GDS, which holds an earlier layout of that partition (make $(call handoff_gds_make,$(1),$(2)))"; exit 1; }; \
+	done
+	@for p in $(if $(filter bvp_top,$(2)),$(HANDOFF_PARTITIONS)); do \
+	  cmp -s $(HANDOFF_DIR)/$(1)/$$$$p/$$$$p.lef $(PNR_BUILD)/$$$$p/views/$$$$p.lef || \
+	    { echo "handoff: FAIL $(1) $(2): the abstract of $$$$p in this revision is not $(PNR_BUILD)/$$$$p/views/$$$$p.lef, which the top was laid out against (make $(HANDOFF_MAKE_$(1)_$(2)))"; exit 1; }; \
 	done
 	@for file in $(addprefix $(PNR_ROOT)/constraints/$(2).,func.sdc shift.sdc) \
 	             $(if $(filter bvp_top,$(2)),$(filter-out $(HANDOFF_CORNERS),$(call handoff_partition_libs,$(1)))); do \
@@ -407,7 +428,10 @@ handoff-$(1)-$(2): $(if $(filter bvp_top,$(2)),$(addprefix handoff-$(1)-,$(HANDO
 	    printf '%s\t%s\t%s\n' $(2)/$$$$view handoff-$(1)-$(2) $$$$database >> $(call handoff_work,$(1),$(2))/sources.tsv; \
 	  done; \
 	fi
-	@for suffix in gds v spef; do \
+	@cp $(call handoff_gds,$(1),$(2)) $(call handoff_out,$(1),$(2))/$(2).gds
+	@printf '%s\t%s\t%s\n' $(2)/$(2).gds $(call handoff_gds_make,$(1),$(2)) $(call handoff_gds,$(1),$(2)) \
+	  >> $(call handoff_work,$(1),$(2))/sources.tsv
+	@for suffix in v spef; do \
 	  cp $(HANDOFF_FROM_$(1)_$(2))/final/$(2).$$$$suffix $(call handoff_out,$(1),$(2))/ || exit 1; \
 	  printf '%s\t%s\t%s\n' $(2)/$(2).$$$$suffix $(HANDOFF_MAKE_$(1)_$(2)) $(HANDOFF_FROM_$(1)_$(2))/final/$(2).$$$$suffix \
 	    >> $(call handoff_work,$(1),$(2))/sources.tsv; \
@@ -475,9 +499,10 @@ handoff-negative:
 
 	if $(MAKE) --no-print-directory handoff-eco-bvp_top -o handoff-eco-bvp_lane -o handoff-eco-bvp_row_builder \
 	    HANDOFF_DIR=$(HANDOFF_NEGATIVE)/out HANDOFF_FROM_eco_bvp_top=$(HANDOFF_NEGATIVE)/old_top \
+	    HANDOFF_GDS_eco_bvp_top=$(HANDOFF_NEGATIVE)/old_top/final/bvp_top.gds \
 	    HANDOFF_FROM_eco_bvp_lane=$(HANDOFF_NEGATIVE)/new_lane > $(HANDOFF_NEGATIVE)/old_top.log 2>&1; then \
 	  echo "handoff-negative: a top older than its lane passed"; exit 1; fi
-	grep "handoff: FAIL eco bvp_top: $(HANDOFF_NEGATIVE)/new_lane/final/bvp_lane.odb is newer than the top's final copy" \
+	grep "handoff: FAIL eco bvp_top: $(HANDOFF_NEGATIVE)/new_lane/final/bvp_lane.gds is newer than the top's GDS" \
 	  $(HANDOFF_NEGATIVE)/old_top.log
 
 	test ! -e $(HANDOFF_NEGATIVE)/out/eco/manifest.tsv
