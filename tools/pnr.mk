@@ -479,11 +479,13 @@ handoff-negative:
 	rm -rf $(HANDOFF_NEGATIVE)
 	mkdir -p $(HANDOFF_NEGATIVE)/no_spef/final $(HANDOFF_NEGATIVE)/old_top/final $(HANDOFF_NEGATIVE)/new_lane/final
 	for suffix in odb gds v; do ln -s $(PNR_BUILD)/bvp_lane/final/bvp_lane.$$suffix $(HANDOFF_NEGATIVE)/no_spef/final/; done
-	for suffix in gds v spef; do ln -s $(PNR_BUILD)/bvp_top/final/bvp_top.$$suffix $(HANDOFF_NEGATIVE)/old_top/final/; done
+	for suffix in v spef; do ln -s $(PNR_BUILD)/bvp_top/final/bvp_top.$$suffix $(HANDOFF_NEGATIVE)/old_top/final/; done
 	echo database > $(HANDOFF_NEGATIVE)/old_top/final/bvp_top.odb
+	echo layout > $(HANDOFF_NEGATIVE)/old_top/final/bvp_top.gds
 	echo layout > $(HANDOFF_NEGATIVE)/new_lane/final/bvp_lane.odb
 	echo layout > $(HANDOFF_NEGATIVE)/new_lane/final/bvp_lane.gds
 	touch -d '+1 minute' $(HANDOFF_NEGATIVE)/old_top/final/bvp_top.odb
+	touch -d '+90 seconds' $(HANDOFF_NEGATIVE)/old_top/final/bvp_top.gds
 	touch -d '+2 minutes' $(HANDOFF_NEGATIVE)/new_lane/final/bvp_lane.odb $(HANDOFF_NEGATIVE)/new_lane/final/bvp_lane.gds
 
 	if $(MAKE) --no-print-directory handoff-eco-bvp_lane HANDOFF_DIR=$(HANDOFF_NEGATIVE)/out \
