@@ -158,15 +158,22 @@ the top is laid out against their views:
    make final-bvp_top
    make handoff-base
 
-ECO TARGETS PENDING: the ECO's layout targets, which write
-``build/bvp_lane-eco/`` and ``build/bvp_top-eco/``, are not yet in the make
-includes. Run them after the base, then
+The ECO is built on the base layouts, so you run its targets after those
+above:
 
 .. code-block:: sh
 
+   make synth-eco-bvp_lane
+   make eco-layout eco-views
+   make eco-gds-bvp_top
    make handoff-eco
 
-``make handoff`` collects both revisions and lays nothing out.
+``make eco-layout`` patches the routed base lane into
+``build/bvp_lane-eco/final/`` and ``make eco-views`` writes its views.
+``make eco-gds-bvp_top`` merges the base top's layout with the ECO lane into
+``build/bvp_top-eco/final/bvp_top.gds``. ``make eco-layout-all`` runs these
+with the ECO's own checks. ``make handoff`` collects both revisions and lays
+nothing out.
 
 Views
 -----
@@ -259,5 +266,7 @@ What was not checked
   have been laid out again since ``signoff-bvp_row_builder-4`` and
   ``signoff-bvp_top-3``, and the figures of those two levels in this
   document are those of the earlier layouts until both are signed off again.
-* The ECO revision's views have not been written, because its layouts do not
-  exist yet.
+* The ECO top's timing models are written by the hand-off from the base
+  top's database with the ECO lane's models loaded. Its abstract, netlist
+  and parasitics are the base top's. No whole sign-off run of the ECO
+  revision stands in the run records.
