@@ -34,8 +34,8 @@ Ports                                        Edge   Layers    Position
 ``VDD``, ``VSS``                             top    M7        92 straps each
 ============================================ ====== ========= ===================
 
-The pin layers and strap count are those of the abstract of layout
-``top-final-12``. "Bludenz-BVP floorplan", section Pins, gives the pin order
+The pin layers and strap count are those of the abstracts of layouts
+``top-final-12`` and ``top-final-16``. "Bludenz-BVP floorplan", section Pins, gives the pin order
 along each edge.
 
 For simulation you compile the file lists ``rtl/lane.f``,
@@ -262,10 +262,11 @@ What was not checked
   ``VDD`` and ``VSS`` at the same heights. Your grid's real via positions,
   dynamic drop and electromigration were not checked.
 * The top is not signed off. Its last whole run, ``signoff-bvp_top-3``, failed
-  on the missing port buffer of ``cell_ready``. The row builder and the top
-  have been laid out again since ``signoff-bvp_row_builder-4`` and
-  ``signoff-bvp_top-3``, and the figures of those two levels in this
-  document are those of the earlier layouts until both are signed off again.
+  on the missing port buffer of ``cell_ready``. Every level has been laid out
+  again since its last whole sign-off run (up to ``lane-final-7``,
+  ``row-builder-final-10`` and ``top-final-16`` in the run table), and the
+  drop and power figures in this document are those of the earlier layouts
+  until the levels are signed off again.
 * The ECO top's timing models are written by the hand-off from the base
   top's database with the ECO lane's models loaded. Its abstract, netlist
   and parasitics are the base top's. No whole sign-off run of the ECO
