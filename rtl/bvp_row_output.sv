@@ -90,11 +90,11 @@ module bvp_row_output (
 
   // Split the output word into groups with their own copy of the valid bit
   // cell_ready arrives late and must enable all 258 flops in the same cycle.
-  // Each group forms its enable from a copy of out_valid_q placed beside it
-  // and gates the group's clock with it, so that the port drives a few gates
-  // and reaches clock-gate enables, which are clocked ahead of the registers,
-  // and not one tree of 258 data enables, whose short branches needed hold
-  // delay on the same nets as the long ones.
+  // Each group gates its clock with cell_ready or the inverse of a copy of
+  // out_valid_q that the gate also clocks, so that the port reaches eight
+  // clock-gate enables, which are clocked ahead of the registers, and not a
+  // tree of data enables whose short branches needed hold delay on the nets
+  // of their setup paths.
   localparam int Groups = 8;
   localparam int GroupBits = 33;
 
@@ -104,25 +104,23 @@ module bvp_row_output (
     localparam int Low = group * GroupBits;
     localparam int High = (group == Groups - 1) ? 257 : Low + GroupBits - 1;
 
-    logic group_enable;
     logic group_clk;
 
-    assign group_enable = cell_ready || !valid_copy_q[group];
-
-    always_ff @(posedge clk) begin
-      if (!rst_local_n) begin
-        valid_copy_q[group] <= 1'b0;
-      end else if (group_enable) begin
-        valid_copy_q[group] <= skid_filled || push;
-      end
-    end
-
+    // Open the gate in reset too, so that the copy clears
     bvp_clock_gate u_gate (
       .clk        (clk),
-      .enable     (group_enable),
+      .enable     (cell_ready || !valid_copy_q[group] || !rst_local_n),
       .test_enable(scan_en),
       .gated_clk  (group_clk)
     );
+
+    always_ff @(posedge group_clk) begin
+      if (!rst_local_n) begin
+        valid_copy_q[group] <= 1'b0;
+      end else begin
+        valid_copy_q[group] <= skid_filled || push;
+      end
+    end
 
     always_ff @(posedge group_clk) begin
       out_q[High:Low] <= out_next[High:Low];
