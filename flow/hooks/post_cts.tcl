@@ -104,6 +104,48 @@ if {[info exists ::env(CTS_BLOCK_SINKS)] && $::env(CTS_BLOCK_SINKS) ne ""} {
 
 repair_timing_helper
 
+# Put back the input port buffers that repair took out
+# Setup repair removes buffers that timing does not need, and took the port
+# buffer of result_valid[3] in run row-builder-final-10. Every port keeps one.
+set block [ord::get_db_block]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set restored {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  if {[lsearch -exact $clock_ports [$bterm getName]] >= 0} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set master [[[[lindex $loads 0] getInst] getMaster] getName]
+  if {[llength $loads] == 1 && ([string match BUF* $master] || [string match HB* $master])} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets -of_objects [get_ports [$bterm getName]]] \
+    -location [list $x $y] -buffer_name port_buffer -net_name port_buffer
+  lappend restored [$bterm getName]
+}
+puts "port buffers: [llength $restored] put back $restored"
+
 detailed_placement
 check_placement -verbose
 report_worst_slack -max
