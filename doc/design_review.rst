@@ -2,7 +2,8 @@ Bludenz-BVP design review
 =========================
 
 The plan was reviewed twice before design work, each time against the
-requirements and the plan alone. The reviews worked concrete cases through the
+requirements and the plan alone, and the landed design once more before the
+row builder and the top were frozen for the ECO. The reviews worked concrete cases through the
 plan and reported only faults that they could show with a failing case. Every
 finding below changed the plan, and none eased a requirement. The last column
 names the testbench run (``+test=NAME``) or the flow run that covers the case.
@@ -164,3 +165,64 @@ Second review
      - The ``clk`` side clears its handshake on a synchronized copy of
        ``reg_rst_n``, assertion included.
      - ``resets``
+
+Review of the landed design
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 19
+     - ``cell_ready`` reached the row builder's pin without a port buffer,
+       which sign-off fails. With the buffer, the port missed setup by 1.8 ps,
+       because the port drove 259 data enables through one gate and the
+       levels' budgets left the top 30 ps.
+     - high
+     - The output register is split into eight groups, each with a copy of
+       the valid register and a clock gate enabled by ``cell_ready`` or the
+       inverse of its copy. The row builder's budget is 860 ps, which leaves
+       the top 50 ps, and a 35 ps hold budget on the port pads the short
+       branches inside the row builder. The port buffer is back.
+     - ``backpressure``; runs ``row-builder-final-10``, ``top-final-16`` and
+       the flat timing of the cell_ready paths (run record "Cell-ready
+       closure")
+   * - 20
+     - ``frame_valid`` and ``frame_serial`` reached the input clock-gate
+       enables in the cycle they arrived, and met timing only with the clock
+       gates held where placement put them and modelled 200 ps early.
+     - medium
+     - The row builder registers the tokens at its pins. A token taken waits
+       one cycle, and the hold rule reads the registered port. The two
+       settings are gone.
+     - ``config_change``, ``empty_and_dropped``; run ``row-builder-final-10``
+   * - 21
+     - The row builder's ``rst_n`` nets were kept from hold repair, a
+       workaround from before the reset-to-output paths were untimed.
+     - low
+     - The setting is gone, and so are the branch hold delays that it needed.
+     - Run ``row-builder-final-10``
+   * - 22
+     - No run reached a score-word collision one lap behind, after the
+       128-entry ring has wrapped.
+     - medium
+     - None needed: run ``score_word_wrap`` reaches it once in each lane, and
+       the same-word hold covers it. The search found that every close
+       marker kept a ring entry, so that a lane hung after 128 of them. A
+       marker now gives its entry back in the cycle after its pop.
+     - ``score_word_wrap`` (``make bench``), ``empty_and_dropped``,
+       ``bench-fault-score-word``, ``bench-fault-close-marker``
+   * - 23
+     - Hold at FF signed off at 1.7 to 3.2 ps in the levels, and flat timing
+       had not been read for hold in both modes on the final layouts.
+     - medium
+     - Flat timing at SS and FF in both modes on the final layouts, with the
+       cell_ready paths written out. Where it is short, the level that owns
+       the path is repaired.
+     - ``make flat-timing`` (run record "Cell-ready closure")
+

@@ -62,3 +62,7 @@ row-builder-final-10,522ba6b,bvp_row_builder,final,16.0,0.0,3.6,,0,50408,7356.3,
 top-final-15,7d9e31a,bvp_top,final,18.1,0.0,5.5,,0,16944,2300.9,66.0
 lane-final-7,83b49a5,bvp_lane,final,37.1,0.0,3.9,,0,40532,6481.5,61.5
 top-final-16,7d9e31a,bvp_top,final,16.7,0.0,2.6,,0,16583,2280.2,66.0
+row-builder-final-11,522ba6b with the port-buffer step,bvp_row_builder,final,-3.3,-3.3,0.5,,0,50420,7361.4,55.9
+row-builder-final-12,3e969bd,bvp_row_builder,final,32.0,0.0,5.5,,0,50357,7391.7,56.0
+lane-final-8,3e969bd,bvp_lane,final,31.3,0.0,5.2,,0,40556,6485.0,61.5
+top-final-17,3e969bd,bvp_top,final,42.0,0.0,4.9,,0,16164,2244.9,66.0

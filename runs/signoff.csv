@@ -13,18 +13,18 @@ bvp_lane,synth_cells,30608
 bvp_lane,timed_endpoints,39865
 bvp_lane,wire_length_um,303064
 bvp_row_builder,bench_points_per_kcycle,3998
-bvp_row_builder,cell_area_um2,7366.34
+bvp_row_builder,cell_area_um2,7391.68
 bvp_row_builder,core_area_um2,28432
 bvp_row_builder,die_area_um2,29253.4
 bvp_row_builder,excepted_endpoints,3
 bvp_row_builder,exceptions,4
-bvp_row_builder,hold_slack_ns,0.002336
+bvp_row_builder,hold_slack_ns,0.003986
 bvp_row_builder,period_ns,1.25
-bvp_row_builder,power_mw,43.5145
-bvp_row_builder,setup_slack_ns,0.009836
-bvp_row_builder,synth_cells,37372
-bvp_row_builder,timed_endpoints,38487
-bvp_row_builder,wire_length_um,440627
+bvp_row_builder,power_mw,43.8939
+bvp_row_builder,setup_slack_ns,0.036701
+bvp_row_builder,synth_cells,36839
+bvp_row_builder,timed_endpoints,38571
+bvp_row_builder,wire_length_um,474201
 bvp_top,bench_points_per_kcycle,3998
 bvp_top,cell_area_um2,2320.51
 bvp_top,core_area_um2,123336
