@@ -8,6 +8,7 @@ ECO_THREADS ?= 3
 ECO_COPIED := rtl model tb doc constraints
 ECO_INPUTS := $(wildcard rtl/*.sv rtl/*.f rtl/macros/*.sv model/*.py tb/*.sv doc/*.rst constraints/*.sdc) tools/synth.tcl
 ECO_LANE_NETLIST := $(ECO_DIR)/bvp_lane/synth/bvp_lane.v
+ECO_LANE_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/bvp_lane.json'))['files']))")
 ECO_SIM_RTL = $(addprefix $(ECO_SOURCE)/,$(SIM_RTL))
 ECO_SIM_BENCH = $(addprefix $(ECO_SOURCE)/,$(SIM_BENCH))
 ECO_CASES := tests/cases/eco
@@ -35,12 +36,13 @@ $(ECO_SOURCE)/.applied: $(ECO_PATCH) $(ECO_INPUTS)
 	@if find $(ECO_SOURCE)/ -name '*.rej' | grep -q .; then \
 	  echo "eco-source: FAIL (rejected hunks)"; exit 1; fi
 	@grep "^patching file" $(ECO_DIR)/patch.log | sed 's/^/eco-source: /'
-	@cd $(ECO_SOURCE) && cat rtl/*.f rtl/*.sv constraints/bvp_lane.*.sdc tools/synth.tcl | sha256sum > ../synth-inputs.new
+	@cd $(ECO_SOURCE) && cat $(ECO_LANE_FILES) constraints/bvp_lane.*.sdc tools/synth.tcl | sha256sum > ../synth-inputs.new
 	@cmp -s $(ECO_DIR)/synth-inputs.new $(ECO_DIR)/synth-inputs.sha || mv $(ECO_DIR)/synth-inputs.new $(ECO_DIR)/synth-inputs.sha
 	@touch $@
 
-# Resynthesize only when the patched RTL, the lane's constraints or the
-# script change, since base documents and cases change far more often
+# Resynthesize only when the lane's patched RTL, its constraints or the
+# script change, since the other levels, documents and cases change far more
+# often
 $(ECO_DIR)/synth-inputs.sha: $(ECO_SOURCE)/.applied
 
 # Synthesize the patched lane as synth-bvp_lane does the base
