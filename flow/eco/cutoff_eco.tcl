@@ -252,20 +252,6 @@ if {[llength $waiting] > 0} {
   error "cutoff eco: [llength $waiting] new cells connect to nothing placed"
 }
 
-# Legalize the new cells only
-set statuses {}
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $::eco_new $inst] < 0 && [$inst isPlaced]} {
-    dict set statuses $inst [$inst getPlacementStatus]
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach {inst status} $statuses {
-  $inst setPlacementStatus $status
-}
-check_placement
-
 # Stitch each new flop behind the nearest kept flop whose scan output goes
 # straight to the next scan input
 proc ::eco_successor {flop} {
@@ -323,11 +309,19 @@ foreach entry $::eco_flops {
     if {$successor eq ""} {
       continue
     }
+    # An inverter behind the new flop keeps the chain's polarity, since
+    # the scan flop has only an inverted output
     set previous [[$other findITerm QN] getNet]
+    set inverter [::eco_cell "[$flop getName]_scan_inv" INVx1_ASAP7_75t_R]
+    set inverted [odb::dbNet_create $block "[$flop getName]_scan_inv"]
+    [$inverter findITerm A] connect [[$flop findITerm QN] getNet]
+    [$inverter findITerm Y] connect $inverted
+    $inverter setLocation {*}[$flop getLocation]
+    $inverter setPlacementStatus PLACED
     $successor disconnect
-    $successor connect [[$flop findITerm QN] getNet]
+    $successor connect $inverted
     [$flop findITerm SI] connect $previous
-    lappend ::eco_touched $previous [[$flop findITerm QN] getNet]
+    lappend ::eco_touched $previous [[$flop findITerm QN] getNet] $inverted
     puts "cutoff eco: [$flop getName] stitched after [$other getName], before [[$successor getInst] getName],\
       [format %.1f [expr {double([lindex $candidate 1]) / $dbu}]] um away"
     set stitched 1
@@ -359,6 +353,20 @@ foreach entry $::eco_flops {
   puts "cutoff eco: [$flop getName] on clock leaf [$leaf getName] under $root, beside [$best getName],\
     [format %.1f [expr {double($best_distance) / $dbu}]] um away"
 }
+
+# Legalize the new cells only
+set statuses {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $::eco_new $inst] < 0 && [$inst isPlaced]} {
+    dict set statuses $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach {inst status} $statuses {
+  $inst setPlacementStatus $status
+}
+check_placement
 
 # Supplies of the new cells
 global_connect
