@@ -19,7 +19,7 @@ ECO_CELL_GDS := $(foreach flavor,R L SL,$(ECO_LAYOUT_PLATFORM)/gds/asap7sc7p5t_2
 ECO_CHECK_LEFS := $(addprefix --lef ,$(ECO_LEFS))
 
 .PHONY: eco-patch eco-layout eco-gds-bvp_lane eco-views eco-gds-bvp_top eco-check eco-check-fault \
-        eco-scan-shift signoff-bvp_lane-eco signoff-bvp_top-eco eco-layout-all eco-check-base eco-design-top
+        eco-scan-shift signoff-bvp_lane-eco signoff-bvp_top-eco eco-layout-all eco-check-base eco-design-top eco-report
 
 # Patch: the cones of the new netlist that the routed lane lacks, as odb
 # commands. Equal nets are found by random words and proved by z3.
@@ -147,6 +147,7 @@ signoff-bvp_top-eco:
 # Everything of the ECO revision's layout in the order that sign-off needs
 eco-layout-all:
 	$(MAKE) --no-print-directory eco-layout
+	$(MAKE) --no-print-directory eco-report
 	$(MAKE) --no-print-directory eco-views
 	$(MAKE) --no-print-directory eco-gds-bvp_top
 	$(MAKE) --no-print-directory eco-check
@@ -179,3 +180,17 @@ eco-design-top:
 	  [macro.update(model=[patched(path) for path in macro["model"]]) for macro in design["macros"]]; \
 	  open("designs/bvp_top-eco.json", "w").write(json.dumps(design, indent=2) + "\n")' build/eco/source
 	@echo "eco-design-top: wrote designs/bvp_top-eco.json"
+
+# Timing, area and utilization of the ECO lane in both modes, as the base's
+# final reports
+eco-report:
+	@for mode in func shift; do \
+	  mkdir -p $(ECO_LANE)/final/$$mode; \
+	  PNR_IN=$(ECO_LANE)/final/bvp_lane.odb PNR_STAGE=final PNR_SDC=constraints/bvp_lane.$$mode.sdc \
+	  PNR_SPEF=$(ECO_LANE)/final/bvp_lane.spef PNR_LEVEL=bvp_lane PNR_PLATFORM=$(ECO_LAYOUT_PLATFORM) SCAN_ENABLE_FREE=0 \
+	  PNR_CLOCK=$(ECO_LANE)/final/$$mode/bvp_lane.clock.txt PNR_REPORT=$(ECO_LANE)/final/$$mode/bvp_lane.report.txt \
+	  PNR_PATHS=$(ECO_LANE)/final/$$mode/bvp_lane.paths.txt PNR_HOLD_PATHS=$(ECO_LANE)/final/$$mode/bvp_lane.hold_paths.txt \
+	  $(ECO_LAYOUT_OPENROAD) -threads $(ECO_LAYOUT_THREADS) -exit flow/report_stage.tcl \
+	  > $(ECO_LANE)/final/$$mode/report.log 2>&1 || { tail -5 $(ECO_LANE)/final/$$mode/report.log; exit 1; }; \
+	  echo "eco-report: $$mode"; cat $(ECO_LANE)/final/$$mode/bvp_lane.report.txt; \
+	done
