@@ -67,7 +67,8 @@ xreset-fault:
 
 # Scan shift check
 
-# Netlists are written from the newest DEF of each level, placed or later
+# Netlists are written from the newest DEF of each level, placed or later,
+# under build/LEVEL or, for a revision, under build/CHECKS_DIR_LEVEL
 CHECKS_STAGES := final route cts place
 CHECKS_LEFS := $(CHECKS_PLATFORM)/lef/asap7_tech_1x_201209.lef \
                $(foreach flavor,R L SL,$(CHECKS_PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
@@ -85,8 +86,13 @@ CHECKS_TOP_ROUTES := --through 0=u_lane0[0] --through 1=u_lane0[1] --through 2=u
 # DEF needs the partitions' abstracts from their own flow
 define checks_netlists
 	@mkdir -p $(3); \
+	checks_dir() { \
+	  case $$1 in bvp_lane) echo $(or $(CHECKS_DIR_bvp_lane),bvp_lane) ;; \
+	    bvp_row_builder) echo $(or $(CHECKS_DIR_bvp_row_builder),bvp_row_builder) ;; \
+	    *) echo $(or $(CHECKS_DIR_bvp_top),bvp_top) ;; esac; \
+	}; \
 	checks_def() { \
-	  ls -t $(foreach stage,$(CHECKS_STAGES),build/$$1/$(stage)/$$1.def) 2>/dev/null | head -1; \
+	  ls -t $(foreach stage,$(CHECKS_STAGES),build/$$(checks_dir $$1)/$(stage)/$$1.def) 2>/dev/null | head -1; \
 	}; \
 	missing=""; \
 	for level in $(1); do \
@@ -104,7 +110,7 @@ define checks_netlists
 	    $(CHECKS_OPENROAD) -no_splash -exit flow/write_netlist.tcl > $(3)/$$level.netlist.log 2>&1 \
 	    || { tail -5 $(3)/$$level.netlist.log; echo "$(2): FAIL (no netlist from $$def, see $(3)/$$level.netlist.log)"; exit 1; }; \
 	  abstract=""; \
-	  for candidate in build/$$level/views/$$level.lef build/pnr/$$level/results/asap7/$$level/base/$$level.lef $(foreach stage,$(CHECKS_STAGES),build/$$level/$(stage)/$$level.lef); do \
+	  for candidate in build/$$(checks_dir $$level)/views/$$level.lef build/pnr/$$level/results/asap7/$$level/base/$$level.lef $(foreach stage,$(CHECKS_STAGES),build/$$(checks_dir $$level)/$(stage)/$$level.lef); do \
 	    if [ -z "$$abstract" ] && [ -f $$candidate ]; then abstract=$$candidate; fi; \
 	  done; \
 	  if [ -n "$$abstract" ]; then lefs="$$lefs $$abstract"; \

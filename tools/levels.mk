@@ -16,7 +16,7 @@ LEVELS_SOURCE ?= signoff
 LEVELS_SIGNOFF_SUFFIX ?= .full
 LEVELS_PARTITIONS := u_lane0 u_lane1 u_lane2 u_lane3 u_row_builder
 levels_level = $(if $(filter u_lane%,$(1)),bvp_lane,$(if $(filter u_row_builder,$(1)),bvp_row_builder,bvp_top))
-levels_signoff_dir = build/signoff/$(1)$(LEVELS_SIGNOFF_SUFFIX)
+levels_signoff_dir = $(or $(LEVELS_SIGNOFF_DIR_$(1)),build/signoff/$(1)$(LEVELS_SIGNOFF_SUFFIX))
 levels_netlist = $(or $(LEVELS_NETLIST_$(1)),$(if $(filter flow,$(LEVELS_SOURCE)),\
   build/$(1)/final/$(1).v,$(call levels_signoff_dir,$(1))/layout/final.v))
 levels_spef = $(or $(LEVELS_SPEF_$(1)),$(if $(filter flow,$(LEVELS_SOURCE)),\
