@@ -3,7 +3,7 @@
 include tools/*.mk
 
 .DEFAULT_GOAL := help
-.PHONY: help ci signoff own-checks cases
+.PHONY: help ci signoff own-checks own-checks-eco cases
 
 help:
 	@echo "Targets:"
@@ -18,8 +18,12 @@ help:
 	@echo "  quick-LEVEL           sign-off lock, design, bench and mutant checks"
 	@echo "  place-LEVEL           layout flow up to global placement"
 	@echo "  check-floorplan       floorplan and scan check of the placed levels"
-	@echo "  signoff               rebuild every level and run its whole sign-off and the own checks"
+	@echo "  signoff               rebuild both revisions, run every whole sign-off and the own checks"
 	@echo "  own-checks            reset, scan shift, flat timing, cross-level clocks and floorplan checks"
+	@echo "  own-checks-eco        the same on the ECO revision, with the ECO's size and chain check"
+	@echo "  eco-layout-all        the cutoff ECO on the routed base lane, its views and the ECO top's GDS"
+	@echo "  handoff               hand-off views of both revisions into build/handoff"
+	@echo "  handoff-negative      the hand-off must fail on missing and stale inputs"
 	@echo "  cases                 regenerate tests/cases from the reference model"
 	@echo "  ci                    what continuous integration runs"
 
@@ -45,29 +49,59 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Whole rebuild and sign-off, partitions first, since the top is laid out
-# and timed against their final views
-signoff: synth
-	$(MAKE) --no-print-directory final-bvp_lane final-bvp_row_builder
-	$(MAKE) --no-print-directory views-bvp_lane views-bvp_row_builder
-	$(MAKE) --no-print-directory final-bvp_top
-	$(MAKE) --no-print-directory signoff-bvp_lane
-	$(MAKE) --no-print-directory signoff-bvp_row_builder
-	$(MAKE) --no-print-directory signoff-bvp_top
-	$(MAKE) --no-print-directory own-checks
+# Whole rebuild and sign-off of both revisions
+# Partitions go first, since the top is laid out and timed against their
+# final views, and the ECO starts from the base lane's routed database. Every
+# step runs, even after a failure, and the count closes the log.
+SIGNOFF_STEPS := synth final-bvp_lane final-bvp_row_builder final-bvp_top \
+                 eco-source synth-eco-bvp_lane eco-design eco-design-top eco-layout-all \
+                 signoff-bvp_lane signoff-bvp_row_builder signoff-bvp_top signoff-bvp_lane-eco signoff-bvp_top-eco \
+                 own-checks own-checks-eco
+
+signoff:
+	@passed=0; failed=0; failures=""; start=$$(date +%s); \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; step_start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	  echo "signoff: $$step took $$(( $$(date +%s) - step_start )) s"; \
+	done; \
+	echo "signoff: $$(( $$(date +%s) - start )) s in all"; \
+	if [ $$failed -ne 0 ]; then echo "signoff: failed:$$failures"; fi; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # The project's own checks of the built levels, which the sign-off does not
 # make: reset from unknown, scan shift of every chain, flat timing and clocks
 # across the levels, floorplan and scan targets
+OWN_CHECKS := xreset "scan-shift LEVEL=bvp_lane" "scan-shift LEVEL=bvp_row_builder" "scan-shift LEVEL=bvp_top" \
+              "xreset-netlist LEVEL=bvp_top XRESET_SOURCE=layout" flat-timing level-clocks check-floorplan-all
+
+# The same checks on the ECO revision: the ECO's size and chain check, the
+# ECO lane alone, and the top with the ECO lane
+ECO_CHECKS := CHECKS_DIR_bvp_lane=bvp_lane-eco CHECKS_BUILD=build/checks-eco
+ECO_LEVELS := LEVELS_SIGNOFF_DIR_bvp_lane=build/signoff/bvp_lane-eco.full \
+              LEVELS_SIGNOFF_DIR_bvp_top=build/signoff/bvp_top-eco.full LEVELS_BUILD=build/levels-eco
+OWN_CHECKS_ECO := eco-check eco-scan-shift "scan-shift LEVEL=bvp_top $(ECO_CHECKS)" \
+                  "xreset-netlist LEVEL=bvp_top XRESET_SOURCE=layout $(ECO_CHECKS)" \
+                  "flat-timing $(ECO_LEVELS)" "level-clocks $(ECO_LEVELS)"
+
+# Run each check, even after a failure, and fail at the end if one failed
+define run_checks
+	@failed=""; \
+	for check in $(1); do \
+	  echo "$@: $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed, $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "$@: FAIL ($${failed#, })"; exit 1; fi; \
+	echo "$@: PASS"
+endef
+
 own-checks:
-	$(MAKE) --no-print-directory xreset
-	$(MAKE) --no-print-directory xreset-netlist LEVEL=bvp_top XRESET_SOURCE=layout
-	$(MAKE) --no-print-directory scan-shift LEVEL=bvp_lane
-	$(MAKE) --no-print-directory scan-shift LEVEL=bvp_row_builder
-	$(MAKE) --no-print-directory scan-shift LEVEL=bvp_top
-	$(MAKE) --no-print-directory flat-timing
-	$(MAKE) --no-print-directory level-clocks
-	$(MAKE) --no-print-directory check-floorplan-all
+	$(call run_checks,$(OWN_CHECKS))
+
+own-checks-eco:
+	$(call run_checks,$(OWN_CHECKS_ECO))
 
 # Testbench cases from the reference model
 cases:
