@@ -52,7 +52,10 @@ set ::eco_touched {}
 set ::eco_released {}
 
 proc ::eco_find_inst {name} {
-  set inst [[ord::get_db_block] findInst $name]
+  set inst [[ord::get_db_block] findInst [::eco_odb_name $name]]
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst $name]
+  }
   if {$inst eq "NULL"} {
     error "cutoff eco: no instance $name"
   }
@@ -67,7 +70,17 @@ proc ::eco_find_net {name} {
   return $net
 }
 
+# Names with brackets are kept escaped, as the netlist reader stores them;
+# a plain bracket reads as a bus bit in the netlists written later
+proc ::eco_odb_name {name} {
+  if {[string first "\\\[" $name] >= 0} {
+    return $name
+  }
+  return [string map {"\[" "\\\[" "\]" "\\\]"} $name]
+}
+
 proc ::eco_cell {name master_name} {
+  set name [::eco_odb_name $name]
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} {
     error "cutoff eco: no master $master_name"
@@ -111,7 +124,7 @@ proc ::eco_flop {name master_name neighbour_name} {
 
 proc ::eco_rename {old new} {
   set inst [::eco_find_inst $old]
-  if {![$inst rename $new]} {
+  if {![$inst rename [::eco_odb_name $new]]} {
     error "cutoff eco: cannot rename $old to $new"
   }
 }
@@ -312,8 +325,9 @@ foreach entry $::eco_flops {
     # An inverter behind the new flop keeps the chain's polarity, since
     # the scan flop has only an inverted output
     set previous [[$other findITerm QN] getNet]
-    set inverter [::eco_cell "[$flop getName]_scan_inv" INVx1_ASAP7_75t_R]
-    set inverted [odb::dbNet_create $block "[$flop getName]_scan_inv"]
+    set number [llength $::eco_new]
+    set inverter [::eco_cell "eco_cutoff_scan_inv_$number" INVx1_ASAP7_75t_R]
+    set inverted [odb::dbNet_create $block "eco_cutoff_scan_net_$number"]
     [$inverter findITerm A] connect [[$flop findITerm QN] getNet]
     [$inverter findITerm Y] connect $inverted
     $inverter setLocation {*}[$flop getLocation]
@@ -424,7 +438,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "cutoff eco: [llength $::eco_new] cells added, $moved kept cells moved, fill included"
+puts "cutoff eco: [llength $::eco_new] cells added, $moved names at another place (renamed registers and fill included)"
 
 # Parasitics and timing of the routed patch
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

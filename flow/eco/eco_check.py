@@ -36,24 +36,29 @@ def cells(block):
 
 
 def compare(base, eco):
-    """Matches cells by name, then renamed cells by master and place"""
+    """Matches cells by name and place, then renamed cells by master and
+    place, then moved cells by name"""
+    matched = {name for name in eco if name in base and base[name] == eco[name]}
     by_place = {}
     for name, (master, location, orient) in base.items():
-        if name not in eco:
+        if name not in matched:
             by_place.setdefault((master, location), []).append(name)
     added, moved, renamed = [], [], []
-    matched = set()
+    rest = []
     for name, (master, location, orient) in eco.items():
-        if name in base:
-            matched.add(name)
-            if base[name][1:] != (location, orient):
-                moved.append(name)
+        if name in matched:
             continue
         candidates = by_place.get((master, location), [])
         if candidates:
             old = candidates.pop()
             matched.add(old)
             renamed.append((old, name))
+        else:
+            rest.append(name)
+    for name in rest:
+        if name in base and name not in matched:
+            matched.add(name)
+            moved.append(name)
         else:
             added.append(name)
     removed = [name for name in base if name not in matched]
