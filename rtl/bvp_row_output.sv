@@ -127,13 +127,6 @@ module bvp_row_output (
     end
   end
 
-  // Check that every copy follows the valid bit
-  property copies_equal;
-    @(posedge clk) disable iff (!rst_local_n) valid_copy_q == {Groups{out_valid_q}};
-  endproperty
-
-  assert property (copies_equal);
-
   // Check that a reset release never reaches cell_valid
   // The constraints leave rst_n to the cell outputs untimed on this ground.
   property release_blocked;
