@@ -43,6 +43,12 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export SETUP_SLACK_MARGIN = 15
 export HOLD_SLACK_MARGIN = 10
 
+# Slew
+# The top repairs slew only at placement, from the estimate, and routed
+# beat-bus nets into the lanes came out 2 ps over the lanes' 320 ps pin limit
+# at SS (run signoff-bvp_top-4). Repair aims 10% below the limits.
+export SLEW_MARGIN = 10
+
 # Scan: the top's own chains are bits 10 and 11, and the synchronizer
 # stages stay plain flops
 export SCAN_CHAINS = 10 11
