@@ -19,6 +19,12 @@ set_case_analysis 1 [get_ports rst_n]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# Sharp edges at the outputs
+# A port buffer can stand far from its pin, beside the register that feeds
+# it, and the next lane's pin then saw 322 ps of slew at SS against its 320 ps
+# limit (run signoff-bvp_top-4), on a wire that the top cannot buffer.
+set_max_transition 150 [all_outputs]
+
 # On-chip variation
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
