@@ -26,16 +26,16 @@ bvp_row_builder,synth_cells,36839
 bvp_row_builder,timed_endpoints,38571
 bvp_row_builder,wire_length_um,474201
 bvp_top,bench_points_per_kcycle,3998
-bvp_top,cell_area_um2,2320.51
+bvp_top,cell_area_um2,2244.93
 bvp_top,core_area_um2,123336
 bvp_top,die_area_um2,126766
 bvp_top,excepted_endpoints,989
 bvp_top,exceptions,14
-bvp_top,hold_slack_ns,0.003167
+bvp_top,hold_slack_ns,0.002204
 bvp_top,max_delays_ns,1.25
 bvp_top,period_ns,1.25
-bvp_top,power_mw,163.465
-bvp_top,setup_slack_ns,0.004811
+bvp_top,power_mw,50.042
+bvp_top,setup_slack_ns,0.051357
 bvp_top,synth_cells,10606
 bvp_top,timed_endpoints,22537
-bvp_top,wire_length_um,315097
+bvp_top,wire_length_um,315533
