@@ -190,7 +190,8 @@ Because the top is balanced against the partitions' views, you lay out the
 partitions first (``make final-bvp_lane`` and ``make final-bvp_row_builder``,
 each of which writes its views) and then ``make final-bvp_top``, which starts
 again from the floorplan whenever a partition's views have changed. ``make
-handoff`` runs the three in that order and collects every level's views.
+handoff`` then collects every level's views of both revisions from these
+final copies.
 
 Scan
 ~~~~
