@@ -385,6 +385,47 @@ check_placement
 # Supplies of the new cells
 global_connect
 
+# Repair setup on the new cells only: every kept cell is held untouched, so
+# that sizing and buffering stay inside the patch
+set held {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $::eco_new $inst] < 0 && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+estimate_parasitics -placement
+set before [llength [$block getInsts]]
+repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_places [$inst getName]] && [lsearch -exact $::eco_new $inst] < 0} {
+    lappend ::eco_new $inst
+  }
+}
+puts "cutoff eco: repair added [expr {[llength [$block getInsts]] - $before}] cells"
+foreach inst $::eco_new {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend ::eco_touched [$iterm getNet]
+    }
+  }
+}
+set statuses {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $::eco_new $inst] < 0 && [$inst isPlaced]} {
+    dict set statuses $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach {inst status} $statuses {
+  $inst setPlacementStatus $status
+}
+check_placement
+
 # Reroute every net whose pins changed or moved
 set rerouted {}
 foreach net $::eco_touched {
