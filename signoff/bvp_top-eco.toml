@@ -12,11 +12,11 @@ stage = "final"
 
 [files]
 synth = "build/bvp_top/synth/bvp_top.v"
-def = "build/bvp_top/$stage/bvp_top.def"
+def = "build/bvp_top-eco/$stage/bvp_top.def"
 gds = "build/bvp_top-eco/final/bvp_top.gds"
 
-# The ECO leaves the top's layout as it was routed; only the lane's views
-# and GDS change
+# The ECO top is a copy of the routed base top; only the lane's views and
+# GDS change
 [frozen]
 start = "build/bvp_top/final/bvp_top.def"
 keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
