@@ -93,7 +93,9 @@ eco-views:
 # The top keeps its routed database; only the lane's GDS changes in the merge
 eco-gds-bvp_top:
 	@test -f build/bvp_top/final/bvp_top.def || { echo "eco-gds-bvp_top: FAIL (no routed top)"; exit 1; }
-	$(call eco_stream,bvp_top,$(ECO_TOP)/final,build/bvp_top/final/bvp_top.def,\
+	@mkdir -p $(ECO_TOP)/final
+	cp build/bvp_top/final/bvp_top.def build/bvp_top/final/bvp_top.odb $(ECO_TOP)/final/
+	$(call eco_stream,bvp_top,$(ECO_TOP)/final,$(ECO_TOP)/final/bvp_top.def,\
 	  $(ECO_CELL_GDS) $(ECO_LANE)/final/bvp_lane.gds build/bvp_row_builder/final/bvp_row_builder.gds,\
 	  $(ECO_LAYOUT_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(ECO_LANE)/views/bvp_lane.lef \
 	  build/bvp_row_builder/views/bvp_row_builder.lef $(ECO_LAYOUT_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
