@@ -66,3 +66,5 @@ row-builder-final-11,522ba6b with the port-buffer step,bvp_row_builder,final,-3.
 row-builder-final-12,3e969bd,bvp_row_builder,final,32.0,0.0,5.5,,0,50357,7391.7,56.0
 lane-final-8,3e969bd,bvp_lane,final,31.3,0.0,5.2,,0,40556,6485.0,61.5
 top-final-17,3e969bd,bvp_top,final,42.0,0.0,4.9,,0,16164,2244.9,66.0
+eco-layout-1,60f9b65,bvp_lane-eco,final,35.8,0.0,5.2,,0,40579,6488.0,61.5
+eco-layout-2,887c78a,bvp_lane-eco,final,28.6,0.0,3.2,,0,41392,6520.1,61.8

@@ -1,0 +1,210 @@
+Cutoff ECO: layout stage on the routed lane
+===========================================
+
+The cutoff ECO is laid out as a stage on the routed base lane
+(``build/bvp_lane/final/bvp_lane.odb``). The figures below are of run
+``eco-layout-2`` (commit ``887c78a``), on the base lane that was laid out
+again at 15:53 from ``2f40703``, unless a run is named.
+Floorplan, pins, power grid, clock tree, the row builder and the top are
+left as they are. The stage runs in four steps, which ``make eco-layout-all``
+chains:
+
+#. ``make eco-patch`` compares the ECO's synthesized lane
+   (``build/eco/bvp_lane/synth/bvp_lane.v``) with the base's routed netlist.
+   Registers are paired by name, and a register whose next state moved to
+   another name is paired anew (the 21 score bits 22 to 42 of the pass-2 data
+   register, which move up one place). Random words with several biases find
+   the registers and macro pins whose next state differs, and every bit of a
+   register bus that has one differing bit is opened too. The cones of the
+   new netlist behind these endpoints are then copied. A net is taken from
+   the layout instead only where z3 proves the two equal, down to the
+   registers and ports they share.
+#. ``make eco-layout`` applies the patch in ``flow/eco/cutoff_eco.tcl``,
+   sweeps the gates that lost their last load, places every new cell at the
+   mean place of its kept neighbours, stitches the new flops into the chains
+   and legalizes with every kept cell locked. Setup is then repaired with
+   every kept cell held untouched, so that only new cells are resized. The touched nets are routed
+   again between ``global_route -start_incremental`` and
+   ``-end_incremental``, then by ``detailed_route``. Fill, parasitics and the
+   final copies follow in ``build/bvp_lane-eco/final/``.
+#. ``make eco-views`` writes the LEF and the SS, TT and FF Liberty views, one
+   corner a session, and ``make eco-gds-bvp_top`` streams the base top's DEF
+   with the ECO lane's GDS into ``build/bvp_top-eco/final/bvp_top.gds``.
+#. ``make eco-check`` measures the ECO layout against the base
+   (``flow/eco/eco_check.py``), and ``make eco-scan-shift`` shifts both
+   chains of the ECO lane in the simulator.
+
+Patch
+-----
+
+The ECO adds three registers: the cut flag of the loop
+(``u_loop.cut``) and score bits 21 and 43 of the pass-2 data register. The
+new netlist also keeps 16 descriptor bits (``u_ring.descriptor[k][23]``)
+that the base drops. They feed only themselves and an input of
+``u_ring.info_sum[0]`` that the normalization shift never selects, so the
+patch leaves them out, and the equivalence check passes without them.
+
+==================================== ========= ===========
+Endpoints                            Count     Cells added
+==================================== ========= ===========
+``u_loop.sum`` (20 bits)             20        82
+``u_pass2.weight`` (15 bits)         15        28
+``u_loop.cut``                       1         2
+Score bits 21 and 43                 2         0
+Score memory ``wdata_in`` 21 and 53  2         1
+New flops and their scan inverters   3 + 3     6
+==================================== ========= ===========
+
+The table is of run ``eco-layout-1`` on the base of 14:07. On the base of
+15:53 the patch holds 118 cells, two more in the sum.
+
+Of 620 nets in the copied cones, 368 had a net of the same random word in
+the layout. z3 proved 335 of them equal and 33 different, and none was left
+undecided. Random words had matched the 33, and z3 found a state in which
+each differs, so they were copied. This is why the stage proves every match
+inside the copied cones: a carry of the running sum differs only where a far
+point's addend would have carried into the upper bits.
+
+======================================== ======= ==========
+Figure (``make eco-check``)              ECO     Limit
+======================================== ======= ==========
+Cells added                              121     150
+Cells removed (dead gates swept)         97
+Kept cells moved                         1       600
+Registers renamed in place               21
+New clock buffers                        0       0
+Chain 0 length (base 4647, inverting)    4650    joined
+Chain 1 length (base 4646)               4646    joined
+Router violations                        0
+======================================== ======= ==========
+
+The sign-off's own count in the whole run of the ECO lane on the base of
+14:07 (``signoff-bvp_lane-eco-1``) was 119 cells added, 96 removed, 4
+resized and 21 moved, with 410 nets rerouted. It matches cells by name, so
+the 21 score registers that moved up one name count as moved there.
+
+Fill cells are left out of the counts, since the stage removes and places
+them again. The new flops join the clock leaves of their nearest flops
+(0.6 to 1.7 um away, in run ``eco-layout-1`` on ``clknet_leaf_71_clk`` and ``clknet_leaf_87_clk``) and
+their scan enable. Each is stitched behind its nearest flop whose scan
+output drives the next scan input directly, with an inverter behind it, so
+chain 0 keeps its polarity. ``make eco-scan-shift`` shifted both chains
+after exactly their traced lengths. ``make eco-check-fault`` shows the check
+failing on a copy with 700 cells moved one site and on a copy with a buffer
+put in front of one flop's clock pin::
+
+   eco check: FAIL (700 cells moved, more than 600)
+   eco check: FAIL (1 new clock buffers, more than 0)
+
+Measured against itself, the base shows no change (``make eco-check-base``).
+
+Timing
+------
+
+The flow's final report (``make eco-report``, SS, functional mode) reads
++28.6 ps of setup and +3.2 ps of hold on the ECO lane, against +28.5 and
++3.4 ps on its base. Before the repair step the ECO lane read -24.3 ps,
+on the pass-2 weight paths from ``u_pass2.data_half`` through the new cut
+select. Sign-off's slack, base lane against ECO lane on the same base
+(partial runs ``--only slack``, ``build/signoff/bvp_lane-base.slack`` and
+``build/signoff/bvp_lane-eco.slack``), in ps:
+
+====== ====== ============ =========== ============ ===========
+Mode   Corner Setup, base  Setup, ECO  Hold, base   Hold, ECO
+====== ====== ============ =========== ============ ===========
+func   SS     34.8         35.0        14.5         14.6
+func   TT     169.4        168.3       10.5         10.5
+func   FF     236.9        236.8       2.2          2.0
+shift  SS     6552.7       6552.6      14.5         14.6
+shift  TT     6669.4       6668.3      10.5         10.5
+shift  FF     6736.9       6736.8      2.2          2.0
+====== ====== ============ =========== ============ ===========
+
+The ECO top (a copy of the base top's database with the ECO lane's views)
+read +33.5 ps of setup at SS and +0.2 ps of hold at FF in functional mode
+(partial run ``--only timing,layout,logic``, ``build/signoff/bvp_top-eco.partial``),
+with 19 checks passed. Its electrical check passed there, so the lane's pins
+load the top's beat bus as before.
+
+Whole runs
+----------
+
+``signoff-bvp_lane-eco-1`` judged the ECO lane on the base of 14:07 (commit
+``60f9b65``) in 25 minutes, beside the top's own whole run::
+
+   SIGNOFF FAIL bvp_lane-eco (not signed off): 28 passed; failed: gatesim, record;
+   not applicable: antenna, rebuilt, levels, faults
+
+Equivalence with the ECO netlist, the RTL check, frozen, routing, LVS, DRC,
+slack (setup +42.5 ps SS, hold +4.6 ps FF), clocks and electrical passed.
+Every gate-level run failed on an assertion of the row builder, which the
+testbench instantiates from the ECO's copy of the sources::
+
+   fail synth/test=workload: fails from seed2: %Error: bvp_row_output.sv:135: Assertion failed
+        in bvp_tb.dut.u_row_builder.u_output: 'assert' failed.
+
+That assertion was dropped from the base RTL at 15:36 (``14087b3``), after
+``build/eco/source`` was copied, and the base top's fourth run failed on it
+in the same way. The record check fails because ``runs/signoff.csv`` has no
+row for ``bvp_lane-eco``, since the run was made without ``--record``.
+
+The whole run of the ECO top was started and then stopped: the base top and
+lane were laid out again at 15:53 and 15:56 while it ran, and its LVS found
+the GDS streamed from the older top::
+
+   FAIL  lvs          0 of 3 items passed, 863 s
+           fail gds/cells: 98686 cells differ between the GDS and the database
+
+Neither whole run has been made on the current base.
+
+What failed on the way
+----------------------
+
+The base lane was laid out again three times while the stage was written
+(13:29, 14:07 and 15:53), and the stage was run again from each. On the base
+of 15:53 the first layout missed setup by 24.3 ps in the flow's report, and
+the repair step on the new cells was added (``887c78a``).
+
+The first whole sign-off run of the ECO lane stopped in every check that
+reads the final netlist::
+
+   ERROR rtl          0 of 1 items passed, 12 s
+           error run: yosys exited with 1: .../layout/final.v:183238: ERROR: Cannot add cell
+           `\u_loop.cut$_DFF_P__scan_inv' because a signal with the same name was already created
+
+and its parasitics check found 70 nets without parasitics::
+
+   FAIL  parasitics   0 of 3 items passed, 407 s
+           fail SS: 70 of 43418 loaded nets have no or partial parasitics (unrouted or open?): _03757_, ...
+
+The scan inverters were named after their flop, as were their output nets.
+The renamed and new score registers were named with plain brackets, which
+the netlist written from the database reads as bus bits, so the nets at
+their pins no longer matched the extracted ones. The stage now names the
+inverters and their nets apart, and keeps the escaped brackets of the netlist
+reader on every new or renamed register (``60f9b65``).
+
+A first version left chain 0 non-inverting with its three new flops. An
+inverter now follows each new flop (``41d0b73``).
+
+With escaped names the check counted these 21 renamed registers as moved,
+since their names stood at other places. It now matches cells by name and
+place first, then renamed cells by master and place.
+
+Open items
+----------
+
+* Whole sign-off runs of the ECO lane and the ECO top on the current base
+  are still to be made, after ``make eco-source`` has copied the base
+  sources with the row builder's dropped assertion.
+* The record check needs a run with ``--record`` and its rows in
+  ``runs/signoff.csv``.
+* The top's frozen check compares ports, netlist, clock tree and logic with
+  the base top's final netlist only. The sign-off refuses a start equal to
+  the judged database, and the ECO top's database is a copy of the base's.
+* The 16 descriptor bits that the ECO netlist keeps and the patch leaves out
+  are unobservable by reasoning on the normalization shift. The equivalence
+  check passed without them in ``signoff-bvp_lane-eco-1``.
+* Equal nets are found by random words and proved by z3 only inside the
+  copied cones. An endpoint whose difference no random word shows would be
+  left unpatched, which only the sign-off's equivalence check would find.
