@@ -94,11 +94,13 @@ ci-3     40615b6    1,180 s    13 of 14 steps, ``layout-bvp_lane`` failed
 ci-4     1c9a1fa    1,114 s    14 of 14 steps
 ci-5     90be338    1,059 s    14 of 14 steps
 ci-6     8b46862    1,129 s    14 of 14 steps
+ci-7     6a21d6a    1,098 s    14 of 14 steps
 ======== ========== ========== ===========================================
 
-In run ``ci-5`` the source checks with coverage and mutants took 118 s
-(lane), 92 s (row builder) and 378 s (top), the lane's placement 51 s and
-the proof of the placed lane against the RTL 174 s.
+In run ``ci-7``, after the row builder's and the lane's RTL changes and the
+longer ``empty_and_dropped`` run, the source checks with coverage and mutants
+took 171 s (lane), 130 s (row builder) and 429 s (top), the lane's placement
+50 s and the proof of the placed lane against the RTL 48 s.
 
 Not checked in CI
 -----------------
