@@ -154,8 +154,8 @@ the partition's views are written, and each view folder holds it per corner
 =================== ======== ======== ======== =========================
 Partition           SS (ps)  TT (ps)  FF (ps)  Run
 =================== ======== ======== ======== =========================
-``bvp_lane``        260.7    186.9    145.4    ``lane-final-5``
-``bvp_row_builder`` 326.9    237.1    185.4    ``row-builder-final-5``
+``bvp_lane``        257.7    184.8    143.9    ``lane-final-9``
+``bvp_row_builder`` 316.0    228.8    179.2    ``row-builder-final-12``
 =================== ======== ======== ======== =========================
 
 At the top, the partitions' clock pins stay on the clock net as sinks of the
@@ -172,19 +172,19 @@ result in ``build/bvp_top/final/bvp_top.clock.txt``:
 ================= ========== ========== ========== ==========
 Clock pin         Offset SS  Offset FF  Pin SS     Pin FF
 ================= ========== ========== ========== ==========
-``u_lane0``       1.5        5.0        393.6      229.4
-``u_lane1``       2.3        -6.5       394.4      217.8
-``u_lane2``       1.2        -8.3       393.3      216.0
-``u_lane3``       -4.9       -10.9      387.2      213.4
-``u_row_builder`` 5.2        2.1        331.2      186.4
+``u_lane0``       1.0        2.4        413.4      237.9
+``u_lane1``       3.6        1.8        416.0      237.3
+``u_lane2``       -2.4       -6.6       410.0      228.9
+``u_lane3``       -2.1       -6.8       410.3      228.7
+``u_row_builder`` 6.7        9.0        360.8      209.1
 ================= ========== ========== ========== ==========
 
 The offset is the partition's mean register arrival (pin arrival plus
 insertion delay) less the mean arrival at the top's own registers, in ps, in
-run ``top-final-10``. The top's own registers on ``clk`` have a mean arrival
-of 652.8 ps at SS and 369.7 ps at FF, and spread over 12.4 ps at SS and
-28.8 ps at FF. Those on ``reg_clk`` arrive at about 111 ps (SS) and 57 ps
-(FF) within 2.3 ps.
+run ``top-final-19``. The top's own registers on ``clk`` have a mean arrival
+of 670.1 ps at SS and 379.4 ps at FF, and spread over 12.7 ps at SS and
+10.8 ps at FF. Those on ``reg_clk`` arrive at about 108 ps (SS) and 55 ps
+(FF) within 2.4 ps.
 
 Because the top is balanced against the partitions' views, you lay out the
 partitions first (``make final-bvp_lane`` and ``make final-bvp_row_builder``,

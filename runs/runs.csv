@@ -68,3 +68,7 @@ lane-final-8,3e969bd,bvp_lane,final,31.3,0.0,5.2,,0,40556,6485.0,61.5
 top-final-17,3e969bd,bvp_top,final,42.0,0.0,4.9,,0,16164,2244.9,66.0
 eco-layout-1,60f9b65,bvp_lane-eco,final,35.8,0.0,5.2,,0,40579,6488.0,61.5
 eco-layout-2,887c78a,bvp_lane-eco,final,28.6,0.0,3.2,,0,41392,6520.1,61.8
+row-builder-final-13,2f40703,bvp_row_builder,final,32.0,0.0,5.5,,0,50357,7391.7,56.0
+top-final-18,2f40703,bvp_top,final,42.6,0.0,4.2,,0,16416,2267.3,66.0
+lane-final-9,e49b568,bvp_lane,final,28.5,0.0,3.4,,0,41368,6516.7,61.8
+top-final-19,e49b568,bvp_top,final,36.9,0.0,1.0,,0,16534,2261.5,66.0
