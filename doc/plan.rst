@@ -563,12 +563,12 @@ Size
 
 The plan's estimates were 22,000 cells for a lane and for the row builder and
 9,000 for the top's own logic, about 119,000 placed cells in all. The
-measured sizes replace them. At the RTL freeze synthesis gives 30,608 cells
-(9,293 flops) for a lane, 37,372 (9,066 flops) for the row builder and 10,606
-(3,117 flops) for the top's own logic, 170,410 cells for the block. Scan,
-taps, the clock trees and timing and hold repair bring the routed levels to
-40,312 (run ``lane-final-5``), 50,312 (``row-builder-final-6``) and 17,112
-(``top-final-10``) placed cells, about 229,000 for the block. The flops alone
+measured sizes replace them. On the RTL frozen again at ``14087b3`` synthesis gives 30,689 cells (9,293 flops) for a
+lane, 36,839 (9,083 flops) for the row builder and 10,606 (3,117 flops) for
+the top's own logic, 170,201 cells for the block. Scan, taps, the clock trees
+and timing and hold repair bring the routed levels to 41,368 (run
+``lane-final-9``), 50,357 (``row-builder-final-12``) and 16,534
+(``top-final-19``) placed cells, about 232,000 for the block. The flops alone
 explain most of the difference: the lane's 24-entry input queue holds 3,700
 bits, its result buffer 1,624 and the beat bus register 625, and the row
 builder holds two results of 406 bits for each lane and carries 16 channels
@@ -599,11 +599,12 @@ Three changes followed, and the outlines stayed those of the freeze (the
 floorplan script holds them). The lane's close markers give their ring entries
 back (``83b49a5``), since a lane hung after 128 of them in a testbench case.
 The row builder registers the frame tokens at its pins (``fc7e278``) and
-gates the clock of each of its eight output groups with the group's enable
-(``89a556d``), since the top failed sign-off's port-buffer check on
-``cell_ready`` (run ``signoff-bvp_top-3``). The run record "Cell-ready
-closure" gives the figures. The RTL of the base revision is frozen again at
-``89a556d``.
+gates the clock of each of its eight output groups, and of the group's copy
+of the valid bit, with the group's enable (``89a556d``, ``1a97d9c``), since
+the top failed sign-off's port-buffer check on ``cell_ready`` (run
+``signoff-bvp_top-3``). The run record "Cell-ready closure" gives the
+figures. The RTL of the base revision is frozen again at ``14087b3``, which
+only drops an assertion that a random power-up state fired.
 
 Partition and unit ports
 ~~~~~~~~~~~~~~~~~~~~~~~~
