@@ -563,7 +563,8 @@ Size
 
 The plan's estimates were 22,000 cells for a lane and for the row builder and
 9,000 for the top's own logic, about 119,000 placed cells in all. The
-measured sizes replace them. On the RTL frozen again at ``14087b3`` synthesis gives 30,689 cells (9,293 flops) for a
+measured sizes replace them. On the RTL frozen again at ``14087b3``
+synthesis gives 30,689 cells (9,293 flops) for a
 lane, 36,839 (9,083 flops) for the row builder and 10,606 (3,117 flops) for
 the top's own logic, 170,201 cells for the block. Scan, taps, the clock trees
 and timing and hold repair bring the routed levels to 41,368 (run
