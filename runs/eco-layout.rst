@@ -155,7 +155,16 @@ the GDS streamed from the older top::
    FAIL  lvs          0 of 3 items passed, 863 s
            fail gds/cells: 98686 cells differ between the GDS and the database
 
-Neither whole run has been made on the current base.
+``signoff-bvp_lane-eco-2`` then judged the ECO lane of run
+``eco-layout-2`` on the base of 15:53, after ``make eco-source`` had copied
+the current base sources, in 27 minutes and beside the base lane's own whole
+run::
+
+   SIGNOFF FAIL bvp_lane-eco (not signed off): 29 passed; failed: record;
+   not applicable: antenna, rebuilt, levels, faults
+
+Gate-level runs now pass. Setup is +35.0 ps (SS) and hold +2.0 ps (FF). No
+whole run of the ECO top has been made on the current base.
 
 What failed on the way
 ----------------------
@@ -194,9 +203,8 @@ place first, then renamed cells by master and place.
 Open items
 ----------
 
-* Whole sign-off runs of the ECO lane and the ECO top on the current base
-  are still to be made, after ``make eco-source`` has copied the base
-  sources with the row builder's dropped assertion.
+* The whole sign-off run of the ECO top on the current base is still to be
+  made.
 * The record check needs a run with ``--record`` and its rows in
   ``runs/signoff.csv``.
 * The top's frozen check compares ports, netlist, clock tree and logic with
