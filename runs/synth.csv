@@ -12,3 +12,6 @@ synth-3,d640b56,bvp_top,10513,3117,1,1537.1,0.0,10199,223,91,0.9
 synth-4,eee96ca,bvp_lane,30608,9293,33,4970.1,779.7,27417,1917,1274,4.2
 synth-4,eee96ca,bvp_row_builder,37372,9066,19,5694.6,8255.6,31454,3378,2540,6.8
 synth-4,eee96ca,bvp_top,10606,3117,1,1548.2,0.0,10136,266,204,1.9
+synth-5,14087b3,bvp_lane,30689,9293,33,4975.5,779.7,27116,2276,1297,4.2
+synth-5,14087b3,bvp_row_builder,36839,9083,27,5629.3,8255.6,30997,3210,2632,7.1
+synth-5,14087b3,bvp_top,10606,3117,1,1548.2,0.0,10136,266,204,1.9
