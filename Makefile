@@ -51,9 +51,11 @@ ci:
 
 # Whole rebuild and sign-off of both revisions
 # Partitions go first, since the top is laid out and timed against their
-# final views, and the ECO starts from the base lane's routed database. Every
-# step runs, even after a failure, and the count closes the log.
+# final views, and the ECO starts from the base lane's routed database. The
+# placed copies are for the floorplan check. Every step runs, even after a
+# failure, and the count closes the log.
 SIGNOFF_STEPS := synth final-bvp_lane final-bvp_row_builder final-bvp_top \
+                 place-bvp_lane place-bvp_row_builder place-bvp_top \
                  eco-source synth-eco-bvp_lane eco-design eco-design-top eco-layout-all \
                  signoff-bvp_lane signoff-bvp_row_builder signoff-bvp_top signoff-bvp_lane-eco signoff-bvp_top-eco \
                  own-checks own-checks-eco
