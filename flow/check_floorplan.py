@@ -337,7 +337,8 @@ def check_chains(level, design, directions, failures):
         return None
 
     # Nets that carry scan_en through buffers and inverter pairs, which gate
-    # each chain's last output
+    # each chain's last output. Repair also uses the clock inverters
+    # (CKINVDC) on this net.
     enables = set()
     pending = [(design["pins"].get("scan_en", {}).get("net"), 0)]
     seen = set()
@@ -351,7 +352,7 @@ def check_chains(level, design, directions, failures):
         for inst, pin in net_sinks.get(current, []):
             if inst != "PIN" and pin == "A" and re.match(r"(BUF|HB\dx)", components[inst][0]):
                 pending.append((pin_net.get((inst, "Y")), inverted))
-            elif inst != "PIN" and pin == "A" and components[inst][0].startswith("INV"):
+            elif inst != "PIN" and pin == "A" and re.match(r"(CK)?INV", components[inst][0]):
                 pending.append((pin_net.get((inst, "Y")), 1 - inverted))
     gates = {}
     for inst, (master, *_rest) in components.items():
@@ -375,7 +376,7 @@ def check_chains(level, design, directions, failures):
                     reached.append(("PIN", pin))
                 elif (pin == "SI" and inst in scan_flops) or inst in blocks:
                     reached.append((inst, pin))
-                elif pin == "A" and re.match(r"(BUF|HB\dx|INV)", components[inst][0]):
+                elif pin == "A" and re.match(r"(BUF|HB\dx|(CK)?INV)", components[inst][0]):
                     pending.append(pin_net.get((inst, "Y")))
                 elif gates.get(inst) == pin:
                     pending.append(pin_net.get((inst, "Y")))
