@@ -1,0 +1,145 @@
+Clean sign-off of both revisions
+================================
+
+Run ``clean-2`` ran ``make signoff`` on a fresh clone of commit ``5ac587e``,
+with ``build/`` empty, an empty HOME and only ``PATH``, ``FLOW_HOME``,
+``PDK_ROOT``, ``PYTHON_EXE`` and ``TMPDIR`` set, with ``SIGNOFF_CORES=12``
+and the layout flow at its pinned 6 threads. It rebuilt every level of both
+revisions from the committed files and ran the five whole sign-offs one after
+the other, then the own checks of each revision.
+
+================================ ========= ===================================
+Step                             Time (s)  Result
+================================ ========= ===================================
+``synth``                        9         three netlists (``synth-5``)
+``final-bvp_lane``               105       ``lane-final-9``, views
+``final-bvp_row_builder``        118       ``row-builder-final-12``, views
+``final-bvp_top``                138       ``top-final-19``
+``eco-source`` to                5         patched sources, ECO netlist,
+``eco-design-top``                         design descriptions
+``eco-layout-all``               126       ECO lane, views, ECO top's GDS,
+                                           ``eco-check``, its fault test and
+                                           the ECO lane's scan shift pass
+``signoff-bvp_lane``             638       SIGNOFF PASS (``signoff-bvp_lane-6``)
+``signoff-bvp_row_builder``      792       SIGNOFF PASS (``signoff-bvp_row_builder-7``)
+``signoff-bvp_top``              1,893     SIGNOFF PASS (``signoff-bvp_top-5``)
+``signoff-bvp_lane-eco``         743       SIGNOFF PASS (``signoff-bvp_lane-eco-3``)
+``signoff-bvp_top-eco``          2,281     SIGNOFF PASS (``signoff-bvp_top-eco-2``)
+================================ ========= ===================================
+
+Then the own checks, 1,021 s for the base and 894 s for the ECO revision:
+
+=============================== ============== ============================
+Check                           Base           ECO revision
+=============================== ============== ============================
+Reset from unknown, RTL         PASS
+Scan shift, each level          PASS (2, 2 and
+                                12 chains)
+Scan shift, the ECO lane                       PASS (2 chains, 9,296 flops)
+Scan shift of the top           PASS (12       PASS (12 chains, 49,374
+                                chains, 49,362 flops)
+                                flops)
+Reset from unknown, top layout  PASS           PASS
+Flat timing, both modes, SS     PASS           PASS
+and FF
+Clocks across the levels        PASS           PASS
+ECO size and chains                            PASS (121 added, 1 moved,
+                                               0 clock buffers)
+Floorplan and scan targets      FAIL, then     (same floorplan)
+                                PASS
+=============================== ============== ============================
+
+The run ended ``signoff: 15 passed, 1 failed`` in 8,763 s. The floorplan
+check failed first because ``make signoff`` did not place the levels, and
+the check reads the placed DEFs::
+
+   check_floorplan: FAIL, no DEF .../build/bvp_lane/place/bvp_lane.def
+
+``make signoff`` now places every level as well (``0641e13``). Run in the
+same clone with ``make place-bvp_lane place-bvp_row_builder place-bvp_top``,
+the check then failed on the row builder's chain 0::
+
+   FAIL chain 0: scan_in[0] through 4542 flops to None, clock clk
+
+The chain was whole, but the check followed ``scan_en`` only through buffers
+and ``INV`` cells, and repair had put a ``CKINVDCx20`` on that net, so the
+AND gate at the chain's end was not taken for a scan gate. With the clock
+inverters followed too (``2da1a5f``), ``make check-floorplan-all`` passed in
+the clone on all three levels, its negative test included. So every own
+check has passed on the layouts of ``clean-2``, the floorplan check in a
+second step after the fix, and not in the one run.
+
+Flat timing across the levels (sign-off parasitics of the five runs), in ps:
+
+========= ===== ====== ========= ========= ========= =========
+Revision  Mode  Corner Setup WNS Hold WNS  Setup TNS Hold TNS
+========= ===== ====== ========= ========= ========= =========
+base      func  SS     34.8      12.9      0.0       0.0
+base      func  FF     202.7     0.2       0.0       0.0
+base      shift SS     373.7     12.9      0.0       0.0
+base      shift FF     794.9     0.2       0.0       0.0
+ECO       func  SS     35.0      12.9      0.0       0.0
+ECO       func  FF     202.7     0.2       0.0       0.0
+ECO       shift SS     373.7     12.9      0.0       0.0
+ECO       shift FF     794.9     0.2       0.0       0.0
+========= ===== ====== ========= ========= ========= =========
+
+The last lines of the five runs::
+
+   SIGNOFF PASS bvp_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bvp_row_builder: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bvp_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS bvp_lane-eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bvp_top-eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+``lock`` has nothing to judge in a clone that stands alone; the lock check
+passed in the working checkout after the locked limits were copied in
+(``48c8da0``). ``record`` compares nothing in a run that writes its figures.
+
+The final reports of the three base layouts in the clone equal those of the
+working build line for line (time aside), so the figures of ``lane-final-9``,
+``row-builder-final-12`` and ``top-final-19`` in ``runs/runs.csv`` are what
+the committed flow builds.
+
+Sign-off slack in ps, functional mode (the shift mode has the same hold and
+at least 373 ps of setup):
+
+================= ======= ======= ======= ======= ======= ======= ========
+Configuration     Setup   Setup   Setup   Hold    Hold    Hold    Drop
+                  SS      TT      FF      SS      TT      FF      (VDD)
+================= ======= ======= ======= ======= ======= ======= ========
+``bvp_lane``      34.8    169.4   236.9   14.5    10.5    2.2     0.44%
+``bvp_row_b..``   36.7    133.7   182.8   7.3     9.9     4.0     0.11%
+``bvp_top``       33.5    144.0   202.1   12.9    8.4     0.2     1.53%
+``bvp_lane-eco``  35.0    168.3   236.8   14.6    10.5    2.0     0.44%
+``bvp_top-eco``   33.5    144.0   202.1   12.9    8.4     0.2     1.53%
+================= ======= ======= ======= ======= ======= ======= ========
+
+The top's worst setup path is ``cell_ready`` into the row builder's pin, with
+its port buffer. Its worst hold path is ``scan_in[10]`` into the first flop of
+chain 10, at +0.2 ps at FF, the thinnest margin of the block. The ECO top's
+``frozen`` check found 0 changes of ports, netlist, clock tree and logic
+against the base top.
+
+An earlier clean run, ``clean-1`` at ``6a21d6a``, rebuilt the same base
+layouts and passed the lane's sign-off (``signoff-bvp_lane-5``). It was
+stopped during the row builder's sign-off, because the ECO top's sign-off
+configuration at that commit named the routed top as its own frozen start,
+which the sign-off refuses, and the ECO runs did not record their figures.
+Both were mended (``85eeec9``, ``63d251e``, ``5ac587e``) before ``clean-2``.
+
+Release runs
+------------
+
+After ``clean-2``, ``signoff run --release`` ran on its builds in the same
+clone, one configuration at a time with 8 cores:
+
+============================ ======== ======================================
+Configuration                Time (s) Verdict
+============================ ======== ======================================
+``bvp_lane``                 857      SIGNOFF PASS (28 passed)
+``bvp_row_builder``          926      SIGNOFF PASS (28 passed)
+============================ ======== ======================================
+
+The release runs of ``bvp_lane-eco``, ``bvp_top`` and ``bvp_top-eco`` had
+not ended when this record was written, so release 1.0 is not declared.
