@@ -12,68 +12,75 @@ builder `bvp_row_builder`, and 18 SRAM macros.
 
 ![Top level after routing, partitions drawn as their abstracts](doc/images/bvp_top_final.png)
 
-The block is not signed off yet. Every level is routed to GDS at 1.25 ns
-and has had whole runs of the `signoff` command on its final layout. The
-lane and the row builder ended SIGNOFF PASS. The top passed 28 checks, its
-partitions' levels, its timing in both modes at SS, TT and FF, its drop and
-its decks among them, and failed one item: `cell_ready` drives the row
-builder's pin with no port buffer, because the two levels' budgets leave the
-top 30 ps for that port and its buffer took 17.1 ps of them. The item stands
-in `signoff/pending` with its figure, so the top is open. The RTL is frozen
-at commit `eee96ca` ("Bludenz-BVP specification", section RTL freeze).
+Both revisions are signed off. Run `clean-2`, one `make signoff` on a fresh
+clone of commit `5ac587e` with `build/` empty and an empty HOME, rebuilt
+every level of the base revision and the cutoff ECO from the committed files
+and ended SIGNOFF PASS at all five configurations. Every own check
+(reset from unknown, scan shift of every chain, flat timing and clocks
+across the levels in both revisions, the ECO's size and chain check) passed
+in that run, except the floorplan check, which found no placed layouts; with
+the levels placed and its scan-enable trace mended, it passed on the same
+layouts in a second step (`0641e13`, `2da1a5f`). The RTL of the base
+revision is frozen at `14087b3` ("Bludenz-BVP specification", section RTL
+freeze); the ECO is `eco/cutoff.patch` on it. `signoff/pending` is empty.
+The run record "Clean sign-off of both revisions" gives the run step by
+step.
 
-| Level | Last whole sign-off run | Verdict | Layout | Commit |
-|---|---|---|---|---|
-| `bvp_lane` | `signoff-bvp_lane-4` | SIGNOFF PASS (27 checks passed) | `lane-final-6` | `0ea0003` |
-| `bvp_row_builder` | `signoff-bvp_row_builder-4` | SIGNOFF PASS (27 checks passed) | `row-builder-final-7` | `0ea0003` |
-| `bvp_top` | `signoff-bvp_top-3` | 28 checks passed; `electrical` fails on the `cell_ready` port buffer, listed as open | `top-final-12` | `1c8b2f5` |
+| Level | Whole sign-off in `clean-2` | Verdict | Layout |
+|---|---|---|---|
+| `bvp_lane` | `signoff-bvp_lane-6` | SIGNOFF PASS (27 checks passed) | `lane-final-9` |
+| `bvp_row_builder` | `signoff-bvp_row_builder-7` | SIGNOFF PASS (27 checks passed) | `row-builder-final-12` |
+| `bvp_top` | `signoff-bvp_top-5` | SIGNOFF PASS (28 checks passed) | `top-final-19` |
+| `bvp_lane-eco` | `signoff-bvp_lane-eco-3` | SIGNOFF PASS (28 checks passed, `frozen` among them) | ECO stage on `lane-final-9` |
+| `bvp_top-eco` | `signoff-bvp_top-eco-2` | SIGNOFF PASS (29 checks passed, `frozen` among them) | `top-final-19` with the ECO lane |
 
 ## Targets and results
 
 Figures name the run that made them (`runs/runs.csv`, `runs/synth.csv`,
-`runs/signoff.csv` and the run records in `runs/`) and the commit it ran
-at. Flow timing is the layout flow's final report from extracted
-parasitics; sign-off timing is the `signoff` command's.
+`runs/signoff.csv` and the run records in `runs/`). Sign-off figures come
+from run `clean-2` at `5ac587e`; flow figures from the layouts that it
+rebuilt, which equal those of the working build named here. Figures that
+rest on the kit's typical-only memory models (paths through the SRAMs and
+register files, their power and so the drop) are estimates.
 
-| Target | Limit | Result | Run, commit |
+| Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C) | 1.25 ns, 35 ps uncertainty, 5% OCV | lane +29.3 ps, row builder +16.1 ps (flow); top +12.9 ps (flow) | `lane-final-6`, `row-builder-final-7` at `48fd173`; `top-final-12` at `f0ea221` |
-| Hold at SS and FF | 8 ps uncertainty | lane +2.9 ps, row builder -1.5 ps at FF (flow; sign-off +2.3), top +5.5 ps (flow) | same runs |
-| Sign-off slack | setup and hold in both modes, SS, TT and FF | lane setup +35.3 / hold +1.7 ps; row builder +9.8 / +2.3 ps; top +4.8 / +3.2 ps | `signoff-bvp_lane-4`, `signoff-bvp_row_builder-4`, `signoff-bvp_top-3` |
-| Register-port clock | 20 ns, asynchronous | crossings bounded at 1.25 ns and passed by the sign-off's crossing check | `signoff-bvp_top-3`, `1c8b2f5` |
-| Scan shift | 10 ns | setup at SS: lane, row builder and top met in the shift mode (top +338.6 ps, hold +3.2 ps at FF); every chain shifts through (`make scan-shift`) | `signoff-bvp_lane-4`, `signoff-bvp_row_builder-4`, `signoff-bvp_top-3` |
-| Placed slack at 1.25 ns (WNS / TNS) | WNS at least -62 ps | lane +33.1 / 0 ps, row builder +49.5 / 0 ps, top +3.1 / 0 ps | `lane-place-5`, `row-builder-place-4`, `top-place-3`, `b9cde13` |
-| Throughput | at least 3,980 points per 1,000 cycles | 3,998 in each of workload, pillar4, pillar16 and pillar32 | testbench at `7038c3a` |
-| Pass-2 multiplier columns | 8 to 16 | `COLUMNS` = 16; 8 halves the throughput below the goal | specification |
-| Utilization | lanes 54%, row builder 52% | floorplans at 54% and 52% of the synthesized area; 61.2% and 55.9% after layout (taps, tree, repair) | `lane-final-6`, `row-builder-final-7` |
-| Outline | about 2.2:1 | 528.19 x 240.00 um (2.20:1); lane 110.78 x 112.13, row builder 270.14 x 108.29 um | floorplan at `eee96ca` |
-| Channels | 12 um at most | 10.18 to 10.37 um between lanes, 9.79 um to the row builder | `top-final-12` |
-| Routing layers | partitions M1 to M6, top to M7 | as required, and the sign-off's routing checks passed; router violations 0 at every level | `lane-final-6`, `row-builder-final-7`, `top-final-12`; the three sign-off runs |
-| SLVT share | 25% at most | lane 4.2%, row builder 6.8%, top 1.9% (synthesized) | `synth-4`, `eee96ca` |
-| Static IR drop | 1.0% a partition, 2.0% the top | lane 0.44%, row builder 0.09%, top 1.52% | `signoff-bvp_lane-4`, `signoff-bvp_row_builder-4`, `signoff-bvp_top-3` |
-| Cells | about 119,000 placed | 30,608 a lane, 37,372 row builder, 10,606 top at synthesis (44,752, 36,938 and 10,742 at the first synthesis, `synth-1`); 40,312, 50,312 and 17,108 placed, 228,668 in all | `synth-4`; final runs |
-| Coverage | 90% of lines and branches | lane 98.3/98.0%, row builder 99.4/99.2%, top 99.1/98.6% | `quick-*` at `7b9a6df` |
-| Mutants | 26 of 30 and 14 of 20 | lane 27/30 and 20/20, row builder 30/30 and 20/20, top 30/30 and 19/20 | `quick-*` at `7b9a6df` |
+| Core clock, setup (func) | 1.25 ns, 35 ps uncertainty, 5% OCV | SS: lane +34.8 ps, row builder +36.7 ps, top +33.5 ps, ECO lane +35.0 ps, ECO top +33.5 ps; FF: +236.9, +182.8, +202.1, +236.8, +202.1 ps | `clean-2` sign-offs |
+| Hold (func) | 8 ps uncertainty | SS: +14.5, +7.3, +12.9, +14.6, +12.9 ps; FF: +2.2, +4.0, +0.2, +2.0, +0.2 ps (lane, row builder, top, ECO lane, ECO top) | `clean-2` sign-offs |
+| Scan shift | 10 ns | setup at SS: lane +6,552.7 ps, row builder +6,333.7 ps, top +373.7 ps; hold at FF as in func; every chain shifts through (`scan-shift`) | `clean-2` |
+| Flow slack, final | positive | lane +28.5 / +3.4 ps, row builder +32.0 / +5.5 ps, top +36.9 / +1.0 ps (setup / hold) | `lane-final-9`, `row-builder-final-12`, `top-final-19` |
+| `cell_ready` budget | top keeps at least 45 ps, with a port buffer | top 50 ps, row builder 860 ps; top setup at the pin +33.5 ps at SS | `clean-2`; run record "Cell-ready closure" |
+| Throughput | at least 3,980 points per 1,000 cycles | 3,998 in workload, pillar4, pillar16 and pillar32, in both revisions | testbench; `clean-2` bench checks |
+| Pass-2 multiplier columns | 8 to 16 | `COLUMNS` = 16 | specification |
+| Utilization | lanes 54%, row builder 52% at the floorplan | 61.8% and 56.0% after layout | `lane-final-9`, `row-builder-final-12` |
+| Outline (die area goal) | lane 12,423, row builder 29,254, die 126,767 um2 | 110.78 x 112.13, 270.14 x 108.29, 528.19 x 240.00 um (2.20:1) | `clean-2` goals |
+| Routing layers | partitions M1 to M6, top to M7 | as required; 0 router violations; DRC and LVS pass | `clean-2` |
+| SLVT share | 25% at most | lane 4.2%, row builder 7.1%, top 1.9% (synthesized) | `synth-5`, `14087b3` |
+| Static IR drop | 1.0% a partition, 2.0% the top | lane 0.44%, row builder 0.11%, top 1.54% (ECO: the same) | `clean-2` |
+| Cells | about 119,000 placed | 30,689 a lane, 36,839 row builder, 10,606 top at synthesis; 41,368, 50,357 and 16,534 placed, 232,363 in all | `synth-5`; final layouts |
+| Coverage | 90% of lines and branches | lane 98.3/98.0%, row builder 99.4/99.3%, top 99.1/98.6%, ECO lane 98.3/98.1% | `clean-2` |
+| Mutants | 85% of all, 70% of control | lane 27/30 and 20/20, row builder 29/30 and 19/20, top 30/30 and 19/20, ECO lane 27/30 and 20/20 | `clean-2` |
+| ECO size | at most 150 cells added, 600 moved, no clock buffer | 121 added, 97 dead gates removed, 1 moved, 0 clock buffers; 3 new flops on chain 0 | `eco-check` in `clean-2` |
+| ECO proofs | netlist equal to the patched RTL; loop proof on the patched loop | both pass, and fail on a wrong patch | run record "Cutoff ECO function" |
 
 ## Open items
 
-* The top's `cell_ready` port has no port buffer (`signoff/pending`). The
-  fix moves about 10 ps of that port's budget from the row builder to the
-  top, with a faster tree for the row builder's `cell_ready` fanout, and
-  puts the buffer back. It needs the row builder and the top laid out and
-  signed off again.
-* The cutoff ECO (a point 12 or more below its segment's running maximum
-  adds nothing) is not built yet. The loop keeps room for it and the score
-  entries keep their spare bits, as the specification describes.
-* The block holds about 229,000 placed cells against the planned 119,000
+* Release 1.0 is not declared. The release runs (`signoff run --release`)
+  of `bvp_lane` and `bvp_row_builder` passed on the builds of `clean-2`;
+  those of `bvp_lane-eco`, `bvp_top` and `bvp_top-eco` had not ended (run
+  record "Clean sign-off of both revisions"). The next `make signoff` with
+  the two fixes above should be followed by all five release runs.
+* Hold at FF is thin at the top's scan input into chain 10 (+0.2 ps) and in
+  the lane (+2.2 ps, ECO +2.0 ps).
+* The block holds about 232,000 placed cells against the planned 119,000
   ("Bludenz-BVP specification", section Size).
-* Four mutants that no test can show at the ports are argued in the run
-  record "Mutant survivors and better tests" and not proved, and the
-  score-memory collision after a ring wrap is reached by no run.
-* Margins are thin on `cell_ready` into the row builder (+4.8 ps at SS at
-  the top), the lane's fast-corner hold (+1.7 ps) and the row builder's
-  frame-token clock-gate enables, which meet only with the gates held where
-  placement put them.
+* The `ID` register reads the same in both revisions.
+* Mutant survivors are argued unobservable at the ports in the run record
+  "Mutant survivors and better tests" and not proved, and so is the one in
+  the row builder's new token rule ("Cell-ready closure").
+* The ECO top's `frozen` check holds ports, netlist, clock tree and logic
+  against the base top's netlist; the sign-off refuses a start equal to the
+  judged database, so placement and layers are not compared there.
 
 ## Using the repository
 
@@ -85,9 +92,13 @@ The test command that CI runs is
 lock, design, testbench and mutant checks at every level, synthesis of every
 level, the lane's layout flow through global placement with its equivalence
 proof, the sign-off's early checks at every level, and the floorplan check.
-`make signoff` rebuilds every level from a clean checkout to GDS and runs the
-whole sign-off and the project's own checks. `make help` lists the other
-targets.
+`make signoff` rebuilds both revisions from a clean checkout to GDS, the
+ECO included, runs the five whole sign-offs and the project's own checks on
+each revision, and counts its failures at the end. `make handoff` then
+collects the hand-off views of both revisions (GDS, LEF, Liberty at SS, TT
+and FF, netlist, SPEF and SDC per mode) into `build/handoff/` with a
+manifest; "Bludenz-BVP integration" describes them. `make help` lists the
+other targets.
 
 The project needs the installed `signoff` command (the project's sign-off,
 configured in `signoff/`), OpenROAD-flow-scripts in `$FLOW_HOME` with the
@@ -101,6 +112,7 @@ step.
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/macros/` holds the behavioural SRAM models |
+| `eco/` | The cutoff ECO as a patch on the base sources |
 | `tb/`, `tests/` | Top-level testbench; test cases written by the model's generator; reset and scan checks; deliberate faults |
 | `model/` | Bit-exact reference model, case generator, cycle estimate |
 | `constraints/` | Timing constraints per level and mode |
@@ -111,5 +123,6 @@ step.
 | `runs/` | Run table and run records |
 
 The documents in `doc/` are "Bludenz-BVP specification", "Bludenz-BVP
-interface", "Bludenz-BVP floorplan", "Bludenz-BVP design review" and
-"Bludenz-BVP verification".
+interface", "Bludenz-BVP floorplan", "Bludenz-BVP design review",
+"Bludenz-BVP verification" and "Bludenz-BVP integration" (the chip
+integrator's notes: placement, clocks, budgets, power, revisions, views).
