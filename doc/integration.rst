@@ -118,16 +118,17 @@ its cells. A cell in a partition therefore sees the top's drop and its own.
 =================== ========= ========== ===============================
 Level               Limit     Drop       Run
 =================== ========= ========== ===============================
-``bvp_top``         2.0%      1.52%      ``signoff-bvp_top-3``
-``bvp_lane``        1.0%      0.44%      ``signoff-bvp_lane-4``
-``bvp_row_builder`` 1.0%      0.09%      ``signoff-bvp_row_builder-4``
+``bvp_top``         2.0%      1.54%      ``signoff-bvp_top-5``
+``bvp_lane``        1.0%      0.44%      ``signoff-bvp_lane-6``
+``bvp_row_builder`` 1.0%      0.11%      ``signoff-bvp_row_builder-7``
 =================== ========= ========== ===============================
 
-The top's worst point lies over the row builder (10.6 mV, run
-``bvp_top.irfix``), and the lanes see at most 1.15% from the top's grid in
-the same run. The block draws 163.5 mW in the sign-off's workload activity,
-each lane 28.4 mW and the row builder 43.5 mW (runs ``signoff-bvp_top-3``,
-``signoff-bvp_lane-4`` and ``signoff-bvp_row_builder-4``).
+The top's worst point lies over the row builder (10.7 mV), and the ECO
+revision has the same drop (``signoff-bvp_top-eco-2``). The block draws
+163.8 mW in the sign-off's workload activity, each lane 28.4 mW and the row
+builder 43.9 mW. All of these runs are part of run ``clean-2`` (run record
+"Clean sign-off of both revisions"), and the memories' power in them rests on
+their typical-only views, so the drop is an estimate.
 
 Revisions
 ---------

@@ -311,8 +311,9 @@ to ``runs/signoff.csv``:
    signoff run signoff/bvp_lane.toml --out build/signoff/bvp_lane.full --record
 
 A run empties its folder first, and ``report.json`` there holds every check
-with its items. The lane took 13 minutes, the row builder 19 to 23 and the
-top 31, most of them in the decks. Each item that is not met yet has a row
+with its items. With 12 cores in run ``clean-2`` the lane took 11 minutes,
+the row builder 13, the top 32 and the ECO top 38, most of them in the
+decks. Each item that is not met yet has a row
 with its reason in ``signoff/pending``, and the first whole run of each
 level has a run record under ``runs/``. A run on a
 layout that is older than the RTL fails ``rtl`` and ``equiv``.
@@ -449,6 +450,9 @@ Run          Inputs
 ``levels-3`` The same generation from its sign-off runs ``signoff-bvp_lane-3``,
              ``signoff-bvp_row_builder-3`` and ``signoff-bvp_top-2``, which is
              the default
+``clean-2``  The layouts that run ``clean-2`` rebuilt from a clean checkout, from
+             its five sign-off runs, base and ECO revision (``LEVELS_SIGNOFF_DIR_LEVEL``
+             points a level at its ECO run)
 ============ ======================================================================
 
 ======== ===== ====== ============ ============ ============ ============
@@ -466,7 +470,20 @@ levels-3 func  SS     -1.8 ps      -2.7 ps      13.0 ps      0.0 ps
 levels-3 func  FF     173.5 ps     0.0 ps       1.7 ps       0.0 ps
 levels-3 shift SS     287.5 ps     0.0 ps       13.0 ps      0.0 ps
 levels-3 shift FF     767.0 ps     0.0 ps       1.7 ps       0.0 ps
+clean-2  func  SS     34.8 ps      0.0 ps       12.9 ps      0.0 ps
+clean-2  func  FF     202.7 ps     0.0 ps       0.2 ps       0.0 ps
+clean-2  shift SS     373.7 ps     0.0 ps       12.9 ps      0.0 ps
+clean-2  shift FF     794.9 ps     0.0 ps       0.2 ps       0.0 ps
+ECO      func  SS     35.0 ps      0.0 ps       12.9 ps      0.0 ps
+ECO      func  FF     202.7 ps     0.0 ps       0.2 ps       0.0 ps
+ECO      shift SS     373.7 ps     0.0 ps       12.9 ps      0.0 ps
+ECO      shift FF     794.9 ps     0.0 ps       0.2 ps       0.0 ps
 ======== ===== ====== ============ ============ ============ ============
+
+The worst flat hold of ``clean-2`` in both revisions is the top's
+``scan_in[10]`` into the first flop of chain 10, as in the top's own
+sign-off. The ``cell_ready`` paths across the top and the row builder are
+written to ``cell_ready.rpt`` in each functional session.
 
 ``flat-timing`` failed in runs ``levels-1`` and ``levels-3`` and passed in
 run ``levels-2``. In ``levels-1`` every hold miss ran from ``cell_ready``
