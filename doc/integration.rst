@@ -35,7 +35,7 @@ Ports                                        Edge   Layers    Position
 ============================================ ====== ========= ===================
 
 The pin layers and strap count are those of the abstracts of layouts
-``top-final-12`` and ``top-final-16``. "Bludenz-BVP floorplan", section Pins, gives the pin order
+``top-final-12`` to ``top-final-19``. "Bludenz-BVP floorplan", section Pins, gives the pin order
 along each edge.
 
 For simulation you compile the file lists ``rtl/lane.f``,
@@ -262,13 +262,11 @@ What was not checked
 * The drop was analysed statically with the feed points above, which place
   ``VDD`` and ``VSS`` at the same heights. Your grid's real via positions,
   dynamic drop and electromigration were not checked.
-* The top is not signed off. Its last whole run, ``signoff-bvp_top-3``, failed
-  on the missing port buffer of ``cell_ready``. Every level has been laid out
-  again since its last whole sign-off run (up to ``lane-final-7``,
-  ``row-builder-final-10`` and ``top-final-16`` in the run table), and the
-  drop and power figures in this document are those of the earlier layouts
-  until the levels are signed off again.
 * The ECO top's timing models are written by the hand-off from the base
   top's database with the ECO lane's models loaded. Its abstract, netlist
-  and parasitics are the base top's. No whole sign-off run of the ECO
-  revision stands in the run records.
+  and parasitics are the base top's. The ECO top's sign-off
+  (``signoff-bvp_top-eco-2``) read the ECO lane's Liberty views, not these
+  models.
+* The hand-off views were not read by a chip-level timing run, and the
+  release runs of the ECO lane and of both tops had not ended (run record
+  "Clean sign-off of both revisions").
