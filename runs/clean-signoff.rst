@@ -139,7 +139,8 @@ Configuration                Time (s) Verdict
 ============================ ======== ======================================
 ``bvp_lane``                 857      SIGNOFF PASS (28 passed)
 ``bvp_row_builder``          926      SIGNOFF PASS (28 passed)
+``bvp_lane-eco``             739      SIGNOFF PASS (29 passed)
 ============================ ======== ======================================
 
-The release runs of ``bvp_lane-eco``, ``bvp_top`` and ``bvp_top-eco`` had
-not ended when this record was written, so release 1.0 is not declared.
+The release runs of ``bvp_top`` and ``bvp_top-eco`` had not ended when this
+record was written, so release 1.0 is not declared.
