@@ -268,5 +268,5 @@ What was not checked
   (``signoff-bvp_top-eco-2``) read the ECO lane's Liberty views, not these
   models.
 * The hand-off views were not read by a chip-level timing run, and the
-  release runs of both tops had not ended (run record
+  release run of the ECO top was not finished (run record
   "Clean sign-off of both revisions").

@@ -140,7 +140,8 @@ Configuration                Time (s) Verdict
 ``bvp_lane``                 857      SIGNOFF PASS (28 passed)
 ``bvp_row_builder``          926      SIGNOFF PASS (28 passed)
 ``bvp_lane-eco``             739      SIGNOFF PASS (29 passed)
+``bvp_top``                  2,929    SIGNOFF PASS (29 passed)
 ============================ ======== ======================================
 
-The release runs of ``bvp_top`` and ``bvp_top-eco`` had not ended when this
-record was written, so release 1.0 is not declared.
+The release run of ``bvp_top-eco`` was started after the top's and stopped
+unfinished at the end of the session, so release 1.0 is not declared.

@@ -66,8 +66,8 @@ register files, their power and so the drop) are estimates.
 ## Open items
 
 * Release 1.0 is not declared. The release runs (`signoff run --release`)
-  of `bvp_lane`, `bvp_row_builder` and `bvp_lane-eco` passed on the builds
-  of `clean-2`; those of `bvp_top` and `bvp_top-eco` had not ended (run
+  of `bvp_lane`, `bvp_row_builder`, `bvp_lane-eco` and `bvp_top` passed on
+  the builds of `clean-2`; that of `bvp_top-eco` was stopped unfinished (run
   record "Clean sign-off of both revisions"). The next `make signoff` with
   the two fixes above should be followed by all five release runs.
 * Hold at FF is thin at the top's scan input into chain 10 (+0.2 ps) and in
