@@ -140,21 +140,13 @@ eco-scan-shift:
 
 # Whole sign-off of the ECO revision, lane first, since the top reads its
 # views and GDS
-signoff-bvp_lane-eco:
-	@echo "signoff-bvp_lane-eco: full sign-off"
-	@mkdir -p build/bvp_lane-eco
-	@$(SIGNOFF) run signoff/bvp_lane-eco.toml -j $(SIGNOFF_CORES) --out build/signoff/bvp_lane-eco.full --record \
-	  > build/bvp_lane-eco/signoff.log 2>&1; status=$$?; \
-	  grep -v "^note:" build/bvp_lane-eco/signoff.log | tail -40; \
-	  if [ $$status -ne 0 ]; then echo "signoff-bvp_lane-eco: FAIL"; exit 1; fi
-
-signoff-bvp_top-eco:
-	@echo "signoff-bvp_top-eco: full sign-off"
-	@mkdir -p build/bvp_top-eco
-	@$(SIGNOFF) run signoff/bvp_top-eco.toml -j $(SIGNOFF_CORES) --out build/signoff/bvp_top-eco.full --record \
-	  > build/bvp_top-eco/signoff.log 2>&1; status=$$?; \
-	  grep -v "^note:" build/bvp_top-eco/signoff.log | tail -40; \
-	  if [ $$status -ne 0 ]; then echo "signoff-bvp_top-eco: FAIL"; exit 1; fi
+signoff-bvp_lane-eco signoff-bvp_top-eco: signoff-%:
+	@echo "signoff-$*: full sign-off"
+	@mkdir -p build/$*
+	@$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --out build/signoff/$*.full --record \
+	  > build/$*/signoff.log 2>&1; status=$$?; \
+	  grep -v "^note:" build/$*/signoff.log | tail -40; \
+	  if [ $$status -ne 0 ]; then echo "signoff-$*: FAIL"; exit 1; fi
 
 # Everything of the ECO revision's layout in the order that sign-off needs
 eco-layout-all:
