@@ -253,8 +253,10 @@ What was not checked
 * No chip-level timing run has read the views. Flat timing across the
   levels was run on the block alone ("Bludenz-BVP verification", section
   Flat timing).
-* The constraints source the sign-off command's SDC helper for
-  ``at_mean_arrival``. Outside the sign-off you must supply that procedure.
+* The delivered SDC files take ``at_mean_arrival`` (the port budgets'
+  reference register) from a helper script outside the block. Your timing
+  tool must define that procedure, or you replace its calls with the
+  reference registers that the views' insertion delays give.
 * The abstract has no antenna values, so no antenna rule was checked on the
   nets that you route to the block's pins.
 * The delivered parasitics are the layout flow's extraction. The sign-off
