@@ -67,8 +67,11 @@ xreset-fault:
 
 # Scan shift check
 
-# Netlists are written from the newest DEF of each level, placed or later,
-# under build/LEVEL or, for a revision, under build/CHECKS_DIR_LEVEL
+# Netlists are written from the DEF of each level's furthest stage, the
+# final layout first, under build/LEVEL or, for a revision, under
+# build/CHECKS_DIR_LEVEL. The stage order decides, not the file dates: make
+# signoff places every level for the floorplan check after its final layout,
+# and the newer placed DEF must not stand in for the final one.
 CHECKS_STAGES := final route cts place
 CHECKS_LEFS := $(CHECKS_PLATFORM)/lef/asap7_tech_1x_201209.lef \
                $(foreach flavor,R L SL,$(CHECKS_PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
@@ -92,7 +95,9 @@ define checks_netlists
 	    *) echo $(or $(CHECKS_DIR_bvp_top),bvp_top) ;; esac; \
 	}; \
 	checks_def() { \
-	  ls -t $(foreach stage,$(CHECKS_STAGES),build/$$(checks_dir $$1)/$(stage)/$$1.def) 2>/dev/null | head -1; \
+	  for stage in $(CHECKS_STAGES); do \
+	    if [ -f build/$$(checks_dir $$1)/$$stage/$$1.def ]; then echo build/$$(checks_dir $$1)/$$stage/$$1.def; return; fi; \
+	  done; \
 	}; \
 	missing=""; \
 	for level in $(1); do \
