@@ -127,8 +127,11 @@ The top's worst point lies over the row builder (10.7 mV), and the ECO
 revision has the same drop (``signoff-bvp_top-eco-2``). The block draws
 163.8 mW in the sign-off's workload activity, each lane 28.4 mW and the row
 builder 43.9 mW. All of these runs are part of run ``clean-2`` (run record
-"Clean sign-off of both revisions"), and the memories' power in them rests on
-their typical-only views, so the drop is an estimate.
+"Clean sign-off of both revisions"); run ``clean-3``, the run of release
+1.0, gave the same figures (``signoff-bvp_top-6``, ``signoff-bvp_lane-7``,
+``signoff-bvp_row_builder-8`` and ``signoff-bvp_top-eco-3``). The memories'
+power in them rests on their typical-only views, so the drop is an
+estimate.
 
 Revisions
 ---------
@@ -269,6 +272,4 @@ What was not checked
   and parasitics are the base top's. The ECO top's sign-off
   (``signoff-bvp_top-eco-2``) read the ECO lane's Liberty views, not these
   models.
-* The hand-off views were not read by a chip-level timing run, and the
-  release run of the ECO top was not finished (run record
-  "Clean sign-off of both revisions").
+* The hand-off views were not read by a chip-level timing run.

@@ -480,6 +480,9 @@ ECO      shift SS     373.7 ps     0.0 ps       12.9 ps      0.0 ps
 ECO      shift FF     794.9 ps     0.0 ps       0.2 ps       0.0 ps
 ======== ===== ====== ============ ============ ============ ============
 
+Run ``clean-3`` rebuilt the same layouts, and its flat timing gave the
+figures of ``clean-2`` in both revisions, line for line.
+
 The worst flat hold of ``clean-2`` in both revisions is the top's
 ``scan_in[10]`` into the first flop of chain 10, as in the top's own
 sign-off. The ``cell_ready`` paths across the top and the row builder are

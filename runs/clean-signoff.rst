@@ -1,6 +1,133 @@
 Clean sign-off of both revisions
 ================================
 
+Run ``clean-3`` is the run of release 1.0. Run ``clean-2`` before it is
+described after it.
+
+Run clean-3
+-----------
+
+Run ``clean-3`` ran ``make signoff`` on a fresh clone of commit ``8abf1df``,
+with ``build/`` empty, an empty HOME and only ``PATH``, ``FLOW_HOME``,
+``PDK_ROOT``, ``PYTHON_EXE`` and ``TMPDIR`` set, with ``SIGNOFF_CORES=12``
+and the layout flow at its pinned 6 threads. It is the first clean run with
+the levels placed for the floorplan check and that check's scan-enable trace
+mended. It ended ``signoff: 19 passed, 0 failed`` in 9,566 s.
+
+================================ ========= ===================================
+Step                             Time (s)  Result
+================================ ========= ===================================
+``synth``                        14        three netlists (``synth-5``)
+``final-bvp_lane``               133       ``lane-final-9``, views
+``final-bvp_row_builder``        141       ``row-builder-final-12``, views
+``final-bvp_top``                147       ``top-final-19``
+``place-bvp_lane`` to            144       placed copies for the floorplan
+``place-bvp_top``                          check
+``eco-source`` to                4         patched sources, ECO netlist,
+``eco-design-top``                         design descriptions
+``eco-layout-all``               152       ECO lane, views, ECO top's GDS,
+                                           ``eco-check``, its fault test and
+                                           the ECO lane's scan shift pass
+``signoff-bvp_lane``             714       SIGNOFF PASS (``signoff-bvp_lane-7``)
+``signoff-bvp_row_builder``      972       SIGNOFF PASS (``signoff-bvp_row_builder-8``)
+``signoff-bvp_top``              2,169     SIGNOFF PASS (``signoff-bvp_top-6``)
+``signoff-bvp_lane-eco``         695       SIGNOFF PASS (``signoff-bvp_lane-eco-4``)
+``signoff-bvp_top-eco``          2,326     SIGNOFF PASS (``signoff-bvp_top-eco-3``)
+``own-checks``                   977       PASS, floorplan check included
+``own-checks-eco``               978       PASS
+================================ ========= ===================================
+
+The last lines of the five runs::
+
+   SIGNOFF PASS bvp_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bvp_row_builder: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bvp_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS bvp_lane-eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bvp_top-eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+The results equal those of ``clean-2`` below: the final reports' slack,
+cell counts, area and utilization of ``lane-final-9``,
+``row-builder-final-12`` and ``top-final-19`` as ``runs/runs.csv`` has
+them; every sign-off figure in ``runs/signoff.csv``, which the five runs
+with ``--record`` rewrote without a change; every slack, drop, coverage and
+mutant figure in the table of ``clean-2``; the flat timing in both
+revisions; and the ECO check (121 cells added, 97 removed, 1 moved, 0 new
+clock buffers, 3 new flops on chain 0).
+The floorplan check passed on all three levels, and its negative test caught
+the rotated macro.
+
+Which layout the scan and reset checks read
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The log of ``clean-3`` shows that the scan shift checks and the reset check
+of the top's layout wrote their netlists from the placed DEFs::
+
+   scan-shift: writing the bvp_lane netlist from build/bvp_lane/place/bvp_lane.def
+
+They took the newest DEF of a level, and ``make signoff`` now places every
+level after its final layout. In the ECO revision the top and the row builder
+were read placed too; the ECO lane had only its final DEF. These checks now
+take the furthest stage, final first (``d555bec``). In the same clone, at
+``d555bec``, the six affected checks ran again on the final layouts, each in
+a build folder of its own, and passed:
+
+==================================================== ======== ===============
+Check                                                Time (s) Result
+==================================================== ======== ===============
+Scan shift, lane (final DEF)                         6        PASS, 2 chains,
+                                                              9,293 flops
+Scan shift, row builder (final DEF)                  7        PASS, 2 chains,
+                                                              9,083 flops
+Scan shift, top (final DEFs)                         16       PASS, 12 chains,
+                                                              49,362 flops
+Reset from unknown, top layout (final DEFs)          3        PASS
+Scan shift, ECO top (final DEFs, ECO lane)           17       PASS, 12 chains,
+                                                              49,374 flops
+Reset from unknown, ECO top layout (final DEFs)      2        PASS
+==================================================== ======== ===============
+
+So every own check has passed on the final layouts of ``clean-3``: the scan
+and reset checks of the top and the levels in this second step, the rest in
+the run itself. ``make signoff`` at ``d555bec`` runs them on the final
+layouts in one go; no clean run has been made at that commit.
+
+Release runs of ``clean-3``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/NAME.toml --release -j 10 --out
+build/signoff/NAME.release`` ran on the builds of ``clean-3`` in the same
+clone, one configuration at a time. The first was started once the five
+sign-offs of ``clean-3`` had passed, while its own checks still ran.
+
+============================ ======== ======================================
+Configuration                Time (s) Verdict
+============================ ======== ======================================
+``bvp_lane``                 819      SIGNOFF PASS (28 passed)
+``bvp_row_builder``          1,075    SIGNOFF PASS (28 passed)
+``bvp_lane-eco``             716      SIGNOFF PASS (29 passed)
+``bvp_top``                  2,213    SIGNOFF PASS (29 passed)
+``bvp_top-eco``              2,316    SIGNOFF PASS (30 passed)
+============================ ======== ======================================
+
+The release runs add the ``record`` check, which found every main figure
+within 2% of ``runs/signoff.csv``. ``lock`` has nothing to judge in a clone
+that stands alone; ``signoff lock`` passed in the working checkout. The last
+lines::
+
+   SIGNOFF PASS bvp_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bvp_row_builder: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bvp_lane-eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bvp_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PASS bvp_top-eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+After the release runs, ``make handoff`` in the same clone at ``d555bec``
+collected the hand-off of both revisions from these builds, 36 files a
+revision, each listed in its manifest with its size, checksum and the target
+that wrote it.
+
+Run clean-2
+-----------
+
 Run ``clean-2`` ran ``make signoff`` on a fresh clone of commit ``5ac587e``,
 with ``build/`` empty, an empty HOME and only ``PATH``, ``FLOW_HOME``,
 ``PDK_ROOT``, ``PYTHON_EXE`` and ``TMPDIR`` set, with ``SIGNOFF_CORES=12``
@@ -128,8 +255,8 @@ configuration at that commit named the routed top as its own frozen start,
 which the sign-off refuses, and the ECO runs did not record their figures.
 Both were mended (``85eeec9``, ``63d251e``, ``5ac587e``) before ``clean-2``.
 
-Release runs
-------------
+Release runs of ``clean-2``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 After ``clean-2``, ``signoff run --release`` ran on its builds in the same
 clone, one configuration at a time with 8 cores:
