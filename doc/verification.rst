@@ -96,10 +96,13 @@ Scan shift
 ----------
 
 Scan chains are stitched in the layout flow after the first global placement.
-The check writes a Verilog netlist from the newest DEF of each level (placed,
-clock tree, routed or final, whichever was written last) with an OpenROAD
-script, traces the chains in that netlist, and then shifts every chain in the
-simulator.
+The check writes a Verilog netlist from the DEF of each level's furthest
+stage (final, routed, clock tree or placed, the first that exists) with an
+OpenROAD script, traces the chains in that netlist, and then shifts every
+chain in the simulator. Up to ``d555bec`` it took the DEF written last, and
+so in run ``clean-3`` it read the placed copies that ``make signoff`` writes
+for the floorplan check after the final ones (run record "Clean sign-off of
+both revisions").
 
 The trace starts at each ``scan_in`` bit and follows buffers and inverters to
 the ``SI`` pin of a scan flop, and from its ``QN`` to the next one, until it
@@ -153,7 +156,7 @@ The check does not cover the following:
 * Timing. Shift hold and the ``scan_en`` tree are left to sign-off.
 * The order of the flops on a chain, which is not specified.
 * Generations. At the top each partition's chains come from that partition's
-  newest DEF, which need not be the run whose views the top was placed
+  furthest stage, which need not be the run whose views the top was placed
   against.
 * The RTL, whose scan outputs are tied low until the chains are stitched.
 
