@@ -88,8 +88,11 @@ Reset from unknown, ECO top layout (final DEFs)      2        PASS
 
 So every own check has passed on the final layouts of ``clean-3``: the scan
 and reset checks of the top and the levels in this second step, the rest in
-the run itself. ``make signoff`` at ``d555bec`` runs them on the final
-layouts in one go; no clean run has been made at that commit.
+the run itself. Then ``make own-checks own-checks-eco`` ran whole in the
+same clone at ``d555bec``, on the builds of ``clean-3``: every scan and
+reset check read the final DEFs (the ECO lane's in the ECO revision), and
+both ended PASS in 1,863 s. No clean ``make signoff`` has been made at that
+commit.
 
 Release runs of ``clean-3``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -71,9 +71,10 @@ register files, their power and so the drop) are estimates.
 ## Open items
 
 * No clean `make signoff` has run at `d555bec`, where the scan shift and
-  reset checks read the final DEFs; at `8abf1df` they read the placed ones,
-  and the final layouts passed them in a second step (run record "Clean
-  sign-off of both revisions").
+  reset checks read the final DEFs; at `8abf1df` they read the placed ones.
+  On the builds of `clean-3`, those checks and then the whole own checks of
+  both revisions at `d555bec` passed on the final layouts (run record
+  "Clean sign-off of both revisions").
 * Hold at FF is thin at the top's scan input into chain 10 (+0.2 ps) and in
   the lane (+2.2 ps, ECO +2.0 ps).
 * The block holds about 232,000 placed cells against the planned 119,000
