@@ -257,7 +257,7 @@ What was not checked
   levels was run on the block alone ("Bludenz-BVP verification", section
   Flat timing).
 * The delivered SDC files take ``at_mean_arrival`` (the port budgets'
-  reference register) from a helper script outside the block. Your timing
+  reference register) from a procedure file outside the block. Your timing
   tool must define that procedure, or you replace its calls with the
   reference registers that the views' insertion delays give.
 * The abstract has no antenna values, so no antenna rule was checked on the

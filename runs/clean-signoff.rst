@@ -52,7 +52,10 @@ them; every sign-off figure in ``runs/signoff.csv``, which the five runs
 with ``--record`` rewrote without a change; every slack, drop, coverage and
 mutant figure in the table of ``clean-2``; the flat timing in both
 revisions; and the ECO check (121 cells added, 97 removed, 1 moved, 0 new
-clock buffers, 3 new flops on chain 0).
+clock buffers, 3 new flops on chain 0). Its layouts have rows of their own
+in ``runs/runs.csv`` (``clean-3-*``); the placed copies, which only the
+floorplan check reads, show the hold that the clock-tree and later stages
+repair.
 The floorplan check passed on all three levels, and its negative test caught
 the rotated macro.
 

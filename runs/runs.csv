@@ -72,3 +72,10 @@ row-builder-final-13,2f40703,bvp_row_builder,final,32.0,0.0,5.5,,0,50357,7391.7,
 top-final-18,2f40703,bvp_top,final,42.6,0.0,4.2,,0,16416,2267.3,66.0
 lane-final-9,e49b568,bvp_lane,final,28.5,0.0,3.4,,0,41368,6516.7,61.8
 top-final-19,e49b568,bvp_top,final,36.9,0.0,1.0,,0,16534,2261.5,66.0
+clean-3-lane-final,8abf1df,bvp_lane,final,28.5,0.0,3.4,,0,41368,6516.7,61.8
+clean-3-row-builder-final,8abf1df,bvp_row_builder,final,32.0,0.0,5.5,,0,50357,7391.7,56.0
+clean-3-top-final,8abf1df,bvp_top,final,36.9,0.0,1.0,,0,16534,2261.5,66.0
+clean-3-lane-place,8abf1df,bvp_lane,place,49.0,0.0,-2.8,,,35170,5949.1,57.0
+clean-3-row-builder-place,8abf1df,bvp_row_builder,place,67.1,0.0,-5.4,,,41238,6606.0,53.2
+clean-3-top-place,8abf1df,bvp_top,place,84.7,0.0,-8.7,,,14340,2065.1,65.8
+clean-3-eco-layout,8abf1df,bvp_lane-eco,final,28.6,0.0,3.2,,0,41392,6520.1,61.8
