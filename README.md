@@ -50,23 +50,23 @@ register files, their power and so the drop) are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, setup (func) | 1.25 ns, 35 ps uncertainty, 5% OCV | SS: lane +34.8 ps, row builder +36.7 ps, top +33.5 ps, ECO lane +35.0 ps, ECO top +33.5 ps; FF: +236.9, +182.8, +202.1, +236.8, +202.1 ps | `clean-3` sign-offs |
-| Hold (func) | 8 ps uncertainty | SS: +14.5, +7.3, +12.9, +14.6, +12.9 ps; FF: +2.2, +4.0, +0.2, +2.0, +0.2 ps (lane, row builder, top, ECO lane, ECO top) | `clean-3` sign-offs |
-| Scan shift | 10 ns | setup at SS: lane +6,552.7 ps, row builder +6,333.7 ps, top +373.7 ps; hold at FF as in func; every chain shifts through (`scan-shift`) | `clean-3` |
-| Flow slack, final | positive | lane +28.5 / +3.4 ps, row builder +32.0 / +5.5 ps, top +36.9 / +1.0 ps (setup / hold) | `lane-final-9`, `row-builder-final-12`, `top-final-19` |
-| `cell_ready` budget | top keeps at least 45 ps, with a port buffer | top 50 ps, row builder 860 ps; top setup at the pin +33.5 ps at SS | `clean-3`; run record "Cell-ready closure" |
-| Throughput | at least 3,980 points per 1,000 cycles | 3,998 in workload, pillar4, pillar16 and pillar32, in both revisions | testbench; `clean-3` bench checks |
+| Core clock, setup (func) | 1.25 ns, 35 ps uncertainty, 5% OCV | SS: lane +34.8 ps, row builder +36.7 ps, top +33.5 ps, ECO lane +35.0 ps, ECO top +33.5 ps; FF: +236.9, +182.8, +202.1, +236.8, +202.1 ps | `clean-3` (`8abf1df`) sign-offs |
+| Hold (func) | 8 ps uncertainty | SS: +14.5, +7.3, +12.9, +14.6, +12.9 ps; FF: +2.2, +4.0, +0.2, +2.0, +0.2 ps (lane, row builder, top, ECO lane, ECO top) | `clean-3` (`8abf1df`) sign-offs |
+| Scan shift | 10 ns | setup at SS: lane +6,552.7 ps, row builder +6,333.7 ps, top +373.7 ps; hold at FF as in func; every chain shifts through (`scan-shift`) | `clean-3` (`8abf1df`) |
+| Flow slack, final | positive | lane +28.5 / +3.4 ps, row builder +32.0 / +5.5 ps, top +36.9 / +1.0 ps (setup / hold) | `lane-final-9` (`e49b568`), `row-builder-final-12` (`3e969bd`), `top-final-19` (`e49b568`), rebuilt in `clean-3` |
+| `cell_ready` budget | top keeps at least 45 ps, with a port buffer | top 50 ps, row builder 860 ps; top setup at the pin +33.5 ps at SS | `clean-3` (`8abf1df`); run record "Cell-ready closure" |
+| Throughput | at least 3,980 points per 1,000 cycles | 3,998 in workload, pillar4, pillar16 and pillar32, in both revisions | testbench; `clean-3` (`8abf1df`) bench checks |
 | Pass-2 multiplier columns | 8 to 16 | `COLUMNS` = 16 | specification |
-| Utilization | lanes 54%, row builder 52% at the floorplan | 61.8% and 56.0% after layout | `lane-final-9`, `row-builder-final-12` |
-| Outline (die area goal) | lane 12,423, row builder 29,254, die 126,767 um2 | 110.78 x 112.13, 270.14 x 108.29, 528.19 x 240.00 um (2.20:1) | `clean-3` goals |
-| Routing layers | partitions M1 to M6, top to M7 | as required; 0 router violations; DRC and LVS pass | `clean-3` |
+| Utilization | lanes 54%, row builder 52% at the floorplan | 61.8% and 56.0% after layout | `lane-final-9` (`e49b568`), `row-builder-final-12` (`3e969bd`), rebuilt in `clean-3` |
+| Outline (die area goal) | lane 12,423, row builder 29,254, die 126,767 um2 | 110.78 x 112.13, 270.14 x 108.29, 528.19 x 240.00 um (2.20:1) | `clean-3` (`8abf1df`) goals |
+| Routing layers | partitions M1 to M6, top to M7 | as required; 0 router violations; DRC and LVS pass | `clean-3` (`8abf1df`) |
 | SLVT share | 25% at most | lane 4.2%, row builder 7.1%, top 1.9% (synthesized) | `synth-5`, `14087b3` |
-| Static IR drop | 1.0% a partition, 2.0% the top | lane 0.44%, row builder 0.11%, top 1.54% (ECO: the same) | `clean-3` |
-| Cells | about 119,000 placed | 30,689 a lane, 36,839 row builder, 10,606 top at synthesis; 41,368, 50,357 and 16,534 placed, 232,363 in all | `synth-5`; final layouts |
-| Coverage | 90% of lines and branches | lane 98.3/98.0%, row builder 99.4/99.3%, top 99.1/98.6%, ECO lane 98.3/98.1% | `clean-3` |
-| Mutants | 85% of all, 70% of control | lane 27/30 and 20/20, row builder 29/30 and 19/20, top 30/30 and 19/20, ECO lane 27/30 and 20/20 | `clean-3` |
-| ECO size | at most 150 cells added, 600 moved, no clock buffer | 121 added, 97 dead gates removed, 1 moved, 0 clock buffers; 3 new flops on chain 0 | `eco-check` in `clean-3` |
-| ECO proofs | netlist equal to the patched RTL; loop proof on the patched loop | both pass, and fail on a wrong patch | run record "Cutoff ECO function" |
+| Static IR drop | 1.0% a partition, 2.0% the top | lane 0.44%, row builder 0.11%, top 1.54% (ECO: the same) | `clean-3` (`8abf1df`) |
+| Cells | about 119,000 placed | 30,689 a lane, 36,839 row builder, 10,606 top at synthesis; 41,368, 50,357 and 16,534 placed, 232,363 in all | `synth-5` (`14087b3`); final layouts of `clean-3` (`8abf1df`) |
+| Coverage | 90% of lines and branches | lane 98.3/98.0%, row builder 99.4/99.3%, top 99.1/98.6%, ECO lane 98.3/98.1% | `clean-3` (`8abf1df`) |
+| Mutants | 85% of all, 70% of control | lane 27/30 and 20/20, row builder 29/30 and 19/20, top 30/30 and 19/20, ECO lane 27/30 and 20/20 | `clean-3` (`8abf1df`) |
+| ECO size | at most 150 cells added, 600 moved, no clock buffer | 121 added, 97 dead gates removed, 1 moved, 0 clock buffers; 3 new flops on chain 0 | `eco-check` in `clean-3` (`8abf1df`) |
+| ECO proofs | netlist equal to the patched RTL; loop proof on the patched loop | both pass, and fail on a wrong patch | ECO lane's `equiv` in `clean-3` (`8abf1df`); run record "Cutoff ECO function" for the proof on a wrong patch and the loop proof |
 
 ## Open items
 
