@@ -98,6 +98,7 @@ ci-7     6a21d6a    1,098 s    14 of 14 steps
 ci-8     15be65d    1,055 s    14 of 14 steps
 ci-9     d555bec    1,056 s    14 of 14 steps
 ci-10    a370bc2    1,024 s    14 of 14 steps
+ci-11    73938c9    982 s      14 of 14 steps
 ======== ========== ========== ===========================================
 
 In run ``ci-7``, after the row builder's and the lane's RTL changes and the
