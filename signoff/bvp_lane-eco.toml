@@ -98,3 +98,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# Hold of at least 3 ps in both modes at every corner
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.003

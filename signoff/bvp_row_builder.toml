@@ -89,3 +89,8 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 
 [power]
 workload = "test=workload"
+
+# Hold of at least 3 ps in both modes at every corner
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.003

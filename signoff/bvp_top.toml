@@ -451,3 +451,8 @@ sources.VSS = [
   ["M7", 518.240, 224.64], ["M7", 522.560, 17.28], ["M7", 522.560, 51.84], ["M7", 522.560, 86.40],
   ["M7", 522.560, 120.96], ["M7", 522.560, 155.52], ["M7", 522.560, 190.08], ["M7", 522.560, 224.64],
 ]
+
+# Hold of at least 3 ps in both modes at every corner
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.003
