@@ -19,10 +19,13 @@ foreach value [list $setup_wns $setup_tns $hold_wns $hold_tns] {
   }
 }
 
+# Hold must keep this much slack across the levels, in ps
+set hold_bound $::env(LEVELS_HOLD_BOUND_PS)
+
 # Group the failing endpoints by the levels that they join
-proc failing_by_levels {side} {
+proc failing_by_levels {side bound} {
   set groups {}
-  set ends [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+  set ends [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -slack_max $bound]
   foreach path_end $ends {
     set from [level_of [get_full_name [get_property $path_end startpoint]]]
     set to [level_of [get_full_name [get_property $path_end endpoint]]]
@@ -54,8 +57,8 @@ set summary [open $out/summary.tsv w]
 puts $summary [join {mode corner check wns_ps tns_ps failing_endpoints} \t]
 set levels_report [open $out/levels.tsv w]
 puts $levels_report [join {mode corner check from_to failing_endpoints worst_ps worst_endpoint} \t]
-foreach {check side wns tns} [list setup max $setup_wns $setup_tns hold min $hold_wns $hold_tns] {
-  set groups [failing_by_levels $side]
+foreach {check side wns tns bound} [list setup max $setup_wns $setup_tns 0 hold min $hold_wns $hold_tns $hold_bound] {
+  set groups [failing_by_levels $side $bound]
   set failing 0
   dict for {key values} $groups {
     lassign $values count worst worst_end
@@ -103,9 +106,9 @@ if {$mode eq "func"} {
     -fields {input_pin slew cap} -digits 1 >> $out/cell_ready.rpt
 }
 
-foreach {check side wns} [list setup max $setup_wns hold min $hold_wns] {
-  if {$wns < 0} {
-    lappend failures [format "%s slack %.1f ps in %s at %s" $check $wns $mode $corner]
+foreach {check side wns bound} [list setup max $setup_wns 0 hold min $hold_wns $hold_bound] {
+  if {$wns < $bound} {
+    lappend failures [format "%s slack %.1f ps in %s at %s, under %s ps" $check $wns $mode $corner $bound]
   }
 }
 write_failures $out $failures
