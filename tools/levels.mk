@@ -8,6 +8,7 @@ LEVELS_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 LEVELS_MODES ?= func shift
 LEVELS_CORNERS ?= SS FF
 LEVELS_SKEW_PCT ?= 5
+LEVELS_HOLD_BOUND_PS ?= 3
 
 # Final netlists and parasitics: each level's whole sign-off run by default,
 # or the layout flow's final copies with LEVELS_SOURCE=flow. The kit has one
@@ -45,7 +46,7 @@ define levels_session
 	@( LEVELS_MODE=$(word 1,$(subst _, ,$(2))) LEVELS_CORNER=$(word 2,$(subst _, ,$(2))) \
 	  LEVELS_PLATFORM=$(LEVELS_PLATFORM) LEVELS_LIBERTY=$(LEVELS_LIBERTY) LEVELS_FLOW=flow \
 	  LEVELS_NETLISTS="$(levels_netlists)" LEVELS_SPEFS="$(call levels_spefs,$(word 2,$(subst _, ,$(2))))" \
-	  LEVELS_SDC="$(LEVELS_SDC_$(word 1,$(subst _, ,$(2))))" LEVELS_SKEW_PCT=$(LEVELS_SKEW_PCT) LEVELS_OUT=$(3) \
+	  LEVELS_SDC="$(LEVELS_SDC_$(word 1,$(subst _, ,$(2))))" LEVELS_SKEW_PCT=$(LEVELS_SKEW_PCT) LEVELS_HOLD_BOUND_PS=$(LEVELS_HOLD_BOUND_PS) LEVELS_OUT=$(3) \
 	  $(LEVELS_STA) -no_splash -exit flow/$(4).tcl; echo $$? > $(3)/status ) 2>&1 \
 	  | tee $(3)/sta.log | grep --line-buffered "^levels: \|^Error" | sed -u "s/^levels:/$(1): $(2):/"
 	@test "$$(cat $(3)/status)" = 0 || echo "$(1): $(2) stopped with status $$(cat $(3)/status)"
