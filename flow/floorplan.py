@@ -702,11 +702,19 @@ def top_plan(data, top, lane, builder, lane_out, builder_out, out):
     lines.append("# Register port, reset and scan, west edge")
     lines += pin_commands("west", upper, width, height)
 
-    # Clock on the south edge, under the west column
+    # Clock on the south edge, in the channel between the two middle lanes
+    # From the south-west corner the tree reached the far lane's pin at about
+    # 410 ps and the row builder's at 361 ps (slow corner, release 1.0), and
+    # the top's registers were balanced to 670 ps. From the middle, no
+    # partition pin is more than about 320 um of wire away.
+    lanes_x = sorted(x for x, _ in top["lanes"])
+    middle = len(lanes_x) // 2
+    gap_start = lanes_x[middle - 1] + lane["width"] + TOP_HALO
+    gap_end = lanes_x[middle] - TOP_HALO
     clock = pin_names(ports, ["clk"])
-    south = spread(clock, TOP_MARGIN + WEST_COLUMN / 2, TOP_MARGIN + WEST_COLUMN, ["M5"], 2)
+    south = spread(clock, (gap_start + gap_end) / 2, gap_end, ["M5"], 2)
     lines.append("")
-    lines.append("# Clock, south edge, under the west column")
+    lines.append("# Clock, south edge, between the middle lanes")
     lines += pin_commands("south", south, width, height)
     write(os.path.join(out, "pins.tcl"), lines)
     return {"macros": macros, "pins": {"north": len(north), "west": len(west) + len(upper), "south": len(south)}}
