@@ -103,6 +103,24 @@ if {$mode eq "func"} {
     -fields {input_pin slew cap} -digits 1 >> $out/cell_ready.rpt
 }
 
+# Write the worst hold path of every endpoint, when asked
+# The clock measurement compares these with each level's own timing.
+if {[info exists ::env(LEVELS_ENDPOINTS)] && $::env(LEVELS_ENDPOINTS)} {
+  set path_ends [find_timing_paths -path_delay min -group_path_count 10000000 -endpoint_path_count 1]
+  if {![llength $path_ends]} {
+    error "no hold path was found for the endpoint list"
+  }
+  set endpoints [open $out/hold_endpoints.tsv w]
+  puts $endpoints [join {endpoint startpoint slack_ps} \t]
+  foreach path_end $path_ends {
+    puts $endpoints [join [list [get_full_name [get_property $path_end endpoint]] \
+                             [get_full_name [get_property $path_end startpoint]] \
+                             [format %.2f [expr {1e12 * [$path_end slack]}]]] \t]
+  }
+  close $endpoints
+  puts "levels: [llength $path_ends] hold endpoints in $out/hold_endpoints.tsv"
+}
+
 foreach {check side wns} [list setup max $setup_wns hold min $hold_wns] {
   if {$wns < 0} {
     lappend failures [format "%s slack %.1f ps in %s at %s" $check $wns $mode $corner]
