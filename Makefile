@@ -22,6 +22,8 @@ help:
 	@echo "  own-checks            reset, scan shift, flat timing, cross-level clocks and floorplan checks"
 	@echo "  own-checks-eco        the same on the ECO revision, with the ECO's size and chain check"
 	@echo "  eco-layout-all        the cutoff ECO on the routed base lane, its views and the ECO top's GDS"
+	@echo "  clock-measure-LEVEL   hold buffers, clock sharing, skew and hold margins of a routed level"
+	@echo "  clock-measure-negative  the clock measurement must fail on bad inputs"
 	@echo "  handoff               hand-off views of both revisions into build/handoff"
 	@echo "  handoff-negative      the hand-off must fail on missing and stale inputs"
 	@echo "  cases                 regenerate tests/cases from the reference model"
