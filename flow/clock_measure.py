@@ -13,6 +13,7 @@ HISTOGRAM_EDGES = (-40, -30, -20, -10, 0, 10, 20, 30, 40)
 BANDS = ((float("-inf"), 0), (0, 5), (5, 10), (10, 15), (15, 20), (20, float("inf")))
 REGISTER_STARTS = {"register_out", "macro"}
 REGISTER_ENDS = {"scan_in", "data_in", "register_other", "clock_gate", "macro"}
+HOPS = ("all", "functional", "scan_hop", "macro")
 SHARES = ("all", "self", "leaf", "clock_gate", "branch", "none", "unclocked")
 SUBSETS = (
     ("all", lambda row: True),
@@ -186,6 +187,9 @@ def load_session(args, stage, mode, corner):
 
 
 def hop(start_kind, end_kind):
+    """Scan hop between flops, a path from or to a macro, or any other path."""
+    if start_kind == "macro" or end_kind == "macro":
+        return "macro"
     return "scan_hop" if start_kind == "register_out" and end_kind == "scan_in" else "functional"
 
 
@@ -267,8 +271,8 @@ def run(args):
         slack, mode, row = worst[name]
         endpoints = sessions["final", mode, "fast"]["by_endpoint"]
         launches = sessions["final", mode, "fast"]["launch_of"]
-        path_hop = "-"
-        share = "-"
+        path_hop = "untimed"
+        share = "untimed"
         if row["startpoint"] != "-":
             end_row = endpoints.get(row["endpoint"])
             if row["startpoint"] in launches:
@@ -336,11 +340,11 @@ def run(args):
         print(f"clock-measure: {level}: {mode}: {len(pairs)} register pairs at FF, {unclocked} without a clock arrival")
         for pair in pairs:
             pair_rows.append([mode] + [pair[field] for field in pair_header[1:]])
-        for path_hop in ("all", "functional", "scan_hop"):
+        for path_hop in HOPS:
             subset = [pair for pair in pairs if path_hop == "all" or pair["hop"] == path_hop]
             for share in SHARES:
                 chosen = [pair for pair in subset if share == "all" or pair["share"] == share]
-                if share != "all" and not chosen:
+                if (share != "all" or path_hop != "all") and not chosen:
                     continue
                 buffers = sum(int(pair["hold_buffers"]) for pair in chosen)
                 share_rows.append([level, mode, path_hop, share, len(chosen),
@@ -355,11 +359,11 @@ def run(args):
     for mode in args.modes:
         for corner in args.corners:
             pairs = register_pairs(sessions["final", mode, corner])
-            for path_hop in ("all", "functional", "scan_hop"):
+            for path_hop in HOPS:
                 for share in SHARES:
                     values = [pair["skew_ps"] for pair in pairs if (share == "all" or pair["share"] == share)
                               and (path_hop == "all" or pair["hop"] == path_hop) and pair["skew_ps"] is not None]
-                    if share != "all" and not values:
+                    if (share != "all" or path_hop != "all") and not values:
                         continue
                     stats = distribution(values)
                     skew_rows.append([level, mode, corner, path_hop, share, stats["count"]]
