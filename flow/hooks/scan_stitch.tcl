@@ -222,3 +222,5 @@ foreach entry $orders index $chain_ports {
 
 # Tie the new gates and buffers to the supplies
 global_connect
+
+source $::env(BVP_FLOW)/hooks/spare_cells.tcl
