@@ -7,6 +7,8 @@ import os
 import re
 import sys
 
+import spares
+
 PLATFORM = os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
@@ -301,7 +303,7 @@ def check_channels(level, design, sizes, failures):
 
 def check_chains(level, design, directions, failures):
     components = design["components"]
-    scan_flops = {n for n, (m, *_r) in components.items() if m.startswith("SDFH")}
+    scan_flops = {n for n, (m, *_r) in components.items() if m.startswith("SDFH") and not spares.is_spare(n)}
     plain = [n for n, (m, *_r) in components.items() if m.startswith("DFFHQN")]
     inputs = sorted((n for n in design["pins"] if re.match(r"scan_in\[\d+\]$", n)),
                     key=lambda n: int(re.search(r"\d+", n).group()))
@@ -423,6 +425,21 @@ def check_chains(level, design, directions, failures):
                        "chains for clk and reg_clk")
 
 
+def check_spares(def_file, lefs, failures):
+    try:
+        design = spares.read_def(def_file)
+        result, problems = spares.def_problems(design, spares.read_lefs(lefs))
+    except (ValueError, KeyError) as error:
+        failures.check(False, "spare cells planned from the floorplan (%s)" % error)
+        return
+    for problem in problems:
+        failures.check(False, problem)
+    dbu = design["dbu"]
+    failures.check(not problems, "%d spare cells in %d groups on their planned sites, each tied to its own group, "
+                   "farthest row point %.1f um from a group" %
+                   (len(result["cells"]), result["groups"], result["reach"] / dbu))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed level to its floorplan and scan targets")
     parser.add_argument("level", choices=sorted(TOP_LAYER))
@@ -467,6 +484,8 @@ def main():
     if not args.no_chains:
         print("check_floorplan: scan chains")
         check_chains(args.level, design, directions, failures)
+    print("check_floorplan: spare cells")
+    check_spares(args.def_file, args.lef, failures)
 
     if failures.items:
         print("check_floorplan: FAIL, %d of the checks above" % len(failures.items))
