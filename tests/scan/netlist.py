@@ -1,6 +1,11 @@
 """Gate-level netlist reader and scan chain tracer"""
 
+import os
 import re
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "flow"))
+import spares  # noqa: E402
 
 TOKEN = re.compile(
     r"\\\S+"
@@ -228,9 +233,14 @@ class Connectivity:
         self.drivers = {}
         self.scan_flops = []
         self.plain_flops = []
+        self.spares = []
         self.outputs = {}
         for cell, name, pins in module.instances:
-            if SCAN_FLOP.match(cell):
+            # Spare cells stand apart from every chain, and are judged by
+            # their own rules
+            if spares.is_spare(name):
+                self.spares.append((cell, name, pins))
+            elif SCAN_FLOP.match(cell):
                 self.scan_flops.append(name)
                 self._load(pins.get("SI"), ("flop", name, (pins.get("QN"), pins.get("CLK"))))
             elif BUFFER.match(cell):
@@ -282,6 +292,24 @@ class Connectivity:
         if module.ports.get("scan_out") == "output":
             for bit in module.port_bits("scan_out"):
                 self.outputs[self.find(bit)] = bit
+
+    def spare_problems(self):
+        """Spares missing from their group, or tied to anything but their
+        own group's tie cell"""
+        if not self.spares:
+            return []
+        members = {}
+        for cell, name, pins in self.module.instances:
+            for pin, bits in pins.items():
+                for bit in bits:
+                    members.setdefault(self.find(bit), []).append((name, pin))
+        for port in self.module.ports:
+            for bit in self.module.port_bits(port):
+                members.setdefault(self.find(bit), []).append(("PIN", bit))
+        cells = {}
+        for cell, name, pins in self.spares:
+            cells[name] = (cell, {pin: self.find(bits[0]) if len(bits) == 1 else None for pin, bits in pins.items()})
+        return spares.group_problems(set(cells)) + spares.connection_problems(cells, members)
 
     def find(self, bit):
         root = bit
@@ -412,17 +440,20 @@ def trace(module, partitions=None):
     unreached = [name for name in connectivity.scan_flops if name not in visited]
     plain = [(cell, name) for cell, name in connectivity.plain_flops
              if not SYNCHRONIZER.search(name)]
-    return TraceResult(module.name, chains, connectivity, unreached, plain)
+    return TraceResult(module.name, chains, connectivity, unreached, plain, connectivity.spare_problems())
 
 
 class TraceResult:
-    def __init__(self, name, chains, connectivity, unreached, plain):
+    def __init__(self, name, chains, connectivity, unreached, plain, spare_problems):
         self.name = name
         self.chains = chains
         self.scan_flops = len(connectivity.scan_flops)
         self.synchronizers = len(connectivity.plain_flops) - len(plain)
         self.unreached = unreached
         self.plain = plain
+        self.spares = len(connectivity.spares)
+        self.spare_flops = sum(1 for cell, _, _ in connectivity.spares if SCAN_FLOP.match(cell))
+        self.spare_problems = spare_problems
 
     @property
     def errors(self):
@@ -434,4 +465,5 @@ class TraceResult:
         if self.plain:
             found.append(f"{self.name}: {len(self.plain)} plain flops outside the synchronizers, "
                          f"first {self.plain[0][1]} ({self.plain[0][0]})")
+        found += [f"{self.name}: {problem}" for problem in self.spare_problems]
         return found

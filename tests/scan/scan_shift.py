@@ -48,6 +48,8 @@ def report_trace(result):
                 f"last {last}")
     say(f"{result.name}: {result.scan_flops} scan flops, {len(result.unreached)} on no chain, "
         f"{result.synchronizers} synchronizer stages and {len(result.plain)} other plain flops")
+    say(f"{result.name}: {result.spares} spare cells ({result.spare_flops} scan flops) apart from the chains, "
+        f"{len(result.spare_problems)} spare problems")
 
 
 def trace_level(level, level_path, partition_paths):
