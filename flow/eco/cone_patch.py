@@ -5,10 +5,14 @@ import argparse
 import ast
 import subprocess
 import gzip
+import os
 import random
 import re
 import sys
 from collections import defaultdict
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+import spares  # noqa: E402
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d*'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|[()\[\]{}.,;:=]|\S")
 COMMENT = re.compile(r"//[^\n]*|/\*.*?\*/", re.S)
@@ -374,8 +378,10 @@ class Prover:
         return dict(zip(pairs, answers))
 
 
+# Spare flops are no registers of the design: they pair with nothing, and
+# a layout register without a partner is removed
 def flops(netlist):
-    return sorted(name for name in netlist.instances if netlist.kind(name) == "flop")
+    return sorted(name for name in netlist.instances if netlist.kind(name) == "flop" and not spares.is_spare(name))
 
 
 def bus(name):
@@ -404,7 +410,9 @@ def main():
     layout = Netlist(args.layout, directions)
     eco_flops = flops(eco)
     layout_flops = set(flops(layout))
-    say(f"{len(eco_flops)} registers in the new netlist, {len(layout_flops)} in the layout")
+    spare_count = sum(1 for name in layout.instances if spares.is_spare(name))
+    say(f"{len(eco_flops)} registers in the new netlist, {len(layout_flops)} in the layout, "
+        f"{spare_count} spare cells left out")
     leaves = {"random": random.Random(args.seed)}
 
     def simulations(pairs):
@@ -520,8 +528,12 @@ def main():
     floor = args.width // 64
     by_word = {}
     for net in list(layout.driver) + [port for port, direction in layout.ports.items() if direction == "input"]:
-        word = layout_sim.net(net)
         driver = layout.driver.get(net)
+        # A spare's tie net reads as a constant, and a patch that took it
+        # would tie new logic to a spare
+        if driver is not None and spares.is_spare(driver[0]):
+            continue
+        word = layout_sim.net(net)
         copied = driver is not None and layout.kind(driver[0]) == "buffer"
         if word not in by_word or (by_word[word][1] and not copied):
             by_word[word] = (net, copied)

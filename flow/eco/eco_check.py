@@ -1,10 +1,14 @@
 # ECO layout check against the base layout
 
 import argparse
+import os
 import re
 import sys
 
 import odb
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+import spares  # noqa: E402
 
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 SCAN_FLOP = re.compile(r"^SDF")
@@ -63,6 +67,50 @@ def compare(base, eco):
             added.append(name)
     removed = [name for name in base if name not in matched]
     return added, moved, removed, renamed
+
+
+def spare_cells(block):
+    """Place and pins of every spare, and the members of each net they touch"""
+    found = {}
+    members = {}
+    for inst in block.getInsts():
+        if not spares.is_spare(inst.getName()):
+            continue
+        pins = {}
+        for iterm in inst.getITerms():
+            if iterm.getMTerm().getSigType() in ("POWER", "GROUND"):
+                continue
+            net = iterm.getNet()
+            pins[iterm.getMTerm().getName()] = net.getName() if net else None
+            if net and net.getName() not in members:
+                members[net.getName()] = ([(other.getInst().getName(), other.getMTerm().getName()) for other in net.getITerms()]
+                                          + [("PIN", bterm.getName()) for bterm in net.getBTerms()])
+        found[inst.getName()] = (inst.getMaster().getName(), tuple(inst.getLocation()), inst.getOrient(),
+                                 inst.isFixed(), pins)
+    return found, members
+
+
+def spare_problems(base_block, eco_block):
+    """Every spare of the base in the ECO layout, on its place, fixed and
+    tied to its own group alone"""
+    base, _ = spare_cells(base_block)
+    eco, members = spare_cells(eco_block)
+    problems = []
+    for name, (master, location, orient, _, _) in sorted(base.items()):
+        if name not in eco:
+            problems.append(f"{name} ({master}) is missing")
+            continue
+        eco_master, eco_location, eco_orient, fixed, _ = eco[name]
+        if eco_master != master:
+            problems.append(f"{name} is a {eco_master}, a {master} in the base")
+        if (eco_location, eco_orient) != (location, orient):
+            problems.append(f"{name} moved to {eco_location[0]} {eco_location[1]} {eco_orient}, "
+                            f"at {location[0]} {location[1]} {orient} in the base")
+        if not fixed:
+            problems.append(f"{name} is not fixed")
+    problems += [f"{name} is not in the base" for name in sorted(set(eco) - set(base))]
+    problems += spares.connection_problems({name: (cell[0], cell[4]) for name, cell in eco.items()}, members)
+    return len(base), problems
 
 
 def drives_clock_pin(inst):
@@ -169,7 +217,8 @@ def main():
     # Chains: each ends at its own port, and every scan flop is on one
     base_chains = chains(base_block)
     eco_chains = chains(eco_block)
-    eco_scan = {inst.getName() for inst in eco_block.getInsts() if SCAN_FLOP.match(inst.getMaster().getName())}
+    eco_scan = {inst.getName() for inst in eco_block.getInsts()
+                if SCAN_FLOP.match(inst.getMaster().getName()) and not spares.is_spare(inst.getName())}
     on_chains = set()
     for index in sorted(set(base_chains) | set(eco_chains)):
         base_length = base_chains.get(index, (0, "missing", set()))[0]
@@ -185,10 +234,19 @@ def main():
     new_flops = [name for name in added if SCAN_FLOP.match(eco_cells[name][0])]
     say(f"{len(new_flops)} new scan flops, {len([name for name in new_flops if name in on_chains])} of them on a chain")
 
+    # Spares: the base's own, untouched
+    spare_count, problems = spare_problems(base_block, eco_block)
+    say(f"{spare_count} spare cells in the base, {len(problems)} spare problems in the ECO layout")
+    for problem in problems:
+        say(f"  {problem}")
+    if problems:
+        failures.append(problems[0] + (f", and {len(problems) - 1} more spare problems" if len(problems) > 1 else ""))
+
     if args.report:
         with open(args.report, "w") as out:
             out.write(f"cells_added {len(added)}\ncells_removed {len(removed)}\ncells_moved {len(moved)}\n"
-                      f"cells_renamed {len(renamed)}\nclock_buffers_added {len(clock_buffers)}\n")
+                      f"cells_renamed {len(renamed)}\nclock_buffers_added {len(clock_buffers)}\n"
+                      f"spare_cells {spare_count}\nspare_problems {len(problems)}\n")
             for index in sorted(eco_chains):
                 out.write(f"chain_{index}_base {base_chains.get(index, (0,))[0]}\nchain_{index} {eco_chains[index][0]}\n")
     for failure in failures:
