@@ -84,7 +84,7 @@ endef
         $(addprefix grt-,$(PNR_LEVELS)) $(addprefix route-,$(PNR_LEVELS)) $(addprefix final-,$(PNR_LEVELS)) \
         $(addprefix picture-,$(PNR_LEVELS)) $(addprefix views-,$(PNR_LEVELS)) $(addprefix report-final-,$(PNR_LEVELS)) \
         check-floorplan check-floorplan-all \
-        check-floorplan-negative pnr-partition-views pnr-partition-gds $(addprefix pnr-inputs-,$(PNR_LEVELS)) \
+        check-floorplan-negative check-floorplan-spares pnr-partition-views pnr-partition-gds $(addprefix pnr-inputs-,$(PNR_LEVELS)) \
         $(addprefix pnr-routed-inputs-,$(PNR_LEVELS))
 
 # Floorplan Tcl of every level, which depends on all three netlists
@@ -99,7 +99,7 @@ pnr-floorplan: $(call pnr_netlist,bvp_lane) $(call pnr_netlist,bvp_row_builder) 
 # settings, of a hook or, at the top, of a partition's views starts it from
 # the beginning too.
 PNR_SETTINGS = $(PNR_ROOT)/flow/common.mk $(wildcard $(PNR_ROOT)/flow/hooks/*.tcl) $(PNR_ROOT)/flow/clock_procs.tcl \
-               $(PNR_ROOT)/tools/pnr_settings.tcl
+               $(PNR_ROOT)/flow/spare_procs.tcl $(PNR_ROOT)/tools/pnr_settings.tcl
 
 define pnr_input_rules
 $(call pnr_results,$(1),$(2))/1_2_yosys.v: $(call pnr_netlist,$(1)) $(PNR_ROOT)/flow/$(1)/config.mk $(PNR_SETTINGS) \
@@ -237,9 +237,9 @@ check-floorplan-%:
 	  --config $(PNR_ROOT)/flow/$*/config.mk $(if $(filter bvp_top,$*),$(PNR_CHECK_LEFS))
 
 # The lane is the level that CI places; check-floorplan-all takes every level
-check-floorplan: check-floorplan-bvp_lane check-floorplan-negative
+check-floorplan: check-floorplan-bvp_lane check-floorplan-negative check-floorplan-spares
 
-check-floorplan-all: $(addprefix check-floorplan-,$(PNR_LEVELS)) check-floorplan-negative
+check-floorplan-all: $(addprefix check-floorplan-,$(PNR_LEVELS)) check-floorplan-negative check-floorplan-spares
 
 # The top needs both partitions' views, from their own latest stage, and
 # their GDS for the merge
@@ -264,6 +264,29 @@ check-floorplan-negative:
 	  echo "check-floorplan-negative: the check passed a rotated macro"; exit 1; fi
 	grep "FAIL macro .* unrotated, orientation E" $(PNR_BUILD)/pnr/negative/rotated_macro.log
 	echo "check-floorplan-negative: the rotated macro was caught"
+
+# The check must fail on a lane with its first spare NAND tied to a scan
+# net, moved one site, or left out, and name the spare and the fault
+PNR_SPARE_FAULTS := connected moved missing
+pnr_spare_message_connected := spare_g01_nand2_1/A is on .*, not on the tie net of spare_g01
+pnr_spare_message_moved := spare_g01_nand2_1 moved to .*, planned at
+pnr_spare_message_missing := spare_g01_nand2_1 (NAND2x1_ASAP7_75t_R) is missing
+
+check-floorplan-spares:
+	mkdir -p $(PNR_BUILD)/pnr/negative
+	for fault in $(PNR_SPARE_FAULTS); do \
+	  $(PNR_PYTHON) $(PNR_ROOT)/flow/spares.py fault $(PNR_BUILD)/bvp_lane/place/bvp_lane.def \
+	    $(PNR_BUILD)/pnr/negative/spare_$$fault.def --kind $$fault || exit 1; \
+	done
+	for fault in $(PNR_SPARE_FAULTS); do \
+	  if $(PNR_PYTHON) $(PNR_ROOT)/flow/check_floorplan.py bvp_lane $(PNR_BUILD)/pnr/negative/spare_$$fault.def \
+	      --config $(PNR_ROOT)/flow/bvp_lane/config.mk > $(PNR_BUILD)/pnr/negative/spare_$$fault.log; then \
+	    echo "check-floorplan-spares: the check passed a $$fault spare"; exit 1; fi; \
+	done
+	grep "FAIL $(pnr_spare_message_connected)" $(PNR_BUILD)/pnr/negative/spare_connected.log
+	grep "FAIL $(pnr_spare_message_moved)" $(PNR_BUILD)/pnr/negative/spare_moved.log
+	grep "FAIL $(pnr_spare_message_missing)" $(PNR_BUILD)/pnr/negative/spare_missing.log
+	echo "check-floorplan-spares: the connected, moved and missing spares were caught"
 
 # Paths within 50 ps of failing after placement, the clock tree and
 # routing, and the hold misses of the routed levels, for the RTL and
