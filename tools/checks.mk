@@ -33,7 +33,7 @@ define checks_level
 	@test -n "$(filter $(LEVEL),$(CHECKS_LEVELS))" || { echo "$(1): FAIL (LEVEL must be one of $(CHECKS_LEVELS), not '$(LEVEL)')"; exit 1; }
 endef
 
-.PHONY: xreset xreset-netlist xreset-fault scan-shift scan-shift-fault
+.PHONY: xreset xreset-netlist xreset-fault scan-shift scan-shift-fault scan-shift-spares
 
 # Reset check
 
@@ -154,3 +154,38 @@ scan-shift-fault:
 	@grep -q "bvp_lane chain 0: forks after" $(CHECKS_FAULT_DIR)/check.log || { echo "scan-shift-fault: FAIL (the trace missed the broken chain)"; exit 1; }
 	@grep -q "chain 0 length [0-9]*: first defined output after" $(CHECKS_FAULT_DIR)/check.log || { echo "scan-shift-fault: FAIL (the simulation missed the short chain)"; exit 1; }
 	@echo "scan-shift-fault: PASS (the check fails on the broken chain: the trace finds the fork and the shift arrives a cycle early)"
+
+# The trace must fail on a lane whose first spare NAND is tied to a scan net,
+# and on one without that NAND, and name it. A netlist holds no places, so a
+# moved spare is left to the floorplan and ECO checks.
+CHECKS_SPARE_DIR := $(CHECKS_BUILD)/scan/spares
+CHECKS_SPARE_FAULTS := connected missing
+checks_spare_message_connected := bvp_lane: spare_g01_nand2_1/A is on .*, not on the tie net of spare_g01
+checks_spare_message_missing := bvp_lane: spare_g01_nand2_1 is missing
+
+scan-shift-spares:
+	$(call checks_cells,scan-shift-spares)
+	@mkdir -p $(CHECKS_SPARE_DIR)
+	@def=""; \
+	for stage in $(CHECKS_STAGES); do \
+	  if [ -z "$$def" ] && [ -f build/$(or $(CHECKS_DIR_bvp_lane),bvp_lane)/$$stage/bvp_lane.def ]; then \
+	    def=build/$(or $(CHECKS_DIR_bvp_lane),bvp_lane)/$$stage/bvp_lane.def; fi; \
+	done; \
+	test -n "$$def" || { echo "scan-shift-spares: FAIL (no lane DEF under build/bvp_lane/ ($(CHECKS_STAGES)))"; exit 1; }; \
+	for fault in $(CHECKS_SPARE_FAULTS); do \
+	  echo "scan-shift-spares: $$fault spare in a copy of $$def"; \
+	  $(CHECKS_PYTHON) flow/spares.py fault $$def $(CHECKS_SPARE_DIR)/$$fault.def --kind $$fault || exit 1; \
+	  NETLIST_LEFS="$(CHECKS_LEFS)" NETLIST_DEF=$(CHECKS_SPARE_DIR)/$$fault.def NETLIST_OUT=$(CHECKS_SPARE_DIR)/$$fault.v \
+	    $(CHECKS_OPENROAD) -no_splash -exit flow/write_netlist.tcl > $(CHECKS_SPARE_DIR)/$$fault.netlist.log 2>&1 \
+	    || { tail -5 $(CHECKS_SPARE_DIR)/$$fault.netlist.log; echo "scan-shift-spares: FAIL (no netlist)"; exit 1; }; \
+	  $(CHECKS_PYTHON) tests/scan/scan_shift.py --level bvp_lane --netlist $(CHECKS_SPARE_DIR)/$$fault.v \
+	    $(CHECKS_MACRO_SOURCES) $(CHECKS_LIBRARIES) --work $(CHECKS_SPARE_DIR)/$$fault --timeout $(CHECKS_TIMEOUT) \
+	    --simulator "$(CHECKS_SIMULATOR)" > $(CHECKS_SPARE_DIR)/$$fault.log 2>&1 \
+	    && { echo "scan-shift-spares: FAIL (the check passed a $$fault spare)"; exit 1; }; \
+	  grep "spare cells\|FAIL" $(CHECKS_SPARE_DIR)/$$fault.log; \
+	done
+	@grep -q "trace: $(checks_spare_message_connected)" $(CHECKS_SPARE_DIR)/connected.log \
+	  || { echo "scan-shift-spares: FAIL (the trace missed the connected spare)"; exit 1; }
+	@grep -q "trace: $(checks_spare_message_missing)" $(CHECKS_SPARE_DIR)/missing.log \
+	  || { echo "scan-shift-spares: FAIL (the trace missed the missing spare)"; exit 1; }
+	@echo "scan-shift-spares: PASS (the check fails on the connected and on the missing spare)"
