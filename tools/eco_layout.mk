@@ -18,7 +18,7 @@ ECO_LIBERTY := $(foreach flavor,RVT LVT SLVT,$(foreach group,AO_$(flavor)_SS_nld
 ECO_CELL_GDS := $(foreach flavor,R L SL,$(ECO_LAYOUT_PLATFORM)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 ECO_CHECK_LEFS := $(addprefix --lef ,$(ECO_LEFS))
 
-.PHONY: eco-patch eco-layout eco-gds-bvp_lane eco-views eco-gds-bvp_top eco-check eco-check-fault \
+.PHONY: eco-patch eco-patch-spares eco-layout eco-gds-bvp_lane eco-views eco-gds-bvp_top eco-check eco-check-fault eco-check-spares \
         eco-scan-shift signoff-bvp_lane-eco signoff-bvp_top-eco eco-layout-all eco-check-base eco-design-top eco-report
 
 # Patch: the cones of the new netlist that the routed lane lacks, as odb
@@ -34,6 +34,28 @@ $(ECO_LANE)/patch/patch.tcl: $(ECO_BASE_LANE)/bvp_lane.v flow/eco/cone_patch.py 
 	  > $(ECO_LANE)/patch/patch.log 2>&1 || { tail -5 $(ECO_LANE)/patch/patch.log; echo "eco-patch: FAIL"; exit 1; }
 	@grep -v "unobservable" $(ECO_LANE)/patch/patch.log | tail -8
 	@mv $@.part $@
+
+# The patch must leave the spares alone. Made against a lane with spares
+# (ECO_SPARE_NETLIST, the netlist of its layout), it may name none of them.
+# ECO_PATCH_SCRIPT runs another copy of the generator, such as an earlier
+# one, on the same inputs.
+ECO_SPARE_NETLIST ?= $(ECO_BASE_LANE)/bvp_lane.v
+ECO_PATCH_SCRIPT ?= flow/eco/cone_patch.py
+
+eco-patch-spares:
+	@test -f $(ECO_NEW_NETLIST) || { echo "eco-patch-spares: FAIL (no $(ECO_NEW_NETLIST), make synth-eco-bvp_lane)"; exit 1; }
+	@spares=$$(grep -c "_ASAP7_75t_[A-Z]* spare_g" $(ECO_SPARE_NETLIST)); \
+	test "$$spares" -gt 0 || { echo "eco-patch-spares: FAIL (no spare cells in $(ECO_SPARE_NETLIST))"; exit 1; }; \
+	echo "eco-patch-spares: $$spares spare cells in $(ECO_SPARE_NETLIST)"
+	@mkdir -p $(ECO_LANE)/spares
+	@$(ECO_LAYOUT_PYTHON) $(ECO_PATCH_SCRIPT) --eco $(ECO_NEW_NETLIST) --layout $(ECO_SPARE_NETLIST) \
+	  $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --liberty ,$(ECO_LIBERTY)) --tcl $(ECO_LANE)/spares/patch.tcl \
+	  > $(ECO_LANE)/spares/patch.log 2>&1 || { tail -5 $(ECO_LANE)/spares/patch.log; echo "eco-patch-spares: FAIL"; exit 1; }
+	@grep "registers in\|registers to remove" $(ECO_LANE)/spares/patch.log
+	@if grep -q "spare_" $(ECO_LANE)/spares/patch.tcl; then \
+	  grep -m 3 "spare_" $(ECO_LANE)/spares/patch.tcl; \
+	  echo "eco-patch-spares: FAIL ($$(grep -c spare_ $(ECO_LANE)/spares/patch.tcl) patch lines name a spare)"; exit 1; fi
+	@echo "eco-patch-spares: PASS (the patch names no spare)"
 
 # The stage: the patch on the base database, legalized with every kept cell
 # locked, incremental global and detailed route, fill, parasitics, then
@@ -127,6 +149,33 @@ eco-check-fault:
 	  || { echo "eco-check-fault: FAIL (the check passed a new clock buffer)"; exit 1; }
 	@echo "eco-check-fault: PASS (the check fails on 700 moved cells and on a new clock buffer)"
 
+# The check must fail on copies of a lane with spares in which the first
+# spare NAND is tied to a scan net, moved one site or left out, each held
+# against the lane itself. The base lane is the routed one; ECO_SPARE_BASE
+# takes another layout, such as a placed one.
+ECO_SPARE_BASE ?= $(ECO_BASE_LANE)/bvp_lane.def
+ECO_SPARE_FAULTS := connected moved missing
+eco_spare_message_connected := FAIL (spare_g01_nand2_1/A is on
+eco_spare_message_moved := FAIL (spare_g01_nand2_1 moved to
+eco_spare_message_missing := FAIL (spare_g01_nand2_1 (NAND2x1_ASAP7_75t_R) is missing)
+
+eco-check-spares:
+	@mkdir -p $(ECO_LANE)/spares
+	@for fault in $(ECO_SPARE_FAULTS); do \
+	  $(ECO_LAYOUT_PYTHON) flow/spares.py fault $(ECO_SPARE_BASE) $(ECO_LANE)/spares/$$fault.def --kind $$fault || exit 1; \
+	  openroad -python -no_splash -exit flow/eco/eco_check.py -- --base $(ECO_SPARE_BASE) \
+	    --eco $(ECO_LANE)/spares/$$fault.def $(ECO_CHECK_LEFS) 2>&1 | grep "^eco check" | grep -v "  renamed" \
+	    > $(ECO_LANE)/spares/$$fault.log; \
+	  grep "spare\|PASS\|FAIL" $(ECO_LANE)/spares/$$fault.log; \
+	done
+	@grep -qF "$(eco_spare_message_connected)" $(ECO_LANE)/spares/connected.log \
+	  || { echo "eco-check-spares: FAIL (the check passed a connected spare)"; exit 1; }
+	@grep -qF "$(eco_spare_message_moved)" $(ECO_LANE)/spares/moved.log \
+	  || { echo "eco-check-spares: FAIL (the check passed a moved spare)"; exit 1; }
+	@grep -qF "$(eco_spare_message_missing)" $(ECO_LANE)/spares/missing.log \
+	  || { echo "eco-check-spares: FAIL (the check passed a missing spare)"; exit 1; }
+	@echo "eco-check-spares: PASS (the check fails on a connected, a moved and a missing spare)"
+
 # Scan shift of the ECO lane, as scan-shift does for the base
 eco-scan-shift:
 	$(call checks_cells,eco-scan-shift)
@@ -156,6 +205,7 @@ eco-layout-all:
 	$(MAKE) --no-print-directory eco-gds-bvp_top
 	$(MAKE) --no-print-directory eco-check
 	$(MAKE) --no-print-directory eco-check-fault
+	$(MAKE) --no-print-directory eco-check-spares
 	$(MAKE) --no-print-directory eco-scan-shift
 
 $(ECO_LANE)/patch:
