@@ -64,6 +64,21 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area + $tap_area) / $core_area}]
 
+# Spare cells, their area and their leakage at the slow corner
+set spare_cells 0
+set spare_area 0.0
+set spare_leakage 0.0
+set slow [sta::find_corner slow]
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} {
+    continue
+  }
+  set master [$inst getMaster]
+  incr spare_cells
+  set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set spare_leakage [expr {$spare_leakage + [lindex [sta::instance_power [get_cells [$inst getName]] $slow] 2]}]
+}
+
 # Slack by corner
 # Slacks come in seconds
 set setup_wns [expr {1e12 * [sta::worst_slack_cmd max]}]
@@ -75,7 +90,8 @@ foreach {key value} [list level $::env(PNR_LEVEL) stage $stage \
     setup_wns_ps [format %.1f $setup_wns] setup_tns_ps [format %.1f $setup_tns] \
     hold_wns_ps [format %.1f $hold_wns] cells $cells cell_area_um2 [format %.1f $cell_area] \
     macro_area_um2 [format %.1f $macro_area] core_area_um2 [format %.1f $core_area] \
-    utilization_pct [format %.1f $utilization]] {
+    utilization_pct [format %.1f $utilization] spare_cells $spare_cells \
+    spare_area_um2 [format %.1f $spare_area] spare_leakage_slow_nw [format %.2f [expr {1e9 * $spare_leakage}]]] {
   puts $report "$key $value"
 }
 close $report
