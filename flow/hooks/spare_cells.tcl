@@ -48,9 +48,9 @@ foreach cell [dict get $plan cells] {
 global_connect
 
 # Hold the gates, ties and tie nets from repair, once they are connected.
-# The flops stay free, because the tree builder stopped with ODB-0370 on a
-# dont_touch flop. The platform bars every scan flop from repair, and the
-# fixed status holds their place.
+# The flops stay free, because a dont_touch flop stops the tree builder
+# (ODB-0370). The platform bars every scan flop from repair, and the fixed
+# status holds their place.
 set flops 0
 foreach cell [dict get $plan cells] {
   lassign $cell name master_name
