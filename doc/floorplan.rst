@@ -203,13 +203,86 @@ location: each clock domain gets at least one chain, the flops of a domain are
 split west to east into one group a chain, and each group is walked in rows
 6 um high in alternating direction. Each partition has two chains on ``clk``.
 The top's own chains use ``scan_in[11:10]``, one on ``clk`` and one on
-``reg_clk``.
+``reg_clk``. The spare flops are placed after the stitch and stay off the
+chains.
+
+Spare cells
+~~~~~~~~~~~
+
+Every level holds groups of spare cells, so that a later change to a released
+layout can be made in the metal layers alone. A group can build a
+register-port field, a compare or a select (the library has no two-input mux,
+so an ``AO22`` and an inverter stand in for one). It holds these RVT cells:
+
+=============== ===== =============================================
+Cell            Count Name
+=============== ===== =============================================
+``TIELOx1``     1     ``spare_gNN_tielo_1``
+``SDFHx1``      2     ``spare_gNN_sdfh_1``, ``spare_gNN_sdfh_2``
+``AO22x1``      1     ``spare_gNN_ao22_1``
+``OA22x2``      1     ``spare_gNN_oa22_1``
+``NAND2x1``     2     ``spare_gNN_nand2_1``, ``spare_gNN_nand2_2``
+``NOR2x1``      2     ``spare_gNN_nor2_1``, ``spare_gNN_nor2_2``
+``INVx1``       2     ``spare_gNN_inv_1``, ``spare_gNN_inv_2``
+=============== ===== =============================================
+
+A group takes 1.49 um2. Every input of the group, the flops' ``CLK``, ``SI``,
+``SE`` and ``D`` included, is tied low by the group's own tie cell over the
+net ``spare_gNN_tie``, and every output is open, so an inverter gives you a
+constant 1 where a change needs one. Every spare instance and net begins with
+``spare_``, and the checks take that prefix as their one exception.
+
+The spares are placed right after the scan stitch, at the end of the first
+global placement (``flow/hooks/spare_cells.tcl``). A square grid is centred
+on the extent of the level's rows. It has as many columns and rows of tiles
+as a pitch of 33 um needs to span the extent, at the smallest pitch with
+which that many tiles still span it. The free sites are those of the rows
+less the blocks with their halos, the taps and endcaps, the placement
+blockages and the spares already placed. Each tile gets one group when the
+free site nearest its centre lies in it: the tie cell stands there, and the
+other ten cells on the free sites nearest the tie cell, in the row's
+orientation. The free rows are then sampled on every fourth row every
+1.08 um, and further groups go to the farthest sample until every sample lies
+within 25 um of a group centre.
+
+=================== ====== ====== ======= ========= ========= ==================================
+Level               Groups Cells  Area    Pitch     Farthest  Run
+=================== ====== ====== ======= ========= ========= ==================================
+``bvp_lane``        16     176    23.8    27.47     19.7      ``spares-1-lane-place``
+``bvp_row_builder`` 36     396    53.5    29.77     23.1      ``spares-1-row-builder-place``
+``bvp_top``         56     616    83.3    32.74     23.0      ``spares-1-top-place``
+=================== ====== ====== ======= ========= ========= ==================================
+
+Area is in um2, pitch and the farthest sampled row point from a group centre
+in um. Every group stands in a tile of its grid, and no group had to be added
+for reach. The die holds 156 groups and 1,716 spare cells, the four lanes
+included. At the top the macro placer keeps logic off the partitions with
+soft blockages, which fill the channels between the lanes, so those channels
+hold no spares. The run record "Spare cells: placement stage and checks"
+gives their leakage and what they cost at placement.
+
+Every spare is fixed. The gates, tie cells and tie nets are dont_touch, so
+that repair, the tree builder and the router work round them. The flops are
+not, because a dont_touch flop stops the tree builder (ODB-0370). The
+platform bars every scan flop from repair, and their fixed status holds their
+place.
+
+The plan rests on the rows, blocks, taps and blockages alone, which no later
+stage changes, so every check finds it again. In a flow session you source
+``flow/spare_procs.tcl`` and call ``::spare_problems``, which returns one line
+for each spare that is missing, moved, not fixed or tied to anything but its
+own group, and an empty list when all are in place. On a DEF, ``python3
+flow/spares.py check DEF`` does the same (add ``--lef`` with the partitions'
+abstracts at the top).
 
 Checking a placed level
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make check-floorplan`` holds each placed DEF and its flow settings to the
 rules above: utilization, halos, macro orientation and pin fronts, pin edges,
-routing layers, channels and the stitched chains. ``make
+routing layers, channels, the stitched chains and the spare cells. ``make
 check-floorplan-negative`` turns one of the lane's register files a quarter
-and must see the check fail.
+and must see the check fail. ``make check-floorplan-spares`` must see it fail
+on three copies of the placed lane, one with the input ``A`` of
+``spare_g01_nand2_1`` moved onto a functional net, one with that cell moved
+one site east and one without it.

@@ -114,7 +114,11 @@ trace fails when any of these is found:
 * A chain that forks, ends at no ``scan_out``, or ends at another chain's
   ``scan_out``.
 * A flop that is reached twice.
-* A scan flop that is on no chain.
+* A scan flop that is on no chain. The spare flops, whose names begin with
+  ``spare_``, are not traced.
+* A spare cell that is missing from its group, has an input on anything but
+  its group's tie net, or drives anything. A netlist holds no places, so a
+  moved spare is left to the floorplan check and the ECO check.
 * A flop without scan other than a synchronizer stage (an instance name with
   ``_sync``).
 * A chain with flops on another clock than its own. Chain 11 of the top runs
@@ -138,6 +142,7 @@ Command                                    Netlists
 ``make scan-shift LEVEL=bvp_row_builder``  Row builder
 ``make scan-shift LEVEL=bvp_top``          Top with both partitions inside, all 12 chains
 ``make scan-shift-fault``                  Lane with one flop cut out of chain 0
+``make scan-shift-spares``                 Lane with a connected spare, then without one
 ========================================== ==============================================
 
 Reading the top's DEF needs the partitions' views
@@ -148,6 +153,11 @@ flop of chain 0 from the net that feeds the 101st, so that the 101st leaves
 the chain. It passes only when the trace reports the fork and the simulation,
 with the lengths traced in the unbroken netlist, sees chain 0 arrive one
 cycle early.
+
+The spare target writes two copies of the lane's DEF: in one the input ``A``
+of ``spare_g01_nand2_1`` leaves its tie net for a net that a scan flop
+drives, and the other lacks that cell. It passes only when the check fails on
+each and names the cell.
 
 The check does not cover the following:
 
