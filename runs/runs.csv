@@ -79,3 +79,9 @@ clean-3-lane-place,8abf1df,bvp_lane,place,49.0,0.0,-2.8,,,35170,5949.1,57.0
 clean-3-row-builder-place,8abf1df,bvp_row_builder,place,67.1,0.0,-5.4,,,41238,6606.0,53.2
 clean-3-top-place,8abf1df,bvp_top,place,84.7,0.0,-8.7,,,14340,2065.1,65.8
 clean-3-eco-layout,8abf1df,bvp_lane-eco,final,28.6,0.0,3.2,,0,41392,6520.1,61.8
+spares-1-lane-reference,9d921ec,bvp_lane,place,49.0,0.0,-2.8,,,35170,5949.1,57.0
+spares-1-row-builder-reference,9d921ec,bvp_row_builder,place,67.1,0.0,-5.4,,,41238,6606.0,53.2
+spares-1-top-reference,9d921ec,bvp_top,place,84.7,0.0,-8.7,,,14340,2065.1,65.8
+spares-1-lane-place,b545f9a,bvp_lane,place,31.0,0.0,-3.6,,,35275,5994.8,57.4
+spares-1-row-builder-place,b545f9a,bvp_row_builder,place,43.8,0.0,-5.2,,,41643,6658.9,53.4
+spares-1-top-place,b545f9a,bvp_top,place,67.1,0.0,-8.7,,,14984,2151.5,65.9
