@@ -95,6 +95,8 @@ Command                                                        Result  Remark
 ``make xreset-netlist LEVEL=bvp_top XRESET_SOURCE=layout``     PASS    the stitched netlists with spares
 ``make scan-shift-fault``                                      PASS    fork found, chain 0 one cycle early
 ``make eco-check``, release 1.0's lane as the base             PASS    0 spare cells in the base
+``make early-placed-bvp_lane``                                 PASS    sign-off's early checks, as CI runs them
+``make layout-bvp_lane``                                       PASS    sign-off's placement, grid and macro checks
 ============================================================== ======= =============================================
 
 The floorplan check printed, for example::
