@@ -106,10 +106,15 @@ The floorplan check printed, for example::
 The check reads masters, places, orientations, fixed status and every
 connection of the spares, so the flow's resize, repair and detailed
 placement after the stage used, moved, resized, removed and re-tied none of
-them. In a separate session on each level's placed database, every spare
-gate, tie cell and tie net was still dont_touch and ``::spare_problems``
-returned an empty list. That session was run by hand and is not a make
-target.
+them. Repair at placement did try: it would give every load of a tie cell
+a tie cell of its own, and dont_touch held each spare tie net whole, one
+warning a group (16, 36 and 56 outputs)::
+
+   [WARNING RSZ-9918] 16 constant output(s), such as spare_g01_tielo_1/L, hold too many pins or too much wire and were left so.
+
+In a separate session on each level's placed database, every spare gate,
+tie cell and tie net was still dont_touch and ``::spare_problems`` returned
+an empty list. That session was run by hand and is not a make target.
 
 Negative tests
 --------------
@@ -168,6 +173,8 @@ Open
   there for the restitch after the clock tree, and ``python3
   flow/spares.py check`` reads any DEF, but neither runs in ``final-LEVEL``.
 * The ECO check passes a base without spares, as release 1.0's lane is.
+* Each tie net carries 26 loads. Whether sign-off's electrical checks accept
+  that at the final stage is not known, since no final layout was made.
 * ``::spare_problems`` does not look at dont_touch, because a database read
   from DEF has none.
 * The partitions' views and the top's placement against them are those of
