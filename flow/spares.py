@@ -6,6 +6,7 @@ import math
 import os
 import re
 import sys
+from bisect import bisect_right
 
 PREFIX = "spare_"
 GROUP = re.compile(r"^(%sg\d+)_([a-z0-9]+)_(\d+)$" % PREFIX)
@@ -239,17 +240,6 @@ def nearest(free, ys, height, x, y, width):
                     best = candidate
             index += direction
     return best
-
-
-def bisect_right(values, value):
-    low, high = 0, len(values)
-    while low < high:
-        middle = (low + high) // 2
-        if value < values[middle]:
-            high = middle
-        else:
-            low = middle + 1
-    return low
 
 
 def take(free, y, x, width):
