@@ -99,7 +99,7 @@ pnr-floorplan: $(call pnr_netlist,bvp_lane) $(call pnr_netlist,bvp_row_builder) 
 # settings, of a hook or, at the top, of a partition's views starts it from
 # the beginning too.
 PNR_SETTINGS = $(PNR_ROOT)/flow/common.mk $(wildcard $(PNR_ROOT)/flow/hooks/*.tcl) $(PNR_ROOT)/flow/clock_procs.tcl \
-               $(PNR_ROOT)/flow/spare_procs.tcl $(PNR_ROOT)/tools/pnr_settings.tcl
+               $(PNR_ROOT)/flow/spare_procs.tcl $(PNR_ROOT)/flow/scan_procs.tcl $(PNR_ROOT)/tools/pnr_settings.tcl
 
 define pnr_input_rules
 $(call pnr_results,$(1),$(2))/1_2_yosys.v: $(call pnr_netlist,$(1)) $(PNR_ROOT)/flow/$(1)/config.mk $(PNR_SETTINGS) \
