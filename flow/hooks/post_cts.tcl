@@ -85,6 +85,10 @@ if {[info exists ::sram_clock_pins]} {
   puts "clock tree: [llength $::sram_clock_pins] SRAM clock pins joined to register leaves"
 }
 
+# Restitch the scan chains along the tree, ahead of repair, so that every
+# new hop gets its hold repair here
+source $::env(BVP_FLOW)/hooks/scan_restitch.tcl
+
 # Load the layout tool's own repair settings
 if {[info exists ::env(PNR_TOOL_TCL)] && $::env(PNR_TOOL_TCL) ne ""} {
   source $::env(PNR_TOOL_TCL)
@@ -102,7 +106,9 @@ if {[info exists ::env(CTS_BLOCK_SINKS)] && $::env(CTS_BLOCK_SINKS) ne ""} {
   source $::env(BVP_FLOW)/hooks/block_clock.tcl
 }
 
-repair_timing_helper
+# Pad only the hold ends that miss the margin: the estimate puts most ends
+# worse than the extraction does, and the routed stage mends the rest
+repair_timing_helper -hold_missed_only
 
 # Put back the input port buffers that repair took out
 # Setup repair removes buffers that timing does not need, and took the port
