@@ -33,15 +33,10 @@ export CTS_BLOCK_SINKS = bvp_lane bvp_row_builder
 export CTS_BLOCK_TARGET = -10
 export CTS_ARGS = -max_skew 20
 
-# Timing repair
-# Repair runs once, after the clock tree, with margins for what routing
-# changes. After global route the estimate puts the top's registers about
-# 160 ps later than extraction does at SS (812 against 648 ps), so hold repair
-# there pads the cell_data outputs with 60 to 100 ps that the routed layout
-# does not need, and their setup fails.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Setup repair
+# After the tree the top repairs setup on the estimate with 15 ps in hand for
+# what routing takes, and the routed stage repairs it again on extraction.
 export SETUP_SLACK_MARGIN = 15
-export HOLD_SLACK_MARGIN = 10
 
 # Slew
 # The top repairs slew only at placement, from the estimate, and routed
