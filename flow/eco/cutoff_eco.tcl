@@ -385,8 +385,11 @@ check_placement
 # Supplies of the new cells
 global_connect
 
-# Repair setup on the new cells only: every kept cell is held untouched, so
-# that sizing and buffering stay inside the patch
+# Repair setup on the new cells only: every kept cell and every net without
+# a pin of a new cell is held untouched, so that sizing and buffering stay
+# inside the patch. Setup repair also pads hold ends on the way, and on the
+# release 1.1 lane, with the nets free, it put 31 buffers on the lane's own
+# beat bus, configuration and register file inputs.
 set held {}
 foreach inst [$block getInsts] {
   if {[lsearch -exact $::eco_new $inst] < 0 && ![$inst isDoNotTouch]} {
@@ -394,11 +397,29 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
+set patch_nets {}
+foreach inst $::eco_new {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      dict set patch_nets [[$iterm getNet] getName] 1
+    }
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {![dict exists $patch_nets [$net getName]] && ![$net isDoNotTouch] && ![$net isSpecial]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
 estimate_parasitics -placement
 set before [llength [$block getInsts]]
 repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning
 foreach inst $held {
   $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
 }
 foreach inst [$block getInsts] {
   if {![dict exists $start_places [$inst getName]] && [lsearch -exact $::eco_new $inst] < 0} {
