@@ -130,7 +130,9 @@ def read_def(path):
                 }
             elif section == "NETS":
                 name = unescape(re.match(r"- (\S+)", done).group(1))
-                design["nets"][name] = [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", done)]
+                # Pins stand before the first option; a routed net's wires follow it
+                pins = done.split(" + ", 1)[0]
+                design["nets"][name] = [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", pins)]
             elif section == "BLOCKAGES" and "PLACEMENT" in done:
                 for box in re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", done):
                     design["blockages"].append(tuple(int(value) for value in box))
@@ -417,10 +419,12 @@ def def_connections(design, masters, names):
     return spares, members
 
 
-def def_problems(design, masters):
+def def_problems(design, masters, plan_design=None):
     """Plan against a DEF: each spare missing, moved, not fixed or connected
-    to anything but its own group's tie net, and spares outside the plan"""
-    result = plan(design, masters)
+    to anything but its own group's tie net, and spares outside the plan.
+    The plan comes from plan_design where given: a routed top's DEF has lost
+    the placement blockages that the plan keeps clear of."""
+    result = plan(plan_design or design, masters)
     problems = []
     planned = set()
     components = design["components"]
@@ -465,10 +469,11 @@ def fault(source, out, kind):
         # scan flop drives, which is a functional net and a chain link
         text, count = re.subn(r" \( %s A \)" % target, "", text, count=1)
         nets = text.index("\nNETS ")
-        match = re.compile(r"\n    - (\S+) [^\n]* QN \) [^\n]*\+ USE SIGNAL ;").search(text, nets)
+        # A routed DEF carries the wires on the lines after the net's head
+        match = re.compile(r"\n    - (\S+) [^\n]* QN \) [^\n]*\+ USE SIGNAL( ;|\n)").search(text, nets)
         if not match:
             raise SystemExit("spares: no scan net to join in %s" % source)
-        joined = match.group(0).replace(" + USE SIGNAL ;", " ( %s A ) + USE SIGNAL ;" % target)
+        joined = match.group(0).replace(" + USE SIGNAL", " ( %s A ) + USE SIGNAL" % target, 1)
         text = text[:match.start()] + joined + text[match.end():]
         detail = "%s/A moved from its tie net to %s" % (target, match.group(1))
     if count != 1:
@@ -484,6 +489,7 @@ def main():
     check = commands.add_parser("check", help="the DEF's spares against the plan")
     check.add_argument("def_file")
     check.add_argument("--lef", action="append", default=[])
+    check.add_argument("--plan", help="DEF of the same floorplan to take the plan from")
     bad = commands.add_parser("fault", help="copy of a DEF with one bad spare")
     bad.add_argument("def_file")
     bad.add_argument("out")
@@ -494,7 +500,8 @@ def main():
         fault(args.def_file, args.out, args.kind)
         return 0
     design = read_def(args.def_file)
-    result, problems = def_problems(design, read_lefs(args.lef))
+    plan_design = read_def(args.plan) if args.command == "check" and args.plan else None
+    result, problems = def_problems(design, read_lefs(args.lef), plan_design)
     dbu = design["dbu"]
     print("spares: %d groups (%d on the %.2f um grid), %d cells, %.1f um from the farthest of %d row points" %
           (result["groups"], result["tiles"], result["pitch"] / dbu, len(result["cells"]),
