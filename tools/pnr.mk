@@ -288,6 +288,31 @@ check-floorplan-spares:
 	grep "FAIL $(pnr_spare_message_missing)" $(PNR_BUILD)/pnr/negative/spare_missing.log
 	echo "check-floorplan-spares: the connected, moved and missing spares were caught"
 
+# Spares of the final layouts: each where the plan of the placed layout puts
+# it, and tied to its group alone
+.PHONY: spare-check-final spare-check-final-negative $(addprefix spare-check-final-,$(PNR_LEVELS))
+spare-check-final: $(addprefix spare-check-final-,$(PNR_LEVELS)) spare-check-final-negative
+
+# The check of a final layout must fail on a routed lane with its first
+# spare NAND tied to a functional net, moved one site, or left out
+spare-check-final-negative:
+	mkdir -p $(PNR_BUILD)/pnr/negative
+	for fault in $(PNR_SPARE_FAULTS); do \
+	  $(PNR_PYTHON) $(PNR_ROOT)/flow/spares.py fault $(PNR_BUILD)/bvp_lane/final/bvp_lane.def \
+	    $(PNR_BUILD)/pnr/negative/final_spare_$$fault.def --kind $$fault || exit 1; \
+	  if $(PNR_PYTHON) $(PNR_ROOT)/flow/spares.py check $(PNR_BUILD)/pnr/negative/final_spare_$$fault.def \
+	      --plan $(PNR_BUILD)/bvp_lane/place/bvp_lane.def > $(PNR_BUILD)/pnr/negative/final_spare_$$fault.log; then \
+	    echo "spare-check-final-negative: the check passed a $$fault spare"; exit 1; fi; \
+	done
+	grep "spares: $(pnr_spare_message_connected)" $(PNR_BUILD)/pnr/negative/final_spare_connected.log
+	grep "spares: $(pnr_spare_message_moved)" $(PNR_BUILD)/pnr/negative/final_spare_moved.log
+	grep "spares: $(pnr_spare_message_missing)" $(PNR_BUILD)/pnr/negative/final_spare_missing.log
+	echo "spare-check-final-negative: the connected, moved and missing spares were caught"
+
+$(addprefix spare-check-final-,$(PNR_LEVELS)): spare-check-final-%:
+	$(PNR_PYTHON) $(PNR_ROOT)/flow/spares.py check $(PNR_BUILD)/$*/final/$*.def --plan $(PNR_BUILD)/$*/place/$*.def \
+	  $(if $(filter bvp_top,$*),$(PNR_CHECK_LEFS))
+
 # Paths within 50 ps of failing after placement, the clock tree and
 # routing, and the hold misses of the routed levels, for the RTL and
 # constraint owners
