@@ -19,7 +19,7 @@ help:
 	@echo "  place-LEVEL           layout flow up to global placement"
 	@echo "  check-floorplan       floorplan and scan check of the placed levels"
 	@echo "  signoff               rebuild both revisions, run every whole sign-off and the own checks"
-	@echo "  own-checks            reset, scan shift, flat timing, cross-level clocks and floorplan checks"
+	@echo "  own-checks            reset, scan shift, flat timing, cross-level clocks, floorplan and spare checks"
 	@echo "  own-checks-eco        the same on the ECO revision, with the ECO's size and chain check"
 	@echo "  eco-layout-all        the cutoff ECO on the routed base lane, its views and the ECO top's GDS"
 	@echo "  clock-measure-LEVEL   hold buffers, clock sharing, skew and hold margins of a routed level"
@@ -77,9 +77,11 @@ signoff:
 
 # The project's own checks of the built levels, which the sign-off does not
 # make: reset from unknown, scan shift of every chain, flat timing and clocks
-# across the levels, floorplan and scan targets
+# across the levels, floorplan and scan targets, and the spares of the final
+# layouts
 OWN_CHECKS := xreset "scan-shift LEVEL=bvp_lane" "scan-shift LEVEL=bvp_row_builder" "scan-shift LEVEL=bvp_top" \
-              "xreset-netlist LEVEL=bvp_top XRESET_SOURCE=layout" flat-timing level-clocks check-floorplan-all
+              "xreset-netlist LEVEL=bvp_top XRESET_SOURCE=layout" flat-timing level-clocks check-floorplan-all \
+              spare-check-final
 
 # The same checks on the ECO revision: the ECO's size and chain check, the
 # ECO lane alone, and the top with the ECO lane
