@@ -46,7 +46,7 @@ export ROUTED_HOLD_MARGIN = 8
 # Fill and the final extraction took up to 20 ps from the row builder's
 # cell_ready paths after the routed stage had met them at 1 ps (run
 # respin-row-builder-4). Aimed 35 ps past zero, that stage brought the final
-# report to 35.1 ps (respin-row-builder-7).
+# report to 35.1 ps (respin-row-builder-8).
 export ROUTED_SETUP_MARGIN = 35
 
 # Global route

@@ -27,6 +27,6 @@ export PLACE_DENSITY = 0.62
 
 # Hold repair on the routed layout
 # Sign-off read the beat bus and configuration inputs 8.7 ps worse than the
-# routed stage did (run respin-lane-8: 8.5 ps there, -0.2 ps at sign-off).
+# routed stage did (run respin-lane-7: 8.5 ps there, -0.2 ps at sign-off).
 # The lane has room under its hold buffer cap for the larger margin.
 export ROUTED_HOLD_MARGIN = 12
