@@ -290,7 +290,7 @@ check-floorplan-spares:
 
 # Spares of the final layouts: each where the plan of the placed layout puts
 # it, and tied to its group alone
-.PHONY: spare-check-final spare-check-final-negative $(addprefix spare-check-final-,$(PNR_LEVELS))
+.PHONY: spare-check-final spare-check-final-negative scan-restitch-spares $(addprefix spare-check-final-,$(PNR_LEVELS))
 spare-check-final: $(addprefix spare-check-final-,$(PNR_LEVELS)) spare-check-final-negative
 
 # The check of a final layout must fail on a routed lane with its first
@@ -308,6 +308,20 @@ spare-check-final-negative:
 	grep "spares: $(pnr_spare_message_moved)" $(PNR_BUILD)/pnr/negative/final_spare_moved.log
 	grep "spares: $(pnr_spare_message_missing)" $(PNR_BUILD)/pnr/negative/final_spare_missing.log
 	echo "spare-check-final-negative: the connected, moved and missing spares were caught"
+
+# The restitch must stop on a placed lane whose first spare NAND is
+# connected, moved or left out, before it touches a chain
+scan-restitch-spares:
+	mkdir -p $(PNR_BUILD)/pnr/negative
+	for fault in $(PNR_SPARE_FAULTS); do \
+	  RESTITCH_DB=$(call pnr_results,bvp_lane)/3_place.odb RESTITCH_FAULT=$$fault BVP_FLOW=$(PNR_ROOT)/flow \
+	    $(PNR_OPENROAD) -threads 1 -exit $(PNR_ROOT)/flow/restitch_fault.tcl \
+	    > $(PNR_BUILD)/pnr/negative/restitch_$$fault.log 2>&1; \
+	  grep "^restitch fault: stopped: scan restitch: spare cells are not as placed" \
+	    $(PNR_BUILD)/pnr/negative/restitch_$$fault.log || \
+	    { echo "scan-restitch-spares: the restitch did not stop on a $$fault spare"; exit 1; }; \
+	done
+	echo "scan-restitch-spares: the restitch stopped on the connected, moved and missing spares"
 
 $(addprefix spare-check-final-,$(PNR_LEVELS)): spare-check-final-%:
 	$(PNR_PYTHON) $(PNR_ROOT)/flow/spares.py check $(PNR_BUILD)/$*/final/$*.def --plan $(PNR_BUILD)/$*/place/$*.def \
