@@ -81,7 +81,7 @@ signoff:
 # layouts
 OWN_CHECKS := xreset "scan-shift LEVEL=bvp_lane" "scan-shift LEVEL=bvp_row_builder" "scan-shift LEVEL=bvp_top" \
               "xreset-netlist LEVEL=bvp_top XRESET_SOURCE=layout" flat-timing level-clocks check-floorplan-all \
-              spare-check-final
+              spare-check-final scan-restitch-spares
 
 # The same checks on the ECO revision: the ECO's size and chain check, the
 # ECO lane alone, and the top with the ECO lane
