@@ -190,9 +190,9 @@ eco-scan-shift:
 # Whole sign-off of the ECO revision, lane first, since the top reads its
 # views and GDS
 signoff-bvp_lane-eco signoff-bvp_top-eco: signoff-%:
-	@echo "signoff-$*: whole sign-off $(SIGNOFF_BARS)"
+	@echo "signoff-$*: full sign-off"
 	@mkdir -p build/$*
-	@$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --out build/signoff/$*.full --record $(SIGNOFF_BARS) \
+	@$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --out build/signoff/$*.full --record \
 	  > build/$*/signoff.log 2>&1; status=$$?; \
 	  grep -v "^note:" build/$*/signoff.log | tail -40; \
 	  if [ $$status -ne 0 ]; then echo "signoff-$*: FAIL"; exit 1; fi

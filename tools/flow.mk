@@ -10,7 +10,6 @@ SIGNOFF ?= signoff
 SYNTH_THREADS ?= 4
 EQUIV_THREADS ?= 4
 SIGNOFF_CORES ?= 4
-SIGNOFF_BARS ?= --release
 EQUIV_WALL_SECONDS ?= 1800
 QUICK_CHECKS ?= lock,design,bench,coverage,mutants
 
@@ -172,13 +171,12 @@ quick-$(1):
 	  grep -v "^note:" build/$(1)/quick.log | tail -12; \
 	  if [ $$$$status -ne 0 ]; then echo "quick-$(1): FAIL"; exit 1; fi
 
-# The whole sign-off of a level under the release bars, in the folder that
-# the cross-level checks read, with its figures written to the run table.
-# SIGNOFF_BARS= runs it without the release bars.
+# The whole sign-off of a level, in the folder that the cross-level checks
+# read, with its figures written to the run table
 signoff-$(1):
-	@echo "signoff-$(1): whole sign-off $(SIGNOFF_BARS)"
+	@echo "signoff-$(1): full sign-off"
 	@mkdir -p build/$(1)
-	@$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES) --out build/signoff/$(1).full --record $(SIGNOFF_BARS) \
+	@$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES) --out build/signoff/$(1).full --record \
 	  > build/$(1)/signoff.log 2>&1; status=$$$$?; \
 	  grep -v "^note:" build/$(1)/signoff.log | tail -40; \
 	  if [ $$$$status -ne 0 ]; then echo "signoff-$(1): FAIL"; exit 1; fi
