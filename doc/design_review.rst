@@ -3,7 +3,8 @@ Bludenz-BVP design review
 
 The plan was reviewed twice before design work, each time against the
 requirements and the plan alone, and the landed design once more before the
-row builder and the top were frozen for the ECO. The reviews worked concrete cases through the
+row builder and the top were frozen for the ECO, and the plan of release 1.1
+once before its work began. The reviews worked concrete cases through the
 plan and reported only faults that they could show with a failing case. Every
 finding below changed the plan, and none eased a requirement. The last column
 names the testbench run (``+test=NAME``) or the flow run that covers the case.
@@ -226,3 +227,68 @@ Review of the landed design
        the path is repaired.
      - ``make flat-timing`` (run record "Cell-ready closure")
 
+
+Review of the release 1.1 plan
+------------------------------
+
+The plan for release 1.1 (clock trees, hold repair and spare cells) was
+reviewed once before work began, against the requirements, the plan and the
+released project. The numbers are those of that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 13
+     - Spare flops made before the scan swap are swapped, their tied clock
+       stops the placement stitch as a domain of its own, and every scan
+       shift check fails. Spare ``SDFH`` flops look like scan flops on no
+       chain to the scan tracer.
+     - high
+     - Spares are ``SDFH`` with clock, scan input and enable tied, made after
+       the placement stitch under the prefix ``spare_``. That prefix is the
+       one exception of the scan tracer, the floorplan check, the ECO check
+       and the restitch, and each fails on a spare that is connected, moved
+       or missing.
+     - ``check-floorplan-spares``, ``scan-shift-spares``,
+       ``eco-check-spares``, ``scan-restitch-spares``,
+       ``spare-check-final`` (run record "Spare cells")
+   * - 14
+     - The cone patch pairs the ECO netlist's registers with the base lane's
+       by name and removes every layout register without a partner, so it
+       would remove every spare flop. Its net index would offer the spares'
+       tied outputs as constants.
+     - high
+     - The spares stay out of the patch's pairing and net index. The ECO
+       check fails if a base spare is missing, moved or connected in the ECO
+       lane.
+     - ``eco-patch-spares``, ``eco-check-spares``, ``eco-check``
+   * - 15
+     - A hold margin set to the loss from the estimate to the extraction
+       alone lands near 0 ps routed, flat timing loses a few ps more, and no
+       check enforces +3 ps.
+     - high
+     - The margin takes the loss to the extraction, the 3 ps target and the
+       loss to flat timing, each recorded. Each configuration has a goal on
+       ``hold_slack_ns`` of 0.003, and flat timing a bound of 3 ps, which
+       release 1.0's layouts fail (0.2 ps at FF).
+     - The goals of the five sign-off runs, ``make flat-timing``; run
+       records "Clock and hold measurement of release 1.0" and "Clock trees,
+       scan order and hold repair of release 1.1"
+   * - 16
+     - A restitch after the top's clock tree repair leaves every new scan hop
+       unrepaired, strands the old hold buffers on dead nets, and renamed
+       chain ends break the ECO check.
+     - high
+     - The restitch runs in the clock tree hook, after the SRAM pins are hung
+       and before repair. It keeps the chain-end cells and removes the
+       buffers of the discarded hops. The placement stitch stays for CI, and
+       ``make signoff`` checks the chains on the final layouts.
+     - ``scan-shift`` of each level and ``eco-scan-shift`` on the final
+       layouts, ``eco-check``; runs ``respin-lane-1``,
+       ``respin-row-builder-1`` and ``respin-top-1``

@@ -95,8 +95,10 @@ The check does not cover the following:
 Scan shift
 ----------
 
-Scan chains are stitched in the layout flow after the first global placement.
-The check writes a Verilog netlist from the DEF of each level's furthest
+Scan chains are stitched in the layout flow after the first global placement
+and stitched again in the order of the clock tree before the tree's repair
+("Bludenz-BVP floorplan", section Scan), so that the chains of a final layout
+are not those of its placed copy. The check writes a Verilog netlist from the DEF of each level's furthest
 stage (final, routed, clock tree or placed, the first that exists) with an
 OpenROAD script, traces the chains in that netlist, and then shifts every
 chain in the simulator. Up to ``d555bec`` it took the DEF written last, and
@@ -197,6 +199,37 @@ In the layout run, the lane chains end on result buffer registers
 channel register, none of which has a reset. Their ``scan_out`` bits are
 therefore unknown in functional mode after reset. Either each chain must end
 on a flop that is reset, or the scan outputs must be gated with ``scan_en``.
+
+Spare cells
+-----------
+
+The spare cells ("Bludenz-BVP floorplan", section Spare cells) are the one
+exception of every check that reads a layout, and each of those checks fails
+on a spare that is connected to anything but its group's tie net, moved from
+its planned site, or missing. The plan is found again from the floorplan's
+rows, blocks, taps and placement blockages, so that no list of places is kept
+beside the layout.
+
+======================================= ==================================== ==============================
+Check                                   Layout                               Fault target
+======================================= ==================================== ==============================
+Floorplan check (``check-floorplan``)   placed DEF of each level             ``check-floorplan-spares``
+Scan trace (``scan-shift``)             netlist of the furthest stage        ``scan-shift-spares``
+Restitch (clock tree hook)              database after the tree              ``scan-restitch-spares``
+ECO check (``eco-check``)               ECO lane against the base lane       ``eco-check-spares``
+``spare-check-final``                   final DEF of each level, planned     ``spare-check-final-negative``
+                                        from its placed DEF
+======================================= ==================================== ==============================
+
+Each fault target spoils ``spare_g01_nand2_1`` of the lane in three copies:
+its input ``A`` moved onto a functional net, the cell moved one site east,
+and the cell left out. The check must fail on each copy and name the cell and
+the fault. The scan trace sees no places, so its target has no moved copy.
+A routed top's DEF has lost its placement blockages, so the final check takes
+the plan from the placed DEF of the same level. The cone patch leaves the
+spares out of its register pairing and its net index; ``eco-patch-spares``
+makes the patch against a lane with spares and fails on any patch line that
+names one.
 
 Score-word collisions
 ---------------------
@@ -327,8 +360,10 @@ A run empties its folder first, and ``report.json`` there holds every check
 with its items. With 12 cores in run ``clean-2`` the lane took 11 minutes,
 the row builder 13, the top 32 and the ECO top 38, most of them in the
 decks. Each item that is not met yet has a row
-with its reason in ``signoff/pending``, and the first whole run of each
-level has a run record under ``runs/``. A run on a
+with its reason in ``tb/pending``, which is empty, and the first whole run
+of each level has a run record under ``runs/``. Each configuration has a goal
+of 3 ps on ``hold_slack_ns``, the worst hold over both modes and every
+corner. A run on a
 layout that is older than the RTL fails ``rtl`` and ``equiv``.
 
 The top's sign-off times each partition by its Liberty view and leaves out
@@ -352,6 +387,12 @@ Target                              What it checks
                                     parasitics read at ``u_lane0``, which
                                     must fail
 =================================== ===========================================
+
+Flat timing fails where hold in any session is under ``LEVELS_HOLD_BOUND_PS``,
+3 ps by default, which leaves the sign-off goal in force across the levels.
+On release 1.0's layouts (run ``flat-bound-1``, the sign-off runs of
+``clean-3``) the functional mode at FF failed it with 0.2 ps and 9 endpoints
+under 3 ps, and the other sessions passed.
 
 Both targets print each session's progress and end with ``PASS`` or
 ``FAIL`` and the matching exit code. A missing netlist, parasitics or
