@@ -30,7 +30,7 @@ Ports                                        Edge   Layers    Position
 ============================================ ====== ========= ===================
 ``pt_*``, ``reg_*``, ``rst_n``, ``scan_*``   west   M4, M6    along the edge
 ``cell_*``                                   north  M5        above the row builder
-``clk``                                      south  M5        under the west column
+``clk``                                      south  M5        x = 289.07 um
 ``VDD``, ``VSS``                             top    M7        92 straps each
 ============================================ ====== ========= ===================
 

@@ -27,7 +27,8 @@ All ``pt_`` and ``cell_`` signals are sampled and driven on the rising edge of
    * - ``clk``
      - in
      - 1
-     - Core clock, 800 MHz (1.25 ns)
+     - Core clock, 800 MHz (1.25 ns), on the south edge between the two
+       middle lanes (x = 289.07 um)
    * - ``rst_n``
      - in
      - 1
