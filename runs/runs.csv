@@ -85,3 +85,21 @@ spares-1-top-reference,9d921ec,bvp_top,place,84.7,0.0,-8.7,,,14340,2065.1,65.8
 spares-1-lane-place,b545f9a,bvp_lane,place,31.0,0.0,-3.6,,,35275,5994.8,57.4
 spares-1-row-builder-place,b545f9a,bvp_row_builder,place,43.8,0.0,-5.2,,,41643,6658.9,53.4
 spares-1-top-place,b545f9a,bvp_top,place,67.1,0.0,-8.7,,,14984,2151.5,65.9
+respin-lane-1,889d17c,bvp_lane,final,33.1,,5.5,,0,38666,,
+respin-lane-2,889d17c,bvp_lane,final,33.6,,9.0,,,37810,,
+respin-lane-3,889d17c,bvp_lane,final,37.3,,8.1,,,37278,,
+respin-lane-4,3b2e32c,bvp_lane,final,23.4,,5.0,,,37714,,
+respin-lane-6,3b2e32c,bvp_lane,final,16.9,,8.5,,,37237,,
+respin-lane-7,7211a1d,bvp_lane,final,35.5,,8.5,,,37231,,
+respin-lane-8,7211a1d,bvp_lane,final,35.5,,12.1,,,37274,,
+respin-row-builder-1,889d17c,bvp_row_builder,final,19.4,,-1.6,,,47503,,
+respin-row-builder-2,889d17c,bvp_row_builder,final,14.9,,7.7,,,48197,,
+respin-row-builder-3,889d17c,bvp_row_builder,final,15.3,,3.8,,,46161,,
+respin-row-builder-4,3b2e32c,bvp_row_builder,final,-18.9,,8.3,,,47072,,
+respin-row-builder-5,3b2e32c,bvp_row_builder,final,-8.0,-12.8,8.3,,,47071,,
+respin-row-builder-7,3b2e32c,bvp_row_builder,final,14.4,,8.1,,,46572,,
+respin-row-builder-9,7211a1d,bvp_row_builder,final,35.1,,8.1,,,46541,,
+respin-top-1,889d17c,bvp_top,final,38.2,,3.8,,0,15778,,
+respin-top-2,3b2e32c,bvp_top,final,3.4,,8.4,,,16700,,
+respin-top-3,7211a1d,bvp_top,final,40.3,,8.1,,,16958,,
+respin-top-4,7211a1d,bvp_top,final,33.1,,8.2,,,16936,,
