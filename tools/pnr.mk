@@ -34,7 +34,8 @@ define pnr_orfs
 	  OPENROAD_EXE=$(PNR_OPENROAD) NUM_CORES=$(PNR_THREADS) \
 	  BVP_FLOW=$(PNR_ROOT)/flow BVP_BUILD=$(PNR_BUILD) \
 	  BVP_NETLIST=$(call pnr_netlist,$(1)) BVP_SDC=$(call pnr_sdc,$(1)) \
-	  SCAN_ENABLE_FREE=1 $(if $(filter bvp_top,$(1)),PNR_TOOL_TCL=$(PNR_ROOT)/tools/pnr_settings.tcl) \
+	  SCAN_ENABLE_FREE=1 PNR_REPAIR_TCL=$(PNR_ROOT)/tools/pnr_repair.tcl \
+	  $(if $(filter bvp_top,$(1)),PNR_TOOL_TCL=$(PNR_ROOT)/tools/pnr_settings.tcl) \
 	  -o $(call pnr_results,$(1),$(3))/1_2_yosys.v -o $(call pnr_results,$(1),$(3))/1_2_yosys.sdc \
 	  $(2)
 endef
@@ -99,7 +100,8 @@ pnr-floorplan: $(call pnr_netlist,bvp_lane) $(call pnr_netlist,bvp_row_builder) 
 # settings, of a hook or, at the top, of a partition's views starts it from
 # the beginning too.
 PNR_SETTINGS = $(PNR_ROOT)/flow/common.mk $(wildcard $(PNR_ROOT)/flow/hooks/*.tcl) $(PNR_ROOT)/flow/clock_procs.tcl \
-               $(PNR_ROOT)/flow/spare_procs.tcl $(PNR_ROOT)/flow/scan_procs.tcl $(PNR_ROOT)/tools/pnr_settings.tcl
+               $(PNR_ROOT)/flow/spare_procs.tcl $(PNR_ROOT)/flow/scan_procs.tcl $(PNR_ROOT)/tools/pnr_settings.tcl \
+               $(PNR_ROOT)/tools/pnr_repair.tcl
 
 define pnr_input_rules
 $(call pnr_results,$(1),$(2))/1_2_yosys.v: $(call pnr_netlist,$(1)) $(PNR_ROOT)/flow/$(1)/config.mk $(PNR_SETTINGS) \
