@@ -108,7 +108,8 @@ if {[info exists ::env(CTS_BLOCK_SINKS)] && $::env(CTS_BLOCK_SINKS) ne ""} {
 
 # Pad only the hold ends that miss the margin: the estimate puts most ends
 # worse than the extraction does, and the routed stage mends the rest
-repair_timing_helper -hold_missed_only
+source $::env(PNR_REPAIR_TCL)
+repair_timing_helper {*}$::hold_repair_args
 
 # Put back the input port buffers that repair took out
 # Setup repair removes buffers that timing does not need, and took the port
