@@ -41,10 +41,10 @@ In the lane's first run, the hold buffers at the tree stage fell from 4,714 to
 Tree bound
 ----------
 
-Without a bound the tree builder spends skew on setup. A bound of 15 ps
-(``CTS_ARGS = -max_skew 15``) gave a balanced tree, but about 25 to 40 ps more
-latency, since the builder keeps back 53 to 54 ps for routing (CTS-0911), and
-any bound under about 66 ps gave the same tree (``respin-row-builder-6``
+Without a bound the tree builder spends skew on setup. A bound of 15 ps on
+the tree's skew gave a balanced tree, but about 25 to 40 ps more latency,
+since the builder keeps back 53 to 54 ps for routing, and any bound under
+about 66 ps gave the same tree (``respin-row-builder-6``
 with 30 ps equals ``-5`` with 15 ps).
 
 ========================= ======================= ======== ========= ==========
@@ -91,8 +91,7 @@ section Margins):
 A margin on the estimate would pad mostly endpoints that the extraction gives
 back, and the repair tool pads ends that meet the margin narrowly as well
 (``respin-row-builder-2``: margin 0, 6,520 buffers). So repair after the tree
-pads only ends that miss (``-hold_missed_only``), global route repairs
-nothing, and a stage after detailed routing (``flow/hooks/post_drt.tcl``)
+pads only ends that miss, global route repairs nothing, and a stage after detailed routing (``flow/hooks/post_drt.tcl``)
 repairs on extracted wires to ``ROUTED_HOLD_MARGIN``: 3 ps of target, 3.4 ps of
 flat timing and 1.5 ps from the flow's extraction to sign-off's, 8 ps. In the
 lane, sign-off read the beat bus and configuration inputs 8.7 ps worse than
