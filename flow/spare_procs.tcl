@@ -25,7 +25,7 @@ set ::spare_sample_rows 4
 set ::spare_sample_sites 20
 
 # Free spans of the rows, less blocks with their halos, taps, endcaps and
-# placement blockages, as {start end origin step orient} lists by row height
+# hard placement blockages, as {start end origin step orient} lists by row height
 # in free_var. Returns the row height, the row heights in order and the
 # rows' extent.
 proc ::spare_free_rows {block free_var} {
@@ -81,7 +81,12 @@ proc ::spare_free_rows {block free_var} {
       lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
+  # Soft blockages only keep global placement out of the top's channels
+  # between the partitions, where spares are wanted as much as anywhere
   foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+      continue
+    }
     set box [$blockage getBBox]
     lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }

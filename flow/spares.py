@@ -133,7 +133,7 @@ def read_def(path):
                 # Pins stand before the first option; a routed net's wires follow it
                 pins = done.split(" + ", 1)[0]
                 design["nets"][name] = [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", pins)]
-            elif section == "BLOCKAGES" and "PLACEMENT" in done:
+            elif section == "BLOCKAGES" and "PLACEMENT" in done and "+ SOFT" not in done:
                 for box in re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", done):
                     design["blockages"].append(tuple(int(value) for value in box))
     return design
@@ -151,7 +151,7 @@ def box_of(component, masters, dbu):
 
 def free_rows(design, masters):
     """Free spans per row height, less blocks with their halos, taps,
-    endcaps and placement blockages, on whole sites"""
+    endcaps and hard placement blockages, on whole sites"""
     dbu = design["dbu"]
     if not design["rows"]:
         raise ValueError("the DEF has no rows")
@@ -422,8 +422,8 @@ def def_connections(design, masters, names):
 def def_problems(design, masters, plan_design=None):
     """Plan against a DEF: each spare missing, moved, not fixed or connected
     to anything but its own group's tie net, and spares outside the plan.
-    The plan comes from plan_design where given: a routed top's DEF has lost
-    the placement blockages that the plan keeps clear of."""
+    The plan comes from plan_design where given, the placed DEF of the same
+    floorplan, as the stage made it."""
     result = plan(plan_design or design, masters)
     problems = []
     planned = set()
