@@ -225,8 +225,8 @@ Each fault target spoils ``spare_g01_nand2_1`` of the lane in three copies:
 its input ``A`` moved onto a functional net, the cell moved one site east,
 and the cell left out. The check must fail on each copy and name the cell and
 the fault. The scan trace sees no places, so its target has no moved copy.
-A routed top's DEF has lost its placement blockages, so the final check takes
-the plan from the placed DEF of the same level. The cone patch leaves the
+The final check takes the plan from the placed DEF of the same level, as the
+stage made it. The cone patch leaves the
 spares out of its register pairing and its net index; ``eco-patch-spares``
 makes the patch against a lane with spares and fails on any patch line that
 names one.
