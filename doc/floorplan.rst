@@ -71,7 +71,7 @@ Level               Pins                                               Edge
 ``bvp_row_builder`` ``cell_*``, and ``rst_n`` beside ``cell_valid``    north
 ``bvp_top``         ``pt_*``, ``reg_*``, reset and scan                west
 ``bvp_top``         ``cell_*``, above the row builder's cell pins      north
-``bvp_top``         ``clk``, under the west column                     south
+``bvp_top``         ``clk``, between the middle lanes (x = 289.07 um)  south
 =================== ================================================== =====
 
 The row builder's ``rst_n`` stands beside ``cell_valid`` because ``cell_valid``
@@ -144,7 +144,43 @@ Clocking
 ~~~~~~~~
 
 Each level's tree is built by the tree builder after placement, with the
-SRAM clock pins held back and hung on the nearest register leaf afterwards.
+SRAM clock pins held back. The plan below comes from the measurement of
+release 1.0 ("Clock and hold measurement of release 1.0") and the runs of
+"Clock trees, scan order and hold repair of release 1.1".
+
+Partition trees
+    The partitions' trees have no skew bound. Bounded to 15 ps, the builder
+    keeps back 53 to 54 ps for routing and balances every branch to the
+    latest, which raised the latency by 25 to 40 ps and cost the row
+    builder's ``cell_ready`` inputs their setup. The sink clusters, their
+    buffers and the balance of the clock gates' branches stay as the builder
+    sets them: leaves aim at 37.5 ps of slew and drive 20 to 32 sinks, pairs
+    on one leaf were within 1.4 ps and pairs under one clock gate within
+    5.5 ps, and the skew that cost hold buffers lay between branches.
+
+SRAM clock pins
+    After the tree each SRAM clock pin gets a clock buffer of its own, fed
+    from the input net of the nearest leaf buffer, so that it sits at the
+    registers' depth. An SRAM pin of 25 fF on a register leaf took that
+    leaf's slew past 100 ps. These pins lose the most hold from the estimate
+    to the extraction (median 9.6 ps in the row builder), which the routed
+    hold repair takes up.
+
+Scan order
+    The chains are stitched again in the clock tree hook, before repair, in
+    the order of the tree (section Scan), so that 95 to 97% of scan hops
+    join flops on one leaf.
+
+Hold repair
+    After the tree, repair pads only the ends that miss hold on the
+    estimate, since the median end gains 0.1 to 1.0 ps from the estimate to
+    the extraction. Global route repairs nothing. After detailed routing a
+    stage repairs setup to 35 ps and hold to ``ROUTED_HOLD_MARGIN`` on
+    extracted wires: 3 ps of target, 3.4 ps that flat timing takes in the
+    shift mode and 1.5 ps from the flow's extraction to sign-off's, 8 ps.
+    The lane takes 12 ps, since sign-off read its beat bus and configuration
+    inputs 8.7 ps worse than that stage.
+
 The insertion delay of a partition is the mean clock arrival at its registers,
 midway between early and late, as the port budgets count it. It is measured
 from the final database and extracted parasitics, one corner a session, when
@@ -154,37 +190,32 @@ the partition's views are written, and each view folder holds it per corner
 =================== ======== ======== ======== =========================
 Partition           SS (ps)  TT (ps)  FF (ps)  Run
 =================== ======== ======== ======== =========================
-``bvp_lane``        257.7    184.8    143.9    ``lane-final-9``
-``bvp_row_builder`` 316.0    228.8    179.2    ``row-builder-final-12``
+``bvp_lane``        INS_LANE_SS INS_LANE_TT INS_LANE_FF RUN_LANE
+``bvp_row_builder`` INS_RB_SS INS_RB_TT INS_RB_FF RUN_RB
 =================== ======== ======== ======== =========================
+
+The top's ``clk`` pin stands on the south edge between the two middle lanes.
+Its tree runs up that channel as a trunk to the channel above the lanes and
+parts there, so that the four lanes, the row builder and the top's own
+registers share its first 115 um. From the south-west corner, as in release
+1.0, the tree reached the far lane's pin at about 410 ps and the top's
+registers at 670 ps at SS.
 
 At the top, the partitions' clock pins stay on the clock net as sinks of the
 tree. The tree builder balances such a pin against the latest register
-arrival in the partition's timing model, about 60 ps (lane) and 80 ps (row
-builder) later than the mean at SS, so the pin comes out early. After the
+arrival in the partition's timing model, so the pin comes out early. After the
 tree, one clock buffer is put in front of each partition's clock pin and sized
 so that the partition's registers lie 10 ps before the top's own at SS by the
 estimate, since routing brings the pins about 10 ps later than the estimate
-after the tree. The skew limit of the tree builder (20 ps) keeps it from
-moving the partitions' pins for timing. ``make final-bvp_top`` reports the
-result in ``build/bvp_top/final/bvp_top.clock.txt``:
+after the tree. The skew limit of the top's tree (20 ps) keeps the builder
+from moving the partitions' pins for timing. ``make final-bvp_top`` reports
+the result in ``build/bvp_top/final/bvp_top.clock.txt``:
 
-================= ========== ========== ========== ==========
-Clock pin         Offset SS  Offset FF  Pin SS     Pin FF
-================= ========== ========== ========== ==========
-``u_lane0``       1.0        2.4        413.4      237.9
-``u_lane1``       3.6        1.8        416.0      237.3
-``u_lane2``       -2.4       -6.6       410.0      228.9
-``u_lane3``       -2.1       -6.8       410.3      228.7
-``u_row_builder`` 6.7        9.0        360.8      209.1
-================= ========== ========== ========== ==========
+CLOCK_TABLE
 
 The offset is the partition's mean register arrival (pin arrival plus
 insertion delay) less the mean arrival at the top's own registers, in ps, in
-run ``top-final-19``. The top's own registers on ``clk`` have a mean arrival
-of 670.1 ps at SS and 379.4 ps at FF, and spread over 12.7 ps at SS and
-10.8 ps at FF. Those on ``reg_clk`` arrive at about 108 ps (SS) and 55 ps
-(FF) within 2.4 ps.
+run RUN_TOP. CLOCK_SENTENCE
 
 Because the top is balanced against the partitions' views, you lay out the
 partitions first (``make final-bvp_lane`` and ``make final-bvp_row_builder``,
@@ -205,6 +236,16 @@ split west to east into one group a chain, and each group is walked in rows
 The top's own chains use ``scan_in[11:10]``, one on ``clk`` and one on
 ``reg_clk``. The spare flops are placed after the stitch and stay off the
 chains.
+
+The placement stitch only gives the clock tree builder and the placed checks
+a complete netlist. In the clock tree hook, after the SRAM clock pins are hung
+and before repair, every chain is stitched again: each domain's flops are
+taken in the order of its tree, the leaves depth first with the nearest branch
+next, and the flops of a leaf nearest first. The domain's chains keep their
+ports, their number and their lengths, and the chain-end gate and buffer
+(``scan_out_gate_N``, ``scan_out_buffer_N``) keep their names. Buffers that
+served only a discarded hop are removed with their nets. The restitch leaves
+the spares alone and stops if one is missing, moved or connected.
 
 Spare cells
 ~~~~~~~~~~~
@@ -237,7 +278,7 @@ global placement (``flow/hooks/spare_cells.tcl``). A square grid is centred
 on the extent of the level's rows. It has as many columns and rows of tiles
 as a pitch of 33 um needs to span the extent, at the smallest pitch with
 which that many tiles still span it. The free sites are those of the rows
-less the blocks with their halos, the taps and endcaps, the placement
+less the blocks with their halos, the taps and endcaps, the hard placement
 blockages and the spares already placed. Each tile gets one group when the
 free site nearest its centre lies in it: the tie cell stands there, and the
 other ten cells on the free sites nearest the tie cell, in the row's
@@ -250,15 +291,15 @@ Level               Groups Cells  Area    Pitch     Farthest  Run
 =================== ====== ====== ======= ========= ========= ==================================
 ``bvp_lane``        16     176    23.8    27.47     19.7      ``spares-1-lane-place``
 ``bvp_row_builder`` 36     396    53.5    29.77     23.1      ``spares-1-row-builder-place``
-``bvp_top``         56     616    83.3    32.74     23.0      ``spares-1-top-place``
+``bvp_top``         82     902    121.9   32.74     23.0      ``spares-2-top-place``
 =================== ====== ====== ======= ========= ========= ==================================
 
 Area is in um2, pitch and the farthest sampled row point from a group centre
 in um. Every group stands in a tile of its grid, and no group had to be added
-for reach. The die holds 156 groups and 1,716 spare cells, the four lanes
-included. At the top the macro placer keeps logic off the partitions with
-soft blockages, which fill the channels between the lanes, so those channels
-hold no spares. The run record "Spare cells: placement stage and checks"
+for reach. The die holds 182 groups and 2,002 spare cells, the four lanes
+included. At the top the macro placer keeps logic off the partitions and out
+of the channels between the lanes with soft blockages. The plan counts only
+hard blockages, so those channels hold groups too. The run record "Spare cells: placement stage and checks"
 gives their leakage and what they cost at placement.
 
 Every spare is fixed. The gates, tie cells and tie nets are dont_touch, so
@@ -267,13 +308,14 @@ not, because a dont_touch flop stops the tree builder (ODB-0370). The
 platform bars every scan flop from repair, and their fixed status holds their
 place.
 
-The plan rests on the rows, blocks, taps and blockages alone, which no later
-stage changes, so every check finds it again. In a flow session you source
+The plan rests on the rows, blocks, taps and hard blockages alone, which no
+later stage changes, so every check finds it again. In a flow session you source
 ``flow/spare_procs.tcl`` and call ``::spare_problems``, which returns one line
 for each spare that is missing, moved, not fixed or tied to anything but its
 own group, and an empty list when all are in place. On a DEF, ``python3
 flow/spares.py check DEF`` does the same (add ``--lef`` with the partitions'
-abstracts at the top).
+abstracts at the top, and ``--plan`` with the placed DEF for a final one).
+``make spare-check-final`` runs it on every level's final layout.
 
 Checking a placed level
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -103,3 +103,4 @@ respin-top-1,889d17c,bvp_top,final,38.2,,3.8,,0,15778,,
 respin-top-2,3b2e32c,bvp_top,final,3.4,,8.4,,,16700,,
 respin-top-3,7211a1d,bvp_top,final,40.3,,8.1,,,16958,,
 respin-top-4,7211a1d,bvp_top,final,33.1,,8.2,,,16936,,
+spares-2-top-place,60eb6bc,bvp_top,place,89.1,0.0,-8.6,,,15246,2187.3,65.9

@@ -179,3 +179,24 @@ Open
   from DEF has none.
 * The partitions' views and the top's placement against them are those of
   release 1.0.
+
+Channels of the top
+-------------------
+
+The channels between the lanes are rows of the top's own, but the macro
+placer covers them with soft blockages, so ``spares-1-top-place`` put no group
+there, and a point at the foot of a channel lay about 110 um from the nearest
+group. The plan now counts only hard blockages. Run ``spares-2-top-place``
+placed the top again at commit ``60eb6bc`` (working tree):
+
+=================== ====== ===== ===== ============ ========== ======== ==========
+Level               Groups Cells Flops Area (um2)   Leakage    Pitch    Farthest
+                                                    SS (nW)    (um)     (um)
+=================== ====== ===== ===== ============ ========== ======== ==========
+``bvp_top``         82     902   164   121.9        1,143.0    32.74    23.0
+=================== ====== ===== ===== ============ ========== ======== ==========
+
+The farthest point is now taken over 38,439 sampled row points, the channels
+included, against 33,094 before. The die holds 182 groups and 2,002 spare
+cells with four lanes. Setup at placement was +89.1 ps and the floorplan check
+passed.
