@@ -190,8 +190,8 @@ the partition's views are written, and each view folder holds it per corner
 =================== ======== ======== ======== =========================
 Partition           SS (ps)  TT (ps)  FF (ps)  Run
 =================== ======== ======== ======== =========================
-``bvp_lane``        INS_LANE_SS INS_LANE_TT INS_LANE_FF RUN_LANE
-``bvp_row_builder`` INS_RB_SS INS_RB_TT INS_RB_FF RUN_RB
+``bvp_lane``        260.5    185.6    143.7    ``respin-lane-8``
+``bvp_row_builder`` 318.1    230.3    179.9    ``respin-row-builder-9``
 =================== ======== ======== ======== =========================
 
 The top's ``clk`` pin stands on the south edge between the two middle lanes.
@@ -211,11 +211,22 @@ after the tree. The skew limit of the top's tree (20 ps) keeps the builder
 from moving the partitions' pins for timing. ``make final-bvp_top`` reports
 the result in ``build/bvp_top/final/bvp_top.clock.txt``:
 
-CLOCK_TABLE
+================= ========== ========== ========== ==========
+Clock pin         Offset SS  Offset FF  Pin SS     Pin FF
+================= ========== ========== ========== ==========
+``u_lane0``       1.0        -0.9       251.7      147.8
+``u_lane1``       15.2       -3.6       265.9      145.1
+``u_lane2``       12.4       4.6        263.1      153.3
+``u_lane3``       10.4       6.6        261.1      155.3
+``u_row_builder`` 13.6       1.4        206.6      113.9
+================= ========== ========== ========== ==========
 
 The offset is the partition's mean register arrival (pin arrival plus
 insertion delay) less the mean arrival at the top's own registers, in ps, in
-run RUN_TOP. CLOCK_SENTENCE
+run ``respin-top-4``. The top's own registers on ``clk`` have a mean arrival
+of 511.2 ps at SS and 292.4 ps at FF, and spread over 7.6 ps at SS and
+9.1 ps at FF. Those on ``reg_clk`` arrive at about 102 ps (SS) and 52 ps
+(FF) within 1.7 ps.
 
 Because the top is balanced against the partitions' views, you lay out the
 partitions first (``make final-bvp_lane`` and ``make final-bvp_row_builder``,
