@@ -566,10 +566,11 @@ The plan's estimates were 22,000 cells for a lane and for the row builder and
 measured sizes replace them. On the RTL frozen again at ``14087b3``
 synthesis gives 30,689 cells (9,293 flops) for a
 lane, 36,839 (9,083 flops) for the row builder and 10,606 (3,117 flops) for
-the top's own logic, 170,201 cells for the block. Scan, taps, the clock trees
-and timing and hold repair bring the routed levels to 41,368 (run
-``lane-final-9``), 50,357 (``row-builder-final-12``) and 16,534
-(``top-final-19``) placed cells, about 232,000 for the block. The flops alone
+the top's own logic, 170,201 cells for the block. Scan, taps, the clock trees,
+timing and hold repair and the spare cells bring the routed levels of release
+1.1 to 37,274 (run ``clean-4``), 46,541 and 17,342 placed cells, 176, 396 and
+902 of them spare cells, about 213,000 for the block, against 232,363 in release 1.0, whose repair left 34,411 hold
+buffers where release 1.1 has 12,737. The flops alone
 explain most of the difference: the lane's 24-entry input queue holds 3,700
 bits, its result buffer 1,624 and the beat bus register 625, and the row
 builder holds two results of 406 bits for each lane and carries 16 channels

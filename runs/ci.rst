@@ -99,6 +99,8 @@ ci-8     15be65d    1,055 s    14 of 14 steps
 ci-9     d555bec    1,056 s    14 of 14 steps
 ci-10    a370bc2    1,024 s    14 of 14 steps
 ci-11    73938c9    982 s      14 of 14 steps
+ci-12    106fdff    1,317 s    14 of 14 steps, beside the first start of
+                               run ``clean-4``
 ======== ========== ========== ===========================================
 
 In run ``ci-7``, after the row builder's and the lane's RTL changes and the
