@@ -35,7 +35,7 @@ Ports                                        Edge   Layers    Position
 ============================================ ====== ========= ===================
 
 The pin layers and strap count are those of the abstracts of layouts
-``top-final-12`` to ``top-final-19``. "Bludenz-BVP floorplan", section Pins, gives the pin order
+``top-final-12`` to ``top-final-19`` and of run ``clean-4``. "Bludenz-BVP floorplan", section Pins, gives the pin order
 along each edge.
 
 For simulation you compile the file lists ``rtl/lane.f``,
