@@ -1,8 +1,77 @@
 Clean sign-off of both revisions
 ================================
 
-Run ``clean-3`` is the run of release 1.0. Run ``clean-2`` before it is
-described after it.
+Run ``clean-4`` is the run of release 1.1, ``clean-3`` that of release 1.0.
+Run ``clean-2`` before them is described last.
+
+Run clean-4
+-----------
+
+Run ``clean-4`` ran ``make signoff`` on a fresh clone of commit ``60eb6bc``,
+with ``build/`` empty, an empty HOME and only ``PATH``, ``FLOW_HOME``,
+``PDK_ROOT``, ``PYTHON_EXE`` and ``TMPDIR`` set, with ``SIGNOFF_CORES=12``
+and the layout flow at its pinned 6 threads. It ended ``signoff: 19 passed,
+0 failed`` in 10,005 s. The release runs of its first configurations, the
+clock measurement of release 1.1 and the layout pictures ran in the same
+clone beside it, which took time from its sign-offs.
+
+================================ ========= ===================================
+Step                             Time (s)  Result
+================================ ========= ===================================
+``synth``                        15        three netlists, as ``synth-5``
+``final-bvp_lane``               163       1,724 hold buffers, 176 spares,
+                                           views
+``final-bvp_row_builder``        186       4,474 hold buffers, 396 spares,
+                                           views
+``final-bvp_top``                222       1,367 hold buffers, 902 spares
+``place-bvp_lane`` to            198       placed copies for the floorplan
+``place-bvp_top``                          and spare checks
+``eco-source`` to                6         patched sources, ECO netlist,
+``eco-design-top``                         design descriptions
+``eco-layout-all``               209       ECO lane, views, ECO top's GDS,
+                                           ``eco-check`` (136 cells added,
+                                           98 removed, 0 moved, 0 clock
+                                           buffers), its fault and spare
+                                           tests, the ECO lane's scan shift
+``signoff-bvp_lane``             822       SIGNOFF PASS
+``signoff-bvp_row_builder``      1,207     SIGNOFF PASS
+``signoff-bvp_top``              2,334     SIGNOFF PASS
+``signoff-bvp_lane-eco``         679       SIGNOFF PASS
+``signoff-bvp_top-eco``          2,278     SIGNOFF PASS
+``own-checks``                   854       PASS
+``own-checks-eco``               831       PASS
+================================ ========= ===================================
+
+The last lines of the five runs::
+
+   SIGNOFF PASS bvp_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bvp_row_builder: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bvp_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS bvp_lane-eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bvp_top-eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+Each run's ``goals`` check held ``hold_slack_ns`` to 3 ps. The figures:
+
+=================== ========= ========= ========= ========= ==========
+Configuration       Setup SS  Hold FF   Hold      Power     IR drop
+                    (ps)      (ps)      (ps)      (mW)
+=================== ========= ========= ========= ========= ==========
+``bvp_lane``        +44.2     +3.8      +3.3 (SS) 28.33     0.44%
+``bvp_row_builder`` +32.2     +3.0      +3.0      43.64     0.09%
+``bvp_top``         +41.3     +7.2      +7.2      163.21    1.53%
+``bvp_lane-eco``    +44.8     +3.2      +3.2      28.34     0.44%
+``bvp_top-eco``     +41.3     +7.2      +7.2      163.27    1.53%
+=================== ========= ========= ========= ========= ==========
+
+Hold in the third column is the worst over both modes and every corner. The
+own checks read the final DEF of every level: every chain shifts after its
+traced length, reset from unknown passes, and flat timing passed its 3 ps
+bound in both revisions with hold at +5.6 ps (FF) and setup at +41.9 ps (SS)
+in the functional mode. Each partition's registers lay within 15.2 ps of the
+top's at SS (lane 2) and within 11.1 ps at FF (lane 1, earlier). The
+floorplan check, the spare check of the final layouts and the restitch's
+spare test passed, and each fault test failed as it must. The five full runs
+wrote their figures to ``runs/signoff.csv`` with ``--record``.
 
 Run clean-3
 -----------

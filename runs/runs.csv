@@ -104,3 +104,10 @@ respin-top-2,3b2e32c,bvp_top,final,3.4,,8.4,,,16700,,
 respin-top-3,7211a1d,bvp_top,final,40.3,,8.1,,,16958,,
 respin-top-4,7211a1d,bvp_top,final,33.1,,8.2,,,16936,,
 spares-2-top-place,60eb6bc,bvp_top,place,89.1,0.0,-8.6,,,15246,2187.3,65.9
+clean-4-lane-final,60eb6bc,bvp_lane,final,35.5,0.0,12.1,,0,37274,6238.4,59.4
+clean-4-row-builder-final,60eb6bc,bvp_row_builder,final,35.1,0.0,8.1,,0,46541,7112.4,55.0
+clean-4-top-final,60eb6bc,bvp_top,final,36.4,0.0,8.1,,0,17342,2375.2,66.1
+clean-4-lane-place,60eb6bc,bvp_lane,place,31.0,0.0,-3.6,,,35275,5994.8,57.4
+clean-4-row-builder-place,60eb6bc,bvp_row_builder,place,43.8,0.0,-5.2,,,41643,6658.9,53.4
+clean-4-top-place,60eb6bc,bvp_top,place,89.1,0.0,-8.6,,,15246,2187.3,65.9
+clean-4-eco-layout,60eb6bc,bvp_lane-eco,final,35.9,0.0,12.1,,0,37312,6242.6,59.5
