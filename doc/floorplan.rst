@@ -190,8 +190,8 @@ the partition's views are written, and each view folder holds it per corner
 =================== ======== ======== ======== =========================
 Partition           SS (ps)  TT (ps)  FF (ps)  Run
 =================== ======== ======== ======== =========================
-``bvp_lane``        260.5    185.6    143.7    ``respin-lane-8``
-``bvp_row_builder`` 318.1    230.3    179.9    ``respin-row-builder-9``
+``bvp_lane``        260.5    185.6    143.7    ``clean-4``
+``bvp_row_builder`` 318.1    230.3    179.9    ``clean-4``
 =================== ======== ======== ======== =========================
 
 The top's ``clk`` pin stands on the south edge between the two middle lanes.
@@ -214,19 +214,19 @@ the result in ``build/bvp_top/final/bvp_top.clock.txt``:
 ================= ========== ========== ========== ==========
 Clock pin         Offset SS  Offset FF  Pin SS     Pin FF
 ================= ========== ========== ========== ==========
-``u_lane0``       1.0        -0.9       251.7      147.8
-``u_lane1``       15.2       -3.6       265.9      145.1
-``u_lane2``       12.4       4.6        263.1      153.3
-``u_lane3``       10.4       6.6        261.1      155.3
-``u_row_builder`` 13.6       1.4        206.6      113.9
+``u_lane0``       -0.6       -5.1       266.0      160.3
+``u_lane1``       0.3        -11.0      266.9      154.5
+``u_lane2``       4.6        -16.3      271.2      149.2
+``u_lane3``       1.5        -16.3      268.1      149.2
+``u_row_builder`` 5.6        0.2        214.6      129.4
 ================= ========== ========== ========== ==========
 
 The offset is the partition's mean register arrival (pin arrival plus
 insertion delay) less the mean arrival at the top's own registers, in ps, in
-run ``respin-top-4``. The top's own registers on ``clk`` have a mean arrival
-of 511.2 ps at SS and 292.4 ps at FF, and spread over 7.6 ps at SS and
-9.1 ps at FF. Those on ``reg_clk`` arrive at about 102 ps (SS) and 52 ps
-(FF) within 1.7 ps.
+run ``clean-4``. The top's own registers on ``clk`` have a mean arrival
+of 527.1 ps at SS and 309.1 ps at FF, and spread over 8.3 ps at SS and
+6.9 ps at FF. Those on ``reg_clk`` arrive at about 106 ps (SS) and 54 ps
+(FF) within 2.2 ps.
 
 Because the top is balanced against the partitions' views, you lay out the
 partitions first (``make final-bvp_lane`` and ``make final-bvp_row_builder``,
