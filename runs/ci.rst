@@ -101,6 +101,7 @@ ci-10    a370bc2    1,024 s    14 of 14 steps
 ci-11    73938c9    982 s      14 of 14 steps
 ci-12    106fdff    1,317 s    14 of 14 steps, beside the first start of
                                run ``clean-4``
+ci-13    9f648d2    992 s      14 of 14 steps
 ======== ========== ========== ===========================================
 
 In run ``ci-7``, after the row builder's and the lane's RTL changes and the

@@ -73,6 +73,29 @@ floorplan check, the spare check of the final layouts and the restitch's
 spare test passed, and each fault test failed as it must. The five full runs
 wrote their figures to ``runs/signoff.csv`` with ``--record``.
 
+Release runs of ``clean-4``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/NAME.toml --release -j 6 --out build/signoff/NAME.release``
+ran on the builds of ``clean-4`` in the same clone, one configuration at a
+time, each started once the clean run's full sign-off of that configuration
+had passed, and so beside the clean run's later sign-offs and own checks.
+The ECO top's ran with ``-j 8`` beside the top's last minutes.
+
+============================ ======== ======================================
+Configuration                Time (s) Verdict
+============================ ======== ======================================
+``bvp_lane``                 1,298    SIGNOFF PASS (28 passed)
+``bvp_row_builder``          1,411    SIGNOFF PASS (28 passed)
+``bvp_lane-eco``             1,178    SIGNOFF PASS (29 passed)
+``bvp_top``                  3,278    SIGNOFF PASS (29 passed)
+``bvp_top-eco``              2,596    SIGNOFF PASS (30 passed)
+============================ ======== ======================================
+
+The ``record`` check of each found its figures within 2% of
+``runs/signoff.csv`` as the full runs had written it. ``make handoff`` in the
+same clone collected 36 files a revision.
+
 Run clean-3
 -----------
 

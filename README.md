@@ -10,74 +10,123 @@ filled with zeros. It is built in ASAP7 at 800 MHz as one top level
 partitions, the pooling lane `bvp_lane` (placed four times) and the row
 builder `bvp_row_builder`, and 18 SRAM macros.
 
-![Top level after routing, partitions drawn as their abstracts](doc/images/bvp_top_final.png)
+![Top level after routing, partitions drawn as their abstracts, spare cells in magenta](doc/images/bvp_top_final.png)
 
-Release 1.0 of both revisions is signed off. Run `clean-3`, one
-`make signoff` on a fresh clone of commit `8abf1df` with `build/` empty and
-an empty HOME, rebuilt every level of the base revision and the cutoff ECO
-from the committed files, ended SIGNOFF PASS at all five configurations and
-passed every own check of both revisions: reset from unknown, scan shift of
-every chain, flat timing and clocks across the levels, floorplan and scan
-targets, and the ECO's size and chain check. `signoff run --release` then
-passed at all five configurations on the builds of `clean-3`. In that run
-the scan shift and reset checks read the placed DEFs, which `make signoff`
-had written after the final ones; they were run again on the final layouts
-in the same clone at `d555bec`, which makes them read the final DEFs, and
-passed. The RTL of the base revision is frozen at `14087b3` ("Bludenz-BVP
-specification", section RTL freeze); the ECO is `eco/cutoff.patch` on it.
-`signoff/pending` is empty. The run record "Clean sign-off of both
-revisions" gives the run step by step, and the earlier run `clean-2` at
-`5ac587e`, which gave the same figures.
+## Release 1.1
 
-| Level | Whole sign-off in `clean-3` | Release run in `clean-3` | Layout |
-|---|---|---|---|
-| `bvp_lane` | `signoff-bvp_lane-7`: SIGNOFF PASS (27 checks passed) | SIGNOFF PASS (28 passed) | `lane-final-9` |
-| `bvp_row_builder` | `signoff-bvp_row_builder-8`: SIGNOFF PASS (27 passed) | SIGNOFF PASS (28 passed) | `row-builder-final-12` |
-| `bvp_top` | `signoff-bvp_top-6`: SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed) | `top-final-19` |
-| `bvp_lane-eco` | `signoff-bvp_lane-eco-4`: SIGNOFF PASS (28 passed, `frozen` among them) | SIGNOFF PASS (29 passed) | ECO stage on `lane-final-9` |
-| `bvp_top-eco` | `signoff-bvp_top-eco-3`: SIGNOFF PASS (29 passed, `frozen` among them) | SIGNOFF PASS (30 passed) | `top-final-19` with the ECO lane |
+Release 1.1 of both revisions is signed off. It respins the base layers
+with the scan chains stitched again in the order of each clock tree, trees,
+hold margins and a routed repair stage chosen from the measurement of release
+1.0, the top's clock pin moved to the middle of its south edge, and groups of
+spare cells across every level, so that a later change to a released layout
+can be made in the metal layers alone. The function is that of release 1.0:
+the RTL is frozen at `14087b3` ("Bludenz-BVP specification", section RTL
+freeze), and the ECO is `eco/cutoff.patch` on it.
+
+Run `clean-4`, one `make signoff` on a fresh clone of commit `60eb6bc`
+with `build/` empty and an empty HOME, rebuilt every level of both revisions
+from the committed files in 10,005 s and ended SIGNOFF PASS at all five configurations, with every own check of both revisions passing: reset from unknown, scan shift of every chain on the final layouts, flat timing with its 3 ps hold bound and clocks across the levels, the floorplan and spare checks with their fault tests, and the ECO's size, chain and spare checks.
+`signoff run --release` then passed at all five configurations on the builds of `clean-4`, each started once the clean run's full sign-off of that configuration had passed. `make handoff` collected 36 files a revision from the same builds. `tb/pending` is empty. The run record "Clean sign-off of
+both revisions" gives the run step by step.
+
+| Configuration | Whole sign-off in `clean-4` | Release run on `clean-4` |
+|---|---|---|
+| `bvp_lane` | SIGNOFF PASS (27 passed) | SIGNOFF PASS (28 passed) |
+| `bvp_row_builder` | SIGNOFF PASS (27 passed) | SIGNOFF PASS (28 passed) |
+| `bvp_top` | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed) |
+| `bvp_lane-eco` | SIGNOFF PASS (28 passed, `frozen` among them) | SIGNOFF PASS (29 passed) |
+| `bvp_top-eco` | SIGNOFF PASS (29 passed, `frozen` among them) | SIGNOFF PASS (30 passed) |
+
+Release 1.0 is commit `0c18ef7`: `git checkout 0c18ef7 && make signoff`
+rebuilds it, as run `clean-3` did at `8abf1df`, whose sources it equals.
+
+### Release 1.0 against 1.1
+
+Figures of release 1.0 come from run `clean-3`, those of release 1.1 from run
+`clean-4`. Hold buffers are the cells named `hold*` in the final layout,
+spare cells those named `spare_*`. Local skew is the capture less the launch
+clock arrival of functional register pairs on different branches of the tree
+at FF, p1 to p99 ("Clock and hold measurement of release 1.0" and of release
+1.1). Insertion delay is a partition's mean register arrival at SS, and the
+top's own registers' mean arrival at SS. Setup is the worst at SS in the
+functional mode and hold the worst at FF in either mode, both from sign-off.
+
+| Level | Release | Hold buffers | Spare cells | Local skew (ps) | Insertion delay (ps) | Placed cells | Power (mW) | Setup SS (ps) | Hold FF (ps) |
+|---|---|---|---|---|---|---|---|---|---|
+| `bvp_lane` | 1.0 | 5,864 | 0 | -23.7 to +25.2 | 257.7 | 41,368 | 28.41 | +34.8 | +2.2 |
+| `bvp_lane` | 1.1 | 1,724 | 176 | -11.0 to +19.2 | 260.5 | 37,274 | 28.33 | +44.2 | +3.8 |
+| `bvp_row_builder` | 1.0 | 8,920 | 0 | -14.7 to +15.4 | 316.0 | 50,357 | 43.89 | +36.7 | +4.0 |
+| `bvp_row_builder` | 1.1 | 4,474 | 396 | -15.8 to +11.0 | 318.1 | 46,541 | 43.64 | +32.2 | +3.0 |
+| `bvp_top` | 1.0 | 2,035 | 0 | -5.8 to +9.4 | 670.1 | 16,534 | 163.81 | +33.5 | +0.2 |
+| `bvp_top` | 1.1 | 1,367 | 902 | -5.2 to +4.8 | 527.1 | 17,342 | 163.21 | +41.3 | +7.2 |
+| `bvp_lane-eco` | 1.0 | 5,864 | 0 | | | 41,392 | 28.43 | +35.0 | +2.0 |
+| `bvp_lane-eco` | 1.1 | 1,724 | 176 | | | 37,312 | 28.34 | +44.8 | +3.2 |
+| `bvp_top-eco` | 1.0 | 2,035 | 0 | | | 16,534 | 163.88 | +33.5 | +0.2 |
+| `bvp_top-eco` | 1.1 | 1,367 | 902 | | | 17,342 | 163.27 | +41.3 | +7.2 |
+
+With four lanes the block holds 12,737 hold buffers against 34,411, and
+about 213,000 placed cells against 232,363. The lane's worst hold at any
+corner is +3.3 ps at SS, on a beat-bus input. Flat timing across the levels
+gives +5.6 ps of hold at FF and +41.9 ps of setup at SS in both revisions.
+The run record "Clock trees, scan order and hold repair of release 1.1"
+gives the layouts that each choice rests on.
 
 ## Targets and results
 
-This is the targets table of release 1.0. Figures name the run that made
+This is the targets table of release 1.1. Figures name the run that made
 them (`runs/runs.csv`, `runs/synth.csv`, `runs/signoff.csv` and the run
-records in `runs/`). Sign-off figures come from run `clean-3` at `8abf1df`
-and its release runs, and equal those of `clean-2` at `5ac587e`; flow
-figures come from the layouts that it rebuilt, which equal those of the
-working build named here. Figures that
-rest on the kit's typical-only memory models (paths through the SRAMs and
-register files, their power and so the drop) are estimates.
+records in `runs/`). Sign-off figures come from run `clean-4` at
+`60eb6bc`, and flow figures from the layouts that it built. Figures
+that rest on the kit's typical-only memory models (paths through the SRAMs
+and register files, their power and so the drop) are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, setup (func) | 1.25 ns, 35 ps uncertainty, 5% OCV | SS: lane +34.8 ps, row builder +36.7 ps, top +33.5 ps, ECO lane +35.0 ps, ECO top +33.5 ps; FF: +236.9, +182.8, +202.1, +236.8, +202.1 ps | `clean-3` (`8abf1df`) sign-offs |
-| Hold (func) | 8 ps uncertainty | SS: +14.5, +7.3, +12.9, +14.6, +12.9 ps; FF: +2.2, +4.0, +0.2, +2.0, +0.2 ps (lane, row builder, top, ECO lane, ECO top) | `clean-3` (`8abf1df`) sign-offs |
-| Scan shift | 10 ns | setup at SS: lane +6,552.7 ps, row builder +6,333.7 ps, top +373.7 ps; hold at FF as in func; every chain shifts through (`scan-shift`) | `clean-3` (`8abf1df`) |
-| Flow slack, final | positive | lane +28.5 / +3.4 ps, row builder +32.0 / +5.5 ps, top +36.9 / +1.0 ps (setup / hold) | `lane-final-9` (`e49b568`), `row-builder-final-12` (`3e969bd`), `top-final-19` (`e49b568`), rebuilt in `clean-3` |
-| `cell_ready` budget | top keeps at least 45 ps, with a port buffer | top 50 ps, row builder 860 ps; top setup at the pin +33.5 ps at SS | `clean-3` (`8abf1df`); run record "Cell-ready closure" |
-| Throughput | at least 3,980 points per 1,000 cycles | 3,998 in workload, pillar4, pillar16 and pillar32, in both revisions | testbench; `clean-3` (`8abf1df`) bench checks |
+| Core clock, setup (func) | 1.25 ns, 35 ps uncertainty, 5% OCV; at most 5 ps below release 1.0 | SS: lane +44.2 ps, row builder +32.2 ps, top +41.3 ps, ECO lane +44.8 ps, ECO top +41.3 ps; FF: +244.8, +174.0, +194.1, +244.7, +194.1 ps | `clean-4` (`60eb6bc`) sign-offs |
+| Hold | 8 ps uncertainty; at least +3 ps at FF in both modes, in both revisions and in flat timing (goal `hold_slack_ns` 0.003) | FF: +3.8, +3.0, +7.2, +3.2, +7.2 ps (lane, row builder, top, ECO lane, ECO top); worst over all corners +3.3, +3.0, +7.2, +3.2, +7.2 ps; flat +5.6 ps in both revisions | `clean-4` (`60eb6bc`) sign-offs and `flat-timing` |
+| Hold buffers | lane 2,900, row builder 4,450, top 1,000 at most | 1,724, 4,474 (missed), 1,367 (missed) | `clean-4` (`60eb6bc`); run record "Clock and hold measurement of release 1.1" |
+| Power | not above release 1.0 (28.41, 43.89, 163.81 mW) | 28.33, 43.64, 163.21 mW (ECO 28.34, 163.27 mW) | `clean-4` (`60eb6bc`) sign-offs |
+| Spare cells | a group within about 25 um of every point of each partition's core and the top's own rows and channels | 16, 36 and 82 groups of 11 cells; farthest row point 19.7, 23.1 and 23.0 um | `clean-4` (`60eb6bc`) floorplan and spare checks |
+| Scan shift | 10 ns | setup at SS: lane +6,544.6 ps, row builder +6,282.1 ps, top +357.2 ps; every chain shifts through on the final layouts (`scan-shift`) | `clean-4` (`60eb6bc`) |
+| Flow slack, final | positive | lane +35.5 / +12.1 ps, row builder +35.1 / +8.1 ps, top +36.4 / +8.1 ps (setup / hold) | `clean-4-*-final` (`60eb6bc`) |
+| `cell_ready` budget | top keeps at least 45 ps, with a port buffer | top 50 ps, row builder 860 ps, as in release 1.0 | constraints; run record "Cell-ready closure" |
+| Throughput | at least 3,980 points per 1,000 cycles | 3,998 in workload, pillar4, pillar16 and pillar32, in both revisions | testbench; `clean-4` (`60eb6bc`) bench checks |
 | Pass-2 multiplier columns | 8 to 16 | `COLUMNS` = 16 | specification |
-| Utilization | lanes 54%, row builder 52% at the floorplan | 61.8% and 56.0% after layout | `lane-final-9` (`e49b568`), `row-builder-final-12` (`3e969bd`), rebuilt in `clean-3` |
-| Outline (die area goal) | lane 12,423, row builder 29,254, die 126,767 um2 | 110.78 x 112.13, 270.14 x 108.29, 528.19 x 240.00 um (2.20:1) | `clean-3` (`8abf1df`) goals |
-| Routing layers | partitions M1 to M6, top to M7 | as required; 0 router violations; DRC and LVS pass | `clean-3` (`8abf1df`) |
+| Utilization | lanes 54%, row builder 52% at the floorplan | 59.4% and 55.0% after layout | `clean-4-lane-final`, `clean-4-row-builder-final` (`60eb6bc`) |
+| Outline (die area goal) | lane 12,423, row builder 29,254, die 126,767 um2 | 110.78 x 112.13, 270.14 x 108.29, 528.19 x 240.00 um (2.20:1) | `clean-4` (`60eb6bc`) goals |
+| Routing layers | partitions M1 to M6, top to M7 | as required; 0 router violations; DRC and LVS pass | `clean-4` (`60eb6bc`) |
 | SLVT share | 25% at most | lane 4.2%, row builder 7.1%, top 1.9% (synthesized) | `synth-5`, `14087b3` |
-| Static IR drop | 1.0% a partition, 2.0% the top | lane 0.44%, row builder 0.11%, top 1.54% (ECO: the same) | `clean-3` (`8abf1df`) |
-| Cells | about 119,000 placed | 30,689 a lane, 36,839 row builder, 10,606 top at synthesis; 41,368, 50,357 and 16,534 placed, 232,363 in all | `synth-5` (`14087b3`); final layouts of `clean-3` (`8abf1df`) |
-| Coverage | 90% of lines and branches | lane 98.3/98.0%, row builder 99.4/99.3%, top 99.1/98.6%, ECO lane 98.3/98.1% | `clean-3` (`8abf1df`) |
-| Mutants | 85% of all, 70% of control | lane 27/30 and 20/20, row builder 29/30 and 19/20, top 30/30 and 19/20, ECO lane 27/30 and 20/20 | `clean-3` (`8abf1df`) |
-| ECO size | at most 150 cells added, 600 moved, no clock buffer | 121 added, 97 dead gates removed, 1 moved, 0 clock buffers; 3 new flops on chain 0 | `eco-check` in `clean-3` (`8abf1df`) |
-| ECO proofs | netlist equal to the patched RTL; loop proof on the patched loop | both pass, and fail on a wrong patch | ECO lane's `equiv` in `clean-3` (`8abf1df`); run record "Cutoff ECO function" for the proof on a wrong patch and the loop proof |
+| Static IR drop | 1.0% a partition, 2.0% the top | lane 0.44%, row builder 0.09%, top 1.53% (ECO: the same) | `clean-4` (`60eb6bc`) |
+| Cells | about 119,000 placed | 30,689 a lane, 36,839 row builder, 10,606 top at synthesis; 37,274, 46,541 and 17,342 placed, 212,979 in all | `synth-5` (`14087b3`); `clean-4` (`60eb6bc`) |
+| Coverage | 90% of lines and branches | lane 98.3/98.0%, row builder 99.4/99.3%, top 99.1/98.6%, ECO lane 98.3/98.1% | `clean-4` (`60eb6bc`) |
+| Mutants | 85% of all, 70% of control | lane 27/30 and 20/20, row builder 29/30 and 19/20, top 30/30 and 19/20, ECO lane 27/30 and 20/20 | `clean-4` (`60eb6bc`) |
+| ECO size | at most 150 cells added, 600 moved, no clock buffer | 136 added, 98 dead gates removed, 0 moved, 0 clock buffers; 3 new flops on chain 1 | `eco-check` in `clean-4` (`60eb6bc`) |
+| ECO proofs | netlist equal to the patched RTL; loop proof on the patched loop | both pass, and fail on a wrong patch | ECO lane's `equiv` in `clean-4` (`60eb6bc`); run record "Cutoff ECO function" for the proof on a wrong patch and the loop proof |
 
-## Open items
+## Misses and open items
 
-* No clean `make signoff` has run at `d555bec`, where the scan shift and
-  reset checks read the final DEFs; at `8abf1df` they read the placed ones.
-  On the builds of `clean-3`, those checks and then the whole own checks of
-  both revisions at `d555bec` passed on the final layouts (run record
-  "Clean sign-off of both revisions").
-* Hold at FF is thin at the top's scan input into chain 10 (+0.2 ps) and in
-  the lane (+2.2 ps, ECO +2.0 ps).
-* The block holds about 232,000 placed cells against the planned 119,000
+Missed targets of release 1.1, each after three attempts (the tree bound,
+the margin scheme with its routed repair stage, and the routed stage's setup
+aim), with its best figure and its cause:
+
+* Hold buffers in the row builder: 4,474 against a cap of 4,450. 4,178 of
+  them serve paths from the result inputs, whose hold budget is 0 ps from
+  the mean clock arrival; release 1.0's flat timing found those endpoints at
+  least 5.3 ps better than that budget.
+* Hold buffers at the top: 1,367 against a cap of 1,000 (1,113 in run
+  `respin-top-2`, whose setup the later settings had to recover). 1,365 of
+  them serve paths from input ports with the same budget.
+
+Both caps stay targets. Meeting them takes hold budgets at the ports that the
+upstream level guarantees, a change at the levels' boundaries that this
+release did not make.
+
+Other open items:
+
+* Hold at sign-off is thin in the partitions: +3.0 ps in the row builder
+  and +3.2 to +3.8 ps in the lanes, all on paths from input ports. Sign-off
+  reads these ports up to 8.7 ps worse than the layout flow's routed stage.
+* The block holds about 213,000 placed cells against the planned 119,000
   ("Bludenz-BVP specification", section Size).
 * The `ID` register reads the same in both revisions.
 * Mutant survivors are argued unobservable at the ports in the run record
@@ -86,6 +135,8 @@ register files, their power and so the drop) are estimates.
 * The ECO top's `frozen` check holds ports, netlist, clock tree and logic
   against the base top's netlist; the sign-off refuses a start equal to the
   judged database, so placement and layers are not compared there.
+* The scan trace sees no places, so a moved spare is left to the floorplan,
+  final spare and ECO checks.
 
 ## Using the repository
 
@@ -96,7 +147,8 @@ The test command that CI runs is
 (`.ci/run` installs what is missing and calls it). It runs the sign-off's
 lock, design, testbench and mutant checks at every level, synthesis of every
 level, the lane's layout flow through global placement with its equivalence
-proof, the sign-off's early checks at every level, and the floorplan check.
+proof, the sign-off's early checks at every level, and the floorplan check
+with its spare faults.
 `make signoff` rebuilds both revisions from a clean checkout to GDS, the
 ECO included, runs the five whole sign-offs and the project's own checks on
 each revision, and counts its failures at the end. `make handoff` then
@@ -106,8 +158,7 @@ manifest; "Bludenz-BVP integration" describes them. `make help` lists the
 other targets.
 
 The hand-off holds, for each level and each revision, these views (the
-manifest names the target that wrote each file). In run `clean-3`,
-`make handoff` at `d555bec` collected 36 files a revision.
+manifest names the target that wrote each file).
 
 | View | Files | Built by |
 |---|---|---|
@@ -121,7 +172,9 @@ manifest names the target that wrote each file). In run `clean-3`,
 The row builder is the same layout in both revisions, and the ECO top is the
 base top's database with the ECO lane's GDS and views. Timing arcs through
 the SRAMs and register files, and all power and drop figures, rest on the
-kit's typical-only memory models and are estimates at SS and FF.
+kit's typical-only memory models and are estimates at SS and FF. The spare
+cells are listed per level in "Bludenz-BVP floorplan", section Spare cells;
+their names begin with `spare_`.
 
 The project needs the installed `signoff` command (the project's sign-off,
 configured in `signoff/`), OpenROAD-flow-scripts in `$FLOW_HOME` with the
@@ -139,9 +192,9 @@ step.
 | `tb/`, `tests/` | Top-level testbench; test cases written by the model's generator; reset and scan checks; deliberate faults |
 | `model/` | Bit-exact reference model, case generator, cycle estimate |
 | `constraints/` | Timing constraints per level and mode |
-| `flow/` | Floorplan generator, layout flow settings and hooks, floorplan check |
+| `flow/` | Floorplan generator, layout flow settings and hooks, scan restitch, spare cells, floorplan, spare and clock measurement scripts |
 | `tools/` | Make includes and scripts that name the tools |
-| `signoff/`, `designs/` | Sign-off configurations, locked limits, open items |
+| `signoff/`, `designs/` | Sign-off configurations, locked limits |
 | `doc/` | Specification, interface, floorplan, design review, verification |
 | `runs/` | Run table and run records |
 
