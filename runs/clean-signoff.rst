@@ -13,7 +13,11 @@ with ``build/`` empty, an empty HOME and only ``PATH``, ``FLOW_HOME``,
 and the layout flow at its pinned 6 threads. It ended ``signoff: 19 passed,
 0 failed`` in 10,005 s. The release runs of its first configurations, the
 clock measurement of release 1.1 and the layout pictures ran in the same
-clone beside it, which took time from its sign-offs.
+clone beside it, which took time from its sign-offs. Two earlier starts of
+the run, at ``1aa8fa3`` and ``39b5b7c``, were stopped during their first
+layouts: the first when the layout tool's own repair step was found in the
+flow's hooks, the second when the top's channels turned out to hold no
+spares. Neither reached a sign-off.
 
 ================================ ========= ===================================
 Step                             Time (s)  Result
@@ -80,7 +84,9 @@ Release runs of ``clean-4``
 ran on the builds of ``clean-4`` in the same clone, one configuration at a
 time, each started once the clean run's full sign-off of that configuration
 had passed, and so beside the clean run's later sign-offs and own checks.
-The ECO top's ran with ``-j 8`` beside the top's last minutes.
+The ECO top's ran with ``-j 8`` beside the top's last minutes. The first
+start of the lane's stopped after 1 s with an error, because its script
+stood in the folder of a clone that had been replaced; it was started again.
 
 ============================ ======== ======================================
 Configuration                Time (s) Verdict

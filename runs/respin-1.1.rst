@@ -139,20 +139,71 @@ Run                          Level     Hold   Cells  Setup   Hold    Sign-off
 ``respin-top-4``             top       1,227  16,936 33.1    8.2     52.1/7.3
 ============================ ========= ====== ====== ======= ======= =========
 
-The cutoff ECO on ``respin-lane-8`` first added 168 cells, over its bound of
-150: its setup repair padded 31 hold ends of the base lane on the way. It now
-holds every net without a pin of a new cell as well, and adds 137.
+Runs that repeated another
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``respin-lane-5`` and ``respin-row-builder-6`` gave the routed stage a setup
+aim of 10 ps and ``respin-row-builder-6`` a bound of 30 ps; each equalled the
+run before it (``respin-lane-4``, ``respin-row-builder-5``), since the routed
+stage met 10 ps in the lane and the bound left the tree as it was.
+``respin-row-builder-8`` and ``-9`` differ only in that ``-9`` reads the
+constraints again on the extracted layout, and gave the same layout.
+``respin-lane-9`` repeated ``respin-lane-8`` once the layout tool's own
+repair step had moved into ``tools/pnr_repair.tcl``, and equalled it (37,274
+cells, 1,724 hold buffers, +35.5 / +12.1 ps).
+
+Sign-off slack between layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run --only slack`` (and once ``--only power``) judged the layouts
+that a choice rested on. Each wrote to a folder of its own under
+``build/signoff/``.
+
+========= ============================ ======= ======= =========================
+Run       Layout                       Setup   Hold    Result
+                                       SS (ps) (ps)
+========= ============================ ======= ======= =========================
+``so-1``  ``respin-lane-6``            +33.8   +5.7    PASS
+``so-2``  ``respin-row-builder-7``     +12.3   +3.0    PASS, setup 24 ps short
+                                                       of release 1.0's
+``so-3``  ``respin-top-3``             +48.8   +7.3    PASS
+``so-4``  ``respin-lane-7``            +44.2   -0.2    FAIL, ``cfg_weight[0]``
+                                                       into ``weight[0]`` at FF
+``so-5``  ``respin-row-builder-9``     +32.2   +3.0    PASS
+``so-6``  ``respin-lane-8``            +44.2   +3.3    PASS
+``so-7``  ``respin-top-4``             +52.1   +7.3    PASS
+``so-8``  ``respin-lane-8``            -       -       PASS, power 28.33 mW
+========= ============================ ======= ======= =========================
+
+``so-2`` set the routed stage's setup aim of 35 ps, and ``so-4`` the lane's
+hold margin of 12 ps. A release run with ``--record`` (``so-9``, on
+``respin-lane-8``) stopped at once: a release run compares with the record
+and will not write it, so the whole sign-offs of ``make signoff`` keep
+``--record`` and the release runs follow them.
+
+The cutoff ECO on the new base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first ECO (``eco-1``) added 168 cells and failed its bound of 150. Its
+setup repair had put 31 hold buffers on the base lane's beat bus,
+configuration and register file inputs. Three tries to stop that through
+the repair's own options (``eco-2`` to ``eco-4``) changed nothing, since
+that repair pads hold whatever its hold settings. ``eco-5`` held every net
+without a pin of a new cell as well as every kept cell, and added 137 cells;
+``eco-check`` counts 136 of them (``eco-6`` in ``eco-layout-all``).
 
 Caps
 ----
 
 The lane is under its cap of 2,900 hold buffers. The row builder is 24 over
-its cap of 4,450 and the top 227 over its cap of 1,000. In both most of the
-rest are on paths from input ports with a hold budget of 0 ps from the mean
+its cap of 4,450 and the top 227 over its cap of 1,000 in these runs; with
+the spares in the top's channels, run ``clean-4`` gave the top 1,367. In both
+most of the rest are on paths from input ports with a hold budget of 0 ps from the mean
 clock arrival, which the measurement found at least 5.3 ps better in flat
 timing. The three attempts for each were the bound on the tree, the margin
 scheme and the routed stage with its setup aim; the figures stay listed as
-misses.
+misses. No sign-off check counts hold buffers, so ``tb/pending`` has no row
+for them.
 
 Flat timing bound
 -----------------

@@ -89,15 +89,19 @@ respin-lane-1,889d17c,bvp_lane,final,33.1,,5.5,,0,38666,,
 respin-lane-2,889d17c,bvp_lane,final,33.6,,9.0,,,37810,,
 respin-lane-3,889d17c,bvp_lane,final,37.3,,8.1,,,37278,,
 respin-lane-4,3b2e32c,bvp_lane,final,23.4,,5.0,,,37714,,
+respin-lane-5,3b2e32c,bvp_lane,final,23.4,,5.0,,,37714,,
 respin-lane-6,3b2e32c,bvp_lane,final,16.9,,8.5,,,37237,,
 respin-lane-7,7211a1d,bvp_lane,final,35.5,,8.5,,,37231,,
 respin-lane-8,7211a1d,bvp_lane,final,35.5,,12.1,,,37274,,
+respin-lane-9,39b5b7c,bvp_lane,final,35.5,,12.1,,,37274,,
 respin-row-builder-1,889d17c,bvp_row_builder,final,19.4,,-1.6,,,47503,,
 respin-row-builder-2,889d17c,bvp_row_builder,final,14.9,,7.7,,,48197,,
 respin-row-builder-3,889d17c,bvp_row_builder,final,15.3,,3.8,,,46161,,
 respin-row-builder-4,3b2e32c,bvp_row_builder,final,-18.9,,8.3,,,47072,,
 respin-row-builder-5,3b2e32c,bvp_row_builder,final,-8.0,-12.8,8.3,,,47071,,
+respin-row-builder-6,3b2e32c,bvp_row_builder,final,-8.0,-12.8,8.3,,,47071,,
 respin-row-builder-7,3b2e32c,bvp_row_builder,final,14.4,,8.1,,,46572,,
+respin-row-builder-8,7211a1d,bvp_row_builder,final,35.1,,8.1,,,46541,,
 respin-row-builder-9,7211a1d,bvp_row_builder,final,35.1,,8.1,,,46541,,
 respin-top-1,889d17c,bvp_top,final,38.2,,3.8,,0,15778,,
 respin-top-2,3b2e32c,bvp_top,final,3.4,,8.4,,,16700,,

@@ -25,9 +25,18 @@ freeze), and the ECO is `eco/cutoff.patch` on it.
 
 Run `clean-4`, one `make signoff` on a fresh clone of commit `60eb6bc`
 with `build/` empty and an empty HOME, rebuilt every level of both revisions
-from the committed files in 10,005 s and ended SIGNOFF PASS at all five configurations, with every own check of both revisions passing: reset from unknown, scan shift of every chain on the final layouts, flat timing with its 3 ps hold bound and clocks across the levels, the floorplan and spare checks with their fault tests, and the ECO's size, chain and spare checks.
-`signoff run --release` then passed at all five configurations on the builds of `clean-4`, each started once the clean run's full sign-off of that configuration had passed. `make handoff` collected 36 files a revision from the same builds. `tb/pending` is empty. The run record "Clean sign-off of
-both revisions" gives the run step by step.
+from the committed files in 10,005 s and ended SIGNOFF PASS at all five
+configurations. Every own check of both revisions passed: reset from
+unknown, scan shift of every chain on the final layouts, flat timing with its
+3 ps hold bound and clocks across the levels, the floorplan and spare checks
+with their fault tests, and the ECO's size, chain and spare checks.
+`signoff run --release` then passed at all five configurations on the builds
+of `clean-4`, each started once the clean run's full sign-off of that
+configuration had passed. `make handoff` collected 36 files a revision from
+the same builds. `tb/pending` is empty: no sign-off check fails, and the
+misses below are targets that no sign-off check counts. The run record
+"Clean sign-off of both revisions" gives the run step by step, with the last
+lines of each sign-off.
 
 | Configuration | Whole sign-off in `clean-4` | Release run on `clean-4` |
 |---|---|---|
@@ -38,7 +47,7 @@ both revisions" gives the run step by step.
 | `bvp_top-eco` | SIGNOFF PASS (29 passed, `frozen` among them) | SIGNOFF PASS (30 passed) |
 
 Release 1.0 is commit `0c18ef7`: `git checkout 0c18ef7 && make signoff`
-rebuilds it, as run `clean-3` did at `8abf1df`, whose sources it equals.
+rebuilds it, as run `clean-3` did at `8abf1df`, whose layout flow it equals.
 
 ### Release 1.0 against 1.1
 
@@ -101,7 +110,7 @@ and register files, their power and so the drop) are estimates.
 | Coverage | 90% of lines and branches | lane 98.3/98.0%, row builder 99.4/99.3%, top 99.1/98.6%, ECO lane 98.3/98.1% | `clean-4` (`60eb6bc`) |
 | Mutants | 85% of all, 70% of control | lane 27/30 and 20/20, row builder 29/30 and 19/20, top 30/30 and 19/20, ECO lane 27/30 and 20/20 | `clean-4` (`60eb6bc`) |
 | ECO size | at most 150 cells added, 600 moved, no clock buffer | 136 added, 98 dead gates removed, 0 moved, 0 clock buffers; 3 new flops on chain 1 | `eco-check` in `clean-4` (`60eb6bc`) |
-| ECO proofs | netlist equal to the patched RTL; loop proof on the patched loop | both pass, and fail on a wrong patch | ECO lane's `equiv` in `clean-4` (`60eb6bc`); run record "Cutoff ECO function" for the proof on a wrong patch and the loop proof |
+| ECO proofs | netlist equal to the patched RTL; loop proof on the patched loop | both pass, and fail on a wrong patch | ECO lane's `equiv` in `clean-4` (`60eb6bc`); the proof on a wrong patch and the loop proof from release 1.0 (run record "Cutoff ECO function"), whose RTL is unchanged |
 
 ## Misses and open items
 
