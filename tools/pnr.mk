@@ -374,34 +374,36 @@ HANDOFF_LEVELS := bvp_lane bvp_row_builder bvp_top
 HANDOFF_PARTITIONS := bvp_lane bvp_row_builder
 HANDOFF_CORNERS := slow typical fast
 
-# Layout folder of each level and revision, and the targets that write its
-# final copy and its views. Both revisions share the row builder's layout.
-# The ECO top is the base top's database with a GDS of its own, merged with
-# the ECO lane.
+# Layout folder of each level and revision, the stage folder in it that
+# holds the final copy, and the targets that write them. Both revisions
+# share the row builder's layout. Each top is its revision's metal-only
+# change of the routed release 1.1 top.
 HANDOFF_FROM_base_bvp_lane ?= $(PNR_BUILD)/bvp_lane
 HANDOFF_FROM_base_bvp_row_builder ?= $(PNR_BUILD)/bvp_row_builder
 HANDOFF_FROM_base_bvp_top ?= $(PNR_BUILD)/bvp_top
 HANDOFF_FROM_eco_bvp_lane ?= $(PNR_BUILD)/bvp_lane-eco
 HANDOFF_FROM_eco_bvp_row_builder ?= $(PNR_BUILD)/bvp_row_builder
-HANDOFF_FROM_eco_bvp_top ?= $(PNR_BUILD)/bvp_top
-HANDOFF_GDS_eco_bvp_top ?= $(PNR_BUILD)/bvp_top-eco/final/bvp_top.gds
+HANDOFF_FROM_eco_bvp_top ?= $(PNR_BUILD)/bvp_top-eco
+HANDOFF_STAGE_base_bvp_top ?= metal
+HANDOFF_STAGE_eco_bvp_top ?= metal
 
 HANDOFF_MAKE_base_bvp_lane ?= final-bvp_lane
 HANDOFF_MAKE_base_bvp_row_builder ?= final-bvp_row_builder
-HANDOFF_MAKE_base_bvp_top ?= final-bvp_top
+HANDOFF_MAKE_base_bvp_top ?= metal-base
 HANDOFF_MAKE_eco_bvp_lane ?= eco-layout
 HANDOFF_MAKE_eco_bvp_row_builder ?= final-bvp_row_builder
-HANDOFF_MAKE_eco_bvp_top ?= final-bvp_top
-HANDOFF_GDS_MAKE_eco_bvp_top ?= eco-gds-bvp_top
+HANDOFF_MAKE_eco_bvp_top ?= metal-cutoff
 
 HANDOFF_VIEWS_base_bvp_lane ?= views-bvp_lane
 HANDOFF_VIEWS_base_bvp_row_builder ?= views-bvp_row_builder
-HANDOFF_VIEWS_base_bvp_top ?= views-bvp_top
+HANDOFF_VIEWS_base_bvp_top ?= handoff-base-bvp_top
 HANDOFF_VIEWS_eco_bvp_lane ?= eco-views
 HANDOFF_VIEWS_eco_bvp_row_builder ?= views-bvp_row_builder
-HANDOFF_VIEWS_eco_bvp_top ?= views-bvp_top
+HANDOFF_VIEWS_eco_bvp_top ?= handoff-eco-bvp_top
 
-handoff_gds = $(or $(HANDOFF_GDS_$(1)_$(2)),$(HANDOFF_FROM_$(1)_$(2))/final/$(2).gds)
+handoff_stage = $(or $(HANDOFF_STAGE_$(1)_$(2)),final)
+handoff_copy = $(HANDOFF_FROM_$(1)_$(2))/$(call handoff_stage,$(1),$(2))/$(2)
+handoff_gds = $(or $(HANDOFF_GDS_$(1)_$(2)),$(call handoff_copy,$(1),$(2)).gds)
 handoff_gds_make = $(or $(HANDOFF_GDS_MAKE_$(1)_$(2)),$(HANDOFF_MAKE_$(1)_$(2)))
 handoff_out = $(HANDOFF_DIR)/$(1)/$(2)
 handoff_work = $(HANDOFF_DIR)/work/$(1)/$(2)
@@ -426,15 +428,15 @@ handoff-$(1)-$(2): $(if $(filter bvp_top,$(2)),$(addprefix handoff-$(1)-,$(HANDO
 	@mkdir -p $(call handoff_out,$(1),$(2)) $(call handoff_work,$(1),$(2))
 	@test -d $(HANDOFF_FROM_$(1)_$(2)) || \
 	  { echo "handoff: FAIL $(1) $(2): no layout folder $(HANDOFF_FROM_$(1)_$(2)) (make $(HANDOFF_MAKE_$(1)_$(2)))"; exit 1; }
-	@for file in $(addprefix $(HANDOFF_FROM_$(1)_$(2))/final/$(2).,odb v spef); do \
+	@for file in $(addprefix $(call handoff_copy,$(1),$(2)).,odb v spef); do \
 	  test -s $$$$file || { echo "handoff: FAIL $(1) $(2): $$$$file is missing (make $(HANDOFF_MAKE_$(1)_$(2)))"; exit 1; }; \
 	done
 	@test -s $(call handoff_gds,$(1),$(2)) || \
 	  { echo "handoff: FAIL $(1) $(2): $(call handoff_gds,$(1),$(2)) is missing (make $(call handoff_gds_make,$(1),$(2)))"; exit 1; }
-	@[ ! $(HANDOFF_FROM_$(1)_$(2))/final/$(2).odb -nt $(call handoff_gds,$(1),$(2)) ] || \
-	  { echo "handoff: FAIL $(1) $(2): $(call handoff_gds,$(1),$(2)) is older than $(HANDOFF_FROM_$(1)_$(2))/final/$(2).odb, so it holds an earlier layout (make $(call handoff_gds_make,$(1),$(2)))"; exit 1; }
+	@[ ! $(call handoff_copy,$(1),$(2)).odb -nt $(call handoff_gds,$(1),$(2)) ] || \
+	  { echo "handoff: FAIL $(1) $(2): $(call handoff_gds,$(1),$(2)) is older than $(call handoff_copy,$(1),$(2)).odb, so it holds an earlier layout (make $(call handoff_gds_make,$(1),$(2)))"; exit 1; }
 	@for file in $(if $(filter bvp_top,$(2)),$(foreach p,$(HANDOFF_PARTITIONS),$(PNR_BUILD)/$(p)/final/$(p).odb)); do \
-	  [ $(HANDOFF_FROM_$(1)_$(2))/final/$(2).odb -nt $$$$file ] || \
+	  [ $(call handoff_copy,$(1),$(2)).odb -nt $$$$file ] || \
 	    { echo "handoff: FAIL $(1) $(2): $$$$file is newer than the top's database, which was laid out against an earlier layout of that partition (make $(HANDOFF_MAKE_$(1)_$(2)))"; exit 1; }; \
 	done
 	@for file in $(if $(filter bvp_top,$(2)),$(foreach p,$(HANDOFF_PARTITIONS),$(call handoff_gds,$(1),$(p)))); do \
@@ -452,9 +454,9 @@ handoff-$(1)-$(2): $(if $(filter bvp_top,$(2)),$(addprefix handoff-$(1)-,$(HANDO
 	@used=$(call pnr_results,$(2),$(PNR_ROUTED))/1_2_yosys.sdc; \
 	cmp -s $(PNR_ROOT)/constraints/$(2).func.sdc $$$$used || \
 	  { echo "handoff: FAIL $(1) $(2): constraints/$(2).func.sdc is not the copy that its layout read, $$$$used (make $(HANDOFF_MAKE_$(1)_$(2)))"; exit 1; }; \
-	[ $(HANDOFF_FROM_$(1)_$(2))/final/$(2).odb -nt $$$$used ] || \
+	[ $(call handoff_copy,$(1),$(2)).odb -nt $$$$used ] || \
 	  { echo "handoff: FAIL $(1) $(2): a layout started after the final copy, since $$$$used is newer (make $(HANDOFF_MAKE_$(1)_$(2)))"; exit 1; }
-	@from=$(HANDOFF_FROM_$(1)_$(2)); database=$$$$from/final/$(2).odb; fresh=yes; \
+	@from=$(HANDOFF_FROM_$(1)_$(2)); database=$(call handoff_copy,$(1),$(2)).odb; fresh=yes; \
 	for view in $(call handoff_views,$(1),$(2)); do \
 	  [ -s $$$$from/views/$$$$view ] && [ $$$$from/views/$$$$view -nt $$$$database ] || fresh=no; \
 	done; \
@@ -472,7 +474,7 @@ handoff-$(1)-$(2): $(if $(filter bvp_top,$(2)),$(addprefix handoff-$(1)-,$(HANDO
 	  echo "handoff: $(1) $(2): writing views from $$$$database"; \
 	  grep -v set_driving_cell $(PNR_ROOT)/constraints/$(2).func.sdc > $(call handoff_work,$(1),$(2))/$(2).views.sdc; \
 	  for corner in $(HANDOFF_CORNERS); do \
-	    PNR_IN=$$$$database PNR_STAGE=final PNR_CORNER=$$$$corner PNR_SPEF=$$$$from/final/$(2).spef \
+	    PNR_IN=$$$$database PNR_STAGE=final PNR_CORNER=$$$$corner PNR_SPEF=$(call handoff_copy,$(1),$(2)).spef \
 	    PNR_SDC=$(call handoff_work,$(1),$(2))/$(2).views.sdc PNR_LEVEL=$(2) SCAN_ENABLE_FREE=1 \
 	    PNR_EXTRA_LIBS="$(if $(filter bvp_top,$(2)),$(call handoff_partition_libs,$(1)))" \
 	    PNR_PLATFORM=$(PNR_FLOW_HOME)/platforms/asap7 PNR_OUT_DIR=$(call handoff_work,$(1),$(2)) \
@@ -496,8 +498,8 @@ handoff-$(1)-$(2): $(if $(filter bvp_top,$(2)),$(addprefix handoff-$(1)-,$(HANDO
 	@printf '%s\t%s\t%s\n' $(2)/$(2).gds $(call handoff_gds_make,$(1),$(2)) $(call handoff_gds,$(1),$(2)) \
 	  >> $(call handoff_work,$(1),$(2))/sources.tsv
 	@for suffix in v spef; do \
-	  cp $(HANDOFF_FROM_$(1)_$(2))/final/$(2).$$$$suffix $(call handoff_out,$(1),$(2))/ || exit 1; \
-	  printf '%s\t%s\t%s\n' $(2)/$(2).$$$$suffix $(HANDOFF_MAKE_$(1)_$(2)) $(HANDOFF_FROM_$(1)_$(2))/final/$(2).$$$$suffix \
+	  cp $(call handoff_copy,$(1),$(2)).$$$$suffix $(call handoff_out,$(1),$(2))/ || exit 1; \
+	  printf '%s\t%s\t%s\n' $(2)/$(2).$$$$suffix $(HANDOFF_MAKE_$(1)_$(2)) $(call handoff_copy,$(1),$(2)).$$$$suffix \
 	    >> $(call handoff_work,$(1),$(2))/sources.tsv; \
 	done
 	@for mode in func shift; do \
@@ -565,7 +567,7 @@ handoff-negative:
 
 	if $(MAKE) --no-print-directory handoff-eco-bvp_top -o handoff-eco-bvp_lane -o handoff-eco-bvp_row_builder \
 	    HANDOFF_DIR=$(HANDOFF_NEGATIVE)/out HANDOFF_FROM_eco_bvp_top=$(HANDOFF_NEGATIVE)/old_top \
-	    HANDOFF_GDS_eco_bvp_top=$(HANDOFF_NEGATIVE)/old_top/final/bvp_top.gds \
+	    HANDOFF_GDS_eco_bvp_top=$(HANDOFF_NEGATIVE)/old_top/final/bvp_top.gds HANDOFF_STAGE_eco_bvp_top=final \
 	    HANDOFF_FROM_eco_bvp_lane=$(HANDOFF_NEGATIVE)/new_lane > $(HANDOFF_NEGATIVE)/old_top.log 2>&1; then \
 	  echo "handoff-negative: a top older than its lane passed"; exit 1; fi
 	grep "handoff: FAIL eco bvp_top: $(HANDOFF_NEGATIVE)/new_lane/final/bvp_lane.gds is newer than the top's GDS" \
