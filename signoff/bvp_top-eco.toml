@@ -6,23 +6,25 @@ design = "designs/bvp_top-eco.json"
 # Double every time-out: the top's GDS and decks take in all five partitions
 patience = 2
 
-# Layout stage to judge: CI runs the placement checks with stage = "place"
+# Layout stage to judge: the metal-only change of release 1.2
 [vars]
-stage = "final"
+stage = "metal"
 
 [files]
-synth = "build/bvp_top/synth/bvp_top.v"
+synth = "build/id/cutoff/bvp_top/synth/bvp_top.v"
 def = "build/bvp_top-eco/$stage/bvp_top.def"
-gds = "build/bvp_top-eco/final/bvp_top.gds"
+gds = "build/bvp_top-eco/metal/bvp_top.gds"
 
-# The ECO top is a copy of the routed base top; only the lane's views and
-# GDS change. The sign-off refuses a start that equals the judged layout, so
-# the copy is held against the base top's final netlist, which covers the
-# kinds that a netlist can show.
+# The cutoff top of release 1.2 starts from the same routed release 1.1 top
+# as the base top, and changes the ID register in metal and via alone, on
+# spare cells. The cutoff ECO itself changes the lane only, so every other
+# cell, place and connection of the top must equal the start.
 [frozen]
-start = "build/bvp_top/final/bvp_top.v"
-keep = ["ports", "netlist", "clock_tree", "logic"]
-reason = "the ECO changes the lane only, which keeps its abstract, so the top is signed off on a copy of its own routed database"
+start = "build/bvp_top/final/bvp_top.def"
+keep = ["ports", "netlist", "logic", "clock_tree", "base_layers", "pins", "outline"]
+except = ["spare_g13_ao22_1", "spare_g13_oa22_1", "spare_g19_ao22_1", "u_reg_port.read_hold_q[0]*",
+          "u_reg_port.read_hold_q[1]*", "u_reg_port.read_hold_q[4]*"]
+reason = "release 1.2 sets the ID register's revision and variant fields in metal and via: two spare AO22s and a spare OA22 leave their tie nets and drive the data inputs of bits 0, 1 and 4 of the read-data hold register"
 
 [[mode]]
 name = "func"
@@ -466,3 +468,26 @@ sources.VSS = [
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.003
+
+# Metal only: no cell added, removed, moved or resized, and no net rerouted
+# beyond the ten that the stage reports (three data inputs, the ID select
+# and its complement, three spare outputs and two tie nets)
+[[goal]]
+figure = "nets_rerouted"
+max = 10
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0

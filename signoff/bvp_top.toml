@@ -6,14 +6,23 @@ design = "designs/bvp_top.json"
 # Double every time-out: the top's GDS and decks take in all five partitions
 patience = 2
 
-# Layout stage to judge: CI runs the placement checks with stage = "place"
+# Layout stage to judge: the metal-only change of release 1.2. CI runs the
+# placement checks with stage = "place".
 [vars]
-stage = "final"
+stage = "metal"
 
 [files]
-synth = "build/bvp_top/synth/bvp_top.v"
+synth = "build/id/base/bvp_top/synth/bvp_top.v"
 def = "build/bvp_top/$stage/bvp_top.def"
-gds = "build/bvp_top/final/bvp_top.gds"
+gds = "build/bvp_top/metal/bvp_top.gds"
+
+# Release 1.2 changes the ID register in metal and via alone, on spare cells
+# of the routed release 1.1 top
+[frozen]
+start = "build/bvp_top/final/bvp_top.def"
+keep = ["ports", "netlist", "logic", "clock_tree", "base_layers", "pins", "outline"]
+except = ["spare_g13_ao22_1", "u_reg_port.read_hold_q[4]*"]
+reason = "release 1.2 adds the ID register's revision field in metal and via: the spare AO22 leaves its tie net and drives the data input of bit 4 of the read-data hold register"
 
 [[mode]]
 name = "func"
@@ -456,3 +465,26 @@ sources.VSS = [
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.003
+
+# Metal only: no cell added, removed, moved or resized, and no net rerouted
+# beyond the four that the stage reports (the data input, the ID select,
+# the spare's output and its group's tie net)
+[[goal]]
+figure = "nets_rerouted"
+max = 4
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
