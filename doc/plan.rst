@@ -7,9 +7,10 @@ Each point is scored against a learned weight vector, the scores become base-2
 attention weights, and the weighted mean feature vector of every pillar leaves
 on the north edge as one 256-bit cell of sixteen BF16 channels, row by row,
 with empty cells filled with zeros. The block runs at 800 MHz in ASAP7 and
-holds about 119,000 placed cells and 18 SRAM macros in three levels: the top
-``bvp_top`` with the point distributor and the register port, four instances
-of the pooling lane ``bvp_lane``, and the row builder ``bvp_row_builder``.
+holds about 213,000 placed cells (run ``clean-4``) and 18 SRAM macros in three
+levels: the top ``bvp_top`` with the point distributor and the register port,
+four instances of the pooling lane ``bvp_lane``, and the row builder
+``bvp_row_builder``.
 
 The ports, the data formats at the ports and the registers are given in
 "Bludenz-BVP interface". This document gives the function inside, the number
@@ -526,7 +527,8 @@ Registers and resets
 The register map, the configuration apply, the outcome of requests that meet
 and the effect of each reset alone are given in "Bludenz-BVP interface",
 sections Registers, Configuration apply, Requests that meet and Resets. The
-minimum reset lengths there follow from the stages in Clocking and resets
+register map there includes the ``ID`` value of each revision and release.
+The minimum reset lengths there follow from the stages in Clocking and resets
 above.
 
 Throughput
@@ -563,20 +565,31 @@ Size
 
 The plan's estimates were 22,000 cells for a lane and for the row builder and
 9,000 for the top's own logic, about 119,000 placed cells in all. The
-measured sizes replace them. On the RTL frozen again at ``14087b3``
-synthesis gives 30,689 cells (9,293 flops) for a
-lane, 36,839 (9,083 flops) for the row builder and 10,606 (3,117 flops) for
-the top's own logic, 170,201 cells for the block. Scan, taps, the clock trees,
-timing and hold repair and the spare cells bring the routed levels of release
-1.1 to 37,274 (run ``clean-4``), 46,541 and 17,342 placed cells, 176, 396 and
-902 of them spare cells, about 213,000 for the block, against 232,363 in release 1.0, whose repair left 34,411 hold
-buffers where release 1.1 has 12,737. The flops alone
-explain most of the difference: the lane's 24-entry input queue holds 3,700
-bits, its result buffer 1,624 and the beat bus register 625, and the row
-builder holds two results of 406 bits for each lane and carries 16 channels
-through the six readout stages. Every level stays within 1.5 times its
-planned size in the sign-off limits (44,000 cells for a partition, 18,000 for
-the top).
+measured sizes replace them. Synthesis of the RTL frozen at ``14087b3`` (run
+``synth-5``, and the same counts in run ``clean-4``) gives these sizes, and
+the placed counts are those of the routed levels of release 1.1 in run
+``clean-4``:
+
+=================== ======= =========== ======= ======== ======== =======
+Level               Plan    Synthesized Flops   Ratio    Placed   Spare
+                                                to plan           cells
+=================== ======= =========== ======= ======== ======== =======
+``bvp_lane``        22,000  30,689      9,293   1.39     37,274   176
+``bvp_row_builder`` 22,000  36,839      9,083   1.67     46,541   396
+``bvp_top``, own    9,000   10,606      3,117   1.18     17,342   902
+=================== ======= =========== ======= ======== ======== =======
+
+The block synthesizes to 170,201 cells. Scan, taps, the clock trees, timing
+and hold repair and the spare cells bring it to about 213,000 placed cells,
+against 232,363 in release 1.0, whose repair left 34,411 hold buffers where
+release 1.1 has 12,737. The flops alone explain most of the difference from
+the plan: the lane's 24-entry input queue holds 3,700 bits, its result buffer
+1,624 and the beat bus register 625, and the row builder holds two results
+of 406 bits for each lane and carries 16 channels through the six readout
+stages. The lane and the top's own logic stay within 1.5 times their plan,
+and the row builder, at 1.67 times, does not. The sign-off limits allow
+44,000 cells for a partition and 18,000 for the top, and the synthesized
+count of every level is below its limit. Release 1.2 adds no cell.
 
 Floorplan and clocking
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -607,6 +620,45 @@ the top failed sign-off's port-buffer check on ``cell_ready`` (run
 ``signoff-bvp_top-3``). The run record "Cell-ready closure" gives the
 figures. The RTL of the base revision is frozen again at ``14087b3``, which
 only drops an assertion that a random power-up state fired.
+
+The requirements freeze the floorplan, pins, power grid, clock tree, top and
+row builder for the cutoff ECO. The cutoff ECO keeps to that freeze in
+release 1.2 as before, since it changes the lane only.
+
+Release 1.2 is a separate change after the freeze, made the way the
+requirements ask for an ECO. The frozen RTL and scripts stay as they are,
+the change is a patch in ``eco/`` that make applies to a copy and a stage on
+the routed database, and each top has its own sign-off configuration with a
+``[frozen]`` table. Since release 1.0 the ``ID`` register reads
+0x42565001 in both revisions, so software that reads it in either of the
+chip's two engines (one per lidar) cannot tell a cutoff part from a base part,
+or one metal revision from the next. Release 1.2 gives ``ID`` a metal
+revision field and a variant field ("Bludenz-BVP interface", section
+Registers). Its scope is the ``ID`` read path of the top, changed in the
+metal and via layers alone on the top's spare cells, and it adds, removes,
+moves or resizes no cell.
+
+``rtl/`` and ``tb/`` stay as released. The change comes as patches in
+``eco/``, which change only ``ID_VALUE`` in the register bank
+(``bvp_reg_bank``), the testbench's expected ``ID`` and case folder, and the
+case generator's ``ID`` and output folder. ``make id-source`` applies them
+to copies in ``build/id/base/source`` and ``build/id/cutoff/source`` and
+stops on any other RTL difference. The function of each revision in release
+1.2 is defined by these sources:
+
+========= ===================================================================
+Revision  Sources
+========= ===================================================================
+Base      ``rtl/`` at ``14087b3`` with ``eco/revision-id.patch``
+Cutoff    ``rtl/`` at ``14087b3`` with ``eco/cutoff.patch``, then
+          ``eco/revision-id-cutoff.patch``
+========= ===================================================================
+
+Each revision's patched case generator writes its cases to a folder of its
+own (``tests/cases/release-1.2`` and ``tests/cases/release-1.2-eco``), and
+the released cases in ``tests/cases`` and ``tests/cases/eco`` stay as they
+are. Both release 1.2 tops start from the routed top of release 1.1, and the
+stage is described in "Bludenz-BVP integration", section Revisions.
 
 Partition and unit ports
 ~~~~~~~~~~~~~~~~~~~~~~~~
