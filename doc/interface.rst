@@ -239,8 +239,9 @@ listed read as 0 and ignore writes.
    * - 0x0000
      - ``ID``
      - R
-     - 0x42565001
-     - Identification word
+     - See below
+     - [31:8] 0x425650, [7:4] metal revision, [3:0] variant (1 base, 2
+       cutoff)
    * - 0x0004
      - ``CONTROL``
      - R/W
@@ -281,6 +282,20 @@ listed read as 0 and ignore writes.
 
 Reads of ``WEIGHTi``, ``BIAS``, ``ORIGIN`` and ``ROWS`` return the shadow
 registers, not the configuration in use.
+
+``ID`` holds a constant that depends on the revision and the release of the
+part:
+
+=========== ============== ==============
+Release     Base           Cutoff
+=========== ============== ==============
+1.0, 1.1    0x42565001     0x42565001
+1.2         0x42565011     0x42565012
+=========== ============== ==============
+
+The revision field reads 0 only in releases 1.0 and 1.1. Their variant
+field reads 1 in both revisions, so ``ID`` cannot tell a base part of those
+releases from a cutoff part.
 
 Configuration apply
 ~~~~~~~~~~~~~~~~~~~
