@@ -41,7 +41,9 @@ along each edge.
 For simulation you compile the file lists ``rtl/lane.f``,
 ``rtl/row_builder.f``, ``rtl/top.f`` and ``rtl/macros.f``, or the three
 final netlists of a revision with the kit's cell models and the memory
-models in ``rtl/macros/``.
+models in ``rtl/macros/``. For release 1.2 you take the same file lists from
+the revision's patched copy (section Revisions) and the top's netlist from
+its metal-only folder.
 
 Clocks and resets
 -----------------
@@ -149,17 +151,71 @@ The ECO's sources are the base sources with ``eco/cutoff.patch`` applied,
 which ``make eco-source`` writes to ``build/eco/source/``, and ``make
 synth-eco-bvp_lane`` synthesizes its lane. Its layout is a stage on the
 lane's routed base database. The row builder has one layout for both
-revisions, and the ECO top is the base top's database
-with the ECO lane's views and GDS in place of the base lane's. The ``ID``
-register reads 0x42565001 in both, so software cannot tell them apart.
+revisions. In release 1.1 the ECO top is the base top's database with the
+ECO lane's views and GDS in place of the base lane's, and the ``ID``
+register reads 0x42565001 in both revisions.
+
+Release 1.2 gives the ``ID`` register a metal revision field and a variant
+field, so that it reads 0x42565011 in the base revision and 0x42565012 in
+the cutoff revision ("Bludenz-BVP interface", section Registers). The
+sources of each revision's function are given in "Bludenz-BVP
+specification", section RTL freeze. Each top of release 1.2 is a metal-only
+change of the routed top of release 1.1 (``build/bvp_top/final/bvp_top.def``),
+made by ``make metal-base`` and ``make metal-cutoff``. The stage works as
+follows:
+
+#. It stops unless the start's digest equals the one recorded from run
+   ``clean-4`` (``flow/eco/release-1.1-top.digest``). The digest covers the
+   cell names, masters, places and orientations, fill, pins, and every net's
+   connections with its wire and via shapes.
+#. It takes the change from the RTL difference, in which only the
+   ``ID_VALUE`` line may differ, and finds by random simulation the
+   registers whose next state changes. These are only bits of
+   ``u_reg_port.read_hold_q``, the read-data hold register on ``clk``.
+#. It finds the net of the layout that equals the term the change adds,
+   which is the select of the ``ID`` read, proves the patched next states
+   equal to a synthesis of the new RTL with z3, and takes the nearest spare
+   gates. No spare flop is used.
+#. It routes only the changed nets, with every other net held as fixed
+   wiring, and splices the new wiring into the start's DEF.
+
+No cell is added, removed, moved or resized, and the fill stays. The stage
+writes its own folder and never changes its start, so the cutoff top also
+starts from the top of release 1.1.
+
+========= ============================ ============================== ========
+Revision  Folder                       Spares used                    Nets
+                                                                      rerouted
+========= ============================ ============================== ========
+Base      ``build/bvp_top/metal``      ``spare_g13_ao22_1`` (bit 4)   4
+Cutoff    ``build/bvp_top-eco/metal``  ``spare_g13_ao22_1`` (bit 1),  10
+                                       ``spare_g19_ao22_1`` (bit 4),
+                                       ``spare_g13_oa22_1`` (bit 0)
+========= ============================ ============================== ========
+
+In the base top the AO22 ORs the ``ID`` select into the data input of bit 4.
+In the cutoff top the two AO22s do the same for bits 1 and 4, and the OA22
+clears bit 0 with the complement of the select. The changed paths run from
+the register port's address register on ``reg_clk`` to the read-data hold
+register on ``clk``, which the constraints time with the crossing's maximum
+delay of 1,250 ps and no hold check. At SS they keep 250 ps of slack or more
+(run record "Metal-only revision ID").
+
+Each folder holds ``bvp_top.def``, ``bvp_top.v``, ``bvp_top.gds``,
+``bvp_top.spef`` and ``spares_used.txt``. The last lists the spare cells
+that the stage used, one a line with the instance name in the first field,
+and ``#`` starts a comment line. The tops of release 1.1 stay in
+``build/bvp_top/final/`` and ``build/bvp_top-eco/final/bvp_top.gds``.
 
 You build the base from a clean checkout with the partitions first, since
-the top is laid out against their views:
+the top is laid out against their views, and the metal-only stage last:
 
 .. code-block:: sh
 
    make final-bvp_lane final-bvp_row_builder
    make final-bvp_top
+   make id-source synth-id
+   make metal-base
    make handoff-base
 
 The ECO is built on the base layouts, so you run its targets after those
@@ -170,14 +226,36 @@ above:
    make synth-eco-bvp_lane
    make eco-layout eco-views
    make eco-gds-bvp_top
+   make metal-cutoff
    make handoff-eco
 
-``make eco-layout`` patches the routed base lane into
-``build/bvp_lane-eco/final/`` and ``make eco-views`` writes its views.
-``make eco-gds-bvp_top`` merges the base top's layout with the ECO lane into
-``build/bvp_top-eco/final/bvp_top.gds``. ``make eco-layout-all`` runs these
-with the ECO's own checks. ``make handoff`` collects both revisions and lays
-nothing out.
+``make id-source`` copies and patches the sources of both revisions into
+``build/id/base/source`` and ``build/id/cutoff/source``, and ``make
+synth-id`` synthesizes both patched tops. ``make eco-layout`` patches the
+routed base lane into ``build/bvp_lane-eco/final/`` and ``make eco-views``
+writes its views. ``make eco-gds-bvp_top`` merges the base top's layout of
+release 1.1 with the ECO lane into ``build/bvp_top-eco/final/bvp_top.gds``,
+the cutoff top of release 1.1. ``make metal-cutoff`` merges its own layout
+with the ECO lane's GDS.
+``make eco-layout-all`` runs these with the ECO's own checks. ``make
+signoff`` runs both metal-only stages after it has rebuilt the layouts of
+release 1.1. ``make handoff`` collects both revisions and lays nothing out.
+
+Masks
+~~~~~
+
+The top's own cells share every base layer with release 1.1 in both
+revisions, and so the two tops share them with each other. Release 1.2
+changes only metal and via layers of the top cell. ``make gds-xor``
+compares the top cell alone, layer by layer, with the partitions as empty
+references, and lists the layers that differ. That list is given in the run
+record "Metal-only revision ID".
+
+The lanes inside the two tops differ in every layer, as they have since
+release 1.0, because the cutoff ECO added and removed lane cells. An XOR of
+the whole base top against the whole cutoff top therefore reports base-layer
+differences, which come from the lanes. The row builder and the lanes are
+the layouts of release 1.1, unchanged.
 
 Views
 -----
@@ -187,7 +265,12 @@ Views
 the make target that wrote it and the file it came from in
 ``build/handoff/REVISION/manifest.tsv``. A folder without a manifest is
 incomplete. The chip needs only the files of ``bvp_top``. Those of the
-partitions serve flat timing across the levels.
+partitions serve flat timing across the levels. In release 1.2 the files of
+each top are rebuilt from its metal-only layout (``build/bvp_top/metal`` and
+``build/bvp_top-eco/metal``). The hand-off copies its GDS, netlist and
+parasitics and writes its abstract and timing models from its database, so
+the cutoff top no longer shares the base top's abstract, netlist or
+parasitics.
 
 ============================= ======================================= ====================
 File                          Content                                 Corners
@@ -267,9 +350,7 @@ What was not checked
 * The drop was analysed statically with the feed points above, which place
   ``VDD`` and ``VSS`` at the same heights. Your grid's real via positions,
   dynamic drop and electromigration were not checked.
-* The ECO top's timing models are written by the hand-off from the base
-  top's database with the ECO lane's models loaded. Its abstract, netlist
-  and parasitics are the base top's. The ECO top's sign-off
-  (``signoff-bvp_top-eco-2``) read the ECO lane's Liberty views, not these
-  models.
+* The cutoff top's timing models are written by the hand-off from its
+  metal-only database with the ECO lane's models loaded. Its sign-off reads
+  the ECO lane's Liberty views, not these models.
 * The hand-off views were not read by a chip-level timing run.
