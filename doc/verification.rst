@@ -33,7 +33,9 @@ Input                        Value
 ============================ ==========================================
 
 After the releases the block stays idle for 400 ``clk`` cycles. The testbench
-then reads ``ID`` and expects 0x42565001, writes 0 to ``ROWS`` for one row a
+then reads ``ID`` and expects the value of the revision that it simulates,
+which it takes from the ``ID_VALUE`` line of that revision's register bank
+(0x42565001 in ``rtl/``). It writes 0 to ``ROWS`` for one row a
 frame, writes 1 to ``COMMIT``, and sends one frame of 32 points in 16 pillars
 along row 0. It waits for the 256 cells of that row up to the one with
 ``cell_frame_end`` and then runs 300 more cycles.
@@ -69,6 +71,11 @@ Command                                                Design under test
 ``make xreset-netlist LEVEL=... XRESET_SOURCE=layout`` The stitched netlists that ``scan-shift`` wrote for
                                                        the same level
 ``make xreset-fault``                                  RTL with a deliberate fault, see below
+``make xreset-id``                                     RTL of both revisions of release 1.2
+``make xreset-id-netlist``                             Synthesized top of each revision of release 1.2,
+                                                       with that revision's lane netlist
+``make xreset-id-fault``                               RTL of the base revision of release 1.2, told to
+                                                       expect the released ``ID``
 ====================================================== ===================================================
 
 A single netlist can also be given as ``XRESET_NETLIST_<level>=PATH``. The
@@ -76,7 +83,10 @@ synthesized netlists are read from ``build/<level>/synth/<level>.v``.
 
 The fault target applies a patch to a copy of the RTL that takes the reset off
 the row builder's output valid register. It passes only when the check then
-fails and reports ``cell_valid`` unknown.
+fails and reports ``cell_valid`` unknown. ``make xreset-id-fault`` passes
+only when the check fails on the ``ID`` read. ``XRESET_SOURCE_TREE`` points
+``xreset``, ``xreset-netlist`` and ``xreset-fault`` at another copy of the
+sources, and ``XRESET_EXPECTED_ID`` overrides the expected ``ID``.
 
 The check does not cover the following:
 
@@ -120,7 +130,9 @@ trace fails when any of these is found:
   ``spare_``, are not traced.
 * A spare cell that is missing from its group, has an input on anything but
   its group's tie net, or drives anything. A netlist holds no places, so a
-  moved spare is left to the floorplan check and the ECO check.
+  moved spare is left to the floorplan check and the ECO check. A spare that
+  a metal-only stage used is allowed to drive logic only when the stage's
+  list of used spares names it (section Spare cells).
 * A flop without scan other than a synchronizer stage (an instance name with
   ``_sync``).
 * A chain with flops on another clock than its own. Chain 11 of the top runs
@@ -230,6 +242,23 @@ stage made it. The cone patch leaves the
 spares out of its register pairing and its net index; ``eco-patch-spares``
 makes the patch against a lane with spares and fails on any patch line that
 names one.
+
+The tops of release 1.2 use a few spares of the top ("Bludenz-BVP
+floorplan", section Spare cells). The metal-only stage writes the ones it
+used to ``spares_used.txt`` beside its layout, and that list is the only
+allowance of the final spare check and the scan trace, which read it
+whenever they check a metal-only top. A listed spare may leave its tie net
+and drive logic, but it must keep its place, orientation and master and
+have no open input. A listed name that is not a spare of the level, is
+missing from the layout, is listed twice or is a spare flop fails the check.
+
+``make spare-check-used-negative`` and ``make scan-shift-used-negative`` run
+their check on a metal-only top twice, once with the whole list of used
+spares and once with its first entry left out. Each passes only when its
+check passes with the whole list and fails on the shorter one, naming the
+spare that the list no longer holds. ``spare-check-final`` runs the first
+of them whenever the base top has a metal-only layout, and says so when it
+has none.
 
 Score-word collisions
 ---------------------
@@ -342,6 +371,79 @@ same cycle as one release. The marker counts come from a probe that was not
 kept. The checks do not cover markers at gate level, which only the
 sign-off's own bench runs, nor a marker popped in the same cycle as the next
 entry of its lane, which the run reaches once.
+
+Revision ID of release 1.2
+--------------------------
+
+Release 1.2 changes only the ``ID`` word ("Bludenz-BVP interface", section
+Registers), by patches in ``eco/`` on copies of the released sources and by
+a metal-only stage on the routed top of release 1.1 ("Bludenz-BVP
+integration", section Revisions). ``rtl/`` and ``tb/`` stay as released,
+and ``tb/`` is locked, so ``signoff lock`` must keep passing. The released
+cases in ``tests/cases`` and ``tests/cases/eco`` stay as they are. Each
+revision's patched generator writes every run of release 1.2 to a folder of
+its own, ``tests/cases/release-1.2`` for the base revision and
+``tests/cases/release-1.2-eco`` for the cutoff revision, and the sign-off
+configurations of both release 1.2 tops read their bench data from there.
+
+================================= =========================================== ==========================
+Target                            What it checks                              Fault target
+================================= =========================================== ==========================
+``make id-source``                Both patched copies in ``build/id``, with   ``id-source-fault``
+                                  no RTL change beyond the ``ID_VALUE`` line
+                                  of the register bank
+``make id-cases``                 Both case folders, generated again and      ``id-cases-check-fault``
+                                  compared with the released cases, which
+                                  they may differ from in the header and the
+                                  ``ID`` reads alone
+``make bench-id``                 Every bench run on both patched revisions,  ``bench-id-fault``
+                                  in Verilator and in the simulator
+``make xreset-id``,               Reset from unknown on both revisions, with  ``xreset-id-fault``
+``make xreset-id-netlist``        the ``ID`` of each
+``make metal-start-check``        The digest of the metal-only stage's start  ``metal-start-negative``
+                                  against the one of run ``clean-4``
+``make gds-xor``                  Layers of the top cell that differ, with    ``gds-xor-negative``
+                                  the partitions as empty references
+================================= =========================================== ==========================
+
+``id-source-fault`` applies three bad patches (the ``ID`` patch a second
+time, a change of another line of the register bank and a change of another
+RTL file) and passes only when the source check fails on each.
+``id-cases-check-fault`` changes one cell of ``workload`` and sets one
+``ID`` read of ``resets`` back to the released word, and the comparison must
+fail on both. ``bench-id-fault`` runs ``registers`` and ``resets`` in each
+revision on a copy whose ``ID`` has a wrong revision field and on one with
+the other variant, and every run must end ``BENCH FAIL`` on the ``ID``
+read. ``metal-start-negative`` moves one wire of the start by a track, and
+the start check must stop on it. ``metal-start-check`` also runs inside
+``make metal-base`` and ``make metal-cutoff``. The metal-only stage itself
+proves its patched next states equal to a synthesis of the new RTL with z3,
+and stops when the proof fails or is not decided.
+
+The own checks of the cutoff revision (``make own-checks-eco``) read the
+cutoff top in ``build/bvp_top-eco``, so that its scan shift, its reset from
+unknown and its spare check judge the cutoff top and not the base top.
+
+The sign-off configurations of both tops judge the metal-only layouts. Their
+``equiv`` check compares each layout with a synthesis of its revision's
+patched RTL (``make synth-id``). Each has a ``[frozen]`` table whose start is
+the routed top of release 1.1, which keeps the ports, netlist, logic, clock
+tree, base layers, pins and outline. Its exceptions name only the used
+spares and the bits of the read-data hold register whose data input moves,
+with the reason, and goals bound the change:
+
+======================= ============ ===============
+Goal, at most           ``bvp_top``  ``bvp_top-eco``
+======================= ============ ===============
+``nets_rerouted``       4            10
+``cells_added``         0            0
+``cells_removed``       0            0
+``cells_moved``         0            0
+``cells_resized``       0            0
+======================= ============ ===============
+
+The results of these checks are given in the run record "Metal-only
+revision ID".
 
 Sign-off
 --------
