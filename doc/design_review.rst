@@ -3,8 +3,8 @@ Bludenz-BVP design review
 
 The plan was reviewed twice before design work, each time against the
 requirements and the plan alone, and the landed design once more before the
-row builder and the top were frozen for the ECO, and the plan of release 1.1
-once before its work began. The reviews worked concrete cases through the
+row builder and the top were frozen for the ECO. The plans of release 1.1
+and release 1.2 were each reviewed once before their work began. The reviews worked concrete cases through the
 plan and reported only faults that they could show with a failing case. Every
 finding below changed the plan, and none eased a requirement. The last column
 names the testbench run (``+test=NAME``) or the flow run that covers the case.
@@ -292,3 +292,94 @@ released project. The numbers are those of that review.
      - ``scan-shift`` of each level and ``eco-scan-shift`` on the final
        layouts, ``eco-check``; runs ``respin-lane-1``,
        ``respin-row-builder-1`` and ``respin-top-1``
+
+
+Review of the release 1.2 plan
+------------------------------
+
+The plan for release 1.2 gives the ``ID`` register a revision field by a
+metal-only change of both tops, on the base layers of release 1.1. It was
+reviewed once before work began, against the requirements, the plan and the
+released project. The numbers are those of that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 17
+     - The released ``registers`` and ``resets`` cases expect 0x42565001
+       with a full mask, so a testbench patch that changes only the expected
+       ``ID`` fails the bench, gate simulation and mutant runs at both tops.
+       Writing new cases beside the old ones means editing the generator,
+       which ``eco/cutoff.patch`` also rewrites, and that patch then no
+       longer applies.
+     - high
+     - Each revision's patch also covers the case generator and the
+       testbench's case folder. Every run of each revision is generated into
+       a folder of its own, and the release 1.2 configurations read their
+       bench data from there. The reset check expects the ``ID`` of the
+       revision that it simulates.
+     - ``id-source``, ``id-cases``, ``bench-id``, ``bench-id-fault``,
+       ``xreset-id``, ``xreset-id-netlist``, ``xreset-id-fault``; the bench,
+       gate simulation and mutant checks of the ``bvp_top`` and
+       ``bvp_top-eco`` sign-off runs in ``make signoff``
+   * - 18
+     - The top's GDS holds the lanes, and the cutoff lane differs from the
+       base lane in its base layers (136 cells added, 98 removed). An XOR of
+       the base top against the cutoff top therefore reports base-layer
+       differences, and "the two tops share base layers" is false of the
+       block's masks.
+     - high
+     - The XOR compares the top cell alone, with the partitions as empty
+       references. "Bludenz-BVP integration", section Masks, says that the
+       lane masks differ between the revisions in every layer.
+     - ``gds-xor``, ``gds-xor-negative``
+   * - 19
+     - A start digest of names, masters, places and orientations passes
+       three wrong starts: a top that the base stage has already changed,
+       when the cutoff stage starts from the same folder, a second run on
+       the stage's own output, and a rebuild whose routing differs from
+       ``clean-4``.
+     - high
+     - The digest covers every net's connections and its wire and via
+       shapes too. The stage writes to its own folder and never changes its
+       start, and the cutoff stage starts from the top of release 1.1. The
+       stop is seen to fire once on a start whose routing differs.
+     - ``metal-start-check`` (inside ``metal-base`` and ``metal-cutoff``),
+       ``metal-start-negative``
+   * - 20
+     - The cutoff revision's own checks set only the lane's folder, so its
+       scan shift and reset checks read the base top. The scan tracer
+       reports every spare off its tie net as an error, so the base top's
+       scan check fails on the used spares.
+     - high
+     - The cutoff revision's checks read ``build/bvp_top-eco``, with a spare
+       check of its final layout. The scan tracer and the spare checks take
+       the stage's list of used spares, and each fails once on a used spare
+       that the list does not name.
+     - ``own-checks-eco``, ``spare-check-used-negative``,
+       ``scan-shift-used-negative``
+   * - 21
+     - The requirements freeze the top for the cutoff ECO. A ``[frozen]``
+       table that keeps only ``base_layers``, ``pins``, ``outline`` and
+       ``clock_tree`` passes any other reconnection or reroute of a top net.
+     - high
+     - The freeze binds the cutoff ECO and stays true of it, and release
+       1.2's own scope is the ``ID`` read path in metal. Both tops keep
+       ``ports``, ``netlist``, ``logic``, ``clock_tree``, ``base_layers``,
+       ``pins`` and ``outline``. The exceptions name only the used spares
+       and the ``ID`` read-path registers, with a reason, and a goal bounds
+       ``nets_rerouted`` to the stage's count.
+     - The ``frozen`` and goal checks of the ``bvp_top`` and
+       ``bvp_top-eco`` sign-off runs
+
+The review also read the timing of the changed paths. They run from the
+register port's address register on ``reg_clk`` to the read-data hold
+register on ``clk``, under the crossing's maximum delay of 1,250 ps with no
+hold check. A few x1 spares and about 25 um of wire leave ample margin
+there.
