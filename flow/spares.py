@@ -22,6 +22,7 @@ KIT = [
     ("inv", 2, "INVx1_ASAP7_75t_R", "Y"),
 ]
 OUTPUTS = {master: output for _, _, master, output in KIT}
+KINDS = {kind: master for kind, _, master, _ in KIT}
 MEMBERS = ["%s_%d" % (kind, index) for kind, count, _, _ in KIT for index in range(1, count + 1)]
 
 # Settings of flow/spare_procs.tcl, whose plan this one must equal
@@ -349,24 +350,27 @@ def plan(design, masters):
 
 # Checks
 
-def connection_problems(spares, members):
+def connection_problems(spares, members, used=()):
     """Inputs of every spare on its own group's tie net, outputs open, and
-    tie nets that reach their own group alone.
+    tie nets that reach their own group alone. A used spare may leave its
+    tie net and drive logic, but an input of it that is known may not be
+    open; the net of a used tie cell may reach beyond its group.
 
     spares: {name: (master, {pin: net or None})} of every spare instance
     members: {net: [(instance, pin)]}, ports as ("PIN", name)
+    used: names that a metal-only stage used
     """
     problems = []
     ties = {}
     for name, (master, pins) in spares.items():
         if master == KIT[0][2]:
-            ties[group_of(name)] = pins.get(OUTPUTS[master])
+            ties[group_of(name)] = (name, pins.get(OUTPUTS[master]))
     for name, (master, pins) in sorted(spares.items()):
         group = group_of(name)
         if group is None:
             problems.append("%s belongs to no group" % name)
             continue
-        tie = ties.get(group)
+        tie = ties.get(group, (None, None))[1]
         output = OUTPUTS.get(master)
         if output is None:
             problems.append("%s is a %s, which is no spare cell" % (name, master))
@@ -376,17 +380,89 @@ def connection_problems(spares, members):
                 if master == KIT[0][2]:
                     if net is None:
                         problems.append("%s/%s drives no net" % (name, pin))
+                elif name in used:
+                    continue
                 elif net is not None and [member for member in members.get(net, []) if member != (name, pin)]:
                     problems.append("%s/%s drives %s" % (name, pin, net))
+            elif name in used:
+                if net is None:
+                    problems.append("%s/%s is open" % (name, pin))
             elif net is None or net != tie:
                 problems.append("%s/%s is on %s, not on the tie net of %s" % (name, pin, net or "no net", group))
-    for group, tie in sorted(ties.items(), key=lambda item: str(item[0])):
-        if tie is None:
+    for group, (cell, tie) in sorted(ties.items(), key=lambda item: str(item[0])):
+        if tie is None or cell in used:
             continue
         for inst, pin in members.get(tie, []):
             if group_of(inst) != group:
-                problems.append("%s reaches %s%s" % (tie, "port " if inst == "PIN" else inst + "/", pin))
+                problems.append("%s/%s drives %s, which reaches %s%s" %
+                                (cell, OUTPUTS[KIT[0][2]], tie, "port " if inst == "PIN" else inst + "/", pin))
     return problems
+
+
+def read_used(path):
+    """Instance names in a list of used spares, in list order: the first
+    field of every line that is neither blank nor a comment"""
+    names = []
+    with open(path) as text:
+        for line in text:
+            fields = line.split()
+            if fields and not fields[0].startswith("#"):
+                names.append(fields[0])
+    return names
+
+
+def allowed(used):
+    """Names of a used list that may leave their tie net: spare gates and
+    tie cells, never a spare flop"""
+    kinds = {name: GROUP.match(name).group(2) for name in used if GROUP.match(name)}
+    return {name for name, kind in kinds.items() if kind in KINDS and kind != "sdfh"}
+
+
+def used_problems(used, masters):
+    """Each name of a used list that is listed twice, is no spare, is not in
+    the layout, is a spare flop or has another master than its kind's.
+
+    masters: {name: master} of every spare in the layout
+    """
+    problems = []
+    seen = set()
+    for name in used:
+        if name in seen:
+            problems.append("%s is listed twice as used" % name)
+            continue
+        seen.add(name)
+        match = GROUP.match(name)
+        if not match or match.group(2) not in KINDS:
+            problems.append("%s is listed as used but is no spare cell" % name)
+        elif name not in masters:
+            problems.append("%s is listed as used but is not in the layout" % name)
+        elif match.group(2) == "sdfh":
+            problems.append("%s is listed as used, but a spare flop must stay unused" % name)
+        elif masters[name] != KINDS[match.group(2)]:
+            problems.append("%s is listed as used but is a %s, not a %s" % (name, masters[name], KINDS[match.group(2)]))
+    return problems
+
+
+def idle_used(spares, members, used):
+    """Used spares that are still as placed: every input on the tie net and
+    the output open, or for a tie cell a net that stays in its group"""
+    ties = {group_of(name): pins.get(OUTPUTS[master]) for name, (master, pins) in spares.items()
+            if master == KIT[0][2]}
+    idle = []
+    for name in sorted(used):
+        master, pins = spares.get(name, (None, {}))
+        output = OUTPUTS.get(master)
+        if output is None:
+            continue
+        loads = [member for member in members.get(pins.get(output), []) if member != (name, output)]
+        if master == KIT[0][2]:
+            busy = any(group_of(inst) != group_of(name) for inst, _ in loads)
+        else:
+            tie = ties.get(group_of(name))
+            busy = bool(loads) or any(pin != output and net != tie for pin, net in pins.items())
+        if not busy:
+            idle.append(name)
+    return idle
 
 
 def group_problems(names):
@@ -419,11 +495,13 @@ def def_connections(design, masters, names):
     return spares, members
 
 
-def def_problems(design, masters, plan_design=None):
+def def_problems(design, masters, plan_design=None, used=None):
     """Plan against a DEF: each spare missing, moved, not fixed or connected
     to anything but its own group's tie net, and spares outside the plan.
     The plan comes from plan_design where given, the placed DEF of the same
-    floorplan, as the stage made it."""
+    floorplan, as the stage made it. The spares in used, a metal-only
+    stage's list, may be connected; used spares that are still as placed
+    are returned as idle."""
     result = plan(plan_design or design, masters)
     problems = []
     planned = set()
@@ -443,16 +521,21 @@ def def_problems(design, masters, plan_design=None):
             problems.append("%s is %s, not FIXED" % (name, component["status"]))
     present = [name for name in components if is_spare(name)]
     problems += ["%s is not in the plan" % name for name in sorted(set(present) - planned)]
-    problems += connection_problems(*def_connections(design, masters, present))
+    used = used or []
+    problems += used_problems(used, {name: components[name]["master"] for name in present})
+    spares, members = def_connections(design, masters, present)
+    problems += connection_problems(spares, members, allowed(used))
+    result["idle"] = idle_used(spares, members, allowed(used))
     return result, problems
 
 
 # Faulty copies for the negative tests
 
-def fault(source, out, kind):
-    """One spare connected to a neighbouring net, moved one site, or left out"""
+def fault(source, out, kind, target=None, pin="A"):
+    """One spare connected to a neighbouring net, moved one site, left out,
+    or driving the data input of a scan flop"""
     text = open(source).read()
-    target = "%sg01_nand2_1" % PREFIX
+    target = target or "%sg01_nand2_1" % PREFIX
     if kind == "moved":
         pattern = re.compile(r"(- %s \S+ \+ FIXED \( )(-?\d+)( -?\d+ \) \S+ ;)" % target)
         text, count = pattern.subn(lambda match: "%s%d%s" % (match.group(1), int(match.group(2)) + 54, match.group(3)),
@@ -462,25 +545,68 @@ def fault(source, out, kind):
         text, count = re.subn(r"\n\s*- %s \S+ \+ FIXED \( -?\d+ -?\d+ \) \S+ ;" % target, "", text, count=1)
         components = re.search(r"\nCOMPONENTS (\d+) ;", text)
         text = text[:components.start()] + "\nCOMPONENTS %d ;" % (int(components.group(1)) - 1) + text[components.end():]
-        text = text.replace(" ( %s A )" % target, "").replace(" ( %s B )" % target, "")
+        text = re.sub(r" \( %s \S+ \)" % target, "", text)
         detail = "%s left out" % target
+    elif kind == "driving":
+        text, count, detail = drive_flop(text, target, source)
     else:
-        # Move input A from the tie net onto the first one-line net that a
+        # Move the input from the tie net onto the first one-line net that a
         # scan flop drives, which is a functional net and a chain link
-        text, count = re.subn(r" \( %s A \)" % target, "", text, count=1)
+        text, count = re.subn(r" \( %s %s \)" % (target, pin), "", text, count=1)
         nets = text.index("\nNETS ")
         # A routed DEF carries the wires on the lines after the net's head
         match = re.compile(r"\n    - (\S+) [^\n]* QN \) [^\n]*\+ USE SIGNAL( ;|\n)").search(text, nets)
         if not match:
             raise SystemExit("spares: no scan net to join in %s" % source)
-        joined = match.group(0).replace(" + USE SIGNAL", " ( %s A ) + USE SIGNAL" % target, 1)
+        joined = match.group(0).replace(" + USE SIGNAL", " ( %s %s ) + USE SIGNAL" % (target, pin), 1)
         text = text[:match.start()] + joined + text[match.end():]
-        detail = "%s/A moved from its tie net to %s" % (target, match.group(1))
+        detail = "%s/%s moved from its tie net to %s" % (target, pin, match.group(1))
     if count != 1:
         raise SystemExit("spares: %s not found in %s" % (target, source))
     with open(out, "w") as handle:
         handle.write(text)
     print("spares: wrote %s, %s" % (out, detail))
+
+
+def drive_flop(text, target, source):
+    """Take the D pin of the first scan flop on a one-line net head off its
+    net and hand it to the spare's output: a new net for a gate, the tie net
+    for a tie cell. The spare's inputs stay tied."""
+    section = text[text.index("\nCOMPONENTS "):text.index("\nEND COMPONENTS")]
+    masters = dict(re.findall(r"\n\s*- (\S+) (\S+)", section))
+    if target not in masters:
+        return text, 0, ""
+    output = OUTPUTS.get(masters[target])
+    if output is None:
+        raise SystemExit("spares: %s is a %s, which is no spare cell" % (target, masters[target]))
+    nets = text.index("\nNETS ")
+    head = re.compile(r"\n    - (\S+) ([^\n]*)\+ USE SIGNAL( ;|\n)")
+    flop = None
+    for match in head.finditer(text, nets):
+        for inst, pin in re.findall(r"\( (\S+) (\S+) \)", match.group(2)):
+            if pin == "D" and masters.get(inst, "").startswith("SDF") and not is_spare(inst):
+                flop, old = inst, match
+                break
+        if flop:
+            break
+    if flop is None:
+        raise SystemExit("spares: no scan flop data input on a one-line net in %s" % source)
+    line = old.group(0).replace(" ( %s D )" % flop, "", 1)
+    text = text[:old.start()] + line + text[old.end():]
+
+    # Join the tie net, or open a net of its own behind END NETS' count
+    if masters[target] == KIT[0][2]:
+        tie = re.compile(r"(\n    - (\S+) \( %s %s \))" % (target, output))
+        text, count = tie.subn(lambda match: "%s ( %s D )" % (match.group(1), flop), text, count=1)
+        net = tie.search(text).group(2) if count else None
+    else:
+        net = "eco_%s_%s" % (target, output)
+        count = 1
+        total = re.search(r"\nNETS (\d+) ;", text)
+        text = text[:total.start()] + "\nNETS %d ;" % (int(total.group(1)) + 1) + text[total.end():]
+        close = text.index("\nEND NETS")
+        text = text[:close] + "\n    - %s ( %s %s ) ( %s D ) + USE SIGNAL ;" % (net, target, output, flop) + text[close:]
+    return text, count, "%s/%s drives %s/D on %s, taken off %s" % (target, output, flop, net, old.group(1))
 
 
 def main():
@@ -490,22 +616,37 @@ def main():
     check.add_argument("def_file")
     check.add_argument("--lef", action="append", default=[])
     check.add_argument("--plan", help="DEF of the same floorplan to take the plan from")
+    check.add_argument("--used", help="list of the spares that a metal-only stage used")
     bad = commands.add_parser("fault", help="copy of a DEF with one bad spare")
     bad.add_argument("def_file")
     bad.add_argument("out")
-    bad.add_argument("--kind", choices=("connected", "moved", "missing"), required=True)
+    bad.add_argument("--kind", choices=("connected", "moved", "missing", "driving"), required=True)
+    bad.add_argument("--spare", help="spare to spoil instead of spare_g01_nand2_1")
+    bad.add_argument("--pin", default="A", help="input that a connected spare moves off its tie net")
     args = parser.parse_args()
 
     if args.command == "fault":
-        fault(args.def_file, args.out, args.kind)
+        fault(args.def_file, args.out, args.kind, args.spare, args.pin)
         return 0
+    used = None
+    if args.used:
+        try:
+            used = read_used(args.used)
+        except OSError as error:
+            print("spares: FAIL (no list of used spares: %s)" % error)
+            return 1
     design = read_def(args.def_file)
     plan_design = read_def(args.plan) if args.command == "check" and args.plan else None
-    result, problems = def_problems(design, read_lefs(args.lef), plan_design)
+    result, problems = def_problems(design, read_lefs(args.lef), plan_design, used)
     dbu = design["dbu"]
     print("spares: %d groups (%d on the %.2f um grid), %d cells, %.1f um from the farthest of %d row points" %
           (result["groups"], result["tiles"], result["pitch"] / dbu, len(result["cells"]),
            result["reach"] / dbu, result["samples"]))
+    if used is not None:
+        print("spares: %d used spares listed in %s, %d of them may leave their tie nets" %
+              (len(used), args.used, len(allowed(used))))
+        for name in result["idle"]:
+            print("spares: note: %s is listed as used but is still tied and drives nothing" % name)
     for problem in problems:
         print("spares: %s" % problem)
     print("spares: %s" % ("FAIL (%d problems)" % len(problems) if problems else "PASS"))
