@@ -221,9 +221,10 @@ class Chain:
 class Connectivity:
     """Nets of one module with the pins that matter to a shift path"""
 
-    def __init__(self, module, partitions):
+    def __init__(self, module, partitions, used=None):
         self.module = module
         self.partitions = partitions
+        self.used = used
         self.parent = {}
         for left, right in module.assigns:
             for left_bit, right_bit in zip(left, right):
@@ -235,12 +236,16 @@ class Connectivity:
         self.plain_flops = []
         self.spares = []
         self.outputs = {}
+        allowed = spares.allowed(used or [])
         for cell, name, pins in module.instances:
             # Spare cells stand apart from every chain, and are judged by
-            # their own rules
+            # their own rules. A used spare is logic as well, so a used
+            # inverter is traced like any other.
             if spares.is_spare(name):
                 self.spares.append((cell, name, pins))
-            elif SCAN_FLOP.match(cell):
+                if name not in allowed:
+                    continue
+            if SCAN_FLOP.match(cell):
                 self.scan_flops.append(name)
                 self._load(pins.get("SI"), ("flop", name, (pins.get("QN"), pins.get("CLK"))))
             elif BUFFER.match(cell):
@@ -293,11 +298,8 @@ class Connectivity:
             for bit in module.port_bits("scan_out"):
                 self.outputs[self.find(bit)] = bit
 
-    def spare_problems(self):
-        """Spares missing from their group, or tied to anything but their
-        own group's tie cell"""
-        if not self.spares:
-            return []
+    def _spare_view(self):
+        """Pins of every spare on their nets, and the members of each net"""
         members = {}
         for cell, name, pins in self.module.instances:
             for pin, bits in pins.items():
@@ -309,7 +311,25 @@ class Connectivity:
         cells = {}
         for cell, name, pins in self.spares:
             cells[name] = (cell, {pin: self.find(bits[0]) if len(bits) == 1 else None for pin, bits in pins.items()})
-        return spares.group_problems(set(cells)) + spares.connection_problems(cells, members)
+        return cells, members
+
+    def spare_problems(self):
+        """Spares missing from their group, or tied to anything but their
+        own group's tie cell unless the list of used spares names them, and
+        names in that list that are no spare of this module"""
+        if not self.spares and self.used is None:
+            return []
+        cells, members = self._spare_view()
+        problems = spares.group_problems(set(cells))
+        if self.used is not None:
+            problems += spares.used_problems(self.used, {name: cell for name, (cell, _) in cells.items()})
+        return problems + spares.connection_problems(cells, members, spares.allowed(self.used or []))
+
+    def idle_spares(self):
+        """Used spares that are still tied and drive nothing"""
+        if not self.used:
+            return []
+        return spares.idle_used(*self._spare_view(), spares.allowed(self.used))
 
     def find(self, bit):
         root = bit
@@ -372,12 +392,13 @@ class Connectivity:
         return found
 
 
-def trace(module, partitions=None):
-    """Trace every chain of a module from scan_in[k] to scan_out[k]"""
+def trace(module, partitions=None, used=None):
+    """Trace every chain of a module from scan_in[k] to scan_out[k]. used
+    lists the spares of this module that a metal-only stage used."""
     partitions = partitions or {}
     if "scan_in" not in module.ports or "scan_out" not in module.ports:
         raise NetlistError(f"{module.name} has no scan_in or scan_out port")
-    connectivity = Connectivity(module, partitions)
+    connectivity = Connectivity(module, partitions, used)
     inputs = module.port_bits("scan_in")
     count = len(inputs)
     visited = {}
@@ -454,6 +475,8 @@ class TraceResult:
         self.spares = len(connectivity.spares)
         self.spare_flops = sum(1 for cell, _, _ in connectivity.spares if SCAN_FLOP.match(cell))
         self.spare_problems = spare_problems
+        self.used = connectivity.used
+        self.idle = connectivity.idle_spares()
 
     @property
     def errors(self):

@@ -50,9 +50,13 @@ def report_trace(result):
         f"{result.synchronizers} synchronizer stages and {len(result.plain)} other plain flops")
     say(f"{result.name}: {result.spares} spare cells ({result.spare_flops} scan flops) apart from the chains, "
         f"{len(result.spare_problems)} spare problems")
+    if result.used is not None:
+        say(f"{result.name}: {len(result.used)} spares listed as used by the metal-only stage")
+        for name in result.idle:
+            say(f"{result.name}: note: {name} is listed as used but is still tied and drives nothing")
 
 
-def trace_level(level, level_path, partition_paths):
+def trace_level(level, level_path, partition_paths, used=None):
     partitions = {}
     for path in partition_paths:
         name = os.path.basename(path).split(".")[0]
@@ -60,7 +64,7 @@ def trace_level(level, level_path, partition_paths):
         partitions[name] = netlist.trace(module)
         report_trace(partitions[name])
     module = read_module(level_path, level)
-    result = netlist.trace(module, partitions)
+    result = netlist.trace(module, partitions, used)
     report_trace(result)
     errors = [error for part in partitions.values() for error in part.errors] + result.errors
     return module, result, errors
@@ -145,6 +149,7 @@ def main():
                         help="CHAIN=PORT for a chain on another clock")
     parser.add_argument("--through", action="append", default=[],
                         help="CHAIN=INSTANCE[PARTITION_CHAIN] that a chain of the top must pass")
+    parser.add_argument("--used-spares", help="list of the level's spares that a metal-only stage used")
     parser.add_argument("--extra", type=int, default=128)
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
@@ -153,9 +158,16 @@ def main():
     for path in [args.netlist] + args.partition + args.library + args.source:
         if not os.path.isfile(path):
             fail(f"missing input {path}")
+    used = None
+    if args.used_spares:
+        try:
+            used = netlist.spares.read_used(args.used_spares)
+        except OSError as error:
+            fail(f"cannot read the list of used spares: {error}")
+        say(f"used spares of {args.level} from {args.used_spares}: {len(used)} names")
 
     # Trace every chain
-    module, result, errors = trace_level(args.level, args.netlist, args.partition)
+    module, result, errors = trace_level(args.level, args.netlist, args.partition, used)
     chosen = {}
     for value in args.chain_clock:
         chain, _, port = value.partition("=")
@@ -171,7 +183,7 @@ def main():
     expected = result.chains
     if args.reference:
         say(f"expected chains from the reference {args.reference}")
-        _, reference, reference_errors = trace_level(args.level, args.reference, args.partition)
+        _, reference, reference_errors = trace_level(args.level, args.reference, args.partition, used)
         if reference_errors:
             fail(f"the reference does not trace: {reference_errors[0]}")
         expected = reference.chains
