@@ -33,7 +33,7 @@ define checks_level
 	@test -n "$(filter $(LEVEL),$(CHECKS_LEVELS))" || { echo "$(1): FAIL (LEVEL must be one of $(CHECKS_LEVELS), not '$(LEVEL)')"; exit 1; }
 endef
 
-.PHONY: xreset xreset-netlist xreset-fault scan-shift scan-shift-fault scan-shift-spares
+.PHONY: xreset xreset-netlist xreset-fault scan-shift scan-shift-fault scan-shift-spares scan-shift-used-negative
 
 # Reset check
 
@@ -68,11 +68,14 @@ xreset-fault:
 # Scan shift check
 
 # Netlists are written from the DEF of each level's furthest stage, the
-# final layout first, under build/LEVEL or, for a revision, under
-# build/CHECKS_DIR_LEVEL. The stage order decides, not the file dates: make
-# signoff places every level for the floorplan check after its final layout,
-# and the newer placed DEF must not stand in for the final one.
-CHECKS_STAGES := final route cts place
+# metal-only layout first and then the final one, under build/LEVEL or, for
+# a revision, under build/CHECKS_DIR_LEVEL. The stage order decides, not the
+# file dates: make signoff places every level for the floorplan check after
+# its final layout, and the newer placed DEF must not stand in for the final
+# one. A metal-only layout comes with the stage's list of used spares,
+# spares_used.txt beside it, which the trace reads (SPARES_USED_LEVEL takes
+# another list).
+CHECKS_STAGES := metal final route cts place
 CHECKS_LEFS := $(CHECKS_PLATFORM)/lef/asap7_tech_1x_201209.lef \
                $(foreach flavor,R L SL,$(CHECKS_PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
                $(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeram_256x128,$(CHECKS_PLATFORM)/lef/$(macro).lef)
@@ -111,6 +114,7 @@ define checks_netlists
 	  def=$$(checks_def $$level); \
 	  tail -c 200 $$def | grep -q "END DESIGN" || { echo "$(2): FAIL ($$def is incomplete, the flow may still be writing it)"; exit 1; }; \
 	  echo "$(2): writing the $$level netlist from $$def"; \
+	  echo $$def > $(3)/$$level.source; \
 	  NETLIST_LEFS="$$lefs" NETLIST_DEF=$$def NETLIST_OUT=$(3)/$$level.v \
 	    $(CHECKS_OPENROAD) -no_splash -exit flow/write_netlist.tcl > $(3)/$$level.netlist.log 2>&1 \
 	    || { tail -5 $(3)/$$level.netlist.log; echo "$(2): FAIL (no netlist from $$def, see $(3)/$$level.netlist.log)"; exit 1; }; \
@@ -125,13 +129,32 @@ define checks_netlists
 	done
 endef
 
+# The list of used spares of the DEF that a level's netlist came from in
+# folder $(2): SPARES_USED_$(1), or the list beside a metal-only layout
+define checks_used
+	used="$(SPARES_USED_$(1))"; def=$$(cat $(2)/$(1).source); \
+	case $$def in */metal/$(1).def) used=$${used:-$$(dirname $$def)/spares_used.txt} ;; esac
+endef
+
+# The cutoff lane belongs to the cutoff top. Once the base top has a
+# metal-only layout, the own checks of the ECO revision must name the cutoff
+# top too, or they would read the base revision's metal with the cutoff lane.
+define checks_revision
+	@if [ "$(CHECKS_DIR_bvp_lane)" = bvp_lane-eco ] && [ "$(or $(CHECKS_DIR_bvp_top),bvp_top)" = bvp_top ] \
+	    && [ -f build/bvp_top/metal/bvp_top.def ]; then \
+	  echo "$(1): FAIL (the cutoff lane with the base top's metal-only layout; set CHECKS_DIR_bvp_top=bvp_top-eco)"; exit 1; fi
+endef
+
 scan-shift:
 	$(call checks_level,scan-shift)
+	$(if $(filter bvp_top,$(LEVEL)),$(call checks_revision,scan-shift))
 	$(call checks_cells,scan-shift)
 	$(call checks_netlists,$(call checks_partitions,$(LEVEL)) $(LEVEL),scan-shift,$(CHECKS_BUILD)/scan/$(LEVEL))
-	@$(CHECKS_PYTHON) tests/scan/scan_shift.py --level $(LEVEL) --netlist $(CHECKS_BUILD)/scan/$(LEVEL)/$(LEVEL).v \
+	@$(call checks_used,$(LEVEL),$(CHECKS_BUILD)/scan/$(LEVEL)); \
+	$(CHECKS_PYTHON) tests/scan/scan_shift.py --level $(LEVEL) --netlist $(CHECKS_BUILD)/scan/$(LEVEL)/$(LEVEL).v \
 	  $(foreach part,$(call checks_partitions,$(LEVEL)),--partition $(CHECKS_BUILD)/scan/$(LEVEL)/$(part).v) \
 	  $(if $(filter bvp_top,$(LEVEL)),--chain-clock 11=reg_clk $(CHECKS_TOP_ROUTES)) \
+	  $${used:+--used-spares $$used} \
 	  $(CHECKS_MACRO_SOURCES) $(CHECKS_LIBRARIES) --work $(CHECKS_BUILD)/scan/$(LEVEL)/run \
 	  --timeout $(CHECKS_TIMEOUT) --simulator "$(CHECKS_SIMULATOR)"
 
@@ -189,3 +212,38 @@ scan-shift-spares:
 	@grep -q "trace: $(checks_spare_message_missing)" $(CHECKS_SPARE_DIR)/missing.log \
 	  || { echo "scan-shift-spares: FAIL (the trace missed the missing spare)"; exit 1; }
 	@echo "scan-shift-spares: PASS (the check fails on the connected and on the missing spare)"
+
+# The trace of the metal-only top must fail when its list of used spares
+# lacks the first entry, and name that spare. With the whole list the check
+# must pass, so that the missing entry alone makes the difference.
+CHECKS_USED_DIR := $(CHECKS_BUILD)/scan/used-negative
+
+scan-shift-used-negative:
+	$(call checks_revision,scan-shift-used-negative)
+	$(call checks_cells,scan-shift-used-negative)
+	$(call checks_netlists,bvp_lane bvp_row_builder bvp_top,scan-shift-used-negative,$(CHECKS_USED_DIR))
+	@$(call checks_used,bvp_top,$(CHECKS_USED_DIR)); \
+	case $$def in */metal/bvp_top.def) ;; \
+	  *) echo "scan-shift-used-negative: FAIL (the top's DEF $$def is no metal-only layout)"; exit 1 ;; esac; \
+	test -f $$used || { echo "scan-shift-used-negative: FAIL (no list of used spares $$used)"; exit 1; }; \
+	first=$$(awk '$$1 !~ /^#/ && NF { print $$1; exit }' $$used); \
+	test -n "$$first" || { echo "scan-shift-used-negative: FAIL ($$used names no spare)"; exit 1; }; \
+	awk '!removed && $$1 !~ /^#/ && NF { removed = 1; next } { print }' $$used > $(CHECKS_USED_DIR)/short.txt; \
+	for name in whole short; do \
+	  if [ $$name = whole ]; then list=$$used; else list=$(CHECKS_USED_DIR)/short.txt; fi; \
+	  echo "scan-shift-used-negative: trace and shift with $$list"; \
+	  $(CHECKS_PYTHON) tests/scan/scan_shift.py --level bvp_top --netlist $(CHECKS_USED_DIR)/bvp_top.v \
+	    --partition $(CHECKS_USED_DIR)/bvp_lane.v --partition $(CHECKS_USED_DIR)/bvp_row_builder.v \
+	    --chain-clock 11=reg_clk $(CHECKS_TOP_ROUTES) --used-spares $$list \
+	    $(CHECKS_MACRO_SOURCES) $(CHECKS_LIBRARIES) --work $(CHECKS_USED_DIR)/$$name --timeout $(CHECKS_TIMEOUT) \
+	    --simulator "$(CHECKS_SIMULATOR)" > $(CHECKS_USED_DIR)/$$name.log 2>&1; \
+	  echo $$? > $(CHECKS_USED_DIR)/$$name.status; \
+	  grep "spare\|PASS\|FAIL" $(CHECKS_USED_DIR)/$$name.log; \
+	done; \
+	test "$$(cat $(CHECKS_USED_DIR)/whole.status)" = 0 \
+	  || { echo "scan-shift-used-negative: FAIL (the check fails with the whole list)"; exit 1; }; \
+	test "$$(cat $(CHECKS_USED_DIR)/short.status)" = 1 \
+	  || { echo "scan-shift-used-negative: FAIL (the check passed without $$first in the list)"; exit 1; }; \
+	grep -q "trace: bvp_top: $$first[/ ]" $(CHECKS_USED_DIR)/short.log \
+	  || { echo "scan-shift-used-negative: FAIL (the trace named no problem of $$first)"; exit 1; }; \
+	echo "scan-shift-used-negative: PASS (the trace fails on $$first once the list leaves it out)"

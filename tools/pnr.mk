@@ -291,9 +291,18 @@ check-floorplan-spares:
 	echo "check-floorplan-spares: the connected, moved and missing spares were caught"
 
 # Spares of the final layouts: each where the plan of the placed layout puts
-# it, and tied to its group alone
-.PHONY: spare-check-final spare-check-final-negative scan-restitch-spares $(addprefix spare-check-final-,$(PNR_LEVELS))
-spare-check-final: $(addprefix spare-check-final-,$(PNR_LEVELS)) spare-check-final-negative
+# it, and tied to its group alone. A level with a metal-only layout of its
+# revision (build/DIR/metal, DIR from CHECKS_DIR_LEVEL as for the scan check)
+# is checked there instead, and the stage's list of used spares names the
+# spares that may be connected. SPARES_USED_LEVEL takes another list.
+.PHONY: spare-check-final spare-check-final-negative spare-check-used-negative scan-restitch-spares \
+        $(addprefix spare-check-final-,$(PNR_LEVELS))
+PNR_METAL_TOP = $(PNR_BUILD)/$(or $(CHECKS_DIR_bvp_top),bvp_top)/metal
+
+spare-check-final: $(addprefix spare-check-final-,$(PNR_LEVELS)) spare-check-final-negative \
+                   $(if $(wildcard $(PNR_METAL_TOP)/bvp_top.def),spare-check-used-negative)
+	@test -f $(PNR_METAL_TOP)/bvp_top.def || \
+	  echo "spare-check-final: spare-check-used-negative not run, since $(PNR_METAL_TOP) holds no metal-only top"
 
 # The check of a final layout must fail on a routed lane with its first
 # spare NAND tied to a functional net, moved one site, or left out
@@ -326,8 +335,37 @@ scan-restitch-spares:
 	echo "scan-restitch-spares: the restitch stopped on the connected, moved and missing spares"
 
 $(addprefix spare-check-final-,$(PNR_LEVELS)): spare-check-final-%:
-	$(PNR_PYTHON) $(PNR_ROOT)/flow/spares.py check $(PNR_BUILD)/$*/final/$*.def --plan $(PNR_BUILD)/$*/place/$*.def \
-	  $(if $(filter bvp_top,$*),$(PNR_CHECK_LEFS))
+	@def=$(PNR_BUILD)/$*/final/$*.def; used="$(SPARES_USED_$*)"; \
+	metal=$(PNR_BUILD)/$(or $(CHECKS_DIR_$*),$*)/metal; \
+	if [ -f $$metal/$*.def ]; then def=$$metal/$*.def; used=$${used:-$$metal/spares_used.txt}; fi; \
+	echo "spare-check-final-$*: $$def$${used:+, used spares from $$used}"; \
+	$(PNR_PYTHON) $(PNR_ROOT)/flow/spares.py check $$def --plan $(PNR_BUILD)/$*/place/$*.def \
+	  $${used:+--used $$used} $(if $(filter bvp_top,$*),$(PNR_CHECK_LEFS))
+
+# The check of the metal-only top must fail when its list of used spares
+# lacks the first entry, and name that spare. With the whole list it must
+# pass, so that the missing entry alone makes the difference.
+PNR_USED_NEGATIVE = $(PNR_BUILD)/pnr/negative/used-$(or $(CHECKS_DIR_bvp_top),bvp_top)
+
+spare-check-used-negative:
+	@mkdir -p $(PNR_USED_NEGATIVE)
+	@def=$(PNR_METAL_TOP)/bvp_top.def; used="$(SPARES_USED_bvp_top)"; used=$${used:-$(PNR_METAL_TOP)/spares_used.txt}; \
+	test -f $$def || { echo "spare-check-used-negative: FAIL (no metal-only top $$def)"; exit 1; }; \
+	test -f $$used || { echo "spare-check-used-negative: FAIL (no list of used spares $$used)"; exit 1; }; \
+	first=$$(awk '$$1 !~ /^#/ && NF { print $$1; exit }' $$used); \
+	test -n "$$first" || { echo "spare-check-used-negative: FAIL ($$used names no spare)"; exit 1; }; \
+	awk '!removed && $$1 !~ /^#/ && NF { removed = 1; next } { print }' $$used > $(PNR_USED_NEGATIVE)/short.txt; \
+	echo "spare-check-used-negative: $$def with $$used, then without $$first"; \
+	$(PNR_PYTHON) $(PNR_ROOT)/flow/spares.py check $$def --plan $(PNR_BUILD)/bvp_top/place/bvp_top.def \
+	  --used $$used $(PNR_CHECK_LEFS) > $(PNR_USED_NEGATIVE)/whole.log \
+	  || { grep -v "^spares: [0-9]" $(PNR_USED_NEGATIVE)/whole.log | head -5; \
+	       echo "spare-check-used-negative: FAIL (the check fails with the whole list)"; exit 1; }; \
+	if $(PNR_PYTHON) $(PNR_ROOT)/flow/spares.py check $$def --plan $(PNR_BUILD)/bvp_top/place/bvp_top.def \
+	    --used $(PNR_USED_NEGATIVE)/short.txt $(PNR_CHECK_LEFS) > $(PNR_USED_NEGATIVE)/short.log; then \
+	  echo "spare-check-used-negative: FAIL (the check passed without $$first in the list)"; exit 1; fi; \
+	grep "^spares: $$first[/ ]" $(PNR_USED_NEGATIVE)/short.log \
+	  || { echo "spare-check-used-negative: FAIL (the check failed but named no problem of $$first)"; exit 1; }; \
+	echo "spare-check-used-negative: PASS (the check fails on $$first once the list leaves it out)"
 
 # Paths within 50 ps of failing after placement, the clock tree and
 # routing, and the hold misses of the routed levels, for the RTL and
