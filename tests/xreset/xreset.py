@@ -45,6 +45,9 @@ def main():
     parser.add_argument("--simulator", required=True,
                         help="command with {files} and {top} in place of the file list and top")
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--expected-id", required=True, help="word that the ID register must read, in hex")
+    parser.add_argument("--source-tree", default=".",
+                        help="folder that holds the RTL and file lists, such as a patched copy")
     args = parser.parse_args()
 
     name = "xreset-fault" if args.expect_unknown else "xreset"
@@ -53,11 +56,17 @@ def main():
         say(name, f"FAIL ({reason})")
         sys.exit(1)
 
-    rtl = pairs(args.rtl, "--rtl")
+    if not re.fullmatch(r"[0-9A-Fa-f]{8}", args.expected_id.removeprefix("0x")):
+        fail(f"--expected-id takes a 32-bit word in hex, not '{args.expected_id}'")
+    expected_id = int(args.expected_id, 16)
+
+    tree = args.source_tree
+    rtl = {level: os.path.join(tree, path) for level, path in pairs(args.rtl, "--rtl").items()}
+    common = [os.path.join(tree, path) for path in args.common]
     netlists = pairs(args.netlist, "--netlist")
 
     # Inputs
-    for path in list(rtl.values()) + list(netlists.values()) + args.common + args.library:
+    for path in list(rtl.values()) + list(netlists.values()) + common + args.library:
         if not os.path.isfile(path):
             fail(f"missing input {path}")
     if args.patch and not os.path.isfile(args.patch):
@@ -66,28 +75,31 @@ def main():
         stamp = time.strftime("%Y-%m-%d %H:%M", time.localtime(os.path.getmtime(path)))
         say(name, f"{level} from the netlist {path} ({stamp})")
     levels = sorted(level for level in rtl if level not in netlists)
-    say(name, f"{', '.join(levels) or 'no level'} from RTL")
+    say(name, f"{', '.join(levels) or 'no level'} from RTL" + (f" in {tree}" if tree != "." else ""))
+    say(name, f"ID expected to read {expected_id:08x}")
 
     os.makedirs(args.work, exist_ok=True)
     sources = []
     for level in levels:
         sources += read_list(rtl[level])
-    for path in args.common:
+    for path in common:
         sources += read_list(path)
     sources = list(dict.fromkeys(sources))
 
     # Patched copy of the RTL
+    rtl_root = tree
     if args.patch:
         copy = os.path.join(args.work, "source")
         shutil.rmtree(copy, ignore_errors=True)
-        shutil.copytree("rtl", os.path.join(copy, "rtl"))
+        shutil.copytree(os.path.join(tree, "rtl"), os.path.join(copy, "rtl"))
         with open(args.patch) as patch:
             status = subprocess.run(["patch", "-p1", "-d", copy], stdin=patch,
                                     capture_output=True, text=True)
         if status.returncode != 0:
             fail(f"{args.patch} does not apply: {status.stdout.strip()} {status.stderr.strip()}")
         say(name, f"applied {args.patch} to a copy of the RTL in {copy}")
-        sources = [os.path.join(copy, path) if path.startswith("rtl/") else path for path in sources]
+        rtl_root = copy
+    sources = [os.path.join(rtl_root if path.startswith("rtl/") else tree, path) for path in sources]
 
     files = os.path.join(args.work, "files.f")
     with open(files, "w") as out:
@@ -101,7 +113,7 @@ def main():
 
     # Simulate
     command = [word.replace("{files}", files).replace("{top}", "xreset_tb")
-               for word in shlex.split(args.simulator)]
+               for word in shlex.split(args.simulator)] + [f"+expected_id={expected_id:08x}"]
     log_path = os.path.join(args.work, "simulation.log")
     say(name, f"simulating, log in {log_path}")
     start = time.time()

@@ -18,7 +18,6 @@ module xreset_tb;
   localparam logic [15:0] ADDRESS_ID = 16'h0000;
   localparam logic [15:0] ADDRESS_CONTROL = 16'h0004;
   localparam logic [15:0] ADDRESS_ROWS = 16'h0028;
-  localparam logic [31:0] ID_VALUE = 32'h42565001;
 
   logic         clk;
   logic         reg_clk;
@@ -223,10 +222,19 @@ module xreset_tb;
   end
 
   logic [31:0] read_data;
+  logic [31:0] expected_id;
   logic [639:0] beat;
   int column;
 
   initial begin
+    // Take the expected ID from the command line
+    // Each revision and release has its own ID, which the caller reads from
+    // the register bank that it simulates.
+    if (!$value$plusargs("expected_id=%h", expected_id)) begin
+      $error("xreset: no +expected_id=HEX, so the ID read cannot be checked");
+      expected_id = 'x;
+    end
+
     // Drive idle inputs and assert both resets from time zero
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
@@ -270,8 +278,10 @@ module xreset_tb;
     // Configure one row a frame and read the identification word
     phase = "register accesses";
     register_access(1'b0, ADDRESS_ID, '0, read_data);
-    if (read_data !== ID_VALUE) begin
-      $error("xreset: ID reads %h, expected %h", read_data, ID_VALUE);
+    if (read_data !== expected_id) begin
+      $error("xreset: ID reads %h, expected %h", read_data, expected_id);
+    end else begin
+      $display("xreset: ID reads %h as expected", read_data);
     end
     register_access(1'b1, ADDRESS_ROWS, 32'd0, read_data);
     register_access(1'b1, ADDRESS_CONTROL, 32'd1, read_data);
