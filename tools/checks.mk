@@ -45,23 +45,41 @@ XRESET_SOURCE ?= synth
 xreset_netlist = $(or $(XRESET_NETLIST_$(1)),$(if $(filter layout,$(XRESET_SOURCE)),$(CHECKS_BUILD)/scan/$(LEVEL)/$(1).v,build/$(1)/synth/$(1).v))
 xreset_netlists = $(if $(filter bvp_top,$(1)),$(foreach level,$(CHECKS_LEVELS),--netlist $(level)=$(call xreset_netlist,$(level))),--netlist $(1)=$(call xreset_netlist,$(1)))
 
+# XRESET_SOURCE_TREE takes the RTL and file lists from another copy of the
+# sources, such as a revision under build/id. The ID that the bench expects
+# is read from the ID_VALUE line of that copy's register bank, unless
+# XRESET_EXPECTED_ID names another.
+XRESET_SOURCE_TREE ?= .
+xreset_bank = $(XRESET_SOURCE_TREE)/rtl/bvp_reg_bank.sv
+XRESET_EXPECTED_ID ?= $(shell sed -n "s/^ *localparam logic \[31:0\] ID_VALUE = 32'h\([0-9A-Fa-f_]*\);.*/\1/p" \
+                        $(xreset_bank) 2>/dev/null | tr -d _)
+XRESET_OPTIONS = --source-tree $(XRESET_SOURCE_TREE) --expected-id $(XRESET_EXPECTED_ID)
+
+define xreset_id
+	@test "$(words $(XRESET_EXPECTED_ID))" = 1 || { echo "$(1): FAIL (no single ID_VALUE line in $(xreset_bank))"; exit 1; }
+	@echo "$(1): ID $(XRESET_EXPECTED_ID) expected, from $(if $(filter command line,$(origin XRESET_EXPECTED_ID)),the command line,$(xreset_bank))"
+endef
+
 xreset:
+	$(call xreset_id,xreset)
 	$(call checks_cells,xreset)
-	@$(CHECKS_PYTHON) tests/xreset/xreset.py $(CHECKS_RTL_LISTS) $(CHECKS_LIBRARIES) \
+	@$(CHECKS_PYTHON) tests/xreset/xreset.py $(CHECKS_RTL_LISTS) $(CHECKS_LIBRARIES) $(XRESET_OPTIONS) \
 	  --work $(CHECKS_BUILD)/xreset/rtl --timeout $(CHECKS_TIMEOUT) --simulator "$(CHECKS_SIMULATOR)"
 
 xreset-netlist:
 	$(call checks_level,xreset)
+	$(call xreset_id,xreset)
 	$(call checks_cells,xreset)
-	@$(CHECKS_PYTHON) tests/xreset/xreset.py $(CHECKS_RTL_LISTS) $(CHECKS_LIBRARIES) \
+	@$(CHECKS_PYTHON) tests/xreset/xreset.py $(CHECKS_RTL_LISTS) $(CHECKS_LIBRARIES) $(XRESET_OPTIONS) \
 	  $(call xreset_netlists,$(LEVEL)) \
 	  --work $(CHECKS_BUILD)/xreset/$(LEVEL) --timeout $(CHECKS_TIMEOUT) --simulator "$(CHECKS_SIMULATOR)"
 
 # The output register of the row builder loses its reset: cell_valid must be
 # reported unknown
 xreset-fault:
+	$(call xreset_id,xreset-fault)
 	$(call checks_cells,xreset-fault)
-	@$(CHECKS_PYTHON) tests/xreset/xreset.py $(CHECKS_RTL_LISTS) $(CHECKS_LIBRARIES) \
+	@$(CHECKS_PYTHON) tests/xreset/xreset.py $(CHECKS_RTL_LISTS) $(CHECKS_LIBRARIES) $(XRESET_OPTIONS) \
 	  --patch tests/faults/row_output_valid_no_reset.patch --expect-unknown cell_valid \
 	  --work $(CHECKS_BUILD)/xreset/fault --timeout $(CHECKS_TIMEOUT) --simulator "$(CHECKS_SIMULATOR)"
 
