@@ -1,39 +1,39 @@
 {
   "top": "bvp_top",
   "files": [
-    "build/eco/source/rtl/bvp_lane_mantissa.sv",
-    "build/eco/source/rtl/bvp_lane_input_queue.sv",
-    "build/eco/source/rtl/bvp_lane_score.sv",
-    "build/eco/source/rtl/bvp_lane_loop.sv",
-    "build/eco/source/rtl/bvp_lane_ring.sv",
-    "build/eco/source/rtl/bvp_lane_pass2.sv",
-    "build/eco/source/rtl/bvp_lane_result_buffer.sv",
-    "build/eco/source/rtl/bvp_sram_128x64.sv",
-    "build/eco/source/rtl/bvp_sram_64x64.sv",
-    "build/eco/source/rtl/bvp_lane.sv",
-    "build/eco/source/rtl/bvp_clock_gate.sv",
-    "build/eco/source/rtl/bvp_sram_256x128.sv",
-    "build/eco/source/rtl/bvp_row_input.sv",
-    "build/eco/source/rtl/bvp_row_merge.sv",
-    "build/eco/source/rtl/bvp_row_frames.sv",
-    "build/eco/source/rtl/bvp_row_banks.sv",
-    "build/eco/source/rtl/bvp_row_reciprocal.sv",
-    "build/eco/source/rtl/bvp_row_channel.sv",
-    "build/eco/source/rtl/bvp_row_readout.sv",
-    "build/eco/source/rtl/bvp_row_output.sv",
-    "build/eco/source/rtl/bvp_row_builder.sv",
-    "build/eco/source/rtl/bvp_sync.sv",
-    "build/eco/source/rtl/bvp_reset_sync.sv",
-    "build/eco/source/rtl/bvp_distributor_input.sv",
-    "build/eco/source/rtl/bvp_distributor_cutter.sv",
-    "build/eco/source/rtl/bvp_distributor_dealer.sv",
-    "build/eco/source/rtl/bvp_distributor_tokens.sv",
-    "build/eco/source/rtl/bvp_distributor_config.sv",
-    "build/eco/source/rtl/bvp_distributor_counters.sv",
-    "build/eco/source/rtl/bvp_point_distributor.sv",
-    "build/eco/source/rtl/bvp_reg_bank.sv",
-    "build/eco/source/rtl/bvp_reg_port.sv",
-    "build/eco/source/rtl/bvp_top.sv"
+    "build/id/cutoff/source/rtl/bvp_lane_mantissa.sv",
+    "build/id/cutoff/source/rtl/bvp_lane_input_queue.sv",
+    "build/id/cutoff/source/rtl/bvp_lane_score.sv",
+    "build/id/cutoff/source/rtl/bvp_lane_loop.sv",
+    "build/id/cutoff/source/rtl/bvp_lane_ring.sv",
+    "build/id/cutoff/source/rtl/bvp_lane_pass2.sv",
+    "build/id/cutoff/source/rtl/bvp_lane_result_buffer.sv",
+    "build/id/cutoff/source/rtl/bvp_sram_128x64.sv",
+    "build/id/cutoff/source/rtl/bvp_sram_64x64.sv",
+    "build/id/cutoff/source/rtl/bvp_lane.sv",
+    "build/id/cutoff/source/rtl/bvp_clock_gate.sv",
+    "build/id/cutoff/source/rtl/bvp_sram_256x128.sv",
+    "build/id/cutoff/source/rtl/bvp_row_input.sv",
+    "build/id/cutoff/source/rtl/bvp_row_merge.sv",
+    "build/id/cutoff/source/rtl/bvp_row_frames.sv",
+    "build/id/cutoff/source/rtl/bvp_row_banks.sv",
+    "build/id/cutoff/source/rtl/bvp_row_reciprocal.sv",
+    "build/id/cutoff/source/rtl/bvp_row_channel.sv",
+    "build/id/cutoff/source/rtl/bvp_row_readout.sv",
+    "build/id/cutoff/source/rtl/bvp_row_output.sv",
+    "build/id/cutoff/source/rtl/bvp_row_builder.sv",
+    "build/id/cutoff/source/rtl/bvp_sync.sv",
+    "build/id/cutoff/source/rtl/bvp_reset_sync.sv",
+    "build/id/cutoff/source/rtl/bvp_distributor_input.sv",
+    "build/id/cutoff/source/rtl/bvp_distributor_cutter.sv",
+    "build/id/cutoff/source/rtl/bvp_distributor_dealer.sv",
+    "build/id/cutoff/source/rtl/bvp_distributor_tokens.sv",
+    "build/id/cutoff/source/rtl/bvp_distributor_config.sv",
+    "build/id/cutoff/source/rtl/bvp_distributor_counters.sv",
+    "build/id/cutoff/source/rtl/bvp_point_distributor.sv",
+    "build/id/cutoff/source/rtl/bvp_reg_bank.sv",
+    "build/id/cutoff/source/rtl/bvp_reg_port.sv",
+    "build/id/cutoff/source/rtl/bvp_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -56,12 +56,12 @@
   "bench": {
     "top": "bvp_tb",
     "files": [
-      "build/eco/source/tb/bvp_tb_port_monitor.sv",
-      "build/eco/source/tb/bvp_tb.sv"
+      "build/id/cutoff/source/tb/bvp_tb_port_monitor.sv",
+      "build/id/cutoff/source/tb/bvp_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases/eco"
+      "tests/cases/release-1.2-eco"
     ],
     "seconds": 40,
     "plusargs": [
@@ -80,8 +80,8 @@
     ],
     "timescale": "1ns/1ps"
   },
-  "spec": "build/eco/source/doc/plan.rst",
-  "model": "build/eco/source/model/bvp_model.py",
+  "spec": "build/id/cutoff/source/doc/plan.rst",
+  "model": "build/id/cutoff/source/model/bvp_model.py",
   "macros": [
     {
       "name": "fakeregfile_128x64",
@@ -104,33 +104,33 @@
     {
       "name": "bvp_lane",
       "model": [
-        "build/eco/source/rtl/bvp_clock_gate.sv",
-        "build/eco/source/rtl/bvp_lane_mantissa.sv",
-        "build/eco/source/rtl/bvp_lane_input_queue.sv",
-        "build/eco/source/rtl/bvp_lane_score.sv",
-        "build/eco/source/rtl/bvp_lane_loop.sv",
-        "build/eco/source/rtl/bvp_lane_ring.sv",
-        "build/eco/source/rtl/bvp_lane_pass2.sv",
-        "build/eco/source/rtl/bvp_lane_result_buffer.sv",
-        "build/eco/source/rtl/bvp_sram_128x64.sv",
-        "build/eco/source/rtl/bvp_sram_64x64.sv",
-        "build/eco/source/rtl/bvp_lane.sv"
+        "build/id/cutoff/source/rtl/bvp_clock_gate.sv",
+        "build/id/cutoff/source/rtl/bvp_lane_mantissa.sv",
+        "build/id/cutoff/source/rtl/bvp_lane_input_queue.sv",
+        "build/id/cutoff/source/rtl/bvp_lane_score.sv",
+        "build/id/cutoff/source/rtl/bvp_lane_loop.sv",
+        "build/id/cutoff/source/rtl/bvp_lane_ring.sv",
+        "build/id/cutoff/source/rtl/bvp_lane_pass2.sv",
+        "build/id/cutoff/source/rtl/bvp_lane_result_buffer.sv",
+        "build/id/cutoff/source/rtl/bvp_sram_128x64.sv",
+        "build/id/cutoff/source/rtl/bvp_sram_64x64.sv",
+        "build/id/cutoff/source/rtl/bvp_lane.sv"
       ]
     },
     {
       "name": "bvp_row_builder",
       "model": [
-        "build/eco/source/rtl/bvp_clock_gate.sv",
-        "build/eco/source/rtl/bvp_sram_256x128.sv",
-        "build/eco/source/rtl/bvp_row_input.sv",
-        "build/eco/source/rtl/bvp_row_merge.sv",
-        "build/eco/source/rtl/bvp_row_frames.sv",
-        "build/eco/source/rtl/bvp_row_banks.sv",
-        "build/eco/source/rtl/bvp_row_reciprocal.sv",
-        "build/eco/source/rtl/bvp_row_channel.sv",
-        "build/eco/source/rtl/bvp_row_readout.sv",
-        "build/eco/source/rtl/bvp_row_output.sv",
-        "build/eco/source/rtl/bvp_row_builder.sv"
+        "build/id/cutoff/source/rtl/bvp_clock_gate.sv",
+        "build/id/cutoff/source/rtl/bvp_sram_256x128.sv",
+        "build/id/cutoff/source/rtl/bvp_row_input.sv",
+        "build/id/cutoff/source/rtl/bvp_row_merge.sv",
+        "build/id/cutoff/source/rtl/bvp_row_frames.sv",
+        "build/id/cutoff/source/rtl/bvp_row_banks.sv",
+        "build/id/cutoff/source/rtl/bvp_row_reciprocal.sv",
+        "build/id/cutoff/source/rtl/bvp_row_channel.sv",
+        "build/id/cutoff/source/rtl/bvp_row_readout.sv",
+        "build/id/cutoff/source/rtl/bvp_row_output.sv",
+        "build/id/cutoff/source/rtl/bvp_row_builder.sv"
       ]
     }
   ],
