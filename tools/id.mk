@@ -8,6 +8,10 @@ ID_THREADS ?= 3
 # threads and one build thread peaked at three threads on the reset check
 ID_POPPY_THREADS ?= --threads 2 --build-threads 1
 ID_CHECKS_SIMULATOR := poppy sim -nospecify --timescale 1ns/1ps --seed 1 $(ID_POPPY_THREADS) --top {top} -f {files}
+
+# Verilation runs its jobs beside its main thread, so -j 3 peaked at four
+ID_VERILATOR_JOBS ?= --build-jobs $(ID_THREADS) --verilate-jobs 2
+
 ID_PYTHON ?= python3
 ID_COPIED := rtl model tb doc constraints
 ID_INPUTS := $(sort $(wildcard rtl/*.sv rtl/*.f rtl/macros/*.sv model/*.py tb/*.sv doc/*.rst constraints/*.sdc)) \
@@ -249,7 +253,7 @@ $(foreach revision,$(ID_REVISIONS),bench-id-$(revision)-verilator): bench-id-%-v
 	@mkdir -p $(ID_DIR)/$*/bench/verilator
 	@echo "bench-id-$*-verilator: building the testbench on the $* revision of release 1.2"
 	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module bvp_tb \
-	  -Mdir $(ID_DIR)/$*/bench/verilator/obj -o bvp_tb -j $(ID_THREADS) $(call ID_SIM_RTL,$(ID_DIR)/$*/source) \
+	  -Mdir $(ID_DIR)/$*/bench/verilator/obj -o bvp_tb $(ID_VERILATOR_JOBS) $(call ID_SIM_RTL,$(ID_DIR)/$*/source) \
 	  -v $(SIM_CELLS) $(call ID_SIM_BENCH,$(ID_DIR)/$*/source) \
 	  > $(ID_DIR)/$*/bench/verilator/build.log 2>&1 || { tail -20 $(ID_DIR)/$*/bench/verilator/build.log; exit 1; }
 	$(call sim_runs,verilator,$(ID_DIR)/$*/bench/verilator/obj/bvp_tb)
@@ -276,7 +280,7 @@ $(addprefix bench-id-fault-,$(ID_REVISIONS)): bench-id-fault-%: $(ID_DIR)/%/sour
 	  test "$$changed" = 1 || { echo "bench-id-fault-$*: FAIL (the $$name fault changed $$changed lines)"; exit 1; }; \
 	  echo "bench-id-fault-$*: $$name field wrong, the ID reads $$wrong in place of $(ID_VALUE_$*)"; \
 	  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module bvp_tb \
-	    -Mdir $$work/obj -o bvp_tb -j $(ID_THREADS) $(call ID_SIM_RTL,$$work) -v $(SIM_CELLS) \
+	    -Mdir $$work/obj -o bvp_tb $(ID_VERILATOR_JOBS) $(call ID_SIM_RTL,$$work) -v $(SIM_CELLS) \
 	    $(call ID_SIM_BENCH,$$work) > $$work/build.log 2>&1 \
 	    || { tail -20 $$work/build.log; echo "bench-id-fault-$*: FAIL (no build)"; exit 1; }; \
 	  for run in $(ID_FAULT_RUNS); do \
