@@ -53,7 +53,7 @@ ID_BENCHES := $(foreach revision,$(ID_REVISIONS),bench-id-$(revision)-verilator 
 ID_SIM_RTL = $(addprefix $(1)/,$(SIM_RTL))
 ID_SIM_BENCH = $(addprefix $(1)/,$(SIM_BENCH))
 
-.PHONY: id-force id-source $(addprefix id-source-,$(ID_REVISIONS)) id-cases id-cases-check id-cases-check-fault \
+.PHONY: id-force id-source $(addprefix id-source-,$(ID_REVISIONS)) id-model id-cases id-cases-check id-cases-check-fault \
         synth-id bench-id $(addprefix bench-id-,$(ID_REVISIONS)) $(ID_BENCHES) \
         bench-id-fault $(addprefix bench-id-fault-,$(ID_REVISIONS)) id-source-fault id-design \
         xreset-id xreset-id-netlist xreset-id-fault id-checks
@@ -131,6 +131,19 @@ id-source-fault:
 	done; \
 	if [ -n "$$missed" ]; then echo "id-source-fault: FAIL ($${missed# }; logs in $(ID_DIR)/source_fault)"; exit 1; fi; \
 	echo "id-source-fault: PASS (the ID source check fails on all three)"
+
+# Model
+
+# Self-test of each patched reference model
+id-model: $(ID_SOURCES)
+	@failed=""; \
+	for revision in $(ID_REVISIONS); do \
+	  (cd $(ID_DIR)/$$revision/source/model && $(ID_PYTHON) test_model.py) > $(ID_DIR)/$$revision/model.log 2>&1 \
+	    || failed="$$failed $$revision"; \
+	  echo "id-model: $$revision model, $$(tail -1 $(ID_DIR)/$$revision/model.log)"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "id-model: FAIL ($${failed# }; logs in $(ID_DIR)/REVISION/model.log)"; exit 1; fi; \
+	echo "id-model: PASS"
 
 # Cases
 
@@ -372,7 +385,7 @@ xreset-id-fault: $(ID_DIR)/base/source/.applied
 	@echo "xreset-id-fault: PASS (the reset check fails on the ID read)"
 
 # Every check of the ID field, each run even after a failure
-ID_CHECKS := id-source id-cases-check synth-id bench-id bench-id-fault id-source-fault id-cases-check-fault \
+ID_CHECKS := id-source id-model id-cases-check synth-id bench-id bench-id-fault id-source-fault id-cases-check-fault \
              xreset-id xreset-id-netlist xreset-id-fault
 
 id-checks:
