@@ -22,6 +22,10 @@ help:
 	@echo "  own-checks            reset, scan shift, flat timing, cross-level clocks, floorplan and spare checks"
 	@echo "  own-checks-eco        the same on the ECO revision, with the ECO's size and chain check"
 	@echo "  eco-layout-all        the cutoff ECO on the routed base lane, its views and the ECO top's GDS"
+	@echo "  id-source, synth-id   release 1.2's patched sources and synthesized tops of both revisions"
+	@echo "  id-checks             the ID field's source, case, bench, fault and reset checks"
+	@echo "  metal-all             the metal-only change of both routed tops (release 1.2)"
+	@echo "  gds-xor               per-layer XOR of the tops' own cells, release 1.1 against 1.2"
 	@echo "  clock-measure-LEVEL   hold buffers, clock sharing, skew and hold margins of a routed level"
 	@echo "  clock-measure-negative  the clock measurement must fail on bad inputs"
 	@echo "  handoff               hand-off views of both revisions into build/handoff"
@@ -34,7 +38,7 @@ help:
 # lane goes through global placement with its proofs and its constraint,
 # placement, grid and macro checks; the other levels are checked on their
 # synthesized netlists.
-CI_STEPS := tools-check synth synth-check quick-bvp_lane quick-bvp_row_builder quick-bvp_top \
+CI_STEPS := tools-check synth synth-check id-source synth-id id-checks quick-bvp_lane quick-bvp_row_builder quick-bvp_top \
             place-bvp_lane equiv-bvp_lane equiv-placed-bvp_lane early-placed-bvp_lane layout-bvp_lane \
             early-bvp_row_builder early-bvp_top check-floorplan
 
@@ -54,11 +58,13 @@ ci:
 # Whole rebuild and sign-off of both revisions
 # Partitions go first, since the top is laid out and timed against their
 # final views, and the ECO starts from the base lane's routed database. The
-# placed copies are for the floorplan check. Every step runs, even after a
+# placed copies are for the floorplan check. Release 1.2's ID field then
+# goes into both routed tops in metal. Every step runs, even after a
 # failure, and the count closes the log.
 SIGNOFF_STEPS := synth final-bvp_lane final-bvp_row_builder final-bvp_top \
                  place-bvp_lane place-bvp_row_builder place-bvp_top \
-                 eco-source synth-eco-bvp_lane eco-design eco-design-top eco-layout-all \
+                 eco-source synth-eco-bvp_lane eco-design eco-layout-all \
+                 id-source synth-id id-design metal-all \
                  signoff-bvp_lane signoff-bvp_row_builder signoff-bvp_top signoff-bvp_lane-eco signoff-bvp_top-eco \
                  own-checks own-checks-eco
 
@@ -77,19 +83,26 @@ signoff:
 
 # The project's own checks of the built levels, which the sign-off does not
 # make: reset from unknown, scan shift of every chain, flat timing and clocks
-# across the levels, floorplan and scan targets, and the spares of the final
-# layouts
-OWN_CHECKS := xreset "scan-shift LEVEL=bvp_lane" "scan-shift LEVEL=bvp_row_builder" "scan-shift LEVEL=bvp_top" \
-              "xreset-netlist LEVEL=bvp_top XRESET_SOURCE=layout" flat-timing level-clocks check-floorplan-all \
-              spare-check-final scan-restitch-spares
+# across the levels, floorplan and scan targets, the spares of the final
+# layouts, the ID field's checks and the top cell's masks. The top is the
+# metal-only layout of release 1.2, whose RTL is the patched copy.
+ID_BASE := XRESET_SOURCE_TREE=build/id/base/source
+OWN_CHECKS := xreset "xreset $(ID_BASE)" "scan-shift LEVEL=bvp_lane" "scan-shift LEVEL=bvp_row_builder" \
+              "scan-shift LEVEL=bvp_top" "xreset-netlist LEVEL=bvp_top XRESET_SOURCE=layout $(ID_BASE)" \
+              flat-timing level-clocks check-floorplan-all spare-check-final scan-shift-used-negative \
+              scan-restitch-spares id-checks gds-xor gds-xor-negative
 
 # The same checks on the ECO revision: the ECO's size and chain check, the
-# ECO lane alone, and the top with the ECO lane
-ECO_CHECKS := CHECKS_DIR_bvp_lane=bvp_lane-eco CHECKS_BUILD=build/checks-eco
+# ECO lane alone, and the cutoff top of release 1.2 with the ECO lane, its
+# own patched RTL and its own list of used spares
+ECO_CHECKS := CHECKS_DIR_bvp_lane=bvp_lane-eco CHECKS_DIR_bvp_top=bvp_top-eco CHECKS_BUILD=build/checks-eco
 ECO_LEVELS := LEVELS_SIGNOFF_DIR_bvp_lane=build/signoff/bvp_lane-eco.full \
               LEVELS_SIGNOFF_DIR_bvp_top=build/signoff/bvp_top-eco.full LEVELS_BUILD=build/levels-eco
-OWN_CHECKS_ECO := eco-check eco-scan-shift "scan-shift LEVEL=bvp_top $(ECO_CHECKS)" \
-                  "xreset-netlist LEVEL=bvp_top XRESET_SOURCE=layout $(ECO_CHECKS)" \
+OWN_CHECKS_ECO := eco-check eco-scan-shift "xreset XRESET_SOURCE_TREE=build/id/cutoff/source" \
+                  "scan-shift LEVEL=bvp_top $(ECO_CHECKS)" \
+                  "xreset-netlist LEVEL=bvp_top XRESET_SOURCE=layout $(ECO_CHECKS) XRESET_SOURCE_TREE=build/id/cutoff/source" \
+                  "spare-check-final-bvp_top CHECKS_DIR_bvp_top=bvp_top-eco" \
+                  "spare-check-used-negative CHECKS_DIR_bvp_top=bvp_top-eco" "scan-shift-used-negative $(ECO_CHECKS)" \
                   "flat-timing $(ECO_LEVELS)" "level-clocks $(ECO_LEVELS)"
 
 # Run each check, even after a failure, and fail at the end if one failed

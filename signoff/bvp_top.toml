@@ -1,7 +1,7 @@
 # Top level: point distributor, register port, four lanes and the row builder
 
 include = "signoff/bvp_top.limits.toml"
-design = "designs/bvp_top.json"
+design = "designs/bvp_top-id.json"
 
 # Double every time-out: the top's GDS and decks take in all five partitions
 patience = 2
