@@ -19,7 +19,7 @@ ECO_CELL_GDS := $(foreach flavor,R L SL,$(ECO_LAYOUT_PLATFORM)/gds/asap7sc7p5t_2
 ECO_CHECK_LEFS := $(addprefix --lef ,$(ECO_LEFS))
 
 .PHONY: eco-patch eco-patch-spares eco-layout eco-gds-bvp_lane eco-views eco-gds-bvp_top eco-check eco-check-fault eco-check-spares \
-        eco-scan-shift signoff-bvp_lane-eco signoff-bvp_top-eco eco-layout-all eco-check-base eco-design-top eco-report
+        eco-scan-shift signoff-bvp_lane-eco signoff-bvp_top-eco eco-layout-all eco-check-base eco-report
 
 # Patch: the cones of the new netlist that the routed lane lacks, as odb
 # commands. Equal nets are found by random words and proved by z3.
@@ -217,23 +217,6 @@ eco-check-base:
 	  --eco $(ECO_BASE_LANE)/bvp_lane.def $(ECO_CHECK_LEFS) 2>&1 | grep "^eco check" | tee $(ECO_LANE)/check/base.log
 	@grep -q "0 cells added, 0 removed, 0 moved, 0 renamed, 0 new clock buffers" $(ECO_LANE)/check/base.log \
 	  || { echo "eco-check-base: FAIL (the base differs from itself)"; exit 1; }
-
-# The top's design description for the ECO revision: the base one with the
-# patched lane, testbench, specification and model from the ECO sources and
-# the ECO cases
-eco-design-top:
-	@$(ECO_LAYOUT_PYTHON) -c 'import json, sys; \
-	  source = sys.argv[1]; \
-	  design = json.load(open("designs/bvp_top.json")); \
-	  patched = lambda path: f"{source}/{path}" if path.split("/")[0] in ("rtl", "tb", "doc", "model") and not path.startswith("rtl/macros/") else path; \
-	  design["files"] = [patched(path) for path in design["files"]]; \
-	  design["bench"]["files"] = [patched(path) for path in design["bench"]["files"]]; \
-	  design["bench"]["data"] = ["tests/cases/eco"]; \
-	  design["spec"] = patched(design["spec"]); \
-	  design["model"] = patched(design["model"]); \
-	  [macro.update(model=[patched(path) for path in macro["model"]]) for macro in design["macros"]]; \
-	  open("designs/bvp_top-eco.json", "w").write(json.dumps(design, indent=2) + "\n")' build/eco/source
-	@echo "eco-design-top: wrote designs/bvp_top-eco.json"
 
 # Timing, area and utilization of the ECO lane in both modes, as the base's
 # final reports

@@ -314,8 +314,7 @@ $(addprefix bench-id-fault-,$(ID_REVISIONS)): bench-id-fault-%: $(ID_DIR)/%/sour
 
 # Write the base top of release 1.2 as designs/bvp_top-id.json and the
 # cutoff top as designs/bvp_top-eco.json, each from designs/bvp_top.json with
-# the RTL, bench, specification and model of its patched copy, as
-# eco-design-top does for release 1.1
+# the RTL, bench, specification and model of its patched copy
 id-design: $(ID_SOURCES)
 	$(call id_design,$(ID_DIR)/base/source,$(ID_CASES_base),designs/bvp_top-id.json)
 	$(call id_design,$(ID_DIR)/cutoff/source,$(ID_CASES_cutoff),designs/bvp_top-eco.json)
