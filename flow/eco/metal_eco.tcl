@@ -132,15 +132,25 @@ if {[file exists $out_dir/route_drc.rpt]} {
 }
 puts "metal eco: $violations router violations"
 
+# The rerouted nets with their lengths, and their wires for the picture
 set list [open $out_dir/nets_rerouted.txt w]
+set shapes [open $out_dir/wires.txt w]
 foreach name $changed {
   set net [$block findNet $name]
   set length 0
-  if {[$net getWire] ne "NULL"} {
-    set length [expr {[[$net getWire] getLength] / double($dbu)}]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set length [expr {[$wire getLength] / double($dbu)}]
+    $walker begin $wire
+    while {[$walker next $shape]} {
+      if {![$shape isVia]} {
+        puts $shapes "$name [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+      }
+    }
   }
   puts $list [format "%s %.2f" $name $length]
 }
 close $list
+close $shapes
 write_def $out_dir/routed_nets.def
 puts "metal eco: wrote $out_dir/routed_nets.def"
