@@ -31,7 +31,7 @@ METAL_CELL_GDS := $(foreach flavor,R L SL,$(METAL_PLATFORM)/gds/asap7sc7p5t_28_$
 
 .PHONY: metal-all metal-start-check metal-start-negative $(addprefix metal-,$(METAL_REVISIONS)) \
         $(addprefix metal-patch-,$(METAL_REVISIONS)) $(addprefix metal-timing-,$(METAL_REVISIONS)) \
-        $(addprefix metal-gds-,$(METAL_REVISIONS))
+        $(addprefix metal-gds-,$(METAL_REVISIONS)) $(addprefix metal-picture-,$(METAL_REVISIONS))
 
 metal-all: metal-start-negative metal-base metal-cutoff
 
@@ -78,7 +78,7 @@ $(addprefix metal-,$(METAL_REVISIONS)): metal-%: metal-patch-%
 	  METAL_PLATFORM=$(METAL_PLATFORM) $(METAL_OPENROAD) -threads $(METAL_THREADS) -exit flow/eco/metal_final.tcl \
 	  > $(metal_out_$*)/final.log 2>&1 || { tail -20 $(metal_out_$*)/final.log; echo "metal-$*: FAIL (database)"; exit 1; }
 	@grep "^metal final:" $(metal_out_$*)/final.log
-	@$(MAKE) --no-print-directory metal-timing-$* metal-gds-$*
+	@$(MAKE) --no-print-directory metal-timing-$* metal-gds-$* metal-picture-$*
 	@echo $$(( $$(date +%s) - $$(cat $(metal_out_$*)/began) )) > $(metal_out_$*)/seconds
 	@echo "metal-$*: $$(grep -vc '^#' $(metal_out_$*)/spares_used.txt) spares used, $$(wc -l < $(metal_out_$*)/nets_rerouted.txt) nets rerouted, $$(cat $(metal_out_$*)/seconds) s"
 
@@ -110,3 +110,14 @@ $(addprefix metal-gds-,$(METAL_REVISIONS)): metal-gds-%:
 	  $(METAL_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(metal_lane_$*)/views/bvp_lane.lef \
 	  build/bvp_row_builder/views/bvp_row_builder.lef $(METAL_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	  $(METAL_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef)
+
+# Picture of the changed nets over the cells around them, for the documents
+$(addprefix metal-picture-,$(METAL_REVISIONS)): metal-picture-%:
+	@mkdir -p doc/images
+	@QT_QPA_PLATFORM=offscreen METAL_LEFS="$(METAL_LEFS)" METAL_DEF=$(metal_out_$*)/bvp_top.def \
+	  METAL_WIRES=$(metal_out_$*)/wires.txt METAL_IMAGE=$(metal_out_$*)/bvp_top.png \
+	  METAL_SPARES="$$(grep -v '^#' $(metal_out_$*)/spares_used.txt | cut -d' ' -f1 | tr '\n' ' ')" \
+	  $(PNR_PICTURE_TOOL) -no_splash -exit flow/eco/metal_picture.tcl > $(metal_out_$*)/picture.log 2>&1 \
+	  || { tail -5 $(metal_out_$*)/picture.log; echo "metal-picture-$*: FAIL"; exit 1; }
+	@grep "^metal picture:" $(metal_out_$*)/picture.log
+	@convert $(metal_out_$*)/bvp_top.png -resize 800x -colors 64 doc/images/bvp_top_metal_$*.png
