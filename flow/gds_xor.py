@@ -247,9 +247,11 @@ def compare(args):
         len(keys), args.top, ", ".join("%s (%d)" % (name, counts[name]) for name in args.partition)), flush=True)
 
     # Partitions are empty references, so their places are compared apart
-    moved = sorted((placements[0] - placements[1]) + (placements[1] - placements[0]))
-    for name, trans, *_ in moved:
-        print("gds_xor: %s placed at %s in one file only" % (name, trans), flush=True)
+    moved = [(side, name, trans) for side, extra in (("first", placements[0] - placements[1]),
+                                                   ("second", placements[1] - placements[0]))
+             for name, trans, *_ in sorted(extra.elements())]
+    for side, name, trans in moved:
+        print("gds_xor: %s placed at %s in the %s file only" % (name, trans, side), flush=True)
 
     if args.method == "tiles":
         results = xor_tiles(inputs[0], inputs[1], keys, args.threads, args.tile)
@@ -279,8 +281,8 @@ def compare(args):
         lines.append("%-12s %-8s %-6s %9d %12.4f %7d" % (name, gds, kind, polygons, area, changed_labels))
     if not rows:
         lines.append("# no layer differs")
-    for name, trans, *_ in moved:
-        lines.append("# %s placed at %s in one file only" % (name, trans))
+    for side, name, trans in moved:
+        lines.append("# %s placed at %s in the %s file only" % (name, trans, side))
     other = ["%s %s" % (row[0], row[1]) for row in rows if row[2] == "other"]
     problems = []
     if other:
