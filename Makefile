@@ -1,6 +1,6 @@
 # Bludenz-BVP
 
-include tools/*.mk
+include tools/*.mk flow/xor.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help ci signoff own-checks own-checks-eco cases
