@@ -356,7 +356,7 @@ xreset-id: $(ID_SOURCES)
 ID_LANE_NETLIST_base := build/bvp_lane/synth/bvp_lane.v
 ID_LANE_NETLIST_cutoff := build/eco/bvp_lane/synth/bvp_lane.v
 
-xreset-id-netlist: $(ID_NETLISTS)
+xreset-id-netlist: $(ID_NETLISTS) $(ID_LANE_NETLIST_cutoff)
 	@failed=""; \
 	for revision in $(ID_REVISIONS); do \
 	  case $$revision in base) lane=$(ID_LANE_NETLIST_base) ;; *) lane=$(ID_LANE_NETLIST_cutoff) ;; esac; \
