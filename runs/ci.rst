@@ -102,7 +102,17 @@ ci-11    73938c9    982 s      14 of 14 steps
 ci-12    106fdff    1,317 s    14 of 14 steps, beside the first start of
                                run ``clean-4``
 ci-13    9f648d2    992 s      14 of 14 steps
+ci-14    2eef679    1,328 s    16 of 17 steps, ``id-checks`` failed: the
+                               reset check of the cutoff netlists found no
+                               ECO lane netlist, which CI had not made
+ci-15    728640c    1,548 s    17 of 17 steps, beside runs ``clean-5`` and
+                               its release runs
 ======== ========== ========== ===========================================
+
+From run ``ci-14`` on, CI also patches and synthesizes release 1.2's ID
+field and runs its checks (``id-source``, ``synth-id``, ``id-checks``: 163 s
+in ``ci-15``), and the top's source checks read the base revision of release
+1.2 (433 s in ``ci-15``, under the load of the clean run).
 
 In run ``ci-7``, after the row builder's and the lane's RTL changes and the
 longer ``empty_and_dropped`` run, the source checks with coverage and mutants
@@ -115,4 +125,5 @@ Not checked in CI
 The row builder and the top are not placed in CI, so their early checks run
 on the synthesized netlists, without taps. At the top the partitions have no
 Liberty there, so paths into and out of them are not judged. Clock tree,
-routing, slack and the rest of the sign-off run only with ``make signoff``.
+routing, slack and the rest of the sign-off run only with ``make signoff``,
+and so does release 1.2's metal-only stage, which needs the routed top.
