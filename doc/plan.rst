@@ -566,9 +566,9 @@ Size
 The plan's estimates were 22,000 cells for a lane and for the row builder and
 9,000 for the top's own logic, about 119,000 placed cells in all. The
 measured sizes replace them. Synthesis of the RTL frozen at ``14087b3`` (run
-``synth-5``, and the same counts in run ``clean-4``) gives these sizes, and
-the placed counts are those of the routed levels of release 1.1 in run
-``clean-4``:
+``synth-5``, and the same counts in runs ``clean-4`` and ``clean-6``)
+gives these sizes, and the placed counts are those of the routed levels of
+release 1.1 in run ``clean-4``, which run ``clean-6`` gave again:
 
 =================== ======= =========== ======= ======== ======== =======
 Level               Plan    Synthesized Flops   Ratio    Placed   Spare
@@ -589,7 +589,14 @@ of 406 bits for each lane and carries 16 channels through the six readout
 stages. The lane and the top's own logic stay within 1.5 times their plan,
 and the row builder, at 1.67 times, does not. The sign-off limits allow
 44,000 cells for a partition and 18,000 for the top, and the synthesized
-count of every level is below its limit. Release 1.2 adds no cell.
+count of every level is below its limit.
+
+Release 1.2 adds no cell to any layout: its ``ID`` field is made from the
+top's spare cells. Synthesis of its patched top RTL (``make synth-id``, run
+``clean-6``) gives 10,602 cells in the base revision and 10,610 in the
+cutoff revision, against 10,606 for the top of release 1.1, each with 3,117
+flops and so 1.18 times the plan; these netlists serve the equivalence
+check of the changed tops and are not laid out.
 
 Floorplan and clocking
 ~~~~~~~~~~~~~~~~~~~~~~
