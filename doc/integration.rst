@@ -248,8 +248,20 @@ The top's own cells share every base layer with release 1.1 in both
 revisions, and so the two tops share them with each other. Release 1.2
 changes only metal and via layers of the top cell. ``make gds-xor``
 compares the top cell alone, layer by layer, with the partitions as empty
-references, and lists the layers that differ. That list is given in the run
-record "Metal-only revision ID".
+references, and lists the layers that differ (run ``clean-6``):
+
+=============================== =====================================
+Top cell compared               Layers that differ
+=============================== =====================================
+Base, release 1.1 against 1.2   M2 to M7, V1 to V6
+Cutoff, release 1.1 against 1.2 M2 to M6, V1 to V5
+Base against cutoff, 1.2        M2 to M7, V1 to V6
+=============================== =====================================
+
+Every other layer of the top cell is the same in all four tops, M1 and V0
+included, so a release 1.2 top needs new masks for those metal and via
+layers alone. The run record "Metal-only revision ID" gives the polygon
+counts.
 
 The lanes inside the two tops differ in every layer, as they have since
 release 1.0, because the cutoff ECO added and removed lane cells. An XOR of

@@ -115,3 +115,8 @@ clean-4-lane-place,60eb6bc,bvp_lane,place,31.0,0.0,-3.6,,,35275,5994.8,57.4
 clean-4-row-builder-place,60eb6bc,bvp_row_builder,place,43.8,0.0,-5.2,,,41643,6658.9,53.4
 clean-4-top-place,60eb6bc,bvp_top,place,89.1,0.0,-8.6,,,15246,2187.3,65.9
 clean-4-eco-layout,60eb6bc,bvp_lane-eco,final,35.9,0.0,12.1,,0,37312,6242.6,59.5
+clean-6-lane-final,b131794,bvp_lane,final,35.5,0.0,12.1,,0,37274,6238.4,59.4
+clean-6-row-builder-final,b131794,bvp_row_builder,final,35.1,0.0,8.1,,0,46541,7112.4,55.0
+clean-6-top-final,b131794,bvp_top,final,36.4,0.0,8.1,,0,17342,2375.2,66.1
+clean-6-top-metal-base,b131794,bvp_top,metal,34.6,,7.0,,0,17342,2375.2,66.1
+clean-6-top-metal-cutoff,b131794,bvp_top-eco,metal,34.5,,7.0,,0,17342,2375.2,66.1
