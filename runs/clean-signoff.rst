@@ -1,8 +1,114 @@
 Clean sign-off of both revisions
 ================================
 
-Run ``clean-4`` is the run of release 1.1, ``clean-3`` that of release 1.0.
-Run ``clean-2`` before them is described last.
+Run ``clean-6`` is the run of release 1.2, ``clean-4`` that of release 1.1
+and ``clean-3`` that of release 1.0. Run ``clean-2`` before them is
+described last.
+
+Run clean-6
+-----------
+
+Run ``clean-6`` ran ``make signoff`` on a fresh clone of commit ``b131794``,
+with ``build/`` empty, an empty HOME and only ``PATH``, ``FLOW_HOME``,
+``PDK_ROOT``, ``PYTHON_EXE`` and ``TMPDIR`` set, with ``SIGNOFF_CORES=12``
+and the layout flow at its pinned 6 threads. It ended with all five sign-offs passed, and its two steps of own checks still running when this was written. Its machine
+ran each step 1.5 to 2.9 times as long as that of ``clean-4``; the release
+runs, the hand-off and a first XOR ran in the same clone beside it at a
+lower priority (``nice`` 5), which took time from its sign-offs. An earlier
+run of the same build files, ``clean-5`` at ``728640c``, had passed the
+sign-offs of the lane, the row builder and the top when its machine was
+replaced, and its builds and records were lost with it.
+
+================================= ========
+Step                              Time (s)
+================================= ========
+``synth``                               23
+``final-bvp_lane``                     245
+``final-bvp_row_builder``              249
+``final-bvp_top``                      293
+``place-bvp_lane``                      88
+``place-bvp_row_builder``              100
+``place-bvp_top``                      104
+``eco-source``                           0
+``synth-eco-bvp_lane``                   8
+``eco-design``                           0
+``eco-layout-all``                     377
+``id-source``                            0
+``synth-id``                            13
+``id-design``                            0
+``metal-all``                          338
+``signoff-bvp_lane``                 1,709
+``signoff-bvp_row_builder``          2,918
+``signoff-bvp_top``                  6,710
+``signoff-bvp_lane-eco``             1,877
+``signoff-bvp_top-eco``              5,602
+``own-checks``                    not ended at the hand-in
+``own-checks-eco``                not begun at the hand-in
+================================= ========
+
+The last lines of the five runs::
+
+   SIGNOFF PASS bvp_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bvp_row_builder: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bvp_top: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+   SIGNOFF PASS bvp_lane-eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bvp_top-eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+Each run's ``goals`` check held ``hold_slack_ns`` to 3 ps, and each top's
+held ``nets_rerouted`` to the stage's count and the four cell counts to 0.
+The figures:
+
+=================== ========= ========= ========= ========= ==========
+Configuration       Setup SS  Hold FF   Hold      Power     IR drop
+                    (ps)      (ps)      (ps)      (mW)
+=================== ========= ========= ========= ========= ==========
+``bvp_lane``        +44.2     +3.8      +3.3 (SS) 28.33     0.44%
+``bvp_row_builder`` +32.2     +3.0      +3.0      43.64     0.09%
+``bvp_top``         +41.4     +7.2      +7.2      163.21    1.53%
+``bvp_lane-eco``    +44.8     +3.2      +3.2      28.34     0.44%
+``bvp_top-eco``     +41.5     +6.9      +6.9      163.27    1.53%
+=================== ========= ========= ========= ========= ==========
+
+Hold in the third column is the worst over both modes and every corner. The
+partitions' figures equal those of ``clean-4``. The tops' ``frozen`` checks
+passed 8 of 8 items against the routed release 1.1 top, with 0 cells
+added, removed, moved or resized, and 4 and 10 nets rerouted. The worst
+setup of the shift mode at SS is the changed ``ID`` path in both tops
+(+329.8 and +300.3 ps). Of the own checks, those of the base revision had
+passed up to the XOR when this was written: reset from unknown, scan shift
+of every chain at every level, flat timing (hold +5.6 ps at FF, setup +42.0
+ps at SS), clocks across the levels, the floorplan, spare and restitch
+checks with their fault tests, ``scan-shift-used-negative`` and
+``id-checks``.
+
+Release runs of ``clean-6``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/NAME.toml --release -j 6 --out build/signoff/NAME.release``
+ran on the builds of ``clean-6`` in the same clone, at ``nice`` 5 beside
+the clean run. The lane's and the row builder's started once the clean
+run's sign-off of that configuration had passed; the top's and the ECO
+lane's started together during the clean run's top sign-off, since every
+layout had been built by then, and the ECO top's during the clean run's ECO lane sign-off.
+
+============================ ======== ======================================
+Configuration                Time (s) Verdict
+============================ ======== ======================================
+``bvp_lane``                 2,454    SIGNOFF PASS (28 passed)
+``bvp_row_builder``          2,856    SIGNOFF PASS (28 passed)
+``bvp_lane-eco``             2,989    SIGNOFF PASS (29 passed)
+``bvp_top``                  8,041    SIGNOFF PASS (30 passed)
+``bvp_top-eco``                       not ended at the hand-in
+============================ ======== ======================================
+
+The release runs' own ``nice`` did not hold them back at first, since each
+was started in a session of its own and the scheduler shares the machine
+between sessions; from 00:10 their session groups were set to a lower
+priority as well.
+
+After the layouts were built, ``make handoff`` in the same clone collected
+36 files a revision (``build/handoff/base`` and ``build/handoff/eco``), the
+tops' views written from the metal-only databases, one corner a session.
 
 Run clean-4
 -----------

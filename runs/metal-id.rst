@@ -185,3 +185,39 @@ all metal or via. ``gds-xor-negative`` must see a moved metal shape listed
 and passed, and must see a moved base-layer shape, a moved partition, an
 unnamed layer and a cut file fail; its result in run ``clean-6`` is given
 with the own checks below.
+
+Sign-off
+--------
+
+The whole sign-offs of run ``clean-6`` judged both changed tops with a
+``[frozen]`` table whose start is the routed release 1.1 top as the flow
+builds it (``build/bvp_top/final/bvp_top.def``), keeping ``ports``,
+``netlist``, ``logic``, ``clock_tree``, ``base_layers``, ``pins`` and
+``outline``, and excepting only the used spares and the ``read_hold_q``
+registers whose data input the change moves. Their last lines::
+
+   SIGNOFF PASS bvp_top: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+   SIGNOFF PASS bvp_top-eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+================== ============ ============ ================================
+Figure             ``bvp_top``  ``bvp_top-  Release 1.1 (``clean-4``)
+                                eco``
+================== ============ ============ ================================
+frozen items       8 of 8       8 of 8
+cells added,       0, 0, 0, 0   0, 0, 0, 0
+removed, moved,
+resized
+nets rerouted      4 (goal 4)   10 (goal 10)
+setup SS (func)    +41.4 ps     +41.5 ps     +41.3 ps, +41.3 ps
+hold FF            +7.2 ps      +6.9 ps      +7.2 ps, +7.2 ps
+setup SS (shift)   +329.8 ps    +300.3 ps    +357.2 ps (base)
+power              163.21 mW    163.27 mW    163.21 mW, 163.27 mW
+IR drop            1.53%        1.53%        1.53%
+================== ============ ============ ================================
+
+The shift mode's worst setup at SS is the changed path from
+``address_q[4]`` to ``read_hold_q[4]`` in both tops. ``equiv`` of each top
+compares the routed netlist with a synthesis of that revision's patched RTL
+and passed. The release runs, the own checks and the XOR's negative test of
+the same run are given in the run record "Clean sign-off of both
+revisions".

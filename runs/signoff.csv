@@ -44,25 +44,25 @@ bvp_top,core_area_um2,123336
 bvp_top,die_area_um2,126766
 bvp_top,excepted_endpoints,989
 bvp_top,exceptions,14
-bvp_top,hold_slack_ns,0.007206
+bvp_top,hold_slack_ns,0.007205
 bvp_top,max_delays_ns,1.25
 bvp_top,period_ns,1.25
 bvp_top,power_mw,163.213
-bvp_top,setup_slack_ns,0.041338
-bvp_top,synth_cells,10606
+bvp_top,setup_slack_ns,0.041427
+bvp_top,synth_cells,10602
 bvp_top,timed_endpoints,22537
-bvp_top,wire_length_um,314022
+bvp_top,wire_length_um,314102
 bvp_top-eco,bench_points_per_kcycle,3998
 bvp_top-eco,cell_area_um2,2375.21
 bvp_top-eco,core_area_um2,123336
 bvp_top-eco,die_area_um2,126766
 bvp_top-eco,excepted_endpoints,989
 bvp_top-eco,exceptions,14
-bvp_top-eco,hold_slack_ns,0.007206
+bvp_top-eco,hold_slack_ns,0.006911
 bvp_top-eco,max_delays_ns,1.25
 bvp_top-eco,period_ns,1.25
 bvp_top-eco,power_mw,163.273
-bvp_top-eco,setup_slack_ns,0.041338
-bvp_top-eco,synth_cells,10606
+bvp_top-eco,setup_slack_ns,0.041501
+bvp_top-eco,synth_cells,10610
 bvp_top-eco,timed_endpoints,22537
-bvp_top-eco,wire_length_um,314022
+bvp_top-eco,wire_length_um,314236

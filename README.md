@@ -12,6 +12,61 @@ builder `bvp_row_builder`, and 18 SRAM macros.
 
 ![Top level after routing, partitions drawn as their abstracts, spare cells in magenta](doc/images/bvp_top_final.png)
 
+## Release 1.2
+
+Release 1.2 gives the `ID` register a revision field, made in the metal and
+via layers alone on the routed top of release 1.1, once for each revision.
+Bits 31:8 stay `0x425650`, bits 7:4 read the metal revision (1) and bits 3:0
+the variant (1 base, 2 cutoff): the base revision reads `0x4256_5011` and
+the cutoff revision `0x4256_5012`, where releases 1.0 and 1.1 read
+`0x4256_5001` in both. Simulation and `equiv` of the final netlists give
+these values. The change comes as patches in `eco/` on copies of the frozen
+sources ("Bludenz-BVP specification", section RTL freeze); `rtl/` and `tb/`
+stay as released. Every partition is the layout of release 1.1, and both
+tops keep every cell, place and base layer of it: the two tops' own cells
+share their base layers, and differ in metal and via ("Bludenz-BVP
+integration", section Masks).
+
+Release 1.2 is built by commit `b131794`; the commits after it change
+documents and run records only. Run `clean-6`, one `make signoff` on a
+fresh clone of that commit with `build/` empty and an empty HOME, rebuilt
+both revisions from the committed files, found the rebuilt release 1.1 top
+equal to the digest of run `clean-4`, made the metal-only change of both
+tops and ended SIGNOFF PASS at all five configurations. Its own checks of both
+revisions (reset from unknown, scan shift of every chain, flat timing with
+its 3 ps hold bound, the spare, ID and XOR checks) were still running when
+this was written, about seven hours into the session: the base revision's
+had passed every check up to the XOR (reset from unknown, scan shift of
+every chain, flat timing with hold at +5.6 ps at FF, clocks across the
+levels, the floorplan and spare checks with their fault tests, the ID
+checks), the cutoff revision's had not begun, and their verdict is open. `signoff run --release` passed at four
+configurations; the ECO top's was still running. The run record "Metal-only revision ID" gives the stage,
+the spares used and their distances, the rerouted nets, the timing of the
+changed paths, the XOR and the sign-off lines.
+
+| Configuration | Whole sign-off in `clean-6` | Release run on `clean-6` |
+|---|---|---|
+| `bvp_lane` | SIGNOFF PASS (27 passed) | SIGNOFF PASS (28 passed) |
+| `bvp_row_builder` | SIGNOFF PASS (27 passed) | SIGNOFF PASS (28 passed) |
+| `bvp_top` | SIGNOFF PASS (29 passed, `frozen` among them) | SIGNOFF PASS (30 passed) |
+| `bvp_lane-eco` | SIGNOFF PASS (28 passed, `frozen` among them) | SIGNOFF PASS (29 passed) |
+| `bvp_top-eco` | SIGNOFF PASS (29 passed, `frozen` among them) | not finished: still running at the hand-in |
+
+### Release 1.1 against 1.2
+
+Release 1.1 figures come from run `clean-4`, release 1.2 figures from run
+`clean-6`; setup is the worst at SS in the functional mode, hold the worst
+at FF in either mode, both from sign-off. Cells added, removed, moved and
+resized are the sign-off's `frozen` figures against the routed release 1.1
+top.
+
+| Top | Release | `ID` | Spares used | Nets rerouted | Cells added, removed, moved, resized | Setup SS (ps) | Hold FF (ps) | Power (mW) |
+|---|---|---|---|---|---|---|---|---|
+| `bvp_top` | 1.1 | `0x4256_5001` | 0 | | | +41.3 | +7.2 | 163.21 |
+| `bvp_top` | 1.2 | `0x4256_5011` | 1 | 4 | 0, 0, 0, 0 | +41.4 | +7.2 | 163.21 |
+| `bvp_top-eco` | 1.1 | `0x4256_5001` | 0 | | | +41.3 | +7.2 | 163.27 |
+| `bvp_top-eco` | 1.2 | `0x4256_5012` | 3 | 10 | 0, 0, 0, 0 | +41.5 | +6.9 | 163.27 |
+
 ## Release 1.1
 
 Release 1.1 of both revisions is signed off. It respins the base layers
@@ -46,6 +101,9 @@ lines of each sign-off.
 | `bvp_lane-eco` | SIGNOFF PASS (28 passed, `frozen` among them) | SIGNOFF PASS (29 passed) |
 | `bvp_top-eco` | SIGNOFF PASS (29 passed, `frozen` among them) | SIGNOFF PASS (30 passed) |
 
+Release 1.1 is commit `dcfd36c`: `git checkout dcfd36c && make signoff`
+rebuilds it. Its build files are those of `60eb6bc`, the commit of run
+`clean-4`, and run `clean-6` found its rebuilt top equal to that run's.
 Release 1.0 is commit `0c18ef7`: `git checkout 0c18ef7 && make signoff`
 rebuilds it, as run `clean-3` did at `8abf1df`, whose layout flow it equals.
 
@@ -82,41 +140,47 @@ gives the layouts that each choice rests on.
 
 ## Targets and results
 
-This is the targets table of release 1.1. Figures name the run that made
+This is the targets table of release 1.2. Figures name the run that made
 them (`runs/runs.csv`, `runs/synth.csv`, `runs/signoff.csv` and the run
-records in `runs/`). Sign-off figures come from run `clean-4` at
-`60eb6bc`, and flow figures from the layouts that it built. Figures
-that rest on the kit's typical-only memory models (paths through the SRAMs
-and register files, their power and so the drop) are estimates.
+records in `runs/`). Sign-off figures come from run `clean-6` at
+`b131794`, and flow figures from the layouts that it built. The partitions
+are the layouts of release 1.1, and their figures equal those of run
+`clean-4`. Figures that rest on the kit's typical-only memory models (paths
+through the SRAMs and register files, their power and so the drop) are
+estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, setup (func) | 1.25 ns, 35 ps uncertainty, 5% OCV; at most 5 ps below release 1.0 | SS: lane +44.2 ps, row builder +32.2 ps, top +41.3 ps, ECO lane +44.8 ps, ECO top +41.3 ps; FF: +244.8, +174.0, +194.1, +244.7, +194.1 ps | `clean-4` (`60eb6bc`) sign-offs |
-| Hold | 8 ps uncertainty; at least +3 ps at FF in both modes, in both revisions and in flat timing (goal `hold_slack_ns` 0.003) | FF: +3.8, +3.0, +7.2, +3.2, +7.2 ps (lane, row builder, top, ECO lane, ECO top); worst over all corners +3.3, +3.0, +7.2, +3.2, +7.2 ps; flat +5.6 ps in both revisions | `clean-4` (`60eb6bc`) sign-offs and `flat-timing` |
-| Hold buffers | lane 2,900, row builder 4,450, top 1,000 at most | 1,724, 4,474 (missed), 1,367 (missed) | `clean-4` (`60eb6bc`); run record "Clock and hold measurement of release 1.1" |
-| Power | not above release 1.0 (28.41, 43.89, 163.81 mW) | 28.33, 43.64, 163.21 mW (ECO 28.34, 163.27 mW) | `clean-4` (`60eb6bc`) sign-offs |
-| Spare cells | a group within about 25 um of every point of each partition's core and the top's own rows and channels | 16, 36 and 82 groups of 11 cells; farthest row point 19.7, 23.1 and 23.0 um | `clean-4` (`60eb6bc`) floorplan and spare checks |
-| Scan shift | 10 ns | setup at SS: lane +6,544.6 ps, row builder +6,282.1 ps, top +357.2 ps; every chain shifts through on the final layouts (`scan-shift`) | `clean-4` (`60eb6bc`) |
-| Flow slack, final | positive | lane +35.5 / +12.1 ps, row builder +35.1 / +8.1 ps, top +36.4 / +8.1 ps (setup / hold) | `clean-4-*-final` (`60eb6bc`) |
+| `ID` register | `0x4256_5011` in the base revision, `0x4256_5012` in the cutoff revision | both, in simulation of the patched RTL and of the final netlists; a mutant of the field is killed in each revision | `clean-6` (`b131794`) `id-checks` and the tops' bench, gate simulation and `equiv` checks |
+| Metal only | at both tops, 0 cells added, removed, moved and resized; `frozen` with `base_layers`; only metal and via layers differ in the top cell | base: 0, 0, 0, 0, `frozen` 8 of 8, M2 to M7 and V1 to V6 differ; cutoff: 0, 0, 0, 0, `frozen` 8 of 8, M2 to M6 and V1 to V5 differ; partitions are release 1.1's | `clean-6` (`b131794`) sign-offs and `gds-xor` |
+| Rerouted nets | the count that the stage reports (goal `nets_rerouted`) | base 4 (1 spare used), cutoff 10 (3 spares used), 0 router violations | `clean-6` (`b131794`) `metal-all`; run record "Metal-only revision ID" |
+| Core clock, setup (func) | 1.25 ns, 35 ps uncertainty, 5% OCV; at most 1 ps below release 1.1 (lane +44.2, row builder +32.2, top +41.3 ps) | SS: lane +44.2 ps, row builder +32.2 ps, top +41.4 ps, ECO lane +44.8 ps, ECO top +41.5 ps; FF: +244.8, +174.0, +194.1, +244.7, +193.8 ps | `clean-6` (`b131794`) sign-offs |
+| Hold | 8 ps uncertainty; at least +3 ps at FF in both modes, at every level, in both revisions and in flat timing (goal `hold_slack_ns` 0.003) | FF: +3.8, +3.0, +7.2, +3.2, +6.9 ps (lane, row builder, top, ECO lane, ECO top); worst over all corners +3.3, +3.0, +7.2, +3.2, +6.9 ps; flat base revision +5.6 ps (setup +42.0 ps at SS, `flat-timing` PASS); the cutoff revision's was not reached before the hand-in (+5.6 ps in `clean-4`) | `clean-6` (`b131794`) sign-offs and `flat-timing` |
+| Hold buffers | lane 2,900, row builder 4,450, top 1,000 at most | 1,724, 4,474 (missed), 1,367 (missed), as in release 1.1 | `clean-4` (`60eb6bc`), whose layouts `clean-6` rebuilt; run record "Clock and hold measurement of release 1.1" |
+| Power | top at most 0.1 mW above release 1.1 (163.21 mW base, 163.27 mW cutoff) | top 163.21 mW, ECO top 163.27 mW; lane 28.33, row builder 43.64, ECO lane 28.34 mW | `clean-6` (`b131794`) sign-offs |
+| Spare cells | a group within about 25 um of every point of each partition's core and the top's own rows and channels | 16, 36 and 82 groups of 11 cells; farthest row point 19.7, 23.1 and 23.0 um; in the base top the used spare, and no other, is off its tie net; the cutoff top's check was not reached before the hand-in | `clean-6` (`b131794`) floorplan and spare checks |
+| Scan shift | 10 ns | setup at SS: lane +6,544.6 ps, row builder +6,282.1 ps, top +329.8 ps (the changed `ID` path, which shift mode times at the core clock); every chain shifts through on the final layouts of the base revision, the top's 12 chains and 49,362 flops among them (`scan-shift`); the cutoff revision's was not reached before the hand-in | `clean-6` (`b131794`) |
+| Flow slack, final | positive | lane +35.5 / +12.1 ps, row builder +35.1 / +8.1 ps, top +36.4 / +8.1 ps (setup / hold) before the metal stage; the stage's own timing of both changed tops gives the same worst slack as its start | `clean-6-*` (`b131794`) |
 | `cell_ready` budget | top keeps at least 45 ps, with a port buffer | top 50 ps, row builder 860 ps, as in release 1.0 | constraints; run record "Cell-ready closure" |
-| Throughput | at least 3,980 points per 1,000 cycles | 3,998 in workload, pillar4, pillar16 and pillar32, in both revisions | testbench; `clean-4` (`60eb6bc`) bench checks |
+| Throughput | at least 3,980 points per 1,000 cycles | 3,998 in workload, pillar4, pillar16 and pillar32, in both revisions | testbench; `clean-6` (`b131794`) bench checks |
 | Pass-2 multiplier columns | 8 to 16 | `COLUMNS` = 16 | specification |
-| Utilization | lanes 54%, row builder 52% at the floorplan | 59.4% and 55.0% after layout | `clean-4-lane-final`, `clean-4-row-builder-final` (`60eb6bc`) |
-| Outline (die area goal) | lane 12,423, row builder 29,254, die 126,767 um2 | 110.78 x 112.13, 270.14 x 108.29, 528.19 x 240.00 um (2.20:1) | `clean-4` (`60eb6bc`) goals |
-| Routing layers | partitions M1 to M6, top to M7 | as required; 0 router violations; DRC and LVS pass | `clean-4` (`60eb6bc`) |
+| Utilization | lanes 54%, row builder 52% at the floorplan | 59.4% and 55.0% after layout | `clean-6-lane-final`, `clean-6-row-builder-final` (`b131794`) |
+| Outline (die area goal) | lane 12,423, row builder 29,254, die 126,767 um2 | 110.78 x 112.13, 270.14 x 108.29, 528.19 x 240.00 um (2.20:1) | `clean-6` (`b131794`) goals |
+| Routing layers | partitions M1 to M6, top to M7 | as required; 0 router violations; DRC and LVS pass | `clean-6` (`b131794`) |
 | SLVT share | 25% at most | lane 4.2%, row builder 7.1%, top 1.9% (synthesized) | `synth-5`, `14087b3` |
-| Static IR drop | 1.0% a partition, 2.0% the top | lane 0.44%, row builder 0.09%, top 1.53% (ECO: the same) | `clean-4` (`60eb6bc`) |
-| Cells | about 119,000 placed | 30,689 a lane, 36,839 row builder, 10,606 top at synthesis; 37,274, 46,541 and 17,342 placed, 212,979 in all | `synth-5` (`14087b3`); `clean-4` (`60eb6bc`) |
-| Coverage | 90% of lines and branches | lane 98.3/98.0%, row builder 99.4/99.3%, top 99.1/98.6%, ECO lane 98.3/98.1% | `clean-4` (`60eb6bc`) |
-| Mutants | 85% of all, 70% of control | lane 27/30 and 20/20, row builder 29/30 and 19/20, top 30/30 and 19/20, ECO lane 27/30 and 20/20 | `clean-4` (`60eb6bc`) |
-| ECO size | at most 150 cells added, 600 moved, no clock buffer | 136 added, 98 dead gates removed, 0 moved, 0 clock buffers; 3 new flops on chain 1 | `eco-check` in `clean-4` (`60eb6bc`) |
-| ECO proofs | netlist equal to the patched RTL; loop proof on the patched loop | both pass, and fail on a wrong patch | ECO lane's `equiv` in `clean-4` (`60eb6bc`); the proof on a wrong patch and the loop proof from release 1.0 (run record "Cutoff ECO function"), whose RTL is unchanged |
+| Static IR drop | 1.0% a partition, 2.0% the top | lane 0.44%, row builder 0.09%, top 1.53% (ECO top 1.53%) | `clean-6` (`b131794`) |
+| Cells | about 119,000 placed | 30,689 a lane, 36,839 row builder, 10,606 top at synthesis (release 1.2's top RTL: 10,602 base, 10,610 cutoff); 37,274, 46,541 and 17,342 placed, 212,979 in all | `synth-5` (`14087b3`); `clean-6` (`b131794`) |
+| Coverage | 90% of lines and branches | lane 98.3/98.0%, row builder 99.4/99.3%, top 99.1/98.6%, ECO lane 98.3/98.1%, ECO top 99.1/98.6% | `clean-6` (`b131794`) |
+| Mutants | 85% of all, 70% of control | lane 27/30 and 20/20, row builder 29/30 and 19/20, top 30/30 and 19/20, ECO lane 27/30 and 20/20, ECO top 30/30 and 19/20 | `clean-6` (`b131794`) |
+| ECO size | at most 150 cells added, 600 moved, no clock buffer | 136 added, 98 dead gates removed, 0 moved, 0 clock buffers; 3 new flops on chain 1 | `eco-check` in `clean-6` (`b131794`) |
+| ECO proofs | netlist equal to the patched RTL; loop proof on the patched loop | both pass, and fail on a wrong patch | ECO lane's `equiv` in `clean-6` (`b131794`); the proof on a wrong patch and the loop proof from release 1.0 (run record "Cutoff ECO function"), whose RTL is unchanged |
 
 ## Misses and open items
 
-Missed targets of release 1.1, each after three attempts (the tree bound,
-the margin scheme with its routed repair stage, and the routed stage's setup
-aim), with its best figure and its cause:
+Missed targets, carried from release 1.1 with their figures, each after
+three attempts there (the tree bound, the margin scheme with its routed
+repair stage, and the routed stage's setup aim). Release 1.2 changes no
+partition and adds no cell, so the figures stand:
 
 * Hold buffers in the row builder: 4,474 against a cap of 4,450. 4,178 of
   them serve paths from the result inputs, whose hold budget is 0 ps from
@@ -127,25 +191,43 @@ aim), with its best figure and its cause:
   them serve paths from input ports with the same budget.
 
 Both caps stay targets. Meeting them takes hold budgets at the ports that the
-upstream level guarantees, a change at the levels' boundaries that this
-release did not make.
+upstream level guarantees, a change at the levels' boundaries that neither
+release made.
 
 Other open items:
+
+* Run `clean-6` had not ended at the hand-in: its own checks of the base
+  revision had passed up to the XOR, and those of the cutoff revision (scan
+  shift, reset from unknown and the spare check of the cutoff top, its flat
+  timing and clocks) had not run. The release run of `bvp_top-eco` had not
+  ended either. Their verdicts are open; the machine ran each step 1.5 to
+  2.9 times as long as that of `clean-4`.
 
 * Hold at sign-off is thin in the partitions: +3.0 ps in the row builder
   and +3.2 to +3.8 ps in the lanes, all on paths from input ports. Sign-off
   reads these ports up to 8.7 ps worse than the layout flow's routed stage.
-* The block holds about 213,000 placed cells against the planned 119,000
-  ("Bludenz-BVP specification", section Size).
-* The `ID` register reads the same in both revisions.
+* The block holds about 213,000 placed cells against the planned 119,000,
+  and the row builder synthesizes at 1.67 times its plan ("Bludenz-BVP
+  specification", section Size).
 * Mutant survivors are argued unobservable at the ports in the run record
   "Mutant survivors and better tests" and not proved, and so is the one in
   the row builder's new token rule ("Cell-ready closure").
-* The ECO top's `frozen` check holds ports, netlist, clock tree and logic
-  against the base top's netlist; the sign-off refuses a start equal to the
-  judged database, so placement and layers are not compared there.
 * The scan trace sees no places, so a moved spare is left to the floorplan,
-  final spare and ECO checks.
+  final spare and frozen checks. It reads a used gate as logic, so a used
+  spare on a shift path would show as a broken chain, not as a spare.
+* The metal-only stage searches the read path's nets for the term and its
+  complement and for pairs of them into one gate. A change that needs a
+  deeper cone of spares than that stops the stage; it does not build one.
+* The stage's own timing of the changed paths uses the platform's extraction
+  rules, which read the top's worst setup 7 ps worse than sign-off's
+  extraction. Its before-and-after comparison is on the same extraction, and
+  sign-off judges the result.
+* Only the top's start is held to release 1.1 by a digest. The partitions
+  are rebuilt by the same committed flow: in run `clean-5` their DEFs
+  equalled those of `clean-4`, and their GDS did record by record once the
+  date fields were set aside, compared by a one-off script that is not among
+  the project's checks; the builds of both runs are gone. In `clean-6` their
+  flow figures (cells, area, slack) equal `clean-4`'s.
 
 ## Using the repository
 
@@ -155,12 +237,14 @@ The test command that CI runs is
 
 (`.ci/run` installs what is missing and calls it). It runs the sign-off's
 lock, design, testbench and mutant checks at every level, synthesis of every
-level, the lane's layout flow through global placement with its equivalence
-proof, the sign-off's early checks at every level, and the floorplan check
-with its spare faults.
+level, the ID field's patched sources, synthesis and checks, the lane's
+layout flow through global placement with its equivalence proof, the
+sign-off's early checks at every level, and the floorplan check with its
+spare faults.
 `make signoff` rebuilds both revisions from a clean checkout to GDS, the
-ECO included, runs the five whole sign-offs and the project's own checks on
-each revision, and counts its failures at the end. `make handoff` then
+ECO included, makes release 1.2's metal-only change of both tops, runs the
+five whole sign-offs and the project's own checks on each revision, and
+counts its failures at the end. `make handoff` then
 collects the hand-off views of both revisions (GDS, LEF, Liberty at SS, TT
 and FF, netlist, SPEF and SDC per mode) into `build/handoff/` with a
 manifest; "Bludenz-BVP integration" describes them. `make help` lists the
@@ -171,15 +255,16 @@ manifest names the target that wrote each file).
 
 | View | Files | Built by |
 |---|---|---|
-| GDS | `LEVEL.gds` | `final-LEVEL`; ECO lane `eco-layout`, ECO top `eco-gds-bvp_top` |
-| LEF abstract | `LEVEL.lef` | `views-LEVEL`; ECO lane `eco-views`, ECO top `handoff-eco-bvp_top` |
+| GDS | `LEVEL.gds` | `final-LEVEL`; ECO lane `eco-layout`; tops `metal-base`, `metal-cutoff` |
+| LEF abstract | `LEVEL.lef` | `views-LEVEL`; ECO lane `eco-views`; tops `handoff-base-bvp_top`, `handoff-eco-bvp_top` |
 | Liberty at SS, TT and FF, with insertion delays | `LEVEL_slow.lib`, `LEVEL_typical.lib`, `LEVEL_fast.lib`, `LEVEL_CORNER.insertion` | as the abstract, one corner a session, from the constraints without `set_driving_cell` |
-| Netlist | `LEVEL.v` | `final-LEVEL`; ECO lane `eco-layout` |
-| SPEF | `LEVEL.spef` | `final-LEVEL`; ECO lane `eco-layout` |
+| Netlist | `LEVEL.v` | `final-LEVEL`; ECO lane `eco-layout`; tops `metal-base`, `metal-cutoff` |
+| SPEF | `LEVEL.spef` | `final-LEVEL`; ECO lane `eco-layout`; tops `metal-base`, `metal-cutoff` |
 | SDC per mode | `LEVEL.func.sdc`, `LEVEL.shift.sdc` | `constraints/`, copied |
 
-The row builder is the same layout in both revisions, and the ECO top is the
-base top's database with the ECO lane's GDS and views. Timing arcs through
+The row builder is the same layout in both revisions. Each top is its
+revision's metal-only change of the routed release 1.1 top, with its
+revision's lane, and its views are written from that database. Timing arcs through
 the SRAMs and register files, and all power and drop figures, rest on the
 kit's typical-only memory models and are estimates at SS and FF. The spare
 cells are listed per level in "Bludenz-BVP floorplan", section Spare cells;
@@ -197,11 +282,11 @@ step.
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/macros/` holds the behavioural SRAM models |
-| `eco/` | The cutoff ECO as a patch on the base sources |
-| `tb/`, `tests/` | Top-level testbench; test cases written by the model's generator; reset and scan checks; deliberate faults |
+| `eco/` | The cutoff ECO as a patch on the base sources, and release 1.2's ID field as a patch for each revision |
+| `tb/`, `tests/` | Top-level testbench; test cases written by the model's generator (release 1.2's in `tests/cases/release-1.2` and `tests/cases/release-1.2-eco`); reset, scan and ID checks; deliberate faults |
 | `model/` | Bit-exact reference model, case generator, cycle estimate |
 | `constraints/` | Timing constraints per level and mode |
-| `flow/` | Floorplan generator, layout flow settings and hooks, scan restitch, spare cells, floorplan, spare and clock measurement scripts |
+| `flow/` | Floorplan generator, layout flow settings and hooks, scan restitch, spare cells, floorplan, spare and clock measurement scripts; `flow/eco/` the cutoff ECO's and the metal-only stage's scripts; the GDS XOR |
 | `tools/` | Make includes and scripts that name the tools |
 | `signoff/`, `designs/` | Sign-off configurations, locked limits |
 | `doc/` | Specification, interface, floorplan, design review, verification |
