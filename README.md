@@ -32,15 +32,16 @@ documents and run records only. Run `clean-6`, one `make signoff` on a
 fresh clone of that commit with `build/` empty and an empty HOME, rebuilt
 both revisions from the committed files, found the rebuilt release 1.1 top
 equal to the digest of run `clean-4`, made the metal-only change of both
-tops and ended SIGNOFF PASS at all five configurations. Its own checks of both
-revisions (reset from unknown, scan shift of every chain, flat timing with
-its 3 ps hold bound, the spare, ID and XOR checks) were still running when
-this was written, about seven hours into the session: the base revision's
-had passed every check up to the XOR (reset from unknown, scan shift of
-every chain, flat timing with hold at +5.6 ps at FF, clocks across the
-levels, the floorplan and spare checks with their fault tests, the ID
-checks), the cutoff revision's had not begun, and their verdict is open. `signoff run --release` passed at four
-configurations; the ECO top's was still running. The run record "Metal-only revision ID" gives the stage,
+tops, and its five whole sign-offs ended SIGNOFF PASS. Its own checks
+were still running when this was written. Those of the base revision had
+passed every check up to the XOR: reset from unknown, scan shift of every
+chain, flat timing with hold at +5.6 ps at FF, clocks across the levels,
+the floorplan and spare checks with their fault tests, and the ID checks.
+Those of the cutoff revision had not begun, and their verdict is open.
+`signoff run --release` passed at four configurations; the ECO top's was
+still running. `make handoff` collected 36 files a revision from the same
+builds, the tops' views written from the metal-only databases. The run
+record "Metal-only revision ID" gives the stage,
 the spares used and their distances, the rerouted nets, the timing of the
 changed paths, the XOR and the sign-off lines.
 
