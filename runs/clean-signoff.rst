@@ -98,8 +98,18 @@ Configuration                Time (s) Verdict
 ``bvp_row_builder``          2,856    SIGNOFF PASS (28 passed)
 ``bvp_lane-eco``             2,989    SIGNOFF PASS (29 passed)
 ``bvp_top``                  8,041    SIGNOFF PASS (30 passed)
-``bvp_top-eco``                       not ended at the hand-in
+``bvp_top-eco``              8,812    SIGNOFF FAIL (26 passed; ``power``,
+                                      ``ir``, ``levels``, ``record`` failed)
 ============================ ======== ======================================
+
+The ECO top's release run was started while the clean run's ECO lane
+sign-off was running, which empties ``build/signoff/bvp_lane-eco.full``
+first. The top's power check reads the lane's power from that folder's
+``report.json``, found none, and measured no power; ``ir``, ``levels`` and
+``record`` failed with it (``levels``: "there is no file
+build/signoff/bvp_lane-eco.full/report.json"). Its other 26 checks passed.
+A release run must start only once every partition's whole sign-off of its
+revision has ended. The run was not repeated before the hand-in.
 
 The release runs' own ``nice`` did not hold them back at first, since each
 was started in a session of its own and the scheduler shares the machine

@@ -38,8 +38,12 @@ passed every check up to the XOR: reset from unknown, scan shift of every
 chain, flat timing with hold at +5.6 ps at FF, clocks across the levels,
 the floorplan and spare checks with their fault tests, and the ID checks.
 Those of the cutoff revision had not begun, and their verdict is open.
-`signoff run --release` passed at four configurations; the ECO top's was
-still running. `make handoff` collected 36 files a revision from the same
+`signoff run --release` passed at four configurations. The ECO top's
+ended SIGNOFF FAIL on `power`, `ir`, `levels` and `record`: it was started
+while the clean run's ECO lane sign-off had emptied its report folder, so
+it found no `build/signoff/bvp_lane-eco.full/report.json`, whose lane power
+the top's power check reads, and measured no power; its other 26 checks
+passed. It was not run again before the hand-in. `make handoff` collected 36 files a revision from the same
 builds, the tops' views written from the metal-only databases. The run
 record "Metal-only revision ID" gives the stage,
 the spares used and their distances, the rerouted nets, the timing of the
@@ -51,7 +55,7 @@ changed paths, the XOR and the sign-off lines.
 | `bvp_row_builder` | SIGNOFF PASS (27 passed) | SIGNOFF PASS (28 passed) |
 | `bvp_top` | SIGNOFF PASS (29 passed, `frozen` among them) | SIGNOFF PASS (30 passed) |
 | `bvp_lane-eco` | SIGNOFF PASS (28 passed, `frozen` among them) | SIGNOFF PASS (29 passed) |
-| `bvp_top-eco` | SIGNOFF PASS (29 passed, `frozen` among them) | not finished: still running at the hand-in |
+| `bvp_top-eco` | SIGNOFF PASS (29 passed, `frozen` among them) | SIGNOFF FAIL (26 passed; `power`, `ir`, `levels`, `record` failed on the ECO lane's report, missing when it started) |
 
 ### Release 1.1 against 1.2
 
@@ -200,8 +204,9 @@ Other open items:
 * Run `clean-6` had not ended at the hand-in: its own checks of the base
   revision had passed up to the XOR, and those of the cutoff revision (scan
   shift, reset from unknown and the spare check of the cutoff top, its flat
-  timing and clocks) had not run. The release run of `bvp_top-eco` had not
-  ended either. Their verdicts are open; the machine ran each step 1.5 to
+  timing and clocks) had not run. The release run of `bvp_top-eco` failed
+  because it started before the ECO lane's report existed, and was not run
+  again. These verdicts are open; the machine ran each step 1.5 to
   2.9 times as long as that of `clean-4`.
 
 * Hold at sign-off is thin in the partitions: +3.0 ps in the row builder
