@@ -11,7 +11,7 @@ Run clean-6
 Run ``clean-6`` ran ``make signoff`` on a fresh clone of commit ``b131794``,
 with ``build/`` empty, an empty HOME and only ``PATH``, ``FLOW_HOME``,
 ``PDK_ROOT``, ``PYTHON_EXE`` and ``TMPDIR`` set, with ``SIGNOFF_CORES=12``
-and the layout flow at its pinned 6 threads. It ended with all five sign-offs passed, and its two steps of own checks still running when this was written. Its machine
+and the layout flow at its pinned 6 threads. It ended with all five sign-offs and the base revision's own checks passed, and the cutoff revision's own checks still running when this was written. Its machine
 ran each step 1.5 to 2.9 times as long as that of ``clean-4``; the release
 runs, the hand-off and a first XOR ran in the same clone beside it at a
 lower priority (``nice`` 5), which took time from its sign-offs. An earlier
@@ -42,8 +42,8 @@ Step                              Time (s)
 ``signoff-bvp_top``                  6,710
 ``signoff-bvp_lane-eco``             1,877
 ``signoff-bvp_top-eco``              5,602
-``own-checks``                    not ended at the hand-in
-``own-checks-eco``                not begun at the hand-in
+``own-checks``                       3,584
+``own-checks-eco``                not ended at the hand-in
 ================================= ========
 
 The last lines of the five runs::
@@ -74,12 +74,16 @@ partitions' figures equal those of ``clean-4``. The tops' ``frozen`` checks
 passed 8 of 8 items against the routed release 1.1 top, with 0 cells
 added, removed, moved or resized, and 4 and 10 nets rerouted. The worst
 setup of the shift mode at SS is the changed ``ID`` path in both tops
-(+329.8 and +300.3 ps). Of the own checks, those of the base revision had
-passed up to the XOR when this was written: reset from unknown, scan shift
-of every chain at every level, flat timing (hold +5.6 ps at FF, setup +42.0
-ps at SS), clocks across the levels, the floorplan, spare and restitch
-checks with their fault tests, ``scan-shift-used-negative`` and
-``id-checks``.
+(+329.8 and +300.3 ps). The own checks of the base revision passed: reset from unknown, scan
+shift of every chain at every level, flat timing (hold +5.6 ps at FF, setup
++42.0 ps at SS), clocks across the levels, the floorplan, spare and restitch
+checks with their fault tests, ``scan-shift-used-negative``, ``id-checks``,
+``gds-xor`` and ``gds-xor-negative``. Of the cutoff revision's, the ECO
+check, scan shift of the ECO lane and of the cutoff top (12 chains, 49,374
+flops), reset from unknown on the patched RTL and on the cutoff top's
+netlist, the spare check of the cutoff top and both used-spare negative
+tests had passed when this was written; flat timing and clocks across the
+levels had not ended.
 
 Release runs of ``clean-6``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
