@@ -183,8 +183,8 @@ M7      metal     1             0             1
 Each comparison ended ``result: PASS``, with 12, 10 and 12 layers differing,
 all metal or via. ``gds-xor-negative`` must see a moved metal shape listed
 and passed, and must see a moved base-layer shape, a moved partition, an
-unnamed layer and a cut file fail; its result in run ``clean-6`` is given
-in the run record "Clean sign-off of both revisions": it passed.
+unnamed layer and a cut file fail; it passed in run ``clean-6``, among the
+base revision's own checks.
 
 Sign-off
 --------
