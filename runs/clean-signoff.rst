@@ -82,8 +82,8 @@ checks with their fault tests, ``scan-shift-used-negative``, ``id-checks``,
 check, scan shift of the ECO lane and of the cutoff top (12 chains, 49,374
 flops), reset from unknown on the patched RTL and on the cutoff top's
 netlist, the spare check of the cutoff top and both used-spare negative
-tests had passed when this was written; flat timing and clocks across the
-levels had not ended.
+tests and flat timing (hold +5.6 ps at FF, setup +42.1 ps at SS) had passed
+when this was written; clocks across the levels had not ended.
 
 Release runs of ``clean-6``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

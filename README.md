@@ -39,8 +39,9 @@ fault tests, the ID checks and the XOR with its negative test. Those of the
 cutoff revision were running when this was written: the ECO check, scan
 shift of the ECO lane and of the cutoff top, reset from unknown on the
 patched RTL and on the cutoff top's netlist, the spare check of the cutoff
-top and both used-spare negative tests had passed, and its flat timing and
-clocks across the levels had not ended; their verdict is open.
+top, both used-spare negative tests and flat timing (hold +5.6 ps at FF,
+setup +42.1 ps at SS) had passed, and its clocks across the levels had not
+ended; that verdict is open.
 `signoff run --release` passed at four configurations. The ECO top's
 ended SIGNOFF FAIL on `power`, `ir`, `levels` and `record`: it was started
 while the clean run's ECO lane sign-off had emptied its report folder, so
@@ -163,7 +164,7 @@ estimates.
 | Metal only | at both tops, 0 cells added, removed, moved and resized; `frozen` with `base_layers`; only metal and via layers differ in the top cell | base: 0, 0, 0, 0, `frozen` 8 of 8, M2 to M7 and V1 to V6 differ; cutoff: 0, 0, 0, 0, `frozen` 8 of 8, M2 to M6 and V1 to V5 differ; partitions are release 1.1's | `clean-6` (`b131794`) sign-offs and `gds-xor` |
 | Rerouted nets | the count that the stage reports (goal `nets_rerouted`) | base 4 (1 spare used), cutoff 10 (3 spares used), 0 router violations | `clean-6` (`b131794`) `metal-all`; run record "Metal-only revision ID" |
 | Core clock, setup (func) | 1.25 ns, 35 ps uncertainty, 5% OCV; at most 1 ps below release 1.1 (lane +44.2, row builder +32.2, top +41.3 ps) | SS: lane +44.2 ps, row builder +32.2 ps, top +41.4 ps, ECO lane +44.8 ps, ECO top +41.5 ps; FF: +244.8, +174.0, +194.1, +244.7, +193.8 ps | `clean-6` (`b131794`) sign-offs |
-| Hold | 8 ps uncertainty; at least +3 ps at FF in both modes, at every level, in both revisions and in flat timing (goal `hold_slack_ns` 0.003) | FF: +3.8, +3.0, +7.2, +3.2, +6.9 ps (lane, row builder, top, ECO lane, ECO top); worst over all corners +3.3, +3.0, +7.2, +3.2, +6.9 ps; flat base revision +5.6 ps (setup +42.0 ps at SS, `flat-timing` PASS); the cutoff revision's had not ended at the hand-in (+5.6 ps in `clean-4`) | `clean-6` (`b131794`) sign-offs and `flat-timing` |
+| Hold | 8 ps uncertainty; at least +3 ps at FF in both modes, at every level, in both revisions and in flat timing (goal `hold_slack_ns` 0.003) | FF: +3.8, +3.0, +7.2, +3.2, +6.9 ps (lane, row builder, top, ECO lane, ECO top); worst over all corners +3.3, +3.0, +7.2, +3.2, +6.9 ps; flat base revision +5.6 ps (setup +42.0 ps at SS, `flat-timing` PASS); cutoff revision +5.6 ps (setup +42.1 ps at SS, `flat-timing` PASS) | `clean-6` (`b131794`) sign-offs and `flat-timing` |
 | Hold buffers | lane 2,900, row builder 4,450, top 1,000 at most | 1,724, 4,474 (missed), 1,367 (missed), as in release 1.1 | `clean-4` (`60eb6bc`), whose layouts `clean-6` rebuilt; run record "Clock and hold measurement of release 1.1" |
 | Power | top at most 0.1 mW above release 1.1 (163.21 mW base, 163.27 mW cutoff) | top 163.21 mW, ECO top 163.27 mW; lane 28.33, row builder 43.64, ECO lane 28.34 mW | `clean-6` (`b131794`) sign-offs |
 | Spare cells | a group within about 25 um of every point of each partition's core and the top's own rows and channels | 16, 36 and 82 groups of 11 cells; farthest row point 19.7, 23.1 and 23.0 um; in each top the used spares, and no other, are off their tie nets, and the check fails on a used spare left off the list | `clean-6` (`b131794`) floorplan and spare checks |
@@ -206,7 +207,7 @@ Other open items:
 
 * Run `clean-6` had not ended at the hand-in: its own checks of the base
   revision passed, and those of the cutoff revision had passed up to its
-  flat timing and clocks across the levels, which had not ended. The release run of `bvp_top-eco` failed
+  last check, clocks across the levels, which had not ended. The release run of `bvp_top-eco` failed
   because it started before the ECO lane's report existed, and was not run
   again. These verdicts are open; the machine ran each step 1.5 to
   2.9 times as long as that of `clean-4`.
