@@ -127,3 +127,7 @@ on the synthesized netlists, without taps. At the top the partitions have no
 Liberty there, so paths into and out of them are not judged. Clock tree,
 routing, slack and the rest of the sign-off run only with ``make signoff``,
 and so does release 1.2's metal-only stage, which needs the routed top.
+
+No CI run was made after ``ci-15``: the commits after ``728640c`` change
+documents, run records and pictures only, and the machine's time went to
+run ``clean-6``.

@@ -93,7 +93,8 @@ ran on the builds of ``clean-6`` in the same clone, at ``nice`` 5 beside
 the clean run. The lane's and the row builder's started once the clean
 run's sign-off of that configuration had passed; the top's and the ECO
 lane's started together during the clean run's top sign-off, since every
-layout had been built by then, and the ECO top's during the clean run's ECO lane sign-off.
+layout had been built by then, and the ECO top's, at ``nice`` 10, during
+the clean run's ECO lane sign-off.
 
 ============================ ======== ======================================
 Configuration                Time (s) Verdict
@@ -113,7 +114,10 @@ first. The top's power check reads the lane's power from that folder's
 ``record`` failed with it (``levels``: "there is no file
 build/signoff/bvp_lane-eco.full/report.json"). Its other 26 checks passed.
 A release run must start only once every partition's whole sign-off of its
-revision has ended. The run was not repeated before the hand-in.
+revision has ended. The run was not repeated before the hand-in. A start of
+``signoff run signoff/bvp_top-eco.toml --release --only
+power,ir,levels,record`` ended at once with ``SIGNOFF ERROR: a release runs
+every check: drop --only``, and judged nothing.
 
 The release runs' own ``nice`` did not hold them back at first, since each
 was started in a session of its own and the scheduler shares the machine

@@ -160,6 +160,7 @@ estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
+| Sign-off of release 1.2 | SIGNOFF PASS at all five configurations from one clean `make signoff`, every own check passing, then `signoff run --release` at each | closed: the five whole sign-offs, the base revision's own checks and the cutoff revision's but one, release runs at four configurations; open: the cutoff revision's `level-clocks` (not ended at the hand-in) and the ECO top's release run (SIGNOFF FAIL on `power`, `ir`, `levels`, `record`, started before the ECO lane's report existed) | `clean-6` (`b131794`); run record "Clean sign-off of both revisions" |
 | `ID` register | `0x4256_5011` in the base revision, `0x4256_5012` in the cutoff revision | both, in simulation of the patched RTL and of the final netlists; a mutant of the field is killed in each revision | `clean-6` (`b131794`) `id-checks` and the tops' bench, gate simulation and `equiv` checks |
 | Metal only | at both tops, 0 cells added, removed, moved and resized; `frozen` with `base_layers`; only metal and via layers differ in the top cell | base: 0, 0, 0, 0, `frozen` 8 of 8, M2 to M7 and V1 to V6 differ; cutoff: 0, 0, 0, 0, `frozen` 8 of 8, M2 to M6 and V1 to V5 differ; partitions are release 1.1's | `clean-6` (`b131794`) sign-offs and `gds-xor` |
 | Rerouted nets | the count that the stage reports (goal `nets_rerouted`) | base 4 (1 spare used), cutoff 10 (3 spares used), 0 router violations | `clean-6` (`b131794`) `metal-all`; run record "Metal-only revision ID" |
