@@ -11,7 +11,12 @@ Run clean-6
 Run ``clean-6`` ran ``make signoff`` on a fresh clone of commit ``b131794``,
 with ``build/`` empty, an empty HOME and only ``PATH``, ``FLOW_HOME``,
 ``PDK_ROOT``, ``PYTHON_EXE`` and ``TMPDIR`` set, with ``SIGNOFF_CORES=12``
-and the layout flow at its pinned 6 threads. It ended with all five sign-offs and the base revision's own checks passed, and the cutoff revision's own checks still running when this was written. Its machine
+and the layout flow at its pinned 6 threads. All five sign-offs and the
+base revision's own checks passed in it. It was stopped during the last of
+the cutoff revision's own checks, clocks across the levels, so ``make
+signoff`` printed no verdict of its own; ``make own-checks-eco`` then ran
+whole in the same clone, on the same builds and in the same environment,
+and passed. Its machine
 ran each step 1.5 to 2.9 times as long as that of ``clean-4``; the release
 runs, the hand-off and a first XOR ran in the same clone beside it at a
 lower priority (``nice`` 5), which took time from its sign-offs. An earlier
@@ -43,7 +48,8 @@ Step                              Time (s)
 ``signoff-bvp_lane-eco``             1,877
 ``signoff-bvp_top-eco``              5,602
 ``own-checks``                       3,584
-``own-checks-eco``                not ended at the hand-in
+``own-checks-eco``                stopped at ``level-clocks``
+``own-checks-eco``, again            1,707
 ================================= ========
 
 The last lines of the five runs::
@@ -83,7 +89,18 @@ check, scan shift of the ECO lane and of the cutoff top (12 chains, 49,374
 flops), reset from unknown on the patched RTL and on the cutoff top's
 netlist, the spare check of the cutoff top and both used-spare negative
 tests and flat timing (hold +5.6 ps at FF, setup +42.1 ps at SS) had passed
-when this was written; clocks across the levels had not ended.
+when the run was stopped during clocks across the levels. That check alone,
+``make level-clocks`` with the cutoff revision's inputs, then passed in
+714 s. The second ``make
+own-checks-eco``, started once the clean run had stopped, ran all ten
+checks again and ended ``own-checks-eco: PASS``: the ECO check (136 cells
+added, 98 removed, 0 moved, 0 new clock buffers, 3 new scan flops on chain
+1), the ECO lane's scan shift (2 chains, 9,296 flops), reset from unknown
+on the patched RTL and on the cutoff top's netlist, the cutoff top's scan
+shift (12 chains, 49,374 flops), its spare check, both used-spare negative
+tests, flat timing and clocks across the levels, whose partitions' mean
+insertion lay within 15.1 ps of the top's registers at SS (lane 2) and
+within 11.2 ps at FF (lane 1, earlier).
 
 Release runs of ``clean-6``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -105,6 +122,7 @@ Configuration                Time (s) Verdict
 ``bvp_top``                  8,041    SIGNOFF PASS (30 passed)
 ``bvp_top-eco``              8,812    SIGNOFF FAIL (26 passed; ``power``,
                                       ``ir``, ``levels``, ``record`` failed)
+``bvp_top-eco``, again       4,440    SIGNOFF PASS (30 passed)
 ============================ ======== ======================================
 
 The ECO top's release run was started while the clean run's ECO lane
@@ -114,10 +132,20 @@ first. The top's power check reads the lane's power from that folder's
 ``record`` failed with it (``levels``: "there is no file
 build/signoff/bvp_lane-eco.full/report.json"). Its other 26 checks passed.
 A release run must start only once every partition's whole sign-off of its
-revision has ended. The run was not repeated before the hand-in. A start of
+revision has ended. A start of
 ``signoff run signoff/bvp_top-eco.toml --release --only
 power,ir,levels,record`` ended at once with ``SIGNOFF ERROR: a release runs
-every check: drop --only``, and judged nothing.
+every check: drop --only``, and judged nothing. The whole release run was
+then started again, with ``-j 12``, once the clean run had stopped and
+every whole sign-off's folder was complete, beside only the cutoff
+revision's clocks check and the second ``make own-checks-eco``. It passed every check, and its ``record`` check found the
+16 figures within their bounds of ``runs/signoff.csv``::
+
+   SIGNOFF PASS bvp_top-eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+Its figures equal those of the whole run: setup +41.5 ps at SS, hold
++6.9 ps, 163.27 mW, 10 nets rerouted and 0 cells added, removed, moved or
+resized.
 
 The release runs' own ``nice`` did not hold them back at first, since each
 was started in a session of its own and the scheduler shares the machine
