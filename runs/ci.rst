@@ -107,6 +107,7 @@ ci-14    2eef679    1,328 s    16 of 17 steps, ``id-checks`` failed: the
                                ECO lane netlist, which CI had not made
 ci-15    728640c    1,548 s    17 of 17 steps, beside runs ``clean-5`` and
                                its release runs
+ci-16    f117c5d    1,825 s    17 of 17 steps, alone on the machine
 ======== ========== ========== ===========================================
 
 From run ``ci-14`` on, CI also patches and synthesizes release 1.2's ID
@@ -128,6 +129,7 @@ Liberty there, so paths into and out of them are not judged. Clock tree,
 routing, slack and the rest of the sign-off run only with ``make signoff``,
 and so does release 1.2's metal-only stage, which needs the routed top.
 
-No CI run was made after ``ci-15``: the commits after ``728640c`` change
-documents, run records and pictures only, and the machine's time went to
-run ``clean-6``.
+Between ``ci-15`` and ``ci-16`` the commits change documents, run records
+and pictures only. Run ``ci-16`` ran ``.ci/run`` on a fresh clone of
+``f117c5d`` with an empty HOME and only ``PATH`` set, and ended ``ci: 17
+passed, 0 failed``.
