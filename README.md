@@ -50,11 +50,12 @@ configurations on the builds of `clean-6`. The ECO top's first release run
 had ended SIGNOFF FAIL on `power`, `ir`, `levels` and `record`, because it
 was started while the clean run's ECO lane sign-off had emptied that
 lane's report folder, whose power the top's power check reads; run again
-once every whole sign-off had ended, it passed (30 passed, 4,440 s). `make handoff` collected 36 files a
-revision from the same builds, the tops' views written from the metal-only
-databases. The run record "Metal-only revision ID" gives the stage, the
-spares used and their distances, the rerouted nets, the timing of the
-changed paths, the XOR and the sign-off lines.
+once every whole sign-off had ended, it passed (30 passed, 4,440 s).
+`make handoff` collected 36 files a revision from the same builds, the
+tops' views written from the metal-only databases. The run record
+"Metal-only revision ID" gives the stage, the spares used and their
+distances, the rerouted nets, the timing of the changed paths, the XOR and
+the sign-off lines.
 
 | Configuration | Whole sign-off in `clean-6` | Release run on `clean-6` |
 |---|---|---|
