@@ -49,6 +49,7 @@ Step                              Time (s)
 ``signoff-bvp_top-eco``              5,602
 ``own-checks``                       3,584
 ``own-checks-eco``                stopped at ``level-clocks``
+``level-clocks`` (cutoff), alone       714
 ``own-checks-eco``, again            1,707
 ================================= ========
 

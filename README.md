@@ -28,34 +28,20 @@ share their base layers, and differ in metal and via ("Bludenz-BVP
 integration", section Masks).
 
 Release 1.2 is built by commit `b131794`; the commits after it change
-documents and run records only. Run `clean-6`, one `make signoff` on a
-fresh clone of that commit with `build/` empty and an empty HOME, rebuilt
-both revisions from the committed files, found the rebuilt release 1.1 top
-equal to the digest of run `clean-4`, made the metal-only change of both
-tops, and its five whole sign-offs ended SIGNOFF PASS. Its own checks of
-the base revision passed (`own-checks`, 3,584 s): reset from unknown, scan
-shift of every chain, flat timing with hold at +5.6 ps at FF, clocks across
-the levels, the floorplan and spare checks with their fault tests, the ID
-checks and the XOR with its negative test. Its own checks of the cutoff
-revision (`own-checks-eco`) had passed up to their last check, clocks
-across the levels, when the run was stopped before that check ended, so
-`make signoff` printed no verdict of its own. `make own-checks-eco` then
-ran whole in the same clone on the same builds, in the same clean
-environment, and passed (1,707 s): the ECO check, scan shift of the ECO
-lane and of the cutoff top, reset from unknown on the patched RTL and on the
-cutoff top's netlist, the spare check of the cutoff top, both used-spare
-negative tests, flat timing (hold +5.6 ps at FF, setup +42.1 ps at SS) and
-clocks across the levels. `signoff run --release` passed at all five
-configurations on the builds of `clean-6`. The ECO top's first release run
-had ended SIGNOFF FAIL on `power`, `ir`, `levels` and `record`, because it
-was started while the clean run's ECO lane sign-off had emptied that
-lane's report folder, whose power the top's power check reads; run again
-once every whole sign-off had ended, it passed (30 passed, 4,440 s).
-`make handoff` collected 36 files a revision from the same builds, the
-tops' views written from the metal-only databases. The run record
-"Metal-only revision ID" gives the stage, the spares used and their
-distances, the rerouted nets, the timing of the changed paths, the XOR and
-the sign-off lines.
+documents, run records and CI settings only. Run `clean-6`, one `make
+signoff` on a fresh clone of that commit with `build/` empty and an empty
+HOME, rebuilt both revisions from the committed files, found the rebuilt
+release 1.1 top equal to the digest of run `clean-4`, made the metal-only
+change of both tops, and its five whole sign-offs ended SIGNOFF PASS. Its
+own checks of the base revision passed (`own-checks`). The run was stopped
+during the last own check of the cutoff revision, so `make signoff` printed
+no verdict of its own; `make own-checks-eco` then ran whole on the same
+builds and passed. `signoff run --release` passed at all five
+configurations, the ECO top's in a second run: the first had been started
+while the ECO lane's report folder was being rewritten, and failed the
+checks that read it. `make handoff` collected 36 files a revision from the
+same builds. The run records "Clean sign-off of both revisions" and
+"Metal-only revision ID" give each step, check and figure.
 
 | Configuration | Whole sign-off in `clean-6` | Release run on `clean-6` |
 |---|---|---|
