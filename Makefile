@@ -37,21 +37,46 @@ help:
 # Every step runs, even after a failure, and the count closes the log. The
 # lane goes through global placement with its proofs and its constraint,
 # placement, grid and macro checks; the other levels are checked on their
-# synthesized netlists.
-CI_STEPS := tools-check synth synth-check id-source synth-id id-checks quick-bvp_lane quick-bvp_row_builder quick-bvp_top \
-            place-bvp_lane equiv-bvp_lane equiv-placed-bvp_lane early-placed-bvp_lane layout-bvp_lane \
-            early-bvp_row_builder early-bvp_top check-floorplan
+# synthesized netlists. The first steps build what the rest read; then three
+# streams of steps that share no build folder run side by side, each on
+# SIGNOFF_CORES; the first prints as it runs, the others' logs follow. The top's source
+# checks follow the ID checks, since both read release 1.2's patched top.
+CI_FIRST := tools-check synth synth-check id-source synth-id
+CI_STREAMS := "id-checks quick-bvp_top" \
+              "quick-bvp_lane quick-bvp_row_builder early-bvp_row_builder early-bvp_top" \
+              "place-bvp_lane equiv-bvp_lane equiv-placed-bvp_lane early-placed-bvp_lane layout-bvp_lane check-floorplan"
+CI_DIR := build/ci
+
+# Run steps $(1) one after the other, and write a line a step to $(2)
+define ci_steps
+for step in $(1); do \
+  echo "ci: $$step"; step_start=$$(date +%s); \
+  if $(MAKE) --no-print-directory $$step; then result=pass; else result=fail; fi; \
+  echo "ci: $$step took $$(( $$(date +%s) - step_start )) s"; \
+  echo "$$result $$step" >> $(2); \
+done
+endef
 
 ci:
-	@passed=0; failed=0; failures=""; start=$$(date +%s); \
-	for step in $(CI_STEPS); do \
-	  echo "ci: $$step"; step_start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
-	  echo "ci: $$step took $$(( $$(date +%s) - step_start )) s"; \
+	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR); start=$$(date +%s); \
+	$(call ci_steps,$(CI_FIRST),$(CI_DIR)/first.result); \
+	n=0; for stream in $(CI_STREAMS); do \
+	  n=$$((n + 1)); echo "ci: stream $$n: $$stream"; \
+	  if [ $$n -eq 1 ]; then ( $(call ci_steps,$$stream,$(CI_DIR)/stream$$n.result) ) & \
+	  else ( $(call ci_steps,$$stream,$(CI_DIR)/stream$$n.result) ) > $(CI_DIR)/stream$$n.log 2>&1 & fi; \
 	done; \
+	wait; \
+	n=0; for stream in $(CI_STREAMS); do \
+	  n=$$((n + 1)); [ $$n -eq 1 ] && continue; echo "ci: log of stream $$n"; cat $(CI_DIR)/stream$$n.log; \
+	done; \
+	steps=$$(echo $(CI_FIRST) $(CI_STREAMS) | wc -w); \
+	results=$$(cat $(CI_DIR)/*.result | wc -l); \
+	passed=$$(cat $(CI_DIR)/*.result | grep -c "^pass "); \
+	failures=$$(cat $(CI_DIR)/*.result | awk '$$1 == "fail" { printf " %s", $$2 }'); \
+	failed=$$((steps - passed)); \
 	echo "ci: $$(( $$(date +%s) - start )) s in all"; \
 	if [ $$failed -ne 0 ]; then echo "ci: failed:$$failures"; fi; \
+	if [ $$results -ne $$steps ]; then echo "ci: $$((steps - results)) steps left no result"; fi; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
