@@ -108,6 +108,8 @@ ci-14    2eef679    1,328 s    16 of 17 steps, ``id-checks`` failed: the
 ci-15    728640c    1,548 s    17 of 17 steps, beside runs ``clean-5`` and
                                its release runs
 ci-16    f117c5d    1,825 s    17 of 17 steps, alone on the machine
+ci-17    1c00433    1,513 s    17 of 17 steps, sign-off checks on 8 cores
+ci-18    bd7b471    746 s      17 of 17 steps, three streams side by side
 ======== ========== ========== ===========================================
 
 From run ``ci-14`` on, CI also patches and synthesizes release 1.2's ID
@@ -130,6 +132,28 @@ routing, slack and the rest of the sign-off run only with ``make signoff``,
 and so does release 1.2's metal-only stage, which needs the routed top.
 
 Between ``ci-15`` and ``ci-16`` the commits change documents, run records
-and pictures only. Run ``ci-16`` ran ``.ci/run`` on a fresh clone of
-``f117c5d`` with an empty HOME and only ``PATH`` set, and ended ``ci: 17
-passed, 0 failed``.
+and pictures only. Runs ``ci-16`` to ``ci-18`` ran ``.ci/run`` on a fresh
+clone with an empty HOME and only ``PATH`` set, each alone on the machine.
+
+At ``ci-16`` the 17 steps ran one after the other with the sign-off's checks
+on 4 cores, and took 1,825 s on this machine, which runs each step 1.5 to
+2.9 times as long as the one of ``ci-13``: well over the 20 minutes planned.
+The longest steps were the top's source checks (450 s), the lane's and the
+row builder's (246 s and 222 s), the ID checks (219 s) and the placed lane's
+early checks (178 s). With the checks on 8 cores (``ci-17``) the source
+checks took 184 s, 152 s and 323 s, and the run 1,513 s. From ``bd7b471`` on,
+``make ci`` runs its first five steps (tools, synthesis, synthesis figures,
+the ID field's sources and synthesis) in turn, and then three streams of
+steps side by side, each on 4 cores: the ID checks and then the top's source
+checks, which read the same patched top; the lane's and the row builder's
+source checks and the early checks of the row builder and the top; and the
+lane's placement with its proofs, early, layout and floorplan checks. Each
+step writes its result to ``build/ci``, and the count closes the log; the
+first stream prints as it runs, the others' logs follow. ``ci-18`` took
+746 s, and every ``PASS``, ``FAIL`` and ``SIGNOFF`` line of its log is that
+of ``ci-16`` but for the clone's path.
+
+The count was seen to fail once: ``make ci CI_FIRST=tools-check
+CI_STREAMS='"tools-check no-such-step" "synth-check-missing"'`` ended ``ci:
+failed: no-such-step synth-check-missing`` and ``ci: 2 passed, 2 failed``,
+with a non-zero exit.

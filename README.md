@@ -239,7 +239,8 @@ lock, design, testbench and mutant checks at every level, synthesis of every
 level, the ID field's patched sources, synthesis and checks, the lane's
 layout flow through global placement with its equivalence proof, the
 sign-off's early checks at every level, and the floorplan check with its
-spare faults.
+spare faults. After the shared first steps it runs three streams of steps
+side by side; run `ci-18` (`bd7b471`) took 746 s (run record "CI runs").
 `make signoff` rebuilds both revisions from a clean checkout to GDS, the
 ECO included, makes release 1.2's metal-only change of both tops, runs the
 five whole sign-offs and the project's own checks on each revision, and
