@@ -66,6 +66,8 @@ top.
 | `bvp_top-eco` | 1.1 | `0x4256_5001` | 0 | | | +41.3 | +7.2 | 163.27 |
 | `bvp_top-eco` | 1.2 | `0x4256_5012` | 3 | 10 | 0, 0, 0, 0 | +41.5 | +6.9 | 163.27 |
 
+![The cutoff top's metal-only change in run clean-6: its 10 rerouted nets in colour over the cells, a 48.0 x 47.4 um window near the west edge](doc/images/bvp_top_metal_cutoff.png)
+
 ## Release 1.1
 
 Release 1.1 of both revisions is signed off. It respins the base layers
