@@ -39,8 +39,9 @@ help:
 # placement, grid and macro checks; the other levels are checked on their
 # synthesized netlists. The first steps build what the rest read; then three
 # streams of steps that share no build folder run side by side, each on
-# SIGNOFF_CORES; the first prints as it runs, the others' logs follow. The top's source
-# checks follow the ID checks, since both read release 1.2's patched top.
+# SIGNOFF_CORES; the first prints as it runs, the others' logs follow. The
+# top's source checks follow the ID checks, since both read release 1.2's
+# patched top.
 CI_FIRST := tools-check synth synth-check id-source synth-id
 CI_STREAMS := "id-checks quick-bvp_top" \
               "quick-bvp_lane quick-bvp_row_builder early-bvp_row_builder early-bvp_top" \
