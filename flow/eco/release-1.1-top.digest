@@ -1,10 +1,0 @@
-# Release 1.1 top (run clean-4 at 60eb6bc, build/bvp_top/final/bvp_top.def); written by flow/eco/layout_digest.py write
-DIEAREA 1 53812776766a8cd237642345e4c0aa82fe935934c26f9512a2971349de174886
-ROWS 2132 920b2c7b0952caa59c7350ade87efeac022578aa848f42ad7e5d7f5ae722465b
-VIAS 9 9858a7aef4c77d2979eebdb932432f454f0de455b12984bfe10103699e232002
-NONDEFAULTRULES 1 e341eed15cfdc1be2fd016af6a9deb33810a6ff91d994e5d72ed3c967838adde
-COMPONENTS 168409 25a8eae4a19a6bca6a1cb17f0576770fba48dba4845a44fed3a28fc7975c12e8
-PINS 1016 b06a566ee8661f9ad4a1a2d02d762dc810180c9bfda421916e843f12b24ce1d2
-BLOCKAGES 0 e3b0c44298fc1c149afbf4c8996fb92427ae41e4649b934ca495991b7852b855
-SPECIALNETS 2 4b3295823142df59f5db68dae46fc29b2a264b34f98f99c7eb6b68c17442f506
-NETS 21768 f332b275da7d4b8b76582da720e076bd81cb3c7c84e98b9437a3160b5313388d
