@@ -46,9 +46,7 @@ set core [at_mean_arrival clk]
 # Flop to flop across a channel: each side keeps 40% of the period, and the
 # channel wire and the skew between the partitions take the rest.
 set_input_delay {*}$core -max 750 [get_ports {beat_in_valid beat_in_data*}]
-set_input_delay {*}$core -min 0 [get_ports {beat_in_valid beat_in_data*}]
 set_output_delay {*}$core -max 750 [get_ports {beat_out_valid beat_out_data*}]
-set_output_delay {*}$core -min 0 [get_ports {beat_out_valid beat_out_data*}]
 
 # Credits, north edge
 set_output_delay {*}$core -max 750 [get_ports {credit_point credit_segment}]
@@ -58,26 +56,27 @@ set_output_delay {*}$core -min 0 [get_ports {credit_point credit_segment}]
 # Lanes 0 and 1 reach the row builder through the top's north-west region, so
 # the top keeps the same share as across a channel.
 set_output_delay {*}$core -max 750 [get_ports {result_valid result_data*}]
-set_output_delay {*}$core -min 0 [get_ports {result_valid result_data*}]
 set_input_delay {*}$core -max 750 [get_ports result_ready]
-set_input_delay {*}$core -min 0 [get_ports result_ready]
 
 # Configuration and lane number, north edge
 # Static while points flow, but timed. The top drives them from the
 # distributor's registers in its west column, up to 400 um away.
 set static_inputs [get_ports {cfg_weight* cfg_bias* lane_id*}]
 set_input_delay {*}$core -max 400 $static_inputs
-set_input_delay {*}$core -min 0 $static_inputs
+set_input_delay {*}$core -min 0 [get_ports lane_id*]
 
 # Core reset from the top's reset synchronizer
 set_input_delay {*}$core -max 400 [get_ports rst_n]
-set_input_delay {*}$core -min 0 [get_ports rst_n]
 
 # Scan ports
 set_input_delay {*}$core -max 250 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max 250 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# Hold budgets of the inputs, and of the outputs into other partitions
+# They come from the top's context and are generated (Bludenz-BVP
+# specification, section Partition hold budgets).
+source constraints/bvp_lane.func.budgets.sdc
 
 # Scan enable in the layout flow
 # scan_en changes only between shift and capture, under the tester's 10 ns

@@ -44,6 +44,11 @@ set data_inputs [get_ports {beat_in_valid beat_in_data* result_ready cfg_weight*
 set data_outputs [get_ports {beat_out_valid beat_out_data* credit_point credit_segment result_valid result_data*
                              scan_out*}]
 set_input_delay {*}$core -max 3000 $data_inputs
-set_input_delay {*}$core -min 0 $data_inputs
+set_input_delay {*}$core -min 0 [get_ports lane_id*]
 set_output_delay {*}$core -max 3000 $data_outputs
-set_output_delay {*}$core -min 0 $data_outputs
+set_output_delay {*}$core -min 0 [get_ports {credit_point credit_segment scan_out*}]
+
+# Hold budgets of the inputs, and of the outputs into other partitions
+# They come from the top's context and are generated (Bludenz-BVP
+# specification, section Partition hold budgets).
+source constraints/bvp_lane.shift.budgets.sdc

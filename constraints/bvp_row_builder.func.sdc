@@ -40,21 +40,17 @@ set core [at_mean_arrival clk]
 # Flop to flop: each side keeps 40% of the period, and the channel or the
 # top's north-west region and the skew between the partitions take the rest.
 set_input_delay {*}$core -max 750 [get_ports {result_valid* result_data*}]
-set_input_delay {*}$core -min 0 [get_ports {result_valid* result_data*}]
 set_output_delay {*}$core -max 750 [get_ports result_ready*]
-set_output_delay {*}$core -min 0 [get_ports result_ready*]
 
 # Frame tokens and drain status, west edge
 # Flop to flop since the tokens are registered at the pins.
 set_input_delay {*}$core -max 750 [get_ports {frame_valid frame_serial*}]
-set_input_delay {*}$core -min 0 [get_ports {frame_valid frame_serial*}]
 set_output_delay {*}$core -max 750 [get_ports {frame_ready frame_drained}]
 set_output_delay {*}$core -min 0 [get_ports {frame_ready frame_drained}]
 
 # Row count, west edge
 # Static while points flow, but timed, from the distributor's registers.
 set_input_delay {*}$core -max 400 [get_ports cfg_rows*]
-set_input_delay {*}$core -min 0 [get_ports cfg_rows*]
 
 # Cell output, north edge
 # The top's budget at its pins plus 30 ps for its port buffers and the wire
@@ -62,20 +58,11 @@ set_input_delay {*}$core -min 0 [get_ports cfg_rows*]
 # drives the row builder's pin through the strip.
 set cell_outputs [get_ports {cell_valid cell_data* cell_row_end cell_frame_end}]
 set_input_delay {*}$core -max 860 [get_ports cell_ready]
-
-# Hold budget of cell_ready
-# The top times this port from a reference register's clock derated early
-# against the row builder's clock derated late, on branches that part near
-# the root, and that cost 30.5 ps of hold at FF against this level's own
-# reading (run top-final-14). cell_ready reaches the control registers and
-# the valid copies through two gates, so their branches take the delay here.
-set_input_delay {*}$core -min -35 [get_ports cell_ready]
 set_output_delay {*}$core -max 840 $cell_outputs
 set_output_delay {*}$core -min 0 $cell_outputs
 
 # Core reset from the top's reset synchronizer
 set_input_delay {*}$core -max 250 [get_ports rst_n]
-set_input_delay {*}$core -min 0 [get_ports rst_n]
 
 # Reset to the cell outputs
 # rst_n clears cell_valid and the end flags through one gate, so that they
@@ -86,9 +73,13 @@ set_false_path -from [get_ports rst_n] -to $cell_outputs
 
 # Scan ports
 set_input_delay {*}$core -max 250 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max 250 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# Hold budgets of the inputs, and of the outputs into other partitions
+# They come from the top's context and are generated (Bludenz-BVP
+# specification, section Partition hold budgets).
+source constraints/bvp_row_builder.func.budgets.sdc
 
 # Scan enable in the layout flow
 # scan_en changes only between shift and capture, under the tester's 10 ns

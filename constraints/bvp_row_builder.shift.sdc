@@ -37,7 +37,12 @@ set core [at_mean_arrival clk]
 set data_inputs [get_ports {result_valid* result_data* frame_valid frame_serial* cfg_rows* cell_ready scan_in*}]
 set data_outputs [get_ports {result_ready* frame_ready frame_drained cell_valid cell_data* cell_row_end
                              cell_frame_end scan_out*}]
+
+# Hold budgets of the inputs, and of the outputs into other partitions
+# They come from the top's context and are generated (Bludenz-BVP
+# specification, section Partition hold budgets).
+source constraints/bvp_row_builder.shift.budgets.sdc
 set_input_delay {*}$core -max 3000 $data_inputs
-set_input_delay {*}$core -min 0 $data_inputs
 set_output_delay {*}$core -max 3000 $data_outputs
-set_output_delay {*}$core -min 0 $data_outputs
+set_output_delay {*}$core -min 0 [get_ports {frame_ready frame_drained cell_valid cell_data* cell_row_end
+                                                     cell_frame_end scan_out*}]

@@ -23,6 +23,17 @@ set_load 4 [all_outputs]
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
+# Derate the partitions once
+# Their timing views carry the partitions' own 5% derates in every arc, so
+# the views themselves are not derated again. In a flat session the
+# partitions are hierarchical, the filter finds none, and their cells keep
+# the 5% above.
+set partition_views [get_cells -quiet -filter "is_hierarchical == false" {u_lane0 u_lane1 u_lane2 u_lane3 u_row_builder}]
+if {[llength $partition_views]} {
+  set_timing_derate -early -cell_delay 1.0 $partition_views
+  set_timing_derate -late -cell_delay 1.0 $partition_views
+}
+
 # Budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]

@@ -1,6 +1,6 @@
 # Pooling lane partition, cutoff ECO
 
-include = "signoff/bvp_lane.limits.toml"
+include = ["signoff/bvp_lane.limits.toml", "signoff/bvp_lane.budgets.toml"]
 design = "designs/bvp_lane-eco.json"
 
 [files]
@@ -39,58 +39,8 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 name = "fakeram_256x128"
 model = ["rtl/macros/fakeram_256x128.sv"]
 
-# Port budgets, functional mode
-# Scan ports get 20% of the period outside. Beat bus, credits and results are
-# flop to flop across a channel, 60% outside. Configuration, lane number and
-# core reset come from the top's west column.
-[[timing.port]]
-name = "*"
-modes = ["func"]
-input_ns = [0.0, 0.25]
-output_ns = [0.0, 0.25]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4.0
-
-[[timing.port]]
-name = "beat_*"
-modes = ["func"]
-input_ns = [0.0, 0.75]
-output_ns = [0.0, 0.75]
-
-[[timing.port]]
-name = "credit_*"
-modes = ["func"]
-output_ns = [0.0, 0.75]
-
-[[timing.port]]
-name = "result_*"
-modes = ["func"]
-input_ns = [0.0, 0.75]
-output_ns = [0.0, 0.75]
-
-[[timing.port]]
-name = "cfg_*"
-modes = ["func"]
-input_ns = [0.0, 0.4]
-
-[[timing.port]]
-name = "lane_id"
-modes = ["func"]
-input_ns = [0.0, 0.4]
-
-[[timing.port]]
-name = "rst_n"
-modes = ["func"]
-input_ns = [0.0, 0.4]
-
-# Port budgets, shift mode
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 3.0]
-output_ns = [0.0, 3.0]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4.0
+# Port budgets: generated with the constraints' hold budgets from the top's
+# context, in the included budgets file
 
 # Scan flops and chains are added in layout
 [[inserted]]

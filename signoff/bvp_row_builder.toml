@@ -1,6 +1,6 @@
 # Row builder partition
 
-include = "signoff/bvp_row_builder.limits.toml"
+include = ["signoff/bvp_row_builder.limits.toml", "signoff/bvp_row_builder.budgets.toml"]
 design = "designs/bvp_row_builder.json"
 
 # Layout stage to judge: CI runs the placement checks with stage = "place"
@@ -35,50 +35,8 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
 
-# Port budgets, functional mode
-# Scan ports get 20% of the period outside. Lane results, frame tokens and the
-# drain status are flop to flop, 60% outside. The cell outputs get the top's
-# budget plus 30 ps for the top's port buffers and the north strip, and
-# cell_ready plus 50 ps.
-[[timing.port]]
-name = "*"
-modes = ["func"]
-input_ns = [0.0, 0.25]
-output_ns = [0.0, 0.25]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4.0
-
-[[timing.port]]
-name = "result_*"
-modes = ["func"]
-input_ns = [0.0, 0.75]
-output_ns = [0.0, 0.75]
-
-[[timing.port]]
-name = "frame_*"
-modes = ["func"]
-input_ns = [0.0, 0.75]
-output_ns = [0.0, 0.75]
-
-[[timing.port]]
-name = "cfg_*"
-modes = ["func"]
-input_ns = [0.0, 0.4]
-
-[[timing.port]]
-name = "cell_*"
-modes = ["func"]
-input_ns = [0.0, 0.86]
-output_ns = [0.0, 0.84]
-
-# Port budgets, shift mode
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 3.0]
-output_ns = [0.0, 3.0]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4.0
+# Port budgets: generated with the constraints' hold budgets from the top's
+# context, in the included budgets file
 
 # Scan flops and chains are added in layout
 [[inserted]]
