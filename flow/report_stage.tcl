@@ -26,11 +26,6 @@ if {[info exists ::env(PNR_EXTRA_LIBS)]} {
 
 read_db $::env(PNR_IN)
 
-# Constraints as the flow reads them at this stage
-if {$stage ne "place"} {
-  set ::clock_tree_built 1
-}
-read_sdc $::env(PNR_SDC)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 if {$stage eq "final" && [info exists ::env(PNR_SPEF)] && [file exists $::env(PNR_SPEF)]} {
@@ -40,6 +35,14 @@ if {$stage eq "final" && [info exists ::env(PNR_SPEF)] && [file exists $::env(PN
 } else {
   estimate_parasitics -placement
 }
+
+# Constraints as the flow reads them at this stage
+# They follow the wires, since they pick the budgets' reference register
+# when they are read.
+if {$stage ne "place"} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(PNR_SDC)
 
 # Area and utilization: cells over the core, macros and taps included
 set block [ord::get_db_block]

@@ -29,12 +29,6 @@ if {[info exists ::env(PNR_EXTRA_LIBS)]} {
 
 read_db $::env(PNR_IN)
 
-# Constraints without driving cells, since the model would count the clock
-# port's driver into every arc
-if {$::env(PNR_STAGE) ne "place"} {
-  set ::clock_tree_built 1
-}
-read_sdc $::env(PNR_SDC)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 if {$::env(PNR_STAGE) eq "final" && [file exists $::env(PNR_SPEF)]} {
@@ -44,6 +38,15 @@ if {$::env(PNR_STAGE) eq "final" && [file exists $::env(PNR_SPEF)]} {
 } else {
   estimate_parasitics -placement
 }
+
+# Constraints without driving cells, since the model would count the clock
+# port's driver into every arc
+# They follow the wires, since they pick the budgets' reference register
+# when they are read.
+if {$::env(PNR_STAGE) ne "place"} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(PNR_SDC)
 set_clock_latency -source 0 [all_clocks]
 
 # Report the insertion delay: the mean clock arrival at the registers, as

@@ -26,7 +26,8 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.62
 
 # Hold repair on the routed layout
-# Sign-off read the beat bus and configuration inputs 8.7 ps worse than the
-# routed stage did (run respin-lane-7: 8.5 ps there, -0.2 ps at sign-off).
-# The lane has room under its hold buffer cap for the larger margin.
-export ROUTED_HOLD_MARGIN = 12
+# Once the routed stage reads its constraints after the wires, sign-off
+# still reads the lane's port ends up to 2.3 ps worse than the flow, from
+# the flow's extraction (run record "Partition port hold budgets", section
+# Gap): 3 ps of target, 3.4 ps for flat timing and 2.3 ps.
+export ROUTED_HOLD_MARGIN = 9

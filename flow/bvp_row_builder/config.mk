@@ -22,3 +22,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.62
+
+# Hold repair on the routed layout
+# The flow's extraction loads the long result nets with more ground
+# capacitance than sign-off's, which reads their ends up to 6.8 ps worse
+# (run record "Partition port hold budgets", section Gap). Those ends take
+# 3 ps of target and 6.8 ps; flat timing gives them their context's margin.
+export ROUTED_HOLD_MARGIN = 10

@@ -11,7 +11,13 @@ if {[info exists ::env(PNR_TOOL_TCL)] && $::env(PNR_TOOL_TCL) ne ""} {
 # Read the constraints again on the extracted layout, so that the port
 # budgets count from the mean clock arrival of the routed tree rather than
 # from the estimate after the tree
+# The timer sees an extraction only once it is written and read back, and the
+# constraints pick the budgets' reference register when they are read. Read
+# before the wires, that pick stood 9 ps late at FF in the lane (run record
+# "Partition port hold budgets", section Gap).
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_route_repair.spef
+read_spef $::env(RESULTS_DIR)/5_2_route_repair.spef
 set ::clock_tree_built 1
 read_sdc $::env(BVP_SDC)
 set_propagated_clock [all_clocks]
