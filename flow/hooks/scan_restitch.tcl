@@ -14,9 +14,10 @@ set block [ord::get_db_block]
 source $::env(BVP_FLOW)/scan_procs.tcl
 source $::env(BVP_FLOW)/spare_procs.tcl
 
+# Setup repair can also rebuffer a hop with a pair of inverters
 proc ::restitch_is_buffer {inst} {
   set master [[$inst getMaster] getName]
-  expr {[string match BUF* $master] || [string match HB* $master]}
+  expr {[string match BUF* $master] || [string match HB* $master] || [string match INV* $master]}
 }
 
 proc ::restitch_is_scan_flop {inst} {
@@ -70,9 +71,30 @@ proc ::restitch_trace {block index} {
     error "scan restitch: scan_in\[$index\] is missing or open"
   }
   set head [$port getNet]
-  set loads [::restitch_loads $head]
-  if {[llength $loads] == 1 && [::restitch_is_buffer [[lindex $loads 0] getInst]]} {
-    set head [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+
+  # Step past the port's buffers
+  # The chain is stitched from the last net behind them that keeps the
+  # port's polarity.
+  set inverted 0
+  set net $head
+  while 1 {
+    set loads [::restitch_loads $net]
+    if {[llength $loads] != 1} {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![::restitch_is_buffer $inst]} {
+      break
+    }
+    set inverter [string match INV* [[$inst getMaster] getName]]
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    set inverted [expr {$inverted ^ $inverter}]
+    if {!$inverted} {
+      set head $net
+    }
   }
   set flops {}
   set seen {}
