@@ -101,10 +101,11 @@ endef
 eco-views:
 	@mkdir -p $(ECO_LANE)/views
 	@grep -v set_driving_cell constraints/bvp_lane.func.sdc > $(ECO_LANE)/views/bvp_lane.views.sdc
+	@$(call pnr_extract,$(ECO_LANE)/final/bvp_lane.def,$(ECO_LANE)/views/bvp_lane.spef,)
 	@for corner in slow fast typical; do \
 	  echo "eco-views: $$corner"; \
 	  PNR_IN=$(ECO_LANE)/final/bvp_lane.odb PNR_STAGE=final PNR_CORNER=$$corner \
-	  PNR_SPEF=$(ECO_LANE)/final/bvp_lane.spef PNR_SDC=$(ECO_LANE)/views/bvp_lane.views.sdc PNR_LEVEL=bvp_lane \
+	  PNR_SPEF=$(ECO_LANE)/views/bvp_lane.spef PNR_SDC=$(ECO_LANE)/views/bvp_lane.views.sdc PNR_LEVEL=bvp_lane \
 	  SCAN_ENABLE_FREE=1 PNR_PLATFORM=$(ECO_LAYOUT_PLATFORM) PNR_OUT_DIR=$(ECO_LANE)/views \
 	  $(ECO_LAYOUT_OPENROAD) -threads $(ECO_LAYOUT_THREADS) -exit flow/write_views.tcl \
 	  > $(ECO_LANE)/views/$$corner.log 2>&1 || { tail -5 $(ECO_LANE)/views/$$corner.log; exit 1; }; \
@@ -192,7 +193,7 @@ eco-scan-shift:
 signoff-bvp_lane-eco signoff-bvp_top-eco: signoff-%:
 	@echo "signoff-$*: full sign-off"
 	@mkdir -p build/$*
-	@$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --out build/signoff/$*.full --record \
+	@$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --out build/signoff/$*.full $(SIGNOFF_RUN_FLAGS) \
 	  > build/$*/signoff.log 2>&1; status=$$?; \
 	  grep -v "^note:" build/$*/signoff.log | tail -40; \
 	  if [ $$status -ne 0 ]; then echo "signoff-$*: FAIL"; exit 1; fi

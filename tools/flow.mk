@@ -10,6 +10,7 @@ SIGNOFF ?= signoff
 SYNTH_THREADS ?= 4
 EQUIV_THREADS ?= 4
 SIGNOFF_CORES ?= 4
+SIGNOFF_RUN_FLAGS ?= --record
 EQUIV_WALL_SECONDS ?= 1800
 QUICK_CHECKS ?= lock,design,bench,coverage,mutants
 
@@ -176,7 +177,7 @@ quick-$(1):
 signoff-$(1):
 	@echo "signoff-$(1): full sign-off"
 	@mkdir -p build/$(1)
-	@$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES) --out build/signoff/$(1).full --record \
+	@$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES) --out build/signoff/$(1).full $(SIGNOFF_RUN_FLAGS) \
 	  > build/$(1)/signoff.log 2>&1; status=$$$$?; \
 	  grep -v "^note:" build/$(1)/signoff.log | tail -40; \
 	  if [ $$$$status -ne 0 ]; then echo "signoff-$(1): FAIL"; exit 1; fi

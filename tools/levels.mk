@@ -121,3 +121,100 @@ flat-timing-short-period: $(LEVELS_SEQ_LIBS)
 level-clocks-wrong-spef: $(LEVELS_SEQ_LIBS)
 	@$(MAKE) --no-print-directory level-clocks LEVELS_CORNERS=SS LEVELS_BUILD=$(LEVELS_BUILD)/bad \
 	  LEVELS_SPEF_u_lane0=$(call levels_spef,u_row_builder,SS)
+
+# Partition input arrivals in the top's context
+# Every mode and every corner that sign-off times hold at, one laypnr
+# session each, on the same netlists, parasitics and derates as flat timing
+CONTEXT_STA ?= laypnr -threads 2
+CONTEXT_JOBS ?= 3
+CONTEXT_CORNERS := SS TT FF
+CONTEXT_REVISION ?= base
+CONTEXT_BUILD = $(LEVELS_BUILD)/context
+CONTEXT_SESSIONS := $(foreach mode,$(LEVELS_MODES),$(foreach corner,$(CONTEXT_CORNERS),$(mode)_$(corner)))
+CONTEXT_SEQ_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach corner,$(CONTEXT_CORNERS),\
+  $(LEVELS_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+CONTEXT_TABLE := runs/port-budgets/budgets.tsv
+CONTEXT_PYTHON ?= python3
+
+.PHONY: port-context port-budgets port-budgets-check port-budgets-check-negative $(addprefix levels-context-,$(CONTEXT_SESSIONS))
+
+$(addprefix levels-context-,$(CONTEXT_SESSIONS)): levels-context-%:
+	$(call levels_session,port-context,$*,$(CONTEXT_BUILD)/$*,port_context)
+
+port-context: $(CONTEXT_SEQ_LIBS)
+	@echo "port-context: $(words $(CONTEXT_SESSIONS)) sessions ($(CONTEXT_SESSIONS)) of the $(CONTEXT_REVISION) revision"
+	@$(MAKE) --no-print-directory levels-inputs LEVELS_CORNERS="$(CONTEXT_CORNERS)" || { echo "port-context: FAIL"; exit 1; }
+	@$(MAKE) --no-print-directory -j$(CONTEXT_JOBS) $(addprefix levels-context-,$(CONTEXT_SESSIONS)) LEVELS_STA="$(CONTEXT_STA)"
+	@failed=0; for session in $(CONTEXT_SESSIONS); do \
+	  test "$$(cat $(CONTEXT_BUILD)/$$session/status 2>/dev/null)" = 0 || { echo "port-context: $$session did not end cleanly"; failed=1; }; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "port-context: FAIL"; exit 1; fi; echo "port-context: PASS"
+
+# Budgets, constraints and sign-off entries from the context of release 1.2
+# The context was measured on the routed layouts of run clean-6. The gap is
+# the views' loss against sign-off at the partition pins: the views are
+# timed on an extraction equal to sign-off's, and the two timers differ by
+# up to 0.2 ps there (run record "Partition port hold budgets", section Gap).
+CONTEXT_GAP_PS ?= 0.2
+port-budgets:
+	$(CONTEXT_PYTHON) flow/port_budgets.py generate --context runs/port-budgets/context-1.2.tsv \
+	  --offsets runs/port-budgets/offsets-1.2.tsv --gap-ps $(CONTEXT_GAP_PS) --table $(CONTEXT_TABLE) \
+	  --sdc-dir constraints --toml-dir signoff
+	@git diff --stat -- $(CONTEXT_TABLE) constraints/*.budgets.sdc signoff/*.budgets.toml
+
+# Every partition input's arrival on the final layouts against its budget
+port-budgets-check: port-context
+	@$(CONTEXT_PYTHON) flow/port_budgets.py check $(foreach session,$(CONTEXT_SESSIONS),$(CONTEXT_REVISION)=$(CONTEXT_BUILD)/$(session)) \
+	  --table $(CONTEXT_TABLE) --out $(CONTEXT_BUILD)/margins.tsv
+	@$(MAKE) --no-print-directory port-budgets-check-negative
+
+# The check must fail once a budget is raised 1 ps past the least arrival of
+# its group, and name a pin of that group
+port-budgets-check-negative:
+	@mkdir -p $(CONTEXT_BUILD)/negative
+	@awk -F'\t' -v OFS='\t' 'FNR == NR { if ($$1 == "bvp_lane" && $$2 == "beat_in" && $$3 == "func") least = $$4 + $$5; next } \
+	  $$1 == "bvp_lane" && $$2 == "beat_in" && $$4 == "func" { $$7 = sprintf("%.1f", least + 1) } { print }' \
+	  $(CONTEXT_BUILD)/margins.tsv $(CONTEXT_TABLE) > $(CONTEXT_BUILD)/negative/budgets.tsv
+	@if $(CONTEXT_PYTHON) flow/port_budgets.py check $(foreach session,$(CONTEXT_SESSIONS),$(CONTEXT_REVISION)=$(CONTEXT_BUILD)/$(session)) \
+	    --table $(CONTEXT_BUILD)/negative/budgets.tsv --out $(CONTEXT_BUILD)/negative/margins.tsv > $(CONTEXT_BUILD)/negative/check.log; then \
+	  echo "port-budgets-check-negative: FAIL (the check passed a raised beat_in budget)"; exit 1; fi
+	@grep -q "^port budgets: FAIL .* u_lane[0-3]/beat_in_" $(CONTEXT_BUILD)/negative/check.log || \
+	  { echo "port-budgets-check-negative: FAIL (the check failed but named no beat_in pin)"; tail -3 $(CONTEXT_BUILD)/negative/check.log; exit 1; }
+	@echo "port-budgets-check-negative: PASS ($$(grep -c '^port budgets: FAIL .*beat_in_' $(CONTEXT_BUILD)/negative/check.log) beat_in pins named)"
+
+# Cell views of every corner that the sessions read, written once before
+# the sessions of both revisions start side by side
+.PHONY: levels-liberty
+levels-liberty: $(LEVELS_SEQ_LIBS) $(CONTEXT_SEQ_LIBS)
+
+# The partitions' views are timed on an extraction of their own; it must
+# equal sign-off's, record for record, for the views' arcs to agree with
+# sign-off at the pins. VIEWS_SPEF_PAIRS names SPEF=SIGNOFF_SPEF pairs.
+VIEWS_SPEF_HEADER := ^\*(DATE|VENDOR|PROGRAM|VERSION|DESIGN) 
+VIEWS_SPEF_PAIRS ?= build/bvp_lane/views/bvp_lane.spef=$(call levels_signoff_dir,bvp_lane)/parasitics/SS.spef \
+                    build/bvp_row_builder/views/bvp_row_builder.spef=$(call levels_signoff_dir,bvp_row_builder)/parasitics/SS.spef
+
+.PHONY: views-spef-check views-spef-check-negative
+views-spef-check:
+	@failed=0; for pair in $(VIEWS_SPEF_PAIRS); do \
+	  views=$${pair%%=*}; signoff=$${pair#*=}; \
+	  for file in $$views $$signoff; do test -s $$file || { echo "views-spef-check: FAIL (no $$file)"; exit 1; }; done; \
+	  mkdir -p $(LEVELS_BUILD)/views-spef; \
+	  grep -Ev '$(VIEWS_SPEF_HEADER)' $$views > $(LEVELS_BUILD)/views-spef/views.spef; \
+	  grep -Ev '$(VIEWS_SPEF_HEADER)' $$signoff > $(LEVELS_BUILD)/views-spef/signoff.spef; \
+	  differ=$$(diff $(LEVELS_BUILD)/views-spef/views.spef $(LEVELS_BUILD)/views-spef/signoff.spef | grep -c '^[<>]'); \
+	  records=$$(grep -c '' $$views); \
+	  if [ $$differ -ne 0 ]; then echo "views-spef-check: $$views differs from $$signoff in $$differ lines"; failed=1; \
+	  else echo "views-spef-check: $$views equals $$signoff, $$records lines but the header"; fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "views-spef-check: FAIL"; exit 1; fi; echo "views-spef-check: PASS"
+
+# The check must fail on the lane's views against the row builder's sign-off
+views-spef-check-negative:
+	@mkdir -p $(LEVELS_BUILD)
+	@if $(MAKE) --no-print-directory views-spef-check \
+	    VIEWS_SPEF_PAIRS=build/bvp_lane/views/bvp_lane.spef=$(call levels_signoff_dir,bvp_row_builder)/parasitics/SS.spef \
+	    > $(LEVELS_BUILD)/views-spef-negative.log 2>&1; then \
+	  echo "views-spef-check-negative: FAIL (the check passed another level's parasitics)"; exit 1; fi
+	@grep "differs from" $(LEVELS_BUILD)/views-spef-negative.log
+	@echo "views-spef-check-negative: PASS"

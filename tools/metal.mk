@@ -5,7 +5,8 @@ METAL_OPENROAD ?= /usr/local/bin/laypnr
 METAL_PYTHON ?= python3
 METAL_PLATFORM := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 METAL_START := build/bvp_top/final/bvp_top.def
-METAL_DIGEST := flow/eco/release-1.1-top.digest
+METAL_DIGEST := flow/eco/release-1.3-top.digest
+METAL_DIGEST_RUN ?= a build
 METAL_REVISIONS := base cutoff
 
 # Each revision: the folder it writes, the RTL before and after the change,
@@ -29,13 +30,21 @@ METAL_LIBERTY := $(foreach flavor,RVT LVT SLVT,$(foreach group,AO_$(flavor)_SS_n
   $(METAL_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)))
 METAL_CELL_GDS := $(foreach flavor,R L SL,$(METAL_PLATFORM)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 
-.PHONY: metal-all metal-start-check metal-start-negative $(addprefix metal-,$(METAL_REVISIONS)) \
+.PHONY: metal-all metal-start-check metal-start-negative metal-digest $(addprefix metal-,$(METAL_REVISIONS)) \
         $(addprefix metal-patch-,$(METAL_REVISIONS)) $(addprefix metal-timing-,$(METAL_REVISIONS)) \
         $(addprefix metal-gds-,$(METAL_REVISIONS)) $(addprefix metal-picture-,$(METAL_REVISIONS))
 
 metal-all: metal-start-negative metal-base metal-cutoff
 
-# The start must be the routed top of release 1.1, wires and vias included
+# Digest of the routed top that the stage starts from, written from a build
+# of the committed files and committed with them (METAL_DIGEST_RUN names
+# that build)
+metal-digest:
+	@test -f $(METAL_START) || { echo "metal-digest: FAIL (no $(METAL_START))"; exit 1; }
+	$(METAL_PYTHON) flow/eco/layout_digest.py write $(METAL_START) --out $(METAL_DIGEST) \
+	  --title "Release 1.3 top ($(METAL_DIGEST_RUN), $(METAL_START)); written by flow/eco/layout_digest.py write"
+
+# The start must be the routed top of this release, wires and vias included
 metal-start-check:
 	@test -f $(METAL_START) || { echo "metal-start-check: FAIL (no $(METAL_START))"; exit 1; }
 	@$(METAL_PYTHON) flow/eco/layout_digest.py check $(METAL_START) --expect $(METAL_DIGEST)

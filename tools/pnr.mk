@@ -70,6 +70,18 @@ define pnr_report
 	cat $(call pnr_report_dir,$(1),$(3),$(5))/$(1).report.txt
 endef
 
+# Parasitics of a level's final DEF for its views, extracted by OpenROAD with
+# the kit's rules as sign-off extracts them. Arguments: DEF, SPEF, extra LEFs.
+PNR_EXTRACT_TOOL ?= openroad
+PNR_CELL_LEFS = $(PNR_FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavor,R L SL,$(PNR_FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+  $(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeram_256x128,$(PNR_FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+
+pnr_extract = EXTRACT_LEFS="$(PNR_CELL_LEFS) $(3)" EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) \
+  EXTRACT_PLATFORM=$(PNR_FLOW_HOME)/platforms/asap7 \
+  $(PNR_EXTRACT_TOOL) -no_splash -threads $(PNR_THREADS) -exit $(PNR_ROOT)/flow/extract_spef.tcl > $(2).log 2>&1 \
+  && grep "^extract:" $(2).log || { tail -5 $(2).log; echo "extract: FAIL $(1)"; false; }
+
 # Picture of a saved stage from its DEF, drawn fine and then shrunk
 define pnr_picture
 	mkdir -p $(PNR_ROOT)/doc/images
@@ -89,11 +101,20 @@ endef
         $(addprefix pnr-routed-inputs-,$(PNR_LEVELS))
 
 # Floorplan Tcl of every level, which depends on all three netlists
-pnr-floorplan: $(call pnr_netlist,bvp_lane) $(call pnr_netlist,bvp_row_builder) $(call pnr_netlist,bvp_top)
+# It is written once for those netlists, so that layouts that run side by
+# side never read a floorplan file while another rewrites it.
+PNR_FLOORPLAN_STAMP := $(PNR_BUILD)/pnr/floorplan.done
+
+pnr-floorplan: $(PNR_FLOORPLAN_STAMP)
+
+$(PNR_FLOORPLAN_STAMP): $(call pnr_netlist,bvp_lane) $(call pnr_netlist,bvp_row_builder) $(call pnr_netlist,bvp_top) \
+                        $(PNR_ROOT)/flow/floorplan.py
 	$(PNR_PYTHON) $(PNR_ROOT)/flow/floorplan.py --build $(PNR_BUILD) \
 	  --lane $(call pnr_netlist,bvp_lane) \
 	  --row-builder $(call pnr_netlist,bvp_row_builder) \
 	  --top $(call pnr_netlist,bvp_top)
+	mkdir -p $(dir $@)
+	touch $@
 
 # Copy the netlist and constraints in only when they changed, so that the
 # flow restarts from the first stage that they feed. A change of the level's
@@ -199,9 +220,12 @@ views-$(1):
 	  database=$(call pnr_results,$(1))/3_place.odb; stage=place; \
 	fi; \
 	echo "views-$(1): from $$$$database"; \
+	if [ $$$$stage = final ]; then \
+	  $(call pnr_extract,$(PNR_BUILD)/$(1)/final/$(1).def,$(PNR_BUILD)/$(1)/views/$(1).spef,$(if $(filter bvp_top,$(1)),$(PNR_PARTITION_LEFS))) || exit 1; \
+	fi; \
 	for corner in slow fast typical; do \
 	  PNR_IN=$$$$database PNR_STAGE=$$$$stage PNR_CORNER=$$$$corner \
-	  PNR_SPEF=$(PNR_BUILD)/$(1)/final/$(1).spef \
+	  PNR_SPEF=$(PNR_BUILD)/$(1)/views/$(1).spef \
 	  PNR_SDC=$(PNR_BUILD)/$(1)/views/$(1).views.sdc PNR_LEVEL=$(1) SCAN_ENABLE_FREE=1 \
 	  PNR_EXTRA_LIBS="$(if $(filter bvp_top,$(1)),$(PNR_PARTITION_LIBS_ALL))" \
 	  PNR_PLATFORM=$(PNR_FLOW_HOME)/platforms/asap7 PNR_OUT_DIR=$(PNR_BUILD)/$(1)/views \
