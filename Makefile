@@ -3,7 +3,7 @@
 include tools/*.mk flow/xor.mk
 
 .DEFAULT_GOAL := help
-.PHONY: help ci signoff own-checks own-checks-eco cases
+.PHONY: help ci signoff own-checks own-checks-eco level-checks level-checks-eco cases
 
 help:
 	@echo "Targets:"
@@ -19,8 +19,11 @@ help:
 	@echo "  place-LEVEL           layout flow up to global placement"
 	@echo "  check-floorplan       floorplan and scan check of the placed levels"
 	@echo "  signoff               rebuild both revisions, run every whole sign-off and the own checks"
-	@echo "  own-checks            reset, scan shift, flat timing, cross-level clocks, floorplan and spare checks"
+	@echo "  own-checks            reset, scan shift, floorplan, spare, ID and mask checks of the base revision"
 	@echo "  own-checks-eco        the same on the ECO revision, with the ECO's size and chain check"
+	@echo "  level-checks          flat timing, cross-level clocks and partition input budgets (level-checks-eco)"
+	@echo "  port-context          partition input arrivals in the top's context, from the sign-off folders"
+	@echo "  port-budgets          port hold budgets, constraints and sign-off entries from the context of release 1.2"
 	@echo "  eco-layout-all        the cutoff ECO on the routed base lane, its views and the ECO top's GDS"
 	@echo "  id-source, synth-id   release 1.2's patched sources and synthesized tops of both revisions"
 	@echo "  id-checks             the ID field's source, case, bench, fault and reset checks"
@@ -82,41 +85,102 @@ ci:
 	[ $$failed -eq 0 ]
 
 # Whole rebuild and sign-off of both revisions
-# Partitions go first, since the top is laid out and timed against their
-# final views, and the ECO starts from the base lane's routed database. The
-# placed copies are for the floorplan check. Release 1.2's ID field then
-# goes into both routed tops in metal. Every step runs, even after a
-# failure, and the count closes the log.
-SIGNOFF_STEPS := synth final-bvp_lane final-bvp_row_builder final-bvp_top \
-                 place-bvp_lane place-bvp_row_builder place-bvp_top \
-                 eco-source synth-eco-bvp_lane eco-design eco-layout-all \
-                 id-source synth-id id-design metal-all \
-                 signoff-bvp_lane signoff-bvp_row_builder signoff-bvp_top signoff-bvp_lane-eco signoff-bvp_top-eco \
-                 own-checks own-checks-eco
+# Steps run side by side where make's dependencies allow: partitions first,
+# since the top is laid out against their views and the ECO starts from the
+# routed base lane, then release 1.2's ID field in metal on both tops. The
+# three partition sign-offs run together on SIGNOFF_PARTITION_CORES each,
+# and each top's sign-off starts once every partition sign-off that its
+# power and levels checks read has ended. The checks across the levels read
+# the sign-off folders, so they wait for every sign-off of their revision.
+# Every step runs, even after a failure, and writes its result and log to
+# build/steps; the count closes the log.
+#
+# Each configuration's sign-off is its release run, into the folder that the
+# other steps read. Its record check compares the figures with
+# runs/signoff.csv, so after a change that moves them the first run is
+# `make signoff SIGNOFF_RECORD=1`, which makes whole runs that record the
+# figures in place of the release runs.
+STEP_DIR := build/steps
+SIGNOFF_JOBS ?= 6
+SIGNOFF_PARTITION_CORES ?= 4
+SIGNOFF_TOP_CORES ?= 6
+SIGNOFF_RECORD ?= 0
+SIGNOFF_STEP_FLAGS = $(if $(filter 1,$(SIGNOFF_RECORD)),--record,--release)
+
+# step: steps it waits for
+SIGNOFF_GRAPH := synth: \
+  pnr-floorplan:synth \
+  final-bvp_lane:pnr-floorplan final-bvp_row_builder:pnr-floorplan \
+  final-bvp_top:final-bvp_lane,final-bvp_row_builder \
+  place-bvp_lane:final-bvp_lane place-bvp_row_builder:final-bvp_row_builder place-bvp_top:final-bvp_top \
+  eco-source: synth-eco-bvp_lane:eco-source eco-design:synth-eco-bvp_lane \
+  eco-layout-all:final-bvp_top,eco-design \
+  id-source:eco-source synth-id:id-source id-design:synth-id \
+  metal-all:final-bvp_top,eco-layout-all,id-design \
+  signoff-bvp_lane:final-bvp_lane signoff-bvp_row_builder:final-bvp_row_builder \
+  signoff-bvp_lane-eco:eco-layout-all \
+  signoff-bvp_top:metal-all,signoff-bvp_lane,signoff-bvp_row_builder \
+  signoff-bvp_top-eco:metal-all,signoff-bvp_lane-eco,signoff-bvp_row_builder \
+  own-checks:metal-all,place-bvp_lane,place-bvp_row_builder,place-bvp_top \
+  own-checks-eco:metal-all,place-bvp_top \
+  levels-liberty:synth \
+  level-checks:signoff-bvp_top,levels-liberty \
+  level-checks-eco:signoff-bvp_top-eco,levels-liberty
+SIGNOFF_STEPS := $(foreach entry,$(SIGNOFF_GRAPH),$(firstword $(subst :, ,$(entry))))
+step_after = $(subst $(comma), ,$(word 2,$(subst :, ,$(filter $(1):%,$(SIGNOFF_GRAPH)))))
+
+# Settings of a step's make call
+step_vars_signoff-bvp_lane = SIGNOFF_CORES=$(SIGNOFF_PARTITION_CORES) SIGNOFF_RUN_FLAGS=$(SIGNOFF_STEP_FLAGS)
+step_vars_signoff-bvp_row_builder = $(step_vars_signoff-bvp_lane)
+step_vars_signoff-bvp_lane-eco = $(step_vars_signoff-bvp_lane)
+step_vars_signoff-bvp_top = SIGNOFF_CORES=$(SIGNOFF_TOP_CORES) SIGNOFF_RUN_FLAGS=$(SIGNOFF_STEP_FLAGS)
+step_vars_signoff-bvp_top-eco = $(step_vars_signoff-bvp_top)
+step_vars_own-checks-eco = CHECKS_BUILD=build/checks-eco
+
+# One step: its make call alone, with its log, and a result line that the
+# count reads whatever the step's exit status
+define signoff_step_rule
+$(STEP_DIR)/$(1).result: $(foreach step,$(call step_after,$(1)),$(STEP_DIR)/$(step).result)
+	@mkdir -p $(STEP_DIR)
+	@echo "signoff: $(1) started at $$$$(date +%T)"
+	@start=$$$$(date +%s); \
+	if $(MAKE) -j1 --no-print-directory $(1) $(step_vars_$(1)) > $(STEP_DIR)/$(1).log 2>&1; then result=pass; else result=fail; fi; \
+	seconds=$$$$(( $$$$(date +%s) - start )); \
+	echo "$$$$result $(1) $$$$seconds" > $$@; \
+	grep -h "^SIGNOFF \|: PASS\|: FAIL" $(STEP_DIR)/$(1).log | tail -n 4 | sed "s/^/signoff: $(1): /"; \
+	echo "signoff: $(1) took $$$$seconds s: $$$$result"
+endef
+$(foreach step,$(SIGNOFF_STEPS),$(eval $(call signoff_step_rule,$(step))))
 
 signoff:
-	@passed=0; failed=0; failures=""; start=$$(date +%s); \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "signoff: $$step"; step_start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
-	  echo "signoff: $$step took $$(( $$(date +%s) - step_start )) s"; \
-	done; \
+	@rm -rf $(STEP_DIR); mkdir -p $(STEP_DIR); start=$$(date +%s); \
+	echo "signoff: $(words $(SIGNOFF_STEPS)) steps, up to $(SIGNOFF_JOBS) at a time, sign-offs with $(SIGNOFF_STEP_FLAGS)"; \
+	$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) $(foreach step,$(SIGNOFF_STEPS),$(STEP_DIR)/$(step).result); \
 	echo "signoff: $$(( $$(date +%s) - start )) s in all"; \
-	if [ $$failed -ne 0 ]; then echo "signoff: failed:$$failures"; fi; \
+	results=$$(cat $(STEP_DIR)/*.result 2>/dev/null | wc -l); \
+	passed=$$(cat $(STEP_DIR)/*.result 2>/dev/null | grep -c "^pass "); \
+	failures=$$(cat $(STEP_DIR)/*.result 2>/dev/null | awk '$$1 == "fail" { printf " %s", $$2 }'); \
+	failed=$$(( $(words $(SIGNOFF_STEPS)) - passed )); \
+	if [ -n "$$failures" ]; then echo "signoff: failed:$$failures"; fi; \
+	if [ $$results -ne $(words $(SIGNOFF_STEPS)) ]; then echo "signoff: $$(( $(words $(SIGNOFF_STEPS)) - results )) steps left no result"; fi; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
 # The project's own checks of the built levels, which the sign-off does not
-# make: reset from unknown, scan shift of every chain, flat timing and clocks
-# across the levels, floorplan and scan targets, the spares of the final
-# layouts, the ID field's checks and the top cell's masks. The top is the
-# metal-only layout of release 1.2, whose RTL is the patched copy.
+# make: reset from unknown, scan shift of every chain, floorplan and scan
+# targets, the spares of the final layouts, the ID field's checks and the
+# top cell's masks. The top is the metal-only layout of release 1.2, whose
+# RTL is the patched copy.
 ID_BASE := XRESET_SOURCE_TREE=build/id/base/source
 OWN_CHECKS := xreset "xreset $(ID_BASE)" "scan-shift LEVEL=bvp_lane" "scan-shift LEVEL=bvp_row_builder" \
               "scan-shift LEVEL=bvp_top" "xreset-netlist LEVEL=bvp_top XRESET_SOURCE=layout $(ID_BASE)" \
-              flat-timing level-clocks check-floorplan-all spare-check-final scan-shift-used-negative \
+              check-floorplan-all spare-check-final scan-shift-used-negative \
               scan-restitch-spares id-checks gds-xor gds-xor-negative
+
+# Flat timing, clocks across the levels, the partition inputs' arrivals
+# against their budgets and the views' parasitics against sign-off's, which
+# read the whole sign-off folders
+LEVEL_CHECKS := flat-timing level-clocks port-budgets-check views-spef-check views-spef-check-negative
 
 # The same checks on the ECO revision: the ECO's size and chain check, the
 # ECO lane alone, and the cutoff top of release 1.2 with the ECO lane, its
@@ -128,8 +192,10 @@ OWN_CHECKS_ECO := eco-check eco-scan-shift "xreset XRESET_SOURCE_TREE=build/id/c
                   "scan-shift LEVEL=bvp_top $(ECO_CHECKS)" \
                   "xreset-netlist LEVEL=bvp_top XRESET_SOURCE=layout $(ECO_CHECKS) XRESET_SOURCE_TREE=build/id/cutoff/source" \
                   "spare-check-final-bvp_top CHECKS_DIR_bvp_top=bvp_top-eco" \
-                  "spare-check-used-negative CHECKS_DIR_bvp_top=bvp_top-eco" "scan-shift-used-negative $(ECO_CHECKS)" \
-                  "flat-timing $(ECO_LEVELS)" "level-clocks $(ECO_LEVELS)"
+                  "spare-check-used-negative CHECKS_DIR_bvp_top=bvp_top-eco" "scan-shift-used-negative $(ECO_CHECKS)"
+LEVEL_CHECKS_ECO := "flat-timing $(ECO_LEVELS)" "level-clocks $(ECO_LEVELS)" \
+                    "port-budgets-check $(ECO_LEVELS) CONTEXT_REVISION=cutoff" \
+                    "views-spef-check VIEWS_SPEF_PAIRS=build/bvp_lane-eco/views/bvp_lane.spef=build/signoff/bvp_lane-eco.full/parasitics/SS.spef"
 
 # Run each check, even after a failure, and fail at the end if one failed
 define run_checks
@@ -147,6 +213,12 @@ own-checks:
 
 own-checks-eco:
 	$(call run_checks,$(OWN_CHECKS_ECO))
+
+level-checks:
+	$(call run_checks,$(LEVEL_CHECKS))
+
+level-checks-eco:
+	$(call run_checks,$(LEVEL_CHECKS_ECO))
 
 # Testbench cases from the reference model
 cases:
