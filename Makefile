@@ -115,7 +115,7 @@ SIGNOFF_GRAPH := synth: \
   place-bvp_lane:final-bvp_lane place-bvp_row_builder:final-bvp_row_builder place-bvp_top:final-bvp_top \
   eco-source: synth-eco-bvp_lane:eco-source eco-design:synth-eco-bvp_lane \
   eco-layout-all:final-bvp_top,eco-design \
-  id-source:eco-source synth-id:id-source id-design:synth-id \
+  id-source:eco-source synth-id:id-source,synth id-design:synth-id \
   metal-all:final-bvp_top,eco-layout-all,id-design \
   signoff-bvp_lane:final-bvp_lane signoff-bvp_row_builder:final-bvp_row_builder \
   signoff-bvp_lane-eco:eco-layout-all \

@@ -3,9 +3,10 @@ Bludenz-BVP design review
 
 The plan was reviewed twice before design work, each time against the
 requirements and the plan alone, and the landed design once more before the
-row builder and the top were frozen for the ECO. The plans of release 1.1
-and release 1.2 were each reviewed once before their work began. The reviews worked concrete cases through the
-plan and reported only faults that they could show with a failing case. Every
+row builder and the top were frozen for the ECO. The plans of releases 1.1,
+1.2 and 1.3 were each reviewed once before their work began. The reviews
+worked concrete cases through the plan and reported only faults that they
+could show with a failing case. Every
 finding below changed the plan, and none eased a requirement. The last column
 names the testbench run (``+test=NAME``) or the flow run that covers the case.
 
@@ -383,3 +384,100 @@ register port's address register on ``reg_clk`` to the read-data hold
 register on ``clk``, under the crossing's maximum delay of 1,250 ps with no
 hold check. A few x1 spares and about 25 um of wire leave ample margin
 there.
+
+Review of the release 1.3 plan
+------------------------------
+
+The plan for release 1.3 gives every partition input a hold budget measured
+in the top's context, respins every level on it, and runs one clean ``make
+signoff`` of both revisions in one working session. It was reviewed once
+before work began, against the requirements, the plan and the released
+project. The numbers are those of that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 22
+     - Lane 1's ``beat_out`` feeds lane 2's ``beat_in``, and every lane's
+       result bus feeds the row builder, while the drivers keep a 0 ps
+       minimum output delay. If the respin, or the cutoff ECO with its 600
+       moves, makes such an output 12 ps faster, the driver's sign-off still
+       passes, the receiver is padded only to the arrival of release 1.2
+       less the margin, and the frozen cutoff top cannot add a buffer. Only
+       the cutoff revision's flat timing would find the miss, after the
+       whole run.
+     - high
+     - Every partition output that feeds another partition's input gets a
+       minimum output delay of the receiving budget less the least delay
+       between the two pins and the 8 ps hold uncertainty, negated, and
+       never looser than 0 ps. It is generated with the budgets into both
+       lane configurations and the row builder's.
+     - ``port-budgets``; the ``sdc`` and ``slack`` checks of the
+       ``bvp_lane``, ``bvp_lane-eco`` and ``bvp_row_builder`` sign-offs;
+       ``port-budgets-check`` on both revisions
+   * - 23
+     - The views are written from the layout flow's extraction, which read
+       hold at these ports up to 8.7 ps better than sign-off. A row builder
+       input signed off at +3 ps against its budget then carries a hold arc
+       up to 8.7 ps low, and a top that delivers 5 ps less than the budget
+       passes its own flow and sign-off with the real slack at -2 ps. The
+       views also carry the partitions' 5% derates in their arcs, and the
+       top derated them again, about 13 ps on a lane's beat and result
+       paths, which the top would pad in the channels.
+     - high
+     - The views are written from an extraction that agrees with sign-off's
+       at the pins, and the agreement is shown. The tops derate the
+       partition instances by 1.0, with a ``depth_derates`` reason, so that
+       each delay is derated once.
+     - Run record "Partition port hold budgets", section Gap; the ``sdc``
+       check of both top sign-offs; ``flat-timing`` of both revisions
+   * - 24
+     - The context arrival was to be read with flat timing's hold
+       uncertainty and common-path credit. The partition's own check adds
+       its 8 ps and its own credit, and lane 1 into lane 2 shares about
+       200 ps of the top's tree at FF, so a common-path credit in the
+       arrival gives back about 10 ps, the whole margin, and the 8 ps would
+       be counted twice.
+     - high
+     - The context arrival is the early data arrival at the pin less the
+       midway mean clock arrival at the receiving partition's registers,
+       with derates and without uncertainty or common-path credit. Ports
+       with no data change are listed with their reason. The margin comes
+       from the partitions' clock-offset spread and the gap, and is at
+       least 10 ps.
+     - ``port-context``; run record "Partition port hold budgets"
+   * - 25
+     - Flat timing, the clocks across the levels and the context script read
+       each level's sign-off folder. Run beside the top sign-offs, which
+       empty their folders first, they fail on a clean checkout and pass on
+       the previous run's files in a used one. That was the cause of the
+       cutoff top's failed first release run in ``clean-6``. A release run
+       into a folder of its own leaves the ``report`` paths and the levels
+       suffix pointing at the whole run's folder.
+     - high
+     - Every check that reads a sign-off folder waits for every sign-off of
+       its revision, and each top's sign-off for the partition sign-offs
+       that it reads. The release run takes the place of the whole run, in
+       the folder that the other steps read. The critical chain is stated.
+     - The step graph of ``make signoff`` (``SIGNOFF_GRAPH`` in the
+       Makefile); run record "Clean sign-off of both revisions"
+   * - 26
+     - Sign-off reads the first value of ``input_ns`` as the highest
+       ``-min`` allowed, and a named entry can only tighten ``"*"``, so a
+       generated ``beat_*`` entry of ``[0.030, 0.75]`` under a ``"*"`` of
+       ``[0.0, 0.25]`` is refused. The ECO lane's configuration keeps its
+       own copies at 0.0 while it reads the lane's constraints, so it would
+       fail on every raised budget.
+     - high
+     - The generator writes ``"*"`` at the partition's largest input budget
+       and a named entry for every input group, tied and scan ports
+       included, into one file that both lane configurations include, and
+       one for the row builder, from the table that the constraints read.
+     - ``port-budgets``; the ``sdc`` check of the ``bvp_lane``,
+       ``bvp_lane-eco`` and ``bvp_row_builder`` sign-offs

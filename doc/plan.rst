@@ -719,3 +719,60 @@ drives the beat bus, the frame tokens, the configuration in use
 
 ``bvp_reg_port`` holds the handshake on both clocks and the register bank
 (shadow set, ``COMMIT``, read multiplexer).
+
+Partition hold budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition budget counts from the mean clock arrival at the
+partition's registers, midway between early and late. The maximum budgets
+share out the period as given in the partitions' constraints. The minimum
+budgets of the inputs come from the arrival that the top delivers, measured
+in the top's context on the routed layouts of release 1.2 in both revisions,
+both modes and every corner, with the derates and without hold uncertainty
+or common-path credit. A group's budget is its least arrival less a margin of
+10 ps, which covers the spread of the lanes' clock offsets against the top
+(8.4 ps at FF) and the 0.2 ps by which the partitions' views can differ from
+sign-off at the pins. An output that feeds another partition keeps the
+receiver's budget less the least delay between the two pins and the 8 ps
+hold uncertainty, so that the driver's own sign-off fails if it delivers
+less.
+
+================== ======================================= ========= ===========
+Partition          Ports                                   Functional Shift mode
+================== ======================================= ========= ===========
+``bvp_lane``       ``beat_in_valid``, ``beat_in_data``      16.3 ps   16.3 ps
+``bvp_lane``       ``cfg_weight``, ``cfg_bias``             18.4 ps   18.4 ps
+``bvp_lane``       ``result_ready``                         87.8 ps   87.8 ps
+``bvp_lane``       ``rst_n``                                69.7 ps   held at 1
+``bvp_lane``       ``scan_in``                              66.8 ps   66.8 ps
+``bvp_lane``       ``lane_id``                              0 ps      0 ps
+``bvp_lane``       ``beat_out_valid``, ``beat_out_data``    -8.3 ps   -8.3 ps
+``bvp_lane``       ``result_valid``, ``result_data``        -17.1 ps  -17.1 ps
+``bvp_row_builder`` ``result_*`` of lane 0                  53.9 ps   53.9 ps
+``bvp_row_builder`` ``result_*`` of lane 1                  9.1 ps    9.1 ps
+``bvp_row_builder`` ``result_*`` of lane 2                  3.8 ps    3.8 ps
+``bvp_row_builder`` ``result_*`` of lane 3                  5.0 ps    5.0 ps
+``bvp_row_builder`` ``frame_valid``, ``frame_serial``       94.7 ps   94.7 ps
+``bvp_row_builder`` ``cfg_rows``                            82.3 ps   82.3 ps
+``bvp_row_builder`` ``cell_ready``                          -41.8 ps  -41.8 ps
+``bvp_row_builder`` ``rst_n``                               250 ps    held at 1
+``bvp_row_builder`` ``scan_in``                             82.8 ps   82.8 ps
+``bvp_row_builder`` ``result_ready``                        -47.0 ps  -47.0 ps
+================== ======================================= ========= ===========
+
+Input figures are minimum input delays; output figures are minimum output
+delays. ``scan_en`` and ``clk`` carry no data change and keep 0 ps, and
+every other output keeps 0 ps. Lane k's result bits are ``result_valid[k]``
+and ``result_data[406k+405:406k]`` of the row builder; lanes 0 and 1 reach
+them through the top's north-west region, so their budgets differ from those
+of lanes 2 and 3. The budgets are generated into the partitions' constraints
+and sign-off configurations from one table ("Bludenz-BVP verification",
+section Partition hold budgets).
+
+Three checks hold them. Each partition's sign-off times its inputs and
+outputs against them, and its ``sdc`` check holds the constraints to the
+generated entries. Each top's sign-off reads the partitions' views, whose
+hold arcs check every partition input pin against the top's real arrival.
+On the final layouts of both revisions, the context measurement runs again
+and fails on any pin whose arrival is below its budget, and flat timing
+holds hold across the levels to +3 ps.

@@ -577,6 +577,49 @@ registers within one level. ``LEVELS_SKEW_PCT`` sets another bound. Each
 session's folder under ``build/levels/clocks/`` holds ``partitions.tsv``,
 ``port_paths.tsv`` and ``failures.txt``.
 
+Partition hold budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The partitions' minimum input delays come from the top's context
+("Bludenz-BVP specification", section Partition hold budgets), and three of
+the project's targets check them on the final layouts of each revision.
+
+================================ =============================================
+Target                           What it checks
+================================ =============================================
+``port-context``                 One laypnr session a mode and corner (SS, TT
+                                 and FF) on the same inputs as flat timing.
+                                 For every input pin of every partition it
+                                 writes the earliest data arrival less the
+                                 partition's mean clock arrival
+                                 (``context.tsv``), the pins without a data
+                                 change with their reason (``no_change.tsv``)
+                                 and each level's clock offset from the top
+                                 (``offsets.tsv``), under
+                                 ``build/levels/context/MODE_CORNER``.
+``port-budgets-check``           Every pin's arrival against its group's
+                                 budget in ``runs/port-budgets/budgets.tsv``;
+                                 it writes each group's margin left to
+                                 ``margins.tsv`` and fails on any pin below
+                                 its budget, on a group that no pin measured
+                                 and on a pin of no group. It then runs
+                                 ``port-budgets-check-negative``, which raises
+                                 the lane's functional ``beat_in`` budget 1 ps
+                                 past its least arrival and must see the
+                                 check fail and name a ``beat_in`` pin.
+``views-spef-check``             The partitions' views are timed on an
+                                 extraction of their own, which must equal
+                                 sign-off's ``SS.spef`` line for line but the
+                                 header. ``views-spef-check-negative`` must
+                                 see it fail on the lane's parasitics against
+                                 the row builder's.
+================================ =============================================
+
+``make port-budgets`` writes the budgets, the constraints that the
+partitions source and the sign-off entries from the committed context of
+release 1.2, so you can regenerate and compare them. The cutoff revision's
+checks run with ``CONTEXT_REVISION=cutoff`` on its own sign-off folders.
+
 What the checks leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
