@@ -32,7 +32,7 @@ set_timing_derate -late -cell_delay -net_delay 1.05
 # the views themselves are not derated again. In a flat session the
 # partitions are hierarchical, the filter finds none, and their cells keep
 # the 5% above.
-set partition_views [get_cells -quiet -filter "is_hierarchical == false" {u_lane0 u_lane1 u_lane2 u_lane3 u_row_builder}]
+set partition_views [get_cells -quiet -filter "is_hierarchical == 0" {u_lane0 u_lane1 u_lane2 u_lane3 u_row_builder}]
 if {[llength $partition_views]} {
   set_timing_derate -early -cell_delay 1.0 $partition_views
   set_timing_derate -late -cell_delay 1.0 $partition_views
