@@ -147,7 +147,7 @@ $(STEP_DIR)/$(1).result: $(foreach step,$(call step_after,$(1)),$(STEP_DIR)/$(st
 	if $(MAKE) -j1 --no-print-directory $(1) $(step_vars_$(1)) > $(STEP_DIR)/$(1).log 2>&1; then result=pass; else result=fail; fi; \
 	seconds=$$$$(( $$$$(date +%s) - start )); \
 	echo "$$$$result $(1) $$$$seconds" > $$@; \
-	grep -h "^SIGNOFF \|: PASS\|: FAIL" $(STEP_DIR)/$(1).log | tail -n 4 | sed "s/^/signoff: $(1): /"; \
+	grep -hE "^SIGNOFF |^[[:alnum:]_.-]+: (PASS|FAIL)" $(STEP_DIR)/$(1).log | tail -n 4 | sed "s/^/signoff: $(1): /"; \
 	echo "signoff: $(1) took $$$$seconds s: $$$$result"
 endef
 $(foreach step,$(SIGNOFF_STEPS),$(eval $(call signoff_step_rule,$(step))))

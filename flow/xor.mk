@@ -6,19 +6,19 @@ XOR_THREADS ?= 1
 XOR_BUILD ?= build/xor
 XOR_OPTIONS = --platform $(XOR_PLATFORM) --top bvp_top --partition bvp_lane --partition bvp_row_builder
 
-# Release 1.1 tops and the metal-only tops of release 1.2
-XOR_BASE_1_1 ?= build/bvp_top/final/bvp_top.gds
-XOR_BASE_1_2 ?= build/bvp_top/metal/bvp_top.gds
-XOR_CUTOFF_1_1 ?= build/bvp_top-eco/final/bvp_top.gds
-XOR_CUTOFF_1_2 ?= build/bvp_top-eco/metal/bvp_top.gds
+# Routed tops and their metal-only changes
+XOR_BASE_ROUTED ?= build/bvp_top/final/bvp_top.gds
+XOR_BASE_METAL ?= build/bvp_top/metal/bvp_top.gds
+XOR_CUTOFF_ROUTED ?= build/bvp_top-eco/final/bvp_top.gds
+XOR_CUTOFF_METAL ?= build/bvp_top-eco/metal/bvp_top.gds
 
 XOR_PAIRS := base cutoff revisions
-XOR_FIRST_base = $(XOR_BASE_1_1)
-XOR_SECOND_base = $(XOR_BASE_1_2)
-XOR_FIRST_cutoff = $(XOR_CUTOFF_1_1)
-XOR_SECOND_cutoff = $(XOR_CUTOFF_1_2)
-XOR_FIRST_revisions = $(XOR_BASE_1_2)
-XOR_SECOND_revisions = $(XOR_CUTOFF_1_2)
+XOR_FIRST_base = $(XOR_BASE_ROUTED)
+XOR_SECOND_base = $(XOR_BASE_METAL)
+XOR_FIRST_cutoff = $(XOR_CUTOFF_ROUTED)
+XOR_SECOND_cutoff = $(XOR_CUTOFF_METAL)
+XOR_FIRST_revisions = $(XOR_BASE_METAL)
+XOR_SECOND_revisions = $(XOR_CUTOFF_METAL)
 
 .PHONY: gds-xor gds-xor-negative $(addprefix gds-xor-,$(XOR_PAIRS))
 
@@ -41,7 +41,7 @@ gds-xor:
 	if [ -n "$$failed" ]; then echo "gds-xor: FAIL ($${failed# })"; exit 1; fi; \
 	echo "gds-xor: PASS"
 
-# Copies of the release 1.1 base top, each with one fault. A moved metal
+# Copies of the routed base top, each with one fault. A moved metal
 # shape of the top must be listed alone and pass. A moved shape on a base
 # layer of a placed cell, a moved partition, a shape on a layer that the
 # platform does not name and a cut file must fail, each with its own message.
@@ -51,13 +51,13 @@ XOR_FAULT_BASE ?= Active
 XOR_FAULT_UNNAMED ?= 63/63
 
 gds-xor-negative:
-	@test -f $(XOR_BASE_1_1) || { echo "$@: FAIL (no $(XOR_BASE_1_1))"; exit 1; }
+	@test -f $(XOR_BASE_ROUTED) || { echo "$@: FAIL (no $(XOR_BASE_ROUTED))"; exit 1; }
 	@mkdir -p $(XOR_NEGATIVE)
 
 	@echo "$@: a moved $(XOR_FAULT_METAL) shape of the top"
-	@$(XOR_PYTHON) flow/gds_xor.py $(XOR_OPTIONS) fault $(XOR_BASE_1_1) $(XOR_NEGATIVE)/metal.gds \
+	@$(XOR_PYTHON) flow/gds_xor.py $(XOR_OPTIONS) fault $(XOR_BASE_ROUTED) $(XOR_NEGATIVE)/metal.gds \
 	  --kind move-top --layer $(XOR_FAULT_METAL) || { echo "$@: FAIL (no metal fault)"; exit 1; }
-	@$(XOR_PYTHON) flow/gds_xor.py $(XOR_OPTIONS) compare $(XOR_BASE_1_1) $(XOR_NEGATIVE)/metal.gds \
+	@$(XOR_PYTHON) flow/gds_xor.py $(XOR_OPTIONS) compare $(XOR_BASE_ROUTED) $(XOR_NEGATIVE)/metal.gds \
 	  --threads $(XOR_THREADS) --out $(XOR_NEGATIVE)/metal.txt > $(XOR_NEGATIVE)/metal.log 2>&1 \
 	  || { tail -5 $(XOR_NEGATIVE)/metal.log; echo "$@: FAIL (a moved metal shape failed the XOR)"; exit 1; }
 	@cat $(XOR_NEGATIVE)/metal.txt
@@ -66,9 +66,9 @@ gds-xor-negative:
 	  echo "$@: FAIL (the XOR listed '$$listed' for a moved $(XOR_FAULT_METAL) shape)"; exit 1; fi
 
 	@echo "$@: a moved $(XOR_FAULT_BASE) shape in a cell placed in the top"
-	@$(XOR_PYTHON) flow/gds_xor.py $(XOR_OPTIONS) fault $(XOR_BASE_1_1) $(XOR_NEGATIVE)/base.gds \
+	@$(XOR_PYTHON) flow/gds_xor.py $(XOR_OPTIONS) fault $(XOR_BASE_ROUTED) $(XOR_NEGATIVE)/base.gds \
 	  --kind move-cell --layer $(XOR_FAULT_BASE) || { echo "$@: FAIL (no base layer fault)"; exit 1; }
-	@if $(XOR_PYTHON) flow/gds_xor.py $(XOR_OPTIONS) compare $(XOR_BASE_1_1) $(XOR_NEGATIVE)/base.gds \
+	@if $(XOR_PYTHON) flow/gds_xor.py $(XOR_OPTIONS) compare $(XOR_BASE_ROUTED) $(XOR_NEGATIVE)/base.gds \
 	    --threads $(XOR_THREADS) --out $(XOR_NEGATIVE)/base.txt > $(XOR_NEGATIVE)/base.log 2>&1; then \
 	  echo "$@: FAIL (the XOR passed a moved $(XOR_FAULT_BASE) shape)"; exit 1; fi
 	@cat $(XOR_NEGATIVE)/base.txt
@@ -76,9 +76,9 @@ gds-xor-negative:
 	  > /dev/null || { echo "$@: FAIL (the XOR did not name $(XOR_FAULT_BASE))"; exit 1; }
 
 	@echo "$@: a moved partition"
-	@$(XOR_PYTHON) flow/gds_xor.py $(XOR_OPTIONS) fault $(XOR_BASE_1_1) $(XOR_NEGATIVE)/partition.gds \
+	@$(XOR_PYTHON) flow/gds_xor.py $(XOR_OPTIONS) fault $(XOR_BASE_ROUTED) $(XOR_NEGATIVE)/partition.gds \
 	  --kind move-partition || { echo "$@: FAIL (no partition fault)"; exit 1; }
-	@if $(XOR_PYTHON) flow/gds_xor.py $(XOR_OPTIONS) compare $(XOR_BASE_1_1) $(XOR_NEGATIVE)/partition.gds \
+	@if $(XOR_PYTHON) flow/gds_xor.py $(XOR_OPTIONS) compare $(XOR_BASE_ROUTED) $(XOR_NEGATIVE)/partition.gds \
 	    --threads $(XOR_THREADS) --out $(XOR_NEGATIVE)/partition.txt > $(XOR_NEGATIVE)/partition.log 2>&1; then \
 	  echo "$@: FAIL (the XOR passed a moved partition)"; exit 1; fi
 	@cat $(XOR_NEGATIVE)/partition.txt
@@ -86,17 +86,17 @@ gds-xor-negative:
 	  || { echo "$@: FAIL (the XOR did not report the moved partition)"; exit 1; }
 
 	@echo "$@: a shape on layer $(XOR_FAULT_UNNAMED)"
-	@$(XOR_PYTHON) flow/gds_xor.py $(XOR_OPTIONS) fault $(XOR_BASE_1_1) $(XOR_NEGATIVE)/unnamed.gds \
+	@$(XOR_PYTHON) flow/gds_xor.py $(XOR_OPTIONS) fault $(XOR_BASE_ROUTED) $(XOR_NEGATIVE)/unnamed.gds \
 	  --kind add --layer $(XOR_FAULT_UNNAMED) || { echo "$@: FAIL (no unnamed layer fault)"; exit 1; }
-	@if $(XOR_PYTHON) flow/gds_xor.py $(XOR_OPTIONS) compare $(XOR_BASE_1_1) $(XOR_NEGATIVE)/unnamed.gds \
+	@if $(XOR_PYTHON) flow/gds_xor.py $(XOR_OPTIONS) compare $(XOR_BASE_ROUTED) $(XOR_NEGATIVE)/unnamed.gds \
 	    > $(XOR_NEGATIVE)/unnamed.log 2>&1; then \
 	  echo "$@: FAIL (the XOR passed a shape on layer $(XOR_FAULT_UNNAMED))"; exit 1; fi
 	@grep "gds_xor: FAIL (cannot name layer $(XOR_FAULT_UNNAMED) " $(XOR_NEGATIVE)/unnamed.log \
 	  || { tail -3 $(XOR_NEGATIVE)/unnamed.log; echo "$@: FAIL (no message on layer $(XOR_FAULT_UNNAMED))"; exit 1; }
 
 	@echo "$@: the first 1,000,000 bytes of the top"
-	@head -c 1000000 $(XOR_BASE_1_1) > $(XOR_NEGATIVE)/cut.gds
-	@if $(XOR_PYTHON) flow/gds_xor.py $(XOR_OPTIONS) compare $(XOR_BASE_1_1) $(XOR_NEGATIVE)/cut.gds \
+	@head -c 1000000 $(XOR_BASE_ROUTED) > $(XOR_NEGATIVE)/cut.gds
+	@if $(XOR_PYTHON) flow/gds_xor.py $(XOR_OPTIONS) compare $(XOR_BASE_ROUTED) $(XOR_NEGATIVE)/cut.gds \
 	    > $(XOR_NEGATIVE)/cut.log 2>&1; then \
 	  echo "$@: FAIL (the XOR passed a cut file)"; exit 1; fi
 	@grep "gds_xor: FAIL (cannot read $(XOR_NEGATIVE)/cut.gds" $(XOR_NEGATIVE)/cut.log \
