@@ -159,15 +159,21 @@ Release 1.2 gives the ``ID`` register a metal revision field and a variant
 field, so that it reads 0x42565011 in the base revision and 0x42565012 in
 the cutoff revision ("Bludenz-BVP interface", section Registers). The
 sources of each revision's function are given in "Bludenz-BVP
-specification", section RTL freeze. Each top of release 1.2 is a metal-only
-change of the routed top of release 1.1 (``build/bvp_top/final/bvp_top.def``),
-made by ``make metal-base`` and ``make metal-cutoff``. The stage works as
-follows:
+specification", section RTL freeze.
 
-#. It stops unless the start's digest equals the one recorded from run
-   ``clean-4`` (``flow/eco/release-1.1-top.digest``). The digest covers the
-   cell names, masters, places and orientations, fill, pins, and every net's
-   connections with its wire and via shapes.
+Release 1.3 has the function and the ``ID`` values of release 1.2. Every
+level is laid out again on the partitions' hold budgets ("Bludenz-BVP
+specification", section Partition hold budgets), so every level has new
+base layers, and the ID field is made again by the same metal-only stage on
+the routed top of release 1.3. Your ports, budgets, outline, pins and
+supply grid are those of release 1.2. Each top is a metal-only change of
+the routed top (``build/bvp_top/final/bvp_top.def``), made by ``make
+metal-base`` and ``make metal-cutoff``. The stage works as follows:
+
+#. It stops unless the start's digest equals the one recorded from a build
+   of the same committed files (``flow/eco/release-1.3-top.digest``). The
+   digest covers the cell names, masters, places and orientations, fill,
+   pins, and every net's connections with its wire and via shapes.
 #. It takes the change from the RTL difference, in which only the
    ``ID_VALUE`` line may differ, and finds by random simulation the
    registers whose next state changes. These are only bits of
@@ -181,16 +187,16 @@ follows:
 
 No cell is added, removed, moved or resized, and the fill stays. The stage
 writes its own folder and never changes its start, so the cutoff top also
-starts from the top of release 1.1.
+starts from the routed base top.
 
 ========= ============================ ============================== ========
 Revision  Folder                       Spares used                    Nets
                                                                       rerouted
 ========= ============================ ============================== ========
-Base      ``build/bvp_top/metal``      ``spare_g13_ao22_1`` (bit 4)   4
-Cutoff    ``build/bvp_top-eco/metal``  ``spare_g13_ao22_1`` (bit 1),  10
-                                       ``spare_g19_ao22_1`` (bit 4),
-                                       ``spare_g13_oa22_1`` (bit 0)
+Base      ``build/bvp_top/metal``      ``spare_g19_ao22_1`` (bit 4)   4
+Cutoff    ``build/bvp_top-eco/metal``  ``spare_g19_ao22_1`` (bit 1),  10
+                                       ``spare_g13_ao22_1`` (bit 4),
+                                       ``spare_g19_oa22_1`` (bit 0)
 ========= ============================ ============================== ========
 
 In the base top the AO22 ORs the ``ID`` select into the data input of bit 4.
@@ -204,7 +210,7 @@ delay of 1,250 ps and no hold check. At SS they keep 250 ps of slack or more
 Each folder holds ``bvp_top.def``, ``bvp_top.v``, ``bvp_top.gds``,
 ``bvp_top.spef`` and ``spares_used.txt``. The last lists the spare cells
 that the stage used, one a line with the instance name in the first field,
-and ``#`` starts a comment line. The tops of release 1.1 stay in
+and ``#`` starts a comment line. The routed tops before the stage stay in
 ``build/bvp_top/final/`` and ``build/bvp_top-eco/final/bvp_top.gds``.
 
 You build the base from a clean checkout with the partitions first, since
@@ -233,13 +239,13 @@ above:
 ``build/id/base/source`` and ``build/id/cutoff/source``, and ``make
 synth-id`` synthesizes both patched tops. ``make eco-layout`` patches the
 routed base lane into ``build/bvp_lane-eco/final/`` and ``make eco-views``
-writes its views. ``make eco-gds-bvp_top`` merges the base top's layout of
-release 1.1 with the ECO lane into ``build/bvp_top-eco/final/bvp_top.gds``,
-the cutoff top of release 1.1. ``make metal-cutoff`` merges its own layout
+writes its views. ``make eco-gds-bvp_top`` merges the routed base top with
+the ECO lane into ``build/bvp_top-eco/final/bvp_top.gds``, the cutoff top
+before the stage. ``make metal-cutoff`` merges its own layout
 with the ECO lane's GDS.
 ``make eco-layout-all`` runs these with the ECO's own checks. ``make
-signoff`` runs both metal-only stages after it has rebuilt the layouts of
-release 1.1. ``make handoff`` collects both revisions and lays nothing out.
+signoff`` runs both metal-only stages after it has rebuilt every layout.
+``make handoff`` collects both revisions and lays nothing out.
 
 Masks
 ~~~~~
