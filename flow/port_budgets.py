@@ -391,6 +391,32 @@ def check(args):
             below.append(f"{row['revision']} {row['mode']} {row['corner']} {row['instance']}/{row['port']}: "
                          f"arrival {float(row['context_ps']):.1f} ps, budget {budget[key]:.1f} ps")
     missing = [key for key in budget if key not in left]
+
+    # Clock offsets: the spread of each partition's instances at FF must stay
+    # inside the margin that its budgets were given, less the views' gap
+    gap = 0.0
+    with open(args.table) as handle:
+        found = re.search(r"gap ([-0-9.]+) ps", handle.readline())
+    if not found:
+        sys.exit(f"port budgets: FAIL {args.table} does not state the gap in its first line")
+    gap = float(found.group(1))
+    margin = {row["partition"]: float(row["margin_ps"]) for row in table
+              if row["direction"] == "input" and row["margin_ps"] != "-"}
+    spread_failures = []
+    for revision in sorted({row["revision"] for row in offsets}):
+        for partition in PARTITIONS:
+            values = [float(row["offset_from_top_ps"]) for row in offsets
+                      if row["revision"] == revision and row["mode"] == "func" and row["corner"] == "FF"
+                      and row["instance"] != "top" and partition_of(row["instance"]) == partition]
+            if not values:
+                spread_failures.append(f"no clock offset of {partition} at FF in the {revision} revision")
+                continue
+            width = max(values) - min(values)
+            print(f"port budgets: {revision} {partition} clock offsets at FF {min(values):.1f} to {max(values):.1f} ps, "
+                  f"spread {width:.1f} ps, margin {margin[partition]:.0f} ps less a gap of {gap:.1f} ps")
+            if width > margin[partition] - gap:
+                spread_failures.append(f"{revision} {partition} clock offsets spread {width:.1f} ps, more than the "
+                                       f"margin of {margin[partition]:.0f} ps less the gap")
     with open(args.out, "w", newline="") as handle:
         out = csv.writer(handle, delimiter="\t", lineterminator="\n")
         out.writerow(["partition", "group", "mode", "budget_ps", "margin_left_ps", "least_at"])
@@ -402,8 +428,11 @@ def check(args):
         print(f"port budgets: FAIL no pin of {key[0]} {key[1]} in {key[2]} was measured")
     for line in below[:20]:
         print(f"port budgets: FAIL {line}")
-    if below or missing:
-        print(f"port budgets: FAIL ({len(below)} pins below their budget, {len(missing)} groups unmeasured)")
+    for line in spread_failures:
+        print(f"port budgets: FAIL {line}")
+    if below or missing or spread_failures:
+        print(f"port budgets: FAIL ({len(below)} pins below their budget, {len(missing)} groups unmeasured, "
+              f"{len(spread_failures)} clock-offset spreads outside the margin)")
         sys.exit(1)
     print(f"port budgets: PASS, least margin left {min(value[0] for value in left.values()):.1f} ps")
 
