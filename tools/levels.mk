@@ -169,7 +169,8 @@ port-budgets-check: port-context
 	@$(MAKE) --no-print-directory port-budgets-check-negative
 
 # The check must fail once a budget is raised 1 ps past the least arrival of
-# its group, and name a pin of that group
+# its group, and name a pin of that group, and once the lanes' margin is cut
+# to 5 ps, below the spread of their clock offsets
 port-budgets-check-negative:
 	@mkdir -p $(CONTEXT_BUILD)/negative
 	@awk -F'\t' -v OFS='\t' 'FNR == NR { if ($$1 == "bvp_lane" && $$2 == "beat_in" && $$3 == "func") least = $$4 + $$5; next } \
@@ -180,7 +181,14 @@ port-budgets-check-negative:
 	  echo "port-budgets-check-negative: FAIL (the check passed a raised beat_in budget)"; exit 1; fi
 	@grep -q "^port budgets: FAIL .* u_lane[0-3]/beat_in_" $(CONTEXT_BUILD)/negative/check.log || \
 	  { echo "port-budgets-check-negative: FAIL (the check failed but named no beat_in pin)"; tail -3 $(CONTEXT_BUILD)/negative/check.log; exit 1; }
-	@echo "port-budgets-check-negative: PASS ($$(grep -c '^port budgets: FAIL .*beat_in_' $(CONTEXT_BUILD)/negative/check.log) beat_in pins named)"
+	@awk -F'\t' -v OFS='\t' '$$1 == "bvp_lane" && $$3 == "input" { $$6 = 5 } { print }' $(CONTEXT_TABLE) \
+	  > $(CONTEXT_BUILD)/negative/narrow.tsv
+	@if $(CONTEXT_PYTHON) flow/port_budgets.py check $(foreach session,$(CONTEXT_SESSIONS),$(CONTEXT_REVISION)=$(CONTEXT_BUILD)/$(session)) \
+	    --table $(CONTEXT_BUILD)/negative/narrow.tsv --out $(CONTEXT_BUILD)/negative/narrow_margins.tsv > $(CONTEXT_BUILD)/negative/narrow.log; then \
+	  echo "port-budgets-check-negative: FAIL (the check passed lane clock offsets wider than a 5 ps margin)"; exit 1; fi
+	@grep -q "^port budgets: FAIL .* bvp_lane clock offsets spread" $(CONTEXT_BUILD)/negative/narrow.log || \
+	  { echo "port-budgets-check-negative: FAIL (the check failed but named no lane offset spread)"; tail -3 $(CONTEXT_BUILD)/negative/narrow.log; exit 1; }
+	@echo "port-budgets-check-negative: PASS ($$(grep -c '^port budgets: FAIL .*beat_in_' $(CONTEXT_BUILD)/negative/check.log) beat_in pins named; the lanes' offset spread fails a 5 ps margin)"
 
 # Cell views of every corner that the sessions read, written once before
 # the sessions of both revisions start side by side
