@@ -244,9 +244,18 @@ sign-off's early checks at every level, and the floorplan check with its
 spare faults. After the shared first steps it runs three streams of steps
 side by side; run `ci-18` (`bd7b471`) took 746 s (run record "CI runs").
 `make signoff` rebuilds both revisions from a clean checkout to GDS, the
-ECO included, makes release 1.2's metal-only change of both tops, runs the
-five whole sign-offs and the project's own checks on each revision, and
-counts its failures at the end. `make handoff` then
+ECO included, makes the metal-only `ID` change of both tops, runs the five
+sign-offs and the project's own checks on each revision, and counts its
+failures at the end. Its steps run side by side along the dependency graph
+`SIGNOFF_GRAPH` in the Makefile, with each step's result and log in
+`build/steps/`: the three partition sign-offs together, each top's sign-off
+once the partition sign-offs that it reads have ended, and the checks that
+read sign-off folders once every sign-off of their revision has ended. Each
+sign-off is its configuration's release run (`--release`), into the folder
+that the other steps read. The release run's `record` check holds the
+figures to `runs/signoff.csv`, so after a change that moves them the first
+clean run is `make signoff SIGNOFF_RECORD=1`, whose whole runs record the
+figures in place of the release runs. `make handoff` then
 collects the hand-off views of both revisions (GDS, LEF, Liberty at SS, TT
 and FF, netlist, SPEF and SDC per mode) into `build/handoff/` with a
 manifest; "Bludenz-BVP integration" describes them. `make help` lists the
@@ -265,8 +274,9 @@ manifest names the target that wrote each file).
 | SDC per mode | `LEVEL.func.sdc`, `LEVEL.shift.sdc` | `constraints/`, copied |
 
 The row builder is the same layout in both revisions. Each top is its
-revision's metal-only change of the routed release 1.1 top, with its
-revision's lane, and its views are written from that database. Timing arcs through
+revision's metal-only change of the routed top, with its revision's lane,
+and its views are written from that database. The partitions' views are
+timed on an OpenROAD extraction that equals sign-off's. Timing arcs through
 the SRAMs and register files, and all power and drop figures, rest on the
 kit's typical-only memory models and are estimates at SS and FF. The spare
 cells are listed per level in "Bludenz-BVP floorplan", section Spare cells;
