@@ -29,12 +29,3 @@ export PLACE_DENSITY = 0.62
 # (run record "Partition port hold budgets", section Gap). Those ends take
 # 3 ps of target and 6.8 ps; flat timing gives them their context's margin.
 export ROUTED_HOLD_MARGIN = 10
-
-# Hold trim on sign-off's extraction
-# The cell_ready budget of -41.8 ps leaves the ends of write_pointer_q and
-# count_q[0] at 2.1 and 4.1 ps of hold on sign-off's extraction, and their
-# setup cannot pay for a buffer (run record "Partition port hold budgets",
-# section Respin). A slower flavour of their last gate costs about 16 ps of
-# setup at SS for 4 ps of hold at FF, so the floor lets setup fall to 28 ps.
-export HOLD_TRIM_MARGIN = 6
-export HOLD_TRIM_SETUP_FLOOR = 28

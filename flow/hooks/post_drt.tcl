@@ -23,12 +23,6 @@ read_sdc $::env(BVP_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PNR_REPAIR_TCL)
 ::routed_repair $::env(ROUTED_SETUP_MARGIN) $::env(ROUTED_HOLD_MARGIN) $::env(RCX_RULES)
-
-# Trim the hold ends left under the margin, where the level asks for it
-if {[info exists ::env(HOLD_TRIM_MARGIN)]} {
-  source $::env(BVP_FLOW)/hooks/hold_trim.tcl
-  ::hold_trim_routed $::env(HOLD_TRIM_MARGIN) $::env(HOLD_TRIM_SETUP_FLOOR)
-}
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 report_worst_slack -max
 report_worst_slack -min
