@@ -178,20 +178,24 @@ Hold repair
     stage repairs setup to 35 ps and hold to ``ROUTED_HOLD_MARGIN`` on
     extracted wires: 3 ps of target, 3.4 ps that flat timing takes in the
     shift mode and 1.5 ps from the flow's extraction to sign-off's, 8 ps.
-    The lane takes 12 ps, since sign-off read its beat bus and configuration
-    inputs 8.7 ps worse than that stage.
+    The stage reads its constraints after its parasitics, so that the
+    budgets' reference register is picked on the wires. The lane takes 9 ps,
+    since sign-off reads its port ends up to 2.3 ps worse than the flow's
+    extraction, and the row builder 10 ps, since it reads the long result
+    nets up to 6.8 ps worse. Port paths get their budgets' margin in the
+    top's context, so their share of the flat-timing term is covered there.
 
 The insertion delay of a partition is the mean clock arrival at its registers,
 midway between early and late, as the port budgets count it. It is measured
-from the final database and extracted parasitics, one corner a session, when
+from the final database and the views' extraction, one corner a session, when
 the partition's views are written, and each view folder holds it per corner
 (``LEVEL_CORNER.insertion``).
 
 =================== ======== ======== ======== =========================
 Partition           SS (ps)  TT (ps)  FF (ps)  Run
 =================== ======== ======== ======== =========================
-``bvp_lane``        260.5    185.6    143.7    ``clean-4``
-``bvp_row_builder`` 318.1    230.3    179.9    ``clean-4``
+``bvp_lane``        251.4    181.1    141.4    ``clean-8`` (release 1.3)
+``bvp_row_builder`` 312.2    225.7    176.3    ``clean-8`` (release 1.3)
 =================== ======== ======== ======== =========================
 
 The top's ``clk`` pin stands on the south edge between the two middle lanes.

@@ -250,30 +250,30 @@ signoff`` runs both metal-only stages after it has rebuilt every layout.
 Masks
 ~~~~~
 
-The top's own cells share every base layer with release 1.1 in both
-revisions, and so the two tops share them with each other. Release 1.2
-changes only metal and via layers of the top cell. ``make gds-xor``
-compares the top cell alone, layer by layer, with the partitions as empty
-references, and lists the layers that differ (run ``clean-6``):
+In each release the two tops' own cells share every base layer, since both
+are metal-only changes of one routed top. ``make gds-xor`` compares the top
+cell alone, layer by layer, with the partitions as empty references, and
+lists the layers that differ (release 1.3, run ``clean-8``):
 
-=============================== =====================================
-Top cell compared               Layers that differ
-=============================== =====================================
-Base, release 1.1 against 1.2   M2 to M7, V1 to V6
-Cutoff, release 1.1 against 1.2 M2 to M6, V1 to V5
-Base against cutoff, 1.2        M2 to M7, V1 to V6
-=============================== =====================================
+=================================== =====================================
+Top cell compared                   Layers that differ
+=================================== =====================================
+Base, routed against metal-only     M2 to M5, V1 to V4
+Cutoff, routed against metal-only   M2 to M7, V1 to V6
+Base against cutoff, metal-only     M2 to M7, V1 to V6
+=================================== =====================================
 
 Every other layer of the top cell is the same in all four tops, M1 and V0
-included, so a release 1.2 top needs new masks for those metal and via
-layers alone. The run record "Metal-only revision ID" gives the polygon
-counts.
+included, so the second revision of a release needs new masks for those
+metal and via layers alone. Release 1.3 lays every level out again, so its
+masks differ from release 1.2's in every layer. The run record "Metal-only
+revision ID" gives the polygon counts of release 1.2.
 
 The lanes inside the two tops differ in every layer, as they have since
 release 1.0, because the cutoff ECO added and removed lane cells. An XOR of
 the whole base top against the whole cutoff top therefore reports base-layer
-differences, which come from the lanes. The row builder and the lanes are
-the layouts of release 1.1, unchanged.
+differences, which come from the lanes. The row builder is one layout in
+both revisions.
 
 Views
 -----
@@ -283,7 +283,7 @@ Views
 the make target that wrote it and the file it came from in
 ``build/handoff/REVISION/manifest.tsv``. A folder without a manifest is
 incomplete. The chip needs only the files of ``bvp_top``. Those of the
-partitions serve flat timing across the levels. In release 1.2 the files of
+partitions serve flat timing across the levels. Since release 1.2 the files of
 each top are rebuilt from its metal-only layout (``build/bvp_top/metal`` and
 ``build/bvp_top-eco/metal``). The hand-off copies its GDS, netlist and
 parasitics and writes its abstract and timing models from its database, so

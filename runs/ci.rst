@@ -2,7 +2,9 @@ CI runs
 =======
 
 Run ``ci-2`` passed every step, in 1,036 s. It is described after run
-``ci-1``.
+``ci-1``. Runs ``ci-19`` and ``ci-20`` are those of release 1.3: they ran
+``.ci/run`` on fresh clones with an empty HOME beside the clean runs, so
+their times hold the load of those runs.
 
 First run
 ---------
@@ -110,6 +112,9 @@ ci-15    728640c    1,548 s    17 of 17 steps, beside runs ``clean-5`` and
 ci-16    f117c5d    1,825 s    17 of 17 steps, alone on the machine
 ci-17    1c00433    1,513 s    17 of 17 steps, sign-off checks on 8 cores
 ci-18    bd7b471    746 s      17 of 17 steps, three streams side by side
+ci-19    6b77cf6    994 s      17 of 17 steps, beside run clean-7's layouts
+ci-20    55083b2    1,252 s    17 of 17 steps, at nice 5 beside run
+                               clean-8's layouts and partition sign-offs
 ======== ========== ========== ===========================================
 
 From run ``ci-14`` on, CI also patches and synthesizes release 1.2's ID

@@ -120,3 +120,12 @@ clean-6-row-builder-final,b131794,bvp_row_builder,final,35.1,0.0,8.1,,0,46541,71
 clean-6-top-final,b131794,bvp_top,final,36.4,0.0,8.1,,0,17342,2375.2,66.1
 clean-6-top-metal-base,b131794,bvp_top,metal,34.6,,7.0,,0,17342,2375.2,66.1
 clean-6-top-metal-cutoff,b131794,bvp_top-eco,metal,34.5,,7.0,,0,17342,2375.2,66.1
+r13-dev-lane-1,uncommitted,bvp_lane,cts (stopped),,,,,,,,
+r13-dev-lane-2,uncommitted,bvp_lane,cts (stopped),,,,,,,,
+r13-dev-lane-3,uncommitted,bvp_lane,final,41.5,0.0,12.1,,0,36825,6157.2,58.8
+r13-dev-row-builder-1,uncommitted,bvp_row_builder,final,35.6,0.0,4.8,,0,44426,6937.2,54.4
+r13-dev-top-1,uncommitted,bvp_top,final,38.9,0.0,8.1,,0,17260,2357.6,66.1
+clean-7-lane-final,eafd467,bvp_lane,final,41.5,0.0,9.1,,0,36793,6157.0,58.8
+clean-7-row-builder-final,eafd467,bvp_row_builder,final,34.3,0.0,4.5,,0,44607,6947.8,54.4
+clean-7-top-final,eafd467,bvp_top,final,30.9,0.0,8.1,,0,17134,2348.0,66.1
+r13-dev-row-builder-trim,7c9d0d7,bvp_row_builder,final,26.2,0.0,5.5,,0,44607,,54.4
