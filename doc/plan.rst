@@ -598,6 +598,20 @@ cutoff revision, against 10,606 for the top of release 1.1, each with 3,117
 flops and so 1.18 times the plan; these netlists serve the equivalence
 check of the changed tops and are not laid out.
 
+Release 1.3 lays every level out again on the partitions' hold budgets from
+the same netlists. Placed cells in run ``clean-8``, against release 1.2:
+
+=================== ========= ========= ============== ==============
+Level               Placed    Placed    Hold buffers   Hold buffers
+                    1.2       1.3       1.2            1.3
+=================== ========= ========= ============== ==============
+``bvp_lane``        37,274    36,793    1,724          1,075
+``bvp_row_builder`` 46,541    44,607    4,474          2,600
+``bvp_top``, own    17,342    17,134    1,367          1,176
+=================== ========= ========= ============== ==============
+
+With four lanes the block holds 208,913 placed cells and 8,076 hold buffers.
+
 Floorplan and clocking
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -737,28 +751,28 @@ receiver's budget less the least delay between the two pins and the 8 ps
 hold uncertainty, so that the driver's own sign-off fails if it delivers
 less.
 
-================== ======================================= ========= ===========
-Partition          Ports                                   Functional Shift mode
-================== ======================================= ========= ===========
-``bvp_lane``       ``beat_in_valid``, ``beat_in_data``      16.3 ps   16.3 ps
-``bvp_lane``       ``cfg_weight``, ``cfg_bias``             18.4 ps   18.4 ps
-``bvp_lane``       ``result_ready``                         87.8 ps   87.8 ps
-``bvp_lane``       ``rst_n``                                69.7 ps   held at 1
-``bvp_lane``       ``scan_in``                              66.8 ps   66.8 ps
-``bvp_lane``       ``lane_id``                              0 ps      0 ps
-``bvp_lane``       ``beat_out_valid``, ``beat_out_data``    -8.3 ps   -8.3 ps
-``bvp_lane``       ``result_valid``, ``result_data``        -17.1 ps  -17.1 ps
-``bvp_row_builder`` ``result_*`` of lane 0                  53.9 ps   53.9 ps
-``bvp_row_builder`` ``result_*`` of lane 1                  9.1 ps    9.1 ps
-``bvp_row_builder`` ``result_*`` of lane 2                  3.8 ps    3.8 ps
-``bvp_row_builder`` ``result_*`` of lane 3                  5.0 ps    5.0 ps
-``bvp_row_builder`` ``frame_valid``, ``frame_serial``       94.7 ps   94.7 ps
-``bvp_row_builder`` ``cfg_rows``                            82.3 ps   82.3 ps
-``bvp_row_builder`` ``cell_ready``                          -41.8 ps  -41.8 ps
-``bvp_row_builder`` ``rst_n``                               250 ps    held at 1
-``bvp_row_builder`` ``scan_in``                             82.8 ps   82.8 ps
-``bvp_row_builder`` ``result_ready``                        -47.0 ps  -47.0 ps
-================== ======================================= ========= ===========
+=================== ===================================== ========== ==========
+Partition           Ports                                 Functional Shift mode
+=================== ===================================== ========== ==========
+``bvp_lane``        ``beat_in_valid``, ``beat_in_data``   16.3 ps    16.3 ps
+``bvp_lane``        ``cfg_weight``, ``cfg_bias``          18.4 ps    18.4 ps
+``bvp_lane``        ``result_ready``                      87.8 ps    87.8 ps
+``bvp_lane``        ``rst_n``                             69.7 ps    held at 1
+``bvp_lane``        ``scan_in``                           66.8 ps    66.8 ps
+``bvp_lane``        ``lane_id``                           0 ps       0 ps
+``bvp_lane``        ``beat_out_valid``, ``beat_out_data`` -8.3 ps    -8.3 ps
+``bvp_lane``        ``result_valid``, ``result_data``     -17.1 ps   -17.1 ps
+``bvp_row_builder`` ``result_*`` of lane 0                53.9 ps    53.9 ps
+``bvp_row_builder`` ``result_*`` of lane 1                9.1 ps     9.1 ps
+``bvp_row_builder`` ``result_*`` of lane 2                3.8 ps     3.8 ps
+``bvp_row_builder`` ``result_*`` of lane 3                5.0 ps     5.0 ps
+``bvp_row_builder`` ``frame_valid``, ``frame_serial``     94.7 ps    94.7 ps
+``bvp_row_builder`` ``cfg_rows``                          82.3 ps    82.3 ps
+``bvp_row_builder`` ``cell_ready``                        -41.8 ps   -41.8 ps
+``bvp_row_builder`` ``rst_n``                             250 ps     held at 1
+``bvp_row_builder`` ``scan_in``                           82.8 ps    82.8 ps
+``bvp_row_builder`` ``result_ready``                      -47.0 ps   -47.0 ps
+=================== ===================================== ========== ==========
 
 Input figures are minimum input delays; output figures are minimum output
 delays. ``scan_en`` and ``clk`` carry no data change and keep 0 ps, and

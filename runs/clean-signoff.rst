@@ -1,9 +1,110 @@
 Clean sign-off of both revisions
 ================================
 
-Run ``clean-6`` is the run of release 1.2, ``clean-4`` that of release 1.1
-and ``clean-3`` that of release 1.0. Run ``clean-2`` before them is
-described last.
+Run ``clean-8`` is the run of release 1.3, ``clean-6`` that of release 1.2,
+``clean-4`` that of release 1.1 and ``clean-3`` that of release 1.0. Run
+``clean-2`` before them is described last.
+
+Run clean-8
+-----------
+
+Run ``clean-8`` ran ``make signoff SIGNOFF_RECORD=1`` on a fresh clone of
+commit ``55083b2``, with ``build/`` empty, an empty HOME and only ``PATH``,
+``FLOW_HOME``, ``PDK_ROOT``, ``PYTHON_EXE`` and ``TMPDIR`` set, at the
+make file's thread shares: up to 6 steps at once, the layout flow on 6
+threads, each partition sign-off on 4 cores and each top's on 6 (tools
+guide, section Threads of make signoff). ``SIGNOFF_RECORD=1`` made whole
+sign-off runs that recorded their figures in ``runs/signoff.csv``, in place
+of the release runs, since this release moves the figures that the release
+runs' ``record`` check compares. CI run ``ci-20`` ran beside its first
+20 minutes. It ended::
+
+   signoff: 12085 s in all
+   signoff: failed: level-checks-eco level-checks
+   signoff: 24 passed, 2 failed
+
+=========================== ======== ======== ======
+Step                        Started  Time (s) Result
+=========================== ======== ======== ======
+``eco-source``              08:46:55        1 pass
+``synth``                   08:46:55       25 pass
+``id-source``               08:46:56        0 pass
+``synth-eco-bvp_lane``      08:46:56        9 pass
+``eco-design``              08:47:05        0 pass
+``levels-liberty``          08:47:20        1 pass
+``pnr-floorplan``           08:47:20       28 pass
+``synth-id``                08:47:20       12 pass
+``id-design``               08:47:32        1 pass
+``final-bvp_lane``          08:47:48      288 pass
+``final-bvp_row_builder``   08:47:48      329 pass
+``place-bvp_lane``          08:52:36      102 pass
+``signoff-bvp_lane``        08:52:36    2,864 pass
+``final-bvp_top``           08:53:17      444 pass
+``place-bvp_row_builder``   08:53:17      128 pass
+``signoff-bvp_row_builder`` 08:53:17    3,299 pass
+``eco-layout-all``          09:00:41      391 pass
+``place-bvp_top``           09:00:41       72 pass
+``metal-all``               09:07:12      384 pass
+``signoff-bvp_lane-eco``    09:07:12    2,875 pass
+``own-checks``              09:13:36    2,063 pass
+``own-checks-eco``          09:13:36      135 pass
+``signoff-bvp_top``         09:48:16    6,417 pass
+``signoff-bvp_top-eco``     09:55:07    6,439 pass
+``level-checks``            11:35:13    1,495 fail
+=========================== ======== ======== ======
+
+Steps of the same start time began together; the times hold the load of
+the steps beside them.
+
+The critical chain was the row builder's layout and sign-off, then the
+base top's layout, ECO and metal-only stage (until 09:13), which the row
+builder's sign-off outlasted to 09:48, then the top's sign-off (6,417 s)
+and the base revision's checks across the levels (1,495 s). The machine's load average (sampled every minute) was 11.8 on average and 28.3 at most, during CI run ``ci-20``, and memory in use reached 28 GB.
+
+The last lines of the five sign-offs::
+
+   SIGNOFF PASS bvp_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bvp_row_builder: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bvp_lane-eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bvp_top: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+   SIGNOFF PASS bvp_top-eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+=================== ========= ========= ========= ========= ==========
+Configuration       Setup SS  Hold FF   Hold      Power     IR drop
+                    (ps)      (ps)      (ps)      (mW)
+=================== ========= ========= ========= ========= ==========
+``bvp_lane``        +54.3     +7.6      +7.6      28.24     0.44%
+``bvp_row_builder`` +35.6     +5.7      +5.7      43.53     0.10%
+``bvp_top``         +42.4     +5.6      +5.6      162.67    1.52%
+``bvp_lane-eco``    +54.1     +3.6      +3.6      28.26     0.44%
+``bvp_top-eco``     +42.8     +5.5      +5.5      162.75    1.52%
+=================== ========= ========= ========= ========= ==========
+
+Hold in the third column is the worst over both modes and every corner.
+The tops' ``frozen`` checks passed with 0 cells added, removed, moved or
+resized against this release's routed top, and 4 and 10 nets rerouted;
+``gds-xor`` found M2 to M5 and V1 to V4 differing in the base top cell, and
+M2 to M7 and V1 to V6 in the cutoff top cell. The own checks of both
+revisions passed (reset from unknown, scan shift of every chain, floorplan,
+spare, ECO, ID and mask checks). Flat timing passed in both revisions: hold
++5.6 ps (base) and +3.6 ps (cutoff) at FF, setup +42.3 and +42.7 ps at SS.
+The views' parasitics equalled sign-off's for the lane, the row builder and
+the ECO lane. The partition inputs' check against their budgets failed in
+both revisions (run record "Partition port hold budgets", section Margins
+left), and with it the steps ``level-checks`` and ``level-checks-eco``.
+
+Run ``clean-7`` (``eafd467``, the same layout files) had been started
+first. It was stopped by hand at 08:47, during the top's sign-off, to take
+in a row builder hold trim that was then taken out again (run record
+"Partition port hold budgets", section Respin); by then its lane and row
+builder sign-offs had passed with the figures above, its own checks of both
+revisions had passed, and its lane, row builder and top DEFs equal
+``clean-8``'s byte for byte. Two earlier starts of ``clean-7`` were stopped
+during their layouts: the first in its first minute, when the ID field's
+synthesis was found to start before the released top's synthesis that it
+compares with, and the second when the tops' derate of the partition views
+was found to select no instance in sign-off's timer (``is_hierarchical ==
+false``, which OpenSTA reads as an integer).
 
 Run clean-6
 -----------

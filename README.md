@@ -10,225 +10,166 @@ filled with zeros. It is built in ASAP7 at 800 MHz as one top level
 partitions, the pooling lane `bvp_lane` (placed four times) and the row
 builder `bvp_row_builder`, and 18 SRAM macros.
 
-![Top level after routing, partitions drawn as their abstracts, spare cells in magenta](doc/images/bvp_top_final.png)
+![Top level of release 1.3 after routing (run clean-8), partitions drawn as their abstracts, spare cells in magenta](doc/images/bvp_top_final.png)
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 gives the `ID` register a revision field, made in the metal and
-via layers alone on the routed top of release 1.1, once for each revision.
-Bits 31:8 stay `0x425650`, bits 7:4 read the metal revision (1) and bits 3:0
-the variant (1 base, 2 cutoff): the base revision reads `0x4256_5011` and
-the cutoff revision `0x4256_5012`, where releases 1.0 and 1.1 read
-`0x4256_5001` in both. Simulation and `equiv` of the final netlists give
-these values. The change comes as patches in `eco/` on copies of the frozen
-sources ("Bludenz-BVP specification", section RTL freeze); `rtl/` and `tb/`
-stay as released. Every partition is the layout of release 1.1, and both
-tops keep every cell, place and base layer of it: the two tops' own cells
-share their base layers, and differ in metal and via ("Bludenz-BVP
-integration", section Masks).
+Release 1.3 has the function and the `ID` values of release 1.2
+(`0x4256_5011` base, `0x4256_5012` cutoff) and recovers area and power.
+Every partition input now has a hold budget measured in the top's context
+on the routed layouts of release 1.2, in place of the 0 ps that it had
+("Bludenz-BVP specification", section Partition hold budgets), and every
+output that feeds another partition holds its receiver's budget. Every level
+is laid out again on them from the frozen sources, with the floorplans,
+pins, grids and spare groups of release 1.1; the cutoff ECO and the
+metal-only `ID` stage are made again on the new layouts. The partitions'
+views are now timed on an extraction equal to sign-off's, and the tops
+derate the views by 1.0, since their arcs carry the partitions' own
+derates. The run record "Partition port hold budgets" gives the context,
+the budgets, the cause of the 8.7 ps gap between the layout flow and
+sign-off at the ports, the respin and the margins left.
 
-Release 1.2 is built by commit `b131794`; the commits after it change
-documents, run records and CI settings only. Run `clean-6`, one `make
-signoff` on a fresh clone of that commit with `build/` empty and an empty
-HOME, rebuilt both revisions from the committed files, found the rebuilt
-release 1.1 top equal to the digest of run `clean-4`, made the metal-only
-change of both tops, and its five whole sign-offs ended SIGNOFF PASS. Its
-own checks of the base revision passed (`own-checks`). The run was stopped
-during the last own check of the cutoff revision, so `make signoff` printed
-no verdict of its own; `make own-checks-eco` then ran whole on the same
-builds and passed. `signoff run --release` passed at all five
-configurations, the ECO top's in a second run: the first had been started
-while the ECO lane's report folder was being rewritten, and failed the
-checks that read it. `make handoff` collected 36 files a revision from the
-same builds. The run records "Clean sign-off of both revisions" and
-"Metal-only revision ID" give each step, check and figure.
+Release 1.3 is commit `55083b2`. Run `clean-8`, one `make signoff
+SIGNOFF_RECORD=1` on a fresh clone of it with `build/` empty and an empty
+HOME, rebuilt both revisions from the committed files with its steps side by
+side and printed `signoff: 24 passed, 2 failed` after 12,085 s (3 h 21 min).
+All five sign-offs ended SIGNOFF PASS and every own check passed but one:
+the partition inputs' check against their budgets failed in both revisions
+(section Misses and open items), which failed the two steps of checks across
+the levels. Release 1.3 is therefore not signed off as a whole. The commits
+after `55083b2` change documents, run records and `runs/signoff.csv` only.
+The run record "Clean sign-off of both revisions" gives each step and its
+time.
 
-| Configuration | Whole sign-off in `clean-6` | Release run on `clean-6` |
-|---|---|---|
-| `bvp_lane` | SIGNOFF PASS (27 passed) | SIGNOFF PASS (28 passed) |
-| `bvp_row_builder` | SIGNOFF PASS (27 passed) | SIGNOFF PASS (28 passed) |
-| `bvp_top` | SIGNOFF PASS (29 passed, `frozen` among them) | SIGNOFF PASS (30 passed) |
-| `bvp_lane-eco` | SIGNOFF PASS (28 passed, `frozen` among them) | SIGNOFF PASS (29 passed) |
-| `bvp_top-eco` | SIGNOFF PASS (29 passed, `frozen` among them) | SIGNOFF PASS (30 passed), in a second run; the first, started while the ECO lane's report folder was empty, failed `power`, `ir`, `levels` and `record` |
+| Configuration | Sign-off in `clean-8` | Setup SS (ps) | Hold FF (ps) | Power (mW) |
+|---|---|---|---|---|
+| `bvp_lane` | SIGNOFF PASS (27 passed) | +54.3 | +7.6 | 28.24 |
+| `bvp_row_builder` | SIGNOFF PASS (27 passed) | +35.6 | +5.7 | 43.53 |
+| `bvp_top` | SIGNOFF PASS (29 passed, `frozen` among them) | +42.4 | +5.6 | 162.67 |
+| `bvp_lane-eco` | SIGNOFF PASS (28 passed, `frozen` among them) | +54.1 | +3.6 | 28.26 |
+| `bvp_top-eco` | SIGNOFF PASS (29 passed, `frozen` among them) | +42.8 | +5.5 | 162.75 |
 
-### Release 1.1 against 1.2
+### Release 1.2 against 1.3
 
-Release 1.1 figures come from run `clean-4`, release 1.2 figures from run
-`clean-6`; setup is the worst at SS in the functional mode, hold the worst
-at FF in either mode, both from sign-off. Cells added, removed, moved and
-resized are the sign-off's `frozen` figures against the routed release 1.1
-top.
+Figures of release 1.2 come from run `clean-6` (hold buffers from
+`clean-4`, whose layouts release 1.2 kept), those of release 1.3 from run
+`clean-8`. Hold buffers on port paths are those whose worst hold path starts
+at an input port, and placed cells are sign-off's count. Setup is the worst
+at SS in the functional mode and hold the worst at FF in either mode, both
+from sign-off; flat hold is the worst at FF across the levels.
 
-| Top | Release | `ID` | Spares used | Nets rerouted | Cells added, removed, moved, resized | Setup SS (ps) | Hold FF (ps) | Power (mW) |
+| Level | Release | Hold buffers on port paths | Hold buffers | Placed cells | Power (mW) | Setup SS (ps) | Hold FF (ps) | Flat hold FF (ps) |
 |---|---|---|---|---|---|---|---|---|
-| `bvp_top` | 1.1 | `0x4256_5001` | 0 | | | +41.3 | +7.2 | 163.21 |
-| `bvp_top` | 1.2 | `0x4256_5011` | 1 | 4 | 0, 0, 0, 0 | +41.4 | +7.2 | 163.21 |
-| `bvp_top-eco` | 1.1 | `0x4256_5001` | 0 | | | +41.3 | +7.2 | 163.27 |
-| `bvp_top-eco` | 1.2 | `0x4256_5012` | 3 | 10 | 0, 0, 0, 0 | +41.5 | +6.9 | 163.27 |
+| `bvp_lane` | 1.2 | 1,607 | 1,724 | 37,274 | 28.33 | +44.2 | +3.8 | |
+| `bvp_lane` | 1.3 | 942 | 1,075 | 36,793 | 28.24 | +54.3 | +7.6 | |
+| `bvp_row_builder` | 1.2 | 4,178 | 4,474 | 46,541 | 43.64 | +32.2 | +3.0 | |
+| `bvp_row_builder` | 1.3 | 2,287 | 2,600 | 44,607 | 43.53 | +35.6 | +5.7 | |
+| `bvp_top` | 1.2 | 1,365 | 1,367 | 17,342 | 163.21 | +41.4 | +7.2 | +5.6 |
+| `bvp_top` | 1.3 | 1,169 | 1,176 | 17,134 | 162.67 | +42.4 | +5.6 | +5.6 |
+| `bvp_lane-eco` | 1.2 | | | 37,312 | 28.34 | +44.8 | +3.2 | |
+| `bvp_lane-eco` | 1.3 | | | 36,836 | 28.26 | +54.1 | +3.6 | |
+| `bvp_top-eco` | 1.2 | | | 17,342 | 163.27 | +41.5 | +6.9 | +5.6 |
+| `bvp_top-eco` | 1.3 | | | 17,134 | 162.75 | +42.8 | +5.5 | +3.6 |
 
-![The cutoff top's metal-only change in run clean-6: its 10 rerouted nets in colour over the cells, a 48.0 x 47.4 um window near the west edge](doc/images/bvp_top_metal_cutoff.png)
+The block holds 8,076 hold buffers against 12,737 and 208,913
+placed cells against 212,979.
 
-## Release 1.1
+## Earlier releases
 
-Release 1.1 of both revisions is signed off. It respins the base layers
-with the scan chains stitched again in the order of each clock tree, trees,
-hold margins and a routed repair stage chosen from the measurement of release
-1.0, the top's clock pin moved to the middle of its south edge, and groups of
-spare cells across every level, so that a later change to a released layout
-can be made in the metal layers alone. The function is that of release 1.0:
-the RTL is frozen at `14087b3` ("Bludenz-BVP specification", section RTL
-freeze), and the ECO is `eco/cutoff.patch` on it.
-
-Run `clean-4`, one `make signoff` on a fresh clone of commit `60eb6bc`
-with `build/` empty and an empty HOME, rebuilt every level of both revisions
-from the committed files in 10,005 s and ended SIGNOFF PASS at all five
-configurations. Every own check of both revisions passed: reset from
-unknown, scan shift of every chain on the final layouts, flat timing with its
-3 ps hold bound and clocks across the levels, the floorplan and spare checks
-with their fault tests, and the ECO's size, chain and spare checks.
-`signoff run --release` then passed at all five configurations on the builds
-of `clean-4`, each started once the clean run's full sign-off of that
-configuration had passed. `make handoff` collected 36 files a revision from
-the same builds. `tb/pending` is empty: no sign-off check fails, and the
-misses below are targets that no sign-off check counts. The run record
-"Clean sign-off of both revisions" gives the run step by step, with the last
-lines of each sign-off.
-
-| Configuration | Whole sign-off in `clean-4` | Release run on `clean-4` |
-|---|---|---|
-| `bvp_lane` | SIGNOFF PASS (27 passed) | SIGNOFF PASS (28 passed) |
-| `bvp_row_builder` | SIGNOFF PASS (27 passed) | SIGNOFF PASS (28 passed) |
-| `bvp_top` | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed) |
-| `bvp_lane-eco` | SIGNOFF PASS (28 passed, `frozen` among them) | SIGNOFF PASS (29 passed) |
-| `bvp_top-eco` | SIGNOFF PASS (29 passed, `frozen` among them) | SIGNOFF PASS (30 passed) |
-
-Release 1.1 is commit `dcfd36c`: `git checkout dcfd36c && make signoff`
-rebuilds it. Its build files are those of `60eb6bc`, the commit of run
-`clean-4`, and run `clean-6` found its rebuilt top equal to that run's.
-Release 1.0 is commit `0c18ef7`: `git checkout 0c18ef7 && make signoff`
-rebuilds it, as run `clean-3` did at `8abf1df`, whose layout flow it equals.
-
-### Release 1.0 against 1.1
-
-Figures of release 1.0 come from run `clean-3`, those of release 1.1 from run
-`clean-4`. Hold buffers are the cells named `hold*` in the final layout,
-spare cells those named `spare_*`. Local skew is the capture less the launch
-clock arrival of functional register pairs on different branches of the tree
-at FF, p1 to p99 ("Clock and hold measurement of release 1.0" and of release
-1.1). Insertion delay is a partition's mean register arrival at SS, and the
-top's own registers' mean arrival at SS. Setup is the worst at SS in the
-functional mode and hold the worst at FF in either mode, both from sign-off.
-
-| Level | Release | Hold buffers | Spare cells | Local skew (ps) | Insertion delay (ps) | Placed cells | Power (mW) | Setup SS (ps) | Hold FF (ps) |
-|---|---|---|---|---|---|---|---|---|---|
-| `bvp_lane` | 1.0 | 5,864 | 0 | -23.7 to +25.2 | 257.7 | 41,368 | 28.41 | +34.8 | +2.2 |
-| `bvp_lane` | 1.1 | 1,724 | 176 | -11.0 to +19.2 | 260.5 | 37,274 | 28.33 | +44.2 | +3.8 |
-| `bvp_row_builder` | 1.0 | 8,920 | 0 | -14.7 to +15.4 | 316.0 | 50,357 | 43.89 | +36.7 | +4.0 |
-| `bvp_row_builder` | 1.1 | 4,474 | 396 | -15.8 to +11.0 | 318.1 | 46,541 | 43.64 | +32.2 | +3.0 |
-| `bvp_top` | 1.0 | 2,035 | 0 | -5.8 to +9.4 | 670.1 | 16,534 | 163.81 | +33.5 | +0.2 |
-| `bvp_top` | 1.1 | 1,367 | 902 | -5.2 to +4.8 | 527.1 | 17,342 | 163.21 | +41.3 | +7.2 |
-| `bvp_lane-eco` | 1.0 | 5,864 | 0 | | | 41,392 | 28.43 | +35.0 | +2.0 |
-| `bvp_lane-eco` | 1.1 | 1,724 | 176 | | | 37,312 | 28.34 | +44.8 | +3.2 |
-| `bvp_top-eco` | 1.0 | 2,035 | 0 | | | 16,534 | 163.88 | +33.5 | +0.2 |
-| `bvp_top-eco` | 1.1 | 1,367 | 902 | | | 17,342 | 163.27 | +41.3 | +7.2 |
-
-With four lanes the block holds 12,737 hold buffers against 34,411, and
-about 213,000 placed cells against 232,363. The lane's worst hold at any
-corner is +3.3 ps at SS, on a beat-bus input. Flat timing across the levels
-gives +5.6 ps of hold at FF and +41.9 ps of setup at SS in both revisions.
-The run record "Clock trees, scan order and hold repair of release 1.1"
-gives the layouts that each choice rests on.
+Release 1.2 (commit `dcb6d3f`, build files of `b131794`, run `clean-6`)
+gave the `ID` register a revision field, made in the metal and via layers
+alone on the routed top of release 1.1 for each revision, from patches in
+`eco/` on copies of the frozen sources. Its metal-only stage starts from the
+digest of the release 1.1 top that it carries, so `git checkout dcb6d3f &&
+make signoff` rebuilds it. Release 1.1 (commit `dcfd36c`, build files of
+`60eb6bc`, run `clean-4`) respun every level with tree-ordered scan chains,
+measured hold margins, a routed repair stage and spare cells. Release 1.0 is
+commit `0c18ef7` (run `clean-3`). The run records "Clean sign-off of both
+revisions", "Metal-only revision ID" and "Clock trees, scan order and hold
+repair of release 1.1" give their runs and figures.
 
 ## Targets and results
 
-This is the targets table of release 1.2. Figures name the run that made
+This is the targets table of release 1.3. Figures name the run that made
 them (`runs/runs.csv`, `runs/synth.csv`, `runs/signoff.csv` and the run
-records in `runs/`). Sign-off figures come from run `clean-6` at
-`b131794`, and flow figures from the layouts that it built. The partitions
-are the layouts of release 1.1, and their figures equal those of run
-`clean-4`. Figures that rest on the kit's typical-only memory models (paths
-through the SRAMs and register files, their power and so the drop) are
-estimates.
+records in `runs/`). Sign-off figures come from run `clean-8` at `55083b2`,
+and flow figures from the layouts that it built. Figures that rest on the
+kit's typical-only memory models (paths through the SRAMs and register
+files, their power and so the drop) are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Sign-off of release 1.2 | SIGNOFF PASS at all five configurations from one clean `make signoff`, every own check passing, then `signoff run --release` at each | met: the five whole sign-offs PASS; `own-checks` PASS in the run, `own-checks-eco` PASS when run whole again on its builds after the run was stopped at its last check; `signoff run --release` PASS at all five, the ECO top's in a second run | `clean-6` (`b131794`); run record "Clean sign-off of both revisions" |
-| `ID` register | `0x4256_5011` in the base revision, `0x4256_5012` in the cutoff revision | both, in simulation of the patched RTL and of the final netlists; a mutant of the field is killed in each revision | `clean-6` (`b131794`) `id-checks` and the tops' bench, gate simulation and `equiv` checks |
-| Metal only | at both tops, 0 cells added, removed, moved and resized; `frozen` with `base_layers`; only metal and via layers differ in the top cell | base: 0, 0, 0, 0, `frozen` 8 of 8, M2 to M7 and V1 to V6 differ; cutoff: 0, 0, 0, 0, `frozen` 8 of 8, M2 to M6 and V1 to V5 differ; partitions are release 1.1's | `clean-6` (`b131794`) sign-offs and `gds-xor` |
-| Rerouted nets | the count that the stage reports (goal `nets_rerouted`) | base 4 (1 spare used), cutoff 10 (3 spares used), 0 router violations | `clean-6` (`b131794`) `metal-all`; run record "Metal-only revision ID" |
-| Core clock, setup (func) | 1.25 ns, 35 ps uncertainty, 5% OCV; at most 1 ps below release 1.1 (lane +44.2, row builder +32.2, top +41.3 ps) | SS: lane +44.2 ps, row builder +32.2 ps, top +41.4 ps, ECO lane +44.8 ps, ECO top +41.5 ps; FF: +244.8, +174.0, +194.1, +244.7, +193.8 ps | `clean-6` (`b131794`) sign-offs |
-| Hold | 8 ps uncertainty; at least +3 ps at FF in both modes, at every level, in both revisions and in flat timing (goal `hold_slack_ns` 0.003) | FF: +3.8, +3.0, +7.2, +3.2, +6.9 ps (lane, row builder, top, ECO lane, ECO top); worst over all corners +3.3, +3.0, +7.2, +3.2, +6.9 ps; flat base revision +5.6 ps (setup +42.0 ps at SS, `flat-timing` PASS); cutoff revision +5.6 ps (setup +42.1 ps at SS, `flat-timing` PASS) | `clean-6` (`b131794`) sign-offs and `flat-timing` |
-| Hold buffers | lane 2,900, row builder 4,450, top 1,000 at most | 1,724, 4,474 (missed), 1,367 (missed), as in release 1.1 | `clean-4` (`60eb6bc`), whose layouts `clean-6` rebuilt; run record "Clock and hold measurement of release 1.1" |
-| Power | top at most 0.1 mW above release 1.1 (163.21 mW base, 163.27 mW cutoff) | top 163.21 mW, ECO top 163.27 mW; lane 28.33, row builder 43.64, ECO lane 28.34 mW | `clean-6` (`b131794`) sign-offs |
-| Spare cells | a group within about 25 um of every point of each partition's core and the top's own rows and channels | 16, 36 and 82 groups of 11 cells; farthest row point 19.7, 23.1 and 23.0 um; in each top the used spares, and no other, are off their tie nets, and the check fails on a used spare left off the list | `clean-6` (`b131794`) floorplan and spare checks |
-| Scan shift | 10 ns | setup at SS: lane +6,544.6 ps, row builder +6,282.1 ps, top +329.8 ps (the changed `ID` path, which shift mode times at the core clock); every chain shifts through on the final layouts of both revisions, the tops' 12 chains of 49,362 and 49,374 flops among them (`scan-shift`) | `clean-6` (`b131794`) |
-| Flow slack, final | positive | lane +35.5 / +12.1 ps, row builder +35.1 / +8.1 ps, top +36.4 / +8.1 ps (setup / hold) before the metal stage; the stage's own timing of both changed tops gives the same worst slack as its start | `clean-6-*` (`b131794`) |
-| `cell_ready` budget | top keeps at least 45 ps, with a port buffer | top 50 ps, row builder 860 ps, as in release 1.0 | constraints; run record "Cell-ready closure" |
-| Throughput | at least 3,980 points per 1,000 cycles | 3,998 in workload, pillar4, pillar16 and pillar32, in both revisions | testbench; `clean-6` (`b131794`) bench checks |
-| Pass-2 multiplier columns | 8 to 16 | `COLUMNS` = 16 | specification |
-| Utilization | lanes 54%, row builder 52% at the floorplan | 59.4% and 55.0% after layout | `clean-6-lane-final`, `clean-6-row-builder-final` (`b131794`) |
-| Outline (die area goal) | lane 12,423, row builder 29,254, die 126,767 um2 | 110.78 x 112.13, 270.14 x 108.29, 528.19 x 240.00 um (2.20:1) | `clean-6` (`b131794`) goals |
-| Routing layers | partitions M1 to M6, top to M7 | as required; 0 router violations; DRC and LVS pass | `clean-6` (`b131794`) |
-| SLVT share | 25% at most | lane 4.2%, row builder 7.1%, top 1.9% (synthesized) | `synth-5`, `14087b3` |
-| Static IR drop | 1.0% a partition, 2.0% the top | lane 0.44%, row builder 0.09%, top 1.53% (ECO top 1.53%) | `clean-6` (`b131794`) |
-| Cells | about 119,000 placed | 30,689 a lane, 36,839 row builder, 10,606 top at synthesis (release 1.2's top RTL: 10,602 base, 10,610 cutoff); 37,274, 46,541 and 17,342 placed, 212,979 in all | `synth-5` (`14087b3`); `clean-6` (`b131794`) |
-| Coverage | 90% of lines and branches | lane 98.3/98.0%, row builder 99.4/99.3%, top 99.1/98.6%, ECO lane 98.3/98.1%, ECO top 99.1/98.6% | `clean-6` (`b131794`) |
-| Mutants | 85% of all, 70% of control | lane 27/30 and 20/20, row builder 29/30 and 19/20, top 30/30 and 19/20, ECO lane 27/30 and 20/20, ECO top 30/30 and 19/20 | `clean-6` (`b131794`) |
-| ECO size | at most 150 cells added, 600 moved, no clock buffer | 136 added, 98 dead gates removed, 0 moved, 0 clock buffers; 3 new flops on chain 1 | `eco-check` in `clean-6` (`b131794`) |
-| ECO proofs | netlist equal to the patched RTL; loop proof on the patched loop | both pass, and fail on a wrong patch | ECO lane's `equiv` in `clean-6` (`b131794`); the proof on a wrong patch and the loop proof from release 1.0 (run record "Cutoff ECO function"), whose RTL is unchanged |
+| Sign-off of release 1.3 | SIGNOFF PASS at all five configurations, every own check passing, and the release runs passing, from one clean `make signoff` that prints its own verdict | partly met: SIGNOFF PASS at all five configurations (whole runs that recorded their figures); own checks of both revisions PASS; flat timing PASS in both; the partition inputs' budget check FAIL in both (below); the release runs not run | `clean-8` (`55083b2`); run record "Clean sign-off of both revisions" |
+| Clean run's time | one clean `make signoff` of both revisions within five hours | met: 12,085 s (3 h 21 min), the critical chain the row builder's layout and sign-off, then the top's sign-off (6,417 s) and the checks across the levels | `clean-8` |
+| Hold buffers | block at most 6,400 (12,737 in release 1.2); row builder at most 4,450; no level rises; top 1,000 | block 8,076 (missed); lane 1,075 (1,724), row builder 2,600 (4,474), top 1,176 (1,367, missed); on port paths 942, 2,287 and 1,169 | `clean-8` layouts; `runs/clock-measure-1.3`; run record "Partition port hold budgets" |
+| Hold | at least +3 ps at FF in both modes, at every corner and level (goal `hold_slack_ns` 0.003); flat timing at least +3 ps in both revisions | met: FF +7.6, +5.7, +5.6, +3.6, +5.5 ps (lane, row builder, top, ECO lane, ECO top), the worst of both modes and every corner; flat timing +5.6 ps (base) and +3.6 ps (cutoff) at FF, setup +42.3 and +42.7 ps at SS | `clean-8` sign-offs and `flat-timing` |
+| Partition inputs against their budgets | every pin's context arrival at or above its budget, in both revisions; the least margin left reported | missed: 14 pins below their budgets in the base revision (lane `scan_in` -39.6 ps, lane `result_ready` -17.8 ps, row builder `scan_in` -9.2 ps); every other group at or above, least margin +4.4 ps (lane `cfg`); the cutoff revision the same 14 pins (-39.7, -17.9 and -9.1 ps) | `clean-8` `port-budgets-check` |
+| Setup (func, SS) | at most 3 ps below release 1.2 (lane +44.2, row builder +32.2, top +41.4 / +41.5 ps) | met: lane +54.3, row builder +35.6, top +42.4 / +42.8, ECO lane +54.1 ps | `clean-8` sign-offs |
+| Power | no level above release 1.2 (lane 28.33, row builder 43.64, top 163.21 / 163.27 mW) | met: lane 28.24 (-0.09), row builder 43.53 (-0.11), top 162.67 (-0.54) and 162.75 (-0.52), ECO lane 28.26 mW (-0.08) | `clean-8` sign-offs |
+| Placed cells | reported by level against release 1.2 | lane 36,793 (37,274), row builder 44,607 (46,541), top 17,134 (17,342), ECO lane 36,836 (37,312); 208,913 in the block (212,979) | `clean-8` sign-offs |
+| Metal only `ID` | at both tops 0 cells added, removed, moved and resized against this release's routed top; `frozen` with `base_layers`; only metal and via layers differ in the top cell | base: 0, 0, 0, 0, 4 nets rerouted, 1 spare used, M2 to M5 and V1 to V4 differ; cutoff: 0, 0, 0, 0, 10 nets, 3 spares, M2 to M7 and V1 to V6 differ; `frozen` passes at both tops; 0 router violations | `clean-8` sign-offs, `metal-all` and `gds-xor` |
+| `ID` register | `0x4256_5011` base, `0x4256_5012` cutoff | both, in simulation of the patched RTL and of the final netlists | `clean-8` `id-checks` and the tops' bench and gate simulation |
+| Core clock | 1.25 ns, 35 ps setup and 8 ps hold uncertainty, 5% OCV | as above | constraints |
+| Spare cells | a group within about 25 um of every point of each partition's core and the top's own rows and channels | 16, 36 and 82 groups of 11 cells, as in release 1.1; in each top the used spares, and no other, are off their tie nets | `clean-8` floorplan and spare checks |
+| Scan shift | 10 ns; every chain shifts through on the final layouts | every chain of both revisions, the tops' 12 chains of 49,362 and 49,374 flops among them | `clean-8` `scan-shift` |
+| Throughput | at least 3,980 points per 1,000 cycles | 3,998 in workload, pillar4, pillar16 and pillar32, in both revisions | `clean-8` bench checks |
+| Utilization | lanes 54%, row builder 52% at the floorplan | 58.8% and 54.4% after layout | `clean-8` layouts |
+| Outline (die area goal) | lane 12,423, row builder 29,254, die 126,767 um2 | 110.78 x 112.13, 270.14 x 108.29, 528.19 x 240.00 um (2.20:1), as in release 1.1 | `clean-8` goals |
+| Routing layers | partitions M1 to M6, top to M7 | as required; 0 router violations; DRC and LVS pass | `clean-8` |
+| SLVT share | 25% at most | lane 4.2%, row builder 7.1%, top 1.9% (synthesized) | `clean-8` synthesis, equal to `synth-5` |
+| Static IR drop | 1.0% a partition, 2.0% the top | lane 0.44%, row builder 0.10%, top 1.52% (ECO top 1.52%) | `clean-8` |
+| ECO size | at most 150 cells added, 600 moved, no clock buffer | 139 added, 96 dead gates removed, 0 moved, 0 clock buffers | `eco-check` in `clean-8` |
+| ECO proofs | netlist equal to the patched RTL | passes | ECO lane's `equiv` in `clean-8` |
+| Coverage | 90% of lines and branches | lane 98.3/98.0%, row builder 99.4/99.3%, top 99.1/98.6%, ECO lane 98.3/98.1%, ECO top 99.1/98.6% | `clean-8` sign-offs |
+| Mutants | 85% of all, 70% of control | lane 90/100%, row builder 96.7/95%, top 100/95%, ECO lane 90/100%, ECO top 100/95% | `clean-8` sign-offs |
 
 ## Misses and open items
 
-Missed targets, carried from release 1.1 with their figures, each after
-three attempts there (the tree bound, the margin scheme with its routed
-repair stage, and the routed stage's setup aim). Release 1.2 changes no
-partition and adds no cell, so the figures stand:
-
-* Hold buffers in the row builder: 4,474 against a cap of 4,450. 4,178 of
-  them serve paths from the result inputs, whose hold budget is 0 ps from
-  the mean clock arrival; release 1.0's flat timing found those endpoints at
-  least 5.3 ps better than that budget.
-* Hold buffers at the top: 1,367 against a cap of 1,000 (1,113 in run
-  `respin-top-2`, whose setup the later settings had to recover). 1,365 of
-  them serve paths from input ports with the same budget.
-
-Both caps stay targets. Meeting them takes hold budgets at the ports that the
-upstream level guarantees, a change at the levels' boundaries that neither
-release made.
-
-Other open items:
-
-* Run `clean-6` was stopped at the last check of `own-checks-eco`, so no
-  single `make signoff` printed a verdict over both revisions: the cutoff
-  revision's own checks passed in a second `make own-checks-eco` on the
-  same builds. The machine ran each step 1.5 to 2.9 times as long as that
-  of `clean-4`, so that a whole clean run took over six hours.
-
-* Hold at sign-off is thin in the partitions: +3.0 ps in the row builder
-  and +3.2 to +3.8 ps in the lanes, all on paths from input ports. Sign-off
-  reads these ports up to 8.7 ps worse than the layout flow's routed stage.
-* The block holds about 213,000 placed cells against the planned 119,000,
+* The block holds 8,076 hold buffers against a target of 6,400. 942 of each
+  lane's 1,075 pad its beat bus, whose budget is 16.3 ps because lane 0's
+  beat bus comes straight from the distributor's registers (26.3 ps in the
+  context) while lanes 1 to 3 get theirs at 57 ps or more, and one layout
+  serves all four. Meeting the target takes a later beat bus into lane 0 at
+  the top, or beat registers earlier on the lane's tree, which this release
+  did not make.
+* Hold buffers at the top: 1,176 against a cap of 1,000, all but 7 on paths
+  from the top's own input ports, whose budgets are the specification's and
+  did not change.
+* The partition inputs' check against their budgets fails in both
+  revisions: lane 0's `scan_in` arrives 39.6 ps below its 66.8 ps budget,
+  lane 2's `result_ready` 17.8 ps below 87.8 ps and the row builder's
+  `scan_in[0]` 9.2 ps below 82.8 ps, all driven by the top. The top's tree,
+  balanced to the new views, clocks the partitions 5 to 18 ps later against
+  its own registers than in release 1.2, which the budgets were measured
+  on. Every top sign-off and flat timing in both revisions pass, so the
+  timing holds; the budgets' contract does not. It is listed in
+  `tb/pending`, and closing it takes budgets measured on these layouts and
+  another respin of the partitions (run record "Partition port hold
+  budgets", section Margins left).
+* The release runs (`signoff run --release`) did not run in this session.
+  `make signoff` runs them in place of the whole runs, but their `record`
+  check compares the figures with `runs/signoff.csv`, which this release
+  moves; run `clean-8` therefore made whole runs that recorded the figures
+  (`SIGNOFF_RECORD=1`), and the default `make signoff` of the same commit is
+  the release run of every configuration.
+* The laypnr estimate on the views' extraction read the row builder's
+  `cell_ready` hold ends 3.6 ps worse than sign-off (+2.1 against +5.7 ps);
+  the lane's ends agreed within 0.2 ps. The cause is not known.
+* The block holds 208,913 placed cells against the planned 119,000,
   and the row builder synthesizes at 1.67 times its plan ("Bludenz-BVP
   specification", section Size).
 * Mutant survivors are argued unobservable at the ports in the run record
   "Mutant survivors and better tests" and not proved, and so is the one in
-  the row builder's new token rule ("Cell-ready closure").
+  the row builder's token rule ("Cell-ready closure").
 * The scan trace sees no places, so a moved spare is left to the floorplan,
   final spare and frozen checks. It reads a used gate as logic, so a used
   spare on a shift path would show as a broken chain, not as a spare.
 * The metal-only stage searches the read path's nets for the term and its
   complement and for pairs of them into one gate. A change that needs a
-  deeper cone of spares than that stops the stage; it does not build one.
-* The stage's own timing of the changed paths uses the platform's extraction
-  rules, which read the top's worst setup 7 ps worse than sign-off's
-  extraction. Its before-and-after comparison is on the same extraction, and
-  sign-off judges the result.
-* Only the top's start is held to release 1.1 by a digest. The partitions
-  are rebuilt by the same committed flow: in run `clean-5` their DEFs
-  equalled those of `clean-4`, and their GDS did record by record once the
-  date fields were set aside, compared by a one-off script that is not among
-  the project's checks; the builds of both runs are gone. In `clean-6` their
-  flow figures (cells, area, slack) equal `clean-4`'s.
+  deeper cone of spares than that stops the stage.
+* The partitions are held to the committed flow by their rebuild alone: in
+  run `clean-8` their DEFs equal those of run `clean-7` and of the
+  development build byte for byte; only the top's start is held by a digest.
 
 ## Using the repository
 
@@ -242,7 +183,9 @@ level, the ID field's patched sources, synthesis and checks, the lane's
 layout flow through global placement with its equivalence proof, the
 sign-off's early checks at every level, and the floorplan check with its
 spare faults. After the shared first steps it runs three streams of steps
-side by side; run `ci-18` (`bd7b471`) took 746 s (run record "CI runs").
+side by side; run `ci-18` (`bd7b471`) took 746 s alone on the machine, and
+run `ci-20` (`55083b2`) passed all 17 steps in 1,252 s beside a clean run
+(run record "CI runs").
 `make signoff` rebuilds both revisions from a clean checkout to GDS, the
 ECO included, makes the metal-only `ID` change of both tops, runs the five
 sign-offs and the project's own checks on each revision, and counts its
