@@ -29,7 +29,7 @@ derates. The run record "Partition port hold budgets" gives the context,
 the budgets, the cause of the 8.7 ps gap between the layout flow and
 sign-off at the ports, the respin and the margins left.
 
-Release 1.3 is commit `55083b2`. Run `clean-8`, one `make signoff
+Release 1.3 is built by commit `55083b2`. Run `clean-8`, one `make signoff
 SIGNOFF_RECORD=1` on a fresh clone of it with `build/` empty and an empty
 HOME, rebuilt both revisions from the committed files with its steps side by
 side and printed `signoff: 24 passed, 2 failed` after 12,085 s (3 h 21 min).
@@ -53,7 +53,8 @@ time.
 
 Figures of release 1.2 come from run `clean-6` (hold buffers from
 `clean-4`, whose layouts release 1.2 kept), those of release 1.3 from run
-`clean-8`. Hold buffers on port paths are those whose worst hold path starts
+`clean-8` (hold buffers from the clock measurement of the development build,
+whose layouts equal `clean-8`'s, `runs/clock-measure-1.3`). Hold buffers on port paths are those whose worst hold path starts
 at an input port, and placed cells are sign-off's count. Setup is the worst
 at SS in the functional mode and hold the worst at FF in either mode, both
 from sign-off; flat hold is the worst at FF across the levels.
