@@ -192,7 +192,11 @@ DEF by OpenROAD with the kit's rules and the platform's cut resistances
 equals sign-off's ``SS.spef`` line for line but the header, and
 ``views-spef-check`` holds every partition's views to it on each run. The
 views therefore agree with sign-off at the pins but for the two timers'
-0.2 ps, which is the gap that the budget margin takes. The flow's own
+0.2 ps, which is the gap that the budget margin takes. That figure was
+measured on the lane's port ends; on the row builder's ``cell_ready`` ends
+the laypnr timer on the same extraction later read hold 3.6 ps worse than
+sign-off (section Respin), a difference that the views do not carry, since
+a pessimistic view only asks the top for more. The flow's own
 repair still extracts with laypnr, so the repair margins cover what is
 left: the lane's ``ROUTED_HOLD_MARGIN`` goes from 12 to 9 ps (3 ps of target,
 3.4 ps for flat timing and 2.3 ps, the largest remaining loss on a lane

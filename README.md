@@ -102,7 +102,7 @@ files, their power and so the drop) are estimates.
 |---|---|---|---|
 | Sign-off of release 1.3 | SIGNOFF PASS at all five configurations, every own check passing, and the release runs passing, from one clean `make signoff` that prints its own verdict | partly met: SIGNOFF PASS at all five configurations (whole runs that recorded their figures); own checks of both revisions PASS; flat timing PASS in both; the partition inputs' budget check FAIL in both (below); the release runs not run | `clean-8` (`55083b2`); run record "Clean sign-off of both revisions" |
 | Clean run's time | one clean `make signoff` of both revisions within five hours | met: 12,085 s (3 h 21 min), the critical chain the row builder's layout and sign-off, then the top's sign-off (6,417 s) and the checks across the levels | `clean-8` |
-| Hold buffers | block at most 6,400 (12,737 in release 1.2); row builder at most 4,450; no level rises; top 1,000 | block 8,076 (missed); lane 1,075 (1,724), row builder 2,600 (4,474), top 1,176 (1,367, missed); on port paths 942, 2,287 and 1,169 | `clean-8` layouts; `runs/clock-measure-1.3`; run record "Partition port hold budgets" |
+| Hold buffers | block at most 6,400 (12,737 in release 1.2); row builder at most 4,450; no level rises; top 1,000 | block 8,076 (missed); lane 1,075 (1,724), row builder 2,600 (4,474), top 1,176 (1,367, missed); on port paths 942, 2,287 and 1,169 | clock measurement of the development build, whose layouts equal `clean-8`'s (`runs/clock-measure-1.3`); run record "Partition port hold budgets" |
 | Hold | at least +3 ps at FF in both modes, at every corner and level (goal `hold_slack_ns` 0.003); flat timing at least +3 ps in both revisions | met: FF +7.6, +5.7, +5.6, +3.6, +5.5 ps (lane, row builder, top, ECO lane, ECO top), the worst of both modes and every corner; flat timing +5.6 ps (base) and +3.6 ps (cutoff) at FF, setup +42.3 and +42.7 ps at SS | `clean-8` sign-offs and `flat-timing` |
 | Partition inputs against their budgets | every pin's context arrival at or above its budget, in both revisions; the least margin left reported | missed: 14 pins below their budgets in the base revision (lane `scan_in` -39.6 ps, lane `result_ready` -17.8 ps, row builder `scan_in` -9.2 ps); every other group at or above, least margin +4.4 ps (lane `cfg`); the cutoff revision the same 14 pins (-39.7, -17.9 and -9.1 ps) | `clean-8` `port-budgets-check` |
 | Setup (func, SS) | at most 3 ps below release 1.2 (lane +44.2, row builder +32.2, top +41.4 / +41.5 ps) | met: lane +54.3, row builder +35.6, top +42.4 / +42.8, ECO lane +54.1 ps | `clean-8` sign-offs |
