@@ -55,7 +55,9 @@ run while either reset is low.
 Clock       Period     Shift mode    Domain
 =========== ========== ============= =============================================
 ``clk``     1.25 ns    10 ns         Point stream, lanes, row builder, cell output
-``reg_clk`` 20 ns      10 ns         Register-port side of the handshake
+``reg_clk`` 20 ns      10 ns         Register-port side of the handshake. It may
+                                     stop between accesses, after ``reg_ack`` has
+                                     fallen and before you raise ``reg_req``.
 =========== ========== ============= =============================================
 
 Each reset asserts asynchronously and is released through a synchronizer

@@ -80,15 +80,17 @@ All ``pt_`` and ``cell_`` signals are sampled and driven on the rising edge of
    * - ``reg_write``
      - in
      - 1
-     - 1 for a write, 0 for a read, stable while ``reg_req`` is 1
+     - 1 for a write, 0 for a read, stable from the rise of ``reg_req`` until
+       ``reg_ack`` rises
    * - ``reg_addr``
      - in
      - 16
-     - Byte address, stable while ``reg_req`` is 1
+     - Byte address, stable from the rise of ``reg_req`` until ``reg_ack``
+       rises
    * - ``reg_wdata``
      - in
      - 32
-     - Write data, stable while ``reg_req`` is 1
+     - Write data, stable from the rise of ``reg_req`` until ``reg_ack`` rises
    * - ``reg_ack``
      - out
      - 1
@@ -116,7 +118,7 @@ Point stream
 A beat is taken in each cycle in which ``pt_valid`` and ``pt_ready`` are both
 1. ``pt_ready`` comes straight from a register and does not depend on
 ``pt_valid`` in the same cycle. While ``pt_valid`` is 1 and ``pt_ready`` is 0
-you must hold ``pt_data``.
+you must hold ``pt_data``. A beat that is taken enters a two-entry input stage.
 
 Each slot holds one point:
 
@@ -150,7 +152,10 @@ Each slot holds one point:
      - Ignored
 
 Valid slots are packed from slot 0: if slot k is valid, so are slots 0 to k-1.
-A beat with no valid slot is taken and has no effect unless it ends a frame.
+In a slot with ``valid`` 0 only ``frame_end`` has a meaning, and the other
+fields are ignored. A beat with no valid slot is taken and has no effect
+unless it ends a frame or is the first beat of a frame, where a pending apply
+takes place.
 
 Points arrive sorted by pillar. A pillar is the run of points up to and
 including the next point with ``last`` set, and all of its points lie in one
@@ -158,7 +163,7 @@ cell. Pillars of a frame come in raster order of their local position in
 the grid window (see Grid window below): row by row, local rows increasing,
 and within a row local columns increasing. Where the window wraps past
 coordinate 4095, this order differs from the order of the absolute
-coordinates.
+coordinates. Pillars outside the window may come in any order.
 
 A frame ends with the first beat in which any slot, valid or not, has
 ``frame_end`` set. All valid points of that beat belong to the ending frame.
@@ -186,11 +191,11 @@ Cell output
 
 The output register drives ``cell_valid``, ``cell_data``, ``cell_row_end`` and
 ``cell_frame_end``. It loads a new cell when ``cell_ready`` is 1 or
-``cell_valid`` is 0, so ``cell_valid`` never waits for ``cell_ready``: you may
-raise ``cell_ready`` only after you see ``cell_valid``, and you may keep it low
-for any number of cycles. A cell is taken in each cycle in which ``cell_valid``
-and ``cell_ready`` are both 1. While ``cell_valid`` is 1 and ``cell_ready`` is
-0, the outputs hold.
+``cell_valid`` is 0, so ``cell_valid`` never waits for ``cell_ready``.
+``cell_ready`` may be 1 in any cycle, and a cell is taken only while
+``cell_valid`` is 1, in each cycle in which both are 1. You may keep
+``cell_ready`` low for any number of cycles. While ``cell_valid`` is 1 and
+``cell_ready`` is 0, the outputs hold.
 
 Each frame gives exactly ``ROWS`` rows of 256 cells, in raster order, whether or
 not its rows hold points. A frame that ends with no points gives ``ROWS`` rows
@@ -215,10 +220,15 @@ The port uses a four-phase handshake on ``reg_clk``:
 #. The block drops ``reg_ack``. You may then start the next access, in the
    cycle after you see ``reg_ack`` low.
 
-An access takes about 8 ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``
-and ``reg_ack`` falls about 3 cycles after ``reg_req``. ``reg_ack`` and
-``reg_rdata`` come from ``reg_clk`` registers. ``reg_rdata`` is 0 while
-``reg_ack`` is 0, and 0 during the acknowledge of a write.
+With both clocks at their nominal periods, the block raises ``reg_ack`` on
+the fourth rising edge of ``reg_clk`` after the first edge that samples
+``reg_req`` at 1. That is 5 cycles from a ``reg_req`` driven just after an
+edge. A request raised in the first cycle after ``reg_rst_n`` releases takes
+one edge more, and an access waits while ``rst_n`` holds the core in reset.
+The block drops ``reg_ack`` on the third edge after the first edge that
+samples ``reg_req`` at 0. ``reg_ack`` and ``reg_rdata`` come from ``reg_clk``
+registers. ``reg_rdata`` is 0 while ``reg_ack`` is 0, and 0 during the
+acknowledge of a write.
 
 Registers
 ~~~~~~~~~
@@ -290,7 +300,7 @@ part:
 Release     Base           Cutoff
 =========== ============== ==============
 1.0, 1.1    0x42565001     0x42565001
-1.2         0x42565011     0x42565012
+1.2, 1.3    0x42565011     0x42565012
 =========== ============== ==============
 
 The revision field reads 0 only in releases 1.0 and 1.1. Their variant
@@ -307,10 +317,12 @@ registers again.
 
 The block applies the shadow set at the first beat of the next frame that
 arrives after ``COMMIT`` was set. The first beat of a frame is the first beat
-taken after reset or after a beat that ended a frame. At that beat the block
-holds ``pt_ready`` low until every earlier frame has left the lanes and the
-row builder, then copies the whole shadow set into use, clears ``COMMIT``,
-records the frame number in ``FRAME_COUNT[31:16]`` and takes the beat. Every
+taken after reset or after a beat that ended a frame. When that beat reaches
+the head of the two-entry input stage, the block waits until every earlier
+frame has left the lanes and the row builder, then copies the whole shadow set
+into use, clears ``COMMIT``, records the frame number in
+``FRAME_COUNT[31:16]`` and passes the beat on. The port goes on taking beats
+while the block waits, and ``pt_ready`` falls when the stage is full. Every
 frame is therefore processed with exactly one configuration, and a frame that
 is still being read out keeps its own row count.
 
@@ -327,8 +339,8 @@ Requests that meet
      - Has no effect on any frame until ``COMMIT`` is applied.
    * - Shadow register write while ``COMMIT`` is pending
      - The apply copies the shadow registers as they stand in the cycle of the
-       apply. A write whose ``reg_ack`` rose before the frame's first beat
-       reached the block is included; a later one may or may not be.
+       apply. A write whose ``reg_ack`` rose before the port took the frame's
+       first beat is included. A later one may or may not be.
    * - ``COMMIT`` written while the first beat of a frame arrives
      - Order is free: the apply happens at this frame or at the next one.
        ``FRAME_COUNT[31:16]`` tells which.
@@ -338,7 +350,9 @@ Requests that meet
    * - Read of ``FRAME_COUNT`` or ``DROP_COUNT`` while points flow
      - Returns the value in one ``clk`` cycle during the access; all 32 bits
        come from the same cycle. A frame end or a dropped point is counted
-       at most 2 cycles after the block takes its beat.
+       2 cycles after its beat leaves the two-entry input stage. Up to two
+       beats that the port has taken can wait there uncounted while the block
+       is stalled.
    * - ``cell_ready`` low for a long time
      - The output holds. The row builder, then the lanes, then the distributor
        fill and ``pt_ready`` falls. No cell and no point is lost.
@@ -349,6 +363,8 @@ Resets
 Each reset is asserted asynchronously and released synchronously inside the
 block. Hold ``rst_n`` low for at least 8 ``clk`` cycles and ``reg_rst_n`` low
 for at least 4 ``reg_clk`` cycles. Both clocks must run during a reset.
+``reg_clk`` may stop between accesses, after ``reg_ack`` has fallen and before
+you raise ``reg_req``.
 
 .. list-table::
    :header-rows: 1
@@ -367,7 +383,9 @@ for at least 4 ``reg_clk`` cycles. Both clocks must run during a reset.
      - Clears the register-port handshake on both clocks. ``reg_ack`` falls at
        once and ``reg_rdata`` reads 0. An access that was in progress is
        either performed whole or not at all; no register is left partly
-       written. The register bank and the core keep running.
+       written. A request that is still high when ``reg_rst_n`` releases is
+       taken as a new access, so an access in progress at the reset can be
+       performed twice. The register bank and the core keep running.
    * - Both
      - Both effects. The block is idle and configured with reset values.
 

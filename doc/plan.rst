@@ -79,8 +79,11 @@ of the pass-2 weights below.
 
 The lane evaluates this loop at one point a cycle. The plain form (compare,
 shift, add) is kept as ``bvp_lane_loop_ref``. The design uses
-``bvp_lane_loop``, which compares the next point's exponent against both
-candidate maxima (the current maximum, and the current point's exponent) one
+``bvp_lane_loop``. ``bvp_lane_loop_ref`` registers a point at one ``clk`` edge
+and shows its effect on ``maximum`` and ``sum`` after the next edge, and
+``rst_local_n`` clears it synchronously. ``bvp_lane_loop`` compares the next
+point's exponent against both candidate maxima (the current maximum, and the
+current point's exponent) one
 cycle ahead, so that the loop itself is a select, a shift and an add. The
 equivalence checker proves the two equal (``make loop-equiv``).
 
@@ -181,10 +184,11 @@ both.
 Point distributor (``bvp_point_distributor``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The input slice registers ``pt_data`` at the west pins. ``pt_ready`` comes
-from a register, and a two-entry skid buffer absorbs the beat that arrives in
-the cycle it falls. The next stage applies the window test at the first point
-of each pillar, computes local rows and columns and cuts segments: a segment
+The input stage holds two beats, each entry loaded from the west pins.
+``pt_ready`` comes from a register and is 1 while the stage holds at most one
+beat, so the beat taken in the cycle it falls still finds room. The next
+stage applies the window test at the first point of each pillar, computes
+local rows and columns and cuts segments: a segment
 ends at a point with ``last``, at its 16th point, or at a frame end. If a frame
 end comes in a beat without a kept point while a segment is open, the beat
 carries a close marker for it (a slot with ``valid`` 0 and ``end`` 1).
@@ -211,7 +215,7 @@ the configuration in use from the shadow set. The configuration outputs
 (``cfg_*``) are registers that change only then, so they are static while any
 point is in flight.
 
-The distributor is built in three stages: the input slice, the cutter (window
+The distributor is built in three stages: the input stage, the cutter (window
 test and segment cutting) and the dealer, whose output register is the beat
 bus. The following rules complete the description above:
 
@@ -235,7 +239,7 @@ bus. The following rules complete the description above:
   running ahead).
 * ``pt_ready`` rises on the edge on which the retimed reset releases.
 * ``FRAME_COUNT[15:0]`` counts a frame when its ending beat leaves the input
-  slice, and ``DROP_COUNT`` counts the dropped points of a beat at the same
+  stage, and ``DROP_COUNT`` counts the dropped points of a beat at the same
   point. Both counters lag that beat by two cycles.
 
 Beat bus
@@ -559,6 +563,10 @@ points, average 5), ``pillar4``, ``pillar16`` and ``pillar32``. The
 specification's bound is 3,980 in every run. Each gave 3,998 at commit
 ``7038c3a`` (see the run record Throughput), and the one cycle in 1,000 that is
 missing is the first beat's apply.
+
+The rate assumes one pillar a cell. The row builder merges pillars that share
+a cell at two cycles a merge, so a cell of ``k`` pillars takes ``2k - 1`` of
+the row builder's cycles.
 
 Size
 ~~~~
