@@ -51,4 +51,4 @@ set_output_delay {*}$core -min 0 [get_ports {credit_point credit_segment scan_ou
 # Hold budgets of the inputs, and of the outputs into other partitions
 # They come from the top's context and are generated (Bludenz-BVP
 # specification, section Partition hold budgets).
-source constraints/bvp_lane.shift.budgets.sdc
+source [file join [file dirname [info script]] bvp_lane.shift.budgets.sdc]

@@ -79,7 +79,7 @@ set_output_delay {*}$core -min 0 [get_ports scan_out*]
 # Hold budgets of the inputs, and of the outputs into other partitions
 # They come from the top's context and are generated (Bludenz-BVP
 # specification, section Partition hold budgets).
-source constraints/bvp_row_builder.func.budgets.sdc
+source [file join [file dirname [info script]] bvp_row_builder.func.budgets.sdc]
 
 # Scan enable in the layout flow
 # scan_en changes only between shift and capture, under the tester's 10 ns

@@ -41,7 +41,7 @@ set data_outputs [get_ports {result_ready* frame_ready frame_drained cell_valid 
 # Hold budgets of the inputs, and of the outputs into other partitions
 # They come from the top's context and are generated (Bludenz-BVP
 # specification, section Partition hold budgets).
-source constraints/bvp_row_builder.shift.budgets.sdc
+source [file join [file dirname [info script]] bvp_row_builder.shift.budgets.sdc]
 set_input_delay {*}$core -max 3000 $data_inputs
 set_output_delay {*}$core -max 3000 $data_outputs
 set_output_delay {*}$core -min 0 [get_ports {frame_ready frame_drained cell_valid cell_data* cell_row_end

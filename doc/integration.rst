@@ -308,7 +308,14 @@ File                          Content                                 Corners
                               layout flow
 ``LEVEL.func.sdc``            Functional constraints
 ``LEVEL.shift.sdc``           Scan shift constraints
+``LEVEL.func.budgets.sdc``    Partition hold budgets, functional
+                              mode, read by ``LEVEL.func.sdc``
+``LEVEL.shift.budgets.sdc``   Partition hold budgets, scan shift
+                              mode, read by ``LEVEL.shift.sdc``
 ============================= ======================================= ====================
+
+A partition's constraints source its budget files from their own folder, so
+you keep each pair in one folder. The top has no budget files.
 
 Each timing model is written in a session of its own, with only that
 corner's libraries loaded, from the functional constraints without their
