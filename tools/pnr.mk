@@ -16,6 +16,9 @@ PNR_PARTITION_LEFS = $(PNR_BUILD)/bvp_lane/views/bvp_lane.lef $(PNR_BUILD)/bvp_r
 # Inputs of a level: the synthesized netlist and the functional constraints
 pnr_netlist = $(or $(PNR_NETLIST_$(1)),$(PNR_BUILD)/$(1)/synth/$(1).v)
 pnr_sdc = $(or $(PNR_SDC_$(1)),$(PNR_ROOT)/constraints/$(1).func.sdc)
+# Hold budgets that a partition's SDC sources from its own folder: a copy of
+# the SDC needs them beside it
+pnr_sdc_budgets = $(wildcard $(PNR_ROOT)/constraints/$(1).*.budgets.sdc)
 pnr_work = $(PNR_BUILD)/pnr/$(1)
 pnr_results = $(call pnr_work,$(1))/results/asap7/$(1)/$(or $(2),base)
 pnr_reports = $(call pnr_work,$(1))/reports/asap7/$(1)/$(or $(2),base)
@@ -131,9 +134,10 @@ $(call pnr_results,$(1),$(2))/1_2_yosys.v: $(call pnr_netlist,$(1)) $(PNR_ROOT)/
 	cp $$< $$@
 	rm -f $$(dir $$@)1_synth.odb
 
-$(call pnr_results,$(1),$(2))/1_2_yosys.sdc: $(call pnr_sdc,$(1))
+$(call pnr_results,$(1),$(2))/1_2_yosys.sdc: $(call pnr_sdc,$(1)) $(call pnr_sdc_budgets,$(1))
 	mkdir -p $$(dir $$@)
 	cp $$< $$@
+	$(if $(call pnr_sdc_budgets,$(1)),cp $(call pnr_sdc_budgets,$(1)) $$(dir $$@))
 	rm -f $$(dir $$@)1_synth.odb
 endef
 
@@ -214,6 +218,7 @@ picture-$(1)-%:
 views-$(1):
 	mkdir -p $(PNR_BUILD)/$(1)/views
 	grep -v set_driving_cell $(call pnr_sdc,$(1)) > $(PNR_BUILD)/$(1)/views/$(1).views.sdc
+	$(if $(call pnr_sdc_budgets,$(1)),cp $(call pnr_sdc_budgets,$(1)) $(PNR_BUILD)/$(1)/views/)
 	if [ -f $(PNR_BUILD)/$(1)/final/$(1).odb ]; then \
 	  database=$(PNR_BUILD)/$(1)/final/$(1).odb; stage=final; \
 	else \
@@ -433,6 +438,10 @@ HANDOFF_DIR ?= $(PNR_BUILD)/handoff
 HANDOFF_REVISIONS ?= base eco
 HANDOFF_THREADS ?= 3
 HANDOFF_LEVELS := bvp_lane bvp_row_builder bvp_top
+
+# Files that a level's constraints source from their own folder, which the
+# hand-off delivers beside them
+HANDOFF_SOURCED = sed -n 's/^source \[file join \[file dirname \[info script\]\] \([^]]*\)\].*/\1/p' | sort -u
 HANDOFF_PARTITIONS := bvp_lane bvp_row_builder
 HANDOFF_CORNERS := slow typical fast
 
@@ -535,6 +544,7 @@ handoff-$(1)-$(2): $(if $(filter bvp_top,$(2)),$(addprefix handoff-$(1)-,$(HANDO
 	else \
 	  echo "handoff: $(1) $(2): writing views from $$$$database"; \
 	  grep -v set_driving_cell $(PNR_ROOT)/constraints/$(2).func.sdc > $(call handoff_work,$(1),$(2))/$(2).views.sdc; \
+	  $(if $(call pnr_sdc_budgets,$(2)),cp $(call pnr_sdc_budgets,$(2)) $(call handoff_work,$(1),$(2))/ || exit 1;) \
 	  for corner in $(HANDOFF_CORNERS); do \
 	    PNR_IN=$$$$database PNR_STAGE=final PNR_CORNER=$$$$corner PNR_SPEF=$(call handoff_copy,$(1),$(2)).spef \
 	    PNR_SDC=$(call handoff_work,$(1),$(2))/$(2).views.sdc PNR_LEVEL=$(2) SCAN_ENABLE_FREE=1 \
@@ -564,10 +574,13 @@ handoff-$(1)-$(2): $(if $(filter bvp_top,$(2)),$(addprefix handoff-$(1)-,$(HANDO
 	  printf '%s\t%s\t%s\n' $(2)/$(2).$$$$suffix $(HANDOFF_MAKE_$(1)_$(2)) $(call handoff_copy,$(1),$(2)).$$$$suffix \
 	    >> $(call handoff_work,$(1),$(2))/sources.tsv; \
 	done
-	@for mode in func shift; do \
-	  cp $(PNR_ROOT)/constraints/$(2).$$$$mode.sdc $(call handoff_out,$(1),$(2))/ || exit 1; \
-	  git -C $(PNR_ROOT) diff --quiet HEAD -- constraints/$(2).$$$$mode.sdc && source=repository || source=uncommitted; \
-	  printf '%s\t%s\t%s\n' $(2)/$(2).$$$$mode.sdc $$$$source constraints/$(2).$$$$mode.sdc >> $(call handoff_work,$(1),$(2))/sources.tsv; \
+	@for file in $(2).func.sdc $(2).shift.sdc \
+	    $$$$(cat $(PNR_ROOT)/constraints/$(2).func.sdc $(PNR_ROOT)/constraints/$(2).shift.sdc | $(HANDOFF_SOURCED)); do \
+	  test -f $(PNR_ROOT)/constraints/$$$$file || \
+	    { echo "handoff: FAIL $(1) $(2): constraints/$$$$file, which the level's constraints source, is missing"; exit 1; }; \
+	  cp $(PNR_ROOT)/constraints/$$$$file $(call handoff_out,$(1),$(2))/ || exit 1; \
+	  git -C $(PNR_ROOT) diff --quiet HEAD -- constraints/$$$$file && source=repository || source=uncommitted; \
+	  printf '%s\t%s\t%s\n' $(2)/$$$$file $$$$source constraints/$$$$file >> $(call handoff_work,$(1),$(2))/sources.tsv; \
 	done
 	@echo "handoff: $(1) $(2): $$$$(ls $(call handoff_out,$(1),$(2)) | wc -l) files in $(call handoff_out,$(1),$(2))"
 endef
@@ -586,8 +599,17 @@ handoff-$(1): $(addprefix handoff-$(1)-,$(HANDOFF_LEVELS))
 	    printf '%s\t%s\t%s\t%s\t%s\n' $$$$file $$$$(stat -c %s $(HANDOFF_DIR)/$(1)/$$$$file) \
 	      $$$$(sha256sum $(HANDOFF_DIR)/$(1)/$$$$file | cut -d' ' -f1) $$$$target $$$$from; \
 	  done; } > $(HANDOFF_DIR)/$(1)/manifest.tmp
-	@awk -F'\t' 'NR > 2 { rows++; if (NF != 5 || $$$$2 !~ /^[0-9]+$$$$/ || length($$$$3) != 64) bad++ } \
-	  END { exit (bad || rows != $(words $(HANDOFF_LEVELS)) * $(words $(call handoff_views,,level) gds v spef func.sdc shift.sdc)) }' \
+	@sourced=0; \
+	for level in $(HANDOFF_LEVELS); do \
+	  for name in $$$$(cat $(HANDOFF_DIR)/$(1)/$$$$level/$$$$level.func.sdc $(HANDOFF_DIR)/$(1)/$$$$level/$$$$level.shift.sdc | $(HANDOFF_SOURCED)); do \
+	    sourced=$$$$((sourced + 1)); \
+	    grep -q "^$$$$level/$$$$name	" $(HANDOFF_DIR)/$(1)/manifest.tmp || \
+	      { echo "handoff: FAIL $(1): $$$$level/$$$$name, which the level's constraints source, is not in the hand-off"; exit 1; }; \
+	  done; \
+	done; \
+	awk -F'\t' -v expected=$$$$(( $(words $(HANDOFF_LEVELS)) * $(words $(call handoff_views,,level) gds v spef func.sdc shift.sdc) + sourced )) \
+	  'NR > 2 { rows++; if (NF != 5 || $$$$2 !~ /^[0-9]+$$$$/ || length($$$$3) != 64) bad++ } \
+	  END { exit (bad || rows != expected) }' \
 	  $(HANDOFF_DIR)/$(1)/manifest.tmp || { echo "handoff: FAIL $(1): $(HANDOFF_DIR)/$(1)/manifest.tmp lacks a file or a figure"; exit 1; }
 	@mv $(HANDOFF_DIR)/$(1)/manifest.tmp $(HANDOFF_DIR)/$(1)/manifest.tsv
 	@echo "handoff: $(1) complete, $$$$(grep -vc '^#\|^file' $(HANDOFF_DIR)/$(1)/manifest.tsv) files in $(HANDOFF_DIR)/$(1)/manifest.tsv"
@@ -599,8 +621,9 @@ $(foreach revision,base eco,$(eval $(call handoff_revision_rules,$(revision))))
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 
 # The hand-off must fail on a revision whose layout folder is missing, on one
-# whose final copy has no parasitics, and on a top that is older than its
-# lane, and name the file and the target
+# whose final copy has no parasitics, on a top that is older than its lane,
+# and on a set that lacks a file that a level's constraints source, and name
+# the file and the target
 HANDOFF_NEGATIVE = $(HANDOFF_DIR)/negative
 
 handoff-negative:
@@ -636,4 +659,27 @@ handoff-negative:
 	  $(HANDOFF_NEGATIVE)/old_top.log
 
 	test ! -e $(HANDOFF_NEGATIVE)/out/eco/manifest.tsv
-	echo "handoff-negative: all three bad inputs were caught"
+
+	for level in $(HANDOFF_LEVELS); do \
+	  mkdir -p $(HANDOFF_NEGATIVE)/budgets/eco/$$level $(HANDOFF_NEGATIVE)/budgets/work/eco/$$level; \
+	  for file in $(call handoff_views,,$${level}) $$level.gds $$level.v $$level.spef; do \
+	    echo placeholder > $(HANDOFF_NEGATIVE)/budgets/eco/$$level/$$file; \
+	    printf '%s\t%s\t%s\n' $$level/$$file negative placeholder >> $(HANDOFF_NEGATIVE)/budgets/work/eco/$$level/sources.tsv; \
+	  done; \
+	  for file in $$level.func.sdc $$level.shift.sdc $$(cat constraints/$$level.func.sdc constraints/$$level.shift.sdc | $(HANDOFF_SOURCED)); do \
+	    cp constraints/$$file $(HANDOFF_NEGATIVE)/budgets/eco/$$level/; \
+	    printf '%s\t%s\t%s\n' $$level/$$file negative constraints/$$file >> $(HANDOFF_NEGATIVE)/budgets/work/eco/$$level/sources.tsv; \
+	  done; \
+	done
+	$(MAKE) --no-print-directory handoff-eco $(foreach level,$(HANDOFF_LEVELS),-o handoff-eco-$(level)) \
+	  HANDOFF_DIR=$(HANDOFF_NEGATIVE)/budgets > $(HANDOFF_NEGATIVE)/budgets_whole.log 2>&1 || \
+	  { cat $(HANDOFF_NEGATIVE)/budgets_whole.log; echo "handoff-negative: the whole set of placeholder files failed"; exit 1; }
+	rm $(HANDOFF_NEGATIVE)/budgets/eco/manifest.tsv $(HANDOFF_NEGATIVE)/budgets/eco/bvp_lane/bvp_lane.func.budgets.sdc
+	sed -i '/^bvp_lane\/bvp_lane.func.budgets.sdc\t/d' $(HANDOFF_NEGATIVE)/budgets/work/eco/bvp_lane/sources.tsv
+	if $(MAKE) --no-print-directory handoff-eco $(foreach level,$(HANDOFF_LEVELS),-o handoff-eco-$(level)) \
+	    HANDOFF_DIR=$(HANDOFF_NEGATIVE)/budgets > $(HANDOFF_NEGATIVE)/budgets.log 2>&1; then \
+	  echo "handoff-negative: a hand-off without the lane's hold budgets passed"; exit 1; fi
+	grep "handoff: FAIL eco: bvp_lane/bvp_lane.func.budgets.sdc, which the level's constraints source, is not in the hand-off" \
+	  $(HANDOFF_NEGATIVE)/budgets.log
+	test ! -e $(HANDOFF_NEGATIVE)/budgets/eco/manifest.tsv
+	echo "handoff-negative: all four bad inputs were caught"
