@@ -260,6 +260,41 @@ spare that the list no longer holds. ``spare-check-final`` runs the first
 of them whenever the base top has a metal-only layout, and says so when it
 has none.
 
+Throughput runs
+---------------
+
+Runs ``workload``, ``pillar4``, ``pillar16`` and ``pillar32`` of the sign-off
+bench print ``FIGURE points_per_kcycle``, and sign-off judges the least of
+them against 3,980. Three of them measure a second phase after their first
+frame, once the block has drained and applied a new configuration. The
+testbench closes a phase at a stimulus operation, prints the phase's rate as
+a note and prints the least rate of the run's phases as the figure. A phase
+that takes no points, or not every point that the stimulus sent in it, fails
+the run and withholds the figure. Points are packed four a beat, and every
+cell holds one pillar except in the first frame of ``pillar32``. ``average4``
+runs in ``make bench`` only, since the sign-off bench takes twelve runs at
+most.
+
+============ ====== ========================================== ===========
+Run          Rows   Pillars                                    Rate at
+                                                               ``041cf3e``
+============ ====== ========================================== ===========
+``workload`` 8      1 to 9 points, 5 on average in every row   3,998
+\            48     1 to 8 points drawn uniformly              3,951
+``pillar4``  8      4 points                                   3,998
+``pillar16`` 2      16 points                                  3,998
+\            2      17 points                                  3,732
+``pillar32`` 2      32 points in every other cell              3,998
+\            2      58 points                                  3,628
+``average4`` 48     1 to 7 points, 4 on average in every row   3,898
+============ ====== ========================================== ===========
+
+Verilator and the team's simulator gave the same rates.
+The sizes of 1 to 8 points come from seed 9, the slowest of seeds 1 to 16,
+whose rates ranged from 3,951 to 3,988. A copy of ``pillar16`` with an empty
+phase added, and one whose second phase claimed a point fewer than it sent,
+each ended ``BENCH FAIL`` without the figure.
+
 Score-word collisions
 ---------------------
 

@@ -25,6 +25,7 @@ OP_RESET = 0x0A
 OP_SECTION = 0x0B
 OP_SWEEP = 0x0C
 OP_FIGURE = 0x0D
+OP_PHASE = 0x0E
 OP_END = 0xFF
 
 # Ready modes
@@ -61,6 +62,7 @@ class Case:
         self.stimulus = []
         self.cells = []
         self.statistics = bvp.Statistics()
+        self.phase_start = 0
         self.reset_state()
 
     # Track the register state as the block will see it
@@ -217,6 +219,15 @@ class Case:
     def figure(self):
         self.op(OP_FIGURE)
 
+    def phase(self):
+        """Closes a throughput phase with the count of points sent since the last one, which the testbench checks."""
+        points = 0
+        for word in self.stimulus[self.phase_start:]:
+            if word >> 640 == OP_BEAT:
+                points += sum((word >> (160 * slot + 153)) & 1 for slot in range(4))
+        self.op(OP_PHASE, points)
+        self.phase_start = len(self.stimulus)
+
     def end(self):
         self.wait_cells()
         self.op(OP_END)
@@ -292,16 +303,22 @@ def random_config(rng, rows, weight=3, origin_row=0, origin_column=0):
                       origin_column=origin_column, rows=rows)
 
 
-def workload_row_counts(rng):
-    """Points per pillar over one row: 1 to 9, 5 on average, longer pillars spread over the row."""
-    counts = [rng.randint(1, 9) for _ in range(256)]
-    while sum(counts) != 5 * 256:
+def row_counts(rng, least, most, average):
+    """Points per pillar over one row, least to most with the given average, longer pillars spread over the row."""
+    counts = [rng.randint(least, most) for _ in range(256)]
+    while sum(counts) != average * 256:
         index = rng.randrange(256)
-        if sum(counts) > 5 * 256 and counts[index] > 1:
+        if sum(counts) > average * 256 and counts[index] > least:
             counts[index] -= 1
-        elif sum(counts) < 5 * 256 and counts[index] < 9:
+        elif sum(counts) < average * 256 and counts[index] < most:
             counts[index] += 1
     return counts
+
+
+def uniform_counts(seed, least, most):
+    """Points per pillar drawn uniformly, from a generator of their own so that the seed picks the sizes."""
+    sizes = random.Random(seed)
+    return lambda rng, row: [sizes.randint(least, most) for _ in range(256)]
 
 
 def full_rows(rng, config, rows, counts_of_row, spread=12):
@@ -317,27 +334,45 @@ def full_rows(rng, config, rows, counts_of_row, spread=12):
 
 # Runs
 
-def throughput_case(name, seed, rows, counts_of_row):
+def throughput_case(name, seed, rows, counts_of_row, phases=()):
+    """Measures one frame, and then each phase of (rows, counts_of_row) in a frame of its own."""
     case = Case(name, seed)
     rng = case.random
     config = random_config(rng, rows)
     case.configure(config)
     case.frame(full_rows(rng, config, rows, lambda row: counts_of_row(rng, row)))
+
+    # Phases after an empty block, as after a reset
+    if phases:
+        case.phase()
+    for phase_rows, phase_counts in phases:
+        case.wait_cells()
+        config = random_config(rng, phase_rows)
+        case.configure(config)
+        case.frame(full_rows(rng, config, phase_rows, lambda row: phase_counts(rng, row)))
+        case.phase()
     case.figure()
     case.end()
     return case
 
 
+# The second phases fill every cell, with pillars of 17 or 58 points or of 1
+# to 8 points drawn uniformly. Seed 9 of the sizes gave the least rate of the
+# seeds 1 to 16 when the phase was added.
+
 def workload():
-    return throughput_case("workload", 1, 8, lambda rng, row: workload_row_counts(rng))
+    return throughput_case("workload", 1, 8, lambda rng, row: row_counts(rng, 1, 9, 5),
+                           phases=[(48, uniform_counts(9, 1, 8))])
 
 
 def pillar16():
-    return throughput_case("pillar16", 2, 2, lambda rng, row: [16] * 256)
+    return throughput_case("pillar16", 2, 2, lambda rng, row: [16] * 256,
+                           phases=[(2, lambda rng, row: [17] * 256)])
 
 
 def pillar32():
-    return throughput_case("pillar32", 3, 2, lambda rng, row: [32 if column % 2 == 0 else 0 for column in range(256)])
+    return throughput_case("pillar32", 3, 2, lambda rng, row: [32 if column % 2 == 0 else 0 for column in range(256)],
+                           phases=[(2, lambda rng, row: [58] * 256)])
 
 
 def pillar4():
@@ -865,6 +900,10 @@ def score_word_wrap():
     return case
 
 
+def average4():
+    return throughput_case("average4", 14, 48, lambda rng, row: row_counts(rng, 1, 7, 4))
+
+
 RUNS = {
     "workload": workload,
     "pillar16": pillar16,
@@ -879,6 +918,7 @@ RUNS = {
     "mixed": mixed,
     "score_word": score_word,
     "score_word_wrap": score_word_wrap,
+    "average4": average4,
 }
 
 
