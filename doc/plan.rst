@@ -194,12 +194,15 @@ end comes in a beat without a kept point while a segment is open, the beat
 carries a close marker for it (a slot with ``valid`` 0 and ``end`` 1).
 
 The dealer assigns each segment at its first point to a lane. Each lane has
-a point credit count (24, its input queue) and a segment credit count (16).
-The new segments of a beat go, in slot order, to the lanes ranked by point
-credits (most first, lower index on a tie), skipping lanes without a segment
-credit. A beat goes out only when every lane it uses has the point and
-segment credits for it; otherwise it waits. Segments get 7-bit serial numbers
-in dealing order. A lane returns one point credit for each queue entry that
+a point credit count (32, its input queue) and a segment credit count (16).
+The lanes are ranked by point credits (most first, lower index on a tie),
+skipping lanes without a segment credit. The lane of a segment that is still
+open ranks last, because the segment's next points go to it in the same beats.
+A new segment that is still open after its beat can grow to 16 points, so it
+takes the first lane, and the other new segments of the beat, which end in
+it, take the next lanes in slot order. A beat goes out only when every lane
+it uses has the point and segment credits for it, and otherwise it waits.
+Segments get 7-bit serial numbers in dealing order. A lane returns one point credit for each queue entry that
 it pops and one segment credit for each of its results that the row builder
 accepts.
 
@@ -267,7 +270,7 @@ and ``valid`` or ``end`` is 1. ``beat_valid`` is 1 when some slot is taken.
 Pooling lane (``bvp_lane``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The input queue has 24 entries, takes up to four a cycle in slot order and
+The input queue has 32 entries, takes up to four a cycle in slot order and
 gives one a cycle. Pass 1 pops one entry a cycle, computes the score through a
 pipelined multiplier array and adder tree, looks up ``m(r)`` and runs the
 loop. It writes each point's features to the two 128x64 register files and its
@@ -541,7 +544,35 @@ Throughput
 Each lane takes one point a cycle into pass 1 and one point a cycle into pass
 2, so four lanes take four points a cycle. The distributor deals one beat of
 four points a cycle, the row builder accepts one result a cycle, and the
-readout gives one cell a cycle, 256 cycles a row. A row of 256 occupied cells
+readout gives one cell a cycle, 256 cycles a row.
+
+The distributor keeps that rate only while every lane pops a point in every
+cycle, so each lane must have queued work and the lane of each new segment
+must have room for it. A point credit spent at the dealer returns 5 cycles
+later for lane 0 and 8 cycles later for lane 3 (the beat register, one
+register a lane on the beat bus, the queue write, the credit pulse and the
+count). A 16-point segment arrives at four points a cycle while its lane pops
+one, so it leaves 12 points queued, and with lane 3's loop it needs 20 free
+entries at its first beat. The dealer picks the lane at a segment's first
+point without knowing its length. Pillars that end in a short segment after
+full ones (49 to 72 points, for example) leave the lanes' loads up to a
+segment apart, and the queues must hold that difference until the ranking
+has moved the short segments round the lanes. A cycle model of the dealer's
+rule and the credit loops (``model/dealer_rate.py``) gives these least rates
+over every pillar size ``p`` from 4 to 300, in points per 1,000 cycles:
+
+=============== ============== =====================
+Queue entries   Least rate     Sizes below 3,980
+=============== ============== =====================
+24              3,631 (p = 58) 82
+28              3,884 (p = 62) 18
+32              3,999          none
+=============== ============== =====================
+
+The input queue therefore has 32 entries. The model has no row builder, so
+it holds only the dealing.
+
+A row of 256 occupied cells
 with pillars of ``p`` points reaches the row builder in ``64 p`` cycles at four
 points a cycle, and a bank needs one cycle for each occupied cell written and
 256 cycles to read the row out. With two banks in turn, a row may take
@@ -591,7 +622,7 @@ The block synthesizes to 170,201 cells. Scan, taps, the clock trees, timing
 and hold repair and the spare cells bring it to about 213,000 placed cells,
 against 232,363 in release 1.0, whose repair left 34,411 hold buffers where
 release 1.1 has 12,737. The flops alone explain most of the difference from
-the plan: the lane's 24-entry input queue holds 3,700 bits, its result buffer
+the plan: the lane's 32-entry input queue holds 4,928 bits, its result buffer
 1,624 and the beat bus register 625, and the row builder holds two results
 of 406 bits for each lane and carries 16 channels through the six readout
 stages. The lane and the top's own logic stay within 1.5 times their plan,

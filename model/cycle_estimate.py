@@ -2,7 +2,7 @@
 # Cycle estimate for the lane queue and the credits
 
 LANES = 4
-QUEUE_ENTRIES = 24
+QUEUE_ENTRIES = 32
 SEGMENT_CREDITS = 16
 SEGMENT_POINTS = 16
 COLUMNS_PER_ROW = 256

@@ -21,28 +21,33 @@ module bvp_distributor_dealer (
   output logic [623:0] beat_data
 );
 
-  localparam logic [4:0] POINT_CREDITS = 5'd24;
+  localparam logic [5:0] POINT_CREDITS = 6'd32;
   localparam logic [4:0] SEGMENT_CREDITS = 5'd16;
 
-  logic [3:0][4:0] point_credit_q;
+  logic [3:0][5:0] point_credit_q;
   logic [3:0][4:0] segment_credit_q;
   logic [3:0][3:0] better_q;
   logic [6:0]      serial_q;
   logic [1:0]      open_lane_q;
+  logic            segment_open_q;
   logic            beat_valid_q;
   logic [623:0]    beat_data_q;
 
   logic [3:0]      taken;
   logic [3:0]      eligible;
+  logic [3:0][3:0] ahead;
   logic [3:0][1:0] eligible_rank;
   logic [3:0][3:0] pick;
   logic [2:0]      eligible_count;
+  logic            last_start_open;
   logic [3:0][3:0] slot_lane;
   logic [3:0][1:0] slot_order;
+  logic [3:0][1:0] slot_pick;
   logic [2:0]      start_count;
   logic [3:0][2:0] point_use;
   logic [3:0]      segment_use;
   logic [1:0]      last_lane;
+  logic            segment_open_next;
   logic            credits_ok;
   logic [3:0][3:0] better_next;
 
@@ -58,18 +63,30 @@ module bvp_distributor_dealer (
   // Rank the eligible lanes
   // better_q[m][l] says lane m ranks ahead of lane l by the current point
   // credits. It is registered from both possible next counts, so that the sort
-  // stays out of the dealing path.
+  // stays out of the dealing path. The lane of a segment that is still open
+  // ranks last, because the segment's later points go there in the same beats.
   always_comb begin
     eligible_count = 3'd0;
     for (int l = 0; l < 4; l++) begin
       eligible[l] = (segment_credit_q[l] != 5'd0);
       eligible_count = eligible_count + {2'd0, eligible[l]};
     end
+    for (int m = 0; m < 4; m++) begin
+      for (int l = 0; l < 4; l++) begin
+        if (segment_open_q && 2'(m) == open_lane_q) begin
+          ahead[m][l] = 1'b0;
+        end else if (segment_open_q && 2'(l) == open_lane_q) begin
+          ahead[m][l] = (m != l);
+        end else begin
+          ahead[m][l] = better_q[m][l];
+        end
+      end
+    end
     for (int l = 0; l < 4; l++) begin
       eligible_rank[l] = 2'd0;
       for (int m = 0; m < 4; m++) begin
         if (m != l) begin
-          eligible_rank[l] = eligible_rank[l] + {1'b0, eligible[m] & better_q[m][l]};
+          eligible_rank[l] = eligible_rank[l] + {1'b0, eligible[m] & ahead[m][l]};
         end
       end
     end
@@ -80,22 +97,58 @@ module bvp_distributor_dealer (
     end
   end
 
+  // Pick a ranked lane for each new segment
+  // A segment that is still open after the beat may grow to 16 points, so the
+  // last new segment takes the first lane then, and the others follow it in
+  // slot order. Segments that end within the beat hold four points at most.
+  always_comb begin
+    logic [1:0] earlier;
+    logic       later_start;
+    last_start_open = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      if (taken[k]) begin
+        last_start_open = !in_end[k] && (in_start != 4'd0);
+      end
+    end
+    earlier = 2'd0;
+    for (int k = 0; k < 4; k++) begin
+      later_start = 1'b0;
+      for (int j = k + 1; j < 4; j++) begin
+        later_start = later_start | in_start[j];
+      end
+      if (!last_start_open) begin
+        slot_pick[k] = earlier;
+      end else if (later_start) begin
+        slot_pick[k] = earlier + 2'd1;
+      end else begin
+        slot_pick[k] = 2'd0;
+      end
+      earlier = earlier + {1'b0, in_start[k]};
+    end
+  end
+
   // Assign lanes to slots
   always_comb begin
     logic [3:0] previous;
+    logic       open;
     previous = 4'b0001 << open_lane_q;
+    open = segment_open_q;
     start_count = 3'd0;
     for (int k = 0; k < 4; k++) begin
       slot_order[k] = start_count[1:0];
       if (in_start[k]) begin
-        slot_lane[k] = pick[start_count[1:0]];
+        slot_lane[k] = pick[slot_pick[k]];
         start_count = start_count + 3'd1;
       end else begin
         slot_lane[k] = previous;
       end
+      if (taken[k]) begin
+        open = !in_end[k];
+      end
       previous = slot_lane[k];
     end
     last_lane = lane_index(previous);
+    segment_open_next = open;
   end
 
   // Check the credits of every lane in use
@@ -108,7 +161,7 @@ module bvp_distributor_dealer (
         point_use[l] = point_use[l] + {2'd0, taken[k] & slot_lane[k][l]};
         segment_use[l] = segment_use[l] | (in_start[k] & slot_lane[k][l]);
       end
-      credits_ok = credits_ok && ({2'd0, point_use[l]} <= point_credit_q[l]);
+      credits_ok = credits_ok && ({3'd0, point_use[l]} <= point_credit_q[l]);
     end
   end
 
@@ -119,15 +172,15 @@ module bvp_distributor_dealer (
   // Rank lanes by next cycle's point credits, most first, lower index on a tie
   // Both the count after a dealt beat and the count after a waiting beat are
   // sorted, and in_take only selects between the two orders.
-  logic [3:0][4:0] credit_waiting;
-  logic [3:0][4:0] credit_dealt;
+  logic [3:0][5:0] credit_waiting;
+  logic [3:0][5:0] credit_dealt;
   logic [3:0][3:0] better_waiting;
   logic [3:0][3:0] better_dealt;
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      credit_waiting[l] = point_credit_q[l] + {4'd0, credit_point[l]};
-      credit_dealt[l] = point_credit_q[l] - {2'd0, point_use[l]} + {4'd0, credit_point[l]};
+      credit_waiting[l] = point_credit_q[l] + {5'd0, credit_point[l]};
+      credit_dealt[l] = point_credit_q[l] - {3'd0, point_use[l]} + {5'd0, credit_point[l]};
     end
     for (int m = 0; m < 4; m++) begin
       for (int l = 0; l < 4; l++) begin
@@ -161,15 +214,17 @@ module bvp_distributor_dealer (
       end
       serial_q <= 7'd0;
       open_lane_q <= 2'd0;
+      segment_open_q <= 1'b0;
     end else begin
       for (int l = 0; l < 4; l++) begin
-        point_credit_q[l] <= point_credit_q[l] - (in_take ? {2'd0, point_use[l]} : 5'd0) + {4'd0, credit_point[l]};
+        point_credit_q[l] <= point_credit_q[l] - (in_take ? {3'd0, point_use[l]} : 6'd0) + {5'd0, credit_point[l]};
         segment_credit_q[l] <= segment_credit_q[l] - {4'd0, in_take & segment_use[l]} + {4'd0, credit_segment[l]};
       end
       better_q <= better_next;
       if (in_take) begin
         serial_q <= serial_q + {4'd0, start_count};
         open_lane_q <= last_lane;
+        segment_open_q <= segment_open_next;
       end
     end
   end

@@ -15,14 +15,14 @@ module bvp_lane_input_queue #(
 );
 
   // Entry i lies in bank i % 4, row i / 4, so the taken slots of a beat go to different banks
-  localparam int ROWS = 6;
+  localparam int ROWS = 8;
   localparam int DEPTH = 4 * ROWS;
 
   logic [2:0]       write_row;
   logic [1:0]       write_bank;
   logic [2:0]       read_row;
   logic [1:0]       read_bank;
-  logic [4:0]       count;
+  logic [5:0]       count;
   logic [1:0]       offset [4];
   logic [2:0]       take_count;
   logic [1:0]       slot_bank [4];
@@ -97,7 +97,7 @@ module bvp_lane_input_queue #(
       write_bank <= 2'd0;
       read_row <= 3'd0;
       read_bank <= 2'd0;
-      count <= 5'd0;
+      count <= 6'd0;
     end else begin
       write_bank <= next_write_bank[1:0];
       if (next_write_bank[2]) begin
@@ -109,11 +109,11 @@ module bvp_lane_input_queue #(
           read_row <= (read_row == 3'(ROWS - 1)) ? 3'd0 : read_row + 3'd1;
         end
       end
-      count <= count + {2'b00, take_count} - {4'd0, pop};
+      count <= count + {3'b000, take_count} - {5'd0, pop};
     end
   end
 
-  assign entry_available = count != 5'd0;
+  assign entry_available = count != 6'd0;
 
   // Register the popped entry
   always_ff @(posedge clk) begin
