@@ -335,7 +335,7 @@ abstracts at the top, and ``--plan`` with the placed DEF for a final one).
 Release 1.2 is the first change that uses spares. Its metal-only stage takes
 the spare gates of the routed top nearest to the logic that each one joins,
 and no spare flop. The base top uses ``spare_g13_ao22_1``, which lies
-16.7 um from the centre of that logic and 39.0 um from its farthest pin
+18.9 um from the centre of that logic and 28.7 um from its farthest pin
 (run record "Metal-only revision ID"). The cutoff top uses
 ``spare_g13_ao22_1``, ``spare_g19_ao22_1`` and ``spare_g13_oa22_1``. A used
 spare keeps its place, orientation and master and leaves its tie net. The

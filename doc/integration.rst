@@ -195,15 +195,15 @@ starts from the routed base top.
 Revision  Folder                       Spares used                    Nets
                                                                       rerouted
 ========= ============================ ============================== ========
-Base      ``build/bvp_top/metal``      ``spare_g19_ao22_1`` (bit 4)   4
-Cutoff    ``build/bvp_top-eco/metal``  ``spare_g19_ao22_1`` (bit 1),  10
-                                       ``spare_g13_ao22_1`` (bit 4),
-                                       ``spare_g19_oa22_1`` (bit 0)
+Base      ``build/bvp_top/metal``      ``spare_g13_ao22_1`` (bit 4)   5
+Cutoff    ``build/bvp_top-eco/metal``  ``spare_g13_ao22_1`` (bit 1),  11
+                                       ``spare_g19_ao22_1`` (bit 4),
+                                       ``spare_g13_oa22_1`` (bit 0)
 ========= ============================ ============================== ========
 
-In the base top the AO22 ORs the ``ID`` select into the data input of bit 4.
-In the cutoff top the two AO22s do the same for bits 1 and 4, and the OA22
-clears bit 0 with the complement of the select. The changed paths run from
+In the base top the AO22 ORs the ``ID`` select, the AND of two nets, into
+the data input of bit 4. In the cutoff top the two AO22s do the same for bits
+1 and 4, and the OA22 clears bit 0 when ``ID`` is read. The changed paths run from
 the register port's address register on ``reg_clk`` to the read-data hold
 register on ``clk``, which the constraints time with the crossing's maximum
 delay of 1,250 ps and no hold check. At SS they keep 250 ps of slack or more

@@ -21,7 +21,7 @@ gds = "build/bvp_top/metal/bvp_top.gds"
 [frozen]
 start = "build/bvp_top/final/bvp_top.def"
 keep = ["ports", "netlist", "logic", "clock_tree", "base_layers", "pins", "outline"]
-except = ["spare_g19_ao22_1", "u_reg_port.read_hold_q[4]*"]
+except = ["spare_g13_ao22_1", "u_reg_port.read_hold_q[4]*"]
 reason = "release 1.2 adds the ID register's revision field in metal and via: the spare AO22 leaves its tie net and drives the data input of bit 4 of the read-data hold register"
 
 [[mode]]
@@ -472,11 +472,11 @@ figure = "hold_slack_ns"
 min = 0.003
 
 # Metal only: no cell added, removed, moved or resized, and no net rerouted
-# beyond the four that the stage reports (the data input, the ID select,
-# the spare's output and its group's tie net)
+# beyond the five that the stage reports (the data input, the two nets of
+# the ID select term, the spare's output and its group's tie net)
 [[goal]]
 figure = "nets_rerouted"
-max = 4
+max = 5
 
 [[goal]]
 figure = "cells_added"
