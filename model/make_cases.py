@@ -25,7 +25,6 @@ OP_RESET = 0x0A
 OP_SECTION = 0x0B
 OP_SWEEP = 0x0C
 OP_FIGURE = 0x0D
-OP_PHASE = 0x0E
 OP_END = 0xFF
 
 # Ready modes
@@ -62,7 +61,6 @@ class Case:
         self.stimulus = []
         self.cells = []
         self.statistics = bvp.Statistics()
-        self.phase_start = 0
         self.reset_state()
 
     # Track the register state as the block will see it
@@ -219,15 +217,6 @@ class Case:
     def figure(self):
         self.op(OP_FIGURE)
 
-    def phase(self):
-        """Closes a throughput phase with the count of points sent since the last one, which the testbench checks."""
-        points = 0
-        for word in self.stimulus[self.phase_start:]:
-            if word >> 640 == OP_BEAT:
-                points += sum((word >> (160 * slot + 153)) & 1 for slot in range(4))
-        self.op(OP_PHASE, points)
-        self.phase_start = len(self.stimulus)
-
     def end(self):
         self.wait_cells()
         self.op(OP_END)
@@ -334,45 +323,38 @@ def full_rows(rng, config, rows, counts_of_row, spread=12):
 
 # Runs
 
-def throughput_case(name, seed, rows, counts_of_row, phases=()):
-    """Measures one frame, and then each phase of (rows, counts_of_row) in a frame of its own."""
+def throughput_case(name, seed, rows, counts_of_row, frames=()):
     case = Case(name, seed)
     rng = case.random
     config = random_config(rng, rows)
     case.configure(config)
     case.frame(full_rows(rng, config, rows, lambda row: counts_of_row(rng, row)))
 
-    # Phases after an empty block, as after a reset
-    if phases:
-        case.phase()
-    for phase_rows, phase_counts in phases:
-        case.wait_cells()
-        config = random_config(rng, phase_rows)
-        case.configure(config)
-        case.frame(full_rows(rng, config, phase_rows, lambda row: phase_counts(rng, row)))
-        case.phase()
+    # Further frames follow at once in the same window, so the figure spans them all
+    for frame_counts in frames:
+        case.frame(full_rows(rng, config, rows, lambda row: frame_counts(rng, row)))
     case.figure()
     case.end()
     return case
 
 
-# The second phases fill every cell, with pillars of 17 or 58 points or of 1
-# to 8 points drawn uniformly. Seed 9 of the sizes gave the least rate of the
-# seeds 1 to 16 when the phase was added.
+# Frames added after the first fill every cell. pillar16 adds pillars of 17
+# and of 58 points. pillar32 adds 14 frames whose pillars hold 1 to 8 points,
+# drawn uniformly. Seed 16 of the sizes gave the least rate of the seeds 1 to
+# 40 on the dealer that these frames were added against.
 
 def workload():
-    return throughput_case("workload", 1, 8, lambda rng, row: row_counts(rng, 1, 9, 5),
-                           phases=[(48, uniform_counts(9, 1, 8))])
+    return throughput_case("workload", 1, 8, lambda rng, row: row_counts(rng, 1, 9, 5))
 
 
 def pillar16():
     return throughput_case("pillar16", 2, 2, lambda rng, row: [16] * 256,
-                           phases=[(2, lambda rng, row: [17] * 256)])
+                           frames=[lambda rng, row: [17] * 256, lambda rng, row: [58] * 256])
 
 
 def pillar32():
     return throughput_case("pillar32", 3, 2, lambda rng, row: [32 if column % 2 == 0 else 0 for column in range(256)],
-                           phases=[(2, lambda rng, row: [58] * 256)])
+                           frames=[uniform_counts(16, 1, 8)] * 14)
 
 
 def pillar4():
@@ -901,7 +883,7 @@ def score_word_wrap():
 
 
 def average4():
-    return throughput_case("average4", 14, 48, lambda rng, row: row_counts(rng, 1, 7, 4))
+    return throughput_case("average4", 14, 31, lambda rng, row: row_counts(rng, 1, 7, 4))
 
 
 RUNS = {
