@@ -587,13 +587,27 @@ buffer and the two-result input register per lane in the row builder keep
 that wait from stopping pass 2. A configuration apply costs the cycles that
 the block takes to drain, and one cycle.
 
-The testbench measures the rate in four runs that print ``FIGURE
-points_per_kcycle`` (points accepted per 1,000 cycles from the first accepted
-beat to the last): ``workload`` (every cell occupied, pillars of 1 to 9
-points, average 5), ``pillar4``, ``pillar16`` and ``pillar32``. The
-specification's bound is 3,980 in every run. Each gave 3,998 at commit
-``7038c3a`` (see the run record Throughput), and the one cycle in 1,000 that is
-missing is the first beat's apply.
+Pillars of mixed sizes keep the rate while every row holds enough points. A
+row of 256 occupied cells with fewer than 1,024 points reaches the row builder
+in fewer than 256 cycles, but its readout still takes 256, and with two banks
+the input then waits for the readout. A row with more points than 1,024 cannot
+give those cycles back, so pillars of 1 to 7 points, exactly 4 on average in
+every row, give 3,950 points per 1,000 cycles (run ``average4``) and miss the
+bound of 3,980. Pillars of 1 to 8 points give rows of 1,152 points on average,
+whose input outlasts the readout, and run ``pillar32``, whose further frames
+hold them, gives 3,996. The cycle model above has no row builder and gives
+3,999 for both mixes, so the loss of ``average4`` lies in the row builder's
+readout.
+
+The testbench measures the rate in four runs of its sign-off bench that print
+``FIGURE points_per_kcycle`` (points accepted per 1,000 cycles from the first
+accepted beat to the last): ``workload`` (every cell occupied, pillars of 1
+to 9 points, average 5), ``pillar4``, ``pillar16`` (then frames of 17-point
+and of 58-point pillars) and ``pillar32`` (then 14 frames of 1 to 8 points).
+The specification's bound is 3,980 in every run. The runs give 3,996 to 3,999
+with the RTL of commit ``272e71e`` ("Bludenz-BVP verification", section
+Throughput runs),
+and the one cycle in 1,000 that is missing is the first beat's apply.
 
 The rate assumes one pillar a cell. The row builder merges pillars that share
 a cell at two cycles a merge, so a cell of ``k`` pillars takes ``2k - 1`` of
