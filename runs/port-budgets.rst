@@ -364,3 +364,26 @@ check only when the check passes. It was seen to fail as it should on the
 release 1.2 sessions, once on a ``beat_in`` budget raised 1 ps past its
 least arrival and once on a lane margin cut to 5 ps (``make
 port-budgets-check-negative``).
+
+Budget files in the hand-off
+----------------------------
+
+The partitions' constraints sourced their budget files by a path from the
+repository's root, and ``make handoff`` copied only ``LEVEL.func.sdc`` and
+``LEVEL.shift.sdc``. Read outside the repository, a delivered partition SDC
+stopped at that line, and its manifest check, which counted exactly two
+constraint files a level, could not notice. Commit ``e4c76df`` makes each
+SDC source its budget file from its own folder (``[file dirname [info
+script]]``), and ``0438ae9`` delivers every file that a level's constraints
+source beside them, counts them in the manifest check, and gives the layout
+flow's copies of a partition SDC the budget files beside them too.
+
+``make handoff-negative`` now also builds a set of placeholder files for
+every level with the real constraints, sees the manifest pass on it, then
+removes ``bvp_lane.func.budgets.sdc`` and sees it fail::
+
+   handoff: FAIL eco: bvp_lane/bvp_lane.func.budgets.sdc, which the level's constraints source, is not in the hand-off
+
+A copy of ``bvp_lane.func.sdc`` and its budget file in a folder outside the
+repository was read by the static timer from another working folder, with
+the lane's synthesized netlist linked, without an error.

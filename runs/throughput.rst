@@ -138,3 +138,102 @@ Not run
   16% more cells.
 * The cycle estimate in the model still describes the lane queue and the
   credits only, and was not changed.
+
+Dealer rule and queue depth
+===========================
+
+The runs above hold pillars of 4, 16 and 32 points and of 1 to 9. Pillars of
+17 points, of 49 to 72 and of several larger sizes lost up to 9% of the rate,
+which no run showed. Commit ``272e71e`` changes the dealer's rule and deepens
+the lane input queue from 24 to 32 entries.
+
+Measurement
+-----------
+
+Every cell of a two-row window held one pillar of ``p`` points, packed four
+points a beat, in a scratch copy of the testbench with deeper stimulus and
+cell memories (not in the repository). Mixed sizes filled 48 rows, four draws
+each. Points per 1,000 cycles, on the RTL of ``041cf3e`` and of ``272e71e``:
+
+=========================================== =================== ===================
+Pillars                                     ``041cf3e``         ``272e71e``
+=========================================== =================== ===================
+``p`` = 4 to 72, 96, 100, 112, 128 to 131,  3,628 (``p`` = 58)  3,992 (``p`` = 4)
+200, 256, 257, least
+``p`` = 17                                  3,732               3,998
+``p`` = 58                                  3,628               3,999
+``p`` = 60                                  3,753               3,999
+1 to 8 points drawn uniformly               3,965 to 3,980      3,995 to 3,999
+1 to 7 points drawn uniformly               3,860 to 3,887      3,922 to 3,958
+=========================================== =================== ===================
+
+Causes
+------
+
+A cycle model of the dealer and the four credit loops
+(``model/dealer_rate.py``) repeats the RTL's rates within 3 per 1,000 (3,734
+for ``p`` = 17, 3,628 for 58, 3,843 for 49 with the old rule). Its traces show
+three ways in which a segment gets a lane that cannot take its later beats:
+
+* The new segments of a beat took the ranked lanes in slot order, so a
+  one-point segment that ended a pillar in slot 0 took the best lane and the
+  16-point segment that began in slot 1 took the next one.
+* The ranking ignored the points that the same beat gave to the lane of the
+  open segment, which could then also take the next pillar's first segment.
+* With four segments a pillar (``p`` = 49 to 64) the choice settles into a
+  fixed rotation. At ``p`` = 60 the model gave lane 0 a 16-point segment at
+  12 credits in every pillar, so its fourth beat waited one cycle in 16.
+
+Fix
+---
+
+The lane of a segment that is still open now ranks last, and a new segment
+that is still open after its beat takes the first lane. Both decisions use
+registered ranks and the cutter's registered slot flags. The rule alone does
+not reach the bound. The model's least rate over ``p`` = 4 to 300:
+
+======================================================= ============ ============ ============
+Rule                                                    24 entries   28 entries   32 entries
+======================================================= ============ ============ ============
+Old rule                                                3,628        3,875        3,999
+Open lane last, open new segment first (``272e71e``)    3,631        3,884        3,999
+Same beat's points counted, open new segment first      3,627        3,880
+Lane with the fewest credits of at least 13 or 16       3,423 to     3,778 to
+for an open segment                                     3,577        3,876
+======================================================= ============ ============ ============
+
+The queue therefore has 32 entries. With them, both the old and the new rule
+reach 3,998 or more for every size from 4 to 300 and for mixed sizes in the
+model. The new rule is kept, because it removes the two wrong choices that
+the traces show.
+
+Tests
+-----
+
+The locked testbench prints one figure a run, over all of its points. The
+new cases therefore ride in ``pillar16`` and ``pillar32`` as further frames of
+the same window, with no drain or apply inside the figure
+("Bludenz-BVP verification", section Throughput runs). A first version with
+a measurement phase operation in the testbench was withdrawn, since it
+changed the locked testbench.
+
+========== ============================================ =========== ===========
+Run        Frames                                       ``041cf3e`` ``272e71e``
+========== ============================================ =========== ===========
+pillar16   16, then 17, then 58 points a pillar         3,707       3,999
+pillar32   32 points in every other cell, then 14       3,965       3,996
+           frames of 1 to 8 points
+average4   1 to 7 points, exactly 4 a row on average    3,910       3,950
+========== ============================================ =========== ===========
+
+``average4`` runs outside the sign-off bench and stays below 3,980. Its loss
+is not in the dealing, since the model gives 3,999 for it, and the
+specification (section Throughput) puts it at the row builder's readout.
+That cause was reasoned, not traced cycle by cycle.
+
+Not run
+-------
+
+* The model has no segment credits and no row builder. The RTL runs above
+  hold both.
+* Queues of 28 entries with other rules than those in the table.
