@@ -17,12 +17,14 @@ Sizes
 Each partition is sized from its synthesized cell area, with every plain flop
 counted as the scan flop that replaces it (0.3645 um2 for ``SDFHx1`` against
 0.2916 um2), plus its macros, at the utilization that the specification gives.
-Areas are footprints from the LEF views.
+Areas are footprints from the LEF views. The outlines were frozen at the
+sizes of the RTL freeze (54% in the lanes), and the lane's 32-entry input
+queue now fills 58.5% of its core.
 
 =================== ======== ============ ========= ============= ===============
 Level               Cells    Cell area    Macros    Utilization   Die (um)
 =================== ======== ============ ========= ============= ===============
-``bvp_lane``        30,608   5,648 um2    796 um2   54%           110.78 x 112.13
+``bvp_lane``        32,402   6,187 um2    796 um2   58.5%         110.78 x 112.13
 ``bvp_row_builder`` 37,372   6,356 um2    8,427 um2 52%           270.14 x 108.29
 ``bvp_top``         10,606   1,775 um2    blocks                  528.19 x 240.00
 =================== ======== ============ ========= ============= ===============

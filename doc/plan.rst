@@ -692,8 +692,14 @@ gates the clock of each of its eight output groups, and of the group's copy
 of the valid bit, with the group's enable (``89a556d``, ``1a97d9c``), since
 the top failed sign-off's port-buffer check on ``cell_ready`` (run
 ``signoff-bvp_top-3``). The run record "Cell-ready closure" gives the
-figures. The RTL of the base revision is frozen again at ``14087b3``, which
+figures. The RTL of the base revision was frozen again at ``14087b3``, which
 only drops an assertion that a random power-up state fired.
+
+The dealer's rule and the lane's 32-entry input queue (``272e71e``) follow
+from throughput runs that missed the bound (run record "Throughput", section
+Dealer rule and queue depth). The outlines stay those of the freeze, so the
+lane's synthesized area with scan flops and macros (6,983 um2) fills 58.5% of
+its core at the floorplan, against the 54% that sized it.
 
 The requirements freeze the floorplan, pins, power grid, clock tree, top and
 row builder for the cutoff ECO. The cutoff ECO keeps to that freeze in

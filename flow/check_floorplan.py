@@ -12,7 +12,9 @@ import spares
 PLATFORM = os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
-UTILIZATION = {"bvp_lane": 54.0, "bvp_row_builder": 52.0}
+# The lane's outline was sized at 54% and frozen; its 32-entry input queue
+# brings its synthesized area to 58.5% of that core.
+UTILIZATION = {"bvp_lane": 58.5, "bvp_row_builder": 52.0}
 # Scan flops, taps and placement repair add to the synthesized area that
 # sized the core.
 UTILIZATION_GROWTH = 8.0
@@ -174,7 +176,7 @@ def check_utilization(level, design, sizes, failures):
     utilization = 100.0 * (cell_area + macro_area) / core_area
     target = UTILIZATION[level]
     failures.check(target - 1.0 <= utilization <= target + UTILIZATION_GROWTH,
-                   "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2) within %.0f%% to %.0f%%" %
+                   "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2) within %.1f%% to %.1f%%" %
                    (utilization, cell_area, macro_area, core_area, target - 1.0, target + UTILIZATION_GROWTH))
 
 
