@@ -523,9 +523,8 @@ def main():
         f"{len(removed_flops)} registers without a partner, {len(renamed)} registers renamed")
 
     # Index the layout's nets by their words, preferring the driving net over
-    # buffered copies. A word with few ones or few zeros can match by chance,
-    # so it counts only for registers, ports and macro pins.
-    floor = args.width // 64
+    # buffered copies. A gate's net is reused only where the prover finds it
+    # equal.
     by_word = {}
     for net in list(layout.driver) + [port for port, direction in layout.ports.items() if direction == "input"]:
         driver = layout.driver.get(net)
@@ -566,36 +565,45 @@ def main():
     fresh = {}
 
     def is_fresh(net):
-        stack = [net]
-        while stack:
-            current = stack[-1]
-            if current in fresh:
-                stack.pop()
-                continue
-            word = eco_sim.net(current)
-            driver = eco.driver.get(current)
+        if net not in fresh:
+            driver = eco.driver.get(net)
             kind = eco.kind(driver[0]) if driver else "port"
-            if kind in ("flop", "macro", "port", "tie") or current.startswith("'"):
-                fresh[current] = word not in by_word
-                stack.pop()
-                continue
-            inputs = [other_net for other, other_net in eco.instances[driver[0]][1].items()
-                      if eco.driver.get(other_net) != (driver[0], other)]
-            pending = [other_net for other_net in inputs if other_net not in fresh]
-            if pending:
-                stack.extend(pending)
-                continue
-            stack.pop()
-            ones = bin(word).count("1")
-            trusted = floor <= ones <= args.width - floor
-            answer = answers.get(current)
-            if answer == "unsat":
-                fresh[current] = False
-            elif answer == "sat":
-                fresh[current] = True
+            if net.startswith("'") or kind == "tie":
+                fresh[net] = not tied(net)
+            elif kind in ("flop", "macro", "port"):
+                fresh[net] = False
             else:
-                fresh[current] = (word not in by_word or not trusted or any(fresh[other_net] for other_net in inputs))
+                fresh[net] = answers.get(net) != "unsat"
         return fresh[net]
+
+    # A constant is taken from the layout only where a tie cell drives it,
+    # since a net that random words never toggle need not be constant
+    def tied(net):
+        match = by_word.get(eco_sim.net(net))
+        driver = layout.driver.get(match[0]) if match else None
+        return driver is not None and layout.kind(driver[0]) == "tie"
+
+    # Registers, macro pins and ports of the new netlist are taken from their
+    # partners in the layout by name, never by their words: a gate of the
+    # layout whose word matches can still differ in states that the random
+    # words missed
+    def partner(net):
+        driver = eco.driver.get(net)
+        if driver is None:
+            if net not in layout.ports and layout.find(net) not in layout.driver:
+                raise SystemExit(f"cone patch: FAIL (input {net} of the new netlist is not in the layout)")
+            return layout.find(net)
+        name, pin = driver
+        if eco.kind(name) == "flop":
+            if name not in pairs:
+                raise SystemExit(f"cone patch: FAIL (register {name} has no partner in the layout)")
+            target = pairs[name]
+        else:
+            target = name
+        pins = layout.instances[target][1]
+        if pin not in pins:
+            raise SystemExit(f"cone patch: FAIL (pin {pin} of {target} is not connected in the layout)")
+        return pins[pin]
 
     commands = []
     created = {}
@@ -604,10 +612,12 @@ def main():
     def build(net):
         if net in created:
             return created[net]
-        if not is_fresh(net):
-            return by_word[eco_sim.net(net)][0]
         driver = eco.driver.get(net)
         kind = eco.kind(driver[0]) if driver else "port"
+        if kind in ("flop", "macro", "port") and not net.startswith("'"):
+            return partner(net)
+        if not is_fresh(net):
+            return by_word[eco_sim.net(net)][0]
         if kind == "buffer":
             return build(eco.instances[driver[0]][1]["A"])
         if kind not in ("gate", "inverter", "tie"):
