@@ -665,6 +665,26 @@ Level               Placed    Placed    Hold buffers   Hold buffers
 
 With four lanes the block holds 208,913 placed cells and 8,076 hold buffers.
 
+The dealer's rule and the lane's 32-entry input queue (``272e71e``) add eight
+queue entries of 154 bits to each lane. Synthesis gives 32,402 cells and
+10,526 flops for the lane and 10,719 cells and 3,122 flops for the top's own
+logic, and the row builder is unchanged. Placed cells and hold buffers of
+the layouts of run ``clean-9`` (``make clock-measure`` on a build whose DEFs
+equal them), against the first layouts of release 1.3 (run ``clean-8``):
+
+=================== ========= ========= ============== ==============
+Level               Placed    Placed    Hold buffers   Hold buffers
+                    clean-8   clean-9   clean-8        clean-9
+=================== ========= ========= ============== ==============
+``bvp_lane``        36,793    38,007    1,075          785
+``bvp_row_builder`` 44,607    44,607    2,600          2,600
+``bvp_top``, own    17,134    17,189    1,176          1,037
+=================== ========= ========= ============== ==============
+
+With four lanes the block holds 213,824 placed cells and 6,777 hold buffers.
+The lane's synthesized count is 1.47 times its plan and stays below the
+sign-off limit of 44,000.
+
 Floorplan and clocking
 ~~~~~~~~~~~~~~~~~~~~~~
 

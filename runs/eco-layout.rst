@@ -216,3 +216,34 @@ Open items
 * Equal nets are found by random words and proved by z3 only inside the
   copied cones. An endpoint whose difference no random word shows would be
   left unpatched, which only the sign-off's equivalence check would find.
+
+Respun lane of the 32-entry queue
+---------------------------------
+
+On the lane with the 32-entry input queue, run ``clean-9`` made the cutoff
+ECO with the script of ``0230fdc``: 120 patch cells, 130 added in all and 71
+removed by ``eco-check``'s count, none moved, and the check passed. Its sign-off failed ``equiv`` and ``rtl``::
+
+   FAIL  rtl          5 of 6 items passed, 1407 s
+           fail registers: 1 of 10529 registers' next states differ from the RTL: u_loop.sum[19]
+
+``equiv`` named ``u_loop.sum[18]`` and ``sum[19]`` against the synthesized
+ECO netlist. A z3 probe on the two netlists, with the script's own
+simulation and prover, found both next states different and the other 37
+reconnected endpoints equal, while 6,144 random words showed no difference.
+The script had taken the nets of the new netlist that registers drive from
+the layout by their simulation words, without a proof. For an input of two
+cells in those cones (``eco_cutoff_114`` and ``eco_cutoff_117``) it took
+``_25561_``, a gate's net whose words matched those of the register output
+``_10488_`` but whose function differs in states that the words missed.
+
+Commit ``ab722cb`` takes registers, macro pins and ports from their
+partners in the layout by name, reuses a gate's net only where z3 proves it
+equal, and takes a constant only from a tie cell. The patch then connects
+``_10488_`` in both places (and ``_10495_`` for the buffered copy
+``net2527``). The probe proves all 39 reconnected endpoints equal, 133
+cells are added, 108 dead gates removed and none moved. Only the ECO
+revision's steps were made again in ``clean-9``.
+
+An endpoint whose difference no random word shows is still left unpatched,
+as before, and only the sign-off's equivalence check would find it.
