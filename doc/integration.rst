@@ -255,12 +255,12 @@ Masks
 In each release the two tops' own cells share every base layer, since both
 are metal-only changes of one routed top. ``make gds-xor`` compares the top
 cell alone, layer by layer, with the partitions as empty references, and
-lists the layers that differ (release 1.3, run ``clean-8``):
+lists the layers that differ (release 1.3, run ``clean-9``):
 
 =================================== =====================================
 Top cell compared                   Layers that differ
 =================================== =====================================
-Base, routed against metal-only     M2 to M5, V1 to V4
+Base, routed against metal-only     M2 to M7, V1 to V6
 Cutoff, routed against metal-only   M2 to M7, V1 to V6
 Base against cutoff, metal-only     M2 to M7, V1 to V6
 =================================== =====================================

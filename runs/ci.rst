@@ -2,7 +2,7 @@ CI runs
 =======
 
 Run ``ci-2`` passed every step, in 1,036 s. It is described after run
-``ci-1``. Runs ``ci-19`` and ``ci-20`` are those of release 1.3: they ran
+``ci-1``. Runs ``ci-19`` to ``ci-22`` are those of release 1.3: they ran
 ``.ci/run`` on fresh clones with an empty HOME beside the clean runs, so
 their times hold the load of those runs.
 
@@ -115,6 +115,11 @@ ci-18    bd7b471    746 s      17 of 17 steps, three streams side by side
 ci-19    6b77cf6    994 s      17 of 17 steps, beside run clean-7's layouts
 ci-20    55083b2    1,252 s    17 of 17 steps, at nice 5 beside run
                                clean-8's layouts and partition sign-offs
+ci-21    a6f8527    733 s      16 of 17 steps, ``check-floorplan`` failed:
+                               the placed lane with the 32-entry queue at
+                               62.0% against the window of 53% to 62%
+ci-22    acd4d4a    780 s      17 of 17 steps, beside run clean-9's
+                               partition sign-offs
 ======== ========== ========== ===========================================
 
 From run ``ci-14`` on, CI also patches and synthesizes release 1.2's ID

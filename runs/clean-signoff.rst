@@ -1,9 +1,94 @@
 Clean sign-off of both revisions
 ================================
 
-Run ``clean-8`` is the run of release 1.3, ``clean-6`` that of release 1.2,
-``clean-4`` that of release 1.1 and ``clean-3`` that of release 1.0. Run
-``clean-2`` before them is described last.
+Run ``clean-9`` is the run of release 1.3 as it stands, ``clean-8`` that of
+its first layouts, ``clean-6`` that of release 1.2, ``clean-4`` that of
+release 1.1 and ``clean-3`` that of release 1.0. Run ``clean-2`` before them
+is described last.
+
+Run clean-9
+-----------
+
+Run ``clean-9`` ran ``make signoff SIGNOFF_RECORD=1`` on a fresh clone of
+commit ``0230fdc`` (the dealer's rule and the 32-entry lane queue), with
+``build/`` empty, an empty HOME and only ``PATH``, ``FLOW_HOME``,
+``PDK_ROOT``, ``PYTHON_EXE`` and ``TMPDIR`` set, at the make file's thread
+shares. The clone stood beside the lock folder, so every sign-off also ran
+``lock``. An earlier start on ``5891958``, whose testbench was not the
+locked one, was stopped after its layouts. The run ended::
+
+   signoff: 6942 s in all
+   signoff: failed: level-checks-eco level-checks own-checks signoff-bvp_lane-eco signoff-bvp_top-eco
+   signoff: 21 passed, 5 failed
+
+=========================== ======== ======== ======
+Step                        Started  Time (s) Result
+=========================== ======== ======== ======
+``synth``                   20:40:52       12 pass
+``final-bvp_lane``          20:41:15      156 pass
+``final-bvp_row_builder``   20:41:15      160 pass
+``final-bvp_top``           20:43:55      319 pass
+``eco-layout-all``          20:49:14      257 pass
+``metal-all``               20:53:31      185 pass
+``own-checks-eco``          20:56:36      103 pass
+``own-checks``              20:56:36    1,517 fail
+``signoff-bvp_lane``        20:43:51    2,212 pass
+``signoff-bvp_row_builder`` 20:43:55    2,354 pass
+``signoff-bvp_lane-eco``    20:53:31    2,163 fail
+``signoff-bvp_top``         21:23:09    3,522 pass
+``signoff-bvp_top-eco``     21:29:34      790 stopped
+``level-checks``            22:21:51      883 fail
+``level-checks-eco``        21:42:44       32 stopped
+=========================== ======== ======== ======
+
+The steps not listed (sources, synthesis of the ECO and ``ID`` netlists,
+floorplan, placement copies) passed in 111 s or less each. The lane, row
+builder and top DEFs equal those of the development build byte for byte,
+and the top equals the start digest that the metal-only stage carries.
+
+Three failures had causes in the scripts, and one is the open budget miss:
+
+* ``own-checks`` failed its floorplan check only: the placed lane at 62.0%
+  against a window of 53% to 62%, which the 54% sizing gave. Commit
+  ``acd4d4a`` sets the lane's target to the 58.5% that its frozen core now
+  holds.
+* ``signoff-bvp_lane-eco`` failed ``equiv`` and ``rtl`` on ``u_loop.sum[18]``
+  and ``sum[19]``: the cutoff ECO's script had taken a register's output from
+  the layout by its random words (run record "Cutoff ECO: layout stage on the
+  routed lane", section Respun lane). Commit ``ab722cb`` mends the script.
+  ``signoff-bvp_top-eco`` and ``level-checks-eco``, which read that
+  sign-off, were stopped.
+* ``level-checks`` failed ``port-budgets-check`` on ``u_lane0/scan_in[1]``
+  (54.9 ps against 66.8 ps); flat timing, the clocks across the levels and
+  the views' parasitics passed.
+
+In the same build, with ``flow/check_floorplan.py`` and
+``flow/eco/cone_patch.py`` of ``ab722cb`` checked out and every other file
+of ``0230fdc``, whose other differences from ``ab722cb`` are documents and
+records, these steps were made again one after the other:
+
+=========================== ======== ======== ======
+Step                        Started  Time (s) Result
+=========================== ======== ======== ======
+``eco-layout-all``          21:56:08      198 pass
+``metal-cutoff``            21:59:26       77 pass
+``own-checks-eco``          22:00:43       74 pass
+``signoff-bvp_lane-eco``    22:00:43      874 pass
+``own-checks``              22:27:53      949 pass
+``signoff-bvp_top-eco``     22:15:17    2,586 pass
+``level-checks-eco``        22:58:23      880 fail
+=========================== ======== ======== ======
+
+The ECO sign-offs ran on 8 cores. The base top's layout, sign-off and level
+checks were not made again, since no input of theirs changed.
+
+The last lines of the five sign-offs::
+
+   SIGNOFF PASS bvp_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bvp_row_builder: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bvp_top: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS bvp_lane-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bvp_top-eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 Run clean-8
 -----------

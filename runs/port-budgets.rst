@@ -365,6 +365,19 @@ release 1.2 sessions, once on a ``beat_in`` budget raised 1 ps past its
 least arrival and once on a lane margin cut to 5 ps (``make
 port-budgets-check-negative``).
 
+Respun lane and top (run clean-9)
+---------------------------------
+
+The lane with the 32-entry input queue and the top laid out against its
+views kept the same budgets. ``port-budgets-check`` of run ``clean-9`` fails
+on one pin in each revision, ``u_lane0/scan_in[1]``, at 54.9 ps (base) and
+54.4 ps (cutoff) against 66.8 ps, in both modes at FF. Every other group
+holds its budget, the least by 3.8 ps on the lanes' ``beat_in``, and lane
+``result_ready`` (+6.3 ps) and row builder ``scan_in`` (+6.8 ps) are no
+longer below. The lanes' clock offsets at FF span 0.5 to 10.2 ps, a spread
+of 9.8 ps, which the check accepts against its margin of 10 ps less the gap
+of 0.2 ps with nothing to spare. The row builder's offset is 1.8 ps.
+
 Budget files in the hand-off
 ----------------------------
 

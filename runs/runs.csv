@@ -132,3 +132,8 @@ r13-dev-row-builder-trim,7c9d0d7,bvp_row_builder,final,26.2,0.0,5.5,,0,44607,,54
 clean-8-lane-final,55083b2,bvp_lane,final,41.5,0.0,9.1,,0,36793,6157.0,58.8
 clean-8-row-builder-final,55083b2,bvp_row_builder,final,34.3,0.0,4.5,,0,44607,6947.8,54.4
 clean-8-top-final,55083b2,bvp_top,final,30.9,0.0,8.1,,0,17134,2348.0,66.1
+r14-dev-lane-final,uncommitted,bvp_lane,final,37.4,0.0,9.1,,0,38007,6750.1,63.7
+r14-dev-top-final,uncommitted,bvp_top,final,35.7,0.0,8.2,,0,17189,2364.5,66.1
+clean-9-lane-final,0230fdc,bvp_lane,final,37.4,0.0,9.1,,0,38007,6750.1,63.7
+clean-9-row-builder-final,0230fdc,bvp_row_builder,final,34.3,0.0,4.5,,0,44607,6947.8,54.4
+clean-9-top-final,0230fdc,bvp_top,final,35.7,0.0,8.2,,0,17189,2364.5,66.1

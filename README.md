@@ -10,17 +10,17 @@ filled with zeros. It is built in ASAP7 at 800 MHz as one top level
 partitions, the pooling lane `bvp_lane` (placed four times) and the row
 builder `bvp_row_builder`, and 18 SRAM macros.
 
-![Top level of release 1.3 after routing (run clean-8), partitions drawn as their abstracts, spare cells in magenta](doc/images/bvp_top_final.png)
+![Top level of release 1.3 after routing (run clean-9), partitions drawn as their abstracts, spare cells in magenta](doc/images/bvp_top_final.png)
 
 ## Release 1.3
 
-Release 1.3 has the function and the `ID` values of release 1.2
-(`0x4256_5011` base, `0x4256_5012` cutoff) and recovers area and power.
-Every partition input now has a hold budget measured in the top's context
+Release 1.3 has the cell results and the `ID` values of release 1.2
+(`0x4256_5011` base, `0x4256_5012` cutoff), with about half the hold
+buffers. Every partition input now has a hold budget measured in the top's context
 on the routed layouts of release 1.2, in place of the 0 ps that it had
 ("Bludenz-BVP specification", section Partition hold budgets), and every
 output that feeds another partition holds its receiver's budget. Every level
-is laid out again on them from the frozen sources, with the floorplans,
+is laid out again on them, with the floorplans,
 pins, grids and spare groups of release 1.1; the cutoff ECO and the
 metal-only `ID` stage are made again on the new layouts. The partitions'
 views are now timed on an extraction equal to sign-off's, and the tops
@@ -29,51 +29,67 @@ derates. The run record "Partition port hold budgets" gives the context,
 the budgets, the cause of the 8.7 ps gap between the layout flow and
 sign-off at the ports, the respin and the margins left.
 
-Release 1.3 is built by commit `55083b2`. Run `clean-8`, one `make signoff
-SIGNOFF_RECORD=1` on a fresh clone of it with `build/` empty and an empty
-HOME, rebuilt both revisions from the committed files with its steps side by
-side and printed `signoff: 24 passed, 2 failed` after 12,085 s (3 h 21 min).
-All five sign-offs ended SIGNOFF PASS and every own check passed but one:
-the partition inputs' check against their budgets failed in both revisions
-(section Misses and open items), which failed the two steps of checks across
-the levels. Release 1.3 is therefore not signed off as a whole. The commits
-after `55083b2` change documents, run records and `runs/signoff.csv` only.
-The run record "Clean sign-off of both revisions" gives each step and its
-time.
+Release 1.3 also holds four points a cycle for the pillar sizes that lost
+up to 9% of the rate in its first layouts (17 points, 49 to 72 and several
+larger sizes). The dealer ranks the lane of a segment that is still open
+last and gives a new segment that stays open the first lane, and each
+lane's input queue has 32 entries in place of 24 ("Bludenz-BVP
+specification", section Throughput; run record "Throughput", section Dealer
+rule and queue depth). The partition constraints source their hold budgets
+from their own folder, and the hand-off delivers those files beside them.
+The lane, the top, the cutoff ECO and the metal-only stage are laid out
+again; the row builder's layout is unchanged.
 
-| Configuration | Sign-off in `clean-8` | Setup SS (ps) | Hold FF (ps) | Power (mW) |
+Release 1.3 is built by commit `ab722cb`. Run `clean-9` made one `make
+signoff SIGNOFF_RECORD=1` on a fresh clone of `0230fdc`, whose layout inputs
+equal `ab722cb`'s but for two flow scripts, with `build/` empty and an empty
+HOME. Its base revision passed, but for one own check and the partition
+inputs' budget check. The floorplan check failed on the lane's utilization
+window and the cutoff ECO failed sign-off's `equiv` and `rtl` checks on two
+registers; both scripts were mended (`acd4d4a`, `ab722cb`), and in the same
+build the own checks of the base revision and every step of the ECO
+revision were made again with them. All five sign-offs then ended SIGNOFF
+PASS and every own check passed. The partition inputs' budget check still
+fails on one pin in each revision (section Misses and open items), so
+release 1.3 is not signed off as a whole. The run record "Clean sign-off of
+both revisions" gives each step and its time.
+
+| Configuration | Sign-off in `clean-9` | Setup SS (ps) | Hold FF (ps) | Power (mW) |
 |---|---|---|---|---|
-| `bvp_lane` | SIGNOFF PASS (27 passed) | +54.3 | +7.6 | 28.24 |
-| `bvp_row_builder` | SIGNOFF PASS (27 passed) | +35.6 | +5.7 | 43.53 |
-| `bvp_top` | SIGNOFF PASS (29 passed, `frozen` among them) | +42.4 | +5.6 | 162.67 |
-| `bvp_lane-eco` | SIGNOFF PASS (28 passed, `frozen` among them) | +54.1 | +3.6 | 28.26 |
-| `bvp_top-eco` | SIGNOFF PASS (29 passed, `frozen` among them) | +42.8 | +5.5 | 162.75 |
+| `bvp_lane` | SIGNOFF PASS (28 passed) | +44.3 | +7.8 | 28.33 |
+| `bvp_row_builder` | SIGNOFF PASS (28 passed) | +35.6 | +5.7 | 43.53 |
+| `bvp_top` | SIGNOFF PASS (30 passed, `frozen` and `levels` among them) | +46.3 | +5.4 | 163.29 |
+| `bvp_lane-eco` | SIGNOFF PASS (29 passed, `frozen` among them), after the ECO's mend | +44.3 | +4.7 | 28.34 |
+| `bvp_top-eco` | SIGNOFF PASS (30 passed, `frozen` and `levels` among them), after the ECO's mend | +46.4 | +6.1 | 163.33 |
 
 ### Release 1.2 against 1.3
 
 Figures of release 1.2 come from run `clean-6` (hold buffers from
 `clean-4`, whose layouts release 1.2 kept), those of release 1.3 from run
-`clean-8` (hold buffers from the clock measurement of the development build,
-whose layouts equal `clean-8`'s, `runs/clock-measure-1.3`). Hold buffers on port paths are those whose worst hold path starts
-at an input port, and placed cells are sign-off's count. Setup is the worst
-at SS in the functional mode and hold the worst at FF in either mode, both
-from sign-off; flat hold is the worst at FF across the levels.
+`clean-9` (hold buffers from `make clock-measure` on the development build,
+whose lane, row builder and top DEFs equal `clean-9`'s byte for byte,
+`runs/clock-measure-clean-9`). Hold buffers on port paths are those whose
+worst hold path starts at an input port, and placed cells are sign-off's
+count. Setup is the worst at SS in the functional mode and hold the worst at
+FF in either mode, both from sign-off; flat hold is the worst at FF across
+the levels.
 
 | Level | Release | Hold buffers on port paths | Hold buffers | Placed cells | Power (mW) | Setup SS (ps) | Hold FF (ps) | Flat hold FF (ps) |
 |---|---|---|---|---|---|---|---|---|
 | `bvp_lane` | 1.2 | 1,607 | 1,724 | 37,274 | 28.33 | +44.2 | +3.8 | |
-| `bvp_lane` | 1.3 | 942 | 1,075 | 36,793 | 28.24 | +54.3 | +7.6 | |
+| `bvp_lane` | 1.3 | 599 | 785 | 38,007 | 28.33 | +44.3 | +7.8 | |
 | `bvp_row_builder` | 1.2 | 4,178 | 4,474 | 46,541 | 43.64 | +32.2 | +3.0 | |
 | `bvp_row_builder` | 1.3 | 2,287 | 2,600 | 44,607 | 43.53 | +35.6 | +5.7 | |
 | `bvp_top` | 1.2 | 1,365 | 1,367 | 17,342 | 163.21 | +41.4 | +7.2 | +5.6 |
-| `bvp_top` | 1.3 | 1,169 | 1,176 | 17,134 | 162.67 | +42.4 | +5.6 | +5.6 |
+| `bvp_top` | 1.3 | 1,035 | 1,037 | 17,189 | 163.29 | +46.3 | +5.4 | +5.4 |
 | `bvp_lane-eco` | 1.2 | | | 37,312 | 28.34 | +44.8 | +3.2 | |
-| `bvp_lane-eco` | 1.3 | | | 36,836 | 28.26 | +54.1 | +3.6 | |
+| `bvp_lane-eco` | 1.3 | | | 38,032 | 28.34 | +44.3 | +4.7 | |
 | `bvp_top-eco` | 1.2 | | | 17,342 | 163.27 | +41.5 | +6.9 | +5.6 |
-| `bvp_top-eco` | 1.3 | | | 17,134 | 162.75 | +42.8 | +5.5 | +3.6 |
+| `bvp_top-eco` | 1.3 | | | 17,189 | 163.33 | +46.4 | +6.1 | +6.1 |
 
-The block holds 8,076 hold buffers against 12,737 and 208,913
-placed cells against 212,979.
+The block holds 6,777 hold buffers against 12,737 and 213,824 placed cells
+against 212,979. The first layouts of release 1.3 (run `clean-8`, 24-entry
+queue) held 8,076 and 208,913.
 
 ## Earlier releases
 
@@ -93,70 +109,82 @@ repair of release 1.1" give their runs and figures.
 
 This is the targets table of release 1.3. Figures name the run that made
 them (`runs/runs.csv`, `runs/synth.csv`, `runs/signoff.csv` and the run
-records in `runs/`). Sign-off figures come from run `clean-8` at `55083b2`,
-and flow figures from the layouts that it built. Figures that rest on the
-kit's typical-only memory models (paths through the SRAMs and register
-files, their power and so the drop) are estimates.
+records in `runs/`). Sign-off figures come from run `clean-9` (the ECO
+revision's steps and the base revision's own checks made again with the
+scripts of `ab722cb`), and flow figures from the layouts that it built.
+Figures that rest on the kit's typical-only memory models (paths through the
+SRAMs and register files, their power and so the drop) are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Sign-off of release 1.3 | SIGNOFF PASS at all five configurations, every own check passing, and the release runs passing, from one clean `make signoff` that prints its own verdict | partly met: SIGNOFF PASS at all five configurations (whole runs that recorded their figures); own checks of both revisions PASS; flat timing PASS in both; the partition inputs' budget check FAIL in both (below); the release runs not run | `clean-8` (`55083b2`); run record "Clean sign-off of both revisions" |
-| Clean run's time | one clean `make signoff` of both revisions within five hours | met: 12,085 s (3 h 21 min), the critical chain the row builder's layout and sign-off, then the top's sign-off (6,417 s) and the checks across the levels | `clean-8` |
-| Hold buffers | block at most 6,400 (12,737 in release 1.2); row builder at most 4,450; no level rises; top 1,000 | block 8,076 (missed); lane 1,075 (1,724), row builder 2,600 (4,474), top 1,176 (1,367, missed); on port paths 942, 2,287 and 1,169 | clock measurement of the development build, whose layouts equal `clean-8`'s (`runs/clock-measure-1.3`); run record "Partition port hold budgets" |
-| Hold | at least +3 ps at FF in both modes, at every corner and level (goal `hold_slack_ns` 0.003); flat timing at least +3 ps in both revisions | met: FF +7.6, +5.7, +5.6, +3.6, +5.5 ps (lane, row builder, top, ECO lane, ECO top), the worst of both modes and every corner; flat timing +5.6 ps (base) and +3.6 ps (cutoff) at FF, setup +42.3 and +42.7 ps at SS | `clean-8` sign-offs and `flat-timing` |
-| Partition inputs against their budgets | every pin's context arrival at or above its budget, in both revisions; the least margin left reported | missed: 14 pins below their budgets in the base revision (lane `scan_in` -39.6 ps, lane `result_ready` -17.8 ps, row builder `scan_in` -9.2 ps); every other group at or above, least margin +4.4 ps (lane `cfg`); the cutoff revision the same 14 pins (-39.7, -17.9 and -9.1 ps) | `clean-8` `port-budgets-check` |
-| Setup (func, SS) | at most 3 ps below release 1.2 (lane +44.2, row builder +32.2, top +41.4 / +41.5 ps) | met: lane +54.3, row builder +35.6, top +42.4 / +42.8, ECO lane +54.1 ps | `clean-8` sign-offs |
-| Power | no level above release 1.2 (lane 28.33, row builder 43.64, top 163.21 / 163.27 mW) | met: lane 28.24 (-0.09), row builder 43.53 (-0.11), top 162.67 (-0.54) and 162.75 (-0.52), ECO lane 28.26 mW (-0.08) | `clean-8` sign-offs |
-| Placed cells | reported by level against release 1.2 | lane 36,793 (37,274), row builder 44,607 (46,541), top 17,134 (17,342), ECO lane 36,836 (37,312); 208,913 in the block (212,979) | `clean-8` sign-offs |
-| Metal only `ID` | at both tops 0 cells added, removed, moved and resized against this release's routed top; `frozen` with `base_layers`; only metal and via layers differ in the top cell | base: 0, 0, 0, 0, 4 nets rerouted, 1 spare used, M2 to M5 and V1 to V4 differ; cutoff: 0, 0, 0, 0, 10 nets, 3 spares, M2 to M7 and V1 to V6 differ; `frozen` passes at both tops; 0 router violations | `clean-8` sign-offs, `metal-all` and `gds-xor` |
-| `ID` register | `0x4256_5011` base, `0x4256_5012` cutoff | both, in simulation of the patched RTL and of the final netlists | `clean-8` `id-checks` and the tops' bench and gate simulation |
+| Sign-off of release 1.3 | SIGNOFF PASS at all five configurations, every own check passing, and the release runs passing, from one clean `make signoff` that prints its own verdict | partly met: SIGNOFF PASS at all five configurations (whole runs that recorded their figures); own checks of both revisions PASS; flat timing PASS in both; the partition inputs' budget check FAIL in both (below); the release runs not run; the clean run itself ended `signoff: 21 passed, 5 failed` before the floorplan check's and the ECO script's mends | `clean-9` (`0230fdc`, then `ab722cb`'s two scripts); run record "Clean sign-off of both revisions" |
+| Clean run's time | one clean `make signoff` of both revisions within five hours | met: 6,942 s (1 h 56 min); the ECO revision's steps after the mend, from its layout to its checks across the levels, took 4,615 s (1 h 17 min) more | `clean-9` |
+| Throughput | at least 3,980 points per 1,000 cycles while pillars average four or more points | met in every sign-off run: least 3,996 (`pillar32`, with 14 frames of 1 to 8 points), 3,999 with frames of 17 and 58 points (`pillar16`), 3,998 in `workload` and `pillar4`, in both revisions; missed for pillars of 1 to 7 points averaging exactly four: 3,950 (`average4`, outside the sign-off bench) | `clean-9` bench checks; `make bench` at `0230fdc` |
+| Hold buffers | block at most 6,400 (12,737 in release 1.2); row builder at most 4,450; no level rises; top 1,000 | block 6,777 (missed); lane 785 (1,724), row builder 2,600 (4,474), top 1,037 (1,367, missed); on port paths 599, 2,287 and 1,035 | `make clock-measure` on layouts equal to `clean-9`'s (`runs/clock-measure-clean-9`) |
+| Hold | at least +3 ps at FF in both modes, at every corner and level (goal `hold_slack_ns` 0.003); flat timing at least +3 ps in both revisions | met: FF +7.8, +5.7, +5.4, +4.7, +6.1 ps (lane, row builder, top, ECO lane, ECO top), the worst of both modes and every corner; flat timing +5.4 ps (base) and +6.1 ps (cutoff) at FF | `clean-9` sign-offs and `flat-timing` |
+| Partition inputs against their budgets | every pin's context arrival at or above its budget, in both revisions; the least margin left reported | missed: one pin below its budget in the base revision, `u_lane0/scan_in[1]` at 54.9 ps against 66.8 ps (-11.9 ps); every other group at or above, least margin +3.8 ps (lane `beat_in`); the cutoff revision the same pin at 54.4 ps (-12.4 ps), least other margin +3.8 ps | `clean-9` `port-budgets-check` |
+| Setup (func, SS) | at most 3 ps below release 1.2 (lane +44.2, row builder +32.2, top +41.4 / +41.5, ECO lane +44.8 ps) | met: lane +44.3, row builder +35.6, top +46.3 / +46.4, ECO lane +44.3 ps | `clean-9` sign-offs |
+| Power | no level above release 1.2 (lane 28.33, row builder 43.64, top 163.21 / 163.27, ECO lane 28.34 mW) | missed by the lane (28.333 against 28.330 mW), the top (163.29 against 163.21) and the ECO top (163.33 against 163.27), whose 32-entry lane queues add flops; row builder 43.53, ECO lane 28.344 (28.345) | `clean-9` sign-offs |
+| Placed cells | reported by level against release 1.2 | lane 38,007 (37,274), row builder 44,607 (46,541), top 17,189 (17,342), ECO lane 38,032 (37,312); 213,824 in the block (212,979) | `clean-9` sign-offs |
+| Metal only `ID` | at both tops 0 cells added, removed, moved and resized against this release's routed top; `frozen` with `base_layers`; only metal and via layers differ in the top cell | base: 0, 0, 0, 0, 5 nets rerouted, 1 spare used; cutoff: 0, 0, 0, 0, 11 nets, 3 spares; M2 to M7 and V1 to V6 differ in both; `frozen` passes at both tops; 0 router violations | `clean-9` sign-offs, `metal-all` and `gds-xor` |
+| `ID` register | `0x4256_5011` base, `0x4256_5012` cutoff | both, in simulation of the patched RTL and of the final netlists | `clean-9` `id-checks` and the tops' bench and gate simulation |
 | Core clock | 1.25 ns, 35 ps setup and 8 ps hold uncertainty, 5% OCV | as above | constraints |
-| Spare cells | a group within about 25 um of every point of each partition's core and the top's own rows and channels | 16, 36 and 82 groups of 11 cells, as in release 1.1; in each top the used spares, and no other, are off their tie nets | `clean-8` floorplan and spare checks |
-| Scan shift | 10 ns; every chain shifts through on the final layouts | every chain of both revisions, the tops' 12 chains of 49,362 and 49,374 flops among them | `clean-8` `scan-shift` |
-| Throughput | at least 3,980 points per 1,000 cycles | 3,998 in workload, pillar4, pillar16 and pillar32, in both revisions | `clean-8` bench checks |
-| Utilization | lanes 54%, row builder 52% at the floorplan | 58.8% and 54.4% after layout | `clean-8` layouts |
-| Outline (die area goal) | lane 12,423, row builder 29,254, die 126,767 um2 | 110.78 x 112.13, 270.14 x 108.29, 528.19 x 240.00 um (2.20:1), as in release 1.1 | `clean-8` goals |
-| Routing layers | partitions M1 to M6, top to M7 | as required; 0 router violations; DRC and LVS pass | `clean-8` |
-| SLVT share | 25% at most | lane 4.2%, row builder 7.1%, top 1.9% (synthesized) | `clean-8` synthesis, equal to `synth-5` |
-| Static IR drop | 1.0% a partition, 2.0% the top | lane 0.44%, row builder 0.10%, top 1.52% (ECO top 1.52%) | `clean-8` |
-| ECO size | at most 150 cells added, 600 moved, no clock buffer | 139 added, 96 dead gates removed, 0 moved, 0 clock buffers | `eco-check` in `clean-8` |
-| ECO proofs | netlist equal to the patched RTL | passes | ECO lane's `equiv` in `clean-8` |
-| Coverage | 90% of lines and branches | lane 98.3/98.0%, row builder 99.4/99.3%, top 99.1/98.6%, ECO lane 98.3/98.1%, ECO top 99.1/98.6% | `clean-8` sign-offs |
-| Mutants | 85% of all, 70% of control | lane 90/100%, row builder 96.7/95%, top 100/95%, ECO lane 90/100%, ECO top 100/95% | `clean-8` sign-offs |
+| Spare cells | a group within about 25 um of every point of each partition's core and the top's own rows and channels | 16, 36 and 82 groups of 11 cells, as in release 1.1; in each top the used spares, and no other, are off their tie nets | `clean-9` floorplan and spare checks |
+| Scan shift | 10 ns; every chain shifts through on the final layouts | every chain of both revisions, the tops' 12 chains of 54,299 and 54,311 flops among them | `clean-9` `scan-shift` |
+| Utilization | lanes 58.5% at the floorplan (the frozen outline with the 32-entry queue), row builder 52% | 63.7% and 54.4% after layout | `clean-9` layouts |
+| Outline (die area goal) | lane 12,423, row builder 29,254, die 126,767 um2 | 110.78 x 112.13, 270.14 x 108.29, 528.19 x 240.00 um (2.20:1), as in release 1.1 | `clean-9` goals |
+| Routing layers | partitions M1 to M6, top to M7 | as required; 0 router violations; DRC and LVS pass | `clean-9` |
+| SLVT share | 25% at most | lane 3.5%, row builder 7.1%, top 2.8% (synthesized) | `make synth-check` on `clean-9`'s netlists |
+| Static IR drop | 1.0% a partition, 2.0% the top | lane 0.44%, row builder 0.10%, top 1.52% (ECO top 1.52%) | `clean-9` |
+| ECO size | at most 150 cells added, 600 moved, no clock buffer | 133 added, 108 dead gates removed, 0 moved, 0 clock buffers | `eco-check` in `clean-9`, after the mend |
+| ECO proofs | netlist equal to the patched RTL | passes after the mend; failed on `u_loop.sum[18]` and `sum[19]` before it | ECO lane's `equiv` and `rtl` in `clean-9` |
+| Coverage | 90% of lines and branches | lane 98.3/98.0%, row builder 99.4/99.3%, top 99.2/98.6%, ECO lane 98.3/98.1%, ECO top 99.2/98.6% | `clean-9` sign-offs |
+| Mutants | 85% of all, 70% of control | lane 90/100%, row builder 96.7/95%, top 100/90%, ECO lane 93.3/100%, ECO top 100/90% | `clean-9` sign-offs |
 
 ## Misses and open items
 
-* The block holds 8,076 hold buffers against a target of 6,400. 942 of each
-  lane's 1,075 pad its beat bus, whose budget is 16.3 ps because lane 0's
-  beat bus comes straight from the distributor's registers (26.3 ps in the
-  context) while lanes 1 to 3 get theirs at 57 ps or more, and one layout
-  serves all four. Meeting the target takes a later beat bus into lane 0 at
-  the top, or beat registers earlier on the lane's tree, which this release
-  did not make.
-* Hold buffers at the top: 1,176 against a cap of 1,000, all but 7 on paths
-  from the top's own input ports, whose budgets are the specification's and
-  did not change.
+* Pillars of 1 to 7 points, exactly four on average in every row, give
+  3,950 points per 1,000 cycles (run `average4`, outside the sign-off bench)
+  against the requirement's 3,980 for pillars that average four or more.
+  The dealing holds 3,999 for them in the cycle model, and the loss lies in
+  the row builder, whose readout takes 256 cycles a row while rows with
+  fewer points arrive sooner ("Bludenz-BVP specification", section
+  Throughput). It is listed in `tb/pending`.
+* The block holds 6,777 hold buffers against a target of 6,400. 599 of each
+  lane's 785 lie on paths from its input ports, whose budgets the run record
+  "Partition port hold budgets" derives. The beat bus has the least, 16.3
+  ps, set by lane 0's beat bus straight from the distributor.
+* Hold buffers at the top: 1,037 against a cap of 1,000, all but 2 on paths
+  from the top's own input ports, whose budgets are the specification's.
+* Power: the lane (28.333 against 28.330 mW) and both tops (163.29 against
+  163.21 mW, and 163.33 against 163.27 mW) are above release 1.2, since each
+  lane's input queue holds eight more entries of 154 bits.
 * The partition inputs' check against their budgets fails in both
-  revisions: lane 0's `scan_in` arrives 39.6 ps below its 66.8 ps budget,
-  lane 2's `result_ready` 17.8 ps below 87.8 ps and the row builder's
-  `scan_in[0]` 9.2 ps below 82.8 ps, all driven by the top. The top's tree,
-  balanced to the new views, clocks the partitions 5 to 18 ps later against
-  its own registers than in release 1.2, which the budgets were measured
-  on. Every top sign-off and flat timing in both revisions pass, so the
-  timing holds; the budgets' contract does not. It is listed in
-  `tb/pending`, and closing it takes budgets measured on these layouts and
-  another respin of the partitions (run record "Partition port hold
-  budgets", section Margins left).
+  revisions on `u_lane0/scan_in[1]`, which the top delivers at 54.9 ps
+  against its 66.8 ps budget (54.4 ps in the cutoff revision). Every other group holds its
+  budget, by 3.8 ps at least. Every top sign-off and flat timing in both
+  revisions pass, so the timing holds; the budgets' contract does not. It
+  is listed in `tb/pending`, and closing it takes budgets measured on these
+  layouts and another respin of the partitions (run record "Partition port
+  hold budgets", section Margins left).
+* Run `clean-9` was not repeated after the two scripts' mends: the base
+  revision's own checks and every step of the ECO revision were made again
+  in its build, with the layouts of the lane, the row builder and the top
+  unchanged.
 * The release runs (`signoff run --release`) did not run in this session.
   `make signoff` runs them in place of the whole runs, but their `record`
-  check compares the figures with `runs/signoff.csv`, which this release
-  moves; run `clean-8` therefore made whole runs that recorded the figures
+  check compares the figures with `runs/signoff.csv`, which these layouts
+  move; run `clean-9` therefore made whole runs that recorded the figures
   (`SIGNOFF_RECORD=1`), and the default `make signoff` of the same commit is
   the release run of every configuration.
+* The cutoff ECO's script finds the endpoints that change by random words.
+  An endpoint whose difference no word shows would be left unpatched, and
+  only the sign-off's equivalence check would find it (run record "Cutoff
+  ECO: layout stage on the routed lane", section Respun lane).
 * The laypnr estimate on the views' extraction read the row builder's
   `cell_ready` hold ends 3.6 ps worse than sign-off (+2.1 against +5.7 ps);
   the lane's ends agreed within 0.2 ps. The cause is not known.
-* The block holds 208,913 placed cells against the planned 119,000,
+* The block holds 213,824 placed cells against the planned 119,000,
   and the row builder synthesizes at 1.67 times its plan ("Bludenz-BVP
   specification", section Size).
 * Mutant survivors are argued unobservable at the ports in the run record
@@ -169,8 +197,8 @@ files, their power and so the drop) are estimates.
   complement and for pairs of them into one gate. A change that needs a
   deeper cone of spares than that stops the stage.
 * The partitions are held to the committed flow by their rebuild alone: in
-  run `clean-8` their DEFs equal those of run `clean-7` and of the
-  development build byte for byte; only the top's start is held by a digest.
+  run `clean-9` their DEFs equal those of the development build byte for
+  byte; only the top's start is held by a digest.
 
 ## Using the repository
 
@@ -185,8 +213,8 @@ layout flow through global placement with its equivalence proof, the
 sign-off's early checks at every level, and the floorplan check with its
 spare faults. After the shared first steps it runs three streams of steps
 side by side; run `ci-18` (`bd7b471`) took 746 s alone on the machine, and
-run `ci-20` (`55083b2`) passed all 17 steps in 1,252 s beside a clean run
-(run record "CI runs").
+run `ci-22` (`acd4d4a`) passed all 17 steps in 780 s beside a clean run's
+sign-offs (run record "CI runs").
 `make signoff` rebuilds both revisions from a clean checkout to GDS, the
 ECO included, makes the metal-only `ID` change of both tops, runs the five
 sign-offs and the project's own checks on each revision, and counts its
@@ -201,8 +229,8 @@ figures to `runs/signoff.csv`, so after a change that moves them the first
 clean run is `make signoff SIGNOFF_RECORD=1`, whose whole runs record the
 figures in place of the release runs. `make handoff` then
 collects the hand-off views of both revisions (GDS, LEF, Liberty at SS, TT
-and FF, netlist, SPEF and SDC per mode) into `build/handoff/` with a
-manifest; "Bludenz-BVP integration" describes them. `make help` lists the
+and FF, netlist, SPEF, and SDC per mode with the files it sources) into
+`build/handoff/` with a manifest; "Bludenz-BVP integration" describes them. `make help` lists the
 other targets.
 
 The hand-off holds, for each level and each revision, these views (the
@@ -215,7 +243,7 @@ manifest names the target that wrote each file).
 | Liberty at SS, TT and FF, with insertion delays | `LEVEL_slow.lib`, `LEVEL_typical.lib`, `LEVEL_fast.lib`, `LEVEL_CORNER.insertion` | as the abstract, one corner a session, from the constraints without `set_driving_cell` |
 | Netlist | `LEVEL.v` | `final-LEVEL`; ECO lane `eco-layout`; tops `metal-base`, `metal-cutoff` |
 | SPEF | `LEVEL.spef` | `final-LEVEL`; ECO lane `eco-layout`; tops `metal-base`, `metal-cutoff` |
-| SDC per mode | `LEVEL.func.sdc`, `LEVEL.shift.sdc` | `constraints/`, copied |
+| SDC per mode | `LEVEL.func.sdc`, `LEVEL.shift.sdc`, and at the partitions the hold budgets that they source from their own folder, `LEVEL.func.budgets.sdc`, `LEVEL.shift.budgets.sdc` | `constraints/`, copied |
 
 The row builder is the same layout in both revisions. Each top is its
 revision's metal-only change of the routed top, with its revision's lane,
