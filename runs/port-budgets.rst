@@ -400,3 +400,7 @@ removes ``bvp_lane.func.budgets.sdc`` and sees it fail::
 A copy of ``bvp_lane.func.sdc`` and its budget file in a folder outside the
 repository was read by the static timer from another working folder, with
 the lane's synthesized netlist linked, without an error.
+
+``make handoff`` in the build of run ``clean-9`` wrote 40 files for each
+revision, the four budget files of the partitions among them, and both
+manifests passed their check.
