@@ -620,7 +620,7 @@ the project's targets check them on the final layouts of each revision.
 ================================ =============================================
 Target                           What it checks
 ================================ =============================================
-``port-context``                 One laypnr session a mode and corner (SS, TT
+``port-context``                 One layout session a mode and corner (SS, TT
                                  and FF) on the same inputs as flat timing.
                                  For every input pin of every partition it
                                  writes the earliest data arrival less the

@@ -12,7 +12,7 @@ Context
 -------
 
 ``flow/port_context.tcl`` (``make port-context``) reads the flat design of
-one revision in a laypnr session a mode and corner, as flat timing does:
+one revision in a session of the layout tool a mode and corner, as flat timing does:
 each level's netlist and parasitics from its whole sign-off run, the top's
 constraints with their budgets moved to the top's own registers, and the
 same 5% derates. For every input pin of every partition instance it takes
@@ -168,13 +168,13 @@ Sign-off                                   3.82                   4.01          
 * The larger cause is the budgets' reference. ``at_mean_arrival`` picks
   the register nearest the mean clock arrival when the constraints are
   read. The final report read them before its parasitics, and the routed
-  stage right after an extraction that laypnr keeps from the timer until
+  stage right after an extraction that the layout tool keeps from the timer until
   the result is written and read back (``LPN-0014`` in the stage's log).
   Without wires the flow picked ``u_input_queue.g_entry[19].entry[116]``,
   whose early arrival at FF is 147.4 ps; sign-off picks
   ``u_input_queue.g_entry[1].entry[7]``, at 138.3 ps. Every lane input
   started 9.1 ps later at FF, and 16.2 ps later at SS, than sign-off's.
-* The second is the extraction. With the same rules file, laypnr's
+* The second is the extraction. With the same rules file, the layout tool's
   extractor gives 8.6% more wire capacitance than OpenROAD's, which
   sign-off runs (60.69 pF against 55.89 pF on the lane). The excess is
   ground capacitance: on ``result_data[1478]`` 4.17 fF against 2.33 fF,
@@ -194,10 +194,10 @@ equals sign-off's ``SS.spef`` line for line but the header, and
 views therefore agree with sign-off at the pins but for the two timers'
 0.2 ps, which is the gap that the budget margin takes. That figure was
 measured on the lane's port ends; on the row builder's ``cell_ready`` ends
-the laypnr timer on the same extraction later read hold 3.6 ps worse than
+the layout tool's timer on the same extraction later read hold 3.6 ps worse than
 sign-off (section Respin), a difference that the views do not carry, since
 a pessimistic view only asks the top for more. The flow's own
-repair still extracts with laypnr, so the repair margins cover what is
+repair still extracts with the layout tool, so the repair margins cover what is
 left: the lane's ``ROUTED_HOLD_MARGIN`` goes from 12 to 9 ps (3 ps of target,
 3.4 ps for flat timing and 2.3 ps, the largest remaining loss on a lane
 port end), and the row builder's from 8 to 10 ps (3 ps and the 6.8 ps that
@@ -289,12 +289,12 @@ The row builder's routed repair ended at +4.5 ps in the flow's view on two
 ``cell_ready`` ends (``u_output.write_pointer_q`` and ``count_q[0]``),
 under its 10 ps margin, because the budget of -41.8 ps is 6.8 ps tighter
 than release 1.2's and the ends' setup could not pay for a buffer. Timed
-in a laypnr session on the OpenROAD extraction that the views use, the
+in a session of the layout tool on the OpenROAD extraction that the views use, the
 same ends read +2.1 and +4.1 ps at FF, which would have failed the 3 ps
 goal. A routed hold trim (a slower flavour for the last gate of such an
 end) lifted ``write_pointer_q`` to +6.3 ps for 16 ps of setup at SS. Run
 ``clean-7`` had meanwhile signed off the untrimmed row builder at +5.7 ps of
-hold and +35.6 ps of setup, so the laypnr estimate had been 3.6 ps low on
+hold and +35.6 ps of setup, so the layout tool's estimate had been 3.6 ps low on
 that end, and the trim was taken out before run ``clean-8``. The estimate's
 error on these ends is not explained; the lane's ends agreed within 0.2 ps.
 

@@ -181,7 +181,7 @@ SRAMs and register files, their power and so the drop) are estimates.
   An endpoint whose difference no word shows would be left unpatched, and
   only the sign-off's equivalence check would find it (run record "Cutoff
   ECO: layout stage on the routed lane", section Respun lane).
-* The laypnr estimate on the views' extraction read the row builder's
+* The layout tool's estimate on the views' extraction read the row builder's
   `cell_ready` hold ends 3.6 ps worse than sign-off (+2.1 against +5.7 ps);
   the lane's ends agreed within 0.2 ps. The cause is not known.
 * The block holds 213,824 placed cells against the planned 119,000,
