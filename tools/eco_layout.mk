@@ -101,7 +101,7 @@ endef
 eco-views:
 	@mkdir -p $(ECO_LANE)/views
 	@grep -v set_driving_cell constraints/bvp_lane.func.sdc > $(ECO_LANE)/views/bvp_lane.views.sdc
-	@cp constraints/bvp_lane.func.budgets.sdc constraints/bvp_lane.shift.budgets.sdc $(ECO_LANE)/views/
+	@cp $(call pnr_sdc_sourced,bvp_lane) $(ECO_LANE)/views/
 	@$(call pnr_extract,$(ECO_LANE)/final/bvp_lane.def,$(ECO_LANE)/views/bvp_lane.spef,)
 	@for corner in slow fast typical; do \
 	  echo "eco-views: $$corner"; \

@@ -16,9 +16,11 @@ PNR_PARTITION_LEFS = $(PNR_BUILD)/bvp_lane/views/bvp_lane.lef $(PNR_BUILD)/bvp_r
 # Inputs of a level: the synthesized netlist and the functional constraints
 pnr_netlist = $(or $(PNR_NETLIST_$(1)),$(PNR_BUILD)/$(1)/synth/$(1).v)
 pnr_sdc = $(or $(PNR_SDC_$(1)),$(PNR_ROOT)/constraints/$(1).func.sdc)
-# Hold budgets that a partition's SDC sources from its own folder: a copy of
-# the SDC needs them beside it
-pnr_sdc_budgets = $(wildcard $(PNR_ROOT)/constraints/$(1).*.budgets.sdc)
+# Files that a level's constraints source from their own folder, such as a
+# partition's hold budgets: every copy of the constraints needs them beside it
+SDC_SOURCED = sed -n 's/^source \[file join \[file dirname \[info script\]\] \([^]]*\)\].*/\1/p' | sort -u
+pnr_sdc_sourced = $(addprefix $(PNR_ROOT)/constraints/,$(shell cat $(wildcard $(PNR_ROOT)/constraints/$(1).func.sdc \
+  $(PNR_ROOT)/constraints/$(1).shift.sdc) | $(SDC_SOURCED)))
 pnr_work = $(PNR_BUILD)/pnr/$(1)
 pnr_results = $(call pnr_work,$(1))/results/asap7/$(1)/$(or $(2),base)
 pnr_reports = $(call pnr_work,$(1))/reports/asap7/$(1)/$(or $(2),base)
@@ -134,10 +136,10 @@ $(call pnr_results,$(1),$(2))/1_2_yosys.v: $(call pnr_netlist,$(1)) $(PNR_ROOT)/
 	cp $$< $$@
 	rm -f $$(dir $$@)1_synth.odb
 
-$(call pnr_results,$(1),$(2))/1_2_yosys.sdc: $(call pnr_sdc,$(1)) $(call pnr_sdc_budgets,$(1))
+$(call pnr_results,$(1),$(2))/1_2_yosys.sdc: $(call pnr_sdc,$(1)) $(call pnr_sdc_sourced,$(1))
 	mkdir -p $$(dir $$@)
 	cp $$< $$@
-	$(if $(call pnr_sdc_budgets,$(1)),cp $(call pnr_sdc_budgets,$(1)) $$(dir $$@))
+	$(if $(call pnr_sdc_sourced,$(1)),cp $(call pnr_sdc_sourced,$(1)) $$(dir $$@))
 	rm -f $$(dir $$@)1_synth.odb
 endef
 
@@ -218,7 +220,7 @@ picture-$(1)-%:
 views-$(1):
 	mkdir -p $(PNR_BUILD)/$(1)/views
 	grep -v set_driving_cell $(call pnr_sdc,$(1)) > $(PNR_BUILD)/$(1)/views/$(1).views.sdc
-	$(if $(call pnr_sdc_budgets,$(1)),cp $(call pnr_sdc_budgets,$(1)) $(PNR_BUILD)/$(1)/views/)
+	$(if $(call pnr_sdc_sourced,$(1)),cp $(call pnr_sdc_sourced,$(1)) $(PNR_BUILD)/$(1)/views/)
 	if [ -f $(PNR_BUILD)/$(1)/final/$(1).odb ]; then \
 	  database=$(PNR_BUILD)/$(1)/final/$(1).odb; stage=final; \
 	else \
@@ -438,10 +440,6 @@ HANDOFF_DIR ?= $(PNR_BUILD)/handoff
 HANDOFF_REVISIONS ?= base eco
 HANDOFF_THREADS ?= 3
 HANDOFF_LEVELS := bvp_lane bvp_row_builder bvp_top
-
-# Files that a level's constraints source from their own folder, which the
-# hand-off delivers beside them
-HANDOFF_SOURCED = sed -n 's/^source \[file join \[file dirname \[info script\]\] \([^]]*\)\].*/\1/p' | sort -u
 HANDOFF_PARTITIONS := bvp_lane bvp_row_builder
 HANDOFF_CORNERS := slow typical fast
 
@@ -544,7 +542,7 @@ handoff-$(1)-$(2): $(if $(filter bvp_top,$(2)),$(addprefix handoff-$(1)-,$(HANDO
 	else \
 	  echo "handoff: $(1) $(2): writing views from $$$$database"; \
 	  grep -v set_driving_cell $(PNR_ROOT)/constraints/$(2).func.sdc > $(call handoff_work,$(1),$(2))/$(2).views.sdc; \
-	  $(if $(call pnr_sdc_budgets,$(2)),cp $(call pnr_sdc_budgets,$(2)) $(call handoff_work,$(1),$(2))/ || exit 1;) \
+	  $(if $(call pnr_sdc_sourced,$(2)),cp $(call pnr_sdc_sourced,$(2)) $(call handoff_work,$(1),$(2))/ || exit 1;) \
 	  for corner in $(HANDOFF_CORNERS); do \
 	    PNR_IN=$$$$database PNR_STAGE=final PNR_CORNER=$$$$corner PNR_SPEF=$(call handoff_copy,$(1),$(2)).spef \
 	    PNR_SDC=$(call handoff_work,$(1),$(2))/$(2).views.sdc PNR_LEVEL=$(2) SCAN_ENABLE_FREE=1 \
@@ -574,8 +572,7 @@ handoff-$(1)-$(2): $(if $(filter bvp_top,$(2)),$(addprefix handoff-$(1)-,$(HANDO
 	  printf '%s\t%s\t%s\n' $(2)/$(2).$$$$suffix $(HANDOFF_MAKE_$(1)_$(2)) $(call handoff_copy,$(1),$(2)).$$$$suffix \
 	    >> $(call handoff_work,$(1),$(2))/sources.tsv; \
 	done
-	@for file in $(2).func.sdc $(2).shift.sdc \
-	    $$$$(cat $(PNR_ROOT)/constraints/$(2).func.sdc $(PNR_ROOT)/constraints/$(2).shift.sdc | $(HANDOFF_SOURCED)); do \
+	@for file in $(2).func.sdc $(2).shift.sdc $(notdir $(call pnr_sdc_sourced,$(2))); do \
 	  test -f $(PNR_ROOT)/constraints/$$$$file || \
 	    { echo "handoff: FAIL $(1) $(2): constraints/$$$$file, which the level's constraints source, is missing"; exit 1; }; \
 	  cp $(PNR_ROOT)/constraints/$$$$file $(call handoff_out,$(1),$(2))/ || exit 1; \
@@ -601,7 +598,7 @@ handoff-$(1): $(addprefix handoff-$(1)-,$(HANDOFF_LEVELS))
 	  done; } > $(HANDOFF_DIR)/$(1)/manifest.tmp
 	@sourced=0; \
 	for level in $(HANDOFF_LEVELS); do \
-	  for name in $$$$(cat $(HANDOFF_DIR)/$(1)/$$$$level/$$$$level.func.sdc $(HANDOFF_DIR)/$(1)/$$$$level/$$$$level.shift.sdc | $(HANDOFF_SOURCED)); do \
+	  for name in $$$$(cat $(HANDOFF_DIR)/$(1)/$$$$level/$$$$level.func.sdc $(HANDOFF_DIR)/$(1)/$$$$level/$$$$level.shift.sdc | $(SDC_SOURCED)); do \
 	    sourced=$$$$((sourced + 1)); \
 	    grep -q "^$$$$level/$$$$name	" $(HANDOFF_DIR)/$(1)/manifest.tmp || \
 	      { echo "handoff: FAIL $(1): $$$$level/$$$$name, which the level's constraints source, is not in the hand-off"; exit 1; }; \
@@ -666,7 +663,7 @@ handoff-negative:
 	    echo placeholder > $(HANDOFF_NEGATIVE)/budgets/eco/$$level/$$file; \
 	    printf '%s\t%s\t%s\n' $$level/$$file negative placeholder >> $(HANDOFF_NEGATIVE)/budgets/work/eco/$$level/sources.tsv; \
 	  done; \
-	  for file in $$level.func.sdc $$level.shift.sdc $$(cat constraints/$$level.func.sdc constraints/$$level.shift.sdc | $(HANDOFF_SOURCED)); do \
+	  for file in $$level.func.sdc $$level.shift.sdc $$(cat constraints/$$level.func.sdc constraints/$$level.shift.sdc | $(SDC_SOURCED)); do \
 	    cp constraints/$$file $(HANDOFF_NEGATIVE)/budgets/eco/$$level/; \
 	    printf '%s\t%s\t%s\n' $$level/$$file negative constraints/$$file >> $(HANDOFF_NEGATIVE)/budgets/work/eco/$$level/sources.tsv; \
 	  done; \
