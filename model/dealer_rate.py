@@ -4,14 +4,17 @@
 import argparse
 import random
 
-LANES = 4
-SEGMENT_POINTS = 16
-COLUMNS_PER_ROW = 256
+from cycle_estimate import (BEAT_BUS_PER_LANE, COLUMNS_PER_ROW, CREDIT_COUNT, CREDIT_PULSE, DEALER_REGISTER,
+                            LANES, QUEUE_WRITE, SEGMENT_POINTS)
 
-# Cycles from a dealt beat to its points in lane l's queue count, and from a
-# pop to its credit in the dealer's count
-QUEUE_ARRIVAL = 3
-CREDIT_RETURN = 2
+
+def queue_arrival(lane):
+    """Cycles from a dealt beat to its points in the lane's queue count."""
+    return DEALER_REGISTER + BEAT_BUS_PER_LANE * (lane + 1) + QUEUE_WRITE
+
+
+# Cycles from a pop to its credit in the dealer's count
+CREDIT_RETURN = CREDIT_PULSE + CREDIT_COUNT
 
 
 def cut(sizes):
@@ -88,7 +91,7 @@ def rate(beats, queue_entries):
             last = cycle
             for lane in range(LANES):
                 if use[lane]:
-                    due = cycle + QUEUE_ARRIVAL + lane
+                    due = cycle + queue_arrival(lane)
                     arrivals[lane][due] = arrivals[lane].get(due, 0) + use[lane]
                     credits[lane] -= use[lane]
             open_lane = lanes[3]
