@@ -82,6 +82,24 @@ Step                        Started  Time (s) Result
 The ECO sign-offs ran on 8 cores. The base top's layout, sign-off and level
 checks were not made again, since no input of theirs changed.
 
+Other runs of the session
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The development build ``r14-dev`` built the same layouts step by step
+before ``clean-9``. Its row builder and lane sign-offs (``--record``; the row
+builder's bench on the RTL before the dealer change, the lane's with the
+cases before the new throughput frames) ended SIGNOFF PASS with 28 checks
+each, the row builder at +35.6 ps setup and +5.7 ps hold and the lane
+at +44.3 and +7.8 ps. Its ECO lane sign-off was stopped, to leave the cores
+to ``clean-9``. Its top gave the start digest of the metal-only stage and the
+spares and rerouted nets that the tops' sign-off configurations name, its
+ECO was made again after ``ab722cb`` and equals ``clean-9``'s byte for byte,
+and ``make clock-measure`` ran on it. A first start of ``clean-9`` on
+``5891958`` was stopped after its layouts, because its testbench was not the
+locked one, and a start on ``0230fdc`` in a folder without the lock beside
+it was stopped after 13 s and started again beside the lock. A first CI run
+on ``5891958`` was stopped with that start.
+
 The last lines of the five sign-offs::
 
    SIGNOFF PASS bvp_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
