@@ -2,7 +2,7 @@ CI runs
 =======
 
 Run ``ci-2`` passed every step, in 1,036 s. It is described after run
-``ci-1``. Runs ``ci-19`` to ``ci-23`` are those of release 1.3: they ran
+``ci-1``. Runs ``ci-19`` to ``ci-24`` are those of release 1.3: they ran
 ``.ci/run`` on fresh clones with an empty HOME beside the clean runs, so
 their times hold the load of those runs.
 
@@ -122,6 +122,7 @@ ci-22    acd4d4a    780 s      17 of 17 steps, beside run clean-9's
                                partition sign-offs
 ci-23    3c998be    679 s      17 of 17 steps, beside the hand-off of run
                                clean-9
+ci-24    2599ec3    649 s      17 of 17 steps, alone on the machine
 ======== ========== ========== ===========================================
 
 From run ``ci-14`` on, CI also patches and synthesizes release 1.2's ID

@@ -213,7 +213,7 @@ layout flow through global placement with its equivalence proof, the
 sign-off's early checks at every level, and the floorplan check with its
 spare faults. After the shared first steps it runs three streams of steps
 side by side; run `ci-18` (`bd7b471`) took 746 s alone on the machine, and
-run `ci-23` (`3c998be`) passed all 17 steps in 679 s (run record "CI
+run `ci-24` (`2599ec3`) passed all 17 steps in 649 s (run record "CI
 runs").
 `make signoff` rebuilds both revisions from a clean checkout to GDS, the
 ECO included, makes the metal-only `ID` change of both tops, runs the five
