@@ -310,6 +310,20 @@ def uniform_counts(seed, least, most):
     return lambda rng, row: [sizes.randint(least, most) for _ in range(256)]
 
 
+def paired_counts(seed, least, most):
+    """Points per pillar in pairs that add to least + most, shuffled within the row, so that every row holds the same number."""
+    sizes = random.Random(seed)
+
+    def counts(rng, row):
+        row_sizes = []
+        for _ in range(128):
+            size = sizes.randint(least, most)
+            row_sizes += [size, least + most - size]
+        sizes.shuffle(row_sizes)
+        return row_sizes
+    return counts
+
+
 def full_rows(rng, config, rows, counts_of_row, spread=12):
     pillars = []
     for row in range(rows):
@@ -357,8 +371,15 @@ def pillar32():
                            frames=[uniform_counts(16, 1, 8)] * 14)
 
 
+# pillar4 adds six frames whose pillars hold 1 to 7 points: three of rows of
+# exactly 1,024 points, and three drawn uniformly from size seeds whose frames
+# average four points or more.
+
 def pillar4():
-    return throughput_case("pillar4", 4, 8, lambda rng, row: [4] * 256)
+    frames = []
+    for paired_seed, uniform_seed in ((0, 1), (1, 3), (2, 6)):
+        frames += [paired_counts(paired_seed, 1, 7), uniform_counts(uniform_seed, 1, 7)]
+    return throughput_case("pillar4", 4, 4, lambda rng, row: [4] * 256, frames=frames)
 
 
 def registers():
@@ -866,8 +887,8 @@ def score_word_wrap():
     for delay in range(160, 185):
         case.ready(READY_ARBITER, 0)
         short = [random_pillar(rng, row + line, column + 4 * index, 2) for line in (0, 1) for index in range(4)]
-        head = [random_pillar(rng, row + 2, column + 2 * index, 16) for index in range(44)]
-        tail = [random_pillar(rng, row + 2, column + 2 * index, 16) for index in range(44, 76)]
+        head = [random_pillar(rng, row + 2, column + 2 * index, 16) for index in range(52)]
+        tail = [random_pillar(rng, row + 2, column + 2 * index, 16) for index in range(52, 84)]
         head_beats = (2 * len(short) + 16 * len(head)) // 4
 
         def resume(delay=delay):

@@ -1,7 +1,9 @@
 // Lane result buffer
 
+// Six slots and the row builder's two per lane keep pass 2 issuing while the
+// results wait nine cycles or more for serial order behind the other lanes.
 module bvp_lane_result_buffer #(
-  parameter int DEPTH = 4
+  parameter int DEPTH = 6
 ) (
   input  logic         clk,
   input  logic         rst_local_n,
