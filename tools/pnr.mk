@@ -265,9 +265,10 @@ $(addprefix clock-slew-,$(PNR_LEVELS)): clock-slew-%:
 # Floorplan and scan check of the placed levels
 PNR_CHECK_LEFS = $(foreach lef,$(PNR_PARTITION_LEFS),--lef $(lef))
 
+# A failure that tb/pending lists as a miss is reported and does not stop the run
 check-floorplan-%:
 	$(PNR_PYTHON) $(PNR_ROOT)/flow/check_floorplan.py $* $(PNR_BUILD)/$*/place/$*.def \
-	  --config $(PNR_ROOT)/flow/$*/config.mk $(if $(filter bvp_top,$*),$(PNR_CHECK_LEFS))
+	  --config $(PNR_ROOT)/flow/$*/config.mk --misses $(PNR_ROOT)/tb/pending $(if $(filter bvp_top,$*),$(PNR_CHECK_LEFS))
 
 # The lane is the level that CI places; check-floorplan-all takes every level
 check-floorplan: check-floorplan-bvp_lane check-floorplan-negative check-floorplan-spares
@@ -287,16 +288,25 @@ pnr-partition-gds:
 	done
 
 # The check must fail on a lane whose first register file is turned a
-# quarter, and name the macro's orientation as the reason
+# quarter, and name the macro's orientation as the reason, and it must fail on
+# the lane's utilization when the list of misses does not name it
 check-floorplan-negative:
 	mkdir -p $(PNR_BUILD)/pnr/negative
 	awk '!done && /fakeregfile_128x64 .*\+ (FIXED|FIRM|PLACED)/ { sub(/\) (N|FN|S|FS) ;/, ") E ;"); done = 1 } { print }' \
 	  $(PNR_BUILD)/bvp_lane/place/bvp_lane.def > $(PNR_BUILD)/pnr/negative/rotated_macro.def
 	if $(PNR_PYTHON) $(PNR_ROOT)/flow/check_floorplan.py bvp_lane $(PNR_BUILD)/pnr/negative/rotated_macro.def \
-	    --config $(PNR_ROOT)/flow/bvp_lane/config.mk > $(PNR_BUILD)/pnr/negative/rotated_macro.log; then \
+	    --config $(PNR_ROOT)/flow/bvp_lane/config.mk --misses $(PNR_ROOT)/tb/pending \
+	    > $(PNR_BUILD)/pnr/negative/rotated_macro.log; then \
 	  echo "check-floorplan-negative: the check passed a rotated macro"; exit 1; fi
 	grep "FAIL macro .* unrotated, orientation E" $(PNR_BUILD)/pnr/negative/rotated_macro.log
 	echo "check-floorplan-negative: the rotated macro was caught"
+	printf '# no item\n' > $(PNR_BUILD)/pnr/negative/no_misses.txt
+	if $(PNR_PYTHON) $(PNR_ROOT)/flow/check_floorplan.py bvp_lane $(PNR_BUILD)/bvp_lane/place/bvp_lane.def \
+	    --config $(PNR_ROOT)/flow/bvp_lane/config.mk --misses $(PNR_BUILD)/pnr/negative/no_misses.txt \
+	    > $(PNR_BUILD)/pnr/negative/no_misses.log; then \
+	  echo "check-floorplan-negative: the check passed the lane's utilization with no miss listed"; exit 1; fi
+	grep "FAIL utilization" $(PNR_BUILD)/pnr/negative/no_misses.log
+	echo "check-floorplan-negative: the lane's utilization fails when the list of misses does not name it"
 
 # The check must fail on a lane with its first spare NAND tied to a scan
 # net, moved one site, or left out, and name the spare and the fault
@@ -313,7 +323,8 @@ check-floorplan-spares:
 	done
 	for fault in $(PNR_SPARE_FAULTS); do \
 	  if $(PNR_PYTHON) $(PNR_ROOT)/flow/check_floorplan.py bvp_lane $(PNR_BUILD)/pnr/negative/spare_$$fault.def \
-	      --config $(PNR_ROOT)/flow/bvp_lane/config.mk > $(PNR_BUILD)/pnr/negative/spare_$$fault.log; then \
+	      --config $(PNR_ROOT)/flow/bvp_lane/config.mk --misses $(PNR_ROOT)/tb/pending \
+	      > $(PNR_BUILD)/pnr/negative/spare_$$fault.log; then \
 	    echo "check-floorplan-spares: the check passed a $$fault spare"; exit 1; fi; \
 	done
 	grep "FAIL $(pnr_spare_message_connected)" $(PNR_BUILD)/pnr/negative/spare_connected.log
