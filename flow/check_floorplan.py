@@ -12,9 +12,9 @@ import spares
 PLATFORM = os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
-# The lane's outline was sized at 54% and frozen; its 32-entry input queue
-# brings its synthesized area to 58.5% of that core.
-UTILIZATION = {"bvp_lane": 58.5, "bvp_row_builder": 52.0}
+UTILIZATION = {"bvp_lane": 54.0, "bvp_row_builder": 52.0}
+# Names of the utilization checks in the list of misses
+UTILIZATION_ITEM = {"bvp_lane": "lane-utilization", "bvp_row_builder": "row-builder-utilization"}
 # Scan flops, taps and placement repair add to the synthesized area that
 # sized the core.
 UTILIZATION_GROWTH = 8.0
@@ -44,11 +44,24 @@ PIN_SIDES = {
 class Failures:
     def __init__(self):
         self.items = []
+        self.checked = {}
 
-    def check(self, condition, message):
+    def check(self, condition, message, item=None):
         print("  %s %s" % ("pass" if condition else "FAIL", message))
+        if item:
+            self.checked[item] = condition
         if not condition:
-            self.items.append(message)
+            self.items.append((item, message))
+
+
+def read_misses(path):
+    """Names of the listed misses: the first word of each line that is not blank or a comment."""
+    names = set()
+    with open(path) as listing:
+        for line in listing:
+            if line.strip() and not line.startswith("#"):
+                names.add(line.split()[0])
+    return names
 
 
 # LEF: sizes and pin directions
@@ -177,7 +190,8 @@ def check_utilization(level, design, sizes, failures):
     target = UTILIZATION[level]
     failures.check(target - 1.0 <= utilization <= target + UTILIZATION_GROWTH,
                    "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2) within %.1f%% to %.1f%%" %
-                   (utilization, cell_area, macro_area, core_area, target - 1.0, target + UTILIZATION_GROWTH))
+                   (utilization, cell_area, macro_area, core_area, target - 1.0, target + UTILIZATION_GROWTH),
+                   UTILIZATION_ITEM[level])
 
 
 def macros_of(design, sizes):
@@ -449,6 +463,7 @@ def main():
     parser.add_argument("--config", help="the level's flow settings (config.mk)")
     parser.add_argument("--lef", action="append", default=[], help="extra LEF, such as a partition's abstract")
     parser.add_argument("--no-chains", action="store_true", help="the chains are not stitched yet")
+    parser.add_argument("--misses", help="list of misses whose failures are reported but do not fail the check")
     args = parser.parse_args()
 
     print("check_floorplan: %s, %s" % (args.level, args.def_file))
@@ -489,9 +504,22 @@ def main():
     print("check_floorplan: spare cells")
     check_spares(args.def_file, args.lef, failures)
 
-    if failures.items:
-        print("check_floorplan: FAIL, %d of the checks above" % len(failures.items))
+    # A listed miss fails no run while it stays missed, and a listed miss that
+    # is met fails, so that the list is brought up to date
+    listed = read_misses(args.misses) if args.misses else set()
+    missed = [message for item, message in failures.items if item in listed]
+    failed = [message for item, message in failures.items if item not in listed]
+    met = sorted(item for item, condition in failures.checked.items() if condition and item in listed)
+    for message in missed:
+        print("check_floorplan: MISS, listed in %s: %s" % (args.misses, message))
+    for item in met:
+        print("check_floorplan: FAIL, %s is listed as missed in %s but is met" % (item, args.misses))
+    if failed or met:
+        print("check_floorplan: FAIL, %d of the checks above" % (len(failed) + len(met)))
         return 1
+    if missed:
+        print("check_floorplan: PASS but for %d listed miss(es)" % len(missed))
+        return 0
     print("check_floorplan: PASS")
     return 0
 
