@@ -238,8 +238,8 @@ bus. The following rules complete the description above:
   ``frame_drained``. The cycles are counted whether or not a beat waits, so
   the first beat of a frame that reaches an idle block waits for the apply
   cycle only. Counting only while the beat waited held every committed frame
-  for 4 cycles (pillar4 run 3992 points per 1000 cycles, 3998 with the count
-  running ahead).
+  for 4 cycles (8 rows of 4-point pillars gave 3992 points per 1000 cycles,
+  3998 with the count running ahead).
 * ``pt_ready`` rises on the edge on which the retimed reset releases.
 * ``FRAME_COUNT[15:0]`` counts a frame when its ending beat leaves the input
   stage, and ``DROP_COUNT`` counts the dropped points of a beat at the same
@@ -290,7 +290,7 @@ cycle from the three register files, registers the read data beside the
 macros, forms ``v`` and multiplies it into the 16 accumulators with
 ``COLUMNS`` multipliers (16; a point takes 16 / ``COLUMNS`` cycles). Ring
 entries are freed as pass 2 reads them. After the last point the lane
-normalizes and writes the result into a four-entry result buffer. A lane has at
+normalizes and writes the result into a six-entry result buffer. A lane has at
 most 16 segments in flight, which the segment credits enforce.
 
 Result bus
@@ -352,10 +352,12 @@ are formed when pass 2 takes the descriptor.
 Pass 2 reads the last point of a segment only when a result buffer slot is
 free, and reserves the slot with that read. The slot is freed when its result
 is accepted. A slot is therefore held for at least 7 cycles, and a lane
-finishes at most four segments in 7 cycles. Results leave in serial order, so
+finishes at most six segments in 7 cycles. Results leave in serial order, so
 a finished result also waits for the earlier segments of the other lanes.
 With two slots, a lane that held both stopped pass 2 behind that wait, and the
 workload run reached 3360 points per 1000 cycles instead of 3975 with four.
+With four, pillars of 1 to 7 points that average four lost 1.5% of the rate
+(section Throughput).
 
 When the read of pass 2 falls on the score word that pass 1 writes in the same
 cycle, pass 2 keeps its address and reads again in the next cycle. A close
@@ -581,33 +583,46 @@ for every ``p`` of 4 or more, with no cycle to spare at ``p = 4``. The bank
 swap in the cycle after the last write and after the last read keeps that
 spare at zero rather than negative.
 
-A pillar of one point still costs its lane one cycle in each pass, but its
-result waits in serial order behind the other lanes. The four-slot result
-buffer and the two-result input register per lane in the row builder keep
-that wait from stopping pass 2. A configuration apply costs the cycles that
-the block takes to drain, and one cycle.
+With pillars of four points on average and every cell occupied, the row
+builder's input also has no cycle to spare. It takes one result a cycle in
+serial order, and a cycle in which the next serial has not reached it is
+lost, since nothing downstream can take two results in one cycle. The
+results of the other lanes then wait, and once a lane holds 16 segments in
+flight the dealer stops. A lane's finished results wait for serial order in
+its result slots, six in the lane's result buffer and two in the row
+builder's input. Pass 2 reserves a slot with the last point of a segment,
+and the loop from a take at the row builder to a new result in the freed
+slot is nine cycles (the ready register, the acceptance, the reservation,
+two read stages, two multiply stages, the normalization and the write;
+``model/cycle_estimate.py``). While the slots hold later results, pass 2
+stops, and a lane that is dealt several close serials delivers the next one
+late. The six slots keep that loss below the bound for pillars of 1 to 7
+points in rows of exactly 1,024 points: 3,992 to 3,999 points per 1,000
+cycles over 48 rows, in eight draws (run record "Throughput", section Result
+slots and serial order).
 
-Pillars of mixed sizes keep the rate while every row holds enough points. A
-row of 256 occupied cells with fewer than 1,024 points reaches the row builder
-in fewer than 256 cycles, but its readout still takes 256, and with two banks
-the input then waits for the readout. A row with more points than 1,024 cannot
-give those cycles back, so pillars of 1 to 7 points, exactly 4 on average in
-every row, give 3,950 points per 1,000 cycles (run ``average4``) and miss the
-bound of 3,980. Pillars of 1 to 8 points give rows of 1,152 points on average,
-whose input outlasts the readout, and run ``pillar32``, whose further frames
-hold them, gives 3,996. The cycle model above has no row builder and gives
-3,999 for both mixes, so the loss of ``average4`` lies in the row builder's
-readout.
+Pillars drawn freely from 1 to 7 points miss the bound in some frames. Their
+count of results per cycle wanders, and a run of short pillars brings more
+than one result a cycle, which the slots must hold until the input catches
+up. Frames of 48 rows whose pillars average four points or more give 3,968
+to 3,993, and 9 of 15 draws reach 3,980. Eight slots in the lane would give
+3,978 to 3,998 for the same draws, for another 812 flops in each lane. A
+frame whose pillars average fewer than four points is bounded by its
+average, since the input takes one result a cycle.
+
+A configuration apply costs the cycles that the block takes to drain, and
+one cycle.
 
 The testbench measures the rate in four runs of its sign-off bench that print
 ``FIGURE points_per_kcycle`` (points accepted per 1,000 cycles from the first
 accepted beat to the last): ``workload`` (every cell occupied, pillars of 1
-to 9 points, average 5), ``pillar4``, ``pillar16`` (then frames of 17-point
-and of 58-point pillars) and ``pillar32`` (then 14 frames of 1 to 8 points).
-The specification's bound is 3,980 in every run. The runs give 3,996 to 3,999
-with the RTL of commit ``272e71e`` ("Bludenz-BVP verification", section
-Throughput runs),
-and the one cycle in 1,000 that is missing is the first beat's apply.
+to 9 points, average 5), ``pillar4`` (then three frames of rows of exactly
+1,024 points and three frames drawn uniformly, all of 1 to 7 points),
+``pillar16`` (then frames of 17-point and of 58-point pillars) and
+``pillar32`` (then 14 frames of 1 to 8 points). The specification's bound is
+3,980 in every run. The runs give 3,997 to 3,999 with the RTL of commit
+``bc269c3`` ("Bludenz-BVP verification", section Throughput runs), and the
+one cycle in 1,000 that is missing is the first beat's apply.
 
 The rate assumes one pillar a cell. The row builder merges pillars that share
 a cell at two cycles a merge, so a cell of ``k`` pillars takes ``2k - 1`` of
@@ -637,12 +652,14 @@ and hold repair and the spare cells bring it to about 213,000 placed cells,
 against 232,363 in release 1.0, whose repair left 34,411 hold buffers where
 release 1.1 has 12,737. The flops alone explain most of the difference from
 the plan: the lane's 32-entry input queue holds 4,928 bits, its result buffer
-1,624 and the beat bus register 625, and the row builder holds two results
+2,436 and the beat bus register 625, and the row builder holds two results
 of 406 bits for each lane and carries 16 channels through the six readout
 stages. The lane and the top's own logic stay within 1.5 times their plan,
 and the row builder, at 1.67 times, does not. The sign-off limits allow
 44,000 cells for a partition and 18,000 for the top, and the synthesized
-count of every level is below its limit.
+count of every level is below its limit. With the 32-entry queue and the
+six-slot result buffer, the lane synthesizes to 35,004 cells with 11,358
+flops (run ``r15-dev``, commit ``bc269c3``).
 
 Release 1.2 adds no cell to any layout: its ``ID`` field is made from the
 top's spare cells. Synthesis of its patched top RTL (``make synth-id``, run
@@ -715,11 +732,13 @@ the top failed sign-off's port-buffer check on ``cell_ready`` (run
 figures. The RTL of the base revision was frozen again at ``14087b3``, which
 only drops an assertion that a random power-up state fired.
 
-The dealer's rule and the lane's 32-entry input queue (``272e71e``) follow
-from throughput runs that missed the bound (run record "Throughput", section
-Dealer rule and queue depth). The outlines stay those of the freeze, so the
-lane's synthesized area with scan flops and macros (6,983 um2) fills 58.5% of
-its core at the floorplan, against the 54% that sized it.
+The dealer's rule and the lane's 32-entry input queue (``272e71e``), and the
+lane's six-slot result buffer (``bc269c3``), follow from throughput runs that
+missed the bound (run record "Throughput", sections Dealer rule and queue
+depth, and Result slots and serial order). The outlines stay those of the
+freeze, so the lane's synthesized area with scan flops and macros
+(7,439 um2) fills 62.3% of its core at the floorplan, against the
+specification's 54% that sized it, and the lanes miss their utilization.
 
 The requirements freeze the floorplan, pins, power grid, clock tree, top and
 row builder for the cutoff ECO. The cutoff ECO keeps to that freeze in

@@ -266,32 +266,38 @@ Throughput runs
 Runs ``workload``, ``pillar4``, ``pillar16`` and ``pillar32`` of the sign-off
 bench print ``FIGURE points_per_kcycle``, and sign-off judges the least of
 them against 3,980. The figure counts every point of the run from its first
-accepted beat to its last. ``pillar16`` and ``pillar32`` send further frames
-straight after their first, in the same window and with no new
-configuration, so no drain or apply falls inside the figure. Points are packed
-four a beat, and every cell holds one pillar except in the first frame of
-``pillar32``. ``average4`` runs in ``make bench`` only, since the sign-off
+accepted beat to its last. ``pillar4``, ``pillar16`` and ``pillar32`` send
+further frames straight after their first, in the same window and with no
+new configuration, so no drain or apply falls inside the figure. Points are
+packed four a beat, and every cell holds one pillar except in the first frame
+of ``pillar32``. ``average4`` runs in ``make bench`` only, since the sign-off
 bench takes twelve runs at most.
 
-============ ================ ========================================== ========= ========
-Run          Frames x rows    Pillars                                    Before    After
-============ ================ ========================================== ========= ========
-``workload`` 1 x 8            1 to 9 points, 5 on average in every row   3,998     3,998
-``pillar4``  1 x 8            4 points                                   3,998     3,998
-``pillar16`` 1 x 2            16 points                                  3,707     3,999
+============ ================ ========================================== ======== ======== ========
+Run          Frames x rows    Pillars                                    Parent   272e71e  bc269c3
+============ ================ ========================================== ======== ======== ========
+``workload`` 1 x 8            1 to 9 points, 5 on average in every row   3,998    3,998    3,998
+``pillar4``  1 x 4            4 points                                            3,972    3,998
+\            3 x 4            1 to 7 points in pairs of ``x`` and
+                              ``8 - x``, 1,024 in every row
+\            3 x 4            1 to 7 points drawn uniformly
+``pillar16`` 1 x 2            16 points                                  3,707    3,999    3,999
 \            1 x 2            17 points
 \            1 x 2            58 points
-``pillar32`` 1 x 2            32 points in every other cell              3,965     3,996
+``pillar32`` 1 x 2            32 points in every other cell              3,965    3,996    3,997
 \            14 x 2           1 to 8 points drawn uniformly
-``average4`` 1 x 31           1 to 7 points, 4 on average in every row   3,910     3,950
-============ ================ ========================================== ========= ========
+``average4`` 1 x 31           1 to 7 points, 4 on average in every row   3,910    3,950    3,994
+============ ================ ========================================== ======== ======== ========
 
-The rates are points per 1,000 cycles, before the dealer and queue change of
-``272e71e`` (its parent's RTL) and after it, in Verilator. The sizes of 1 to 8
-points come from seed 16, the slowest of seeds 1 to 40, which ranged from
-3,965 to 3,990 before the change and from 3,990 to 3,999 after it.
-``average4`` stays below 3,980, and the specification's section Throughput
-gives the reason.
+The rates are points per 1,000 cycles in Verilator, with the RTL before the
+dealer and queue change of ``272e71e`` (its parent), after it, and after the
+six-slot result buffer of ``bc269c3``. The sizes of 1 to 8 points come from
+seed 16, the slowest of seeds 1 to 40, which ranged from 3,965 to 3,990
+before the dealer change and from 3,990 to 3,999 after it. The frames of 1 to
+7 points in ``pillar4`` alternate paired and uniform sizes, and the uniform
+ones come from size seeds 1, 3 and 6, whose frames average four points or
+more (4.06, 4.06 and 4.04). Before ``bc269c3``, ``pillar4`` held only its
+first frame, in 8 rows, and gave 3,998.
 
 Score-word collisions
 ---------------------
@@ -310,10 +316,10 @@ reads the word again. Pass 2 can meet a pass-1 write in its word in two ways:
 
 ``score_word_wrap`` sends 25 frames of three rows while ``cell_ready`` stays
 low. Rows 0 and 1 hold eight pillars of 2 points, which occupy both banks of
-the row builder, so every result of row 2 waits in its lane. Row 2 holds 44
+the row builder, so every result of row 2 waits in its lane. Row 2 holds 52
 pillars of 16 points. Pass 2 of each lane stops at the last point of its
-fifth row-2 segment, which lies at an odd entry because every segment is
-even, while pass 1 goes on filling the ring. After the 44th pillar the cells
+seventh row-2 segment, which lies at an odd entry because every segment is
+even, while pass 1 goes on filling the ring. After the 52nd pillar the cells
 flow again, and 32 more pillars follow after a delay of 160 to 184 cycles,
 one value a frame. The delay moves the pop that fills each lane's ring
 against the cycle in which that lane's pass 2 reads again, and at one value
@@ -333,16 +339,17 @@ has neither the probe nor ``score_word_wrap``.
 the patch in ``tests/faults``, builds the testbench on it and runs both
 cases. It passes only when each run ends ``BENCH FAIL`` on a cell value.
 
-The results come from run ``score-word-wrap``:
+The results come from ``make bench`` and ``make bench-fault-score-word`` on the
+RTL of ``bc269c3``, with the six-slot result buffer:
 
 ================================ ============ ========= ============ =====================================
 Run                              In the lap   A lap     Run time     Result
                                               behind
 ================================ ============ ========= ============ =====================================
-``score_word``                   26           0         1.5 s        PASS
-``score_word_wrap``              0            4         0.5 s        PASS, one collision in each lane
+``score_word``                   29           0         1.5 s        PASS
+``score_word_wrap``              0            4         0.7 s        PASS, one collision in each lane
 ``score_word``, no hold          23           0                      FAIL at cell 514 (frame 2)
-``score_word_wrap``, no hold     0            4                      FAIL at 4 cells, in frames 6, 10
+``score_word_wrap``, no hold     0            4                      FAIL at 3 cells, in frames 6, 10
                                                                      and 14
 ================================ ============ ========= ============ =====================================
 

@@ -6,6 +6,8 @@ QUEUE_ENTRIES = 32
 SEGMENT_CREDITS = 16
 SEGMENT_POINTS = 16
 COLUMNS_PER_ROW = 256
+RESULT_SLOTS = 6            # lane result buffer
+ROW_INPUT_SLOTS = 2         # row builder's input, per lane
 
 # Register stages, in cycles
 DEALER_REGISTER = 1
@@ -46,6 +48,14 @@ def segment_in_flight(points, queue_wait):
             + RESULT_BUFFER + ROW_INPUT_REGISTER + CREDIT_PULSE + CREDIT_COUNT)
 
 
+def result_loop():
+    """Cycles from a take at the row builder's input to a new result in the slot that it frees."""
+    ready = ROW_INPUT_REGISTER
+    acceptance = RESULT_BUFFER
+    reservation = 1
+    return ready + acceptance + reservation + PASS2_READ + PASS2_MULTIPLY + NORMALIZE + RESULT_BUFFER
+
+
 def main():
     print("Credit loop")
     for lane in range(LANES):
@@ -69,6 +79,13 @@ def main():
     long_flight = segment_in_flight(SEGMENT_POINTS, 0)
     print(f"  serial order: a {SEGMENT_POINTS}-point segment holds the credits of later results for "
           f"{long_flight} cycles, {long_flight / 4:.1f} four-point segments a lane")
+
+    # Results leave in serial order, so a lane's finished results wait in its slots
+    loop = result_loop()
+    slots = RESULT_SLOTS + ROW_INPUT_SLOTS
+    print("Result slots")
+    print(f"  a take frees a slot that holds a new result {loop} cycles later; {slots} slots a lane "
+          f"({RESULT_SLOTS} in the lane, {ROW_INPUT_SLOTS} in the row builder)")
 
     # Rows alternate between the banks, so a row waits for its successor's first result
     print("Row completion (four points a pillar, every cell occupied)")

@@ -15,3 +15,6 @@ synth-4,eee96ca,bvp_top,10606,3117,1,1548.2,0.0,10136,266,204,1.9
 synth-5,14087b3,bvp_lane,30689,9293,33,4975.5,779.7,27116,2276,1297,4.2
 synth-5,14087b3,bvp_row_builder,36839,9083,27,5629.3,8255.6,30997,3210,2632,7.1
 synth-5,14087b3,bvp_top,10606,3117,1,1548.2,0.0,10136,266,204,1.9
+r15-dev,bc269c3,bvp_lane,35004,11358,45,5808.0,779.7,31487,2389,1128,3.2
+r15-dev,bc269c3,bvp_row_builder,36839,9083,27,5629.3,8255.6,30997,3210,2632,7.1
+r15-dev,bc269c3,bvp_top,10719,3122,1,1557.9,0.0,10121,298,300,2.8

@@ -226,10 +226,10 @@ pillar32   32 points in every other cell, then 14       3,965       3,996
 average4   1 to 7 points, exactly 4 a row on average    3,910       3,950
 ========== ============================================ =========== ===========
 
-``average4`` runs outside the sign-off bench and stays below 3,980. Its loss
-is not in the dealing, since the model gives 3,999 for it, and the
-specification (section Throughput) puts it at the row builder's readout.
-That cause was reasoned, not traced cycle by cycle.
+``average4`` runs outside the sign-off bench and stayed below 3,980. Its loss
+is not in the dealing, since the model gives 3,999 for it. It was put at the
+row builder's readout by reasoning; the trace in section Result slots and
+serial order found the cause elsewhere.
 
 Not run
 -------
@@ -237,3 +237,94 @@ Not run
 * The model has no segment credits and no row builder. The RTL runs above
   hold both.
 * Queues of 28 entries with other rules than those in the table.
+
+Result slots and serial order
+=============================
+
+Pillars of 1 to 7 points that average four, with every cell occupied, lost
+1.5% of the rate at ``272e71e``: 3,940 to 3,960 points per 1,000 cycles over
+48 rows of sizes in pairs of ``x`` and ``8 - x`` (1,024 points in every row),
+and 3,930 to 3,958 for sizes drawn uniformly. Commit ``bc269c3`` gives the
+lane's result buffer six slots in place of four.
+
+Measurement
+-----------
+
+A trace module in a scratch copy of the testbench (deeper stimulus and cell
+memories, not in the repository) wrote one line for each segment's deal,
+pass-1 start, pass-2 start and end, acceptance at the row builder and take,
+for each cycle in which the row builder's input could take a result but
+found its next serial missing while another lane's result waited, for each
+cycle in which pass 2 waited for a result slot, and for each beat that the
+dealer held. One paired draw (seed 3001, 48 rows):
+
+=================================================== =========== ===========
+Count                                               Four slots  Six slots
+=================================================== =========== ===========
+Points per 1,000 cycles                             3,941       3,996
+Input cycles with the next serial missing           218         44
+of which the serial's pass 2 had ended              218         44
+Beats held by the dealer, all for segment credits   180         9
+Lane cycles with pass 2 waiting for a slot          817         115
+Cycles with a result waiting for a bank             0           0
+=================================================== =========== ===========
+
+In every cycle in which the input missed its next serial, pass 2 had issued
+that segment's last point only 4 to 6 cycles before, and its start had
+waited about 30 cycles behind earlier segments of the same lane. Those had
+stopped at their last point, because the lane's slots (four in the lane, two
+in the row builder) held later results that waited for serial order. The
+loop from a take at the row builder to a result in the freed slot is about
+nine cycles, so six slots cannot carry a lane through a run of close
+serials. The banks never held a write, so the readout was not the cause.
+
+Fix
+---
+
+``bvp_lane_result_buffer`` has six slots (``DEPTH`` 6). Points per 1,000
+cycles over 48 rows, by the slots in the lane; the uniform draws are the 15
+of seeds 2000 to 2023 whose pillars average four points or more:
+
+=========================================== ============ ============ ============ ============
+Pillars of 1 to 7 points                    Four slots   Five slots   Six slots    Eight slots
+=========================================== ============ ============ ============ ============
+Paired, eight draws                         3,940 to     3,976 to     3,992 to     3,999
+                                            3,960        3,990        3,999
+Uniform, 15 draws averaging four or more    3,930 to     3,957 to     3,968 to     3,978 to
+                                            3,958        3,980        3,993        3,998
+Uniform draws reaching 3,980                0 of 15      1 of 15      9 of 15      14 of 15
+=========================================== ============ ============ ============ ============
+
+Six slots are kept. Five miss the paired draws, and eight add another 812
+flops to a lane that already misses its utilization. Uniform draws still
+lose at six slots, since a run of short pillars brings more than one result
+a cycle, which the slots must hold until the input catches up: the trace of
+the slowest draw (seed 2014, average 4.0009 points, 3,968) shows 125 input
+cycles with the next serial missing, 97 held beats, 460 lane cycles waiting
+for a slot, and no bank wait. Draws that average fewer than four points
+(9 of the 24) are bounded by their average, since the input takes one
+result a cycle. The 83 two-row and 48-row cases of section Dealer rule and
+queue depth (constant sizes of 4 to 72 and 96 to 257 points, and mixes of 1
+to 8) give the same rates as at ``272e71e``, but one draw of 1 to 8 points,
+which rises from 3,995 to 3,999; the least is 3,992 (``p`` = 4).
+
+Tests
+-----
+
+``pillar4`` now sends six 4-row frames of 1 to 7 points after its 4-point
+frame: three paired and three uniform from size seeds 1, 3 and 6, whose
+frames average 4.06, 4.06 and 4.04 points. It gives 3,972 on the RTL of
+``272e71e`` and 3,998 on that of ``bc269c3``. ``average4`` gives 3,950 and
+3,994. ``score_word_wrap`` needed 52 row-2 pillars in place of 44 to fill the
+ring before pass 2 stops, since each lane holds two more results; with 44 it
+met no score word a lap behind and failed.
+
+Not run
+-------
+
+* More segment credits with a deeper descriptor queue. Four lanes of 32
+  segments in flight would exceed what the 7-bit serial can tell apart.
+* A change of the row builder's input to take more than one result a cycle,
+  which its single-ported banks could not write.
+* Uniform draws over more than 48 rows, and seeds beyond the 24 above.
+
