@@ -386,10 +386,10 @@ check_placement
 global_connect
 
 # Repair setup on the new cells only: every kept cell and every net without
-# a pin of a new cell is held untouched, so that sizing and buffering stay
-# inside the patch. Setup repair also pads hold ends on the way, and on the
-# release 1.1 lane, with the nets free, it put 31 buffers on the lane's own
-# beat bus, configuration and register file inputs.
+# a pin of a new cell is held untouched, so that sizing and rebuilding stay
+# inside the patch. With the nets free, setup repair on the release 1.1 lane
+# put 31 buffers on the lane's own beat bus, configuration and register file
+# inputs.
 set held {}
 foreach inst [$block getInsts] {
   if {[lsearch -exact $::eco_new $inst] < 0 && ![$inst isDoNotTouch]} {
@@ -414,7 +414,18 @@ foreach net [$block getNets] {
 }
 estimate_parasitics -placement
 set before [llength [$block getInsts]]
-repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning
+
+# Leave hold out of setup repair, then pad the patch's own hold ends
+# On the placement estimate the held beat bus registers miss hold by a few
+# ps, which sign-off does not see, and setup repair takes itself back when
+# hold gets any worse. Rebuilding the patch's cones without buffers keeps the
+# ECO within its 150 added cells; with buffers it took 22 to 24 more.
+set hold_ends [all_registers -data_pins]
+set_false_path -hold -to $hold_ends
+repair_timing -setup -setup_margin 0 -skip_gate_cloning -remap -skip_buffering
+unset_path_exceptions -hold -to $hold_ends
+repair_timing -hold -hold_margin 4
+set ::eco_new [lmap inst $::eco_new {if {[catch {$inst getName}]} continue; set inst}]
 foreach inst $held {
   $inst setDoNotTouch 0
 }
