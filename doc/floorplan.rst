@@ -198,8 +198,8 @@ the partition's views are written, and each view folder holds it per corner
 =================== ======== ======== ======== =========================
 Partition           SS (ps)  TT (ps)  FF (ps)  Run
 =================== ======== ======== ======== =========================
-``bvp_lane``        291.5    207.9    160.6    ``clean-9`` (release 1.3)
-``bvp_row_builder`` 312.2    225.7    176.3    ``clean-9`` (release 1.3)
+``bvp_lane``        267.8    192.2    149.8    ``clean-10`` (release 1.3)
+``bvp_row_builder`` 312.2    225.7    176.3    ``clean-10`` (release 1.3)
 =================== ======== ======== ======== =========================
 
 The top's ``clk`` pin stands on the south edge between the two middle lanes.

@@ -654,8 +654,8 @@ release 1.1 has 12,737. The flops alone explain most of the difference from
 the plan: the lane's 32-entry input queue holds 4,928 bits, its result buffer
 2,436 and the beat bus register 625, and the row builder holds two results
 of 406 bits for each lane and carries 16 channels through the six readout
-stages. The lane and the top's own logic stay within 1.5 times their plan,
-and the row builder, at 1.67 times, does not. The sign-off limits allow
+stages. At that commit the lane and the top's own logic stayed within 1.5
+times their plan, and the row builder, at 1.67 times, did not. The sign-off limits allow
 44,000 cells for a partition and 18,000 for the top, and the synthesized
 count of every level is below its limit. With the 32-entry queue and the
 six-slot result buffer, the lane synthesizes to 35,004 cells with 11,358
@@ -683,24 +683,27 @@ Level               Placed    Placed    Hold buffers   Hold buffers
 With four lanes the block holds 208,913 placed cells and 8,076 hold buffers.
 
 The dealer's rule and the lane's 32-entry input queue (``272e71e``) add eight
-queue entries of 154 bits to each lane. Synthesis gives 32,402 cells and
-10,526 flops for the lane and 10,719 cells and 3,122 flops for the top's own
-logic, and the row builder is unchanged. Placed cells and hold buffers of
-the layouts of run ``clean-9`` (``make clock-measure`` on a build whose DEFs
-equal them), against the first layouts of release 1.3 (run ``clean-8``):
+queue entries of 154 bits to each lane, and the six-slot result buffer
+(``bc269c3``) two result slots of 406 bits. Synthesis gives 35,004 cells and
+11,358 flops for the lane and 10,719 cells and 3,122 flops for the top's own
+logic, and the row builder is unchanged. Placed cells and hold buffers of the
+layouts of run ``clean-10`` (``make clock-measure`` on a build whose DEFs
+equal them, ``runs/clock-measure-clean-10``), against those of run
+``clean-9`` (32-entry queue, four result slots):
 
 =================== ========= ========= ============== ==============
 Level               Placed    Placed    Hold buffers   Hold buffers
-                    clean-8   clean-9   clean-8        clean-9
+                    clean-9   clean-10  clean-9        clean-10
 =================== ========= ========= ============== ==============
-``bvp_lane``        36,793    38,007    1,075          785
+``bvp_lane``        38,007    40,986    785            878
 ``bvp_row_builder`` 44,607    44,607    2,600          2,600
-``bvp_top``, own    17,134    17,189    1,176          1,037
+``bvp_top``, own    17,189    17,570    1,037          1,125
 =================== ========= ========= ============== ==============
 
-With four lanes the block holds 213,824 placed cells and 6,777 hold buffers.
-The lane's synthesized count is 1.47 times its plan and stays below the
-sign-off limit of 44,000.
+With four lanes the block holds 226,121 placed cells and 7,237 hold buffers.
+767 of the lane's hold buffers pad its beat bus inputs, whose hold budget is
+the least of its ports. The lane's synthesized count is 1.59 times its plan
+and stays below the sign-off limit of 44,000.
 
 Floorplan and clocking
 ~~~~~~~~~~~~~~~~~~~~~~

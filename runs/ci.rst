@@ -2,7 +2,7 @@ CI runs
 =======
 
 Run ``ci-2`` passed every step, in 1,036 s. It is described after run
-``ci-1``. Runs ``ci-19`` to ``ci-24`` are those of release 1.3: they ran
+``ci-1``. Runs ``ci-19`` to ``ci-25`` are those of release 1.3: they ran
 ``.ci/run`` on fresh clones with an empty HOME beside the clean runs, so
 their times hold the load of those runs.
 
@@ -123,6 +123,10 @@ ci-22    acd4d4a    780 s      17 of 17 steps, beside run clean-9's
 ci-23    3c998be    679 s      17 of 17 steps, beside the hand-off of run
                                clean-9
 ci-24    2599ec3    649 s      17 of 17 steps, alone on the machine
+ci-25    d28388d    1,037 s    17 of 17 steps, beside run clean-10's top
+                               and ECO sign-offs; ``check-floorplan``
+                               reports the lane's utilization as the
+                               listed miss ``lane-utilization``
 ======== ========== ========== ===========================================
 
 From run ``ci-14`` on, CI also patches and synthesizes release 1.2's ID

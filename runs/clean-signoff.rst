@@ -1,10 +1,124 @@
 Clean sign-off of both revisions
 ================================
 
-Run ``clean-9`` is the run of release 1.3 as it stands, ``clean-8`` that of
-its first layouts, ``clean-6`` that of release 1.2, ``clean-4`` that of
+Run ``clean-10`` is the run of release 1.3 as it stands, ``clean-9`` that of
+its 32-entry lane queue with four result slots, ``clean-8`` that of its first
+layouts, ``clean-6`` that of release 1.2, ``clean-4`` that of
 release 1.1 and ``clean-3`` that of release 1.0. Run ``clean-2`` before them
 is described last.
+
+Run clean-10
+------------
+
+Run ``clean-10`` ran ``make signoff SIGNOFF_RECORD=1`` on a fresh clone of
+commit ``cdf2f28`` (the six-slot lane result buffer, the floorplan check's
+54% target and its list of misses, and the metal-only stage's new start
+digest), beside the lock folder, with ``build/`` empty, an empty HOME and only
+``PATH``, ``FLOW_HOME``, ``PDK_ROOT``, ``PYTHON_EXE`` and ``TMPDIR`` set, at
+the make file's thread shares. It ended::
+
+   signoff: 7347 s in all
+   signoff: failed: level-checks-eco level-checks signoff-bvp_lane-eco signoff-bvp_top-eco
+   signoff: 22 passed, 4 failed
+
+=========================== ======== ======== ======
+Step                        Started  Time (s) Result
+=========================== ======== ======== ======
+``synth``                   00:48:57       13 pass
+``final-bvp_lane``          00:49:23      188 pass
+``final-bvp_row_builder``   00:49:23      189 pass
+``final-bvp_top``           00:52:32      258 pass
+``eco-layout-all``          00:56:50      248 pass
+``metal-all``               01:00:58      175 pass
+``own-checks-eco``          01:03:53       90 pass
+``own-checks``              01:03:53    1,250 pass
+``signoff-bvp_lane``        00:52:31    1,999 pass
+``signoff-bvp_row_builder`` 00:52:32    1,933 pass
+``signoff-bvp_lane-eco``    01:00:58    1,921 fail
+``signoff-bvp_top``         01:25:50    4,093 pass
+``signoff-bvp_top-eco``     01:32:59    1,141 stopped
+``level-checks-eco``        01:52:00       44 fail
+``level-checks``            02:34:03    1,041 fail
+=========================== ======== ======== ======
+
+The steps not listed passed in 85 s or less each. The lane, row builder and
+top DEFs equal those of the development build ``r15-dev`` byte for byte, and
+the top equals the start digest that the metal-only stage carries.
+
+* ``signoff-bvp_lane-eco`` failed ``slack`` (-101.8 ps at SS, from
+  ``u_pass2.data_half`` to ``u_pass2.weight[11]``), ``electrical`` (7 pins of
+  the patch over the slew limit at SS) and the hold goal (-5.7 ps at
+  ``u_pass2.data_score[43]/SI``). The ECO stage's setup repair had met the
+  estimate and then taken itself back, because the held beat bus registers
+  miss hold by a few ps on the placement estimate, which sign-off does not
+  see. Commit ``d28388d`` leaves hold out of setup repair, rebuilds the
+  patch's cones without buffers and pads the patch's own hold ends (run
+  record "Cutoff ECO: layout stage on the routed lane", section Respun
+  lane). ``signoff-bvp_top-eco``, which reads that lane, was stopped, and
+  ``level-checks-eco`` failed on its missing sign-off.
+* ``level-checks`` failed ``port-budgets-check`` on four pins of the lanes
+  (ten failures over the modes and corners) and on the lanes' clock offsets.
+  Flat timing (hold +6.7 ps at FF), the clocks across the levels and the
+  views' parasitics passed. Section Margins of this run gives the figures.
+
+In the same build, with the clone pulled to ``d28388d``, whose other changes
+are documents and records, the ECO revision's steps were made again one
+after the other:
+
+=========================== ======== ======== ======
+Step                        Started  Time (s) Result
+=========================== ======== ======== ======
+``eco-layout-all``          01:52:48      185 pass
+``metal-cutoff``            01:55:53       86 pass
+``own-checks-eco``          01:57:19       93 pass
+``signoff-bvp_lane-eco``    01:57:19    1,614 pass
+``signoff-bvp_top-eco``     02:24:13    3,781 pass
+``level-checks-eco``        03:27:14    1,042 fail
+=========================== ======== ======== ======
+
+``level-checks-eco`` failed ``port-budgets-check`` alone, on the same four
+pins as the base revision (33.0, 74.4, 15.3 and 16.2 ps) and the same
+spread of 20.3 ps; flat timing held +6.3 ps at FF.
+``make gds-xor gds-xor-negative`` was made again after them, since the own
+checks of ``clean-10`` had compared the first ECO top; it passed, with M2 to
+M7 and V1 to V6 differing in all three comparisons. The ECO sign-offs ran on
+6 cores. The base revision's layouts, sign-offs and
+level checks were not made again, since no input of theirs changed. The
+ECO adds 144 cells, removes 122 dead gates and moves none; its metal-only
+stage used the same three spares as in run ``clean-9``.
+
+The last lines of the five sign-offs::
+
+   SIGNOFF PASS bvp_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bvp_row_builder: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bvp_top: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS bvp_lane-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bvp_top-eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Margins
+~~~~~~~
+
+``port-budgets-check`` of the base revision, against the budgets measured
+on the layouts of release 1.2::
+
+   port budgets: base bvp_lane clock offsets at FF -10.4 to 9.9 ps, spread 20.3 ps, margin 10 ps less a gap of 0.2 ps
+   port budgets: bvp_lane        beat_in       func  budget   16.3 ps, margin left   -0.9 ps at base FF u_lane0/beat_in_data[539]
+   port budgets: bvp_lane        result_ready  func  budget   87.8 ps, margin left  -13.3 ps at base FF u_lane2/result_ready
+   port budgets: bvp_lane        scan_in       func  budget   66.8 ps, margin left  -33.7 ps at base FF u_lane0/scan_in[1]
+   port budgets: FAIL (10 pins below their budget, 0 groups unmeasured, 1 clock-offset spreads outside the margin)
+
+The lanes' registers take the clock at FF 9.9 ps after the top's own
+registers in lane 0 and 7.2 to 10.4 ps before them in lanes 1 to 3
+(``offsets.tsv`` of the context), a spread of 20.3 ps against 9.8 ps in run
+``clean-9``. The lane's own clock tree now has 267.8 ps of insertion at SS
+and 149.8 ps at FF, against 291.5 and 160.6 ps, and the top's tree, built
+on the new views, reaches lane 0 later than the others. The four pins below
+their budget (``scan_in[1]`` and two ``beat_in_data`` bits of lane 0, and
+``result_ready`` of lane 2; ten failures over the modes and corners) lie in
+the lanes whose offsets are the extremes. Every
+sign-off and flat timing pass, so the timing holds; the budgets' contract
+does not. Closing it takes budgets measured on these layouts or a top tree
+that holds the lanes' offsets together, and another respin.
 
 Run clean-9
 -----------

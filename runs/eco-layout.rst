@@ -247,3 +247,51 @@ revision's steps were made again in ``clean-9``.
 
 An endpoint whose difference no random word shows is still left unpatched,
 as before, and only the sign-off's equivalence check would find it.
+
+Respun lane of the six-slot result buffer
+-----------------------------------------
+
+On the lane with the six-slot result buffer (67.2% after layout), run
+``clean-10`` made the cutoff ECO with the script of ``cdf2f28``: 131 patch
+cells, none moved, and ``eco-check`` passed. The stage's setup repair met its
+estimate (+28.8 ps) and then took itself back::
+
+   [INFO RSZ-9930] The repair is taken back (WNS 32.661, TNS 0.0, area +0.0%): it cost hold slack.
+   cutoff eco: repair added 0 cells
+
+On the placement estimate, 37 held ends of the lane's beat bus register miss
+hold by up to 4.4 ps, which sign-off does not see, and the repair will not
+leave hold worse. The lane's sign-off then failed ``slack`` at -101.8 ps
+(``u_pass2.data_half`` to ``u_pass2.weight[11]``), ``electrical`` on 7 slew
+pins of the patch at SS and the hold goal at -5.7 ps
+(``u_pass2.data_score[43]/SI``, a new scan flop 0.3 um after its chain
+neighbour). In run ``clean-9`` the same repair had met a positive hold
+estimate and stood, with 10 buffers.
+
+The stage was then run on a copy of ``clean-10``'s routed lane and patch,
+23 s a try, with the repair's options changed one at a time:
+
+========================================================= ============ =================
+Setup repair                                              Cells added  Estimate after
+                                                                       global route (ps)
+========================================================= ============ =================
+As committed, and with -skip_last_gasp, -few_cells,       135          -187.2 (taken back)
+-sequence {size buffer}, -skip_size_down,
+-allow_setup_violations, -hold_margin -10, or a hold
+repair first
+Hold checks at the registers false during setup repair,   159 to 161   +13.4 to +15.8
+then hold repair (setup margins 0 to 10 ps)
+The same, sizing only                                     137          -8.9
+The same, rebuilding the patch's cones, with buffers      156          +15.8
+The same, rebuilding the patch's cones, no buffers        145          +15.8
+========================================================= ============ =================
+
+Commit ``d28388d`` keeps the last: hold checks at the registers are false
+during setup repair and restored after it, setup repair rebuilds the patch's
+cones without buffers (the kept cells and nets stay held, so only patch
+cells change), and ``repair_timing -hold -hold_margin 4`` pads the patch's
+own ends. In ``clean-10``'s build the stage added 145 cells (``eco-check``:
+144 added, 122 dead gates removed, 0 moved), the flow read +41.4 ps setup
+and +8.1 ps hold, and the ECO lane's sign-off passed at +51.4 ps setup and
++6.8 ps hold, with ``equiv`` and ``rtl``. The buffered repair was not kept,
+because it passes the 150 cells that the ECO may add.

@@ -113,6 +113,36 @@ later, clears ``drained`` in both designs in the cycle after it. The quiet
 count is therefore equal again before any apply can happen. The set-aside
 rules do not apply here either.
 
+Queue bank written in every cycle, with six result slots
+--------------------------------------------------------
+
+With the six-slot result buffer (``bc269c3``), lane 92 and its copy in
+``u_lane3`` at the top (top 103 in the draw of run ``clean-10``) survive the
+sign-off runs again, after ``backpressure`` had caught them from ``ci-2``
+through run ``clean-9``. The mutant loads a zero entry into bank 3 at its
+next write position in every cycle. That entry holds an unread point only
+when the 32-entry queue holds 29 entries or more.
+
+No input can fill a lane's queue that far now. The queue is popped whenever
+the ring has room, so it holds more than a few entries only while the ring's
+128 entries are held, and that needs pass 2 to stop, which it does only at a
+segment's last point with all six result slots reserved. A segment holds at
+most 16 points, and pass 2 frees the ring entries that it has read, so the
+ring then holds the stopped segment's last point and at least 8 more
+segments. With the six finished results, 15 of the lane's 16 segment
+credits are spent before the queue fills, and the last segment brings at
+most 16 points and its close marker. In the build with a monitor bound into
+the queues, the back-pressure stall of 16-point pillars, which fills every
+ring, left 17 entries in every queue, and a copy of the RTL with
+``bank_write[3]`` forced to 1 in every lane, or in lane 3 alone, passed
+``backpressure`` and 60 variants of its last phase (pillar count, spacing,
+sizes of 16 to 32 points and the beat at which one point a beat begins).
+With four slots, lane 1's queue reached 32 entries in the run's stall
+phases, and the forced copy failed the run.
+
+Both mutants are therefore counted as survivors that no input shows. The
+lane's control mutants score 95% and the top's 90%, above the bar of 70%.
+
 Score-word hazard
 -----------------
 

@@ -137,3 +137,9 @@ r14-dev-top-final,uncommitted,bvp_top,final,35.7,0.0,8.2,,0,17189,2364.5,66.1
 clean-9-lane-final,0230fdc,bvp_lane,final,37.4,0.0,9.1,,0,38007,6750.1,63.7
 clean-9-row-builder-final,0230fdc,bvp_row_builder,final,34.3,0.0,4.5,,0,44607,6947.8,54.4
 clean-9-top-final,0230fdc,bvp_top,final,35.7,0.0,8.2,,0,17189,2364.5,66.1
+r15-dev-lane-final,bc269c3,bvp_lane,final,41.4,0.0,9.1,,0,40986,7166.5,67.2
+r15-dev-top-final,bc269c3,bvp_top,final,34.5,0.0,8.1,,0,17570,2394.2,66.1
+clean-10-lane-final,cdf2f28,bvp_lane,final,41.4,0.0,9.1,,0,40986,7166.5,67.2
+clean-10-row-builder-final,cdf2f28,bvp_row_builder,final,34.3,0.0,4.5,,0,44607,6947.8,54.4
+clean-10-top-final,cdf2f28,bvp_top,final,34.5,0.0,8.1,,0,17570,2394.2,66.1
+clean-10-eco-layout,d28388d,bvp_lane-eco,final,41.4,0.0,8.1,,0,41008,7170.6,67.3

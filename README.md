@@ -10,12 +10,12 @@ filled with zeros. It is built in ASAP7 at 800 MHz as one top level
 partitions, the pooling lane `bvp_lane` (placed four times) and the row
 builder `bvp_row_builder`, and 18 SRAM macros.
 
-![Top level of release 1.3 after routing (run clean-9), partitions drawn as their abstracts, spare cells in magenta](doc/images/bvp_top_final.png)
+![Top level of release 1.3 after routing (run clean-10), partitions drawn as their abstracts, spare cells in magenta](doc/images/bvp_top_final.png)
 
 ## Release 1.3
 
 Release 1.3 has the cell results and the `ID` values of release 1.2
-(`0x4256_5011` base, `0x4256_5012` cutoff), with about half the hold
+(`0x4256_5011` base, `0x4256_5012` cutoff), with 43% fewer hold
 buffers. Every partition input now has a hold budget measured in the top's context
 on the routed layouts of release 1.2, in place of the 0 ps that it had
 ("Bludenz-BVP specification", section Partition hold budgets), and every
@@ -35,40 +35,52 @@ larger sizes). The dealer ranks the lane of a segment that is still open
 last and gives a new segment that stays open the first lane, and each
 lane's input queue has 32 entries in place of 24 ("Bludenz-BVP
 specification", section Throughput; run record "Throughput", section Dealer
-rule and queue depth). The partition constraints source their hold budgets
-from their own folder, and the hand-off delivers those files beside them.
-The lane, the top, the cutoff ECO and the metal-only stage are laid out
-again; the row builder's layout is unchanged.
+rule and queue depth). Pillars of 1 to 7 points that average four lost 1.5%
+of the rate at the row builder's input, because pass 2 stopped while each
+lane's result slots held later results waiting for serial order. Each
+lane's result buffer now has six slots in place of four, and rows of
+exactly 1,024 such points keep the rate (section Result slots and serial
+order of that run record). The partition constraints source their hold
+budgets from their own folder, and the hand-off delivers those files beside
+them. The lane, the top, the cutoff ECO and the metal-only stage are laid
+out again; the row builder's layout is unchanged. The cutoff ECO's scripts and
+patches and the metal-only stage still serve the new layouts, so none was
+retired.
 
-Release 1.3 is built by commit `ab722cb`. Run `clean-9` made one `make
-signoff SIGNOFF_RECORD=1` on a fresh clone of `0230fdc`, whose layout inputs
-equal `ab722cb`'s but for two flow scripts, with `build/` empty and an empty
-HOME. Its base revision passed, but for one own check and the partition
-inputs' budget check. The floorplan check failed on the lane's utilization
-window and the cutoff ECO failed sign-off's `equiv` and `rtl` checks on two
-registers; both scripts were mended (`acd4d4a`, `ab722cb`), and in the same
-build the own checks of the base revision and every step of the ECO
-revision were made again with them. All five sign-offs then ended SIGNOFF
-PASS and every own check passed. The partition inputs' budget check still
-fails on one pin in each revision (section Misses and open items), so
-release 1.3 is not signed off as a whole. The run record "Clean sign-off of
-both revisions" gives each step and its time.
+The floorplan check holds the lanes to the specification's 54% utilization
+again. In the outline frozen at 54%, the 32-entry queue and the six-slot
+result buffer fill 62.3% of the lane's core, so the lanes miss it, and the
+check reports that as the listed miss `lane-utilization`.
 
-| Configuration | Sign-off in `clean-9` | Setup SS (ps) | Hold FF (ps) | Power (mW) |
+Release 1.3 is built by commit `d28388d`. Run `clean-10` made one `make
+signoff SIGNOFF_RECORD=1` on a fresh clone of `cdf2f28`, whose build inputs
+equal `d28388d`'s but for the cutoff ECO's layout script (the commits between
+change documents, records and the cycle estimate), with `build/` empty and
+an empty HOME. Its base revision passed every sign-off and own check, but
+the partition inputs' budget check. The ECO lane failed sign-off on setup,
+slew and hold, because the ECO's setup repair had taken itself back; the
+script was mended (`d28388d`), and in the same build every step of the ECO
+revision was made again with it. All five sign-offs then ended SIGNOFF PASS
+and every own check passed. The partition inputs' budget check fails on
+four pins and on the spread of the lanes' clock offsets (section Misses and
+open items), so release 1.3 is not signed off as a whole. The run record
+"Clean sign-off of both revisions" gives each step and its time.
+
+| Configuration | Sign-off in `clean-10` | Setup SS (ps) | Hold FF (ps) | Power (mW) |
 |---|---|---|---|---|
-| `bvp_lane` | SIGNOFF PASS (28 passed) | +44.3 | +7.8 | 28.33 |
+| `bvp_lane` | SIGNOFF PASS (28 passed) | +51.4 | +7.3 | 28.32 |
 | `bvp_row_builder` | SIGNOFF PASS (28 passed) | +35.6 | +5.7 | 43.53 |
-| `bvp_top` | SIGNOFF PASS (30 passed, `frozen` and `levels` among them) | +46.3 | +5.4 | 163.29 |
-| `bvp_lane-eco` | SIGNOFF PASS (29 passed, `frozen` among them), after the ECO's mend | +44.3 | +4.7 | 28.34 |
-| `bvp_top-eco` | SIGNOFF PASS (30 passed, `frozen` and `levels` among them), after the ECO's mend | +46.4 | +6.1 | 163.33 |
+| `bvp_top` | SIGNOFF PASS (30 passed, `frozen` and `levels` among them) | +37.0 | +6.7 | 163.28 |
+| `bvp_lane-eco` | SIGNOFF PASS (29 passed, `frozen` among them), after the ECO's mend | +51.4 | +6.8 | 28.33 |
+| `bvp_top-eco` | SIGNOFF PASS (30 passed, `frozen` and `levels` among them), after the ECO's mend | +37.0 | +6.3 | 163.33 |
 
 ### Release 1.2 against 1.3
 
 Figures of release 1.2 come from run `clean-6` (hold buffers from
 `clean-4`, whose layouts release 1.2 kept), those of release 1.3 from run
-`clean-9` (hold buffers from `make clock-measure` on the development build,
-whose lane, row builder and top DEFs equal `clean-9`'s byte for byte,
-`runs/clock-measure-clean-9`). Hold buffers on port paths are those whose
+`clean-10` (hold buffers from `make clock-measure` on the development build,
+whose lane, row builder and top DEFs equal `clean-10`'s byte for byte,
+`runs/clock-measure-clean-10`). Hold buffers on port paths are those whose
 worst hold path starts at an input port, and placed cells are sign-off's
 count. Setup is the worst at SS in the functional mode and hold the worst at
 FF in either mode, both from sign-off; flat hold is the worst at FF across
@@ -77,19 +89,20 @@ the levels.
 | Level | Release | Hold buffers on port paths | Hold buffers | Placed cells | Power (mW) | Setup SS (ps) | Hold FF (ps) | Flat hold FF (ps) |
 |---|---|---|---|---|---|---|---|---|
 | `bvp_lane` | 1.2 | 1,607 | 1,724 | 37,274 | 28.33 | +44.2 | +3.8 | |
-| `bvp_lane` | 1.3 | 599 | 785 | 38,007 | 28.33 | +44.3 | +7.8 | |
+| `bvp_lane` | 1.3 | 770 | 878 | 40,986 | 28.32 | +51.4 | +7.3 | |
 | `bvp_row_builder` | 1.2 | 4,178 | 4,474 | 46,541 | 43.64 | +32.2 | +3.0 | |
 | `bvp_row_builder` | 1.3 | 2,287 | 2,600 | 44,607 | 43.53 | +35.6 | +5.7 | |
 | `bvp_top` | 1.2 | 1,365 | 1,367 | 17,342 | 163.21 | +41.4 | +7.2 | +5.6 |
-| `bvp_top` | 1.3 | 1,035 | 1,037 | 17,189 | 163.29 | +46.3 | +5.4 | +5.4 |
+| `bvp_top` | 1.3 | 1,123 | 1,125 | 17,570 | 163.28 | +37.0 | +6.7 | +6.7 |
 | `bvp_lane-eco` | 1.2 | | | 37,312 | 28.34 | +44.8 | +3.2 | |
-| `bvp_lane-eco` | 1.3 | | | 38,032 | 28.34 | +44.3 | +4.7 | |
+| `bvp_lane-eco` | 1.3 | | | 41,008 | 28.33 | +51.4 | +6.8 | |
 | `bvp_top-eco` | 1.2 | | | 17,342 | 163.27 | +41.5 | +6.9 | +5.6 |
-| `bvp_top-eco` | 1.3 | | | 17,189 | 163.33 | +46.4 | +6.1 | +6.1 |
+| `bvp_top-eco` | 1.3 | | | 17,570 | 163.33 | +37.0 | +6.3 | +6.3 |
 
-The block holds 6,777 hold buffers against 12,737 and 213,824 placed cells
-against 212,979. The first layouts of release 1.3 (run `clean-8`, 24-entry
-queue) held 8,076 and 208,913.
+The block holds 7,237 hold buffers against 12,737 and 226,121 placed cells
+against 212,979. Run `clean-9`, with four result slots in each lane, held
+6,777 and 213,824; of the lane's 878 hold buffers, 767 pad its beat bus
+inputs.
 
 ## Earlier releases
 
@@ -109,72 +122,92 @@ repair of release 1.1" give their runs and figures.
 
 This is the targets table of release 1.3. Figures name the run that made
 them (`runs/runs.csv`, `runs/synth.csv`, `runs/signoff.csv` and the run
-records in `runs/`). Sign-off figures come from run `clean-9` (the ECO
-revision's steps and the base revision's own checks made again with the
-scripts of `ab722cb`), and flow figures from the layouts that it built.
+records in `runs/`). Sign-off figures come from run `clean-10` (the ECO
+revision's steps made again with the script of `d28388d`), and flow figures
+from the layouts that it built.
 Figures that rest on the kit's typical-only memory models (paths through the
 SRAMs and register files, their power and so the drop) are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Sign-off of release 1.3 | SIGNOFF PASS at all five configurations, every own check passing, and the release runs passing, from one clean `make signoff` that prints its own verdict | partly met: SIGNOFF PASS at all five configurations (whole runs that recorded their figures); own checks of both revisions PASS; flat timing PASS in both; the partition inputs' budget check FAIL in both (below); the release runs not run; the clean run itself ended `signoff: 21 passed, 5 failed` before the floorplan check's and the ECO script's mends | `clean-9` (`0230fdc`, then `ab722cb`'s two scripts); run record "Clean sign-off of both revisions" |
-| Clean run's time | one clean `make signoff` of both revisions within five hours | met: 6,942 s (1 h 56 min); the ECO revision's steps after the mend, from its layout to its checks across the levels, took 4,615 s (1 h 17 min) more | `clean-9` |
-| Throughput | at least 3,980 points per 1,000 cycles while pillars average four or more points | met in every sign-off run: least 3,996 (`pillar32`, with 14 frames of 1 to 8 points), 3,999 with frames of 17 and 58 points (`pillar16`), 3,998 in `workload` and `pillar4`, in both revisions; missed for pillars of 1 to 7 points averaging exactly four: 3,950 (`average4`, outside the sign-off bench) | `clean-9` bench checks; `make bench` at `0230fdc` |
-| Hold buffers | block at most 6,400 (12,737 in release 1.2); row builder at most 4,450; no level rises; top 1,000 | block 6,777 (missed); lane 785 (1,724), row builder 2,600 (4,474), top 1,037 (1,367, missed); on port paths 599, 2,287 and 1,035 | `make clock-measure` on layouts equal to `clean-9`'s (`runs/clock-measure-clean-9`) |
-| Hold | at least +3 ps at FF in both modes, at every corner and level (goal `hold_slack_ns` 0.003); flat timing at least +3 ps in both revisions | met: FF +7.8, +5.7, +5.4, +4.7, +6.1 ps (lane, row builder, top, ECO lane, ECO top), the worst of both modes and every corner; flat timing +5.4 ps (base) and +6.1 ps (cutoff) at FF | `clean-9` sign-offs and `flat-timing` |
-| Partition inputs against their budgets | every pin's context arrival at or above its budget, in both revisions; the least margin left reported | missed: one pin below its budget in the base revision, `u_lane0/scan_in[1]` at 54.9 ps against 66.8 ps (-11.9 ps); every other group at or above, least margin +3.8 ps (lane `beat_in`); the cutoff revision the same pin at 54.4 ps (-12.4 ps), least other margin +3.8 ps | `clean-9` `port-budgets-check` |
-| Setup (func, SS) | at most 3 ps below release 1.2 (lane +44.2, row builder +32.2, top +41.4 / +41.5, ECO lane +44.8 ps) | met: lane +44.3, row builder +35.6, top +46.3 / +46.4, ECO lane +44.3 ps | `clean-9` sign-offs |
-| Power | no level above release 1.2 (lane 28.33, row builder 43.64, top 163.21 / 163.27, ECO lane 28.34 mW) | missed by the lane (28.333 against 28.330 mW), the top (163.29 against 163.21) and the ECO top (163.33 against 163.27), whose 32-entry lane queues add flops; row builder 43.53, ECO lane 28.344 (28.345) | `clean-9` sign-offs |
-| Placed cells | reported by level against release 1.2 | lane 38,007 (37,274), row builder 44,607 (46,541), top 17,189 (17,342), ECO lane 38,032 (37,312); 213,824 in the block (212,979) | `clean-9` sign-offs |
-| Metal only `ID` | at both tops 0 cells added, removed, moved and resized against this release's routed top; `frozen` with `base_layers`; only metal and via layers differ in the top cell | base: 0, 0, 0, 0, 5 nets rerouted, 1 spare used; cutoff: 0, 0, 0, 0, 11 nets, 3 spares; M2 to M7 and V1 to V6 differ in both; `frozen` passes at both tops; 0 router violations | `clean-9` sign-offs, `metal-all` and `gds-xor` |
-| `ID` register | `0x4256_5011` base, `0x4256_5012` cutoff | both, in simulation of the patched RTL and of the final netlists | `clean-9` `id-checks` and the tops' bench and gate simulation |
+| Sign-off of release 1.3 | SIGNOFF PASS at all five configurations, every own check passing, and the release runs passing, from one clean `make signoff` that prints its own verdict | partly met: SIGNOFF PASS at all five configurations (whole runs that recorded their figures); own checks of both revisions PASS; flat timing PASS in both; the partition inputs' budget check FAIL in both (below); the release runs not run; the clean run itself ended `signoff: 22 passed, 4 failed` before the ECO script's mend | `clean-10` (`cdf2f28`, then `d28388d`'s ECO script); run record "Clean sign-off of both revisions" |
+| Clean run's time | one clean `make signoff` of both revisions within five hours | met: 7,347 s (2 h 2 min); the ECO revision's steps after the mend, from its layout to its checks across the levels, took 6,708 s (1 h 52 min) more | `clean-10` |
+| Throughput | at least 3,980 points per 1,000 cycles while pillars average four or more points | met in every sign-off run: least 3,997 (`pillar32`, with 14 frames of 1 to 8 points), 3,998 in `pillar4` with three frames of 1 to 7 points in rows of 1,024 points and three drawn uniformly, 3,999 with frames of 17 and 58 points (`pillar16`), 3,998 in `workload`, in both revisions; `average4` 3,994; missed in some frames of 1 to 7 points drawn uniformly over 48 rows: 3,968 to 3,993 over 15 draws that average four or more, 9 of them reaching 3,980 | `clean-10` bench checks; `make bench` and a scratch bench with deeper stimulus memories at `bc269c3` |
+| Hold buffers | block at most 6,400 (12,737 in release 1.2); row builder at most 4,450; no level rises; top 1,000 | block 7,237 (missed); lane 878 (1,724), row builder 2,600 (4,474), top 1,125 (1,367, missed); on port paths 770, 2,287 and 1,123 | `make clock-measure` on layouts equal to `clean-10`'s (`runs/clock-measure-clean-10`) |
+| Hold | at least +3 ps at FF in both modes, at every corner and level (goal `hold_slack_ns` 0.003); flat timing at least +3 ps in both revisions | met: FF +7.3, +5.7, +6.7, +6.8, +6.3 ps (lane, row builder, top, ECO lane, ECO top), the worst of both modes and every corner; flat timing +6.7 ps (base) and +6.3 ps (cutoff) at FF | `clean-10` sign-offs and `flat-timing` |
+| Partition inputs against their budgets | every pin's context arrival at or above its budget, in both revisions; the least margin left reported | missed: in the base revision four pins below their budget, `u_lane0/scan_in[1]` at 33.1 ps against 66.8 ps (-33.7 ps), `u_lane2/result_ready` at 74.5 ps against 87.8 ps (-13.3 ps) and two `beat_in_data` bits of lane 0 at 15.4 and 16.3 ps against 16.3 ps, and the lanes' clock offsets spread over 20.3 ps against a margin of 10 ps; the cutoff revision the same four pins (33.0, 74.4, 15.3 and 16.2 ps) and the same spread of 20.3 ps | `clean-10` `port-budgets-check` |
+| Setup (func, SS) | at most 3 ps below release 1.2 (lane +44.2, row builder +32.2, top +41.4 / +41.5, ECO lane +44.8 ps) | met by the lane (+51.4), the row builder (+35.6) and the ECO lane (+51.4); missed by the top (+37.0) and the ECO top (+37.0), whose worst path runs from the `cell_ready` input to the row builder's pin | `clean-10` sign-offs |
+| Power | no level above release 1.2 (lane 28.33, row builder 43.64, top 163.21 / 163.27, ECO lane 28.34 mW) | met by the lane (28.320 against 28.330 mW), the row builder (43.53) and the ECO lane (28.333 against 28.345); missed by the top (163.28 against 163.21) and the ECO top (163.33 against 163.27) | `clean-10` sign-offs |
+| Placed cells | reported by level against release 1.2 | lane 40,986 (37,274), row builder 44,607 (46,541), top 17,570 (17,342), ECO lane 41,008 (37,312); 226,121 in the block (212,979) | `clean-10` sign-offs |
+| Metal only `ID` | at both tops 0 cells added, removed, moved and resized against this release's routed top; `frozen` with `base_layers`; only metal and via layers differ in the top cell | base: 0, 0, 0, 0, 5 nets rerouted, 1 spare used; cutoff: 0, 0, 0, 0, 11 nets, 3 spares; `frozen` passes at both tops; 0 router violations; `gds-xor` passes | `clean-10` sign-offs, `metal-all` and `gds-xor` |
+| `ID` register | `0x4256_5011` base, `0x4256_5012` cutoff | both, in simulation of the patched RTL and of the final netlists | `clean-10` `id-checks` and the tops' bench and gate simulation |
 | Core clock | 1.25 ns, 35 ps setup and 8 ps hold uncertainty, 5% OCV | as above | constraints |
-| Spare cells | a group within about 25 um of every point of each partition's core and the top's own rows and channels | 16, 36 and 82 groups of 11 cells, as in release 1.1; in each top the used spares, and no other, are off their tie nets | `clean-9` floorplan and spare checks |
-| Scan shift | 10 ns; every chain shifts through on the final layouts | every chain of both revisions, the tops' 12 chains of 54,299 and 54,311 flops among them | `clean-9` `scan-shift` |
-| Utilization | lanes 58.5% at the floorplan (the frozen outline with the 32-entry queue), row builder 52% | 63.7% and 54.4% after layout | `clean-9` layouts |
-| Outline (die area goal) | lane 12,423, row builder 29,254, die 126,767 um2 | 110.78 x 112.13, 270.14 x 108.29, 528.19 x 240.00 um (2.20:1), as in release 1.1 | `clean-9` goals |
-| Routing layers | partitions M1 to M6, top to M7 | as required; 0 router violations; DRC and LVS pass | `clean-9` |
-| SLVT share | 25% at most | lane 3.5%, row builder 7.1%, top 2.8% (synthesized) | `make synth-check` on `clean-9`'s netlists |
-| Static IR drop | 1.0% a partition, 2.0% the top | lane 0.44%, row builder 0.10%, top 1.52% (ECO top 1.52%) | `clean-9` |
-| ECO size | at most 150 cells added, 600 moved, no clock buffer | 133 added, 108 dead gates removed, 0 moved, 0 clock buffers | `eco-check` in `clean-9`, after the mend |
-| ECO proofs | netlist equal to the patched RTL | passes after the mend; failed on `u_loop.sum[18]` and `sum[19]` before it | ECO lane's `equiv` and `rtl` in `clean-9` |
-| Coverage | 90% of lines and branches | lane 98.3/98.0%, row builder 99.4/99.3%, top 99.2/98.6%, ECO lane 98.3/98.1%, ECO top 99.2/98.6% | `clean-9` sign-offs |
-| Mutants | 85% of all, 70% of control | lane 90/100%, row builder 96.7/95%, top 100/90%, ECO lane 93.3/100%, ECO top 100/90% | `clean-9` sign-offs |
+| Spare cells | a group within about 25 um of every point of each partition's core and the top's own rows and channels | 16, 36 and 82 groups of 11 cells, as in release 1.1; in each top the used spares, and no other, are off their tie nets | `clean-10` floorplan and spare checks |
+| Scan shift | 10 ns; every chain shifts through on the final layouts | every chain of both revisions, the tops' 12 chains of 57,627 and 57,639 flops among them | `clean-10` `scan-shift` |
+| Utilization | lanes 54%, row builder 52% (the specification's, at the floorplan) | lanes missed: 62.3% at the floorplan, 65.6% at placement and 67.2% after layout, from the 32-entry queue and the six-slot result buffer in the outline frozen at 54%; row builder 52.1% at the floorplan and 54.4% after layout | `clean-10` layouts and `check-floorplan` |
+| Outline (die area goal) | lane 12,423, row builder 29,254, die 126,767 um2 | 110.78 x 112.13, 270.14 x 108.29, 528.19 x 240.00 um (2.20:1), as in release 1.1 | `clean-10` goals |
+| Routing layers | partitions M1 to M6, top to M7 | as required; 0 router violations; DRC and LVS pass | `clean-10` |
+| SLVT share | 25% at most | lane 3.2%, row builder 7.1%, top 2.8% (synthesized) | `runs/synth.csv` (`r15-dev`, the same netlists as `clean-10`'s) |
+| Static IR drop | 1.0% a partition, 2.0% the top | lane 0.44%, row builder 0.10%, top 1.52% (ECO top 1.52%) | `clean-10` |
+| ECO size | at most 150 cells added, 600 moved, no clock buffer | 144 added, 122 dead gates removed, 0 moved, 0 clock buffers | `eco-check` in `clean-10`, after the mend |
+| ECO proofs | netlist equal to the patched RTL | passes | ECO lane's `equiv` and `rtl` in `clean-10`, after the mend |
+| Coverage | 90% of lines and branches | lane 98.3/98.0%, row builder 99.4/99.3%, top 99.2/98.6%, ECO lane 98.3/98.1%, ECO top 99.2/98.6% | `clean-10` sign-offs |
+| Mutants | 85% of all, 70% of control | lane 90/95%, row builder 96.7/95%, top 100/90%, ECO lane 93.3/95%, ECO top 100/90% | `clean-10` sign-offs |
 
 ## Misses and open items
 
-* Pillars of 1 to 7 points, exactly four on average in every row, give
-  3,950 points per 1,000 cycles (run `average4`, outside the sign-off bench)
-  against the requirement's 3,980 for pillars that average four or more.
-  The dealing holds 3,999 for them in the cycle model, and the loss lies in
-  the row builder, whose readout takes 256 cycles a row while rows with
-  fewer points arrive sooner ("Bludenz-BVP specification", section
-  Throughput). It is listed in `tb/pending`.
-* The block holds 6,777 hold buffers against a target of 6,400. 599 of each
-  lane's 785 lie on paths from its input ports, whose budgets the run record
-  "Partition port hold budgets" derives. The beat bus has the least, 16.3
-  ps, set by lane 0's beat bus straight from the distributor.
-* Hold buffers at the top: 1,037 against a cap of 1,000, all but 2 on paths
+* Pillars of 1 to 7 points drawn uniformly over 48 rows miss 3,980 points
+  per 1,000 cycles in some frames that average four points or more: 3,968
+  to 3,993 over 15 such draws, 9 of which reach 3,980, in a scratch bench
+  with deeper stimulus memories. A run of short pillars brings more than one
+  result a cycle, which the lanes' result slots must hold while the row
+  builder's input takes one a cycle in serial order. Eight slots would give
+  3,978 to 3,998 for 812 more flops in each lane, which already misses its
+  utilization. Rows of exactly 1,024 such points give 3,992 to 3,999, and
+  `pillar4`'s three uniform frames 3,998 with the rest of that run
+  ("Bludenz-BVP specification", section Throughput; run record "Throughput",
+  section Result slots and serial order). It is listed in `tb/pending`.
+* The lanes fill 62.3% of their frozen core at the floorplan, 65.6% at
+  placement and 67.2% after layout, against the specification's 54%. The
+  32-entry input queue and the six-slot result buffer, each added for the
+  rate, grew the lane after its outline was frozen at 54% and its die area
+  locked. The floorplan check reports the miss, and `tb/pending` lists it as
+  `lane-utilization`.
+* The block holds 7,237 hold buffers against a target of 6,400, and 6,777
+  with four result slots (run `clean-9`). 770 of each lane's 878 lie on
+  paths from its input ports, 767 of them on the beat bus, whose budget of
+  16.3 ps, set by lane 0's beat bus straight from the distributor, is the
+  least. Why the new lane needs 171 more on its port paths was not traced.
+* Hold buffers at the top: 1,125 against a cap of 1,000, all but 2 on paths
   from the top's own input ports, whose budgets are the specification's.
-* Power: the lane (28.333 against 28.330 mW) and both tops (163.29 against
-  163.21 mW, and 163.33 against 163.27 mW) are above release 1.2, since each
-  lane's input queue holds eight more entries of 154 bits.
-* The partition inputs' check against their budgets fails in both
-  revisions on `u_lane0/scan_in[1]`, which the top delivers at 54.9 ps
-  against its 66.8 ps budget (54.4 ps in the cutoff revision). Every other group holds its
-  budget, by 3.8 ps at least. Every top sign-off and flat timing in both
-  revisions pass, so the timing holds; the budgets' contract does not. It
-  is listed in `tb/pending`, and closing it takes budgets measured on these
-  layouts and another respin of the partitions (run record "Partition port
-  hold budgets", section Margins left).
-* Run `clean-9` was not repeated after the two scripts' mends: the base
-  revision's own checks and every step of the ECO revision were made again
-  in its build, with the layouts of the lane, the row builder and the top
-  unchanged.
-* The release runs (`signoff run --release`) did not run in this session.
-  `make signoff` runs them in place of the whole runs, but their `record`
-  check compares the figures with `runs/signoff.csv`, which these layouts
-  move; run `clean-9` therefore made whole runs that recorded the figures
+* Power: the top (163.28 against 163.21 mW) and the ECO top (163.33
+  against 163.27 mW) are above release 1.2; the lane (28.320 mW) and the ECO
+  lane (28.333 mW) are not.
+* Setup at the top: +37.0 ps against the release's limit of +38.4 ps (3 ps
+  below release 1.2's +41.4), and +37.0 ps in the cutoff revision. The
+  worst path runs from the `cell_ready` input to the row builder's pin, whose
+  buffering the top's new layout set; in run `clean-9` it held +46.3 ps. No
+  ECO on the routed top was made for it.
+* The partition inputs' check against their budgets fails in the base
+  revision on four pins: `u_lane0/scan_in[1]` at 33.1 ps against 66.8 ps,
+  `u_lane2/result_ready` at 74.5 ps against 87.8 ps and two `beat_in_data`
+  bits of lane 0 at 15.4 and 16.3 ps against 16.3 ps; and the lanes' clock
+  offsets at FF spread over 20.3 ps (lane 0 9.9 ps after the top's
+  registers, lanes 1 to 3 7.2 to 10.4 ps before them) against a margin of
+  10 ps. The cutoff revision fails on the same four pins, by up to 0.1 ps more, and the same spread. The lane's new clock tree has 24 ps less
+  insertion, and the top's tree built on its views reaches lane 0 later than
+  the others. Every top sign-off and flat timing in both revisions pass, so
+  the timing holds; the budgets' contract does not. It is listed in
+  `tb/pending`, and closing it takes budgets measured on these layouts or a
+  top tree that holds the lanes together, and another respin (run record
+  "Clean sign-off of both revisions", section Margins of run `clean-10`).
+* Run `clean-10` was not repeated after the ECO script's mend: every step of
+  the ECO revision was made again in its build, with the layouts of the
+  lane, the row builder and the top unchanged.
+* The release runs (`signoff run --release`) did not run. `make signoff`
+  runs them in place of the whole runs, but their `record` check compares
+  the figures with `runs/signoff.csv`, which these layouts move; run
+  `clean-10` therefore made whole runs that recorded the figures
   (`SIGNOFF_RECORD=1`), and the default `make signoff` of the same commit is
   the release run of every configuration.
 * The cutoff ECO's script finds the endpoints that change by random words.
@@ -184,12 +217,15 @@ SRAMs and register files, their power and so the drop) are estimates.
 * The layout tool's estimate on the views' extraction read the row builder's
   `cell_ready` hold ends 3.6 ps worse than sign-off (+2.1 against +5.7 ps);
   the lane's ends agreed within 0.2 ps. The cause is not known.
-* The block holds 213,824 placed cells against the planned 119,000,
-  and the row builder synthesizes at 1.67 times its plan ("Bludenz-BVP
+* The block holds 226,121 placed cells against the planned 119,000, the
+  lane synthesizes at 1.59 times its plan and the row builder at 1.67 ("Bludenz-BVP
   specification", section Size).
 * Mutant survivors are argued unobservable at the ports in the run record
   "Mutant survivors and better tests" and not proved, and so is the one in
-  the row builder's token rule ("Cell-ready closure").
+  the row builder's token rule ("Cell-ready closure"). With six result
+  slots, the lane input queue's bank written in every cycle (lane 92, top
+  103) joins them: no input fills a queue past 17 entries any more, and the
+  mutant needs 29.
 * The scan trace sees no places, so a moved spare is left to the floorplan,
   final spare and frozen checks. It reads a used gate as logic, so a used
   spare on a shift path would show as a broken chain, not as a spare.
@@ -197,7 +233,7 @@ SRAMs and register files, their power and so the drop) are estimates.
   complement and for pairs of them into one gate. A change that needs a
   deeper cone of spares than that stops the stage.
 * The partitions are held to the committed flow by their rebuild alone: in
-  run `clean-9` their DEFs equal those of the development build byte for
+  run `clean-10` their DEFs equal those of the development build byte for
   byte; only the top's start is held by a digest.
 
 ## Using the repository
