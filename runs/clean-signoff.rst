@@ -120,6 +120,24 @@ sign-off and flat timing pass, so the timing holds; the budgets' contract
 does not. Closing it takes budgets measured on these layouts or a top tree
 that holds the lanes' offsets together, and another respin.
 
+Release runs
+~~~~~~~~~~~~
+
+Run ``release-1`` ran the default ``make signoff`` (``--release``) on a fresh
+clone of ``ca709a9``, which carries the figures that ``clean-10`` recorded, in
+the same way. The release run's ``record`` check compares each figure with
+``runs/signoff.csv``. Its layouts equal ``clean-10``'s, and its sign-offs
+ended::
+
+   SIGNOFF PASS bvp_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bvp_row_builder: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bvp_lane-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS bvp_top: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS bvp_top-eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Its own checks of both revisions passed. Its level checks had not ended
+when this record was written.
+
 Run clean-9
 -----------
 

@@ -130,7 +130,7 @@ SRAMs and register files, their power and so the drop) are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Sign-off of release 1.3 | SIGNOFF PASS at all five configurations, every own check passing, and the release runs passing, from one clean `make signoff` that prints its own verdict | partly met: SIGNOFF PASS at all five configurations (whole runs that recorded their figures); own checks of both revisions PASS; flat timing PASS in both; the partition inputs' budget check FAIL in both (below); the release runs not run; the clean run itself ended `signoff: 22 passed, 4 failed` before the ECO script's mend | `clean-10` (`cdf2f28`, then `d28388d`'s ECO script); run record "Clean sign-off of both revisions" |
+| Sign-off of release 1.3 | SIGNOFF PASS at all five configurations, every own check passing, and the release runs passing, from one clean `make signoff` that prints its own verdict | partly met: SIGNOFF PASS at all five configurations (whole runs that recorded their figures, and release runs); own checks of both revisions PASS; flat timing PASS in both; the partition inputs' budget check FAIL in both (below); the release runs of `make signoff` at `ca709a9` (run `release-1`, fresh clone, `record` against the figures of `clean-10`): SIGNOFF PASS at the lane, the row builder and the ECO lane (29, 29 and 30 passed) and at the top (31 passed), the ECO top SIGNOFF PASS (31 passed); the clean run itself ended `signoff: 22 passed, 4 failed` before the ECO script's mend | `clean-10` (`cdf2f28`, then `d28388d`'s ECO script); run record "Clean sign-off of both revisions" |
 | Clean run's time | one clean `make signoff` of both revisions within five hours | met: 7,347 s (2 h 2 min); the ECO revision's steps after the mend, from its layout to its checks across the levels, took 6,708 s (1 h 52 min) more | `clean-10` |
 | Throughput | at least 3,980 points per 1,000 cycles while pillars average four or more points | met in every sign-off run: least 3,997 (`pillar32`, with 14 frames of 1 to 8 points), 3,998 in `pillar4` with three frames of 1 to 7 points in rows of 1,024 points and three drawn uniformly, 3,999 with frames of 17 and 58 points (`pillar16`), 3,998 in `workload`, in both revisions; `average4` 3,994; missed in some frames of 1 to 7 points drawn uniformly over 48 rows: 3,968 to 3,993 over 15 draws that average four or more, 9 of them reaching 3,980 | `clean-10` bench checks; `make bench` and a scratch bench with deeper stimulus memories at `bc269c3` |
 | Hold buffers | block at most 6,400 (12,737 in release 1.2); row builder at most 4,450; no level rises; top 1,000 | block 7,237 (missed); lane 878 (1,724), row builder 2,600 (4,474), top 1,125 (1,367, missed); on port paths 770, 2,287 and 1,123 | `make clock-measure` on layouts equal to `clean-10`'s (`runs/clock-measure-clean-10`) |
@@ -204,12 +204,6 @@ SRAMs and register files, their power and so the drop) are estimates.
 * Run `clean-10` was not repeated after the ECO script's mend: every step of
   the ECO revision was made again in its build, with the layouts of the
   lane, the row builder and the top unchanged.
-* The release runs (`signoff run --release`) did not run. `make signoff`
-  runs them in place of the whole runs, but their `record` check compares
-  the figures with `runs/signoff.csv`, which these layouts move; run
-  `clean-10` therefore made whole runs that recorded the figures
-  (`SIGNOFF_RECORD=1`), and the default `make signoff` of the same commit is
-  the release run of every configuration.
 * The cutoff ECO's script finds the endpoints that change by random words.
   An endpoint whose difference no word shows would be left unpatched, and
   only the sign-off's equivalence check would find it (run record "Cutoff
