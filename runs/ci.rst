@@ -2,7 +2,7 @@ CI runs
 =======
 
 Run ``ci-2`` passed every step, in 1,036 s. It is described after run
-``ci-1``. Runs ``ci-19`` to ``ci-25`` are those of release 1.3: they ran
+``ci-1``. Runs ``ci-19`` to ``ci-26`` are those of release 1.3: they ran
 ``.ci/run`` on fresh clones with an empty HOME beside the clean runs, so
 their times hold the load of those runs.
 
@@ -127,6 +127,8 @@ ci-25    d28388d    1,037 s    17 of 17 steps, beside run clean-10's top
                                and ECO sign-offs; ``check-floorplan``
                                reports the lane's utilization as the
                                listed miss ``lane-utilization``
+ci-26    9a6aa8c    753 s      17 of 17 steps, beside run release-1's
+                               level checks
 ======== ========== ========== ===========================================
 
 From run ``ci-14`` on, CI also patches and synthesizes release 1.2's ID

@@ -135,8 +135,12 @@ ended::
    SIGNOFF PASS bvp_top: 31 passed; not applicable: antenna, rebuilt, faults
    SIGNOFF PASS bvp_top-eco: 31 passed; not applicable: antenna, rebuilt, faults
 
-Its own checks of both revisions passed. Its level checks had not ended
-when this record was written.
+Its layouts, the ECO lane and both metal-only tops included, equal those of
+``clean-10`` byte for byte. Its own checks of both revisions passed. Its
+base level checks failed ``port-budgets-check`` alone, as in ``clean-10``
+(10 failures and the lanes' spread of clock offsets), with flat timing, the
+clocks across the levels and the views' parasitics passing. Its ECO level
+checks had not ended when this record was written.
 
 Run clean-9
 -----------

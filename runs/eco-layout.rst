@@ -293,5 +293,11 @@ cells change), and ``repair_timing -hold -hold_margin 4`` pads the patch's
 own ends. In ``clean-10``'s build the stage added 145 cells (``eco-check``:
 144 added, 122 dead gates removed, 0 moved), the flow read +41.4 ps setup
 and +8.1 ps hold, and the ECO lane's sign-off passed at +51.4 ps setup and
-+6.8 ps hold, with ``equiv`` and ``rtl``. The buffered repair was not kept,
-because it passes the 150 cells that the ECO may add.
++6.8 ps hold, with ``equiv`` and ``rtl``. Its worst setup path is no longer
+in the patch. The sign-off's slack item before and after the mend::
+
+   setup/func/SS  -0.10185 ns (at least 0), u_pass2.data_half$_DFF_P_/QN to u_pass2.weight[11]$_DFF_P_/D; 19 of 23048 endpoints miss
+   setup/func/SS  0.051399 ns (at least 0), u_input_queue.head_entry[26]$_DFFE_PP_/QN to u_score.product[3][14]$_DFF_P_/D
+
+The buffered repair was not kept, because it passes the 150 cells that the
+ECO may add.

@@ -143,3 +143,7 @@ clean-10-lane-final,cdf2f28,bvp_lane,final,41.4,0.0,9.1,,0,40986,7166.5,67.2
 clean-10-row-builder-final,cdf2f28,bvp_row_builder,final,34.3,0.0,4.5,,0,44607,6947.8,54.4
 clean-10-top-final,cdf2f28,bvp_top,final,34.5,0.0,8.1,,0,17570,2394.2,66.1
 clean-10-eco-layout,d28388d,bvp_lane-eco,final,41.4,0.0,8.1,,0,41008,7170.6,67.3
+release-1-lane-final,ca709a9,bvp_lane,final,41.4,0.0,9.1,,0,40986,7166.5,67.2
+release-1-row-builder-final,ca709a9,bvp_row_builder,final,34.3,0.0,4.5,,0,44607,6947.8,54.4
+release-1-top-final,ca709a9,bvp_top,final,34.5,0.0,8.1,,0,17570,2394.2,66.1
+release-1-eco-layout,ca709a9,bvp_lane-eco,final,41.4,0.0,8.1,,0,41008,7170.6,67.3
