@@ -3,11 +3,12 @@
 
 LANES = 4
 QUEUE_ENTRIES = 32
-SEGMENT_CREDITS = 16
+SEGMENT_CREDITS = 24
 SEGMENT_POINTS = 16
 COLUMNS_PER_ROW = 256
 RESULT_SLOTS = 6            # lane result buffer
-ROW_INPUT_SLOTS = 2         # row builder's input, per lane
+ROW_INPUT_SLOTS = 4         # row builder's input, per lane
+SERIALS = 128               # 7-bit serial numbers
 
 # Register stages, in cycles
 DEALER_REGISTER = 1
@@ -86,6 +87,14 @@ def main():
     print("Result slots")
     print(f"  a take frees a slot that holds a new result {loop} cycles later; {slots} slots a lane "
           f"({RESULT_SLOTS} in the lane, {ROW_INPUT_SLOTS} in the row builder)")
+
+    # A segment credit returns when the row builder's input takes the result,
+    # so the serials in flight are bounded by the credits and that input
+    in_flight = LANES * (SEGMENT_CREDITS + ROW_INPUT_SLOTS)
+    print("Serials")
+    print(f"  at most {in_flight} segments in flight ({LANES} lanes x ({SEGMENT_CREDITS} credits + "
+          f"{ROW_INPUT_SLOTS} row builder slots)) of {SERIALS} serial values")
+    assert in_flight < SERIALS, "serials in flight alias"
 
     # Rows alternate between the banks, so a row waits for its successor's first result
     print("Row completion (four points a pillar, every cell occupied)")

@@ -371,15 +371,32 @@ def pillar32():
                            frames=[uniform_counts(16, 1, 8)] * 14)
 
 
-# pillar4 adds six frames whose pillars hold 1 to 7 points: three of rows of
-# exactly 1,024 points, and three drawn uniformly from size seeds whose frames
-# average four points or more.
+# pillar4 sends one frame of 31 rows, as many as the bench's cell memory holds,
+# whose pillars hold 1 to 7 points drawn uniformly and independently. The
+# frame of size seed 20102 averages four points or more, and of 48 such
+# 31-row frames it gave the least rate with two row builder entries a lane
+# and 16 segment credits.
+
+PILLAR4_SIZE_SEED = 20102
+PILLAR4_ROWS = 31
+
 
 def pillar4():
+    sizes = random.Random(PILLAR4_SIZE_SEED)
+    counts = [[sizes.randint(1, 7) for _ in range(256)] for _ in range(PILLAR4_ROWS)]
+    assert sum(map(sum, counts)) >= 4 * 256 * PILLAR4_ROWS, "pillar4 averages fewer than four points"
+    return throughput_case("pillar4", 4, PILLAR4_ROWS, lambda rng, row: counts[row])
+
+
+# paired4 adds six frames whose pillars hold 1 to 7 points after a frame of
+# 4-point pillars: three of rows of exactly 1,024 points, and three drawn
+# uniformly from size seeds whose frames average four points or more.
+
+def paired4():
     frames = []
     for paired_seed, uniform_seed in ((0, 1), (1, 3), (2, 6)):
         frames += [paired_counts(paired_seed, 1, 7), uniform_counts(uniform_seed, 1, 7)]
-    return throughput_case("pillar4", 4, 4, lambda rng, row: [4] * 256, frames=frames)
+    return throughput_case("paired4", 4, 4, lambda rng, row: [4] * 256, frames=frames)
 
 
 def registers():
@@ -887,8 +904,8 @@ def score_word_wrap():
     for delay in range(160, 185):
         case.ready(READY_ARBITER, 0)
         short = [random_pillar(rng, row + line, column + 4 * index, 2) for line in (0, 1) for index in range(4)]
-        head = [random_pillar(rng, row + 2, column + 2 * index, 16) for index in range(52)]
-        tail = [random_pillar(rng, row + 2, column + 2 * index, 16) for index in range(52, 84)]
+        head = [random_pillar(rng, row + 2, column + 2 * index, 16) for index in range(60)]
+        tail = [random_pillar(rng, row + 2, column + 2 * index, 16) for index in range(60, 92)]
         head_beats = (2 * len(short) + 16 * len(head)) // 4
 
         def resume(delay=delay):
@@ -912,6 +929,7 @@ RUNS = {
     "pillar16": pillar16,
     "pillar32": pillar32,
     "pillar4": pillar4,
+    "paired4": paired4,
     "registers": registers,
     "backpressure": backpressure,
     "long_pillars": long_pillars,

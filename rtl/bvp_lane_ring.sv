@@ -44,7 +44,9 @@ module bvp_lane_ring #(
   output logic [6:0]            info_serial
 );
 
-  localparam int DESCRIPTOR_DEPTH = 16;
+  // A descriptor holds a segment credit of the lane until its result leaves,
+  // so the queue holds as many as the dealer's 24 credits and never fills.
+  localparam int DESCRIPTOR_DEPTH = 24;
   localparam int DESCRIPTOR_WIDTH = 65;
   localparam logic [PHASE_BITS-1:0] LAST_PHASE = PHASE_BITS'(PHASES - 1);
 
@@ -130,8 +132,8 @@ module bvp_lane_ring #(
   assign segment_serial = opening ? score_serial : open_serial;
 
   logic [DESCRIPTOR_WIDTH-1:0] descriptor [DESCRIPTOR_DEPTH];
-  logic [3:0]                  descriptor_write_pointer;
-  logic [3:0]                  descriptor_read_pointer;
+  logic [4:0]                  descriptor_write_pointer;
+  logic [4:0]                  descriptor_read_pointer;
   logic [4:0]                  descriptor_count;
   logic                        descriptor_available;
   logic                        descriptor_take;
@@ -152,15 +154,15 @@ module bvp_lane_ring #(
 
   always_ff @(posedge clk) begin
     if (!rst_local_n) begin
-      descriptor_write_pointer <= 4'd0;
-      descriptor_read_pointer <= 4'd0;
+      descriptor_write_pointer <= 5'd0;
+      descriptor_read_pointer <= 5'd0;
       descriptor_count <= 5'd0;
     end else begin
       if (segment_end) begin
-        descriptor_write_pointer <= descriptor_write_pointer + 4'd1;
+        descriptor_write_pointer <= (descriptor_write_pointer == 5'(DESCRIPTOR_DEPTH - 1)) ? 5'd0 : descriptor_write_pointer + 5'd1;
       end
       if (descriptor_take) begin
-        descriptor_read_pointer <= descriptor_read_pointer + 4'd1;
+        descriptor_read_pointer <= (descriptor_read_pointer == 5'(DESCRIPTOR_DEPTH - 1)) ? 5'd0 : descriptor_read_pointer + 5'd1;
       end
       descriptor_count <= descriptor_count + {4'd0, segment_end} - {4'd0, descriptor_take};
     end

@@ -1,6 +1,8 @@
 // Row builder input registers
 
-module bvp_row_input (
+module bvp_row_input #(
+  parameter int DEPTH = 4
+) (
   input  logic         clk,
   input  logic         rst_local_n,
   input  logic         scan_en,
@@ -17,7 +19,7 @@ module bvp_row_input (
   output logic         lanes_empty
 );
 
-  logic [3:0]   lane_valid_q;
+  logic [3:0]   lane_valid;
   logic [405:0] lane_data [4];
   logic [3:0]   ready_q;
   logic [6:0]   expected_q;
@@ -35,7 +37,7 @@ module bvp_row_input (
   // Find the lane that holds the next serial
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      match[lane] = lane_valid_q[lane] && lane_data[lane][405:399] == expected_q;
+      match[lane] = lane_valid[lane] && lane_data[lane][405:399] == expected_q;
     end
   end
 
@@ -49,72 +51,89 @@ module bvp_row_input (
     end
   end
 
-  // Hold up to two results a lane, the older one in the head register
-  logic [3:0] second_valid_q;
-  logic [3:0] head_load;
-  logic [3:0] second_load;
+  // Hold up to DEPTH results a lane, the oldest in the head register
+  // held_q is a thermometer code: entry j holds a result while bit j is 1.
+  // Entry j loads entry j + 1 when that one is held and the input otherwise,
+  // so the data selects read the registered code alone; a pop and a push in
+  // the same cycle shift the entries and land the push behind the last one.
+  logic [DEPTH-1:0] held_q [4];
+  logic [DEPTH:0]   held_above [4];
+  logic [DEPTH:0]   held_below [4];
+  logic [DEPTH-1:0] entry_load [4];
 
+  // held_above reads bit j as entry j + 1 and held_below reads it as entry
+  // j - 1, with a free entry above the last and a held one below the head.
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      head_load[lane] = pop[lane] ? (second_valid_q[lane] || push[lane]) : (push[lane] && !lane_valid_q[lane]);
-      second_load[lane] = push[lane] && lane_valid_q[lane];
+      held_above[lane] = {1'b0, held_q[lane]} >> 1;
+      held_below[lane] = {held_q[lane], 1'b1};
+      for (int j = 0; j < DEPTH; j++) begin
+        if (pop[lane]) begin
+          entry_load[lane][j] = held_above[lane][j] || (push[lane] && held_q[lane][j]);
+        end else begin
+          entry_load[lane][j] = push[lane] && !held_q[lane][j] && held_below[lane][j];
+        end
+      end
     end
   end
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    logic         head_clk;
-    logic         second_clk;
-    logic [405:0] head_q;
-    logic [405:0] second_q;
+    logic [405:0] entry [DEPTH];
 
-    bvp_clock_gate u_head_gate (
-      .clk        (clk),
-      .enable     (head_load[lane] || !rst_local_n),
-      .test_enable(scan_en),
-      .gated_clk  (head_clk)
-    );
+    for (genvar j = 0; j < DEPTH; j++) begin : g_entry
+      logic         entry_clk;
+      logic [405:0] entry_q;
 
-    bvp_clock_gate u_second_gate (
-      .clk        (clk),
-      .enable     (second_load[lane] || !rst_local_n),
-      .test_enable(scan_en),
-      .gated_clk  (second_clk)
-    );
+      bvp_clock_gate u_gate (
+        .clk        (clk),
+        .enable     (entry_load[lane][j] || !rst_local_n),
+        .test_enable(scan_en),
+        .gated_clk  (entry_clk)
+      );
 
-    // Select by the registered flag, so that the data path does not wait for the take
-    always_ff @(posedge head_clk) begin
-      head_q <= second_valid_q[lane] ? second_q : result_data[406*lane +: 406];
+      if (j == DEPTH - 1) begin : g_last
+        always_ff @(posedge entry_clk) begin
+          entry_q <= result_data[406*lane +: 406];
+        end
+      end else begin : g_inner
+        // Select by the registered code, so that the data path does not wait for the take
+        always_ff @(posedge entry_clk) begin
+          entry_q <= held_q[lane][j+1] ? entry[j+1] : result_data[406*lane +: 406];
+        end
+      end
+
+      assign entry[j] = entry_q;
     end
 
-    always_ff @(posedge second_clk) begin
-      second_q <= result_data[406*lane +: 406];
-    end
-
-    assign lane_data[lane] = head_q;
+    assign lane_data[lane] = entry[0];
+    assign lane_valid[lane] = held_q[lane][0];
   end
 
-  // Count the held results and keep ready while one slot stays free
-  logic [3:0] held_next;
-  logic [3:0] full_next;
+  // Count the held results and keep ready while one entry stays free
+  logic [DEPTH-1:0] held_next [4];
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      logic [1:0] count;
-      count = {1'b0, lane_valid_q[lane]} + {1'b0, second_valid_q[lane]} + {1'b0, push[lane]} - {1'b0, pop[lane]};
-      held_next[lane] = count != 2'd0;
-      full_next[lane] = count == 2'd2;
+      held_next[lane] = held_q[lane];
+      if (pop[lane] && !push[lane]) begin
+        held_next[lane] = held_q[lane] >> 1;
+      end else if (push[lane] && !pop[lane]) begin
+        held_next[lane] = {held_q[lane][DEPTH-2:0], 1'b1};
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_local_n) begin
-      lane_valid_q <= '0;
-      second_valid_q <= '0;
+      for (int lane = 0; lane < 4; lane++) begin
+        held_q[lane] <= '0;
+      end
       ready_q <= '0;
     end else begin
-      lane_valid_q <= held_next;
-      second_valid_q <= full_next;
-      ready_q <= ~full_next;
+      for (int lane = 0; lane < 4; lane++) begin
+        held_q[lane] <= held_next[lane];
+        ready_q[lane] <= !held_next[lane][DEPTH-1];
+      end
     end
   end
 
@@ -150,6 +169,6 @@ module bvp_row_input (
   assign incoming_valid = incoming_valid_q;
   assign incoming_data = incoming_q;
   assign expected_serial = expected_q;
-  assign lanes_empty = ~|lane_valid_q;
+  assign lanes_empty = ~|lane_valid;
 
 endmodule
