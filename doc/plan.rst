@@ -194,7 +194,7 @@ end comes in a beat without a kept point while a segment is open, the beat
 carries a close marker for it (a slot with ``valid`` 0 and ``end`` 1).
 
 The dealer assigns each segment at its first point to a lane. Each lane has
-a point credit count (32, its input queue) and a segment credit count (16).
+a point credit count (32, its input queue) and a segment credit count (24).
 The lanes are ranked by point credits (most first, lower index on a tie),
 skipping lanes without a segment credit. The lane of a segment that is still
 open ranks last, because the segment's next points go to it in the same beats.
@@ -291,7 +291,8 @@ macros, forms ``v`` and multiplies it into the 16 accumulators with
 ``COLUMNS`` multipliers (16; a point takes 16 / ``COLUMNS`` cycles). Ring
 entries are freed as pass 2 reads them. After the last point the lane
 normalizes and writes the result into a six-entry result buffer. A lane has at
-most 16 segments in flight, which the segment credits enforce.
+most 24 segments in flight, which the segment credits enforce, and its
+descriptor queue has as many entries.
 
 Result bus
 ^^^^^^^^^^
@@ -374,7 +375,7 @@ entries), which its data register would have to keep.
 Row builder (``bvp_row_builder``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each lane's results enter a two-entry buffer in the row builder, and
+Each lane's results enter a four-entry buffer in the row builder, and
 ``result_ready`` comes from a register. The row builder accepts one result a
 cycle, the one whose
 serial equals the next expected serial, so that results leave the lanes in
@@ -420,15 +421,15 @@ Field          Bits       Meaning
 Acceptance and frame tokens
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Each lane buffer holds two results, the older one in the head register that
+Each lane buffer holds four results, the oldest in the head register that
 the serial compare reads. ``result_ready`` is registered from the count after
-the cycle and is 1 while at most one result will be held, so a lane can
+the cycle and is 1 while at most three results will be held, so a lane can
 deliver a result every cycle while the row builder takes them. A single
 register per lane gave at most one result every two cycles, and a serial that
-followed another on the same lane then waited a cycle. With the four-entry
-lane result buffer in place, the second entry raised the workload run from
-3975 to 3993 points per 1000 cycles. The accepted result waits in a register
-of its own before it meets the cell register. A merge takes the cycle in which the exponents are compared and the
+followed another on the same lane then waited a cycle. The third and fourth
+entries hold the results of runs of short pillars (section Throughput). The
+accepted result waits in a register of its own before it meets the cell
+register. A merge takes the cycle in which the exponents are compared and the
 shifts registered, and the cycle in which the channels are added,
 renormalized and saturated. No other result is taken from that register during
 the merge.
@@ -586,27 +587,30 @@ spare at zero rather than negative.
 With pillars of four points on average and every cell occupied, the row
 builder's input also has no cycle to spare. It takes one result a cycle in
 serial order, and a cycle in which the next serial has not reached it is
-lost, since nothing downstream can take two results in one cycle. The
-results of the other lanes then wait, and once a lane holds 16 segments in
-flight the dealer stops. A lane's finished results wait for serial order in
-its result slots, six in the lane's result buffer and two in the row
-builder's input. Pass 2 reserves a slot with the last point of a segment,
+lost, since nothing downstream can take two results in one cycle. Pillars
+drawn freely bring their results at a rate that wanders about one a cycle:
+a run of short pillars brings up to four a cycle, a run of long ones fewer
+than one. The block must hold the results of a run of short pillars until
+the input catches up, and once it holds all it can, the dealer stops and
+the cycles are lost for good.
+
+A lane's finished results wait for serial order in its result slots, six in
+the lane's result buffer, and then in the row builder's input, which holds
+four results a lane. A segment credit returns to the dealer when the row
+builder's input takes the result, so a lane holds up to 24 segments
+(queued, in pass 1, in the descriptor queue, in pass 2 or in its slots) and
+the row builder four more. With 24 credits and the four entries, at most
+``4 x (24 + 4) = 112`` segments are in flight, fewer than the 128 values of
+the 7-bit serial. Pass 2 reserves a slot with the last point of a segment,
 and the loop from a take at the row builder to a new result in the freed
 slot is nine cycles (the ready register, the acceptance, the reservation,
 two read stages, two multiply stages, the normalization and the write;
-``model/cycle_estimate.py``). While the slots hold later results, pass 2
-stops, and a lane that is dealt several close serials delivers the next one
-late. The six slots keep that loss below the bound for pillars of 1 to 7
-points in rows of exactly 1,024 points: 3,992 to 3,999 points per 1,000
-cycles over 48 rows, in eight draws (run record "Throughput", section Result
-slots and serial order).
+``model/cycle_estimate.py``).
 
-Pillars drawn freely from 1 to 7 points miss the bound in some frames. Their
-count of results per cycle wanders, and a run of short pillars brings more
-than one result a cycle, which the slots must hold until the input catches
-up. Frames of 48 rows whose pillars average four points or more give 3,968
-to 3,993, and 9 of 15 draws reach 3,980. Eight slots in the lane would give
-3,978 to 3,998 for the same draws, for another 812 flops in each lane. A
+Frames of 48 rows whose pillars are drawn independently and uniformly from 1
+to 7 points and average four or more give 3,984 to 3,999 points per 1,000
+cycles in 256 draws, and frames of 31 rows 3,994 to 3,999 in 48 draws (run
+record "Throughput", section Row builder input and segment credits). A
 frame whose pillars average fewer than four points is bounded by its
 average, since the input takes one result a cycle.
 
@@ -616,13 +620,13 @@ one cycle.
 The testbench measures the rate in four runs of its sign-off bench that print
 ``FIGURE points_per_kcycle`` (points accepted per 1,000 cycles from the first
 accepted beat to the last): ``workload`` (every cell occupied, pillars of 1
-to 9 points, average 5), ``pillar4`` (then three frames of rows of exactly
-1,024 points and three frames drawn uniformly, all of 1 to 7 points),
-``pillar16`` (then frames of 17-point and of 58-point pillars) and
-``pillar32`` (then 14 frames of 1 to 8 points). The specification's bound is
-3,980 in every run. The runs give 3,997 to 3,999 with the RTL of commit
-``bc269c3`` ("Bludenz-BVP verification", section Throughput runs), and the
-one cycle in 1,000 that is missing is the first beat's apply.
+to 9 points, average 5), ``pillar4`` (31 rows, as many as the bench's cell
+memory holds, of pillars drawn uniformly from 1 to 7 points that average
+four or more), ``pillar16`` (then frames of 17-point and of 58-point
+pillars) and ``pillar32`` (then 14 frames of 1 to 8 points). The
+specification's bound is 3,980 in every run. The runs give 3,994 to 3,999
+with the RTL of commit ``f34c630`` ("Bludenz-BVP verification", section
+Throughput runs).
 
 The rate assumes one pillar a cell. The row builder merges pillars that share
 a cell at two cycles a merge, so a cell of ``k`` pillars takes ``2k - 1`` of

@@ -266,38 +266,42 @@ Throughput runs
 Runs ``workload``, ``pillar4``, ``pillar16`` and ``pillar32`` of the sign-off
 bench print ``FIGURE points_per_kcycle``, and sign-off judges the least of
 them against 3,980. The figure counts every point of the run from its first
-accepted beat to its last. ``pillar4``, ``pillar16`` and ``pillar32`` send
-further frames straight after their first, in the same window and with no
-new configuration, so no drain or apply falls inside the figure. Points are
+accepted beat to its last. ``pillar16`` and ``pillar32`` send further frames
+straight after their first, in the same window and with no new
+configuration, so no drain or apply falls inside the figure. Points are
 packed four a beat, and every cell holds one pillar except in the first frame
-of ``pillar32``. ``average4`` runs in ``make bench`` only, since the sign-off
-bench takes twelve runs at most.
+of ``pillar32``. ``average4`` and ``paired4`` run in ``make bench`` only,
+since the sign-off bench takes twelve runs at most.
 
-============ ================ ========================================== ======== ======== ========
-Run          Frames x rows    Pillars                                    Parent   272e71e  bc269c3
-============ ================ ========================================== ======== ======== ========
-``workload`` 1 x 8            1 to 9 points, 5 on average in every row   3,998    3,998    3,998
-``pillar4``  1 x 4            4 points                                            3,972    3,998
+============ ================ ========================================== ======== ========
+Run          Frames x rows    Pillars                                    c4d1e45  f34c630
+============ ================ ========================================== ======== ========
+``workload`` 1 x 8            1 to 9 points, 5 on average in every row   3,998    3,998
+``pillar4``  1 x 31           1 to 7 points drawn uniformly, 4.0023 on   3,971    3,994
+                              average
+``pillar16`` 1 x 2            16 points                                  3,999    3,999
+\            1 x 2            17 points
+\            1 x 2            58 points
+``pillar32`` 1 x 2            32 points in every other cell              3,997    3,997
+\            14 x 2           1 to 8 points drawn uniformly
+``average4`` 1 x 31           1 to 7 points, 4 on average in every row   3,994    3,999
+``paired4``  1 x 4            4 points                                   3,998    3,998
 \            3 x 4            1 to 7 points in pairs of ``x`` and
                               ``8 - x``, 1,024 in every row
 \            3 x 4            1 to 7 points drawn uniformly
-``pillar16`` 1 x 2            16 points                                  3,707    3,999    3,999
-\            1 x 2            17 points
-\            1 x 2            58 points
-``pillar32`` 1 x 2            32 points in every other cell              3,965    3,996    3,997
-\            14 x 2           1 to 8 points drawn uniformly
-``average4`` 1 x 31           1 to 7 points, 4 on average in every row   3,910    3,950    3,994
-============ ================ ========================================== ======== ======== ========
+============ ================ ========================================== ======== ========
 
-The rates are points per 1,000 cycles in Verilator, with the RTL before the
-dealer and queue change of ``272e71e`` (its parent), after it, and after the
-six-slot result buffer of ``bc269c3``. The sizes of 1 to 8 points come from
-seed 16, the slowest of seeds 1 to 40, which ranged from 3,965 to 3,990
-before the dealer change and from 3,990 to 3,999 after it. The frames of 1 to
-7 points in ``pillar4`` alternate paired and uniform sizes, and the uniform
-ones come from size seeds 1, 3 and 6, whose frames average four points or
-more (4.06, 4.06 and 4.04). Before ``bc269c3``, ``pillar4`` held only its
-first frame, in 8 rows, and gave 3,998.
+The rates are points per 1,000 cycles in Verilator, with the RTL of
+``c4d1e45`` (two row builder entries and 16 segment credits a lane) and of
+``f34c630`` (four entries and 24 credits). ``pillar4`` holds 31 rows, as
+many as the bench's memory of expected cells holds (8,192 entries). Its
+sizes come from size seed 20102, drawn independently and uniformly from 1 to
+7 points; of 48 such 31-row frames that average four points or more, that
+seed gave the least rate on the RTL of ``c4d1e45``. The sizes of 1 to 8
+points in ``pillar32`` come from seed 16, the slowest of seeds 1 to 40 on
+the dealer that they were added against. The uniform frames of ``paired4``
+come from size seeds 1, 3 and 6, whose frames average four points or more
+(4.06, 4.06 and 4.04).
 
 Score-word collisions
 ---------------------

@@ -328,3 +328,98 @@ Not run
   which its single-ported banks could not write.
 * Uniform draws over more than 48 rows, and seeds beyond the 24 above.
 
+
+Row builder input and segment credits
+=====================================
+
+With six result slots in each lane (``bc269c3``), frames whose rows hold
+exactly 1,024 points reached 3,980, but frames whose pillar sizes are drawn
+independently and uniformly from 1 to 7 points, and average four or more,
+did not in most draws. Commit ``f34c630`` gives the row builder's input four
+entries a lane in place of two, the dealer 24 segment credits a lane in
+place of 16, and the lane's descriptor queue 24 entries in place of 16.
+
+Measurement
+-----------
+
+A scratch copy of the testbench with deeper stimulus and cell memories (not
+in the repository) ran frames of 48 rows, and of 31 rows, from
+``model/make_cases.py``'s throughput case: every cell holds one pillar, sizes
+drawn row by row from their own seed, kept only when the frame averages four
+points or more (49,152 points for 48 rows), packed four a beat, with
+``cell_ready`` held at 1. The 256 draws of 48 rows are the first 64 kept
+seeds from 10000 and the first 192 from 30000; the 48 draws of 31 rows are
+the first kept from 20000. Points per 1,000 cycles, Verilator, at RTL
+``c4d1e45`` (two row builder entries, 16 credits, 16 descriptors) and with
+one or more of these changed:
+
+===================================== ============ ============ =============
+Lane slots, row builder entries,      48 rows,     48 rows,     31 rows,
+credits (descriptors)                 64 draws     256 draws    48 draws
+===================================== ============ ============ =============
+6, 2, 16 (16), ``c4d1e45``            3,965-3,990  3,958-3,997  3,971-3,999
+                                      37 below     155 below    9 below
+8, 2, 16 (16)                         3,975-3,999               3,975-3,999
+                                      8 below                   1 below
+12, 2, 16 (16)                        3,976-3,999               3,977-3,999
+                                      2 below                   1 below
+6, 2, 24 (32)                         3,971-3,999               3,988-3,999
+                                      8 below
+8, 2, 24 (32)                         3,985-3,999  3,980-3,999  3,991-3,999
+8, 2, 28 (32)                         3,990-3,999  3,986-3,999  3,998-3,999
+6, 4, 16 (16)                         3,978-3,999               3,979-3,999
+                                      3 below                   1 below
+6, 5, 16 (16)                         3,980-3,999  3,977-3,999  3,982-3,999
+                                                   5 below
+6, 6, 16 (16)                         3,981-3,999  3,979-3,999  3,985-3,999
+                                                   2 below
+6, 8, 16 (16)                         3,983-3,999               3,989-3,999
+6, 10, 16 (16)                        3,986-3,999               3,992-3,999
+8, 4, 16 (16)                         3,979-3,999               3,981-3,999
+                                      1 below
+6, 4, 20 (32)                         3,982-3,999  3,977-3,999  3,987-3,999
+                                                   1 below
+6, 6, 20 (32)                         3,986-3,999  3,984-3,999  3,992-3,999
+6, 4, 24 (32)                         3,988-3,999  3,984-3,999  3,994-3,999
+6, 4, 24 (24), ``f34c630``            3,988-3,999  3,984-3,999  3,994-3,999
+===================================== ============ ============ =============
+
+"Below" counts draws under 3,980; a blank count is none. The trials changed
+the row builder's input as a plain register array and the credit count in
+the dealer; ``f34c630`` is the design's own form, and its 304 figures equal
+those of the trial with 32 descriptors draw for draw.
+
+A segment credit comes back when the row builder's input takes the result,
+so the entries of that input add to what the block holds beyond the lanes'
+credits, while lane slots are held within them. The descriptor queue holds
+a segment between its passes in 65 bits, with its points in the ring's
+register files, and a lane slot or a row builder entry holds a result in
+406 bits. The kept change adds 8 descriptors a lane (520 bits) and 2 row
+builder entries a lane (3,248 bits in the row builder, which had room at
+52.1% of its frozen outline), and gives the least figure over the 256 draws
+of any trial except eight lane slots with 28 credits, which adds 812 bits
+more to each lane. Four lanes of 24 credits and four entries keep 112
+segments in flight, and 28 credits with four entries would reach 128, which
+the 7-bit serial cannot tell apart.
+
+Constant sizes of 4 to 300 points (one case per size, 1 to 8 rows, at most
+20,000 beats) give 3,998 to 3,999 both at ``c4d1e45`` and at ``f34c630``.
+
+Tests
+-----
+
+``pillar4`` is now one frame of 31 rows, as many as the bench's cell memory
+holds, of sizes drawn uniformly from 1 to 7 points from size seed 20102
+(4.0023 points on average), the slowest of the 48 31-row draws at
+``c4d1e45``. It gives 3,971 there and 3,994 at ``f34c630``. Its former frames
+are the own run ``paired4`` (3,998 at both). ``average4`` gives 3,994 and
+3,999. ``score_word_wrap`` needs 60 row-2 pillars in place of 52, since each
+lane's results now fill two more row builder entries before pass 2 stops;
+with 52 it met no score word a lap behind and failed.
+
+Not run
+-------
+
+* Draws of 48 rows in the repository's bench, whose cell memory holds 31.
+* The other throughput cases of section Dealer rule and queue depth, but for
+  the constant sizes above and the sign-off and own runs.
