@@ -22,10 +22,10 @@ module bvp_distributor_dealer (
 );
 
   // A segment credit comes back when the row builder's input takes the result,
-  // and that input holds four results a lane, so at most 4 x (24 + 4) = 112
+  // and that input holds three results a lane, so at most 4 x (28 + 3) = 124
   // segments are in flight, fewer than the 128 values of the serial.
   localparam logic [5:0] POINT_CREDITS = 6'd32;
-  localparam logic [4:0] SEGMENT_CREDITS = 5'd24;
+  localparam logic [4:0] SEGMENT_CREDITS = 5'd28;
 
   logic [3:0][5:0] point_credit_q;
   logic [3:0][4:0] segment_credit_q;

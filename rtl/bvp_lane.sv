@@ -218,6 +218,7 @@ module bvp_lane #(
   ) u_ring (
     .clk                  (clk),
     .rst_local_n          (rst_local_n),
+    .scan_en              (scan_en),
     .allocate             (pop),
     .marker_popped        (head_valid && !head_point),
     .ring_room            (ring_room),

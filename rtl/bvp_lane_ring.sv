@@ -6,6 +6,7 @@ module bvp_lane_ring #(
 ) (
   input  logic                  clk,
   input  logic                  rst_local_n,
+  input  logic                  scan_en,
 
   input  logic                  allocate,
   input  logic                  marker_popped,
@@ -45,8 +46,8 @@ module bvp_lane_ring #(
 );
 
   // A descriptor holds a segment credit of the lane until its result leaves,
-  // so the queue holds as many as the dealer's 24 credits and never fills.
-  localparam int DESCRIPTOR_DEPTH = 24;
+  // so the queue holds as many as the dealer's 28 credits and never fills.
+  localparam int DESCRIPTOR_DEPTH = 28;
   localparam int DESCRIPTOR_WIDTH = 65;
   localparam logic [PHASE_BITS-1:0] LAST_PHASE = PHASE_BITS'(PHASES - 1);
 
@@ -146,10 +147,27 @@ module bvp_lane_ring #(
   assign descriptor_available = descriptor_count != 5'd0;
   assign {head_count, head_maximum, head_sum, head_cell, head_serial} = descriptor[descriptor_read_pointer];
 
-  always_ff @(posedge clk) begin
-    if (segment_end) begin
-      descriptor[descriptor_write_pointer] <= {segment_count, maximum, sum, segment_cell, segment_serial};
+  // Each entry has its own clock gate, so that only the written entry clocks
+  logic [DESCRIPTOR_WIDTH-1:0] descriptor_new;
+
+  assign descriptor_new = {segment_count, maximum, sum, segment_cell, segment_serial};
+
+  for (genvar i = 0; i < DESCRIPTOR_DEPTH; i++) begin : g_descriptor
+    logic                        descriptor_clk;
+    logic [DESCRIPTOR_WIDTH-1:0] descriptor_q;
+
+    bvp_clock_gate u_gate (
+      .clk        (clk),
+      .enable     ((segment_end && descriptor_write_pointer == 5'(i)) || !rst_local_n),
+      .test_enable(scan_en),
+      .gated_clk  (descriptor_clk)
+    );
+
+    always_ff @(posedge descriptor_clk) begin
+      descriptor_q <= descriptor_new;
     end
+
+    assign descriptor[i] = descriptor_q;
   end
 
   always_ff @(posedge clk) begin

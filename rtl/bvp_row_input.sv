@@ -1,7 +1,7 @@
 // Row builder input registers
 
 module bvp_row_input #(
-  parameter int DEPTH = 4
+  parameter int DEPTH = 3
 ) (
   input  logic         clk,
   input  logic         rst_local_n,
