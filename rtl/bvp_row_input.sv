@@ -63,15 +63,18 @@ module bvp_row_input #(
 
   // held_above reads bit j as entry j + 1 and held_below reads it as entry
   // j - 1, with a free entry above the last and a held one below the head.
+  // The loads read result_valid in place of the push, which keeps ready off
+  // the gate enables: an entry that loads a result without a push is free
+  // after the cycle, and so holds nothing.
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       held_above[lane] = {1'b0, held_q[lane]} >> 1;
       held_below[lane] = {held_q[lane], 1'b1};
       for (int j = 0; j < DEPTH; j++) begin
         if (pop[lane]) begin
-          entry_load[lane][j] = held_above[lane][j] || (push[lane] && held_q[lane][j]);
+          entry_load[lane][j] = held_above[lane][j] || (result_valid[lane] && held_q[lane][j]);
         end else begin
-          entry_load[lane][j] = push[lane] && !held_q[lane][j] && held_below[lane][j];
+          entry_load[lane][j] = result_valid[lane] && !held_q[lane][j] && held_below[lane][j];
         end
       end
     end
