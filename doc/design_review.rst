@@ -151,7 +151,8 @@ Second review
      - high
      - Readout starts in the cycle after a row's last write, and a bank takes
        writes in the cycle after its last read.
-     - ``pillar4``
+     - ``pillar4`` (31 rows of 4 points on average), and the 4-point frame
+       of ``paired4``
    * - 17
      - Pass 2 can read the score word that pass 1 writes in the same cycle.
        The register file does not define that read, and a behavioural model

@@ -194,7 +194,7 @@ end comes in a beat without a kept point while a segment is open, the beat
 carries a close marker for it (a slot with ``valid`` 0 and ``end`` 1).
 
 The dealer assigns each segment at its first point to a lane. Each lane has
-a point credit count (32, its input queue) and a segment credit count (24).
+a point credit count (32, its input queue) and a segment credit count (28).
 The lanes are ranked by point credits (most first, lower index on a tie),
 skipping lanes without a segment credit. The lane of a segment that is still
 open ranks last, because the segment's next points go to it in the same beats.
@@ -291,8 +291,8 @@ macros, forms ``v`` and multiplies it into the 16 accumulators with
 ``COLUMNS`` multipliers (16; a point takes 16 / ``COLUMNS`` cycles). Ring
 entries are freed as pass 2 reads them. After the last point the lane
 normalizes and writes the result into a six-entry result buffer. A lane has at
-most 24 segments in flight, which the segment credits enforce, and its
-descriptor queue has as many entries.
+most 28 segments in flight, which the segment credits enforce, and its
+descriptor queue has as many entries, each behind its own clock gate.
 
 Result bus
 ^^^^^^^^^^
@@ -375,7 +375,7 @@ entries), which its data register would have to keep.
 Row builder (``bvp_row_builder``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each lane's results enter a four-entry buffer in the row builder, and
+Each lane's results enter a three-entry buffer in the row builder, and
 ``result_ready`` comes from a register. The row builder accepts one result a
 cycle, the one whose
 serial equals the next expected serial, so that results leave the lanes in
@@ -421,13 +421,13 @@ Field          Bits       Meaning
 Acceptance and frame tokens
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Each lane buffer holds four results, the oldest in the head register that
+Each lane buffer holds three results, the oldest in the head register that
 the serial compare reads. ``result_ready`` is registered from the count after
-the cycle and is 1 while at most three results will be held, so a lane can
+the cycle and is 1 while at most two results will be held, so a lane can
 deliver a result every cycle while the row builder takes them. A single
 register per lane gave at most one result every two cycles, and a serial that
-followed another on the same lane then waited a cycle. The third and fourth
-entries hold the results of runs of short pillars (section Throughput). The
+followed another on the same lane then waited a cycle. The third entry holds
+the results of runs of short pillars (section Throughput). The
 accepted result waits in a register of its own before it meets the cell
 register. A merge takes the cycle in which the exponents are compared and the
 shifts registered, and the cycle in which the channels are added,
@@ -596,11 +596,11 @@ the cycles are lost for good.
 
 A lane's finished results wait for serial order in its result slots, six in
 the lane's result buffer, and then in the row builder's input, which holds
-four results a lane. A segment credit returns to the dealer when the row
-builder's input takes the result, so a lane holds up to 24 segments
+three results a lane. A segment credit returns to the dealer when the row
+builder's input takes the result, so a lane holds up to 28 segments
 (queued, in pass 1, in the descriptor queue, in pass 2 or in its slots) and
-the row builder four more. With 24 credits and the four entries, at most
-``4 x (24 + 4) = 112`` segments are in flight, fewer than the 128 values of
+the row builder three more. With 28 credits and the three entries, at most
+``4 x (28 + 3) = 124`` segments are in flight, fewer than the 128 values of
 the 7-bit serial. Pass 2 reserves a slot with the last point of a segment,
 and the loop from a take at the row builder to a new result in the freed
 slot is nine cycles (the ready register, the acceptance, the reservation,
@@ -609,7 +609,7 @@ two read stages, two multiply stages, the normalization and the write;
 
 Frames of 48 rows whose pillars are drawn independently and uniformly from 1
 to 7 points and average four or more give 3,984 to 3,999 points per 1,000
-cycles in 256 draws, and frames of 31 rows 3,994 to 3,999 in 48 draws (run
+cycles in 256 draws, and frames of 31 rows 3,999 in 48 draws (run
 record "Throughput", section Row builder input and segment credits). A
 frame whose pillars average fewer than four points is bounded by its
 average, since the input takes one result a cycle.
@@ -624,8 +624,8 @@ to 9 points, average 5), ``pillar4`` (31 rows, as many as the bench's cell
 memory holds, of pillars drawn uniformly from 1 to 7 points that average
 four or more), ``pillar16`` (then frames of 17-point and of 58-point
 pillars) and ``pillar32`` (then 14 frames of 1 to 8 points). The
-specification's bound is 3,980 in every run. The runs give 3,994 to 3,999
-with the RTL of commit ``f34c630`` ("Bludenz-BVP verification", section
+specification's bound is 3,980 in every run. The runs give 3,997 to 3,999
+with the RTL of commit ``00fbadd`` ("Bludenz-BVP verification", section
 Throughput runs).
 
 The rate assumes one pillar a cell. The row builder merges pillars that share

@@ -274,10 +274,10 @@ of ``pillar32``. ``average4`` and ``paired4`` run in ``make bench`` only,
 since the sign-off bench takes twelve runs at most.
 
 ============ ================ ========================================== ======== ========
-Run          Frames x rows    Pillars                                    c4d1e45  f34c630
+Run          Frames x rows    Pillars                                    c4d1e45  00fbadd
 ============ ================ ========================================== ======== ========
 ``workload`` 1 x 8            1 to 9 points, 5 on average in every row   3,998    3,998
-``pillar4``  1 x 31           1 to 7 points drawn uniformly, 4.0023 on   3,971    3,994
+``pillar4``  1 x 31           1 to 7 points drawn uniformly, 4.0023 on   3,971    3,999
                               average
 ``pillar16`` 1 x 2            16 points                                  3,999    3,999
 \            1 x 2            17 points
@@ -293,7 +293,7 @@ Run          Frames x rows    Pillars                                    c4d1e45
 
 The rates are points per 1,000 cycles in Verilator, with the RTL of
 ``c4d1e45`` (two row builder entries and 16 segment credits a lane) and of
-``f34c630`` (four entries and 24 credits). ``pillar4`` holds 31 rows, as
+``00fbadd`` (three entries and 28 credits). ``pillar4`` holds 31 rows, as
 many as the bench's memory of expected cells holds (8,192 entries). Its
 sizes come from size seed 20102, drawn independently and uniformly from 1 to
 7 points; of 48 such 31-row frames that average four points or more, that

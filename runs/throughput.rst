@@ -335,9 +335,11 @@ Row builder input and segment credits
 With six result slots in each lane (``bc269c3``), frames whose rows hold
 exactly 1,024 points reached 3,980, but frames whose pillar sizes are drawn
 independently and uniformly from 1 to 7 points, and average four or more,
-did not in most draws. Commit ``f34c630`` gives the row builder's input four
-entries a lane in place of two, the dealer 24 segment credits a lane in
-place of 16, and the lane's descriptor queue 24 entries in place of 16.
+did not in most draws. Commit ``00fbadd`` gives the row builder's input
+three entries a lane in place of two, the dealer 28 segment credits a lane in
+place of 16, and the lane's descriptor queue 28 entries in place of 16, each
+behind its own clock gate. Commit ``f34c630`` had four entries and 24
+credits; its layout is in section Layout of the first form.
 
 Measurement
 -----------
@@ -365,6 +367,8 @@ credits (descriptors)                 64 draws     256 draws    48 draws
                                       2 below                   1 below
 6, 2, 24 (32)                         3,971-3,999               3,988-3,999
                                       8 below
+6, 2, 28 (32)                         3,977-3,999  3,973-3,999  3,993-3,999
+                                      4 below      11 below
 8, 2, 24 (32)                         3,985-3,999  3,980-3,999  3,991-3,999
 8, 2, 28 (32)                         3,990-3,999  3,986-3,999  3,998-3,999
 6, 4, 16 (16)                         3,978-3,999               3,979-3,999
@@ -382,28 +386,64 @@ credits (descriptors)                 64 draws     256 draws    48 draws
 6, 6, 20 (32)                         3,986-3,999  3,984-3,999  3,992-3,999
 6, 4, 24 (32)                         3,988-3,999  3,984-3,999  3,994-3,999
 6, 4, 24 (24), ``f34c630``            3,988-3,999  3,984-3,999  3,994-3,999
+6, 3, 24 (32)                         3,980-3,999  3,977-3,999  3,992-3,999
+                                                   4 below
+6, 3, 26 (32)                         3,982-3,999  3,981-3,999  3,995-3,999
+5, 3, 28 (32)                         3,980-3,999  3,975-3,999  3,996-3,999
+                                                   5 below
+6, 3, 28 (32)                         3,986-3,999  3,984-3,999  3,999
+6, 3, 28 (28), ``00fbadd``            3,986-3,999  3,984-3,999  3,999
 ===================================== ============ ============ =============
 
 "Below" counts draws under 3,980; a blank count is none. The trials changed
-the row builder's input as a plain register array and the credit count in
-the dealer; ``f34c630`` is the design's own form, and its 304 figures equal
-those of the trial with 32 descriptors draw for draw.
+the row builder's input as a plain register array, the credit count in the
+dealer and the descriptor queue's depth; ``f34c630`` and ``00fbadd`` are the
+design's own forms, and each gives the same 304 figures as its trial, draw
+for draw.
 
 A segment credit comes back when the row builder's input takes the result,
 so the entries of that input add to what the block holds beyond the lanes'
 credits, while lane slots are held within them. The descriptor queue holds
 a segment between its passes in 65 bits, with its points in the ring's
 register files, and a lane slot or a row builder entry holds a result in
-406 bits. The kept change adds 8 descriptors a lane (520 bits) and 2 row
-builder entries a lane (3,248 bits in the row builder, which had room at
-52.1% of its frozen outline), and gives the least figure over the 256 draws
-of any trial except eight lane slots with 28 credits, which adds 812 bits
-more to each lane. Four lanes of 24 credits and four entries keep 112
-segments in flight, and 28 credits with four entries would reach 128, which
-the 7-bit serial cannot tell apart.
+406 bits. Four lanes of ``C`` credits and ``R`` row builder entries keep
+``4 (C + R)`` segments in flight, which must stay below the 128 values of
+the 7-bit serial: 28 credits allow three entries (124), and 24 allow four
+(112).
+
+Layout of the first form
+------------------------
+
+Build ``dev-16`` (a fresh clone of ``35422f0``, RTL of ``f34c630``) laid out
+every level and signed off the lane and the row builder before it was
+stopped:
+
+=============================== ================ ================ ================
+Figure                          ``clean-10``     ``dev-16``       Against
+=============================== ================ ================ ================
+Row builder, floorplan check    52.1%            60.1%            51.0% to 60.0%
+Row builder, after layout       54.4%            61.3%
+Row builder setup SS, sign-off  +35.6 ps         +21.2 ps         +29.2 ps
+Row builder power, sign-off     43.53 mW         44.04 mW         43.64 mW
+Row builder hold buffers        2,600            3,745
+Lane setup SS, sign-off         +51.4 ps         +40.5 ps         +41.2 ps
+Lane power, sign-off            28.32 mW         29.15 mW         28.33 mW
+Lane sequential and clock power 7.01 mW          7.76 mW
+=============================== ================ ================ ================
+
+The row builder's worst path ran from the ``cell_ready`` input to
+``u_output.count_q[0]`` through a hold buffer of 53.7 ps that the path's own
+hold budget needed, since the output logic's clock now arrived 50 ps after
+the reference register's at FF. Each result bit of the input fed four
+entries, and the hold buffers on the row builder's port paths grew from
+1,637 to 2,324 (a count of the hold buffers' chains in the DEF). The lane's
+eight new descriptor entries clocked in every cycle. Three entries with 28
+credits give the same least rate for half the row builder's new flops, and
+the gated descriptor queue clocks one entry a write.
 
 Constant sizes of 4 to 300 points (one case per size, 1 to 8 rows, at most
-20,000 beats) give 3,998 to 3,999 both at ``c4d1e45`` and at ``f34c630``.
+20,000 beats) give 3,998 to 3,999 at ``c4d1e45``, ``f34c630`` and
+``00fbadd``.
 
 Tests
 -----
@@ -411,10 +451,10 @@ Tests
 ``pillar4`` is now one frame of 31 rows, as many as the bench's cell memory
 holds, of sizes drawn uniformly from 1 to 7 points from size seed 20102
 (4.0023 points on average), the slowest of the 48 31-row draws at
-``c4d1e45``. It gives 3,971 there and 3,994 at ``f34c630``. Its former frames
-are the own run ``paired4`` (3,998 at both). ``average4`` gives 3,994 and
-3,999. ``score_word_wrap`` needs 60 row-2 pillars in place of 52, since each
-lane's results now fill two more row builder entries before pass 2 stops;
+``c4d1e45``. It gives 3,971 there and 3,999 at ``00fbadd``. Its former
+frames are the own run ``paired4`` (3,998 at both). ``average4`` gives 3,994
+and 3,999. ``score_word_wrap`` needs 56 row-2 pillars in place of 52, since
+each lane's results now fill one more row builder entry before pass 2 stops;
 with 52 it met no score word a lap behind and failed.
 
 Not run
