@@ -415,6 +415,13 @@ foreach net [$block getNets] {
 estimate_parasitics -placement
 set before [llength [$block getInsts]]
 
+# Bring the patch's nets within the slew and load limits first. A held
+# driver keeps its size, so a patch that loads a kept net far from its
+# driver needs a buffer on that net: on the lane of run clean-11 an INVxp33
+# drove eight new gates about 40 um away at 769 ps of slew, and setup repair
+# without buffers ended at -111 ps.
+repair_design
+
 # Leave hold out of setup repair, then pad the patch's own hold ends
 # On the placement estimate the held beat bus registers miss hold by a few
 # ps, which sign-off does not see, and setup repair takes itself back when
