@@ -80,7 +80,7 @@ equiv-eco: $(ECO_LANE_NETLIST)
 	   echo "verilog_design2_top: 'bvp_lane'"; \
 	   echo "liberty_files: $(call yaml_list,$(call level_libs,bvp_lane))"; \
 	   echo "mode: replace"; \
-	   echo "golden_x: free"; \
+	   echo "golden_x: $(call equiv_golden_x,bvp_lane)"; \
 	   echo "coarse_cells: true"; \
 	   echo "clock: ['clk']"; \
 	   echo "hints: ['in/stages']"; \

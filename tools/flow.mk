@@ -29,6 +29,12 @@ BOXES_bvp_top := bvp_lane bvp_row_builder
 CLOCKS_bvp_top := clk reg_clk
 level_libs = $(SLOW_LIBS) $(foreach macro,$(MACROS_$(1)),$(ASAP7_LIB_DIR)/$(macro).lib)
 level_clocks = $(or $(CLOCKS_$(1)),clk)
+# An x of the RTL is free in the proofs, but where a level reads an array
+# past its last entry: the lane's 28-entry descriptor queue has a 5-bit read
+# pointer, whose values 28 to 31 reset never reaches, and the RTL reads x
+# there, which the synthesized read mux gives a value
+EQUIV_GOLDEN_X_bvp_lane := dont_care
+equiv_golden_x = $(or $(EQUIV_GOLDEN_X_$(1)),free)
 
 # LEF views for reading a placed DEF back
 ASAP7_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
@@ -86,7 +92,7 @@ equiv-$(1): build/$(1)/synth/$(1).v
 	   echo "verilog_design2_top: '$(1)'"; \
 	   echo "liberty_files: $(call yaml_list,$(call level_libs,$(1)))"; \
 	   echo "mode: replace"; \
-	   echo "golden_x: free"; \
+	   echo "golden_x: $(call equiv_golden_x,$(1))"; \
 	   echo "coarse_cells: true"; \
 	   echo "clock: $(call yaml_list,$(call level_clocks,$(1)))"; \
 	   $(if $(CLOCKS_$(1)),echo "control_rule: off";) \
@@ -127,7 +133,7 @@ equiv-placed-$(1):
 	   echo "verilog_design2_top: '$(1)'"; \
 	   echo "liberty_files: $(call yaml_list,$(call level_libs,$(1)))"; \
 	   echo "mode: replace"; \
-	   echo "golden_x: free"; \
+	   echo "golden_x: $(call equiv_golden_x,$(1))"; \
 	   echo "coarse_cells: true"; \
 	   echo "clock: $(call yaml_list,$(call level_clocks,$(1)))"; \
 	   $(if $(CLOCKS_$(1)),echo "control_rule: off";) \
