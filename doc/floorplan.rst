@@ -18,17 +18,18 @@ Each partition is sized from its synthesized cell area, with every plain flop
 counted as the scan flop that replaces it (0.3645 um2 for ``SDFHx1`` against
 0.2916 um2), plus its macros, at the utilization that the specification gives.
 Areas are footprints from the LEF views. The outlines were frozen at the
-sizes of the RTL freeze (54% in the lanes), and with its 32-entry input queue
-and six-slot result buffer the lane now fills 62.3% of its core, so the
-lanes miss the specification's 54%. The lane's row gives the synthesis of
-commit ``bc269c3`` (run ``r15-dev``).
+sizes of the RTL freeze (54% in the lanes, 52% in the row builder). With its
+32-entry input queue, six-slot result buffer and 28 descriptors the lane now
+fills 63.9% of its core, so the lanes miss the specification's 54%, and with
+its three input entries a lane the row builder fills 54.9% of its own. The
+rows give the synthesis of run ``clean-11`` (commit ``e3d7469``).
 
 =================== ======== ============ ========= ============= ===============
 Level               Cells    Cell area    Macros    Utilization   Die (um)
 =================== ======== ============ ========= ============= ===============
-``bvp_lane``        35,004   6,636 um2    796 um2   62.3%         110.78 x 112.13
-``bvp_row_builder`` 37,372   6,356 um2    8,427 um2 52%           270.14 x 108.29
-``bvp_top``         10,606   1,775 um2    blocks                  528.19 x 240.00
+``bvp_lane``        34,289   6,825 um2    796 um2   63.9%         110.78 x 112.13
+``bvp_row_builder`` 41,743   7,172 um2    8,427 um2 54.9%         270.14 x 108.29
+``bvp_top``         10,674   1,783 um2    blocks                  528.19 x 240.00
 =================== ======== ============ ========= ============= ===============
 
 The row builder is 108.29 um tall: its SRAMs (84 um) stand against the north
@@ -198,8 +199,8 @@ the partition's views are written, and each view folder holds it per corner
 =================== ======== ======== ======== =========================
 Partition           SS (ps)  TT (ps)  FF (ps)  Run
 =================== ======== ======== ======== =========================
-``bvp_lane``        267.8    192.2    149.8    ``clean-10`` (release 1.3)
-``bvp_row_builder`` 312.2    225.7    176.3    ``clean-10`` (release 1.3)
+``bvp_lane``        269.9    193.2    150.3    ``clean-11`` (release 1.3)
+``bvp_row_builder`` 321.3    231.3    180.0    ``clean-11`` (release 1.3)
 =================== ======== ======== ======== =========================
 
 The top's ``clk`` pin stands on the south edge between the two middle lanes.

@@ -661,9 +661,7 @@ of 406 bits for each lane and carries 16 channels through the six readout
 stages. At that commit the lane and the top's own logic stayed within 1.5
 times their plan, and the row builder, at 1.67 times, did not. The sign-off limits allow
 44,000 cells for a partition and 18,000 for the top, and the synthesized
-count of every level is below its limit. With the 32-entry queue and the
-six-slot result buffer, the lane synthesizes to 35,004 cells with 11,358
-flops (run ``r15-dev``, commit ``bc269c3``).
+count of every level is below its limit.
 
 Release 1.2 adds no cell to any layout: its ``ID`` field is made from the
 top's spare cells. Synthesis of its patched top RTL (``make synth-id``, run
@@ -688,26 +686,33 @@ With four lanes the block holds 208,913 placed cells and 8,076 hold buffers.
 
 The dealer's rule and the lane's 32-entry input queue (``272e71e``) add eight
 queue entries of 154 bits to each lane, and the six-slot result buffer
-(``bc269c3``) two result slots of 406 bits. Synthesis gives 35,004 cells and
-11,358 flops for the lane and 10,719 cells and 3,122 flops for the top's own
-logic, and the row builder is unchanged. Placed cells and hold buffers of the
-layouts of run ``clean-10`` (``make clock-measure`` on a build whose DEFs
-equal them, ``runs/clock-measure-clean-10``), against those of run
-``clean-9`` (32-entry queue, four result slots):
+(``bc269c3``) two result slots of 406 bits. The row builder's third input
+entry a lane and the lane's twelve more descriptors (``00fbadd``) add 1,624
+flops to the row builder and 780 to each lane; the descriptors' clock gates
+replace the enable multiplexers of the queue. Synthesis (run ``clean-11``,
+``runs/synth.csv``) gives 34,289 cells and 12,140 flops for the lane, 41,743
+cells and 10,711 flops for the row builder, and 10,674 cells and 3,122 flops
+for the top's own logic. Placed cells and hold buffers of the layouts of run
+``clean-11`` (``make clock-measure`` on a build whose DEFs equal them,
+``runs/clock-measure-clean-11``), against those of run ``clean-10``:
 
 =================== ========= ========= ============== ==============
 Level               Placed    Placed    Hold buffers   Hold buffers
-                    clean-9   clean-10  clean-9        clean-10
+                    clean-10  clean-11  clean-10       clean-11
 =================== ========= ========= ============== ==============
-``bvp_lane``        38,007    40,986    785            878
-``bvp_row_builder`` 44,607    44,607    2,600          2,600
-``bvp_top``, own    17,189    17,570    1,037          1,125
+``bvp_lane``        40,986    40,726    878            948
+``bvp_row_builder`` 44,607    50,733    2,600          3,098
+``bvp_top``, own    17,570    17,431    1,125          1,290
 =================== ========= ========= ============== ==============
 
-With four lanes the block holds 226,121 placed cells and 7,237 hold buffers.
-767 of the lane's hold buffers pad its beat bus inputs, whose hold budget is
-the least of its ports. The lane's synthesized count is 1.59 times its plan
-and stays below the sign-off limit of 44,000.
+With four lanes the block holds 231,068 placed cells and 8,180 hold buffers.
+730 of the lane's hold buffers pad its beat bus inputs, whose hold budget is
+the least of its ports, 2,649 of the row builder's pad its result inputs,
+each of whose bits now loads three entries (2,275 in ``clean-10``), and
+1,264 of the top's pad ``pt_data``. The sign-off holds each level's
+synthesized count to 1.5 times its setting of 44,000 cells for a partition
+and 18,000 for the top; the lane's count is 1.56 times its plan and the row
+builder's 1.90.
 
 Floorplan and clocking
 ~~~~~~~~~~~~~~~~~~~~~~

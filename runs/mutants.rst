@@ -143,6 +143,49 @@ phases, and the forced copy failed the run.
 Both mutants are therefore counted as survivors that no input shows. The
 lane's control mutants score 95% and the top's 90%, above the bar of 70%.
 
+Descriptor queue of 28 entries (run ``clean-11``)
+-------------------------------------------------
+
+The lane of ``00fbadd`` has a descriptor queue of 28 entries, each behind
+its own clock gate, and a new netlist, so run ``clean-11`` drew anew. The
+lane caught 27 of 30 over all modules (two more set aside as equivalent by
+the sign-off) and 17 of 20 in control logic (one set aside), 90% and 85%,
+above the bars of 85% and 70%. The row builder kept its two survivors of
+run ``clean-10`` (row builder 8 and 93), and the queue mutant of section
+Queue bank written in every cycle, with six result slots is not in this
+draw. Its argument counted 16 segment credits and no longer holds at 28.
+
+=========== ============================================================ ============================
+Mutant      Change                                                        Verdict
+=========== ============================================================ ============================
+lane 10     read enable of the score register file held at 1              as in section Mutants that
+                                                                          no input shows
+lane 14     reset term off the gate enable of input queue entry 16        as in section Mutants that
+                                                                          no input shows
+lane 27     bit 20 of descriptor entry 9 (bit 5 of the local row) held    open: needs a test
+            at 0
+lane 93,    reset term off the gate enable of descriptor entries 19       no input shows it
+lane 102    and 12
+lane 96     ``segment_end`` held at 1 in the gate enable of descriptor    no input shows it
+            entry 16
+=========== ============================================================ ============================
+
+Lanes 93 and 102 leave a descriptor entry unloaded during reset, so it holds
+x until its first write, as lane 14 does for a queue entry. The queue reads
+an entry only after the entry has been written, so no port changes. Lane 96
+loads entry 16 with the descriptor being formed in every cycle in which the
+write pointer stands at 16. The write that moves the pointer on is the last
+such load, so the entry holds the written descriptor whenever it is read.
+These arguments were made by reading the RTL, not with a tool.
+
+Lane 27 changes the descriptor of a segment whose local row is 32 or more
+when the segment passes through entry 9. No run of the sign-off bench puts
+such a segment there: the throughput runs fill at most 31 rows, and the runs
+with more rows hold few pillars. A frame with pillars in rows 32 to 47, enough
+to pass every lane's 28 entries, would catch it. It was not added, since a
+change of the bench needs every sign-off of both revisions again, which did
+not fit after run ``clean-11``; the survivor is listed as open.
+
 Score-word hazard
 -----------------
 

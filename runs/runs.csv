@@ -147,3 +147,12 @@ release-1-lane-final,ca709a9,bvp_lane,final,41.4,0.0,9.1,,0,40986,7166.5,67.2
 release-1-row-builder-final,ca709a9,bvp_row_builder,final,34.3,0.0,4.5,,0,44607,6947.8,54.4
 release-1-top-final,ca709a9,bvp_top,final,34.5,0.0,8.1,,0,17570,2394.2,66.1
 release-1-eco-layout,ca709a9,bvp_lane-eco,final,41.4,0.0,8.1,,0,41008,7170.6,67.3
+dev-16-lane-final,35422f0,bvp_lane,final,40.1,0.0,9.3,,0,42758,7481.0,69.9
+dev-16-row-builder-final,35422f0,bvp_row_builder,final,17.9,0.0,8.2,,0,57532,8901.1,61.3
+dev-16-top-final,35422f0,bvp_top,final,36.2,0.0,8.1,,0,17468,2380.7,66.1
+dev-17-lane-final,00fbadd,bvp_lane,final,37.3,0.0,9.2,,0,40726,7413.5,69.3
+dev-17-row-builder-final,00fbadd,bvp_row_builder,final,15.1,0.0,9.2,,0,51187,7896.4,57.8
+dev-17-top-final,00fbadd,bvp_top,final,36.1,0.0,8.2,,0,17404,2372.3,66.1
+clean-11-lane-final,e3d7469,bvp_lane,final,37.3,0.0,9.2,,0,40726,7413.5,69.3
+clean-11-row-builder-final,e3d7469,bvp_row_builder,final,36.0,0.0,3.1,,0,50733,7880.2,57.7
+clean-11-top-final,e3d7469,bvp_top,final,53.2,0.0,8.4,,0,17431,2377.9,66.1

@@ -18,3 +18,6 @@ synth-5,14087b3,bvp_top,10606,3117,1,1548.2,0.0,10136,266,204,1.9
 r15-dev,bc269c3,bvp_lane,35004,11358,45,5808.0,779.7,31487,2389,1128,3.2
 r15-dev,bc269c3,bvp_row_builder,36839,9083,27,5629.3,8255.6,30997,3210,2632,7.1
 r15-dev,bc269c3,bvp_top,10719,3122,1,1557.9,0.0,10121,298,300,2.8
+clean-11,e3d7469,bvp_lane,34289,12140,73,5939.8,779.7,30761,2347,1181,3.4
+clean-11,e3d7469,bvp_row_builder,41743,10711,31,6391.0,8255.6,34841,3741,3161,7.6
+clean-11,e3d7469,bvp_top,10674,3122,1,1555.0,0.0,10097,348,229,2.1
