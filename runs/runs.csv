@@ -156,3 +156,5 @@ dev-17-top-final,00fbadd,bvp_top,final,36.1,0.0,8.2,,0,17404,2372.3,66.1
 clean-11-lane-final,e3d7469,bvp_lane,final,37.3,0.0,9.2,,0,40726,7413.5,69.3
 clean-11-row-builder-final,e3d7469,bvp_row_builder,final,36.0,0.0,3.1,,0,50733,7880.2,57.7
 clean-11-top-final,e3d7469,bvp_top,final,53.2,0.0,8.4,,0,17431,2377.9,66.1
+clean-11-eco-layout-first,e3d7469,bvp_lane-eco,final,-126.6,-1183.9,9.2,,,40754,7418.0,69.3
+clean-11-eco-layout,2de1208,bvp_lane-eco,final,37.3,0.0,9.3,,0,40772,7418.5,69.3
