@@ -301,3 +301,37 @@ in the patch. The sign-off's slack item before and after the mend::
 
 The buffered repair was not kept, because it passes the 150 cells that the
 ECO may add.
+
+Lane with the 28-entry descriptor queue
+---------------------------------------
+
+Run ``clean-11`` made the stage on the lane of ``00fbadd`` (three row
+builder entries, 28 credits, gated descriptors), whose layout differs from
+``clean-10``'s throughout. The stage added 126 cells and left the flow's
+estimate at -126.6 ps setup (TNS -1,183.9 ps), from ``u_pass2.data_half``
+to ``u_pass2.weight[2]``; the ECO lane's sign-off, not kept, failed. The
+path ran through the kept net ``_25077_``, whose driver ``_47900_``
+(``INVxp33``, at 92.8, 8.4 um) the patch had given eight new gates of the
+cut gating about 40 um away, at 42 to 50 um: 769 ps of slew and 353 ps in
+that inverter alone. Setup repair may neither size the held driver nor
+buffer, so it ended at -110.7 ps on the placement estimate.
+
+Commit ``2de1208`` runs ``repair_design`` before setup repair. The kept
+cells and nets stay held, so it sizes and buffers only nets that hold a pin
+of a patch cell. On the same lane (build ``dev-18``, then ``clean-11``):
+
+=============================== ================= =================
+Figure                          Before the mend   After it
+=============================== ================= =================
+Buffers from ``repair_design``                    9 (8 nets)
+Cells the repairs added         2                 20
+``eco-check``                                     147 added, 101
+                                                  removed, 0 moved
+Flow setup (ps)                 -126.6            +37.3
+Flow hold (ps)                  +9.2              +9.3
+ECO lane sign-off               (failed, stopped) PASS, +37.6 setup,
+                                                  +7.4 hold
+=============================== ================= =================
+
+The ECO adds 147 of its 150 cells. Its worst setup path is again the lane's
+own ``result_ready`` input, as in the base lane.
