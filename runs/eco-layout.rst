@@ -309,7 +309,7 @@ Run ``clean-11`` made the stage on the lane of ``00fbadd`` (three row
 builder entries, 28 credits, gated descriptors), whose layout differs from
 ``clean-10``'s throughout. The stage added 126 cells and left the flow's
 estimate at -126.6 ps setup (TNS -1,183.9 ps), from ``u_pass2.data_half``
-to ``u_pass2.weight[2]``; the ECO lane's sign-off, not kept, failed. The
+to ``u_pass2.weight[2]``; the ECO lane's sign-off on it was stopped. The
 path ran through the kept net ``_25077_``, whose driver ``_47900_``
 (``INVxp33``, at 92.8, 8.4 um) the patch had given eight new gates of the
 cut gating about 40 um away, at 42 to 50 um: 769 ps of slew and 353 ps in
@@ -329,7 +329,7 @@ Cells the repairs added         2                 20
                                                   removed, 0 moved
 Flow setup (ps)                 -126.6            +37.3
 Flow hold (ps)                  +9.2              +9.3
-ECO lane sign-off               (failed, stopped) PASS, +37.6 setup,
+ECO lane sign-off               stopped           PASS, +37.6 setup,
                                                   +7.4 hold
 =============================== ================= =================
 
