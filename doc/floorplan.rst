@@ -339,10 +339,11 @@ abstracts at the top, and ``--plan`` with the placed DEF for a final one).
 
 Release 1.2 is the first change that uses spares. Its metal-only stage takes
 the spare gates of the routed top nearest to the logic that each one joins,
-and no spare flop. The base top uses ``spare_g13_ao22_1``, which lies
-18.9 um from the centre of that logic and 28.7 um from its farthest pin
-(run record "Metal-only revision ID"). The cutoff top uses
-``spare_g13_ao22_1``, ``spare_g19_ao22_1`` and ``spare_g13_oa22_1``. A used
+and no spare flop. On the top of release 1.3 (run ``clean-11``) the base
+top uses ``spare_g13_ao22_1``, which lies 19.1 um from the centre of that
+logic and 29.6 um from its farthest pin (``spares_used.txt``). The cutoff
+top uses ``spare_g13_ao22_1``, ``spare_g19_ao22_1`` and
+``spare_g19_oa22_1``. A used
 spare keeps its place, orientation and master and leaves its tie net. The
 stage lists it in ``spares_used.txt`` beside the layout, and the checks take
 that list as their one allowance ("Bludenz-BVP verification", section Spare

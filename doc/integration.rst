@@ -198,7 +198,7 @@ Revision  Folder                       Spares used                    Nets
 Base      ``build/bvp_top/metal``      ``spare_g13_ao22_1`` (bit 4)   5
 Cutoff    ``build/bvp_top-eco/metal``  ``spare_g13_ao22_1`` (bit 1),  11
                                        ``spare_g19_ao22_1`` (bit 4),
-                                       ``spare_g13_oa22_1`` (bit 0)
+                                       ``spare_g19_oa22_1`` (bit 0)
 ========= ============================ ============================== ========
 
 In the base top the AO22 ORs the ``ID`` select, the AND of two nets, into

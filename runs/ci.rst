@@ -2,7 +2,7 @@ CI runs
 =======
 
 Run ``ci-2`` passed every step, in 1,036 s. It is described after run
-``ci-1``. Runs ``ci-19`` to ``ci-26`` are those of release 1.3: they ran
+``ci-1``. Runs ``ci-19`` to ``ci-29`` are those of release 1.3: they ran
 ``.ci/run`` on fresh clones with an empty HOME beside the clean runs, so
 their times hold the load of those runs.
 
@@ -129,6 +129,16 @@ ci-25    d28388d    1,037 s    17 of 17 steps, beside run clean-10's top
                                listed miss ``lane-utilization``
 ci-26    9a6aa8c    753 s      17 of 17 steps, beside run release-1's
                                level checks
+ci-27    e3d7469    1,547 s    15 of 17 steps, at nice 10 beside run
+                               clean-11's sign-offs: ``equiv-bvp_lane``
+                               and ``equiv-placed-bvp_lane`` ended without
+                               an answer (717 and 562 s), since the lane's
+                               RTL reads x past the 28th descriptor
+ci-28    3e7e38d    979 s      17 of 17 steps, at nice 10 beside run
+                               clean-11's sign-offs; the lane's proofs take
+                               an x of its RTL as any value (19 and 232 s)
+ci-29    408f613    754 s      17 of 17 steps, at nice 10 beside run
+                               clean-11's ECO top sign-off
 ======== ========== ========== ===========================================
 
 From run ``ci-14`` on, CI also patches and synthesizes release 1.2's ID
