@@ -255,7 +255,7 @@ Masks
 In each release the two tops' own cells share every base layer, since both
 are metal-only changes of one routed top. ``make gds-xor`` compares the top
 cell alone, layer by layer, with the partitions as empty references, and
-lists the layers that differ (release 1.3, run ``clean-10``):
+lists the layers that differ (release 1.3, run ``clean-11``):
 
 =================================== =====================================
 Top cell compared                   Layers that differ
