@@ -74,8 +74,8 @@ kept driver far away; its sign-off was stopped, the script was mended
 again with it. The ECO top's sign-off then failed `frozen` on the name of
 one spare alone, which `408f613` mends, and passed when run again. All five
 sign-offs ended SIGNOFF PASS, and the own checks and the checks across the
-levels of both revisions passed. No release run (`--release`) was made of
-this build, and `clean-11` was not repeated whole after the two mends, so
+levels of both revisions passed. No release run (`--release`) of this build
+ended, and `clean-11` was not repeated whole after the two mends, so
 release 1.3 is not signed off as a whole; one `make signoff` at the head is
 the step left. The run record "Clean sign-off of both revisions" gives each
 step and its time.
@@ -152,7 +152,7 @@ SRAMs and register files, their power and so the drop) are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Sign-off of release 1.3 | SIGNOFF PASS at all five configurations, every own check passing, and the release runs passing, from one clean `make signoff` that prints its own verdict | partly met: SIGNOFF PASS at all five configurations (whole runs that recorded their figures); own checks of both revisions PASS; flat timing PASS in both; the partition inputs' budget check PASS in both (below); the clean run itself ended `signoff: 23 passed, 3 failed` before the ECO script's mend, and the ECO top's first sign-off after it failed `frozen` on one spare's name; no release run (`--release`) was made of this build | `clean-11` (`e3d7469`, then `2de1208`'s ECO script); run record "Clean sign-off of both revisions" |
+| Sign-off of release 1.3 | SIGNOFF PASS at all five configurations, every own check passing, and the release runs passing, from one clean `make signoff` that prints its own verdict | partly met: SIGNOFF PASS at all five configurations (whole runs that recorded their figures); own checks of both revisions PASS; flat timing PASS in both; the partition inputs' budget check PASS in both (below); the clean run itself ended `signoff: 23 passed, 3 failed` before the ECO script's mend, and the ECO top's first sign-off after it failed `frozen` on one spare's name; no release run (`--release`) of this build ended | `clean-11` (`e3d7469`, then `2de1208`'s ECO script); run record "Clean sign-off of both revisions" |
 | Clean run's time | one clean `make signoff` of both revisions within five hours | met: 7,153 s; the ECO revision's steps after the mend, from its layout to its checks across the levels, took 9,246 s more, the ECO top's sign-off twice among them | `clean-11` |
 | Throughput | at least 3,980 points per 1,000 cycles while pillars average four or more points | met in every sign-off run: least 3,997 (`pillar32`, with 14 frames of 1 to 8 points), 3,999 in `pillar4` (31 rows of 1 to 7 points drawn uniformly, 4.0023 on average), 3,999 with frames of 17 and 58 points (`pillar16`), 3,998 in `workload`, in both revisions; `average4` 3,999 and `paired4` 3,998 in `make bench`; frames of 48 rows drawn uniformly from 1 to 7 points that average four or more: 3,984 to 3,999 over 256 draws | `clean-11` bench checks; `make bench` and a scratch bench with deeper stimulus memories at `00fbadd` |
 | Hold buffers | block at most 6,400 (12,737 in release 1.2); row builder at most 4,450; no level rises; top 1,000 | block 8,180 (missed); lane 948 (1,724), row builder 3,098 (4,474), top 1,290 (1,367, missed); on port paths 730, 2,667 and 1,288 | `make clock-measure` on layouts equal to `clean-11`'s (`runs/clock-measure-clean-11`) |
@@ -207,7 +207,8 @@ SRAMs and register files, their power and so the drop) are estimates.
 * Run `clean-11` was not repeated after the ECO script's mend and the ECO
   top's list of changed cells: every step of the ECO revision was made again
   in its build, with the layouts of the lane, the row builder and the top
-  unchanged. No release run (`--release`) was made of this build.
+  unchanged. No release run (`--release`) of this build ended: the two of
+  the partitions that were started were lost when the machine's disk filled.
 * The lane's equivalence proofs in CI (`equiv-bvp_lane`,
   `equiv-placed-bvp_lane`, `equiv-eco`) take an x of the lane's RTL as any
   value: the 28-entry descriptor queue's read pointer has values 28 to 31,
