@@ -259,8 +259,8 @@ layout flow through global placement with its equivalence proof, the
 sign-off's early checks at every level, and the floorplan check with its
 spare faults. After the shared first steps it runs three streams of steps
 side by side; run `ci-18` (`bd7b471`) took 746 s alone on the machine, and
-run `ci-29` (`408f613`) passed all 17 steps in 754 s beside a clean
-sign-off run (run record "CI runs").
+run `ci-30` (`c831d5c`) passed all 17 steps in 731 s alone on the machine
+(run record "CI runs").
 `make signoff` rebuilds both revisions from a clean checkout to GDS, the
 ECO included, makes the metal-only `ID` change of both tops, runs the five
 sign-offs and the project's own checks on each revision, and counts its
