@@ -213,8 +213,11 @@ SRAMs and register files, their power and so the drop) are estimates.
   `equiv-placed-bvp_lane`, `equiv-eco`) take an x of the lane's RTL as any
   value: the 28-entry descriptor queue's read pointer has values 28 to 31,
   which reset never reaches and where the RTL reads x. With x free they
-  ended without an answer in run `ci-27`. Sign-off's own `equiv` and `rtl`
-  checks pass on every lane.
+  ended without an answer in run `ci-27`, and with x free from a reset of
+  `rst_n` the proof of the same netlist used up 900 s on 8 threads without
+  an answer. Sign-off's own `equiv` and `rtl` checks pass on every lane. The
+  fix belongs in the RTL, a read that is defined for every pointer value or
+  a queue of 32, and needs every level laid out again; it was not made.
 * The cutoff ECO's script finds the endpoints that change by random words.
   An endpoint whose difference no word shows would be left unpatched, and
   only the sign-off's equivalence check would find it (run record "Cutoff
