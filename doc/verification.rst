@@ -416,6 +416,29 @@ kept. The checks do not cover markers at gate level, which only the
 sign-off's own bench runs, nor a marker popped in the same cycle as the next
 entry of its lane, which the run reaches once.
 
+Register writes
+---------------
+
+Run ``registers`` reads every register after reset, then writes and reads
+back each of ``WEIGHT0`` to ``ROWS`` with six patterns. It then writes all
+seven registers and reads all seven, nine times in rising address order and
+six times in falling order, each register's pattern rotated left by its
+index. Any two registers are so written in both orders, and among the
+patterns are all ones and all zeros, so a write that also changes another
+register's bits, below or above it, shows in a read of that register. The
+run goes on with the read-only registers, unmapped addresses, the ignored low
+address bits, ``COMMIT``, and a frame whose distinct weights and bias show
+where each lands in the cell values.
+
+``make bench-fault-register-write`` applies the patch in ``tests/faults``
+that widens the ``WEIGHT1`` write to ``shadow_weight[64:32]`` to a copy of
+the RTL. Each ``WEIGHT1`` write then also clears bit 0 of ``WEIGHT2``. The
+target builds the testbench on that copy and runs ``registers``, and passes
+only when the run ends ``BENCH FAIL`` on a read of ``WEIGHT2`` (``0018``).
+CI runs it. On that copy the run fails on two reads of the falling-order
+passes, ``fffffffe`` for ``ffffffff`` and ``69696968`` for ``69696969``; the
+run without the falling order passes on it.
+
 Revision ID of release 1.2
 --------------------------
 

@@ -413,9 +413,17 @@ def registers():
         for address in WEIGHT + (BIAS, ORIGIN, ROWS):
             case.write(address, pattern)
             case.read_checked(address)
-    # Write every register, then read every register, so that no write can disturb another
+    # Write every register, then read every register: first in rising address
+    # order, then in falling order, so that for any two registers each is
+    # written after the other once, and a write that also changes a register
+    # written before it shows in that register's read
     for pattern in patterns + tuple(rng.getrandbits(32) for _ in range(3)):
         for index, address in enumerate(WEIGHT + (BIAS, ORIGIN, ROWS)):
+            case.write(address, ((pattern << index) | (pattern >> (32 - index))) & 0xFFFFFFFF)
+        for address in WEIGHT + (BIAS, ORIGIN, ROWS):
+            case.read_checked(address)
+    for pattern in patterns:
+        for index, address in reversed(tuple(enumerate(WEIGHT + (BIAS, ORIGIN, ROWS)))):
             case.write(address, ((pattern << index) | (pattern >> (32 - index))) & 0xFFFFFFFF)
         for address in WEIGHT + (BIAS, ORIGIN, ROWS):
             case.read_checked(address)
