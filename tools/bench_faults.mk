@@ -61,3 +61,33 @@ bench-fault-close-marker:
 	  echo "bench-fault-close-marker: FAIL (empty_and_dropped failed, but neither hung nor missed a cell; log in $$log)"; exit 1; \
 	fi; \
 	echo "bench-fault-close-marker: PASS (empty_and_dropped fails with the leak)"
+
+# Widen the WEIGHT1 write by one bit, so that it clears bit 0 of WEIGHT2, and
+# run registers, which must fail on the read of WEIGHT2 at 0018
+BENCH_FAULT_REGISTER_PATCH ?= tests/faults/weight1_write_wide.patch
+
+.PHONY: bench-fault-register-write
+
+bench-fault-register-write:
+	@rm -rf $(BENCH_FAULT_BUILD)/register_write
+	@mkdir -p $(BENCH_FAULT_BUILD)/register_write
+	@echo "bench-fault-register-write: patching a copy of the RTL with $(BENCH_FAULT_REGISTER_PATCH)"
+	@cp -r rtl $(BENCH_FAULT_BUILD)/register_write/rtl
+	@patch -s -d $(BENCH_FAULT_BUILD)/register_write -p1 < $(BENCH_FAULT_REGISTER_PATCH) \
+	  || { echo "bench-fault-register-write: FAIL (the patch does not apply)"; exit 1; }
+	@echo "bench-fault-register-write: building the testbench on the patched RTL"
+	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module bvp_tb \
+	  -Mdir $(BENCH_FAULT_BUILD)/register_write/obj -o bvp_tb -j $(SIM_JOBS) \
+	  $(addprefix $(BENCH_FAULT_BUILD)/register_write/,$(SIM_RTL)) -v $(SIM_CELLS) tb/bvp_tb_port_monitor.sv tb/bvp_tb.sv \
+	  > $(BENCH_FAULT_BUILD)/register_write/build.log 2>&1 \
+	  || { tail -20 $(BENCH_FAULT_BUILD)/register_write/build.log; echo "bench-fault-register-write: FAIL (no build)"; exit 1; }
+	@log=$(BENCH_FAULT_BUILD)/register_write/registers.log; \
+	echo "bench-fault-register-write: running registers"; \
+	$(BENCH_FAULT_BUILD)/register_write/obj/bvp_tb +test=registers +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	grep -m 3 "^ERROR" $$log | cut -c 1-160; \
+	if ! grep -q "^BENCH FAIL" $$log; then \
+	  echo "bench-fault-register-write: FAIL (registers did not fail with the wide write; log in $$log)"; exit 1; \
+	elif ! grep -q "^ERROR .*: read of 0018 gave" $$log; then \
+	  echo "bench-fault-register-write: FAIL (registers failed, but not on a read of WEIGHT2; log in $$log)"; exit 1; \
+	fi; \
+	echo "bench-fault-register-write: PASS (registers fails on a read of WEIGHT2 with the wide write)"
