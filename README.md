@@ -259,8 +259,10 @@ The test command that CI runs is
 lock, design, testbench and mutant checks at every level, synthesis of every
 level, the ID field's patched sources, synthesis and checks, the lane's
 layout flow through global placement with its equivalence proof, the
-sign-off's early checks at every level, and the floorplan check with its
-spare faults. After the shared first steps it runs three streams of steps
+sign-off's early checks at every level, the floorplan check with its
+spare faults, and the `registers` run on a register bank with a deliberate
+fault, which must fail ("Bludenz-BVP verification", section Register
+writes). After the shared first steps it runs three streams of steps
 side by side; run `ci-18` (`bd7b471`) took 746 s alone on the machine, and
 run `ci-30` (`c831d5c`) passed all 17 steps in 731 s alone on the machine
 (run record "CI runs").
