@@ -182,9 +182,36 @@ Lane 27 changes the descriptor of a segment whose local row is 32 or more
 when the segment passes through entry 9. No run of the sign-off bench puts
 such a segment there: the throughput runs fill at most 31 rows, and the runs
 with more rows hold few pillars. A frame with pillars in rows 32 to 47, enough
-to pass every lane's 28 entries, would catch it. It was not added, since a
-change of the bench needs every sign-off of both revisions again, which did
-not fit after run ``clean-11``; the survivor is listed as open.
+to pass every lane's 28 entries, would catch it. It has not been added: the
+bench change that run ``clean-12`` signs off is the register test's alone
+(section Register write into the next register), and the survivor is listed
+as open.
+
+Register write into the next register
+-------------------------------------
+
+A ``WEIGHT1`` write widened by one bit, to ``shadow_weight[64:32]``, takes
+32 bits zero-extended to 33 and so also clears bit 0 of ``WEIGHT2``. It was
+not among the drawn mutants, and every CI step passed on it at ``39df78c``:
+the ``registers`` run wrote the seven writable registers only in rising
+address order, so ``WEIGHT2`` was always written after ``WEIGHT1`` before it
+was read, and the other runs write the weights in the same order.
+
+Commit ``cea3d1c`` adds six passes that write the seven registers in falling
+order and then read all seven ("Bludenz-BVP verification", section Register
+writes). On a copy of ``9fdb431`` with ``tests/faults/weight1_write_wide.patch``
+applied, the sign-off's bench check (``signoff run signoff/bvp_lane.toml
+--only bench``, and ``signoff/bvp_top.toml`` on the patched top of
+``make id-source``) failed on ``registers`` alone, with the other runs
+passing::
+
+   FAIL  bench        14 of 15 items passed, 20 s
+           fail run/test=registers: BENCH FAIL, after: ERROR 50998310 ns cycle 40799: read of 0018 gave fffffffe, expected ffffffff (mask ffffffff)
+
+In Verilator on that copy, ``registers`` failed on two reads of ``WEIGHT2``
+(``fffffffe`` for ``ffffffff`` and ``69696968`` for ``69696969``), the other
+eleven runs of the sign-off bench passed, and ``registers`` of ``39df78c``
+passed. ``make bench-fault-register-write`` repeats this in CI.
 
 Score-word hazard
 -----------------

@@ -60,41 +60,36 @@ result buffer and 28 descriptors fill 63.9% of its core at the floorplan and
 listed miss `lane-utilization`. The row builder fills 54.9% at the floorplan
 and 56.7% at placement, within the check's bound.
 
-Release 1.3 is built by commit `2de1208`, with the ECO top's sign-off
-configuration of `408f613`. Run `clean-11` made one `make signoff
-SIGNOFF_RECORD=1` on a fresh clone of `e3d7469`, whose build inputs equal
-those but for the cutoff ECO's layout script and that configuration (the
-other commits between change records, documents and the proofs' make
-include), with `build/` empty and an empty HOME. Its base revision passed
-every sign-off, every own check and every check across the levels, the
-partition inputs' budgets among them. The ECO lane's first layout missed
-setup by 126.6 ps on the flow's estimate, because the patch loaded a weak
-kept driver far away; its sign-off was stopped, the script was mended
-(`2de1208`), and in the same build every step of the ECO revision was made
-again with it. The ECO top's sign-off then failed `frozen` on the name of
-one spare alone, which `408f613` mends, and passed when run again. All five
-sign-offs ended SIGNOFF PASS, and the own checks and the checks across the
-levels of both revisions passed. No release run (`--release`) of this build
-ended, and `clean-11` was not repeated whole after the two mends, so
-release 1.3 is not signed off as a whole; one `make signoff` at the head is
-the step left. The run record "Clean sign-off of both revisions" gives each
-step and its time.
+Release 1.3 is built by commit `9fdb431`. Run `clean-12` made one `make
+signoff SIGNOFF_RECORD=1` on a fresh clone of it, with `build/` empty and
+an empty HOME, and ended `signoff: 26 passed, 0 failed` in 7,812 s: all
+five sign-offs ended SIGNOFF PASS, and the own checks and the checks across
+the levels of both revisions passed, the partition inputs' budgets among
+them. Its build inputs are those of run `clean-11` (`e3d7469`, with the ECO
+revision's steps made again at `2de1208` and `408f613`) but for the
+`registers` case, which now also writes the registers in falling address
+order ("Bludenz-BVP verification", section Register writes). Every figure
+that the sign-offs record equals `clean-11`'s, and `runs/signoff.csv` did
+not change. No release run (`--release`) of this build was made, so
+release 1.3 is not signed off as a whole. The run record "Clean sign-off of
+both revisions" gives each step and its time.
 
-| Configuration | Sign-off in `clean-11` | Setup SS (ps) | Hold FF (ps) | Power (mW) |
+| Configuration | Sign-off in `clean-12` | Setup SS (ps) | Hold FF (ps) | Power (mW) |
 |---|---|---|---|---|
 | `bvp_lane` | SIGNOFF PASS (28 passed) | +39.1 | +6.8 | 27.37 |
 | `bvp_row_builder` | SIGNOFF PASS (28 passed) | +39.8 | +6.2 | 43.58 |
 | `bvp_top` | SIGNOFF PASS (30 passed, `frozen` and `levels` among them) | +44.1 | +5.7 | 159.40 |
-| `bvp_lane-eco` | SIGNOFF PASS (29 passed, `frozen` among them), after the ECO's mend | +37.6 | +7.4 | 27.38 |
-| `bvp_top-eco` | SIGNOFF PASS (30 passed, `frozen` and `levels` among them), after the ECO's mend | +44.0 | +5.9 | 159.43 |
+| `bvp_lane-eco` | SIGNOFF PASS (29 passed, `frozen` among them) | +37.6 | +7.4 | 27.38 |
+| `bvp_top-eco` | SIGNOFF PASS (30 passed, `frozen` and `levels` among them) | +44.0 | +5.9 | 159.43 |
 
 ### Release 1.2 against 1.3
 
 Figures of release 1.2 come from run `clean-6` (hold buffers from
 `clean-4`, whose layouts release 1.2 kept), those of release 1.3 from run
-`clean-11` (hold buffers from `make clock-measure` on the development build
-`dev-18`, whose lane, row builder and top DEFs equal `clean-11`'s byte for
-byte, `runs/clock-measure-clean-11`). Hold buffers on port paths are those
+`clean-12`, whose recorded figures equal `clean-11`'s and whose top DEF
+matches the metal-only stage's start digest (hold buffers from `make
+clock-measure` on the development build `dev-18`, whose lane, row builder
+and top DEFs equal `clean-11`'s byte for byte, `runs/clock-measure-clean-11`). Hold buffers on port paths are those
 whose worst hold path starts at an input port, and placed cells are
 sign-off's count. Setup is the worst at SS in the functional mode and hold
 the worst at FF in either mode, both from sign-off; flat hold is the worst at
@@ -143,38 +138,37 @@ repair of release 1.1" give their runs and figures.
 
 This is the targets table of release 1.3. Figures name the run that made
 them (`runs/runs.csv`, `runs/synth.csv`, `runs/signoff.csv` and the run
-records in `runs/`). Sign-off figures come from run `clean-11` (the ECO
-revision's steps made again with the script of `2de1208`, and its top's
-sign-off with the configuration of `408f613`), and flow figures from the
-layouts that it built.
+records in `runs/`). Sign-off figures come from run `clean-12` (one `make
+signoff SIGNOFF_RECORD=1` at `9fdb431`), each equal to run `clean-11`'s,
+and flow figures from the layouts that it built.
 Figures that rest on the kit's typical-only memory models (paths through the
 SRAMs and register files, their power and so the drop) are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Sign-off of release 1.3 | SIGNOFF PASS at all five configurations, every own check passing, and the release runs passing, from one clean `make signoff` that prints its own verdict | partly met: SIGNOFF PASS at all five configurations (whole runs that recorded their figures); own checks of both revisions PASS; flat timing PASS in both; the partition inputs' budget check PASS in both (below); the clean run itself ended `signoff: 23 passed, 3 failed` before the ECO script's mend, and the ECO top's first sign-off after it failed `frozen` on one spare's name; no release run (`--release`) of this build ended | `clean-11` (`e3d7469`, then `2de1208`'s ECO script); run record "Clean sign-off of both revisions" |
-| Clean run's time | one clean `make signoff` of both revisions within five hours | met: 7,153 s; the ECO revision's steps after the mend, from its layout to its checks across the levels, took 9,246 s more, the ECO top's sign-off twice among them | `clean-11` |
-| Throughput | at least 3,980 points per 1,000 cycles while pillars average four or more points | met in every sign-off run: least 3,997 (`pillar32`, with 14 frames of 1 to 8 points), 3,999 in `pillar4` (31 rows of 1 to 7 points drawn uniformly, 4.0023 on average), 3,999 with frames of 17 and 58 points (`pillar16`), 3,998 in `workload`, in both revisions; `average4` 3,999 and `paired4` 3,998 in `make bench`; frames of 48 rows drawn uniformly from 1 to 7 points that average four or more: 3,984 to 3,999 over 256 draws | `clean-11` bench checks; `make bench` and a scratch bench with deeper stimulus memories at `00fbadd` |
+| Sign-off of release 1.3 | SIGNOFF PASS at all five configurations, every own check passing, and the release runs passing, from one clean `make signoff` that prints its own verdict | partly met: one clean `make signoff SIGNOFF_RECORD=1` ended `signoff: 26 passed, 0 failed`, with SIGNOFF PASS at all five configurations (whole runs that recorded their figures), the own checks of both revisions, flat timing in both and the partition inputs' budget check in both (below); no release run (`--release`) was made | `clean-12` (`9fdb431`); run record "Clean sign-off of both revisions" |
+| Clean run's time | one clean `make signoff` of both revisions within five hours | met: 7,812 s | `clean-12` |
+| Throughput | at least 3,980 points per 1,000 cycles while pillars average four or more points | met in every sign-off run: least 3,997 (`pillar32`, with 14 frames of 1 to 8 points), 3,999 in `pillar4` (31 rows of 1 to 7 points drawn uniformly, 4.0023 on average), 3,999 with frames of 17 and 58 points (`pillar16`), 3,998 in `workload`, in both revisions; `average4` 3,999 and `paired4` 3,998 in `make bench`; frames of 48 rows drawn uniformly from 1 to 7 points that average four or more: 3,984 to 3,999 over 256 draws | `clean-12` bench checks; `make bench` and a scratch bench with deeper stimulus memories at `00fbadd` |
 | Hold buffers | block at most 6,400 (12,737 in release 1.2); row builder at most 4,450; no level rises; top 1,000 | block 8,180 (missed); lane 948 (1,724), row builder 3,098 (4,474), top 1,290 (1,367, missed); on port paths 730, 2,667 and 1,288 | `make clock-measure` on layouts equal to `clean-11`'s (`runs/clock-measure-clean-11`) |
-| Hold | at least +3 ps at FF in both modes, at every corner and level (goal `hold_slack_ns` 0.003); flat timing at least +3 ps in both revisions | met: FF +6.8, +6.2, +5.7, +7.4, +5.9 ps (lane, row builder, top, ECO lane, ECO top), the worst of both modes and every corner; flat timing +5.7 ps (base) and +5.9 ps (cutoff) at FF | `clean-11` sign-offs and `flat-timing` |
-| Partition inputs against their budgets | every pin's context arrival at or above its budget, in both revisions; the least margin left reported | met in both revisions: least margin left 0.4 ps in each, at `u_lane2/result_ready`; the lanes' clock offsets at FF spread over 6.7 ps in each, against a margin of 10 ps | `clean-11` `port-budgets-check` |
-| Setup (func, SS) | at most 3 ps below release 1.2 (lane +44.2, row builder +32.2, top +41.4 / +41.5, ECO lane +44.8 ps) | met by the row builder (+39.8), the top (+44.1) and the ECO top (+44.0); missed by the lane (+39.1 against +41.2) and the ECO lane (+37.6 against +41.8), whose worst path runs from the `result_ready` input to the clock gates of the result buffer | `clean-11` sign-offs |
-| Power | no level above release 1.2 (lane 28.33, row builder 43.64, top 163.21 / 163.27, ECO lane 28.34 mW) | met: lane 27.37, row builder 43.58, top 159.40, ECO lane 27.38, ECO top 159.43 | `clean-11` sign-offs |
-| Placed cells | reported by level against release 1.2 | lane 40,726 (37,274), row builder 50,733 (46,541), top 17,431 (17,342), ECO lane 40,772 (37,312); 231,068 in the block (212,979) | `clean-11` sign-offs |
-| Metal only `ID` | at both tops 0 cells added, removed, moved and resized against this release's routed top; `frozen` with `base_layers`; only metal and via layers differ in the top cell | base: 0, 0, 0, 0, 5 nets rerouted, 1 spare used; cutoff: 0, 0, 0, 0, 11 nets, 3 spares; `frozen` passes at both tops; 0 router violations; `gds-xor` passes | `clean-11` sign-offs, `metal-all` and `gds-xor` |
-| `ID` register | `0x4256_5011` base, `0x4256_5012` cutoff | both, in simulation of the patched RTL and of the final netlists | `clean-11` `id-checks` and the tops' bench and gate simulation |
+| Hold | at least +3 ps at FF in both modes, at every corner and level (goal `hold_slack_ns` 0.003); flat timing at least +3 ps in both revisions | met: FF +6.8, +6.2, +5.7, +7.4, +5.9 ps (lane, row builder, top, ECO lane, ECO top), the worst of both modes and every corner; flat timing +5.7 ps (base) and +5.9 ps (cutoff) at FF | `clean-12` sign-offs and `flat-timing` |
+| Partition inputs against their budgets | every pin's context arrival at or above its budget, in both revisions; the least margin left reported | met in both revisions: least margin left 0.4 ps in each, at `u_lane2/result_ready`; the lanes' clock offsets at FF spread over 6.7 ps in each, against a margin of 10 ps | `clean-12` `port-budgets-check` |
+| Setup (func, SS) | at most 3 ps below release 1.2 (lane +44.2, row builder +32.2, top +41.4 / +41.5, ECO lane +44.8 ps) | met by the row builder (+39.8), the top (+44.1) and the ECO top (+44.0); missed by the lane (+39.1 against +41.2) and the ECO lane (+37.6 against +41.8), whose worst path runs from the `result_ready` input to the clock gates of the result buffer | `clean-12` sign-offs |
+| Power | no level above release 1.2 (lane 28.33, row builder 43.64, top 163.21 / 163.27, ECO lane 28.34 mW) | met: lane 27.37, row builder 43.58, top 159.40, ECO lane 27.38, ECO top 159.43 | `clean-12` sign-offs |
+| Placed cells | reported by level against release 1.2 | lane 40,726 (37,274), row builder 50,733 (46,541), top 17,431 (17,342), ECO lane 40,772 (37,312); 231,068 in the block (212,979) | `clean-12` sign-offs |
+| Metal only `ID` | at both tops 0 cells added, removed, moved and resized against this release's routed top; `frozen` with `base_layers`; only metal and via layers differ in the top cell | base: 0, 0, 0, 0, 5 nets rerouted, 1 spare used; cutoff: 0, 0, 0, 0, 11 nets, 3 spares; `frozen` passes at both tops; 0 router violations; `gds-xor` passes | `clean-12` sign-offs, `metal-all` and `gds-xor` |
+| `ID` register | `0x4256_5011` base, `0x4256_5012` cutoff | both, in simulation of the patched RTL and of the final netlists | `clean-12` `id-checks` and the tops' bench and gate simulation |
 | Core clock | 1.25 ns, 35 ps setup and 8 ps hold uncertainty, 5% OCV | as above | constraints |
-| Spare cells | a group within about 25 um of every point of each partition's core and the top's own rows and channels | 16, 36 and 82 groups of 11 cells, as in release 1.1; in each top the used spares, and no other, are off their tie nets | `clean-11` floorplan and spare checks |
-| Scan shift | 10 ns; every chain shifts through on the final layouts | every chain of both revisions, the tops' 12 chains of 62,383 and 62,395 flops among them | `clean-11` `scan-shift` |
-| Utilization | lanes 54%, row builder 52% (the specification's, at the floorplan) | lanes missed: 63.9% at the floorplan, 67.4% at placement and 69.3% after layout, from the 32-entry queue, the six-slot result buffer and the 28 descriptors in the outline frozen at 54%; row builder 54.9% at the floorplan, 56.7% at placement (within the floorplan check's 60%) and 57.7% after layout, from its three input entries a lane in the outline frozen at 52% | `clean-11` layouts and `check-floorplan` |
-| Outline (die area goal) | lane 12,423, row builder 29,254, die 126,767 um2 | 110.78 x 112.13, 270.14 x 108.29, 528.19 x 240.00 um (2.20:1), as in release 1.1 | `clean-11` goals |
-| Routing layers | partitions M1 to M6, top to M7 | as required; 0 router violations; DRC and LVS pass | `clean-11` |
-| SLVT share | 25% at most | lane 3.4%, row builder 7.6%, top 2.1% (synthesized) | `runs/synth.csv` (`clean-11`) |
-| Static IR drop | 1.0% a partition, 2.0% the top | lane 0.44%, row builder 0.11%, top 1.52% (ECO top 1.52%) | `clean-11` |
-| ECO size | at most 150 cells added, 600 moved, no clock buffer | 147 added, 101 dead gates removed, 0 moved, 0 clock buffers | `eco-check` in `clean-11`, after the mend |
-| ECO proofs | netlist equal to the patched RTL | passes | ECO lane's `equiv` and `rtl` in `clean-11`, after the mend |
-| Coverage | 90% of lines and branches | lane 98.3/98.0%, row builder 99.4/99.3%, top 99.2/98.6%, ECO lane 98.3/98.1%, ECO top 99.2/98.6% | `clean-11` sign-offs |
-| Mutants | 85% of all, 70% of control | lane 90/85%, row builder 96.7/95%, top 100/90%, ECO lane 90/85%, ECO top 100/90% | `clean-11` sign-offs |
+| Spare cells | a group within about 25 um of every point of each partition's core and the top's own rows and channels | 16, 36 and 82 groups of 11 cells, as in release 1.1; in each top the used spares, and no other, are off their tie nets | `clean-12` floorplan and spare checks |
+| Scan shift | 10 ns; every chain shifts through on the final layouts | every chain of both revisions, the tops' 12 chains of 62,383 and 62,395 flops among them | `clean-12` `scan-shift` |
+| Utilization | lanes 54%, row builder 52% (the specification's, at the floorplan) | lanes missed: 63.9% at the floorplan, 67.4% at placement and 69.3% after layout, from the 32-entry queue, the six-slot result buffer and the 28 descriptors in the outline frozen at 54%; row builder 54.9% at the floorplan, 56.7% at placement (within the floorplan check's 60%) and 57.7% after layout, from its three input entries a lane in the outline frozen at 52% | `clean-12` layouts and `check-floorplan` |
+| Outline (die area goal) | lane 12,423, row builder 29,254, die 126,767 um2 | 110.78 x 112.13, 270.14 x 108.29, 528.19 x 240.00 um (2.20:1), as in release 1.1 | `clean-12` goals |
+| Routing layers | partitions M1 to M6, top to M7 | as required; 0 router violations; DRC and LVS pass | `clean-12` |
+| SLVT share | 25% at most | lane 3.4%, row builder 7.6%, top 2.1% (synthesized) | `runs/synth.csv` (`clean-11`; `clean-12` synthesized the same counts) |
+| Static IR drop | 1.0% a partition, 2.0% the top | lane 0.44%, row builder 0.11%, top 1.52% (ECO top 1.52%) | `clean-12` |
+| ECO size | at most 150 cells added, 600 moved, no clock buffer | 147 added, 101 dead gates removed, 0 moved, 0 clock buffers | `eco-check` in `clean-12` |
+| ECO proofs | netlist equal to the patched RTL | passes | ECO lane's `equiv` and `rtl` in `clean-12` |
+| Coverage | 90% of lines and branches | lane 98.3/98.0%, row builder 99.4/99.3%, top 99.2/98.6%, ECO lane 98.3/98.1%, ECO top 99.2/98.6% | `clean-12` sign-offs |
+| Mutants | 85% of all, 70% of control | lane 90/85%, row builder 96.7/95%, top 100/90%, ECO lane 90/85%, ECO top 100/90% | `clean-12` sign-offs |
 
 ## Misses and open items
 
@@ -204,11 +198,8 @@ SRAMs and register files, their power and so the drop) are estimates.
 * The partition inputs' budgets hold in both revisions, but with 0.4 ps
   left at `u_lane2/result_ready` in each. The budgets were measured on the
   layouts of release 1.2 and were not measured again on these.
-* Run `clean-11` was not repeated after the ECO script's mend and the ECO
-  top's list of changed cells: every step of the ECO revision was made again
-  in its build, with the layouts of the lane, the row builder and the top
-  unchanged. No release run (`--release`) of this build ended: the two of
-  the partitions that were started were lost when the machine's disk filled.
+* No release run (`--release`) of run `clean-12`'s build was made; its
+  sign-offs are whole runs that recorded their figures.
 * The lane's equivalence proofs in CI (`equiv-bvp_lane`,
   `equiv-placed-bvp_lane`, `equiv-eco`) take an x of the lane's RTL as any
   value: the 28-entry descriptor queue's read pointer has values 28 to 31,
@@ -235,10 +226,11 @@ SRAMs and register files, their power and so the drop) are estimates.
   three new survivors in the lane's descriptor queue that no input shows
   (lanes 93, 96 and 102) and one that a test would catch: lane 27 holds bit
   5 of the local row at 0 in descriptor entry 9, and no run of the sign-off
-  bench sends a segment of row 32 or later through that entry. The test, a
-  frame with pillars in rows 32 to 47, is open, since a change of the bench
-  needs every sign-off again (section Descriptor queue of 28 entries of that
-  record).
+  bench sends a segment of row 32 or later through that entry. Run
+  `clean-12` drew the same survivors. The test, a frame with pillars in rows
+  32 to 47, is open: the bench change that `clean-12` signs off is the
+  register test's alone (sections Descriptor queue of 28 entries and
+  Register write into the next register of that record).
 * The scan trace sees no places, so a moved spare is left to the floorplan,
   final spare and frozen checks. It reads a used gate as logic, so a used
   spare on a shift path would show as a broken chain, not as a spare.
@@ -264,8 +256,9 @@ spare faults, and the `registers` run on a register bank with a deliberate
 fault, which must fail ("Bludenz-BVP verification", section Register
 writes). After the shared first steps it runs three streams of steps
 side by side; run `ci-18` (`bd7b471`) took 746 s alone on the machine, and
-run `ci-30` (`c831d5c`) passed all 17 steps in 731 s alone on the machine
-(run record "CI runs").
+run `ci-30` (`c831d5c`) passed all 17 steps in 731 s alone on the machine,
+and run `ci-31` (`9fdb431`) all 18 in 819 s at a low priority beside a
+clean run (run record "CI runs").
 `make signoff` rebuilds both revisions from a clean checkout to GDS, the
 ECO included, makes the metal-only `ID` change of both tops, runs the five
 sign-offs and the project's own checks on each revision, and counts its
