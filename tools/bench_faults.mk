@@ -3,23 +3,31 @@
 BENCH_FAULT_BUILD ?= build/bench_faults
 BENCH_FAULT_SCORE_RUNS := score_word score_word_wrap
 BENCH_FAULT_MARKER_PATCH ?= tests/faults/close_marker_leak.patch
+BENCH_FAULT_REGISTER_PATCH ?= tests/faults/weight1_write_wide.patch
 
-.PHONY: bench-fault-score-word bench-fault-close-marker
+# Copy the RTL into folder $(2) under BENCH_FAULT_BUILD, apply patch $(3) and
+# build the testbench from bench files $(4) on it into $(2)/obj; $(1) names
+# the target in the messages
+define bench_fault_build
+	@rm -rf $(BENCH_FAULT_BUILD)/$(2)
+	@mkdir -p $(BENCH_FAULT_BUILD)/$(2)
+	@echo "$(1): patching a copy of the RTL with $(3)"
+	@cp -r rtl $(BENCH_FAULT_BUILD)/$(2)/rtl
+	@patch -s -d $(BENCH_FAULT_BUILD)/$(2) -p1 < $(3) \
+	  || { echo "$(1): FAIL (the patch does not apply)"; exit 1; }
+	@echo "$(1): building the testbench on the patched RTL"
+	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module bvp_tb \
+	  -Mdir $(BENCH_FAULT_BUILD)/$(2)/obj -o bvp_tb -j $(SIM_JOBS) \
+	  $(addprefix $(BENCH_FAULT_BUILD)/$(2)/,$(SIM_RTL)) -v $(SIM_CELLS) $(4) \
+	  > $(BENCH_FAULT_BUILD)/$(2)/build.log 2>&1 \
+	  || { tail -20 $(BENCH_FAULT_BUILD)/$(2)/build.log; echo "$(1): FAIL (no build)"; exit 1; }
+endef
+
+.PHONY: bench-fault-score-word bench-fault-close-marker bench-fault-register-write
 
 # Take the same-word hold out of the lane ring and run each score-word case, which must fail on a cell
 bench-fault-score-word:
-	@rm -rf $(BENCH_FAULT_BUILD)/score_word
-	@mkdir -p $(BENCH_FAULT_BUILD)/score_word
-	@echo "bench-fault-score-word: patching a copy of the RTL with tests/faults/score_word_no_hold.patch"
-	@cp -r rtl $(BENCH_FAULT_BUILD)/score_word/rtl
-	@patch -s -d $(BENCH_FAULT_BUILD)/score_word -p1 < tests/faults/score_word_no_hold.patch \
-	  || { echo "bench-fault-score-word: FAIL (the patch does not apply)"; exit 1; }
-	@echo "bench-fault-score-word: building the testbench on the patched RTL"
-	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module bvp_tb \
-	  -Mdir $(BENCH_FAULT_BUILD)/score_word/obj -o bvp_tb -j $(SIM_JOBS) \
-	  $(addprefix $(BENCH_FAULT_BUILD)/score_word/,$(SIM_RTL)) -v $(SIM_CELLS) $(SIM_BENCH) \
-	  > $(BENCH_FAULT_BUILD)/score_word/build.log 2>&1 \
-	  || { tail -20 $(BENCH_FAULT_BUILD)/score_word/build.log; echo "bench-fault-score-word: FAIL (no build)"; exit 1; }
+	$(call bench_fault_build,bench-fault-score-word,score_word,tests/faults/score_word_no_hold.patch,$(SIM_BENCH))
 	@missed=""; \
 	for run in $(BENCH_FAULT_SCORE_RUNS); do \
 	  log=$(BENCH_FAULT_BUILD)/score_word/$$run.log; \
@@ -38,18 +46,7 @@ bench-fault-score-word:
 
 # Let close markers keep their ring entries and run empty_and_dropped, which must hang or fail on a cell
 bench-fault-close-marker:
-	@rm -rf $(BENCH_FAULT_BUILD)/close_marker
-	@mkdir -p $(BENCH_FAULT_BUILD)/close_marker
-	@echo "bench-fault-close-marker: patching a copy of the RTL with $(BENCH_FAULT_MARKER_PATCH)"
-	@cp -r rtl $(BENCH_FAULT_BUILD)/close_marker/rtl
-	@patch -s -d $(BENCH_FAULT_BUILD)/close_marker -p1 < $(BENCH_FAULT_MARKER_PATCH) \
-	  || { echo "bench-fault-close-marker: FAIL (the patch does not apply)"; exit 1; }
-	@echo "bench-fault-close-marker: building the testbench on the patched RTL"
-	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module bvp_tb \
-	  -Mdir $(BENCH_FAULT_BUILD)/close_marker/obj -o bvp_tb -j $(SIM_JOBS) \
-	  $(addprefix $(BENCH_FAULT_BUILD)/close_marker/,$(SIM_RTL)) -v $(SIM_CELLS) $(SIM_BENCH) \
-	  > $(BENCH_FAULT_BUILD)/close_marker/build.log 2>&1 \
-	  || { tail -20 $(BENCH_FAULT_BUILD)/close_marker/build.log; echo "bench-fault-close-marker: FAIL (no build)"; exit 1; }
+	$(call bench_fault_build,bench-fault-close-marker,close_marker,$(BENCH_FAULT_MARKER_PATCH),$(SIM_BENCH))
 	@log=$(BENCH_FAULT_BUILD)/close_marker/empty_and_dropped.log; \
 	echo "bench-fault-close-marker: running empty_and_dropped"; \
 	$(BENCH_FAULT_BUILD)/close_marker/obj/bvp_tb +test=empty_and_dropped +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
@@ -64,23 +61,8 @@ bench-fault-close-marker:
 
 # Widen the WEIGHT1 write by one bit, so that it clears bit 0 of WEIGHT2, and
 # run registers, which must fail on the read of WEIGHT2 at 0018
-BENCH_FAULT_REGISTER_PATCH ?= tests/faults/weight1_write_wide.patch
-
-.PHONY: bench-fault-register-write
-
 bench-fault-register-write:
-	@rm -rf $(BENCH_FAULT_BUILD)/register_write
-	@mkdir -p $(BENCH_FAULT_BUILD)/register_write
-	@echo "bench-fault-register-write: patching a copy of the RTL with $(BENCH_FAULT_REGISTER_PATCH)"
-	@cp -r rtl $(BENCH_FAULT_BUILD)/register_write/rtl
-	@patch -s -d $(BENCH_FAULT_BUILD)/register_write -p1 < $(BENCH_FAULT_REGISTER_PATCH) \
-	  || { echo "bench-fault-register-write: FAIL (the patch does not apply)"; exit 1; }
-	@echo "bench-fault-register-write: building the testbench on the patched RTL"
-	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module bvp_tb \
-	  -Mdir $(BENCH_FAULT_BUILD)/register_write/obj -o bvp_tb -j $(SIM_JOBS) \
-	  $(addprefix $(BENCH_FAULT_BUILD)/register_write/,$(SIM_RTL)) -v $(SIM_CELLS) tb/bvp_tb_port_monitor.sv tb/bvp_tb.sv \
-	  > $(BENCH_FAULT_BUILD)/register_write/build.log 2>&1 \
-	  || { tail -20 $(BENCH_FAULT_BUILD)/register_write/build.log; echo "bench-fault-register-write: FAIL (no build)"; exit 1; }
+	$(call bench_fault_build,bench-fault-register-write,register_write,$(BENCH_FAULT_REGISTER_PATCH),tb/bvp_tb_port_monitor.sv tb/bvp_tb.sv)
 	@log=$(BENCH_FAULT_BUILD)/register_write/registers.log; \
 	echo "bench-fault-register-write: running registers"; \
 	$(BENCH_FAULT_BUILD)/register_write/obj/bvp_tb +test=registers +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
