@@ -417,15 +417,13 @@ def registers():
     # order, then in falling order, so that for any two registers each is
     # written after the other once, and a write that also changes a register
     # written before it shows in that register's read
-    for pattern in patterns + tuple(rng.getrandbits(32) for _ in range(3)):
-        for index, address in enumerate(WEIGHT + (BIAS, ORIGIN, ROWS)):
+    writable = tuple(enumerate(WEIGHT + (BIAS, ORIGIN, ROWS)))
+    passes = [(pattern, writable) for pattern in patterns + tuple(rng.getrandbits(32) for _ in range(3))]
+    passes += [(pattern, writable[::-1]) for pattern in patterns]
+    for pattern, order in passes:
+        for index, address in order:
             case.write(address, ((pattern << index) | (pattern >> (32 - index))) & 0xFFFFFFFF)
-        for address in WEIGHT + (BIAS, ORIGIN, ROWS):
-            case.read_checked(address)
-    for pattern in patterns:
-        for index, address in reversed(tuple(enumerate(WEIGHT + (BIAS, ORIGIN, ROWS)))):
-            case.write(address, ((pattern << index) | (pattern >> (32 - index))) & 0xFFFFFFFF)
-        for address in WEIGHT + (BIAS, ORIGIN, ROWS):
+        for _, address in writable:
             case.read_checked(address)
 
     # Read-only registers ignore writes
