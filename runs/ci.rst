@@ -2,7 +2,7 @@ CI runs
 =======
 
 Run ``ci-2`` passed every step, in 1,036 s. It is described after run
-``ci-1``. Runs ``ci-19`` to ``ci-32`` are those of release 1.3: they ran
+``ci-1``. Runs ``ci-19`` to ``ci-33`` are those of release 1.3: they ran
 ``.ci/run`` on fresh clones with an empty HOME beside the clean runs, so
 their times hold the load of those runs.
 
@@ -144,6 +144,8 @@ ci-31    9fdb431    819 s      18 of 18 steps, at nice 10 beside run
                                clean-12's layouts; the new step
                                ``bench-fault-register-write`` took 22 s
 ci-32    f34bfd0    781 s      18 of 18 steps, alone on the machine
+ci-33    91b8618    868 s      18 of 18 steps, at nice 10 beside run
+                               release-2's sign-offs
 ======== ========== ========== ===========================================
 
 From run ``ci-14`` on, CI also patches and synthesizes release 1.2's ID
