@@ -70,9 +70,12 @@ revision's steps made again at `2de1208` and `408f613`) but for the
 `registers` case, which now also writes the registers in falling address
 order ("Bludenz-BVP verification", section Register writes). Every figure
 that the sign-offs record equals `clean-11`'s, and `runs/signoff.csv` did
-not change. No release run (`--release`) of this build was made, so
-release 1.3 is not signed off as a whole. The run record "Clean sign-off of
-both revisions" gives each step and its time.
+not change. Run `release-2` then ran the default `make signoff`, the
+release runs (`--release`, with the `record` check against those figures),
+in the same build at `e04fddc` (records and documents after `9fdb431`) and
+ended `signoff: 26 passed, 0 failed` in 7,816 s, with SIGNOFF PASS at all
+five configurations. The run record "Clean sign-off of both revisions" gives
+each step and its time.
 
 | Configuration | Sign-off in `clean-12` | Setup SS (ps) | Hold FF (ps) | Power (mW) |
 |---|---|---|---|---|
@@ -146,7 +149,7 @@ SRAMs and register files, their power and so the drop) are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Sign-off of release 1.3 | SIGNOFF PASS at all five configurations, every own check passing, and the release runs passing, from one clean `make signoff` that prints its own verdict | partly met: one clean `make signoff SIGNOFF_RECORD=1` ended `signoff: 26 passed, 0 failed`, with SIGNOFF PASS at all five configurations (whole runs that recorded their figures), the own checks of both revisions, flat timing in both and the partition inputs' budget check in both (below); no release run (`--release`) was made | `clean-12` (`9fdb431`); run record "Clean sign-off of both revisions" |
+| Sign-off of release 1.3 | SIGNOFF PASS at all five configurations, every own check passing, and the release runs passing, from one clean `make signoff` that prints its own verdict | met: one clean `make signoff SIGNOFF_RECORD=1` ended `signoff: 26 passed, 0 failed`, with SIGNOFF PASS at all five configurations, the own checks of both revisions, flat timing in both and the partition inputs' budget check in both (below); the release runs (`make signoff`, `--release`) in the same build ended `signoff: 26 passed, 0 failed` too | `clean-12` (`9fdb431`) and `release-2` (`e04fddc`); run record "Clean sign-off of both revisions" |
 | Clean run's time | one clean `make signoff` of both revisions within five hours | met: 7,812 s | `clean-12` |
 | Throughput | at least 3,980 points per 1,000 cycles while pillars average four or more points | met in every sign-off run: least 3,997 (`pillar32`, with 14 frames of 1 to 8 points), 3,999 in `pillar4` (31 rows of 1 to 7 points drawn uniformly, 4.0023 on average), 3,999 with frames of 17 and 58 points (`pillar16`), 3,998 in `workload`, in both revisions; `average4` 3,999 and `paired4` 3,998 in `make bench`; frames of 48 rows drawn uniformly from 1 to 7 points that average four or more: 3,984 to 3,999 over 256 draws | `clean-12` bench checks; `make bench` and a scratch bench with deeper stimulus memories at `00fbadd` |
 | Hold buffers | block at most 6,400 (12,737 in release 1.2); row builder at most 4,450; no level rises; top 1,000 | block 8,180 (missed); lane 948 (1,724), row builder 3,098 (4,474), top 1,290 (1,367, missed); on port paths 730, 2,667 and 1,288 | `make clock-measure` on layouts equal to `clean-11`'s (`runs/clock-measure-clean-11`) |
@@ -198,8 +201,6 @@ SRAMs and register files, their power and so the drop) are estimates.
 * The partition inputs' budgets hold in both revisions, but with 0.4 ps
   left at `u_lane2/result_ready` in each. The budgets were measured on the
   layouts of release 1.2 and were not measured again on these.
-* No release run (`--release`) of run `clean-12`'s build was made; its
-  sign-offs are whole runs that recorded their figures.
 * The lane's equivalence proofs in CI (`equiv-bvp_lane`,
   `equiv-placed-bvp_lane`, `equiv-eco`) take an x of the lane's RTL as any
   value: the 28-entry descriptor queue's read pointer has values 28 to 31,
