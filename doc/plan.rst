@@ -744,13 +744,16 @@ the top failed sign-off's port-buffer check on ``cell_ready`` (run
 figures. The RTL of the base revision was frozen again at ``14087b3``, which
 only drops an assertion that a random power-up state fired.
 
-The dealer's rule and the lane's 32-entry input queue (``272e71e``), and the
-lane's six-slot result buffer (``bc269c3``), follow from throughput runs that
+The dealer's rule and the lane's 32-entry input queue (``272e71e``), the
+lane's six-slot result buffer (``bc269c3``), and the row builder's three
+input entries a lane, the dealer's 28 segment credits a lane and the lane's
+28-entry descriptor queue (``00fbadd``) follow from throughput runs that
 missed the bound (run record "Throughput", sections Dealer rule and queue
-depth, and Result slots and serial order). The outlines stay those of the
-freeze, so the lane's synthesized area with scan flops and macros
-(7,439 um2) fills 62.3% of its core at the floorplan, against the
-specification's 54% that sized it, and the lanes miss their utilization.
+depth, Result slots and serial order, and Row builder input and segment
+credits). The outlines stay those of the freeze, so the lanes and the row builder fill more of their cores than the
+specification's 54% and 52% that sized them; "Bludenz-BVP floorplan",
+section Sizes, gives their areas and utilization at the floorplan, and the
+lanes miss theirs.
 
 The requirements freeze the floorplan, pins, power grid, clock tree, top and
 row builder for the cutoff ECO. The cutoff ECO keeps to that freeze in
