@@ -371,21 +371,46 @@ def pillar32():
                            frames=[uniform_counts(16, 1, 8)] * 14)
 
 
-# pillar4 sends one frame of 31 rows, as many as the bench's cell memory holds,
-# whose pillars hold 1 to 7 points drawn uniformly and independently. The
-# frame of size seed 20102 averages four points or more, and of 48 such
-# 31-row frames it gave the least rate with two row builder entries a lane
-# and 16 segment credits.
+# pillar4 sends two frames of 256 rows back to back, the most that the
+# interface allows and that the bench's memories hold. Every cell holds one
+# pillar of 1 to 7 points, drawn uniformly and independently, and a frame is
+# drawn again until it averages four points or more. Of 24 such pairs, size
+# seed 114 gave the least rate with eight result slots a lane.
 
-PILLAR4_SIZE_SEED = 20102
-PILLAR4_ROWS = 31
+PILLAR4_SIZE_SEED = 114
+PILLAR4_ROWS = 256
+PILLAR4_FRAMES = 2
+
+
+def uniform_frame(sizes, rows, least=1, most=7, average=4):
+    """Sizes of every cell of a frame, drawn again until the frame averages at least the given points."""
+    while True:
+        counts = [[sizes.randint(least, most) for _ in range(256)] for _ in range(rows)]
+        if sum(map(sum, counts)) >= average * 256 * rows:
+            return counts
 
 
 def pillar4():
     sizes = random.Random(PILLAR4_SIZE_SEED)
-    counts = [[sizes.randint(1, 7) for _ in range(256)] for _ in range(PILLAR4_ROWS)]
-    assert sum(map(sum, counts)) >= 4 * 256 * PILLAR4_ROWS, "pillar4 averages fewer than four points"
-    return throughput_case("pillar4", 4, PILLAR4_ROWS, lambda rng, row: counts[row])
+    frames = [uniform_frame(sizes, PILLAR4_ROWS) for _ in range(PILLAR4_FRAMES)]
+    return throughput_case("pillar4", 4, PILLAR4_ROWS, lambda rng, row: frames[0][row],
+                           frames=[lambda rng, row, counts=counts: counts[row] for counts in frames[1:]])
+
+
+# uniform31 sends one frame of 31 rows whose pillars hold 1 to 7 points drawn
+# uniformly and independently. The frame of size seed 20102 averages four
+# points or more, and of 48 such 31-row frames it gave the least rate with
+# two row builder entries a lane and 16 segment credits.
+
+UNIFORM31_SIZE_SEED = 20102
+UNIFORM31_ROWS = 31
+
+
+def uniform31():
+    sizes = random.Random(UNIFORM31_SIZE_SEED)
+    counts = [[sizes.randint(1, 7) for _ in range(256)] for _ in range(UNIFORM31_ROWS)]
+    assert sum(map(sum, counts)) >= 4 * 256 * UNIFORM31_ROWS, "uniform31 averages fewer than four points"
+    return throughput_case("uniform31", 4, UNIFORM31_ROWS, lambda rng, row: counts[row])
 
 
 # paired4 adds six frames whose pillars hold 1 to 7 points after a frame of
@@ -946,6 +971,7 @@ RUNS = {
     "score_word": score_word,
     "score_word_wrap": score_word_wrap,
     "average4": average4,
+    "uniform31": uniform31,
 }
 
 
