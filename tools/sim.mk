@@ -7,8 +7,8 @@ SIM_PERIOD ?= 1.25
 SIM_JOBS ?= 3
 SIM_POPPY_OPTIONS ?=
 
-# The sign-off bench takes twelve runs at most, so score_word_wrap, average4 and paired4 run only here
-SIM_EXTRA_RUNS := score_word_wrap average4 paired4
+# The sign-off bench takes twelve runs at most, so score_word_wrap, average4, paired4 and uniform31 run only here
+SIM_EXTRA_RUNS := score_word_wrap average4 paired4 uniform31
 SIM_RUNS ?= $(shell python3 -c "import json; print(' '.join(p.split('=', 1)[1] for p in json.load(open('designs/bvp_top.json'))['bench']['plusargs']))") $(SIM_EXTRA_RUNS)
 SIM_RTL = $(shell cat rtl/lane.f rtl/row_builder.f rtl/top.f rtl/macros.f | awk '!seen[$$0]++')
 
