@@ -6,7 +6,7 @@ QUEUE_ENTRIES = 32
 SEGMENT_CREDITS = 28
 SEGMENT_POINTS = 16
 COLUMNS_PER_ROW = 256
-RESULT_SLOTS = 6            # lane result buffer
+RESULT_SLOTS = 8            # lane result buffer
 ROW_INPUT_SLOTS = 3         # row builder's input, per lane
 SERIALS = 128               # 7-bit serial numbers
 

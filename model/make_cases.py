@@ -935,8 +935,8 @@ def score_word_wrap():
     for delay in range(160, 185):
         case.ready(READY_ARBITER, 0)
         short = [random_pillar(rng, row + line, column + 4 * index, 2) for line in (0, 1) for index in range(4)]
-        head = [random_pillar(rng, row + 2, column + 2 * index, 16) for index in range(56)]
-        tail = [random_pillar(rng, row + 2, column + 2 * index, 16) for index in range(56, 88)]
+        head = [random_pillar(rng, row + 2, column + 2 * index, 16) for index in range(64)]
+        tail = [random_pillar(rng, row + 2, column + 2 * index, 16) for index in range(64, 96)]
         head_beats = (2 * len(short) + 16 * len(head)) // 4
 
         def resume(delay=delay):

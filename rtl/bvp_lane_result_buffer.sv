@@ -1,9 +1,10 @@
 // Lane result buffer
 
-// Six slots and the row builder's two per lane keep pass 2 issuing while the
-// results wait nine cycles or more for serial order behind the other lanes.
+// Eight slots and the row builder's three per lane keep pass 2 issuing while
+// the results wait for serial order behind a lane that is still working on a
+// longer pillar.
 module bvp_lane_result_buffer #(
-  parameter int DEPTH = 6
+  parameter int DEPTH = 8
 ) (
   input  logic         clk,
   input  logic         rst_local_n,
