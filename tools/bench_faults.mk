@@ -73,3 +73,26 @@ bench-fault-register-write:
 	  echo "bench-fault-register-write: FAIL (registers failed, but not on a read of WEIGHT2; log in $$log)"; exit 1; \
 	fi; \
 	echo "bench-fault-register-write: PASS (registers fails on a read of WEIGHT2 with the wide write)"
+
+# Give the lane's result buffer six slots in place of eight and run pillar4,
+# whose cells must all come out right and whose rate must fall below the
+# specification's 3,980 points per 1,000 cycles
+BENCH_FAULT_SLOTS_PATCH ?= tests/faults/result_slots_six.patch
+BENCH_FAULT_RATE_BOUND := 3980
+
+.PHONY: bench-fault-result-slots
+bench-fault-result-slots:
+	$(call bench_fault_build,bench-fault-result-slots,result_slots,$(BENCH_FAULT_SLOTS_PATCH),tb/bvp_tb_port_monitor.sv tb/bvp_tb.sv)
+	@log=$(BENCH_FAULT_BUILD)/result_slots/pillar4.log; \
+	echo "bench-fault-result-slots: running pillar4"; \
+	$(BENCH_FAULT_BUILD)/result_slots/obj/bvp_tb +test=pillar4 +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	grep -m 3 "^ERROR" $$log | cut -c 1-160; \
+	rate=$$(sed -n 's/^FIGURE points_per_kcycle \([0-9][0-9]*\)$$/\1/p' $$log); \
+	if [ "$$(grep -vE '^- |^$$' $$log | tail -1)" != "BENCH PASS" ]; then \
+	  echo "bench-fault-result-slots: FAIL (pillar4 did not end BENCH PASS with six slots; log in $$log)"; exit 1; \
+	elif [ -z "$$rate" ] || [ "$$(grep -c '^FIGURE points_per_kcycle' $$log)" -ne 1 ]; then \
+	  echo "bench-fault-result-slots: FAIL (pillar4 printed no single rate; log in $$log)"; exit 1; \
+	elif [ $$rate -ge $(BENCH_FAULT_RATE_BOUND) ]; then \
+	  echo "bench-fault-result-slots: FAIL (pillar4 gave $$rate points per 1,000 cycles with the patch, not below $(BENCH_FAULT_RATE_BOUND))"; exit 1; \
+	fi; \
+	echo "bench-fault-result-slots: PASS (pillar4 gives $$rate points per 1,000 cycles with six slots, below $(BENCH_FAULT_RATE_BOUND), and every cell right)"
