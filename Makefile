@@ -40,8 +40,9 @@ help:
 # Every step runs, even after a failure, and the count closes the log. The
 # lane goes through global placement with its proofs and its constraint,
 # placement, grid and macro checks; the other levels are checked on their
-# synthesized netlists, and the registers run must fail on a register bank
-# with a deliberate fault. The first steps build what the rest read; then three
+# synthesized netlists, the registers run must fail on a register bank with a
+# deliberate fault, and pillar4 must fall below the rate bound with six result
+# slots a lane. The first steps build what the rest read; then three
 # streams of steps that share no build folder run side by side, each on
 # SIGNOFF_CORES; the first prints as it runs, the others' logs follow. The
 # top's source checks follow the ID checks, since both read release 1.2's
@@ -49,7 +50,8 @@ help:
 CI_FIRST := tools-check synth synth-check id-source synth-id
 CI_STREAMS := "id-checks quick-bvp_top" \
               "quick-bvp_lane quick-bvp_row_builder early-bvp_row_builder early-bvp_top bench-fault-register-write" \
-              "place-bvp_lane equiv-bvp_lane equiv-placed-bvp_lane early-placed-bvp_lane layout-bvp_lane check-floorplan"
+              "place-bvp_lane equiv-bvp_lane equiv-placed-bvp_lane early-placed-bvp_lane layout-bvp_lane check-floorplan \
+               bench-fault-result-slots"
 CI_DIR := build/ci
 
 # Run steps $(1) one after the other, and write a line a step to $(2)
