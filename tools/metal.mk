@@ -5,7 +5,7 @@ METAL_OPENROAD ?= /usr/local/bin/laypnr
 METAL_PYTHON ?= python3
 METAL_PLATFORM := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 METAL_START := build/bvp_top/final/bvp_top.def
-METAL_DIGEST := flow/eco/release-1.3-top.digest
+METAL_DIGEST := flow/eco/release-1.4-top.digest
 METAL_DIGEST_RUN ?= a build
 METAL_REVISIONS := base cutoff
 
@@ -42,7 +42,7 @@ metal-all: metal-start-negative metal-base metal-cutoff
 metal-digest:
 	@test -f $(METAL_START) || { echo "metal-digest: FAIL (no $(METAL_START))"; exit 1; }
 	$(METAL_PYTHON) flow/eco/layout_digest.py write $(METAL_START) --out $(METAL_DIGEST) \
-	  --title "Release 1.3 top ($(METAL_DIGEST_RUN), $(METAL_START)); written by flow/eco/layout_digest.py write"
+	  --title "Release 1.4 top ($(METAL_DIGEST_RUN), $(METAL_START)); written by flow/eco/layout_digest.py write"
 
 # The start must be the routed top of this release, wires and vias included
 metal-start-check:
