@@ -173,7 +173,7 @@ the routed top (``build/bvp_top/final/bvp_top.def``), made by ``make
 metal-base`` and ``make metal-cutoff``. The stage works as follows:
 
 #. It stops unless the start's digest equals the one recorded from a build
-   of the same committed files (``flow/eco/release-1.3-top.digest``). The
+   of the same committed files (``flow/eco/release-1.4-top.digest``). The
    digest covers the cell names, masters, places and orientations, fill,
    pins, and every net's connections with its wire and via shapes.
 #. It takes the change from the RTL difference, in which only the
