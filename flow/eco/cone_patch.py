@@ -362,11 +362,13 @@ class Prover:
             stack.pop()
         return self.symbols[(tag, net)]
 
-    def equal(self, pairs, seconds):
-        """Answers unsat where a net of the new netlist equals its net of the layout"""
+    def equal(self, pairs, seconds, inverse=False):
+        """Answers unsat where a net of the new netlist equals its net of the
+        layout, or with inverse its net's complement"""
         queries = []
         for eco_net, layout_net in pairs:
-            queries.append((self.term("eco", eco_net), self.term("layout", layout_net)))
+            right = self.term("layout", layout_net)
+            queries.append((self.term("eco", eco_net), f"(not {right})" if inverse else right))
         script = [f"(set-option :timeout {int(seconds * 1000)})"] + self.lines
         for left, right in queries:
             script += ["(push)", f"(assert (not (= {left} {right})))", "(check-sat)", "(pop)"]
@@ -400,6 +402,8 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--rounds", type=int, default=3, help="random seeds that look for changed registers")
     parser.add_argument("--proof-seconds", type=float, default=20.0)
+    parser.add_argument("--inverter", default="INVx1_ASAP7_75t_R",
+                        help="master that takes a net from the complement of a layout net")
     args = parser.parse_args()
 
     directions = read_directions(args.lef)
@@ -562,6 +566,25 @@ def main():
         f"{sum(1 for answer in answers.values() if answer == 'unsat')} proved equal, "
         f"{sum(1 for answer in answers.values() if answer == 'sat')} different, "
         f"{sum(1 for answer in answers.values() if answer == 'unknown')} undecided")
+
+    # A net whose word is missing but whose complement the layout carries is
+    # taken through one inverter, if the prover finds it the complement. Its
+    # own gate would cost a cell too, and its cone is then not copied.
+    mask = eco_sim.mask
+    inverse_candidates = sorted((net, by_word[~eco_sim.net(net) & mask][0]) for net in cone
+                                if answers.get(net) != "unsat" and eco_sim.net(net) not in (0, mask)
+                                and (~eco_sim.net(net) & mask) in by_word and eco.driver.get(net)
+                                and eco.kind(eco.driver[net][0]) in ("gate", "inverter", "buffer")
+                                and layout.driver.get(by_word[~eco_sim.net(net) & mask][0]) is not None
+                                and layout.kind(layout.driver[by_word[~eco_sim.net(net) & mask][0]][0]) != "tie")
+    inverse_answers = {eco_net: answer for (eco_net, _), answer
+                       in prover.equal(inverse_candidates, args.proof_seconds, inverse=True).items()}
+    inverses = {eco_net: layout_net for eco_net, layout_net in inverse_candidates
+                if inverse_answers[eco_net] == "unsat"}
+    say(f"{len(inverse_candidates)} more with the complement of a net's word in the layout: "
+        f"{len(inverses)} proved the complement, "
+        f"{sum(1 for answer in inverse_answers.values() if answer == 'sat')} not, "
+        f"{sum(1 for answer in inverse_answers.values() if answer == 'unknown')} undecided")
     fresh = {}
 
     def is_fresh(net):
@@ -620,6 +643,17 @@ def main():
             return by_word[eco_sim.net(net)][0]
         if kind == "buffer":
             return build(eco.instances[driver[0]][1]["A"])
+        if net in inverses:
+            number = len(new_cells) + 1
+            cell = f"{args.prefix}_{number}"
+            target = f"{args.prefix}_net_{number}"
+            new_cells.append((cell, args.inverter))
+            created[net] = target
+            commands.append(f"eco_cell {cell} {args.inverter}")
+            commands.append(f"eco_net {target}")
+            commands.append(f"eco_connect {cell} Y {target}")
+            commands.append(f"eco_connect {cell} A {{{inverses[net]}}}")
+            return target
         if kind not in ("gate", "inverter", "tie"):
             raise SystemExit(f"cone patch: FAIL (no net of the layout carries {net} of the new netlist)")
         name, pin = driver
