@@ -151,7 +151,7 @@ Second review
      - high
      - Readout starts in the cycle after a row's last write, and a bank takes
        writes in the cycle after its last read.
-     - ``pillar4`` (31 rows of 4 points on average), and the 4-point frame
+     - ``pillar4`` (two frames of 256 rows, 4 points on average), and the 4-point frame
        of ``paired4``
    * - 17
      - Pass 2 can read the score word that pass 1 writes in the same cycle.

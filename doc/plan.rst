@@ -594,25 +594,31 @@ than one. The block must hold the results of a run of short pillars until
 the input catches up, and once it holds all it can, the dealer stops and
 the cycles are lost for good.
 
-A lane's finished results wait for serial order in its result slots, six in
-the lane's result buffer, and then in the row builder's input, which holds
+A lane's finished results wait for serial order in its result slots, eight
+in the lane's result buffer, and then in the row builder's input, which holds
 three results a lane. A segment credit returns to the dealer when the row
 builder's input takes the result, so a lane holds up to 28 segments
 (queued, in pass 1, in the descriptor queue, in pass 2 or in its slots) and
 the row builder three more. With 28 credits and the three entries, at most
 ``4 x (28 + 3) = 124`` segments are in flight, fewer than the 128 values of
-the 7-bit serial. Pass 2 reserves a slot with the last point of a segment,
-and the loop from a take at the row builder to a new result in the freed
-slot is nine cycles (the ready register, the acceptance, the reservation,
-two read stages, two multiply stages, the normalization and the write;
-``model/cycle_estimate.py``).
+the 7-bit serial, so the lane's slots, which are held within its credits,
+are the room that can grow. Pass 2 reserves a slot with the last point of a
+segment, and the loop from a take at the row builder to a new result in the
+freed slot is nine cycles (the ready register, the acceptance, the
+reservation, two read stages, two multiply stages, the normalization and the
+write; ``model/cycle_estimate.py``).
 
-Frames of 48 rows whose pillars are drawn independently and uniformly from 1
-to 7 points and average four or more give 3,984 to 3,999 points per 1,000
-cycles in 256 draws, and frames of 31 rows 3,999 in 48 draws (run
-record "Throughput", section Row builder input and segment credits). A
-frame whose pillars average fewer than four points is bounded by its
-average, since the input takes one result a cycle.
+The block's queues are empty when a lone frame starts and take up the first
+part of the loss, so the loss grows with the frame. Frames whose pillars are
+drawn independently and uniformly from 1 to 7 points and average four or
+more give, with eight slots, 3,982 to 3,988 points per 1,000 cycles for one
+frame of 256 rows (16 draws), 3,981 to 3,990 for two such frames back to
+back (24 draws), 3,985 to 3,996 for one of 128 rows (16 draws) and 3,995 to
+3,999 for one of 48 rows (48 draws). With six slots, 15 of the 16 single
+256-row frames and 23 of the 24 pairs fell below 3,980 (run record
+"Throughput", section Frames of 256 rows). Streams of more than two 256-row
+frames were not run. A frame whose pillars average fewer than four points
+is bounded by its average, since the input takes one result a cycle.
 
 A configuration apply costs the cycles that the block takes to drain, and
 one cycle.
@@ -620,13 +626,13 @@ one cycle.
 The testbench measures the rate in four runs of its sign-off bench that print
 ``FIGURE points_per_kcycle`` (points accepted per 1,000 cycles from the first
 accepted beat to the last): ``workload`` (every cell occupied, pillars of 1
-to 9 points, average 5), ``pillar4`` (31 rows, as many as the bench's cell
-memory holds, of pillars drawn uniformly from 1 to 7 points that average
-four or more), ``pillar16`` (then frames of 17-point and of 58-point
-pillars) and ``pillar32`` (then 14 frames of 1 to 8 points). The
-specification's bound is 3,980 in every run. The runs give 3,997 to 3,999
-with the RTL of commit ``00fbadd`` ("Bludenz-BVP verification", section
-Throughput runs).
+to 9 points, average 5), ``pillar4`` (two frames of 256 rows back to back,
+of pillars drawn uniformly from 1 to 7 points that average four or more),
+``pillar16`` (then frames of 17-point and of 58-point pillars) and
+``pillar32`` (then 14 frames of 1 to 8 points). The specification's bound is
+3,980 in every run. The runs give 3,981 (``pillar4``) to 3,999 with the RTL
+of commit ``992fb4b`` ("Bludenz-BVP verification", section Throughput
+runs).
 
 The rate assumes one pillar a cell. The row builder merges pillars that share
 a cell at two cycles a merge, so a cell of ``k`` pillars takes ``2k - 1`` of
@@ -745,12 +751,13 @@ figures. The RTL of the base revision was frozen again at ``14087b3``, which
 only drops an assertion that a random power-up state fired.
 
 The dealer's rule and the lane's 32-entry input queue (``272e71e``), the
-lane's six-slot result buffer (``bc269c3``), and the row builder's three
-input entries a lane, the dealer's 28 segment credits a lane and the lane's
-28-entry descriptor queue (``00fbadd``) follow from throughput runs that
-missed the bound (run record "Throughput", sections Dealer rule and queue
-depth, Result slots and serial order, and Row builder input and segment
-credits). The outlines stay those of the freeze, so the lanes and the row builder fill more of their cores than the
+lane's eight-slot result buffer (``bc269c3`` and ``RESULT_COMMIT``), and the
+row builder's three input entries a lane, the dealer's 28 segment credits a
+lane and the lane's 28-entry descriptor queue (``00fbadd``) follow from
+throughput runs that missed the bound (run record "Throughput", sections
+Dealer rule and queue depth, Result slots and serial order, Row builder input
+and segment credits, and Frames of 256 rows). The outlines stay those of the
+freeze, so the lanes and the row builder fill more of their cores than the
 specification's 54% and 52% that sized them; "Bludenz-BVP floorplan",
 section Sizes, gives their areas and utilization at the floorplan, and the
 lanes miss theirs.

@@ -266,42 +266,48 @@ Throughput runs
 Runs ``workload``, ``pillar4``, ``pillar16`` and ``pillar32`` of the sign-off
 bench print ``FIGURE points_per_kcycle``, and sign-off judges the least of
 them against 3,980. The figure counts every point of the run from its first
-accepted beat to its last. ``pillar16`` and ``pillar32`` send further frames
-straight after their first, in the same window and with no new
-configuration, so no drain or apply falls inside the figure. Points are
+accepted beat to its last. ``pillar4``, ``pillar16`` and ``pillar32`` send
+further frames straight after their first, in the same window and with no
+new configuration, so no drain or apply falls inside the figure. Points are
 packed four a beat, and every cell holds one pillar except in the first frame
-of ``pillar32``. ``average4`` and ``paired4`` run in ``make bench`` only,
-since the sign-off bench takes twelve runs at most.
+of ``pillar32``. ``average4``, ``paired4`` and ``uniform31`` run in ``make
+bench`` only, since the sign-off bench takes twelve runs at most.
 
-============ ================ ========================================== ======== ========
-Run          Frames x rows    Pillars                                    c4d1e45  00fbadd
-============ ================ ========================================== ======== ========
-``workload`` 1 x 8            1 to 9 points, 5 on average in every row   3,998    3,998
-``pillar4``  1 x 31           1 to 7 points drawn uniformly, 4.0023 on   3,971    3,999
-                              average
-``pillar16`` 1 x 2            16 points                                  3,999    3,999
-\            1 x 2            17 points
-\            1 x 2            58 points
-``pillar32`` 1 x 2            32 points in every other cell              3,997    3,997
-\            14 x 2           1 to 8 points drawn uniformly
-``average4`` 1 x 31           1 to 7 points, 4 on average in every row   3,994    3,999
-``paired4``  1 x 4            4 points                                   3,998    3,998
-\            3 x 4            1 to 7 points in pairs of ``x`` and
-                              ``8 - x``, 1,024 in every row
-\            3 x 4            1 to 7 points drawn uniformly
-============ ================ ========================================== ======== ========
+============= ================ ========================================== ======== ========
+Run           Frames x rows    Pillars                                    46331f5  992fb4b
+============= ================ ========================================== ======== ========
+``workload``  1 x 8            1 to 9 points, 5 on average in every row   3,998    3,998
+``pillar4``   2 x 256          1 to 7 points drawn uniformly, 4.0080 and  3,974    3,981
+                               4.0008 on average
+``pillar16``  1 x 2            16 points                                  3,999    3,999
+\             1 x 2            17 points
+\             1 x 2            58 points
+``pillar32``  1 x 2            32 points in every other cell              3,997    3,997
+\             14 x 2           1 to 8 points drawn uniformly
+``average4``  1 x 31           1 to 7 points, 4 on average in every row   3,999    3,999
+``paired4``   1 x 4            4 points                                   3,998    3,998
+\             3 x 4            1 to 7 points in pairs of ``x`` and
+                               ``8 - x``, 1,024 in every row
+\             3 x 4            1 to 7 points drawn uniformly
+``uniform31`` 1 x 31           1 to 7 points drawn uniformly, 4.0023 on   3,999    3,999
+                               average
+============= ================ ========================================== ======== ========
 
 The rates are points per 1,000 cycles in Verilator, with the RTL of
-``c4d1e45`` (two row builder entries and 16 segment credits a lane) and of
-``00fbadd`` (three entries and 28 credits). ``pillar4`` holds 31 rows, as
-many as the bench's memory of expected cells holds (8,192 entries). Its
-sizes come from size seed 20102, drawn independently and uniformly from 1 to
-7 points; of 48 such 31-row frames that average four points or more, that
-seed gave the least rate on the RTL of ``c4d1e45``. The sizes of 1 to 8
-points in ``pillar32`` come from seed 16, the slowest of seeds 1 to 40 on
-the dealer that they were added against. The uniform frames of ``paired4``
-come from size seeds 1, 3 and 6, whose frames average four points or more
-(4.06, 4.06 and 4.04).
+``46331f5`` (six result slots a lane) and of ``992fb4b`` (eight). ``pillar4``
+sends two frames of 256 rows, the most rows that ``ROWS`` allows, and the
+bench's memories of stimulus and expected cells (262,144 entries each) hold
+both. Its sizes come from size seed 114, drawn independently and uniformly
+from 1 to 7 points, each frame drawn again until it averages four points or
+more; of 24 such pairs that seed gave the least rate with eight slots. ``make
+bench-fault-result-slots`` runs it on a copy of the RTL with six slots and
+passes only when its rate falls below 3,980 with every cell right.
+``uniform31``'s sizes come from size seed 20102; of 48 such 31-row frames
+that seed gave the least rate with two row builder entries and 16 segment
+credits a lane. The sizes of 1 to 8 points in ``pillar32`` come from seed
+16, the slowest of seeds 1 to 40 on the dealer that they were added against.
+The uniform frames of ``paired4`` come from size seeds 1, 3 and 6, whose
+frames average four points or more (4.06, 4.06 and 4.04).
 
 Score-word collisions
 ---------------------
@@ -320,10 +326,11 @@ reads the word again. Pass 2 can meet a pass-1 write in its word in two ways:
 
 ``score_word_wrap`` sends 25 frames of three rows while ``cell_ready`` stays
 low. Rows 0 and 1 hold eight pillars of 2 points, which occupy both banks of
-the row builder, so every result of row 2 waits in its lane. Row 2 holds 52
-pillars of 16 points. Pass 2 of each lane stops at the last point of its
-seventh row-2 segment, which lies at an odd entry because every segment is
-even, while pass 1 goes on filling the ring. After the 52nd pillar the cells
+the row builder, so every result of row 2 waits in its lane. Row 2 holds 64
+pillars of 16 points. Once a lane's eight result slots and its three row
+builder entries hold row-2 results, its pass 2 stops at the last point of
+the next row-2 segment, which lies at an odd entry because every segment is
+even, while pass 1 goes on filling the ring. After the 64th pillar the cells
 flow again, and 32 more pillars follow after a delay of 160 to 184 cycles,
 one value a frame. The delay moves the pop that fills each lane's ring
 against the cycle in which that lane's pass 2 reads again, and at one value
@@ -343,17 +350,18 @@ has neither the probe nor ``score_word_wrap``.
 the patch in ``tests/faults``, builds the testbench on it and runs both
 cases. It passes only when each run ends ``BENCH FAIL`` on a cell value.
 
-The results come from ``make bench`` and ``make bench-fault-score-word`` on the
-RTL of ``bc269c3``, with the six-slot result buffer:
+The results come from ``make bench-verilator`` and ``make
+bench-fault-score-word`` on the RTL of ``992fb4b``, with the eight-slot
+result buffer:
 
 ================================ ============ ========= ============ =====================================
 Run                              In the lap   A lap     Run time     Result
                                               behind
 ================================ ============ ========= ============ =====================================
-``score_word``                   29           0         1.5 s        PASS
-``score_word_wrap``              0            4         0.7 s        PASS, one collision in each lane
+``score_word``                   29           0         2.5 s        PASS
+``score_word_wrap``              0            4         1.3 s        PASS, one collision in each lane
 ``score_word``, no hold          23           0                      FAIL at cell 514 (frame 2)
-``score_word_wrap``, no hold     0            4                      FAIL at 3 cells, in frames 6, 10
+``score_word_wrap``, no hold     0            4                      FAIL at 4 cells, in frames 6, 10
                                                                      and 14
 ================================ ============ ========= ============ =====================================
 

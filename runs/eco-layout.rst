@@ -18,7 +18,8 @@ chains:
    register bus that has one differing bit is opened too. The cones of the
    new netlist behind these endpoints are then copied. A net is taken from
    the layout instead only where z3 proves the two equal, down to the
-   registers and ports they share.
+   registers and ports they share, or through one inverter where z3 proves
+   a layout net its complement (``5394a55``).
 #. ``make eco-layout`` applies the patch in ``flow/eco/cutoff_eco.tcl``,
    sweeps the gates that lost their last load, places every new cell at the
    mean place of its kept neighbours, stitches the new flops into the chains
@@ -335,3 +336,26 @@ ECO lane sign-off               stopped           PASS, +37.6 setup,
 
 The ECO adds 147 of its 150 cells. Its worst setup path is again the lane's
 own ``result_ready`` input, as in the base lane.
+
+
+Lane of the eight-slot result buffer
+------------------------------------
+
+On the lane with eight result slots (``992fb4b``), the development build
+``dev-19`` made the cutoff ECO with the scripts of ``46331f5``. The patch held
+141 cells, the stage's repair added 13 and ``eco-check`` failed::
+
+   eco check: FAIL (157 cells added, more than 150)
+
+The sum endpoints of the loop took most of the growth: ``u_loop.sum[0]`` and
+``u_loop.sum[10]`` needed 12 cells each in place of 6, as the layout now
+carried fewer nets of the new cones (335 of 625 nets with a net of the same
+word, against 359 of 622 in run ``clean-12``). Commit ``5394a55`` takes a
+net whose word the layout lacks through one inverter where the layout
+carries the complement of its word and z3 proves the two complements. A
+net's own gate costs a cell as well, so the count cannot rise. In the same
+build, 33 nets had a complement in the layout and z3 proved 27 of them; the
+patch held 127 cells, the repair added 7, and ``eco-check`` passed with 137
+added, 113 removed and 0 moved. The flow read +35.9 ps setup on the ECO
+lane. The figures of the clean run are in the run record "Clean sign-off of
+both revisions".

@@ -463,3 +463,105 @@ Not run
 * Draws of 48 rows in the repository's bench, whose cell memory holds 31.
 * The other throughput cases of section Dealer rule and queue depth, but for
   the constant sizes above and the sign-off and own runs.
+
+
+Frames of 256 rows
+==================
+
+With three row builder entries and 28 credits a lane (``00fbadd``), frames
+of 31 and 48 rows whose pillar sizes are drawn uniformly from 1 to 7 points
+and average four or more reached 3,980, but frames of 256 rows, alone and
+back to back, did not in most draws. Commit ``992fb4b`` gives the lane's
+result buffer eight slots in place of six.
+
+Measurement
+-----------
+
+The repository's testbench, whose stimulus and cell memories hold 262,144
+entries since ``0a99488``, ran cases that a scratch script (not in the
+repository) wrote with ``model/make_cases.py``'s functions: every cell of a
+frame holds one pillar, the sizes are drawn uniformly and independently from
+1 to 7 points from their own size seed, a frame is drawn again until it
+averages four points or more, points are packed four a beat, ``cell_ready``
+stays at 1, and a second frame follows the first in the same window with no
+idle cycle. The draws are 16 frames of 256 rows (size seeds 1 to 16), 24
+pairs of 256-row frames (101 to 124), 16 frames of 128 rows (201 to 216)
+and 48 frames of 48 rows (301 to 348). Points per 1,000 cycles in Verilator,
+on the RTL of ``46331f5`` with the result buffer's ``DEPTH`` at six (as
+released), seven, eight and ten:
+
+=============================== ============ ============ ============ ============
+Frames, draws                   Six slots    Seven        Eight        Ten
+=============================== ============ ============ ============ ============
+One of 256 rows, 16             3,973-3,981  3,977-3,984  3,982-3,988  3,986-3,992
+                                15 below     5 below
+Two of 256 rows, 24             3,973-3,981               3,981-3,990
+                                23 below
+Two of 256 rows, the first 8    3,974-3,979  3,979-3,984  3,982-3,988  3,987-3,991
+                                8 below      3 below
+One of 128 rows, 16             3,980-3,988  3,982-3,993  3,985-3,996  3,989-3,999
+One of 48 rows, 48              3,986-3,999               3,995-3,999
+=============================== ============ ============ ============ ============
+
+"Below" counts draws under 3,980; a blank count is none. Seven and ten
+slots ran on the first eight pairs (seeds 101 to 108) alone, and on no
+48-row frame. Every run ended BENCH PASS, with every cell right.
+
+Cause
+-----
+
+No trace was taken for these runs. The figures follow the reading of
+section Result slots and serial order: a lane that is still working on a
+longer pillar holds the next serial, the other lanes' results wait in their
+slots and in the row builder's entries, their pass 2 stops, their segment
+credits run out and the dealer holds beats. With four points a pillar on
+average neither the input nor the row builder has a cycle to spare, so each
+such cycle is lost. The loss falls as slots are added and, at every depth,
+grows with the frame, since the block's queues are empty when a lone frame
+starts and take the first part of it: 48-row frames kept the bound at six
+slots, 128-row frames only just, and 256-row frames did not.
+
+Fix
+---
+
+``bvp_lane_result_buffer`` has eight slots (``DEPTH`` 8), the least depth at
+which every draw above reaches 3,980. More segment credits or row builder
+entries would put more than ``4 x (28 + 3) = 124`` segments in flight, past
+what the 7-bit serial tells apart, while a lane's slots are held within its
+credits. The two slots add 812 flops a lane; synthesis of the lane at
+``992fb4b`` gives 37,332 cells, 12,956 flops, 77 clock gates and 6,336.0
+um2 of cells, against 34,289, 12,140, 73 and 5,939.8 um2 at ``e3d7469``
+(run ``clean-11``).
+
+Every other throughput run keeps its figure at ``992fb4b`` (``make
+bench-verilator``): ``workload`` 3,998, ``pillar16`` 3,999, ``pillar32``
+3,997, ``average4`` 3,999, ``paired4`` 3,998 and ``uniform31`` 3,999.
+Constant sizes of 4 to 300 points (one case per size, every cell occupied,
+8 rows or fewer so that a case holds at most 20,000 beats) give 3,998 for
+four sizes and 3,999 for the other 293.
+
+Tests
+-----
+
+``pillar4`` of the sign-off bench now sends two frames of 256 rows from
+size seed 114 (4.0080 and 4.0008 points on average), which gave 3,981 with
+eight slots, the least of the 24 pairs with seed 116. It gives 3,974 on the
+RTL of ``46331f5`` and 3,981 on that of ``992fb4b``, in Verilator and in the
+simulator (``make bench``). Its former frame of 31
+rows is the own run ``uniform31``. ``make bench-fault-result-slots`` gives
+the buffer six slots again on a copy of the RTL and passes only when
+``pillar4`` ends BENCH PASS below 3,980 (3,974); with ten slots in place of
+six it fails, at 3,987. CI runs it. ``score_word_wrap`` needs 64 row-2
+pillars in place of 56, since each lane holds two more results; with 56 it
+met no score word a lap behind and failed.
+
+Not run
+-------
+
+* Streams of more than two 256-row frames, which the bench's memories cannot
+  hold.
+* Seeds beyond those above, and the 256 draws of 48 rows and the 48 of 31
+  rows of section Row builder input and segment credits at eight slots
+  (``uniform31`` is one of those 31-row draws).
+* The mixes of 1 to 8 points of section Dealer rule and queue depth at eight
+  slots.
