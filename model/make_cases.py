@@ -543,15 +543,20 @@ def backpressure():
     # Block the dealer on lane 3, which loses every tie for a new segment, so that its queue fills too
     # Zero weights give every point of a cell the same weight. With scores
     # that differ, the cell follows its largest score and a lost or damaged
-    # queue entry would go unseen.
+    # queue entry would go unseen. The 84 pillars of 12 to 24 points from
+    # size seed 3, four points a beat for 210 beats and one a beat after
+    # that, fill the queues of lanes 0, 1 and 3 to 31 entries or more behind
+    # eight result slots a lane.
     case.wait_cells()
     case.configure(bvp.Config(**{**vars(short), "weights": (0,) * 16}))
     case.ready(READY_ARBITER, 160, hold=4000)
     for frame in range(2):
         case.frame([random_pillar(rng, 0, 7 * index, 3) for index in range(2)])
-    pillars = [random_pillar(rng, 0, 4 * index, 20 if index % 2 == 0 else 16) for index in range(68)]
+    sizes = random.Random(3)
+    lengths = [sizes.randint(12, 24) for _ in range(84)]
+    pillars = [random_pillar(rng, 0, 3 * index, length) for index, length in enumerate(lengths)]
     beats = iter(range(1 << 20))
-    case.frame(pillars, packing=lambda rng: 4 if next(beats) < 115 else 1)
+    case.frame(pillars, packing=lambda rng: 4 if next(beats) < 210 else 1)
 
     # Sparse rows read out under grant rates from rare to nearly every cycle
     for probability in (20, 60, 100, 140, 180, 220, 250):
