@@ -22,7 +22,7 @@ gds = "build/bvp_top-eco/metal/bvp_top.gds"
 [frozen]
 start = "build/bvp_top/final/bvp_top.def"
 keep = ["ports", "netlist", "logic", "clock_tree", "base_layers", "pins", "outline"]
-except = ["spare_g19_oa22_1", "spare_g13_ao22_1", "spare_g19_ao22_1", "u_reg_port.read_hold_q[0]*",
+except = ["spare_g13_oa22_1", "spare_g13_ao22_1", "spare_g19_ao22_1", "u_reg_port.read_hold_q[0]*",
           "u_reg_port.read_hold_q[1]*", "u_reg_port.read_hold_q[4]*"]
 reason = "release 1.2 sets the ID register's revision and variant fields in metal and via: two spare AO22s and a spare OA22 leave their tie nets and drive the data inputs of bits 0, 1 and 4 of the read-data hold register"
 
