@@ -2,9 +2,10 @@ CI runs
 =======
 
 Run ``ci-2`` passed every step, in 1,036 s. It is described after run
-``ci-1``. Runs ``ci-19`` to ``ci-33`` are those of release 1.3: they ran
-``.ci/run`` on fresh clones with an empty HOME beside the clean runs, so
-their times hold the load of those runs.
+``ci-1``. Runs ``ci-19`` to ``ci-33`` are those of release 1.3 and runs
+``ci-34`` on those of release 1.4: they ran ``.ci/run`` on fresh clones with
+an empty HOME beside the clean runs, so their times hold the load of those
+runs.
 
 First run
 ---------
@@ -146,6 +147,13 @@ ci-31    9fdb431    819 s      18 of 18 steps, at nice 10 beside run
 ci-32    f34bfd0    781 s      18 of 18 steps, alone on the machine
 ci-33    91b8618    868 s      18 of 18 steps, at nice 10 beside run
                                release-2's sign-offs
+ci-34    f10b0a6    841 s      19 of 19 steps, beside the ECO and metal
+                               stages of build dev-19; the new step
+                               ``bench-fault-result-slots`` took 26 s;
+                               lane mutant 94 survived (93.3% and 80%)
+ci-35    dd34689    790 s      19 of 19 steps, at nice 10 beside run
+                               clean-14's partition sign-offs; lane 93.3%
+                               and 85%, top 100% and 95% of mutants
 ======== ========== ========== ===========================================
 
 From run ``ci-14`` on, CI also patches and synthesizes release 1.2's ID

@@ -213,6 +213,54 @@ In Verilator on that copy, ``registers`` failed on two reads of ``WEIGHT2``
 eleven runs of the sign-off bench passed, and ``registers`` of ``39df78c``
 passed. ``make bench-fault-register-write`` repeats this in CI.
 
+Eight result slots (runs ci-34, ci-35 and clean-15)
+---------------------------------------------------
+
+The lane of ``992fb4b`` has eight result slots, and ``pillar4`` sends two
+frames of 256 rows. The draws keep their mutants, but for a shift by one in
+the lane's control draw (descriptor entry 12's reset term is lane 103, lane
+102 in run ``clean-12``). CI run ``ci-34`` (``f10b0a6``) ran the sign-off's
+bench and mutant checks at every level:
+
+* Lane 27 (bit 20 of descriptor entry 9 held at 0) is now caught by
+  ``pillar4``, whose segments of rows 32 and later pass through every
+  descriptor entry. ``tb/pending`` no longer lists it.
+* Lane 94, ``bank_write`` of queue bank 3 held at 1, survived. ``backpressure``
+  had caught it in runs ``clean-11`` and ``clean-12``, but behind eight
+  slots a lane each lane holds two more results, and the run's last stall
+  phase filled no lane's queue past 21 of its 32 entries (a monitor of the
+  queues bound into a scratch build, not in the repository). The zeroed
+  entry holds an unread point only with 29 entries or more queued. Its copy
+  in ``u_lane3`` at the top (top 104, top 103 in runs ``clean-11`` and
+  ``clean-12``) had survived since the queue grew to 32 entries, on the
+  argument of section Queue bank written in every cycle, with six result
+  slots, which counted 16 segment credits and does not hold at 28.
+
+Commit ``dd34689`` gives ``backpressure`` a last stall phase of 84 pillars
+of 12 to 24 points (size seed 3), at every third column, four points a beat
+for 210 beats and one a beat after that. Of 60 seeded patterns tried behind
+the same stall with the monitor, it fills the queues of lanes 0 to 3 to 32,
+31, 27 and 32 entries, under arbiter seeds 1 to 5. With the sign-off's own
+mutant benches of ``ci-34``, the run then failed on lane mutant 94 and on
+top mutant 104 and passed with no mutant. CI run ``ci-35`` (``dd34689``)
+caught both:
+
+=================== ==================== ==================== ====================
+Level               ``clean-12``         ``ci-34``            ``ci-35``
+=================== ==================== ==================== ====================
+``bvp_lane``        90% and 85%          93.3% and 80%        93.3% and 85%
+``bvp_row_builder`` 96.7% and 95%        96.7% and 95%        96.7% and 95%
+``bvp_top``         100% and 90%         100% and 90%         100% and 95%
+=================== ==================== ==================== ====================
+
+The shares are of all mutants and of control mutants; the bars are 85% and
+70%. The lane's survivors are now lanes 10 and 14 (section Mutants that no
+input shows) and lanes 93, 96 and 103 in the descriptor queue's clock gates
+(section Descriptor queue of 28 entries); the row builder's are 8 and 93,
+and the top's is 93 in the cutter. The queue fills behind the new phase
+were measured in the scratch build alone; the committed runs check only the
+ports.
+
 Score-word hazard
 -----------------
 

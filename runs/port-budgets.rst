@@ -404,3 +404,67 @@ the lane's synthesized netlist linked, without an error.
 ``make handoff`` in the build of run ``clean-9`` wrote 40 files for each
 revision, the four budget files of the partitions among them, and both
 manifests passed their check.
+
+Release 1.4
+-----------
+
+The lane of eight result slots (``992fb4b``) and the top laid out against
+its views keep the budgets of release 1.3. ``port-budgets-check`` of run
+``clean-15`` fails in both revisions on ten pin, mode and corner triples.
+Least margin left of each group, over both modes and the three corners (ps,
+base revision; the cutoff revision within 0.1 ps of it):
+
+=================== ============ ======= ============ ==================================
+Partition           Group        Budget  Margin left  Least at
+=================== ============ ======= ============ ==================================
+``bvp_lane``        beat_in      16.3    +1.8         FF ``u_lane0/beat_in_data[618]``
+``bvp_lane``        cfg          18.4    +5.6         FF ``u_lane0/cfg_bias[12]``
+``bvp_lane``        result_ready 87.8    -27.2        FF ``u_lane2/result_ready``
+``bvp_lane``        rst_n        69.7    +55.1        FF ``u_lane0/rst_n``
+``bvp_lane``        scan_in      66.8    -31.2        FF ``u_lane0/scan_in[1]``
+``bvp_row_builder`` result_lane0 53.9    +16.2        FF ``result_data[267]``
+``bvp_row_builder`` result_lane1 9.1     +22.6        FF ``result_data[790]``
+``bvp_row_builder`` result_lane2 3.8     +29.6        FF ``result_data[865]``
+``bvp_row_builder`` result_lane3 5.0     +30.2        FF ``result_data[1270]``
+``bvp_row_builder`` frame        94.7    +22.2        FF ``frame_serial[1]``
+``bvp_row_builder`` cfg_rows     82.3    +4.3         FF ``cfg_rows[0]``
+``bvp_row_builder`` cell_ready   -41.8   +7.3         SS ``cell_ready``
+``bvp_row_builder`` rst_n        250.0   +100.6       FF ``rst_n``
+``bvp_row_builder`` scan_in      82.8    +4.7         FF ``scan_in[0]``
+=================== ============ ======= ============ ==================================
+
+The pins below their budgets are lane 2's and lane 3's ``result_ready``
+(60.6 and 72.9 ps at FF against 87.8 ps), which the row builder drives, and
+lane 0's ``scan_in[1]`` (35.6 ps at FF, 51.7 ps at TT) and ``scan_in[0]``
+(52.0 ps at FF) against 66.8 ps, which the top's scan path drives, each in
+both modes. ``level-clocks`` gives the cause on the clock side (FF, ps):
+
+======================== ============== ============== ============== ============== ==============
+Run                      Lane 0         Lane 1         Lane 2         Lane 3         Row builder
+======================== ============== ============== ============== ============== ==============
+``clean-12``, offset     -1.2           -7.8           -7.1           -7.4           -0.1
+``clean-15``, offset     +6.9           -0.8           +6.4           +8.1           +4.4
+======================== ============== ============== ============== ============== ==============
+
+The offset is the partition's mean register clock against the top's own
+registers. The lane's tree now reaches its registers at 95.8 to 180.6 ps
+from its pin, mean 162.1 ps, against 138.4 to 175.8 ps and a mean of 152.9
+ps in ``clean-12``, and its views state 159.4 ps against 150.3 ps. The top
+placed the lanes' clock pins within 6.2 ps of where ``clean-12`` had them
+(0.6 and 1.6 ps earlier for lanes 0 and 1, 4.3 and 6.2 ps later for lanes 2
+and 3), so the lanes now clock 7.0 to 15.5 ps later against the top's own
+registers than in release 1.3, and 2.5 to 11.0 ps later against the row
+builder, and inputs that these drive arrive that much earlier against the
+lane's own clock. The rest of the drop on lane 2's
+``result_ready`` (0.4 ps left in ``clean-12``) and on lane 0's ``scan_in``
+lies in the top's new routing and repair of those nets, which this run did
+not trace.
+
+Nothing fails in the silicon's timing: both tops' sign-offs time every
+partition input against the partitions' views and pass, and flat timing
+across the levels holds +6.4 ps at FF in both revisions. What fails is the
+contract that the budgets state. Closing it takes a pass that the release
+did not make: the lane's clock tree held to release 1.3's insertion (a skew
+bound for the tree builder) or the top's tree held to release 1.3's
+offsets, or budgets measured on these layouts, and a respin of every level.
+``tb/pending`` lists the miss as ``port-budgets``.

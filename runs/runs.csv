@@ -167,3 +167,7 @@ clean-12-row-builder-final,9fdb431,bvp_row_builder,final,36.0,0.0,3.1,,0,50733,7
 clean-12-top-final,9fdb431,bvp_top,final,53.2,0.0,8.4,,0,17431,2377.9,66.1
 clean-12-eco-layout,9fdb431,bvp_lane-eco,final,37.3,0.0,9.3,,0,40772,7418.5,69.3
 release-2-eco-layout,e04fddc,bvp_lane-eco,final,37.3,0.0,9.3,,0,40772,7418.5,69.3
+clean-15-lane-final,371486d,bvp_lane,final,35.8,0.0,9.2,,0,43234,7814.1,72.6
+clean-15-row-builder-final,371486d,bvp_row_builder,final,36.0,0.0,3.1,,0,50733,7880.2,57.7
+clean-15-top-final,371486d,bvp_top,final,49.8,0.0,8.2,,0,17197,2357.2,66.1
+clean-15-eco-layout,371486d,bvp_lane-eco,final,35.9,0.0,9.1,,0,43258,7817.0,72.7

@@ -21,3 +21,6 @@ r15-dev,bc269c3,bvp_top,10719,3122,1,1557.9,0.0,10121,298,300,2.8
 clean-11,e3d7469,bvp_lane,34289,12140,73,5939.8,779.7,30761,2347,1181,3.4
 clean-11,e3d7469,bvp_row_builder,41743,10711,31,6391.0,8255.6,34841,3741,3161,7.6
 clean-11,e3d7469,bvp_top,10674,3122,1,1555.0,0.0,10097,348,229,2.1
+clean-15,371486d,bvp_lane,37332,12956,77,6336.0,779.7,33810,2212,1310,3.5
+clean-15,371486d,bvp_row_builder,41743,10711,31,6391.0,8255.6,34841,3741,3161,7.6
+clean-15,371486d,bvp_top,10674,3122,1,1555.0,0.0,10097,348,229,2.1
