@@ -19,15 +19,15 @@ counted as the scan flop that replaces it (0.3645 um2 for ``SDFHx1`` against
 0.2916 um2), plus its macros, at the utilization that the specification gives.
 Areas are footprints from the LEF views. The outlines were frozen at the
 sizes of the RTL freeze (54% in the lanes, 52% in the row builder). With its
-32-entry input queue, six-slot result buffer and 28 descriptors the lane now
-fills 63.9% of its core, so the lanes miss the specification's 54%, and with
-its three input entries a lane the row builder fills 54.9% of its own. The
-rows give the synthesis of run ``clean-11`` (commit ``e3d7469``).
+32-entry input queue, eight-slot result buffer and 28 descriptors the lane
+now fills 67.7% of its core, so the lanes miss the specification's 54%, and
+with its three input entries a lane the row builder fills 54.9% of its own.
+The rows give the synthesis of run ``clean-15`` (commit ``371486d``).
 
 =================== ======== ============ ========= ============= ===============
 Level               Cells    Cell area    Macros    Utilization   Die (um)
 =================== ======== ============ ========= ============= ===============
-``bvp_lane``        34,289   6,825 um2    796 um2   63.9%         110.78 x 112.13
+``bvp_lane``        37,332   7,281 um2    796 um2   67.7%         110.78 x 112.13
 ``bvp_row_builder`` 41,743   7,172 um2    8,427 um2 54.9%         270.14 x 108.29
 ``bvp_top``         10,674   1,783 um2    blocks                  528.19 x 240.00
 =================== ======== ============ ========= ============= ===============
@@ -199,8 +199,8 @@ the partition's views are written, and each view folder holds it per corner
 =================== ======== ======== ======== =========================
 Partition           SS (ps)  TT (ps)  FF (ps)  Run
 =================== ======== ======== ======== =========================
-``bvp_lane``        269.9    193.2    150.3    ``clean-11`` (release 1.3)
-``bvp_row_builder`` 321.3    231.3    180.0    ``clean-11`` (release 1.3)
+``bvp_lane``        291.5    206.9    159.4    ``clean-15`` (release 1.4)
+``bvp_row_builder`` 321.3    231.3    180.0    ``clean-15`` (release 1.4)
 =================== ======== ======== ======== =========================
 
 The top's ``clk`` pin stands on the south edge between the two middle lanes.
@@ -339,11 +339,11 @@ abstracts at the top, and ``--plan`` with the placed DEF for a final one).
 
 Release 1.2 is the first change that uses spares. Its metal-only stage takes
 the spare gates of the routed top nearest to the logic that each one joins,
-and no spare flop. On the top of release 1.3 (run ``clean-11``) the base
-top uses ``spare_g13_ao22_1``, which lies 19.1 um from the centre of that
-logic and 29.6 um from its farthest pin (``spares_used.txt``). The cutoff
+and no spare flop. On the top of release 1.4 (run ``clean-15``) the base
+top uses ``spare_g13_ao22_1``, which lies 18.2 um from the centre of that
+logic and 29.7 um from its farthest pin (``spares_used.txt``). The cutoff
 top uses ``spare_g13_ao22_1``, ``spare_g19_ao22_1`` and
-``spare_g19_oa22_1``. A used
+``spare_g13_oa22_1``. A used
 spare keeps its place, orientation and master and leaves its tie net. The
 stage lists it in ``spares_used.txt`` beside the layout, and the checks take
 that list as their one allowance ("Bludenz-BVP verification", section Spare

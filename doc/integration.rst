@@ -167,8 +167,12 @@ Release 1.3 has the function and the ``ID`` values of release 1.2. Every
 level is laid out again on the partitions' hold budgets ("Bludenz-BVP
 specification", section Partition hold budgets), so every level has new
 base layers, and the ID field is made again by the same metal-only stage on
-the routed top of release 1.3. Your ports, budgets, outline, pins and
-supply grid are those of release 1.2. Each top is a metal-only change of
+the routed top of release 1.3. Release 1.4 has the cell results and the
+``ID`` values of release 1.3; each lane's result buffer holds eight results
+in place of six, which keeps the rate for frames of up to 256 rows
+("Bludenz-BVP specification", section Throughput). Every level is laid out
+again, and the ID field is made on the routed top of release 1.4. Your
+ports, budgets, outline, pins and supply grid are those of release 1.2. Each top is a metal-only change of
 the routed top (``build/bvp_top/final/bvp_top.def``), made by ``make
 metal-base`` and ``make metal-cutoff``. The stage works as follows:
 
@@ -198,7 +202,7 @@ Revision  Folder                       Spares used                    Nets
 Base      ``build/bvp_top/metal``      ``spare_g13_ao22_1`` (bit 4)   5
 Cutoff    ``build/bvp_top-eco/metal``  ``spare_g13_ao22_1`` (bit 1),  11
                                        ``spare_g19_ao22_1`` (bit 4),
-                                       ``spare_g19_oa22_1`` (bit 0)
+                                       ``spare_g13_oa22_1`` (bit 0)
 ========= ============================ ============================== ========
 
 In the base top the AO22 ORs the ``ID`` select, the AND of two nets, into
@@ -255,12 +259,12 @@ Masks
 In each release the two tops' own cells share every base layer, since both
 are metal-only changes of one routed top. ``make gds-xor`` compares the top
 cell alone, layer by layer, with the partitions as empty references, and
-lists the layers that differ (release 1.3, run ``clean-11``):
+lists the layers that differ (release 1.4, run ``clean-15``):
 
 =================================== =====================================
 Top cell compared                   Layers that differ
 =================================== =====================================
-Base, routed against metal-only     M2 to M7, V1 to V6
+Base, routed against metal-only     M2 to M6, V1 to V5
 Cutoff, routed against metal-only   M2 to M7, V1 to V6
 Base against cutoff, metal-only     M2 to M7, V1 to V6
 =================================== =====================================
@@ -268,7 +272,9 @@ Base against cutoff, metal-only     M2 to M7, V1 to V6
 Every other layer of the top cell is the same in all four tops, M1 and V0
 included, so the second revision of a release needs new masks for those
 metal and via layers alone. Release 1.3 lays every level out again, so its
-masks differ from release 1.2's in every layer. The run record "Metal-only
+masks differ from release 1.2's in every layer. Release 1.4 lays every level
+out again too; its lanes and tops differ from release 1.3's, and its row
+builder's DEF equals release 1.3's byte for byte. The run record "Metal-only
 revision ID" gives the polygon counts of release 1.2.
 
 The lanes inside the two tops differ in every layer, as they have since

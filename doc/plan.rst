@@ -691,34 +691,35 @@ Level               Placed    Placed    Hold buffers   Hold buffers
 With four lanes the block holds 208,913 placed cells and 8,076 hold buffers.
 
 The dealer's rule and the lane's 32-entry input queue (``272e71e``) add eight
-queue entries of 154 bits to each lane, and the six-slot result buffer
-(``bc269c3``) two result slots of 406 bits. The row builder's third input
-entry a lane and the lane's twelve more descriptors (``00fbadd``) add 1,624
-flops to the row builder and 780 to each lane; the descriptors' clock gates
-replace the enable multiplexers of the queue. Synthesis (run ``clean-11``,
-``runs/synth.csv``) gives 34,289 cells and 12,140 flops for the lane, 41,743
-cells and 10,711 flops for the row builder, and 10,674 cells and 3,122 flops
-for the top's own logic. Placed cells and hold buffers of the layouts of run
-``clean-11`` (``make clock-measure`` on a build whose DEFs equal them,
-``runs/clock-measure-clean-11``), against those of run ``clean-10``:
+queue entries of 154 bits to each lane, and the eight-slot result buffer
+(``bc269c3``, ``992fb4b``) four result slots of 406 bits. The row builder's
+third input entry a lane and the lane's twelve more descriptors
+(``00fbadd``) add 1,624 flops to the row builder and 780 to each lane; the
+descriptors' clock gates replace the enable multiplexers of the queue.
+Synthesis (run ``clean-15``, ``runs/synth.csv``) gives 37,332 cells and
+12,956 flops for the lane, 41,743 cells and 10,711 flops for the row
+builder, and 10,674 cells and 3,122 flops for the top's own logic. Placed
+cells and hold buffers of the layouts of run ``clean-15`` (``make
+clock-measure`` on a build whose DEFs equal them,
+``runs/clock-measure-clean-15``), against those of run ``clean-11``:
 
 =================== ========= ========= ============== ==============
 Level               Placed    Placed    Hold buffers   Hold buffers
-                    clean-10  clean-11  clean-10       clean-11
+                    clean-11  clean-15  clean-11       clean-15
 =================== ========= ========= ============== ==============
-``bvp_lane``        40,986    40,726    878            948
-``bvp_row_builder`` 44,607    50,733    2,600          3,098
-``bvp_top``, own    17,570    17,431    1,125          1,290
+``bvp_lane``        40,726    43,234    948            831
+``bvp_row_builder`` 50,733    50,733    3,098          3,098
+``bvp_top``, own    17,431    17,197    1,290          1,134
 =================== ========= ========= ============== ==============
 
-With four lanes the block holds 231,068 placed cells and 8,180 hold buffers.
-730 of the lane's hold buffers pad its beat bus inputs, whose hold budget is
-the least of its ports, 2,649 of the row builder's pad its result inputs,
-each of whose bits now loads three entries (2,275 in ``clean-10``), and
-1,264 of the top's pad ``pt_data``. The sign-off holds each level's
-synthesized count to 1.5 times its setting of 44,000 cells for a partition
-and 18,000 for the top; the lane's count is 1.56 times its plan and the row
-builder's 1.90.
+With four lanes the block holds 240,866 placed cells and 7,556 hold buffers.
+737 of the lane's hold buffers lie on paths from its input ports, whose
+least hold budget is the beat bus's, 2,649 of the row builder's pad its
+result inputs, each of whose bits loads three entries (the row builder's
+layout is that of ``clean-11``), and 1,132 of the top's lie on paths from
+its input ports. The sign-off holds each level's synthesized count to
+1.5 times its setting of 44,000 cells for a partition and 18,000 for the
+top; the lane's count is 1.70 times its plan and the row builder's 1.90.
 
 Floorplan and clocking
 ~~~~~~~~~~~~~~~~~~~~~~
