@@ -455,10 +455,12 @@ placed the lanes' clock pins within 6.2 ps of where ``clean-12`` had them
 and 3), so the lanes now clock 7.0 to 15.5 ps later against the top's own
 registers than in release 1.3, and 2.5 to 11.0 ps later against the row
 builder, and inputs that these drive arrive that much earlier against the
-lane's own clock. The rest of the drop on lane 2's
-``result_ready`` (0.4 ps left in ``clean-12``) and on lane 0's ``scan_in``
-lies in the top's new routing and repair of those nets, which this run did
-not trace.
+lane's own clock. The rest of the drop lies in the top's new routing and
+repair of those nets: in ``clean-12`` the top's timing repair had put a
+buffer (``rebuffer2320``, ``HB1xp67_ASAP7_75t_L``) between the row
+builder's ``result_ready[2]`` and lane 2's pin, and in ``clean-15`` the net
+runs unbuffered (from the final netlists; lane 0's ``scan_in`` nets were not
+traced).
 
 Nothing fails in the silicon's timing: both tops' sign-offs time every
 partition input against the partitions' views and pass, and flat timing
