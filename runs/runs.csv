@@ -171,3 +171,10 @@ clean-15-lane-final,371486d,bvp_lane,final,35.8,0.0,9.2,,0,43234,7814.1,72.6
 clean-15-row-builder-final,371486d,bvp_row_builder,final,36.0,0.0,3.1,,0,50733,7880.2,57.7
 clean-15-top-final,371486d,bvp_top,final,49.8,0.0,8.2,,0,17197,2357.2,66.1
 clean-15-eco-layout,371486d,bvp_lane-eco,final,35.9,0.0,9.1,,0,43258,7817.0,72.7
+dev-19-lane-final,992fb4b,bvp_lane,final,35.8,0.0,9.2,,0,43234,7814.1,72.6
+dev-19-row-builder-final,992fb4b,bvp_row_builder,final,36.0,0.0,3.1,,0,50733,7880.2,57.7
+dev-19-top-final,992fb4b,bvp_top,final,49.8,0.0,8.2,,0,17197,2357.2,66.1
+dev-19-eco-layout-first,992fb4b,bvp_lane-eco,final (eco-check failed: 157 cells added),35.7,0.0,9.1,,,43267,7818.1,72.7
+dev-19-eco-layout,5394a55,bvp_lane-eco,final,35.9,0.0,9.1,,0,43258,7817.0,72.7
+clean-13,5394a55,all levels,sign-off (stopped after 16 minutes),,,,,,,,
+clean-14,dd34689,all levels,sign-off (stopped after 17 minutes),,,,,,,,

@@ -178,14 +178,16 @@ are estimates.
   the distributor, and 2,649 of the row builder's 3,098 pad its result
   inputs, each of whose bits loads three entries.
 * Hold buffers at the top: 1,134 against a cap of 1,000, all but 2 on paths
-  from the top's own input ports, whose budgets are the specification's.
+  from the top's own input ports, whose budgets are the specification's. No
+  check counts hold buffers, so `tb/pending` has no row for these two
+  targets.
 * Setup of the ECO lane: +39.3 ps against the release's limit of +41.8 ps
   (3 ps below release 1.2's +44.8). The worst path runs from the
   `result_ready` input to the clock gates of the result buffer's slots,
   which take the clock early in the lane's tree, while the input's budget
   counts from its registers' clock. The base lane holds +42.6 ps against
-  +41.2 ps. No ECO on the routed lane was made for it; `tb/pending` lists it
-  as `lane-setup`.
+  +41.2 ps. No ECO on the routed lane was made for it. No check fails on
+  this project target, so `tb/pending` has no row for it.
 * The partition inputs' budgets fail in both revisions (`port-budgets-check`
   in both `level-checks` steps of run `clean-15`): lane 2's and lane 3's
   `result_ready` arrive at 60.6 and 72.9 ps at FF against 87.8 ps, and lane
