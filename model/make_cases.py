@@ -382,11 +382,11 @@ PILLAR4_ROWS = 256
 PILLAR4_FRAMES = 2
 
 
-def uniform_frame(sizes, rows, least=1, most=7, average=4):
-    """Sizes of every cell of a frame, drawn again until the frame averages at least the given points."""
+def uniform_frame(sizes, rows):
+    """Sizes of 1 to 7 points for every cell of a frame, drawn again until the frame averages four or more."""
     while True:
-        counts = [[sizes.randint(least, most) for _ in range(256)] for _ in range(rows)]
-        if sum(map(sum, counts)) >= average * 256 * rows:
+        counts = [[sizes.randint(1, 7) for _ in range(256)] for _ in range(rows)]
+        if sum(map(sum, counts)) >= 4 * 256 * rows:
             return counts
 
 
@@ -398,18 +398,16 @@ def pillar4():
 
 
 # uniform31 sends one frame of 31 rows whose pillars hold 1 to 7 points drawn
-# uniformly and independently. The frame of size seed 20102 averages four
-# points or more, and of 48 such 31-row frames it gave the least rate with
-# two row builder entries a lane and 16 segment credits.
+# uniformly and independently. The first frame of size seed 20102 averages
+# four points or more, and of 48 such 31-row frames it gave the least rate
+# with two row builder entries a lane and 16 segment credits.
 
 UNIFORM31_SIZE_SEED = 20102
 UNIFORM31_ROWS = 31
 
 
 def uniform31():
-    sizes = random.Random(UNIFORM31_SIZE_SEED)
-    counts = [[sizes.randint(1, 7) for _ in range(256)] for _ in range(UNIFORM31_ROWS)]
-    assert sum(map(sum, counts)) >= 4 * 256 * UNIFORM31_ROWS, "uniform31 averages fewer than four points"
+    counts = uniform_frame(random.Random(UNIFORM31_SIZE_SEED), UNIFORM31_ROWS)
     return throughput_case("uniform31", 4, UNIFORM31_ROWS, lambda rng, row: counts[row])
 
 

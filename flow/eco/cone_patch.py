@@ -571,12 +571,16 @@ def main():
     # taken through one inverter, if the prover finds it the complement. Its
     # own gate would cost a cell too, and its cone is then not copied.
     mask = eco_sim.mask
-    inverse_candidates = sorted((net, by_word[~eco_sim.net(net) & mask][0]) for net in cone
-                                if answers.get(net) != "unsat" and eco_sim.net(net) not in (0, mask)
-                                and (~eco_sim.net(net) & mask) in by_word and eco.driver.get(net)
-                                and eco.kind(eco.driver[net][0]) in ("gate", "inverter", "buffer")
-                                and layout.driver.get(by_word[~eco_sim.net(net) & mask][0]) is not None
-                                and layout.kind(layout.driver[by_word[~eco_sim.net(net) & mask][0]][0]) != "tie")
+    inverse_candidates = []
+    for net in sorted(cone):
+        word = eco_sim.net(net)
+        match = by_word.get(~word & mask)
+        if (answers.get(net) == "unsat" or word in (0, mask) or match is None
+                or not eco.driver.get(net) or eco.kind(eco.driver[net][0]) not in ("gate", "inverter")):
+            continue
+        driver = layout.driver.get(match[0])
+        if driver is not None and layout.kind(driver[0]) != "tie":
+            inverse_candidates.append((net, match[0]))
     inverse_answers = {eco_net: answer for (eco_net, _), answer
                        in prover.equal(inverse_candidates, args.proof_seconds, inverse=True).items()}
     inverses = {eco_net: layout_net for eco_net, layout_net in inverse_candidates
