@@ -23,6 +23,12 @@ define bench_fault_build
 	  || { tail -20 $(BENCH_FAULT_BUILD)/$(2)/build.log; echo "$(1): FAIL (no build)"; exit 1; }
 endef
 
+# Shell text that runs $(3) on the testbench of folder $(2) into $(3).log,
+# names the log $$log and prints its first errors; $(1) names the target
+bench_fault_run = log=$(BENCH_FAULT_BUILD)/$(2)/$(3).log; echo "$(1): running $(3)"; \
+  $(BENCH_FAULT_BUILD)/$(2)/obj/bvp_tb +test=$(3) +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+  grep -m 3 "^ERROR" $$log | cut -c 1-160
+
 .PHONY: bench-fault-score-word bench-fault-close-marker bench-fault-register-write
 
 # Take the same-word hold out of the lane ring and run each score-word case, which must fail on a cell
@@ -47,10 +53,7 @@ bench-fault-score-word:
 # Let close markers keep their ring entries and run empty_and_dropped, which must hang or fail on a cell
 bench-fault-close-marker:
 	$(call bench_fault_build,bench-fault-close-marker,close_marker,$(BENCH_FAULT_MARKER_PATCH),$(SIM_BENCH))
-	@log=$(BENCH_FAULT_BUILD)/close_marker/empty_and_dropped.log; \
-	echo "bench-fault-close-marker: running empty_and_dropped"; \
-	$(BENCH_FAULT_BUILD)/close_marker/obj/bvp_tb +test=empty_and_dropped +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
-	grep -m 3 "^ERROR" $$log | cut -c 1-160; \
+	@$(call bench_fault_run,bench-fault-close-marker,close_marker,empty_and_dropped); \
 	grep "^empty_and_dropped: " $$log; \
 	if ! grep -q "^BENCH FAIL" $$log; then \
 	  echo "bench-fault-close-marker: FAIL (empty_and_dropped did not fail with the leak; log in $$log)"; exit 1; \
@@ -63,10 +66,7 @@ bench-fault-close-marker:
 # run registers, which must fail on the read of WEIGHT2 at 0018
 bench-fault-register-write:
 	$(call bench_fault_build,bench-fault-register-write,register_write,$(BENCH_FAULT_REGISTER_PATCH),tb/bvp_tb_port_monitor.sv tb/bvp_tb.sv)
-	@log=$(BENCH_FAULT_BUILD)/register_write/registers.log; \
-	echo "bench-fault-register-write: running registers"; \
-	$(BENCH_FAULT_BUILD)/register_write/obj/bvp_tb +test=registers +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
-	grep -m 3 "^ERROR" $$log | cut -c 1-160; \
+	@$(call bench_fault_run,bench-fault-register-write,register_write,registers); \
 	if ! grep -q "^BENCH FAIL" $$log; then \
 	  echo "bench-fault-register-write: FAIL (registers did not fail with the wide write; log in $$log)"; exit 1; \
 	elif ! grep -q "^ERROR .*: read of 0018 gave" $$log; then \
@@ -83,10 +83,7 @@ BENCH_FAULT_RATE_BOUND := 3980
 .PHONY: bench-fault-result-slots
 bench-fault-result-slots:
 	$(call bench_fault_build,bench-fault-result-slots,result_slots,$(BENCH_FAULT_SLOTS_PATCH),tb/bvp_tb_port_monitor.sv tb/bvp_tb.sv)
-	@log=$(BENCH_FAULT_BUILD)/result_slots/pillar4.log; \
-	echo "bench-fault-result-slots: running pillar4"; \
-	$(BENCH_FAULT_BUILD)/result_slots/obj/bvp_tb +test=pillar4 +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
-	grep -m 3 "^ERROR" $$log | cut -c 1-160; \
+	@$(call bench_fault_run,bench-fault-result-slots,result_slots,pillar4); \
 	rate=$$(sed -n 's/^FIGURE points_per_kcycle \([0-9][0-9]*\)$$/\1/p' $$log); \
 	if [ "$$(grep -vE '^- |^$$' $$log | tail -1)" != "BENCH PASS" ]; then \
 	  echo "bench-fault-result-slots: FAIL (pillar4 did not end BENCH PASS with six slots; log in $$log)"; exit 1; \
