@@ -155,6 +155,7 @@ ci-35    dd34689    790 s      19 of 19 steps, at nice 10 beside run
                                clean-14's partition sign-offs; lane 93.3%
                                and 85%, top 100% and 95% of mutants
 ci-36    6ce9ddf    722 s      19 of 19 steps, alone on the machine
+ci-37    61fecdd    764 s      19 of 19 steps, alone on the machine
 ======== ========== ========== ===========================================
 
 From run ``ci-14`` on, CI also patches and synthesizes release 1.2's ID

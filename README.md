@@ -258,8 +258,8 @@ spare faults, the `registers` run on a register bank with a deliberate
 fault, which must fail ("Bludenz-BVP verification", section Register
 writes), and `pillar4` on a lane with six result slots, whose rate must fall
 below 3,980 (section Throughput runs). After the shared first steps it runs
-three streams of steps side by side; run `ci-36` (`6ce9ddf`) passed all 19
-steps in 722 s alone on the machine, and run `ci-35` (`dd34689`) all 19 in
+three streams of steps side by side; run `ci-37` (`61fecdd`) passed all 19
+steps in 764 s alone on the machine, and run `ci-35` (`dd34689`) all 19 in
 790 s at a low priority beside a clean run (run record "CI runs").
 `make signoff` rebuilds both revisions from a clean checkout to GDS, the
 ECO included, makes the metal-only `ID` change of both tops, runs the five
